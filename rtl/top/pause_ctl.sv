@@ -32,8 +32,100 @@ module pause_ctl
   output logic [HOSTS-1:0][9:0]   rxbuf_beats
 );
 
-  assign pause_xoff    = '0;
-  assign pause_request = 1'b0;
-  assign rxbuf_beats   = '0;
+  logic [HOSTS-1:0][10:0] beats_sum;
+  logic [HOSTS-1:0][9:0]  frames_sum;
+  logic [HOSTS-1:0][9:0]  beats_next;
+  logic [HOSTS-1:0][8:0]  frames_next;
+  logic [HOSTS-1:0][8:0]  frames;
+  logic [HOSTS-1:0]       xoff_next;
+
+  // Counter update and threshold compare
+  // Both work on the updated counts, so a crossing is registered in the
+  // same cycle as the event that causes it.
+  always_comb begin
+    for (int host = 0; host < HOSTS; host++) begin
+      beats_sum[host]   = {1'b0, rxbuf_beats[host]}
+                        + {10'b0, rxbuf_write[host]}
+                        - {10'b0, rxbuf_read[host]}
+                        - (rxbuf_discard[host] ? {1'b0, rxbuf_discard_beats[host]} : 11'd0);
+      frames_sum[host]  = {1'b0, frames[host]}
+                        + {9'b0, rxbuf_commit[host]}
+                        - {9'b0, rxbuf_release[host]};
+      beats_next[host]  = beats_sum[host][9:0];
+      frames_next[host] = frames_sum[host][8:0];
+
+      xoff_next[host] = pause_xoff[host];
+      if (beats_next[host] >= cfg_xoff_beats || frames_next[host] >= cfg_xoff_frames) begin
+        xoff_next[host] = 1'b1;
+      end else if (beats_next[host] <= cfg_xon_beats && frames_next[host] <= cfg_xon_frames) begin
+        xoff_next[host] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rxbuf_beats <= '0;
+      frames      <= '0;
+      pause_xoff  <= '0;
+    end else begin
+      rxbuf_beats <= beats_next;
+      frames      <= frames_next;
+      pause_xoff  <= xoff_next;
+    end
+  end
+
+  // Refresh timer
+  // Counts the cycles since the last request while any host is in XOFF.
+  logic [23:0] refresh_count;
+  logic [24:0] refresh_elapsed;
+  logic        state_change;
+  logic        refresh_due;
+  logic        request_event;
+
+  assign state_change    = xoff_next != pause_xoff;
+  assign refresh_elapsed = {1'b0, refresh_count} + 25'd1;
+  assign refresh_due     = !state_change && (|xoff_next)
+                        && refresh_elapsed >= {1'b0, cfg_refresh_cycles};
+  assign request_event   = state_change || refresh_due;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || request_event || !(|xoff_next)) begin
+      refresh_count <= '0;
+    end else begin
+      refresh_count <= refresh_elapsed[23:0];
+    end
+  end
+
+  // Request handshake
+  // The arbiter forms the frame from the state it sees some cycles after
+  // this unit, so an event while the request is out may be missing from
+  // that frame. Such an event asks for one more frame. The request drops
+  // for at least one cycle after pause_taken, which is how the arbiter
+  // tells a new request from the old one.
+  logic request_again;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      pause_request <= 1'b0;
+      request_again <= 1'b0;
+    end else if (pause_request) begin
+      request_again <= request_again || request_event;
+      if (pause_taken) begin
+        pause_request <= 1'b0;
+      end
+    end else begin
+      pause_request <= request_event || request_again;
+      request_again <= 1'b0;
+    end
+  end
+
+  // Counter range
+  for (genvar host = 0; host < HOSTS; host++) begin : g_range
+    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                     beats_sum[host] <= 11'(RXBUF_BEATS));
+    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                     frames_sum[host] <= 10'(RXBUF_FRAMES));
+  end
 
 endmodule
