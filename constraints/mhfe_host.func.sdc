@@ -1,0 +1,136 @@
+# ============================================================================
+# mhfe_host.func.sdc  Host partition constraints, functional mode
+# ============================================================================
+
+# Times in ps, capacitances in fF
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period 888.9
+set host_period 1000.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name host_clk -period $host_period [get_ports host_clk]
+
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold  10 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks host_clk]
+set_clock_uncertainty -hold  10 [get_clocks host_clk]
+
+# The SRAM clock pins are tapped about 40 ps ahead of the registers that
+# drive them, inside the skew budget, so that the macros' 50 ps hold is met
+# by the clock rather than by buffers. The tree sets this, not this file.
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds scan shifting and the reset bypass off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The memories have a typical view only, so they get twice the derate
+set memory_cells [get_lib_cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $memory_cells
+set_timing_derate -late  1.10 -cell_delay $memory_cells
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 6 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# host_clk ports
+# ----------------------------------------------------------------------------
+
+set host_inputs [get_ports {
+  host_req_ready
+  host_cpl_valid host_cpl_data* host_cpl_first host_cpl_last host_cpl_bytes* host_cpl_tag*
+  host_rx_ready
+  host_db_valid host_db_queue* host_db_index*
+  host_done_ready
+}]
+set host_outputs [get_ports {
+  host_req_valid host_req_addr* host_req_len* host_req_tag*
+  host_cpl_ready
+  host_rx_valid host_rx_data* host_rx_first host_rx_last host_rx_bytes*
+  host_db_ready
+  host_done_valid host_done_queue* host_done_index* host_done_status*
+}]
+
+set host_outside [at_mean_arrival host_clk]
+set_input_delay  {*}$host_outside -max 400 $host_inputs
+set_input_delay  {*}$host_outside -min 0   $host_inputs
+set_output_delay {*}$host_outside -max 400 $host_outputs
+set_output_delay {*}$host_outside -min 0   $host_outputs
+
+# ----------------------------------------------------------------------------
+# core_clk ports
+# ----------------------------------------------------------------------------
+
+# The core-side ports face the top's spine on the north edge. At the top each
+# is launched or captured by a bus stage or a unit register within 200 um of
+# the pin, one stage for each 200 um of bus. The 888.9 ps period is split as
+#   uncertainty                                        25.0 ps
+#   partition, port register to or from the pin       263.9 ps
+#   top, its register and the repeated wire           600.0 ps
+# so every core-side port has 600 ps outside, counted from the mean arrival
+# of core_clk at the partition's registers, which the top's tree matches.
+set core_inputs [get_ports {
+  tx_pull_valid tx_pull_flush_ack
+  rx_frame_valid rx_frame_data* rx_frame_first rx_frame_last rx_frame_bytes* rx_frame_flush_ack
+  reg_req_valid reg_req_write reg_req_addr* reg_req_wdata*
+}]
+set core_outputs [get_ports {
+  tx_frame_valid tx_frame_len* tx_frame_flush tx_frame_data_valid tx_frame_data* tx_frame_data_error
+  rx_credit_count* rx_credit_flush
+  reg_ack_valid reg_ack_rdata* reg_ack_error
+}]
+
+set core_outside [at_mean_arrival core_clk]
+set_input_delay  {*}$core_outside -max 600 $core_inputs
+set_input_delay  {*}$core_outside -min 0   $core_inputs
+set_output_delay {*}$core_outside -max 600 $core_outputs
+set_output_delay {*}$core_outside -min 0   $core_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The scan input is dead behind scan_en here; its delay keeps it constrained
+set_input_delay  {*}$core_outside -max 400 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
+
+# Once stitched, the scan outputs carry a chain's last register, which has no
+# meaning in this mode; the shift mode times them against the test clock
+set_false_path -to [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Gray pointers, reset handshakes and the register handshake cross between
+# the two clocks through synchronizers; their datapath is bounded to 700 ps
+# so that bits of one word arrive together, and hold is not timed.
+set_max_delay 700 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
+
+# The raw resets reach only the clear pins of their synchronizers, which are
+# asynchronous to every clock; the same bound holds there
+set_max_delay 700 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]

@@ -1,0 +1,105 @@
+# ============================================================================
+# mhfe_host.shift.sdc  Host partition constraints, scan shift mode
+# ============================================================================
+
+# Times in ps, capacitances in fF
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set test_period 10000.0
+
+# The tester drives both clock pins. host_clk comes straight up from its
+# south pin, but core_clk reaches the partition through the top's tree, so
+# its edge arrives later by the top's insertion to the pin. The figure is a
+# first estimate, to be replaced by the top's measured arrival.
+set core_clk_arrival 600
+
+create_clock -name test_clk      -period $test_period [get_ports host_clk]
+create_clock -name test_clk_core -period $test_period [get_ports core_clk]
+set_clock_latency -source $core_clk_arrival [get_clocks test_clk_core]
+
+set_clock_uncertainty -setup 100 [get_clocks {test_clk test_clk_core}]
+set_clock_uncertainty -hold  10  [get_clocks {test_clk test_clk_core}]
+
+# The SRAM clock pins are tapped about 40 ps ahead of the registers that
+# drive them, inside the skew budget, so that the macros' 50 ps hold is met
+# by the clock rather than by buffers. The tree sets this, not this file.
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode selects the scan path and the reset bypass
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The memories have a typical view only, so they get twice the derate
+set memory_cells [get_lib_cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $memory_cells
+set_timing_derate -late  1.10 -cell_delay $memory_cells
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 6 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# The tester gives every port a fifth of the shift period
+set test_budget 2000
+
+set host_inputs [get_ports {
+  host_req_ready
+  host_cpl_valid host_cpl_data* host_cpl_first host_cpl_last host_cpl_bytes* host_cpl_tag*
+  host_rx_ready
+  host_db_valid host_db_queue* host_db_index*
+  host_done_ready
+  rst_host_n
+  scan_in*
+}]
+set host_outputs [get_ports {
+  host_req_valid host_req_addr* host_req_len* host_req_tag*
+  host_cpl_ready
+  host_rx_valid host_rx_data* host_rx_first host_rx_last host_rx_bytes*
+  host_db_ready
+  host_done_valid host_done_queue* host_done_index* host_done_status*
+  scan_out*
+}]
+set core_inputs [get_ports {
+  tx_pull_valid tx_pull_flush_ack
+  rx_frame_valid rx_frame_data* rx_frame_first rx_frame_last rx_frame_bytes* rx_frame_flush_ack
+  reg_req_valid reg_req_write reg_req_addr* reg_req_wdata*
+  rst_core_n
+}]
+set core_outputs [get_ports {
+  tx_frame_valid tx_frame_len* tx_frame_flush tx_frame_data_valid tx_frame_data* tx_frame_data_error
+  rx_credit_count* rx_credit_flush
+  reg_ack_valid reg_ack_rdata* reg_ack_error
+}]
+
+set host_outside [at_mean_arrival test_clk]
+set_input_delay  {*}$host_outside -max $test_budget $host_inputs
+set_input_delay  {*}$host_outside -min 0            $host_inputs
+set_output_delay {*}$host_outside -max $test_budget $host_outputs
+set_output_delay {*}$host_outside -min 0            $host_outputs
+
+set core_outside [at_mean_arrival test_clk_core]
+set_input_delay  {*}$core_outside -max $test_budget $core_inputs
+set_input_delay  {*}$core_outside -min 0            $core_inputs
+set_output_delay {*}$core_outside -max $test_budget $core_outputs
+set_output_delay {*}$core_outside -min 0            $core_outputs

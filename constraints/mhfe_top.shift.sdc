@@ -1,0 +1,82 @@
+# ============================================================================
+# mhfe_top.shift.sdc  Top-level constraints, scan shift mode
+# ============================================================================
+
+# Times in ps, capacitances in fF
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set test_period 10000.0
+
+# The tester drives all six clock pins with one clock
+create_clock -name test_clk -period $test_period \
+  [get_ports {core_clk host_clk0 host_clk1 host_clk2 host_clk3 mgmt_clk}]
+
+set_clock_uncertainty -setup 100 [get_clocks test_clk]
+set_clock_uncertainty -hold  10  [get_clocks test_clk]
+
+# The SRAM clock pins are tapped about 40 ps ahead of the registers that
+# drive them, inside the skew budget, so that the macros' 50 ps hold is met
+# by the clock rather than by buffers. The tree sets this, not this file.
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode selects the scan path and the reset bypass
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The memories have a typical view only, so they get twice the derate
+set memory_cells [get_lib_cells {fakeram7_256x256 fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $memory_cells
+set_timing_derate -late  1.10 -cell_delay $memory_cells
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 6 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# The tester gives every port a fifth of the shift period, resets included,
+# since the reset bypass makes them plain inputs here
+set test_budget 2000
+
+set test_inputs [get_ports {
+  rst_core_n rst_host*_n rst_mgmt_n
+  host*_req_ready host*_cpl_valid host*_cpl_data* host*_cpl_first host*_cpl_last host*_cpl_bytes* host*_cpl_tag*
+  host*_rx_ready host*_db_valid host*_db_queue* host*_db_index* host*_done_ready
+  pcs_rx_*
+  cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*
+  scan_in*
+}]
+set test_outputs [get_ports {
+  host*_req_valid host*_req_addr* host*_req_len* host*_req_tag* host*_cpl_ready
+  host*_rx_valid host*_rx_data* host*_rx_first host*_rx_last host*_rx_bytes*
+  host*_db_ready host*_done_valid host*_done_queue* host*_done_index* host*_done_status*
+  pcs_tx_*
+  cfg_req_ready cfg_ack_*
+  scan_out*
+}]
+
+set test_outside [at_mean_arrival test_clk]
+set_input_delay  {*}$test_outside -max $test_budget $test_inputs
+set_input_delay  {*}$test_outside -min 0            $test_inputs
+set_output_delay {*}$test_outside -max $test_budget $test_outputs
+set_output_delay {*}$test_outside -min 0            $test_outputs
