@@ -10,7 +10,6 @@ module desc_cache
 
   // Fetched descriptors
   input  logic                fill_valid,
-  output logic                fill_ready,
   input  logic [3:0]          fill_queue,
   input  logic [79:0]         fill_data,
 
@@ -27,13 +26,23 @@ module desc_cache
 );
 
   // Slots
-  localparam int unsigned SLOTS     = 256 / TX_QUEUES;
-  localparam int unsigned SLOT_BITS = $clog2(SLOTS);
-  localparam int unsigned LAST_SLOT = SLOTS - 1;
+  localparam int unsigned SLOTS      = 256 / TX_QUEUES;
+  localparam int unsigned SLOT_BITS  = $clog2(SLOTS);
+  localparam int unsigned LAST_SLOT  = SLOTS - 1;
   localparam int unsigned QUEUE_BITS = $clog2(TX_QUEUES);
+
+  // The engine has at most four reads outstanding
+  localparam int unsigned READ_DEPTH = 4;
 
   logic [TX_QUEUES-1:0][SLOT_BITS-1:0] write_slot;
   logic [TX_QUEUES-1:0][SLOT_BITS-1:0] read_slot;
+
+  // Waiting reads
+  logic [READ_DEPTH-1:0][3:0] waiting_queue;
+  logic [1:0]                 waiting_write_pointer;
+  logic [1:0]                 waiting_read_pointer;
+  logic [2:0]                 waiting_count;
+  logic [3:0]                 head_queue;
 
   // Access arbitration
   logic                 access_read;
@@ -45,27 +54,51 @@ module desc_cache
   // Memory inputs
   logic                 memory_enable;
   logic                 memory_write;
+  logic                 memory_read;
   logic [7:0]           memory_address;
+  logic [3:0]           memory_queue;
   logic [127:0]         memory_write_data;
   logic [127:0]         memory_read_data;
 
   // Read pipeline
-  logic                 memory_read;
-  logic [3:0]           memory_queue;
   logic                 read_stage_valid;
   logic [3:0]           read_stage_queue;
   logic                 output_valid;
   logic [3:0]           output_queue;
   logic [79:0]          output_data;
 
-  // Reads are issued only for a queue known to hold a descriptor, so they
-  // win every conflict and a fill waits one cycle.
-  assign access_read  = read_valid;
-  assign access_write = fill_valid && !read_valid;
-  assign fill_ready   = !read_valid;
-  assign access_queue = read_valid ? read_queue : fill_queue;
-  assign access_slot  = read_valid ? read_slot[read_queue[QUEUE_BITS-1:0]]
-                                   : write_slot[fill_queue[QUEUE_BITS-1:0]];
+  // Waiting reads, in order
+  always_ff @(posedge host_clk) begin
+    if (read_valid) begin
+      waiting_queue[waiting_write_pointer] <= read_queue;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      waiting_write_pointer <= '0;
+      waiting_read_pointer  <= '0;
+      waiting_count         <= '0;
+    end else begin
+      if (read_valid) begin
+        waiting_write_pointer <= waiting_write_pointer + 1'b1;
+      end
+      if (access_read) begin
+        waiting_read_pointer <= waiting_read_pointer + 1'b1;
+      end
+      waiting_count <= waiting_count + 3'(read_valid) - 3'(access_read);
+    end
+  end
+
+  assign head_queue = waiting_queue[waiting_read_pointer];
+
+  // Fills come with completion beats that cannot wait, so they take the
+  // memory first and a read waits for a free cycle
+  assign access_write = fill_valid;
+  assign access_read  = !fill_valid && (waiting_count != 3'd0);
+  assign access_queue = fill_valid ? fill_queue : head_queue;
+  assign access_slot  = fill_valid ? write_slot[fill_queue[QUEUE_BITS-1:0]]
+                                   : read_slot[head_queue[QUEUE_BITS-1:0]];
 
   always_comb begin
     access_address = 8'(32'(access_queue) * SLOTS + 32'(access_slot));
@@ -85,7 +118,7 @@ module desc_cache
           if (access_write && fill_queue == 4'(q)) begin
             write_slot[q] <= (32'(write_slot[q]) == LAST_SLOT) ? '0 : write_slot[q] + 1'b1;
           end
-          if (access_read && read_queue == 4'(q)) begin
+          if (access_read && head_queue == 4'(q)) begin
             read_slot[q] <= (32'(read_slot[q]) == LAST_SLOT) ? '0 : read_slot[q] + 1'b1;
           end
         end
@@ -109,7 +142,7 @@ module desc_cache
   always_ff @(posedge host_clk) begin
     memory_address    <= access_address;
     memory_write_data <= {48'b0, fill_data};
-    memory_queue      <= read_queue;
+    memory_queue      <= head_queue;
   end
 
   sram_256x128 u_memory (

@@ -66,27 +66,935 @@ module dma_engine
   output logic [1:0]                  event_done_status
 );
 
-  assign req_valid         = 1'b0;
-  assign req_addr          = '0;
-  assign req_len           = '0;
-  assign req_tag           = '0;
-  assign cpl_ready         = 1'b0;
-  assign db_ready          = 1'b0;
-  assign done_valid        = 1'b0;
-  assign done_queue        = '0;
-  assign done_index        = '0;
-  assign done_status       = '0;
-  assign tx_write_valid    = 1'b0;
-  assign tx_write_data     = '0;
-  assign tx_write_first    = 1'b0;
-  assign tx_write_last     = 1'b0;
-  assign tx_write_bytes    = '0;
-  assign queue_producer    = '0;
-  assign queue_consumer    = '0;
-  assign event_db_error    = 1'b0;
-  assign event_cpl_error   = 1'b0;
-  assign event_done        = 1'b0;
-  assign event_done_queue  = '0;
-  assign event_done_status = '0;
+  // Sizes
+  localparam int unsigned QUEUE_BITS    = $clog2(TX_QUEUES);
+  localparam int unsigned SLOTS         = 256 / TX_QUEUES;
+  localparam int unsigned SLOT_BITS     = $clog2(SLOTS + 1);
+  localparam int unsigned TAGS          = 1 << TAG_BITS;
+  localparam int unsigned SELECT_DEPTH  = 4;
+  localparam int unsigned DONE_DEPTH    = 32;
+  localparam int unsigned DONE_BITS     = $clog2(DONE_DEPTH);
+  localparam int unsigned RELEASE_DELAY = 3;
+
+  // Done status codes
+  localparam logic [1:0] STATUS_SENT    = 2'd0;
+  localparam logic [1:0] STATUS_LENGTH  = 2'd1;
+  localparam logic [1:0] STATUS_ABORTED = 2'd2;
+
+  // Completion steering states
+  typedef enum logic [1:0] {
+    STEER_IDLE,
+    STEER_FRAME,
+    STEER_DESCRIPTOR,
+    STEER_DROP
+  } steer_state_t;
+
+  // ==========================================================================
+  // Queue state
+  // ==========================================================================
+
+  logic [TX_QUEUES-1:0][15:0]          producer;
+  logic [TX_QUEUES-1:0][15:0]          consumer;
+  logic [TX_QUEUES-1:0][15:0]          fetch_index;
+  logic [TX_QUEUES-1:0][SLOT_BITS-1:0] cached_count;
+  logic [TX_QUEUES-1:0][5:0]           busy_count;
+  logic [TX_QUEUES-1:0][17:0]          deficit;
+  logic [TX_QUEUES-1:0][4:0]           ring_log2;
+
+  logic                                running;
+
+  // Rings are at least 16 entries
+  always_comb begin
+    for (int q = 0; q < TX_QUEUES; q++) begin
+      ring_log2[q] = (queue_ring_log2[q] < 4'd4) ? 5'd4 : {1'b0, queue_ring_log2[q]};
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Doorbells
+  // ==========================================================================
+
+  logic                  doorbell_valid;
+  logic [3:0]            doorbell_queue;
+  logic [15:0]           doorbell_index;
+  logic [QUEUE_BITS-1:0] doorbell_slot;
+  logic                  doorbell_in_range;
+  logic [15:0]           doorbell_distance;
+  logic [16:0]           doorbell_ring_size;
+  logic                  doorbell_error;
+  logic                  doorbell_accept;
+  logic                  doorbell_error_event;
+
+  assign db_ready = running;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      doorbell_valid <= 1'b0;
+    end else begin
+      doorbell_valid <= db_valid && db_ready;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (db_valid && db_ready) begin
+      doorbell_queue <= db_queue;
+      doorbell_index <= db_index;
+    end
+  end
+
+  assign doorbell_slot      = doorbell_queue[QUEUE_BITS-1:0];
+  assign doorbell_in_range  = 32'(doorbell_queue) < TX_QUEUES;
+  assign doorbell_distance  = doorbell_index - consumer[doorbell_slot];
+  assign doorbell_ring_size = 17'd1 << ring_log2[doorbell_slot];
+  assign doorbell_error     = !doorbell_in_range
+                           || !queue_enable[doorbell_slot]
+                           || ({1'b0, doorbell_distance} > doorbell_ring_size);
+  assign doorbell_accept    = doorbell_valid && !doorbell_error;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      doorbell_error_event <= 1'b0;
+    end else begin
+      doorbell_error_event <= doorbell_valid && doorbell_error;
+    end
+  end
+
+  assign event_db_error = doorbell_error_event;
+
+  // ==========================================================================
+  // Descriptor fetch scan
+  // ==========================================================================
+
+  // Three stages look at one queue each: a copy of its state, the
+  // differences of its indices, and the fetch offered to the request port.
+  // A queue's copy is taken at least one cycle after its last fetch was
+  // granted, so its fetch index is never stale.
+
+  logic [QUEUE_BITS-1:0] scan_queue;
+  logic                  scan_advance;
+
+  logic                  copy_valid;
+  logic [QUEUE_BITS-1:0] copy_queue;
+  logic                  copy_enable;
+  logic [15:0]           copy_producer;
+  logic [15:0]           copy_consumer;
+  logic [15:0]           copy_fetch;
+  logic [5:0]            copy_busy;
+  logic [SLOT_BITS-1:0]  copy_cached;
+  logic [4:0]            copy_ring_log2;
+  logic [59:0]           copy_base;
+
+  logic [15:0]           copy_outstanding;
+  logic [15:0]           copy_issued;
+  logic [16:0]           copy_ring_size;
+  logic [15:0]           copy_ring_position;
+
+  logic                  span_valid;
+  logic [QUEUE_BITS-1:0] span_queue;
+  logic                  span_enable;
+  logic [15:0]           span_to_fetch;
+  logic [15:0]           span_used;
+  logic [16:0]           span_to_end;
+  logic [15:0]           span_ring_position;
+  logic                  span_idle;
+  logic [59:0]           span_base;
+
+  logic [3:0]            span_want;
+  logic                  span_room;
+  logic                  span_fetch;
+  logic                  span_clear;
+
+  logic                  fetch_offer_valid;
+  logic [QUEUE_BITS-1:0] fetch_offer_queue;
+  logic [3:0]            fetch_offer_count;
+  logic [59:0]           fetch_offer_address;
+  logic                  fetch_offer_cancel;
+  logic                  fetch_grant;
+  logic                  fetch_taken;
+
+  logic                  clear_valid;
+  logic [QUEUE_BITS-1:0] clear_queue;
+
+  assign fetch_offer_cancel = fetch_offer_valid && !queue_enable[fetch_offer_queue];
+  assign fetch_taken        = fetch_grant || fetch_offer_cancel;
+  assign scan_advance       = !fetch_offer_valid || fetch_taken;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      scan_queue <= '0;
+      copy_valid <= 1'b0;
+      span_valid <= 1'b0;
+    end else if (scan_advance) begin
+      scan_queue <= (32'(scan_queue) == TX_QUEUES - 1) ? '0 : scan_queue + 1'b1;
+      copy_valid <= 1'b1;
+      span_valid <= copy_valid;
+    end
+  end
+
+  // Copy of one queue
+  always_ff @(posedge host_clk) begin
+    if (scan_advance) begin
+      copy_queue     <= scan_queue;
+      copy_enable    <= queue_enable[scan_queue];
+      copy_producer  <= producer[scan_queue];
+      copy_consumer  <= consumer[scan_queue];
+      copy_fetch     <= fetch_index[scan_queue];
+      copy_busy      <= busy_count[scan_queue];
+      copy_cached    <= cached_count[scan_queue];
+      copy_ring_log2 <= ring_log2[scan_queue];
+      copy_base      <= queue_base[scan_queue];
+    end
+  end
+
+  assign copy_outstanding   = copy_producer - copy_consumer;
+  assign copy_issued        = copy_fetch - copy_consumer;
+  assign copy_ring_size     = 17'd1 << copy_ring_log2;
+  assign copy_ring_position = copy_fetch & 16'(copy_ring_size - 17'd1);
+
+  // Index differences
+  always_ff @(posedge host_clk) begin
+    if (scan_advance) begin
+      span_queue         <= copy_queue;
+      span_enable        <= copy_enable;
+      span_to_fetch      <= (copy_outstanding > copy_issued) ? copy_outstanding - copy_issued : 16'd0;
+      span_used          <= copy_issued - 16'(copy_busy);
+      span_to_end        <= copy_ring_size - {1'b0, copy_ring_position};
+      span_ring_position <= copy_ring_position;
+      span_idle          <= (copy_issued == 16'(copy_cached)) && (copy_busy == 6'd0);
+      span_base          <= copy_base;
+    end
+  end
+
+  // Reads stop at eight descriptors, the ring end and the free slots
+  always_comb begin
+    span_want = 4'd8;
+    if (span_to_fetch < 16'(span_want)) begin
+      span_want = span_to_fetch[3:0];
+    end
+    if (span_to_end < 17'(span_want)) begin
+      span_want = span_to_end[3:0];
+    end
+  end
+
+  assign span_room  = 32'(span_used) + 32'(span_want) <= SLOTS;
+  assign span_fetch = span_valid && span_enable && (span_want != 4'd0) && span_room;
+
+  // A disabled queue drops its indices once nothing of it is in flight
+  assign span_clear = span_valid && scan_advance && !span_enable && span_idle
+                   && !queue_enable[span_queue];
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      fetch_offer_valid <= 1'b0;
+    end else if (scan_advance) begin
+      fetch_offer_valid <= span_fetch;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (scan_advance) begin
+      fetch_offer_queue   <= span_queue;
+      fetch_offer_count   <= span_want;
+      fetch_offer_address <= span_base + 60'(span_ring_position);
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= span_clear;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (span_clear) begin
+      clear_queue <= span_queue;
+    end
+  end
+
+  // ==========================================================================
+  // Queue selection, deficit weighted round robin
+  // ==========================================================================
+
+  // The deficit is charged a frame's length when its descriptor is read, up
+  // to SELECT_DEPTH selections after the choice, so a queue can run into
+  // debt by that many frames; the debt is paid from its next turns.
+
+  logic [QUEUE_BITS-1:0] turn_queue;
+  logic [TX_QUEUES-1:0]  eligible;
+  logic [TX_QUEUES-1:0]  others;
+  logic                  turn_positive;
+  logic                  turn_eligible;
+  logic [QUEUE_BITS-1:0] next_queue;
+  logic                  next_found;
+
+  logic [2:0]            select_credit;
+  logic [DONE_BITS:0]    done_reserved;
+  logic                  select_allowed;
+  logic                  select_stay;
+  logic                  select_alone;
+  logic                  select_move;
+  logic                  select_fire;
+
+  always_comb begin
+    for (int q = 0; q < TX_QUEUES; q++) begin
+      eligible[q] = queue_enable[q] && (cached_count[q] != '0);
+    end
+  end
+
+  always_comb begin
+    others             = eligible;
+    others[turn_queue] = 1'b0;
+  end
+
+  assign turn_eligible = eligible[turn_queue];
+  assign turn_positive = !deficit[turn_queue][17] && (deficit[turn_queue] != 18'd0);
+
+  // Next eligible queue after the one holding the turn
+  always_comb begin
+    next_found = 1'b0;
+    next_queue = turn_queue;
+    for (int step = 1; step < TX_QUEUES; step++) begin
+      if (!next_found && others[(32'(turn_queue) + step) % TX_QUEUES]) begin
+        next_found = 1'b1;
+        next_queue = QUEUE_BITS'((32'(turn_queue) + step) % TX_QUEUES);
+      end
+    end
+  end
+
+  assign select_allowed = running
+                       && (32'(select_credit) < SELECT_DEPTH)
+                       && (32'(done_reserved) < DONE_DEPTH);
+
+  // A queue alone among the eligible ones has its debt forgiven
+  assign select_stay  = select_allowed && turn_eligible && turn_positive;
+  assign select_alone = select_allowed && turn_eligible && !turn_positive && !next_found;
+  assign select_move  = select_allowed && !select_stay && !select_alone && next_found;
+  assign select_fire  = select_stay || select_alone;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      turn_queue <= '0;
+    end else if (select_move) begin
+      turn_queue <= next_queue;
+    end
+  end
+
+  // ==========================================================================
+  // Descriptor cache
+  // ==========================================================================
+
+  logic        fill_valid;
+  logic [3:0]  fill_queue;
+  logic [79:0] fill_data;
+  logic        fill_accept;
+
+  logic        descriptor_valid;
+  logic [3:0]  descriptor_queue;
+  logic [79:0] descriptor_data;
+
+  desc_cache u_desc_cache (
+    .host_clk        (host_clk),
+    .host_reset_n    (host_reset_n),
+    .fill_valid      (fill_valid),
+    .fill_queue      (fill_queue),
+    .fill_data       (fill_data),
+    .read_valid      (select_fire),
+    .read_queue      (4'(turn_queue)),
+    .read_data_valid (descriptor_valid),
+    .read_data_queue (descriptor_queue),
+    .read_data       (descriptor_data),
+    .clear_valid     (clear_valid),
+    .clear_queue     (4'(clear_queue))
+  );
+
+  assign fill_accept = fill_valid;
+
+  // ==========================================================================
+  // Length check
+  // ==========================================================================
+
+  logic [15:0]           descriptor_length;
+  logic                  descriptor_bad;
+  logic                  descriptor_frame;
+  logic                  descriptor_skip;
+
+  assign descriptor_length = descriptor_data[79:64];
+  assign descriptor_bad    = (32'(descriptor_length) < MIN_TX_FRAME)
+                          || (32'(descriptor_length) > MAX_FRAME);
+  assign descriptor_frame  = descriptor_valid && !descriptor_bad;
+  assign descriptor_skip   = descriptor_valid && descriptor_bad;
+
+  // ==========================================================================
+  // Selected frames waiting for a read
+  // ==========================================================================
+
+  logic [SELECT_DEPTH-1:0][63:0] select_address;
+  logic [SELECT_DEPTH-1:0][11:0] select_length;
+  logic [1:0]                    select_write_pointer;
+  logic [1:0]                    select_read_pointer;
+  logic [2:0]                    select_count;
+  logic [63:0]                   head_address;
+  logic [11:0]                   head_length;
+  logic [6:0]                    head_beats;
+  logic                          head_valid;
+  logic                          frame_grant;
+
+  always_ff @(posedge host_clk) begin
+    if (descriptor_frame) begin
+      select_address[select_write_pointer] <= descriptor_data[63:0];
+      select_length[select_write_pointer]  <= descriptor_length[11:0];
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      select_write_pointer <= '0;
+      select_read_pointer  <= '0;
+      select_count         <= '0;
+    end else begin
+      if (descriptor_frame) begin
+        select_write_pointer <= select_write_pointer + 1'b1;
+      end
+      if (frame_grant) begin
+        select_read_pointer <= select_read_pointer + 1'b1;
+      end
+      select_count <= select_count + 3'(descriptor_frame) - 3'(frame_grant);
+    end
+  end
+
+  assign head_valid   = select_count != 3'd0;
+  assign head_address = select_address[select_read_pointer];
+  assign head_length  = select_length[select_read_pointer];
+  assign head_beats   = head_length[11:5] + 7'(head_length[4:0] != 5'd0);
+
+  // Selections not yet skipped or read
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      select_credit <= '0;
+    end else begin
+      select_credit <= select_credit + 3'(select_fire) - 3'(descriptor_skip) - 3'(frame_grant);
+    end
+  end
+
+  // ==========================================================================
+  // Transmit FIFO room
+  // ==========================================================================
+
+  // A written beat leaves the reservation only once the FIFO's free count
+  // can show it, RELEASE_DELAY cycles after it left this block.
+
+  logic [7:0]               reserved_words;
+  logic [RELEASE_DELAY-1:0] release_line;
+  logic signed [9:0]        available_words;
+  logic                     frame_room;
+
+  logic                     write_valid;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      release_line <= '0;
+    end else begin
+      release_line <= {release_line[RELEASE_DELAY-2:0], write_valid};
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      reserved_words <= '0;
+    end else begin
+      reserved_words <= reserved_words
+                      + (frame_grant ? 8'(head_beats) : 8'd0)
+                      - 8'(release_line[RELEASE_DELAY-1]);
+    end
+  end
+
+  assign available_words = signed'({2'b0, tx_free_words}) - signed'({2'b0, reserved_words});
+  assign frame_room      = available_words >= signed'({3'b0, head_beats});
+
+  // ==========================================================================
+  // Read requests
+  // ==========================================================================
+
+  // Entry of a read in flight, by tag: a frame keeps the index and byte
+  // count of its last beat, a descriptor read its queue and count.
+  logic [TAGS-1:0]         entry_frame;
+  logic [TAGS-1:0][11:0]   entry_detail;
+
+  logic [TAG_BITS:0]       issued_reads;
+  logic [TAG_BITS:0]       completed_reads;
+  logic [TAG_BITS:0]       outstanding_reads;
+  logic                    tag_free;
+  logic                    request_open;
+  logic                    frame_want;
+  logic                    fetch_want;
+  logic                    fetch_first;
+  logic                    request_fire;
+
+  logic [5:0]              head_last_beat;
+  logic [5:0]              head_last_bytes;
+
+  logic                    request_valid;
+  logic [63:0]             request_address;
+  logic [11:0]             request_length;
+  logic [TAG_BITS-1:0]     request_tag;
+
+  assign outstanding_reads = issued_reads - completed_reads;
+  assign tag_free          = 32'(outstanding_reads) < TAGS;
+  assign request_open      = running && !tx_write_flush && tag_free && (!request_valid || req_ready);
+
+  assign frame_want = request_open && head_valid && frame_room;
+  assign fetch_want = request_open && fetch_offer_valid && !fetch_offer_cancel;
+
+  // Frames and descriptor reads take turns when both wait
+  assign frame_grant  = frame_want && (!fetch_want || !fetch_first);
+  assign fetch_grant  = fetch_want && (!frame_want || fetch_first);
+  assign request_fire = frame_grant || fetch_grant;
+
+  assign head_last_beat  = 6'(head_beats - 7'd1);
+  assign head_last_bytes = (head_length[4:0] == 5'd0) ? 6'd32 : {1'b0, head_length[4:0]};
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      fetch_first <= 1'b0;
+    end else if (frame_want && fetch_want) begin
+      fetch_first <= !fetch_first;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      request_valid <= 1'b0;
+      issued_reads  <= '0;
+    end else begin
+      if (request_fire) begin
+        request_valid <= 1'b1;
+      end else if (req_ready) begin
+        request_valid <= 1'b0;
+      end
+      if (request_fire) begin
+        issued_reads <= issued_reads + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (frame_grant) begin
+      request_address <= head_address;
+      request_length  <= head_length;
+      request_tag     <= issued_reads[TAG_BITS-1:0];
+    end else if (fetch_grant) begin
+      request_address <= {fetch_offer_address, 4'b0};
+      request_length  <= {4'b0, fetch_offer_count, 4'b0};
+      request_tag     <= issued_reads[TAG_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (frame_grant) begin
+      entry_frame[issued_reads[TAG_BITS-1:0]]  <= 1'b1;
+      entry_detail[issued_reads[TAG_BITS-1:0]] <= {head_last_beat, head_last_bytes};
+    end else if (fetch_grant) begin
+      entry_frame[issued_reads[TAG_BITS-1:0]]  <= 1'b0;
+      entry_detail[issued_reads[TAG_BITS-1:0]] <= {5'b0, 4'(fetch_offer_queue), 3'(fetch_offer_count - 4'd1)};
+    end
+  end
+
+  assign req_valid = request_valid;
+  assign req_addr  = request_address;
+  assign req_len   = request_length;
+  assign req_tag   = request_tag;
+
+  // ==========================================================================
+  // Completion steering
+  // ==========================================================================
+
+  steer_state_t          steer_state;
+  logic [TAG_BITS-1:0]   oldest_tag;
+  logic                  oldest_frame;
+  logic [11:0]           oldest_detail;
+  logic                  cpl_match;
+  logic                  cpl_reject;
+  logic                  frame_beat;
+  logic                  descriptor_beat;
+  logic                  descriptor_hold;
+
+  logic [5:0]            frame_beat_index;
+  logic [5:0]            frame_last_beat;
+  logic [5:0]            frame_last_bytes;
+  logic [5:0]            beat_last_beat;
+  logic [5:0]            beat_last_bytes;
+  logic                  beat_is_last;
+
+  logic [3:0]            fill_queue_held;
+  logic [2:0]            fill_last_held;
+  logic [2:0]            fill_index;
+  logic [2:0]            beat_fill_last;
+  logic                  fill_upper;
+  logic                  fill_final;
+
+  logic                  read_complete;
+  logic                  cpl_error_event;
+
+  assign oldest_tag    = completed_reads[TAG_BITS-1:0];
+  assign oldest_frame  = entry_frame[oldest_tag];
+  assign oldest_detail = entry_detail[oldest_tag];
+
+  // Only the first beat of the oldest read's completion opens a completion
+  assign cpl_match  = cpl_first && (outstanding_reads != '0) && (cpl_tag == oldest_tag);
+  assign cpl_reject = (steer_state == STEER_IDLE) && cpl_valid && !cpl_match;
+
+  assign frame_beat      = cpl_valid && ((steer_state == STEER_FRAME)
+                                      || ((steer_state == STEER_IDLE) && cpl_match && oldest_frame));
+  assign descriptor_beat = cpl_valid && ((steer_state == STEER_DESCRIPTOR)
+                                      || ((steer_state == STEER_IDLE) && cpl_match && !oldest_frame));
+
+  // Frame beats
+  assign beat_last_beat  = (steer_state == STEER_IDLE) ? oldest_detail[11:6] : frame_last_beat;
+  assign beat_last_bytes = (steer_state == STEER_IDLE) ? oldest_detail[5:0] : frame_last_bytes;
+  assign beat_is_last    = frame_beat_index == beat_last_beat;
+
+  // Descriptor beats carry two descriptors, written one a cycle
+  assign fill_queue     = (steer_state == STEER_IDLE) ? oldest_detail[6:3] : fill_queue_held;
+  assign beat_fill_last = (steer_state == STEER_IDLE) ? oldest_detail[2:0] : fill_last_held;
+  assign fill_valid     = descriptor_beat;
+  assign fill_data      = fill_upper ? cpl_data[207:128] : cpl_data[79:0];
+  assign fill_final     = fill_index == beat_fill_last;
+
+  // A descriptor beat stays until its last descriptor is written
+  assign descriptor_hold = descriptor_beat && !fill_upper && !fill_final;
+  assign cpl_ready       = running && !descriptor_hold;
+
+  assign read_complete = (frame_beat && beat_is_last) || (fill_accept && fill_final);
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      steer_state      <= STEER_IDLE;
+      frame_beat_index <= '0;
+      fill_index       <= '0;
+      fill_upper       <= 1'b0;
+      completed_reads  <= '0;
+    end else begin
+      if (read_complete) begin
+        completed_reads <= completed_reads + 1'b1;
+      end
+
+      case (steer_state)
+        STEER_IDLE: begin
+          if (cpl_reject && !cpl_last) begin
+            steer_state <= STEER_DROP;
+          end else if (frame_beat && !beat_is_last) begin
+            steer_state <= STEER_FRAME;
+          end else if (descriptor_beat && !(fill_accept && fill_final)) begin
+            steer_state <= STEER_DESCRIPTOR;
+          end
+        end
+        STEER_FRAME: begin
+          if (frame_beat && beat_is_last) begin
+            steer_state <= STEER_IDLE;
+          end
+        end
+        STEER_DESCRIPTOR: begin
+          if (fill_accept && fill_final) begin
+            steer_state <= STEER_IDLE;
+          end
+        end
+        default: begin
+          if (cpl_valid && cpl_last) begin
+            steer_state <= STEER_IDLE;
+          end
+        end
+      endcase
+
+      if (frame_beat) begin
+        frame_beat_index <= beat_is_last ? 6'd0 : frame_beat_index + 1'b1;
+      end
+
+      if (fill_accept) begin
+        fill_index <= fill_final ? 3'd0 : fill_index + 1'b1;
+        fill_upper <= !fill_final && !fill_upper;
+      end
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if ((steer_state == STEER_IDLE) && cpl_match) begin
+      frame_last_beat  <= oldest_detail[11:6];
+      frame_last_bytes <= oldest_detail[5:0];
+      fill_queue_held  <= oldest_detail[6:3];
+      fill_last_held   <= oldest_detail[2:0];
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      cpl_error_event <= 1'b0;
+    end else begin
+      cpl_error_event <= running && cpl_reject;
+    end
+  end
+
+  assign event_cpl_error = cpl_error_event;
+
+  // Frame beats to the transmit FIFO
+  logic [255:0] write_data;
+  logic         write_first;
+  logic         write_last;
+  logic [5:0]   write_bytes;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= running && frame_beat;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (frame_beat) begin
+      write_data  <= cpl_data;
+      write_first <= frame_beat_index == 6'd0;
+      write_last  <= beat_is_last;
+      write_bytes <= beat_is_last ? beat_last_bytes : 6'd32;
+    end
+  end
+
+  assign tx_write_valid = write_valid;
+  assign tx_write_data  = write_data;
+  assign tx_write_first = write_first;
+  assign tx_write_last  = write_last;
+  assign tx_write_bytes = write_bytes;
+
+  // ==========================================================================
+  // Done reports
+  // ==========================================================================
+
+  // Every selected descriptor holds a place in selection order; a frame's
+  // place waits for the FIFO's verdict, which comes back in frame order.
+
+  logic [DONE_DEPTH-1:0][3:0] order_queue;
+  logic [DONE_DEPTH-1:0]      order_skip;
+  logic [DONE_BITS-1:0]       order_write_pointer;
+  logic [DONE_BITS-1:0]       order_read_pointer;
+  logic [DONE_BITS:0]         order_count;
+
+  logic [DONE_DEPTH-1:0]      verdict_committed;
+  logic [DONE_BITS-1:0]       verdict_write_pointer;
+  logic [DONE_BITS-1:0]       verdict_read_pointer;
+  logic [DONE_BITS:0]         verdict_count;
+
+  logic                       report_ready;
+  logic                       report_fire;
+  logic [3:0]                 report_queue;
+  logic [QUEUE_BITS-1:0]      report_slot;
+  logic                       report_skip;
+
+  logic                       done_valid_q;
+  logic [3:0]                 done_queue_q;
+  logic [15:0]                done_index_q;
+  logic [1:0]                 done_status_q;
+
+  logic                       done_event;
+  logic [3:0]                 done_event_queue;
+  logic [1:0]                 done_event_status;
+
+  always_ff @(posedge host_clk) begin
+    if (descriptor_valid) begin
+      order_queue[order_write_pointer] <= descriptor_queue;
+      order_skip[order_write_pointer]  <= descriptor_bad;
+    end
+    if (tx_write_done) begin
+      verdict_committed[verdict_write_pointer] <= tx_write_committed;
+    end
+  end
+
+  assign report_queue = order_queue[order_read_pointer];
+  assign report_slot  = report_queue[QUEUE_BITS-1:0];
+  assign report_skip  = order_skip[order_read_pointer];
+  assign report_ready = (order_count != '0) && (report_skip || (verdict_count != '0));
+  assign report_fire  = running && report_ready && (!done_valid_q || done_ready);
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      order_write_pointer   <= '0;
+      order_read_pointer    <= '0;
+      order_count           <= '0;
+      verdict_write_pointer <= '0;
+      verdict_read_pointer  <= '0;
+      verdict_count         <= '0;
+    end else begin
+      if (descriptor_valid) begin
+        order_write_pointer <= order_write_pointer + 1'b1;
+      end
+      if (report_fire) begin
+        order_read_pointer <= order_read_pointer + 1'b1;
+      end
+      order_count <= order_count + (DONE_BITS + 1)'(descriptor_valid) - (DONE_BITS + 1)'(report_fire);
+
+      if (tx_write_done) begin
+        verdict_write_pointer <= verdict_write_pointer + 1'b1;
+      end
+      if (report_fire && !report_skip) begin
+        verdict_read_pointer <= verdict_read_pointer + 1'b1;
+      end
+      verdict_count <= verdict_count + (DONE_BITS + 1)'(tx_write_done)
+                     - (DONE_BITS + 1)'(report_fire && !report_skip);
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      done_reserved <= '0;
+    end else begin
+      done_reserved <= done_reserved + (DONE_BITS + 1)'(select_fire) - (DONE_BITS + 1)'(report_fire);
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      done_valid_q <= 1'b0;
+    end else if (report_fire) begin
+      done_valid_q <= 1'b1;
+    end else if (done_ready) begin
+      done_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (report_fire) begin
+      done_queue_q  <= report_queue;
+      done_index_q  <= consumer[report_slot] + 16'd1;
+      done_status_q <= report_skip ? STATUS_LENGTH
+                     : (verdict_committed[verdict_read_pointer] ? STATUS_SENT : STATUS_ABORTED);
+    end
+  end
+
+  assign done_valid  = done_valid_q;
+  assign done_queue  = done_queue_q;
+  assign done_index  = done_index_q;
+  assign done_status = done_status_q;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      done_event <= 1'b0;
+    end else begin
+      done_event <= done_valid_q && done_ready;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    done_event_queue  <= done_queue_q;
+    done_event_status <= done_status_q;
+  end
+
+  assign event_done        = done_event;
+  assign event_done_queue  = done_event_queue;
+  assign event_done_status = done_event_status;
+
+  // ==========================================================================
+  // Queue index and count updates
+  // ==========================================================================
+
+  logic [TX_QUEUES-1:0] queue_fetched;
+  logic [TX_QUEUES-1:0] queue_filled;
+  logic [TX_QUEUES-1:0] queue_selected;
+  logic [TX_QUEUES-1:0] queue_reported;
+  logic [TX_QUEUES-1:0] queue_cleared;
+  logic [TX_QUEUES-1:0] queue_doorbell;
+  logic [TX_QUEUES-1:0] queue_charged;
+  logic [TX_QUEUES-1:0] queue_arrived;
+  logic [TX_QUEUES-1:0] queue_forgiven;
+  logic [TX_QUEUES-1:0] queue_left_empty;
+
+  always_comb begin
+    for (int q = 0; q < TX_QUEUES; q++) begin
+      queue_fetched[q]    = fetch_grant && (32'(fetch_offer_queue) == q);
+      queue_filled[q]     = fill_accept && (32'(fill_queue) == q);
+      queue_selected[q]   = select_fire && (32'(turn_queue) == q);
+      queue_reported[q]   = report_fire && (32'(report_queue) == q);
+      queue_cleared[q]    = clear_valid && (32'(clear_queue) == q);
+      queue_doorbell[q]   = doorbell_accept && (32'(doorbell_queue) == q);
+      queue_charged[q]    = descriptor_frame && (32'(descriptor_queue) == q);
+      queue_arrived[q]    = select_move && (32'(next_queue) == q);
+      queue_forgiven[q]   = select_alone && (32'(turn_queue) == q);
+      queue_left_empty[q] = select_move && !turn_eligible && (32'(turn_queue) == q);
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      producer     <= '0;
+      consumer     <= '0;
+      fetch_index  <= '0;
+      cached_count <= '0;
+      busy_count   <= '0;
+    end else begin
+      for (int q = 0; q < TX_QUEUES; q++) begin
+        if (queue_cleared[q]) begin
+          producer[q]     <= '0;
+          consumer[q]     <= '0;
+          fetch_index[q]  <= '0;
+          cached_count[q] <= '0;
+        end else begin
+          if (queue_doorbell[q]) begin
+            producer[q] <= doorbell_index;
+          end
+          if (queue_reported[q]) begin
+            consumer[q] <= consumer[q] + 16'd1;
+          end
+          if (queue_fetched[q]) begin
+            fetch_index[q] <= fetch_index[q] + 16'(fetch_offer_count);
+          end
+          cached_count[q] <= cached_count[q] + SLOT_BITS'(queue_filled[q]) - SLOT_BITS'(queue_selected[q]);
+        end
+        busy_count[q] <= busy_count[q] + 6'(queue_selected[q]) - 6'(queue_reported[q]);
+      end
+    end
+  end
+
+  // Deficits
+  logic [TX_QUEUES-1:0][17:0] deficit_base;
+  logic [TX_QUEUES-1:0][17:0] deficit_gain;
+  logic [TX_QUEUES-1:0][17:0] deficit_charge;
+
+  always_comb begin
+    for (int q = 0; q < TX_QUEUES; q++) begin
+      if (queue_forgiven[q]) begin
+        deficit_base[q] = {2'b0, queue_weight[q]};
+      end else if (queue_left_empty[q] && !deficit[q][17]) begin
+        deficit_base[q] = 18'd0;
+      end else begin
+        deficit_base[q] = deficit[q];
+      end
+      deficit_gain[q]   = queue_arrived[q] ? {2'b0, queue_weight[q]} : 18'd0;
+      deficit_charge[q] = queue_charged[q] ? {2'b0, descriptor_length} : 18'd0;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      deficit <= '0;
+    end else begin
+      for (int q = 0; q < TX_QUEUES; q++) begin
+        if (queue_cleared[q]) begin
+          deficit[q] <= '0;
+        end else begin
+          deficit[q] <= deficit_base[q] + deficit_gain[q] - deficit_charge[q];
+        end
+      end
+    end
+  end
+
+  assign queue_producer = producer;
+  assign queue_consumer = consumer;
 
 endmodule
