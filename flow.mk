@@ -1,0 +1,139 @@
+# ============================================================================
+# flow.mk  Floorplan, pins, grid, scan and placement stages
+# ============================================================================
+
+include tools/pnr.mk
+
+PNR_DIR     := $(BUILD)/pnr
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
+IMAGE_RUN   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+.PHONY: floorplan-host place-host placed-host abstract-host image-host check-floorplan-host
+.PHONY: floorplan-top place-top placed-top image-top check-floorplan-top pnr
+
+# ----------------------------------------------------------------------------
+# Stage template
+# ----------------------------------------------------------------------------
+
+# Stages in order; each reads the database of the one before it
+STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_global 8_stitch 9_placed
+
+script_of = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+stage_tcl_1_floorplan := floorplan
+stage_tcl_2_macros    := macros
+stage_tcl_3_pins      := pins
+stage_tcl_4_taps      := taps
+stage_tcl_5_pdn       := pdn
+stage_tcl_6_scan      := scan_swap
+stage_tcl_7_global    := global_place
+stage_tcl_8_stitch    := scan_stitch
+stage_tcl_9_placed    := place
+
+# level_rules DESIGN, LEVEL, NETLIST, SDC, EXTRA_INPUTS
+define level_rules
+$(1)_RESULTS := $(PNR_DIR)/$(1)
+$(1)_ENV     := FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(2) FLOW_RESULTS=$(PNR_DIR)/$(1) \
+                FLOW_NETLIST=$(3) FLOW_SDC=$(4)
+$(1)_INPUTS  := $(FLOW_COMMON) flow/$(2)/settings.tcl pins/$(1).pins $(3) $(4) $(5)
+
+$(PNR_DIR)/$(1)/1_floorplan.sha256: $(3) $(4) $(5) FORCE
+	$$(call stamp,$$($(1)_INPUTS) $$(call script_of,$(2),floorplan),$(1) floorplan)
+
+$(PNR_DIR)/$(1)/%.odb: $(PNR_DIR)/$(1)/%.sha256
+	$$($(1)_ENV) $(PNR_RUN) $$(call script_of,$(2),$$(stage_tcl_$$*)) > $(PNR_DIR)/$(1)/$$*.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(1)/$$*.log; exit 1; }
+	@grep -h '^check:\|^pins:\|^scan: [0-9e]\|^floorplan:' $(PNR_DIR)/$(1)/$$*.log || true
+endef
+
+# stage_stamp DESIGN, LEVEL, STAGE, PREVIOUS
+define stage_stamp
+$(PNR_DIR)/$(1)/$(3).sha256: $(PNR_DIR)/$(1)/$(4).odb FORCE
+	$$(call stamp,$$($(1)_INPUTS) $$(call script_of,$(2),$$(stage_tcl_$(3))) $(PNR_DIR)/$(1)/$(4).odb,$(1) $(3))
+endef
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+HOST_NETLIST ?= $(BUILD)/synth/mhfe_host/synth.v
+HOST_SDC     ?= constraints/mhfe_host.func.sdc
+HOST_R       := $(PNR_DIR)/mhfe_host
+
+$(eval $(call level_rules,mhfe_host,host,$(HOST_NETLIST),$(HOST_SDC),))
+$(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
+  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch, \
+  $(eval $(call stage_stamp,mhfe_host,host,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+floorplan-host: $(HOST_R)/5_pdn.odb
+place-host:     $(HOST_R)/7_global.odb
+placed-host:    $(HOST_R)/placed_summary_SS.txt
+
+$(HOST_R)/placed_summary_SS.txt: $(HOST_R)/9_placed.odb flow/report.tcl
+	$(mhfe_host_ENV) FLOW_CORNER=SS $(PNR_RUN) flow/report.tcl > $(HOST_R)/report_SS.log 2>&1 \
+	  || { tail -20 $(HOST_R)/report_SS.log; exit 1; }
+	cat $@
+
+# Abstract: one session a corner, from the placed database
+HOST_ABSTRACT := $(HOST_R)/abstract
+ABSTRACT_CORNERS := SS TT FF
+abstract-host: $(ABSTRACT_CORNERS:%=$(HOST_ABSTRACT)/mhfe_host_%.lib)
+
+$(HOST_ABSTRACT)/mhfe_host_%.lib: $(HOST_R)/9_placed.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(mhfe_host_ENV) FLOW_CORNER=$* $(PNR_RUN) flow/abstract.tcl > $(HOST_ABSTRACT)/abstract_$*.log 2>&1 \
+	  || { tail -20 $(HOST_ABSTRACT)/abstract_$*.log; exit 1; }
+
+$(HOST_ABSTRACT)/mhfe_host.lef: $(HOST_ABSTRACT)/mhfe_host_SS.lib
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_NETLIST ?= $(BUILD)/synth/mhfe_top/synth.v
+TOP_SDC     ?= constraints/mhfe_top.func.sdc
+TOP_R       := $(PNR_DIR)/mhfe_top
+
+$(eval $(call level_rules,mhfe_top,top,$(TOP_NETLIST),$(TOP_SDC),$(HOST_ABSTRACT)/mhfe_host.lef $(HOST_ABSTRACT)/mhfe_host_SS.lib))
+$(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
+  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch, \
+  $(eval $(call stage_stamp,mhfe_top,top,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+floorplan-top: $(TOP_R)/5_pdn.odb
+place-top:     $(TOP_R)/7_global.odb
+placed-top:    $(TOP_R)/placed_summary_SS.txt
+
+$(TOP_R)/placed_summary_SS.txt: $(TOP_R)/9_placed.odb flow/report.tcl
+	$(mhfe_top_ENV) FLOW_CORNER=SS $(PNR_RUN) flow/report.tcl > $(TOP_R)/report_SS.log 2>&1 \
+	  || { tail -20 $(TOP_R)/report_SS.log; exit 1; }
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Pictures and floorplan checks
+# ----------------------------------------------------------------------------
+
+# image_rule DESIGN, LEVEL
+define image_rule
+doc/images/$(1)_placed.png: $(PNR_DIR)/$(1)/9_placed.odb flow/image.tcl
+	@mkdir -p $$(@D)
+	FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(2) FLOW_DEF=$(PNR_DIR)/$(1)/9_placed.def FLOW_IMAGE=$$@ \
+	  $(IMAGE_RUN) flow/image.tcl > $(PNR_DIR)/$(1)/image.log 2>&1 || { tail -20 $(PNR_DIR)/$(1)/image.log; exit 1; }
+	test -s $$@
+endef
+$(eval $(call image_rule,mhfe_host,host))
+$(eval $(call image_rule,mhfe_top,top))
+image-host: doc/images/mhfe_host_placed.png
+image-top:  doc/images/mhfe_top_placed.png
+
+# The CI flow checks the database of its last stage
+HOST_CHECKED ?= $(HOST_R)/7_global.def
+check-floorplan-host: $(HOST_CHECKED)
+	python3 tests/check_floorplan.py --level host --def $(HOST_CHECKED)
+check-floorplan-top: $(TOP_R)/9_placed.odb
+	python3 tests/check_floorplan.py --level top --def $(TOP_R)/9_placed.def
+
+$(HOST_R)/7_global.def: $(HOST_R)/7_global.odb
+
+pnr: placed-host abstract-host placed-top image-host image-top
+
+# Sign-off's early run takes the placed partition
+EARLY_mhfe_host := $(HOST_R)/7_global.def

@@ -1,0 +1,79 @@
+# ============================================================================
+# macros.tcl  Places the partition's memories by master name
+# ============================================================================
+
+set ::env(FLOW_FROM) 1_floorplan
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc size_of {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# Descriptor cache
+# Against the west edge, flipped so that its pins face the DMA engine
+set desc [macros_of $desc_master]
+if {[llength $desc] != 1} {
+    error "macros: [llength $desc] instances of $desc_master, one expected"
+}
+lassign [size_of $desc] desc_width desc_height
+set desc_y [snap [expr {($core_y0 + $core_y1 - $desc_height) / 2}] $row_height]
+place_macro -macro_name [$desc getName] -location [list $core_x0 $desc_y] -orientation MY
+
+# Two-clock memories
+# One row across the middle: transmit store to the west, near the DMA
+# engine, receive store to the east. In each pair the west macro is
+# flipped, so the two pin edges face each other across pair_channel.
+# Host-side logic lies south of the row and core-side logic north of it.
+set tx [macros_of $tx_master]
+set rx [macros_of $rx_master]
+if {[llength $tx] != 4 || [llength $rx] != 4} {
+    error "macros: [llength $tx] x $tx_master and [llength $rx] x $rx_master, four of each expected"
+}
+lassign [size_of [lindex $tx 0]] sram_width
+set pair_width [expr {2 * $sram_width + $pair_channel}]
+set row_x0     [expr {$core_x0 + $desc_width + $desc_channel}]
+set pair_step  [expr {($core_x1 - $row_x0 - $pair_width) / 3.0}]
+if {$pair_step < $pair_width} {
+    error "macros: four pairs of [format %.2f $pair_width] um do not fit east of the descriptor cache"
+}
+set pairs [list [lrange $tx 0 1] [lrange $tx 2 3] [lrange $rx 0 1] [lrange $rx 2 3]]
+set index 0
+foreach pair $pairs {
+    lassign $pair west east
+    set x [snap [expr {$row_x0 + $index * $pair_step}] $site_width]
+    place_macro -macro_name [$west getName] -location [list $x $sram_row_bottom] -orientation MY
+    set x [snap [expr {$x + $sram_width + $pair_channel}] $site_width]
+    place_macro -macro_name [$east getName] -location [list $x $sram_row_bottom] -orientation R0
+    incr index
+}
+
+foreach inst [concat $desc $tx $rx] {
+    $inst setPlacementStatus FIRM
+}
+check_macros
+
+write_db $results/2_macros.odb

@@ -1,0 +1,41 @@
+# ============================================================================
+# pdn.tcl  Power grid of the partition
+# ============================================================================
+
+set ::env(FLOW_FROM) 4_taps
+source flow/load.tcl
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell grid
+# M1 and M2 rails on every row, M5 and M6 straps in pairs. The M6 straps
+# are the partition's supply pins, where the top's M7 straps land.
+define_pdn_grid -name cells -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid cells -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid cells -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid cells -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid cells -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+add_pdn_connect -grid cells -layers {M1 M2}
+add_pdn_connect -grid cells -layers {M2 M5}
+add_pdn_connect -grid cells -layers {M5 M6}
+
+# Memory grid
+# The macros' supply pins are M4 bars across their full width, so M5
+# straps cross every macro and drop onto each bar. The grid's halo is half
+# the rows' halo, so the cell straps still reach the first row beside it.
+set grid_halo [expr {$macro_halo / 2}]
+define_pdn_grid -name memories -macro -cells [list $desc_master $tx_master $rx_master] \
+    -voltage_domains CORE -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.600
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+check_supplies
+
+write_db  $results/5_pdn.odb
+write_def $results/5_pdn.def

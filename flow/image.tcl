@@ -1,0 +1,26 @@
+# ============================================================================
+# image.tcl  Layout picture of a saved stage
+# ============================================================================
+
+source flow/settings.tcl
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+
+# Supply wires hide the cells, so they are taken out of this session's
+# copy unless FLOW_IMAGE_SUPPLY asks for them
+if {![info exists ::env(FLOW_IMAGE_SUPPLY)]} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            foreach wire [$net getSWires] {
+                odb::dbSWire_destroy $wire
+            }
+        }
+    }
+}
+
+save_image -width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}] $::env(FLOW_IMAGE)

@@ -1,0 +1,58 @@
+# ============================================================================
+# report.tcl  Placed timing, area and utilization at the session's corner
+# ============================================================================
+
+set ::env(FLOW_FROM) 9_placed
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set report $results/placed_timing_$corner.rpt
+estimate_parasitics -placement
+
+# Area
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
+# Slack by clock
+set lines {}
+lappend lines [format "design      %s" $design]
+lappend lines [format "corner      %s" $corner]
+lappend lines [format "cells       %d" $cells]
+lappend lines [format "cell area   %.1f um2" $cell_area]
+lappend lines [format "macro area  %.1f um2" $macro_area]
+lappend lines [format "utilization %.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set tns 0.0
+    foreach path $paths {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
+    set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+    lappend lines [format "%-11s WNS %s ps  TNS %.1f ps  failing %d" $clock $wns $tns [llength $paths]]
+}
+set handle [open $results/placed_summary_$corner.txt w]
+puts $handle [join $lines "\n"]
+close $handle
+puts [join $lines "\n"]
+
+# Worst paths of each clock
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

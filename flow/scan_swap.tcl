@@ -1,0 +1,75 @@
+# ============================================================================
+# scan_swap.tcl  Replaces plain flip-flops by scan flip-flops
+# ============================================================================
+
+set ::env(FLOW_FROM) 5_pdn
+source flow/load.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Scan enable net
+set enable_port [$block findBTerm scan_en]
+if {$enable_port eq "NULL"} {
+    error "scan: $design has no scan_en port"
+}
+set enable_net [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block scan_en]
+    $enable_port connect $enable_net
+}
+
+proc excluded {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Swap
+# DFFHQN and SDFH have the same D, CLK and QN, and the same polarity from D
+# to QN. The scan flop adds SE and SI; SI stays open until the chains are
+# stitched after the first placement. Flops with an asynchronous clear have
+# no scan twin and stay as they are, as do the excluded first stages.
+set swapped 0
+set kept    {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([1-3])_ASAP7_75t_(R|L|SL)$} $master -> edge drive flavour]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[excluded $name $scan_exclude]} {
+        lappend kept $name
+        continue
+    }
+    set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
+    if {$scan_master eq "NULL"} {
+        error "scan: no scan twin of $master"
+    }
+    set box [$inst getBBox]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set nets [[$iterm getMTerm] getName] $net
+        }
+    }
+    $inst rename ${name}_plain
+    set scan [odb::dbInst_create $block $scan_master $name]
+    odb::dbInst_destroy $inst
+    dict for {pin net} $nets {
+        [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $enable_net
+    incr swapped
+}
+global_connect
+puts "scan: $swapped flip-flops swapped, [llength $kept] kept out of the chains"
+foreach name $kept {
+    puts "scan: kept $name"
+}
+
+write_db $results/6_scan.odb
