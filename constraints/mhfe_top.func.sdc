@@ -117,13 +117,12 @@ set_output_delay {*}$mgmt_outside -min 0    $cfg_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# The scan input is dead behind scan_en here; its delay keeps it constrained
+# The chains carry nothing in this mode, so the scan ports take the host
+# ports' budget only to stay constrained once the chains are stitched
 set_input_delay  {*}$core_outside -max 400 [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
-
-# Once stitched, the scan outputs carry a chain's last register, which has no
-# meaning in this mode; the shift mode times them against the test clock
-set_false_path -to [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Crossings

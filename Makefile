@@ -1,0 +1,171 @@
+# ============================================================================
+# Makefile  Synthesis, lint, testbench and sign-off entry points
+# ============================================================================
+
+BUILD     := build
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+THREADS   := 4
+
+.PHONY: all synth synth-host synth-top lint bench check-design early signoff FORCE
+all: synth
+
+include tools/tools.mk
+
+# The layout flow's stages, which may set EARLY_<level> and SIGNOFF_INPUTS
+-include flow.mk
+
+# ----------------------------------------------------------------------------
+# Design description
+# ----------------------------------------------------------------------------
+
+# json_get FILE, PYTHON_EXPRESSION_OF_d: a field of a design description
+json_get = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(2))' $(1) 2>/dev/null)
+
+TOP_JSON  := design.json
+HOST_JSON := designs/mhfe_host.json
+
+FILES_mhfe_top  := $(call json_get,$(TOP_JSON)," ".join(d["files"]))
+FILES_mhfe_host := $(call json_get,$(HOST_JSON)," ".join(d["files"]))
+
+SDC_mhfe_top    := constraints/mhfe_top.func.sdc
+SDC_mhfe_host   := constraints/mhfe_host.func.sdc
+
+RESETS_mhfe_top  := rst_core_n rst_host0_n rst_host1_n rst_host2_n rst_host3_n rst_mgmt_n
+RESETS_mhfe_host := rst_core_n rst_host_n
+
+# The partition is hardened on its own, so the top keeps it as an instance
+BOXES_mhfe_top  := mhfe_host
+BOXES_mhfe_host :=
+
+# ----------------------------------------------------------------------------
+# Models for simulation
+# ----------------------------------------------------------------------------
+
+# The kit's single-port models OR each write into the old word. Run-time
+# copies outside the repository store the written word instead.
+KIT_RAMS       := fakeram_256x128 fakeram_256x64 fakeram7_256x256
+KIT_MODELS     := $(KIT_RAMS:%=$(BUILD)/infra/kit/%.v)
+REGFILE_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
+
+# Only the clock gate is taken from the kit's cell models
+CELL_MODELS    := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(BUILD)/infra/kit/%.v: $(PLATFORM)/verilog/%.v
+	@mkdir -p $(@D)
+	sed -e 's/<= *(wd_in) *| *(mem\[addr_in\]) *;/<= wd_in;/' $< > $@
+	grep -q '<= wd_in;' $@
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the tools or the content of its inputs
+# change, so a stage reruns only then, whatever the files' times say.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(TOOL_VERSIONS)' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR := $(BUILD)/synth
+
+synth: synth-host synth-top
+synth-host: $(SYNTH_DIR)/mhfe_host/synth.v $(SYNTH_DIR)/mhfe_host/units.txt
+synth-top:  $(SYNTH_DIR)/mhfe_top/synth.v  $(SYNTH_DIR)/mhfe_top/units.txt
+
+# Stamps and lists are kept, or make would take them as intermediate files
+.PRECIOUS: $(SYNTH_DIR)/%/inputs.sha256 $(SYNTH_DIR)/%/files.f
+
+$(SYNTH_DIR)/%/inputs.sha256: FORCE
+	@test -n "$(FILES_$*)" || { echo "no RTL files for $* in its design description"; exit 1; }
+	$(call stamp,$(FILES_$*) $(SDC_$*) tools/synth.tcl,$* $(BOXES_$*) $(RESETS_$*) $(FILES_$*))
+
+$(SYNTH_DIR)/%/files.f: $(SYNTH_DIR)/%/inputs.sha256
+	printf '%s\n' $(FILES_$*) > $@
+
+$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/files.f
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_FILES=$(@D)/files.f SYNTH_SDC=$(SDC_$*) \
+	SYNTH_RESETS="$(RESETS_$*)" SYNTH_BOXES="$(BOXES_$*)" \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(@D)/synth.log || true
+
+$(SYNTH_DIR)/%/units.txt: $(SYNTH_DIR)/%/synth.v scripts/unit_cells.py
+	python3 scripts/unit_cells.py --top $* $< > $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+LINT_DIR := $(BUILD)/infra/lint
+
+lint: $(LINT_CELLS) $(KIT_MODELS)
+	@mkdir -p $(LINT_DIR)
+	printf '%s\n' '`verilator_config' 'lint_off -file "$(PLATFORM)/*"' 'lint_off -file "$(abspath $(BUILD))/*"' > $(LINT_DIR)/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN $(LINT_DIR)/kit.vlt --top-module mhfe_host \
+	  $(FILES_mhfe_host) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN $(LINT_DIR)/kit.vlt --top-module mhfe_top \
+	  $(FILES_mhfe_top) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS)
+	$(call lint_synthesis,mhfe_host,$(FILES_mhfe_host))
+	$(call lint_synthesis,mhfe_top,$(FILES_mhfe_top))
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+BENCH_DIR   := $(BUILD)/infra/bench
+BENCH_TOP   := $(call json_get,$(TOP_JSON),d["bench"]["top"])
+BENCH_FILES := $(call json_get,$(TOP_JSON)," ".join(d["bench"]["files"]))
+BENCH_CLOCK := $(call json_get,$(TOP_JSON),d["clocks"][0]["period_ns"])
+BENCH_SIM   := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(FILES_mhfe_top) $(BENCH_FILES) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS),$(BENCH_TOP))
+
+$(BENCH_SIM): $(BENCH_DIR)/inputs.sha256 $(KIT_MODELS)
+	test -n "$(BENCH_TOP)"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j $(THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  $(FILES_mhfe_top) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+# Each run passes when its last line is BENCH PASS and no line reports a failure
+bench: $(BENCH_SIM)
+	python3 -c 'import json; [print(run) for run in json.load(open("$(TOP_JSON)"))["bench"]["plusargs"]]' > $(BENCH_DIR)/runs.txt
+	@failed=0; while read -r run; do \
+	  log=$(BENCH_DIR)/$$(echo "$$run" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  timeout 120 $(BENCH_SIM) $$run +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	done < $(BENCH_DIR)/runs.txt; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Lock and design description of both levels
+check-design:
+	signoff run signoff/mhfe_host.toml --only lock,design
+	signoff run signoff/mhfe_top.toml --only lock,design
+
+# Constraints of both levels against the synthesized netlists; the layout
+# flow gives a placed database in their place once it has one
+EARLY_mhfe_host ?= $(SYNTH_DIR)/mhfe_host/synth.v
+EARLY_mhfe_top  ?= $(SYNTH_DIR)/mhfe_top/synth.v
+
+early: $(EARLY_mhfe_host) $(EARLY_mhfe_top)
+	signoff run signoff/mhfe_host.toml --early $(EARLY_mhfe_host)
+	signoff run signoff/mhfe_top.toml --early $(EARLY_mhfe_top)
+
+# The layout flow adds its final databases to SIGNOFF_INPUTS
+SIGNOFF_INPUTS ?=
+
+signoff: $(SIGNOFF_INPUTS)
+	signoff run signoff/mhfe_host.toml
+	signoff run signoff/mhfe_top.toml
+
+FORCE:

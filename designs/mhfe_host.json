@@ -1,0 +1,71 @@
+{
+  "top": "mhfe_host",
+  "files": [
+    "rtl/mhfe_pkg.sv",
+    "rtl/lib/sync_bit.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/gray_pointer_sync.sv",
+    "rtl/lib/flush_control.sv",
+    "rtl/lib/flush_acknowledge.sv",
+    "rtl/lib/stream_reg_in.sv",
+    "rtl/lib/stream_slice_out.sv",
+    "rtl/lib/sram_256x128.sv",
+    "rtl/lib/sram_2clk_128x64.sv",
+    "rtl/lib/sram_2clk_64x64.sv",
+    "rtl/host/desc_cache.sv",
+    "rtl/host/dma_engine.sv",
+    "rtl/host/host_regs.sv",
+    "rtl/host/tx_frame_fifo.sv",
+    "rtl/host/rx_fifo.sv",
+    "rtl/host/mhfe_host.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_host_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/mhfe_host.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_line_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
