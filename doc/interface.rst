@@ -823,7 +823,10 @@ falls, because the synchronizer asserts at once, and a transfer completed at
 that edge is discarded. From then on every inbound ready output and every
 outbound valid output of the domain is 0 until the synchronized reset ends.
 The synchronized reset ends 2 edges after the pin rises, and the ready
-outputs rise within 8 cycles after that. An access that the host offers in
+outputs rise within 8 cycles after that. The one exception is
+``cfg_req_ready`` after ``rst_mgmt_n``, which rises only once the core domain
+has finished an access that the reset aborted, at most 20 ``mgmt_clk`` cycles
+after the pin rises. An access that the host offers in
 the first cycle after the pin rises is taken as soon as ready is 1.
 
 Resets may be asserted together and released in any order. The block comes up

@@ -1,0 +1,740 @@
+.. ============================================================================
+.. plan.rst  Design specification with floorplan and clocking
+.. ============================================================================
+
+##################################
+Opaline-MHFE design specification
+##################################
+
+Opaline-MHFE is the Ethernet front end of one 200GbE port of a shared NIC.
+Four servers share the port, each behind its own PCIe Gen5 x8 controller, and
+the chip carries two of these blocks, one for each port. The block is built in
+ASAP7 as the top level ``mhfe_top`` with four copies of the hardened partition
+``mhfe_host``, 46 SRAM macros and about 106,000 placed cells. The core clock
+runs at 1.125 GHz, the four host clocks at 1.0 GHz and the management clock
+at 250 MHz.
+
+One 256-bit beat per core cycle in each direction gives 288 Gb/s, which holds
+the 200GbE line rate with 64-byte frames. The ports, registers and every rule
+seen at them are given in the interface specification. This document gives
+the architecture, the budgets derived from it and the physical plan.
+
+
+1 Units
+=======
+
+The design has two levels. Each unit below is one module or a small group of
+modules, and every memory, clock gate and synchronizer is reached only through
+a wrapper. The units and their jobs are listed in the following table.
+
+===========  ====================  ==============  ==========================================
+Level        Unit                  Clock           Job
+===========  ====================  ==============  ==========================================
+mhfe_host    ``dma_engine``        host_clk        Queue table, doorbells, deficit weighted
+                                                   round robin, descriptor and frame reads,
+                                                   completion steering, done reports
+mhfe_host    ``desc_cache``        host_clk        Descriptor prefetch into one 256x128
+                                                   SRAM, 256/TX_QUEUES entries a queue
+mhfe_host    ``tx_frame_fifo``     host to core    4 KB frame store in four 128x64 two-clock
+                                                   SRAMs, length FIFO, whole-frame release,
+                                                   pulls
+mhfe_host    ``rx_fifo``           core to host    2 KB store in four 64x64 two-clock SRAMs,
+                                                   credits to the top
+mhfe_host    ``host_regs``         core to host    Queue and statistics registers behind a
+                                                   toggle handshake crossing
+mhfe_host    port registers        both            Host and core port registers, reset
+                                                   synchronizers
+mhfe_top     ``host_arbiter``      core_clk        Frame scheduling over four hosts and the
+                                                   pause source, pulls, merge buffer, line
+                                                   pacing
+mhfe_top     ``mac_tx``            core_clk        Padding, FCS, pause frame bytes, PCS
+                                                   output register
+mhfe_top     ``mac_rx``            core_clk        Length and FCS checks, FCS strip, frame
+                                                   status, receive counters
+mhfe_top     ``classifier``        core_clk        Key hashes, two-way lookup in two 256x64
+                                                   SRAMs, delay line, table access
+mhfe_top     ``rx_buffer`` (x4)    core_clk        16 KB per host in two 256x256 SRAMs
+                                                   banked by beat, 256-entry frame-length
+                                                   FIFO, commit or rewind, credits
+mhfe_top     ``pause_ctl``         core_clk        Occupancy counts, XOFF and XON, pause
+                                                   requests and refresh
+mhfe_top     ``cfg_regs``          mgmt to core    Register port, crossing, top registers,
+                                                   register bus to the partitions
+mhfe_top     bus stages            core_clk        Register stages on the long buses
+===========  ====================  ==============  ==========================================
+
+``TX_QUEUES`` (planned 8, allowed 4 to 16) is set in the package ``mhfe_pkg``
+and is never overridden at an instance. It is set after the first synthesis
+to bring the whole design nearest 106,000 placed cells. Throughput does not
+depend on it.
+
+
+2 Data flow
+===========
+
+2.1 Transmit
+------------
+
+A host rings a doorbell, and the DMA engine fetches descriptors into the
+descriptor cache, selects a queue by deficit weighted round robin, checks the
+descriptor's length and requests the frame. It issues the read only once the
+transmit FIFO has room for the whole frame, so the completion beats are always
+taken. The FIFO records a frame in its length FIFO after the frame's last
+beat, so the core side sees whole frames only and knows each length before it
+reads the frame. The largest frame of 2,048 bytes is half the FIFO, which
+therefore holds one frame while the next is written.
+
+The partition reports each frame and its length to ``host_arbiter``. The
+arbiter schedules whole frames round robin over the hosts, pulls their beats
+into a merge buffer of 8 beats, and sends them to ``mac_tx`` at the line rate
+(section 6). ``mac_tx`` pads a short frame to 60 bytes, appends the FCS and
+drives ``pcs_tx_``. Nothing after the arbiter has backpressure.
+
+2.2 Receive
+-----------
+
+``mac_rx`` takes ``pcs_rx_`` beats, checks the length and the FCS, and strips
+the FCS. The classifier hashes the destination MAC address and VLAN ID,
+reads both ways of its table and returns a host mask, while the frame's beats
+wait in a delay line. The beats are then written into the receive buffer of
+every host in the mask as they arrive. A frame is committed at its end if it is
+good and is removed by rewinding the write pointer otherwise. Each receive
+buffer sends committed frames to its partition's receive FIFO against credits,
+and the FIFO sends them to the host. The occupancy of each receive buffer
+drives the pause state of that host's priority.
+
+2.3 Frame sizes
+---------------
+
+Transmit frames are 14 to 2,048 bytes long without FCS, padded to 60 bytes on
+the wire. Receive frames are 64 to 2,052 bytes long with FCS. The full rules
+are in section 1.4 of the interface specification.
+
+2.4 Internal interfaces
+-----------------------
+
+The interfaces between units that different owners build are fixed by name.
+The DMA engine writes the transmit FIFO through the signals in the following
+table, all on host_clk.
+
+=======================  ====  =====  ==============================================
+Signal                   From  Width  Meaning
+=======================  ====  =====  ==============================================
+``tx_write_valid``       dma   1      Completion beat of a frame read, always taken
+``tx_write_data``        dma   256    Raw completion data
+``tx_write_first``       dma   1
+``tx_write_last``        dma   1
+``tx_write_bytes``       dma   6
+``tx_write_done``        fifo  1      One pulse per frame, 1 or 2 cycles after its
+                                      last beat
+``tx_write_committed``   fifo  1      With done, 1 committed, 0 dropped by a flush
+``tx_free_words``        fifo  8      Free words, 128 - (written - freed)
+``tx_write_flush``       fifo  1      Level, the write side is flushing
+=======================  ====  =====  ==============================================
+
+The DMA engine counts the words reserved by reads not yet written itself. The
+FIFO zeroes the bytes past ``tx_write_bytes`` in a frame's last beat.
+``rx_fifo`` gives ``host_regs`` one pulse of ``rx_host_frame`` on host_clk
+for each frame delivered. ``host_regs`` learns the host domain's reset state
+by synchronizing the host side's synchronized reset into core_clk.
+
+The top's units meet on core_clk through the signal groups in the following
+table.
+
+==================  ==================  ==================================================
+From                To                  Signals
+==================  ==================  ==================================================
+``rx_buffer`` n     ``pause_ctl``       ``rxbuf_write``, ``rxbuf_read``,
+                                        ``rxbuf_discard``, ``rxbuf_discard_beats[9:0]``,
+                                        ``rxbuf_commit``, ``rxbuf_release``
+``pause_ctl``       ``host_arbiter``    ``pause_xoff[3:0]``, ``pause_request``, through
+                                        two stages
+``host_arbiter``    ``pause_ctl``       ``pause_taken``, through two stages
+``host_arbiter``    ``mac_tx``          ``mrg_valid``, ``mrg_first``, ``mrg_last``,
+                                        ``mrg_data[255:0]``, ``mrg_len[11:0]``,
+                                        ``mrg_error``, ``mrg_pause``, ``mrg_xoff[3:0]``,
+                                        through one stage
+``cfg_regs``        units               ``cfg_*`` settings, ``cls_req_*`` table accesses
+``classifier``      ``cfg_regs``        ``cls_ack_valid``, ``cls_ack_data[63:0]``
+units               ``cfg_regs``        ``stat_*`` counters, ``rxbuf_beats``,
+                                        ``pause_xoff``
+==================  ==================  ==================================================
+
+``pause_request`` is a level held until ``pause_taken`` returns. Because the
+two directions are staged, ``pause_ctl`` raises a new request for a state
+change that comes after the frame's state was formed, so no change is lost.
+``mrg_len`` is valid on a frame's first beat, and ``mrg_xoff`` on the first
+beat of a pause frame, whose bytes ``mac_tx`` forms itself.
+
+
+3 Memories
+==========
+
+Every memory is a kit macro behind a project wrapper. The kit's models of the
+two-clock register files have the wrong ports, so the project has its own
+behavioural models for those two, checked against the Liberty pin list. The
+memories are listed in the following table. The input count is the number of
+data, address and enable pins that a register drives, without clocks.
+
+====================  ==================  =====  ==============  ======  =====  =================
+Wrapper               Macro               Count  Size (um)       Inputs  mW     Unit
+====================  ==================  =====  ==============  ======  =====  =================
+``sram_256x128``      fakeram_256x128     4      16.72 x 84.0    138     2.5    ``desc_cache``
+``sram_2clk_128x64``  fakeregfile_128x64  16     8.36 x 33.6     80      1.5    ``tx_frame_fifo``
+``sram_2clk_64x64``   fakeregfile_64x64   16     8.36 x 28.0     78      1.0    ``rx_fifo``
+``sram_256x64``       fakeram_256x64      2      16.72 x 42.0    74      1.5    ``classifier``
+``sram_256x256``      fakeram7_256x256    8      33.25 x 84.0    266     4.0    ``rx_buffer``
+====================  ==================  =====  ==============  ======  =====  =================
+
+The register files also have 64 write-mask pins each, which are tied high and
+need no timing repair. All macro pins lie on one vertical edge on M4, so the
+macros are placed in N or FN only, with the pin edge facing the logic that
+uses them. The SRAM views have one typical corner and ask for about 50 ps of
+hold at every corner. The figures that rest on them are estimates.
+
+Each receive buffer serves one write stream and one read stream with two
+single-port SRAMs by putting even beats in bank 0 and odd beats in bank 1.
+When both streams want the same bank, the write goes and the read waits one
+cycle, after which the two run out of phase at one beat a cycle each. The
+classifier's SRAMs serve at most one lookup every two cycles, because every
+frame has at least two beats, and they take table accesses in the free
+cycles.
+
+
+4 Clocks and modes
+==================
+
+4.1 Clocks
+----------
+
+The block has six clock inputs, all asynchronous to each other. The clocks are
+listed in the following table with the requirements' uncertainties and tree
+targets.
+
+=================  ================  =========  ==========  ==============  ================
+Clock              Port              Frequency  Period      Setup / hold    Insertion / skew
+                                                            uncertainty     (slow corner)
+=================  ================  =========  ==========  ==============  ================
+core_clk           ``core_clk``      1.125 GHz  0.8889 ns   25 / 10 ps      600 / 100 ps
+host_clk0 to 3     ``host_clk0``     1.0 GHz    1.0 ns      30 / 10 ps      350 / 80 ps
+                   to ``host_clk3``
+mgmt_clk           ``mgmt_clk``      250 MHz    4.0 ns      100 / 10 ps     none stated
+test_clk (shift)   all six           100 MHz    10.0 ns     100 / 10 ps     none stated
+=================  ================  =========  ==========  ==============  ================
+
+The core clock's insertion delay counts to every sink, the partitions' and
+the macros' included.
+
+4.2 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` the tester drives every
+clock input, so the constraints of that mode define one clock, test_clk, on
+all six ports, and ``scan_en`` and ``test_mode`` are held at 1.
+
+4.3 Crossings
+-------------
+
+Every bit that crosses between clocks goes through a two-flop synchronizer
+wrapper. Buses cross either as Gray pointers or as data held stable under a
+toggle handshake, and their paths are bounded to 700 ps with 150 ps of skew
+between bits. The crossings are listed in the following table.
+
+====================================  ==================  ======================================
+Crossing                              Clocks              Form
+====================================  ==================  ======================================
+Transmit FIFO committed-word pointer  host to core        8-bit Gray pointer
+Transmit FIFO freed-word pointer      core to host        8-bit Gray pointer
+Receive FIFO written-word pointer     core to host        7-bit Gray pointer
+Receive FIFO freed-word pointer       host to core        7-bit Gray pointer
+FIFO reset handshakes                 both ways           One bit each way for each FIFO
+Partition register access             core to host, back  Toggle with held address and data
+Host reset state for ``host_regs``    host to core        One bit
+Register port access                  mgmt to core, back  Toggle with held address and data
+Core reset state for ``cfg_regs``     core to mgmt        One bit
+====================================  ==================  ======================================
+
+
+5 Resets
+========
+
+5.1 Reset structure
+-------------------
+
+Each domain has its own active-low reset pin, asynchronous at the pin and
+synchronized in the domain by a two-flop wrapper whose output asserts at once
+and releases after 2 edges. The logic uses the synchronized reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Output
+registers are cleared synchronously, so no gate stands between a pin and its
+flip-flop. ``test_mode`` bypasses the synchronizers, which stay out of the
+scan chains.
+
+5.2 Each reset alone
+--------------------
+
+A domain in reset must be seen by every other domain that depends on it, and
+that takes the watching domain one cycle to sample the synchronized reset and
+two more to pass it through its synchronizer. The watchers of each reset and
+the time they need are given in the following table.
+
+================  ==========================================  ======================  ===============
+Reset             Watched by                                  Time to be seen         Minimum
+================  ==========================================  ======================  ===============
+``rst_core_n``    Host sides of the FIFO handshakes           3 host cycles, 3 ns     32 ns
+``rst_core_n``    Management side of ``cfg_regs``             3 mgmt cycles, 12 ns    32 ns
+``rst_hostN_n``   Core sides of the FIFOs and ``host_regs``   3 core cycles, 2.7 ns   32 host cycles
+``rst_hostN_n``   PCIe controller discarding reads            Integration             32 host cycles
+``rst_mgmt_n``    Core side of ``cfg_regs``                   3 core cycles, 2.7 ns   8 mgmt cycles
+================  ==========================================  ======================  ===============
+
+A core reset shorter than 12 ns could pass unseen by the management side,
+which would then wait for the acknowledge of an access that the core domain
+has forgotten. The minimum of 32 ns is 8 management cycles, more than twice
+that time.
+
+The block itself needs only 3 ns of a host reset. The 32 host cycles also give
+the PCIe controller its time to discard the host's outstanding reads and
+queued completions. Without that discard, completions of reads issued before
+the reset would be taken as answers to the engine's first new reads. The rule
+is stated in section 7.2 of the interface specification and in the
+integration notes.
+
+A management reset aborts the access in flight, but the core side may still
+be waiting for a partition's acknowledge. That can take 64 core cycles
+(57 ns) after the request reached the core domain, about 3 ns after it was
+taken, and 12 ns more to return through the synchronizer. The core side
+finishes that access and discards its result, because the partition must not
+get a second request before the first one's acknowledge, and the management
+side raises ``cfg_req_ready`` only once the core side is idle. The reset lasts
+at least 32 ns, so the core side is idle at most about 40 ns after the pin
+rises, and ready rises at most 20 management cycles after the pin rises.
+
+5.3 Resets together
+-------------------
+
+Resets may be asserted together from any state and released in any order.
+Each domain clears its output registers at its first edge. The FIFOs of each
+partition come up flushing, and each flush ends once both of its sides are out
+of reset and the top has acknowledged it. The handshake takes about 10 core
+cycles after the later of the two releases, and the synchronizers of the other
+side's reset state add 3 cycles, so traffic can flow about 20 core cycles
+after the last reset is released. The behaviour at the ports is given in
+section 7 of the interface specification.
+
+
+6 Transmit scheduling and line pacing
+=====================================
+
+6.1 Pulls and the merge buffer
+------------------------------
+
+The arbiter keeps a queue of up to 8 reported lengths for each host and
+selects whole frames round robin. It pulls a frame's ceil(L/32) data beats at
+most one a cycle into a merge buffer of 8 beats. Every pull path has the same
+fixed latency, from the arbiter's pull register through the bus stage, the
+partition's 3 cycles and the return stage, and partition 2, which is close to
+the arbiter, has matching delay stages. The latency is a constant in
+``mhfe_top``, the sum of these stages. The arbiter issues a pull only while
+the pulls issued less the beats that have left the merge buffer are below 8,
+so the buffer never overflows whatever the output waits for. With a pull
+latency of 7 cycles or less the buffer keeps one beat a cycle flowing.
+
+6.2 Line credit
+---------------
+
+The merge output sends at most one beat a cycle, which is a data beat from the
+buffer, a generated beat that holds only pad or FCS bytes, or a pause beat. A
+frame has ceil((max(L, 60) + 4) / 32) output beats, so the padding is counted
+where the beats are scheduled. The credit is kept in ninths of a byte. It
+gains 200 in each cycle, which is the line's 200/9 bytes, and it is capped at
+288, which is 32 bytes. A beat may leave only in a cycle in which the credit
+is not negative, and it is charged when it leaves. A beat other than a frame's
+last is charged 32 bytes, and the last beat the rest of the frame's wire
+length plus 20 bytes, that is max(L, 60) + 24 - 32 * (beats - 1) bytes.
+
+Charging each beat spaces the beats of a long frame at the line rate. Charging
+the frame as a whole when it starts would let a 2,048-byte frame leave as 65
+beats in 65 cycles, while the line takes about 1,444 bytes in that time, so the
+PCS would need about 610 bytes of storage. The padding must be counted too. A
+54-byte frame charged 54 + 4 + 20 = 78 bytes takes 84 bytes of line time, and a
+stream of them would leave at about 215 Gb/s.
+
+6.3 Burst bound
+---------------
+
+Let Q = (288 - C) / 9, in bytes, where C is the credit. Q is the backlog of an
+ideal line behind the port, in the form given in section 4.6 of the interface
+specification. The cap keeps Q at 0 or more. A beat leaves only when C is 0 or
+more, that is Q is 32 or less, and its charge is at most 52 bytes, which is
+the last beat of a frame whose wire length is a multiple of 32. So Q is at most
+32 + 52 = 84 bytes just after a charge, and the PCS port never runs more than
+84 bytes ahead of the line. The charges of a frame add up to its wire length
+plus 20 bytes, so a steady stream leaves at exactly the line rate, and the
+pacing loses no throughput.
+
+6.4 Pause insertion
+-------------------
+
+A pause request is taken at the first output cycle at a frame boundary with
+the credit not negative. A frame boundary is a cycle in which no frame has
+started at the merge output without finishing. Beats already pulled for the
+next frame wait in the merge buffer while the two pause beats leave, and later
+pulls wait equally. The pause frame is charged 32 and 52 bytes, so its line
+time is paced like any frame.
+
+
+7 Pause loop and buffer headroom
+================================
+
+7.1 Loop budget
+---------------
+
+The receive buffer's headroom is sized on the pause loop, so its latency is
+fixed. The beat count of each host's buffer updates and compares against its
+thresholds in one core cycle, and a crossing must put the first beat of a
+pause frame on ``pcs_tx_`` within 10 core cycles when no frame is in flight.
+The budget is given in the following table.
+
+=======  ==================================================================
+Cycle    Step
+=======  ==================================================================
+0        Count update and threshold compare, state registered
+1 to 2   Two transport stages to ``host_arbiter``
+3        Pause request registered in the arbiter
+4        Merge output cycle granted, first beat formed from the live state
+5        Transport stage from the merge point to the east bay
+6 to 8   ``mac_tx`` stages
+9        PCS output register, ``pcs_tx_valid`` high
+=======  ==================================================================
+
+7.2 Headroom
+------------
+
+After a host's buffer crosses XOFF, frames keep arriving until the link
+partner has received the pause frame, finished the frame it is sending and
+the last of its bytes have reached the buffer. The time is made up as the
+following table shows, in core cycles of 0.8889 ns.
+
+==========================================================  ========  ==========
+Part                                                        Basis     Cycles
+==========================================================  ========  ==========
+Own loop, crossing to the first pause beat                  Budget    10
+Own frame in flight, 2,048 bytes, (2,052 + 20) / 22.22      Bytes     93.2
+Pause frame on the line, 84 / 22.22                         Bytes     3.8
+Cable of 10 m, 100 ns there and back                        Assumed   112.5
+PCS and PMA latency of both ends, 200 ns in total           Assumed   225.0
+Partner finishing a maximum frame, (2,052 + 20) / 22.22     Bytes     93.2
+Receive pipeline, ``pcs_rx_`` to the buffer write           Bound     12
+**Total**                                                             **549.8**
+==========================================================  ========  ==========
+
+The PCS and PMA latency is an assumption, and so is a partner that stops
+after the frame it is sending once it has received the pause frame. The
+receive pipeline bound of 12 cycles is a requirement on ``mac_rx``, the
+classifier's delay line and the transport stages. In 549.8 cycles the line
+carries 12,217 bytes.
+
+The buffer fills fastest with frames of 65 bytes after the FCS is stripped.
+Each takes 3 beats for 89 bytes of line time, so 0.75 beats arrive per cycle.
+In the headroom time at most 138 such frames arrive, in part or whole, which
+is 414 beats. With 512 beats in the buffer, XOFF_BEATS may be at most 98, and
+the default of 96 leaves 2 beats of margin.
+
+The frame count grows fastest with 64-byte frames, 84 bytes of line time
+each, so at most 146 frames arrive in the headroom time. Every stored frame
+takes at least 2 beats, so the beat count reaches 96 with at most 48 frames
+stored, and the frame-length FIFO then needs 48 + 146 = 194 entries. If a
+higher XOFF_BEATS lets the frame count cross first, XOFF_FRAMES may be at most
+256 - 146 = 110, and the default of 96 leaves 14 entries of margin. A FIFO of
+256 entries is also exactly what 512 beats can hold.
+
+A FIFO of 64 entries fails. At XOFF with 64-byte frames it holds 48 frames
+and has 16 entries left against 146 arrivals, so frames are dropped about 60
+cycles after the crossing. Even a frame threshold of 0 could not help, because
+the headroom alone is 146 frames.
+
+7.3 XON and refresh
+-------------------
+
+The XON thresholds of 64 beats and 64 frames are 32 below XOFF, so a host's
+state changes at most once for every 32 beats that arrive or drain, and pause
+frames for one host come at least about 43 cycles apart. With 64-byte frames
+the frame condition of XON always holds when the beat condition does. Resuming
+takes the same loop without the partner's frame, about 456 cycles, in which a
+host that drains at its full rate of 0.89 beats a cycle would take about 406
+beats. The buffer and the receive FIFO hold 128 beats at XON, so such a host
+sees its receive stream pause after XON. A buffer large enough to avoid that
+would need XON near 342 beats and XOFF near 374, about 790 beats in all, and
+the requirements fix the buffer at 16 KB.
+
+A pause quantum is 512 bit times, 2.88 core cycles at 200 Gb/s, so the reset
+PAUSE_QUANTA of 0xFFFF pauses the partner for 167.8 us. A refresh is due
+every REFRESH_CYCLES cycles, 58.3 us at reset, and reaches the line at most
+104 cycles later. The link latency is the same for every pause frame, so the
+partner never resumes between refreshes while REFRESH_CYCLES + 104 stays below
+2.88 x PAUSE_QUANTA.
+
+
+8 Classifier hashes
+===================
+
+The two hash functions h0 and h1 and the table layout are defined in section
+5.2 of the interface specification, with worked values. Two different hashes
+spread the keys over the two ways, so two keys that collide in one way seldom
+collide in the other. h0 is an XOR of 8 slices, three gate levels. h1 is a
+CRC-8 over 60 bits, which is a fixed linear map from the 60 key bits to 8
+index bits, each index bit the XOR of about 30 key bits. The planned
+lookup computes both from the first beat in one registered stage, registers
+the SRAM address, reads both ways, compares the entries with the key and
+registers the mask, about 5 cycles from the first beat. With ``mac_rx`` and
+the two transport stages this fits the receive pipeline bound of section 7.2.
+
+
+9 Floorplan
+===========
+
+9.1 Outlines
+------------
+
+The outline is fixed at RTL freeze from the measured cell area, the 53%
+partition utilization and the 12 um channels. The first estimates are given
+in the following table.
+
+==========  ===============  ===========  =========================================
+Level       Outline (um)     Area (um2)   Contents
+==========  ===============  ===========  =========================================
+mhfe_host   126 x 95         11,970       3,464 um2 of macros and about 2,900 um2
+                                          of cells at 53%
+mhfe_top    605 x 242        146,410      Four partitions, 8 receive buffer SRAMs,
+                                          2 classifier SRAMs, the top's own cells
+==========  ===============  ===========  =========================================
+
+The partition's estimate takes 0.13 um2 a cell. With about 35% of its cells
+scan flip-flops of 0.36 um2, the cells take nearer 4,000 um2, and the
+partition would grow to about 137 x 103 um. The top's width would follow at
+about 640 um. These are estimates until the first synthesis gives the cell
+area.
+
+9.2 Partition
+-------------
+
+Host-side port registers sit behind the south pins and core-side ones behind
+the north pins. The descriptor cache stands against the west edge in FN with
+its pins facing east, next to the DMA engine. The eight two-clock SRAMs stand
+in a row across the middle of the partition in facing pairs with a pin channel
+between each pair, so that write-side logic lies on one side and read-side
+logic on the other. Each macro keeps a halo for the hold buffers that its pins
+need at the fast corner. The partition routes on M1 to M6 and has its supply
+pins on M6.
+
+9.3 Top
+-------
+
+The top is a rectangle 2.5 times as wide as tall. The four partitions stand in
+a row along the south edge from the west, 10 um apart, with host 0 to the west.
+East of host 3, the PCS pin field and an east bay hold the PCS port registers,
+``mac_tx``, ``mac_rx`` and the classifier with its two SRAMs. Above each
+partition its two receive buffer SRAMs face each other across a channel that
+holds that host's ``rx_buffer`` logic. Above the SRAMs an east-west spine holds
+the bus stages, ``pause_ctl`` and the arbiter at the middle, and ``cfg_regs``
+at the west end. The top routes on M1 to M7, and M8 and M9 carry power only.
+
+The long 256-bit buses carry valid only, and no ready crosses more than one
+register stage. One register stage is allowed for each 200 um of bus, which on
+the first floorplan gives one stage on the buses from partitions 0, 1 and 3 to
+the arbiter, one from the arbiter to ``mac_tx`` and two from the east bay to
+the receive buffers of hosts 0 and 1, to be confirmed at placement. Hosts 2
+and 3 get matching delay so that all hosts see a frame in the same cycle.
+
+9.4 Pins
+--------
+
+The south edge holds, from west to east, the fields of host 0, host 1, host 2,
+host 3 and the PCS, with ``host_clkN`` in the middle of host N's field. The
+register port, ``mgmt_clk`` and ``rst_mgmt_n`` are on the west edge, and
+``core_clk`` enters at the middle of the north edge with the scan pins. The
+pin order is a committed file that the flow places pins from. The pin counts
+are given in the following table.
+
+====================  ======  ===========  ==================================
+Field                 Pins    Edge length  Pitch
+====================  ======  ===========  ==================================
+Host N field          668     126 um       0.19 um, 4 M5 tracks a pin
+PCS field             531     about 60 um  0.11 um, two layers needed
+Register port         87      west edge    Ample
+Partition north side  644     126 um       0.20 um
+====================  ======  ===========  ==================================
+
+
+10 Clock trees
+==============
+
+core_clk enters at the middle of the north edge and feeds an H-tree over the
+spine that reaches the four partitions' core_clk pins and the top's own sinks.
+The top's tree is balanced to each partition's internal core_clk latency, taken
+from its timing views, and flat timing across the hierarchy confirms the
+600 ps and 100 ps targets. Each host_clkN goes from its south pin straight into
+partition N and is built inside it.
+
+Each SRAM clock pin is tapped about 40 ps ahead of the registers that drive
+its inputs, inside the skew budget, so that hold at its inputs is met by the
+clock and not by buffers. The setup paths into the SRAMs have the slack for
+it.
+
+In the shift mode core_clk reaches partition flip-flops through the top while
+host_clk arrives locally, about 250 ps apart. The partition's shift
+constraints carry the top's core_clk arrival at its pin, so that hold repair
+in the partition sees the difference.
+
+
+11 Scan
+=======
+
+Each partition has 8 chains and the top has 8, brought out as
+``scan_in[39:0]`` and ``scan_out[39:0]`` with bits 7:0 for the top and bits
+8N+15:8N+8 for partition N. The chains are stitched by location after the
+first global placement, so a partition chain holds about 960 flip-flops and a
+top chain about 2,400. A chain keeps to one clock domain where it can, and
+where it passes between domains it goes through a lockup latch. No chain ends
+on a synchronizer's first stage, and the reset synchronizers are left out.
+Clock gates take ``scan_en`` on their test enable. The shift at 100 MHz takes
+about 24 us for the longest chain.
+
+
+12 Power
+========
+
+12.1 Estimate
+-------------
+
+The power of each level is estimated for the workload of 64-byte frames at
+line rate in both directions. Macro power is taken at the requirements'
+figures. Cell power takes 1.3 fJ a cycle for each clocked flip-flop with its
+share of the clock tree, 1.0 fJ for each cell output transition, and an
+activity of 0.15 transitions a cycle for logic and 0.01 for the clock-gated
+length stores. These figures come from the kit's typical Liberty at 0.7 V and
+are assumptions, so the result is an estimate. The estimate is given in the
+following table.
+
+==================================  ============  ============  ==============
+Part                                Partition     Top own       Block
+==================================  ============  ============  ==============
+Macros                              12.5 mW       35.0 mW       85.0 mW
+Clock of flip-flops and gates       8.6 mW        13.2 mW       47.6 mW
+Logic transitions                   3.3 mW        5.8 mW        19.0 mW
+**Total**                           **24.4 mW**   **54.0 mW**   **151.6 mW**
+Area                                0.012 mm2     0.099 mm2     0.146 mm2
+Density                             2.0 W/mm2     0.55 W/mm2    1.0 W/mm2
+==================================  ============  ============  ==============
+
+The macro figures are 2.5 + 4 x 1.5 + 4 x 1.0 mW for a partition and
+8 x 4.0 + 2 x 1.5 mW for the top. The partition counts 22,000 cells with 7,700
+flip-flops, and the top 45,000 cells with 19,500 flip-flops (section 15).
+Leakage at the typical corner is below 0.1 mW at each level.
+
+12.2 Power grid
+---------------
+
+The grid is M1 rails and M5 and M6 straps in the partition, M7 straps over the
+partitions to reach their M6 pins, and an M8 and M9 mesh at the top. Macros get
+straps across them at M5. The top is fed through the chip's bumps on a 50 um
+grid for each rail, the two rails offset by 25 um. Each bump is a 16 um pad
+and feeds the M9 straps beneath it at every point where a strap crosses under
+the pad.
+
+12.3 IR drop split
+------------------
+
+The drops of the two levels add, so the requirements' 3% is shared as 1.0% in
+the partition and 2.0% at the top. At 0.7 V these are 7 mV and 14 mV. The
+partition's current of about 35 mA enters its M6 straps at every M7 strap that
+crosses it, so its own drop builds over a few microns of M6 and M5 and the
+rails. The top carries the block's whole current of about 217 mA from 48 bumps
+a rail through M9, M8 and M7, and over the partition row each bump feeds about
+7.3 mA at 2.0 W/mm2. The longer path and the summed current take the larger
+share. Sign-off's IR check at each level confirms the split with the sources as
+planned.
+
+
+13 Hold buffers
+===============
+
+The SRAMs ask for about 50 ps of hold at every corner. A hold buffer
+(HB1xp67, 0.058 um2) adds about 10 ps at the fast corner, so an SRAM input
+with no early clock would need about 5 buffers. With the 40 ps early tap,
+about 20 ps of the need remains after the hold uncertainty, and the launching
+register's clock-to-output delay covers most of it. The estimate takes one
+buffer for a quarter of the SRAM inputs, one for a tenth of the scan links
+in the shift mode at the fast corner, and one for 2% of the functional
+register paths. Domain-crossing chain links get lockup latches instead. The
+estimate is given in the following table.
+
+================================  ==========  ===========
+Part                              Partition   Top own
+================================  ==========  ===========
+SRAM inputs                       770         2,276
+Flip-flops                        7,700       19,500
+Buffers at SRAM inputs            193         569
+Buffers on scan links             770         1,950
+Buffers on functional paths       154         390
+Buffer area                       65 um2      170 um2
+Standard-cell area                4,100 um2   9,400 um2
+**Share, early tap**              **1.6%**    **1.8%**
+Share, no early tap               6.8%        8.5%
+Limit                             8%          10%
+================================  ==========  ===========
+
+The input counts come from the macro widths in section 3, 138 + 4 x 80 +
+4 x 78 in the partition and 8 x 266 + 2 x 74 at the top. Without the early tap
+the SRAM inputs alone would take most of each limit, so the tap keeps a margin
+for the shift-mode repair that the crowded strip behind the south pins needs.
+The own hold-buffer script measures both levels on the routed layout.
+
+
+14 Register map and reset values
+================================
+
+The registers of both levels, their addresses and reset values are in section
+6 of the interface specification. The pause thresholds' reset values are
+those derived in section 7.
+
+
+15 Sizing
+=========
+
+The table below gives the cells of each unit and level. The planned figures
+are those of the first plan. The revised figures add storage that the plan
+left out, which is the 256-entry frame-length FIFOs, the merge buffer and the
+classifier's delay line. The measured column is filled by the first synthesis,
+and no figure in it has been measured yet.
+
+=========  =========================  ========  ========  ==================
+Level      Unit                       Planned   Revised   Measured
+=========  =========================  ========  ========  ==================
+mhfe_host  ``dma_engine``             7,000     7,000     to be measured
+mhfe_host  ``desc_cache``             2,500     2,500     to be measured
+mhfe_host  ``tx_frame_fifo``          3,500     3,500     to be measured
+mhfe_host  ``rx_fifo``                2,500     2,500     to be measured
+mhfe_host  ``host_regs``              2,500     2,500     to be measured
+mhfe_host  port registers             4,000     4,000     to be measured
+mhfe_host  **total**                  22,000    22,000    to be measured
+mhfe_top   ``host_arbiter``           2,500     5,000     to be measured
+mhfe_top   ``mac_tx``                 4,500     4,500     to be measured
+mhfe_top   ``mac_rx``                 3,000     3,000     to be measured
+mhfe_top   ``classifier``             2,000     3,500     to be measured
+mhfe_top   ``rx_buffer`` (x4)         7,000     25,000    to be measured
+mhfe_top   ``pause_ctl``              800       800       to be measured
+mhfe_top   ``cfg_regs``               1,500     1,500     to be measured
+mhfe_top   bus stages                 2,000     2,000     to be measured
+mhfe_top   **own total**              23,300    45,300    to be measured
+Block      **all levels**             111,300   133,300   to be measured
+=========  =========================  ========  ========  ==================
+
+Each host's frame-length FIFO holds 256 entries of 11 bits, so the four take
+11,264 flip-flops with 1,024 row clock gates and read multiplexers of about
+1,900 cells each. The merge buffer holds 8 beats of 256 bits, 2,048
+flip-flops, and the classifier's delay line about 6 beats of 265 bits. The
+revised top is above the locked cell limit of 36,000 for its level, and the
+block is above its 106,000-cell target. The storage form of the frame-length
+FIFO and ``TX_QUEUES`` are the two settings that move this most, and the first
+synthesis decides between them (design review, row F-1).
