@@ -1,0 +1,37 @@
+# ============================================================================
+# tools.mk  Commands of gatesyn, laypnr, poppy and eqcheck
+# ============================================================================
+
+# Versions, folded into each stage's content stamp
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; poppy --version 2>&1; eqcheck --version 2>&1)
+
+# Synthesis: TOP OUT_DIR FILE_LIST SDC [BLACK_BOX ..]
+SYNTHESIZE := gatesyn tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Lint as synthesis reads the RTL
+# ----------------------------------------------------------------------------
+
+# The clock gate cell has no model that gatesyn can build, so lint sees its
+# ports alone
+LINT_CELLS := $(BUILD)/infra/kit/lint_cells.v
+
+$(LINT_CELLS):
+	@mkdir -p $(@D)
+	printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' > $@
+
+# lint_synthesis TOP, FILES
+define lint_synthesis
+gatesyn lint --rules chip --portable --empty-blackboxes \
+  --ours $(LINT_CELLS) $(addprefix --ours ,$(KIT_MODELS) $(REGFILE_MODELS)) \
+  --top $(1) $(2)
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+# simulate_four_state TOP, FILE_LIST, SEED, PLUSARGS
+define simulate_four_state
+poppy sim -f $(2) --top $(1) --seed $(3) $(4)
+endef
