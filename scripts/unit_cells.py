@@ -40,7 +40,8 @@ def main():
     counts = collections.defaultdict(collections.Counter)
     flavours = collections.Counter()
     for cell, instance in cells:
-        path = instance.split(".")[:-1]
+        # Rows of a generate loop count as one unit
+        path = [re.sub(r"\[\d+\]$", "[*]", part) for part in instance.split(".")[:-1]]
         kind = "macros" if not FLAVOUR.search(cell) else "registers" if REGISTER.match(cell) else "buffers" if SPARE.match(cell) else "logic"
         for depth in range(min(len(path), arguments.depth) + 1):
             unit = ".".join([arguments.top] + path[:depth])
