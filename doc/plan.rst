@@ -737,4 +737,4 @@ flip-flops, and the classifier's delay line about 6 beats of 265 bits. The
 revised top is above the locked cell limit of 36,000 for its level, and the
 block is above its 106,000-cell target. The storage form of the frame-length
 FIFO and ``TX_QUEUES`` are the two settings that move this most, and the first
-synthesis decides between them (design review, row F-1).
+synthesis decides between them (design review, row DR-20).

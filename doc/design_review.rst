@@ -1,0 +1,304 @@
+.. ============================================================================
+.. design_review.rst  Faults found in the design plan and their fixes
+.. ============================================================================
+
+##########################
+Opaline-MHFE design review
+##########################
+
+The architecture of Opaline-MHFE was reviewed by reading, against the
+requirements, before the design work began. The reviewers worked concrete
+cases through it step by step and recomputed its budgets. Rows DR-1 to DR-13
+come from the first review, and rows DR-14 to DR-19 from a second review of
+the revised plan. Rows DR-20 onward are faults found while the specification
+was written. Each row gives the failing case, its severity, the fix or the
+reason for none, and the testbench run or check that covers it. Runs are named
+by their ``+test`` name.
+
+1 First review
+==============
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With every port registered, a sender learns that ready fell in cycle t
+       only in cycle t+1, so it either drops the beat it showed or repeats one
+       the host took. The only safe form is a beat every other cycle, half the
+       rate to one host.
+     - High
+     - Inbound ready outputs are registered behind an input register with a
+       skid entry. Each outbound stream ends in a two-entry output slice whose
+       enables the ready pin drives directly.
+     - ``backpressure`` (lost and repeated beats), port budgets at sign-off
+   * - DR-2
+     - Counting delivered bytes plus 20 after the FCS is stripped gives at
+       most 200 x 80/84 = 190.5 Gb/s for 64-byte frames, below the goal of
+       199.
+     - High
+     - Both figures count each frame at its wire length with FCS plus 20
+       bytes.
+     - ``workload`` and the top's goals
+   * - DR-3
+     - A discard rewound the write pointer with no read, so the occupancy
+       count stayed high. Six bad 1,518-byte frames leave 288 beats counted
+       over an empty buffer and hold XOFF for good, and a bad broadcast does
+       it to all four hosts.
+     - High
+     - The count subtracts the discarded beats in the same cycle.
+     - ``rx_errors`` (drain to XON and a zero count)
+   * - DR-4
+     - All 256 bits of a buffer word are data, so frame ends need their own
+       store. A small one overflows long before the beat count reaches XOFF.
+     - Medium
+     - A frame-length FIFO per host with XOFF also on its count, headroom in
+       beats and in frames. Its first size of 64 entries was too small
+       (DR-16).
+     - ``headroom``, ``rx_errors``, first synthesis
+   * - DR-5
+     - Pulls reach the merge point a fixed latency after they are granted,
+       while the pause frame was formed there at once, so a pause frame could
+       collide with a frame already pulled or wait and miss 10 cycles.
+     - Medium
+     - The arbiter schedules in merge-point time and paces by a byte credit.
+       The collision that remained is DR-19.
+     - Assertions of no merge collision and of pause latency, ``pause``
+   * - DR-6
+     - After a host reset the arbiter still held the lengths of flushed
+       frames, pulled the wrong beats and corrupted the next frame, and the
+       receive credits lost in the flush never returned.
+     - High
+     - A flush indication with an acknowledge on ``tx_frame_`` and
+       ``rx_credit_`` (interface specification, section 3.4).
+     - ``reset_each``
+   * - DR-7
+     - Four hosts crossing XOFF in one cycle queued four single-priority
+       pause frames 3.8 cycles apart, so three arrived after the 10-cycle
+       bound.
+     - High
+     - One pause frame carries the state of all four priorities.
+     - ``pause``
+   * - DR-8
+     - A core reset flushed the transmit FIFO while the DMA engine kept
+       writing the rest of a frame, which then left with a good FCS. The
+       receive side had the same hole.
+     - High
+     - A flushed write side drops beats until the next first beat, the DMA
+       engine reports status 2, and the receive buffer drops the rest of a
+       frame to a flushing partition.
+     - ``reset_all``
+   * - DR-9
+     - A 5,000-byte descriptor filled the 4 KB transmit FIFO without a last
+       beat, so nothing was released and the host deadlocked.
+     - Medium
+     - Frames are at most 2,048 bytes, and the engine checks each length
+       before the read and reports status 1.
+     - ``descriptors``
+   * - DR-10
+     - The SRAMs ask for about 50 ps of hold at every corner. At about 5
+       buffers a pin, the top's 2,276 SRAM inputs would take far more than
+       10% of its cell area.
+     - High
+     - Each SRAM clock pin is tapped about 40 ps early, inside the skew
+       budget. Recounted from the macro widths, the partition has 770 SRAM
+       inputs, and the estimate with the tap is 1.6% and 1.8% (plan, section
+       13).
+     - Own hold-buffer script on both routed levels, flat timing
+   * - DR-11
+     - The locked cell counts are twice the estimates.
+     - High as raised, not adopted
+     - The locked count is the size check's ceiling, set at twice each
+       level's estimate because synthesis settings alone move a count by
+       half. The 106,000-cell target stays, tracked by the own count and
+       ``TX_QUEUES``. DR-20 shows that the top's estimate now exceeds even
+       this ceiling.
+     - Own cell count, README
+   * - DR-12
+     - With one feed point per bump the top's 2% IR share fails. The kit's
+       record of 2.7% at 1.6 W/mm2 scales to about 2.5% for the partition
+       row.
+     - Medium
+     - Each bump is a 16 um pad feeding every strap that crosses under it,
+       and the plan carries a power estimate per level. The estimate puts the
+       partition row at about 2.0 W/mm2, which makes the fix the more needed
+       (plan, section 12).
+     - IR check at both levels
+   * - DR-13
+     - The first floorplan needs six 256-bit bus stages, about 1,600
+       flip-flops, where 1,200 cells were planned, and the stage from the
+       merge point to ``mac_tx`` was missing from the pause budget.
+     - Medium
+     - Six stages with 2,000 cells, and the pause frame's first beat in cycle
+       9 of 10.
+     - Pause-latency assertion, ``pause``, placed timing of the bus stages
+
+2 Second review
+===============
+
+The cases of the second review and their outcome in the design are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-14
+     - Host 1 has frame reads with tags 0 to 2 outstanding when
+       ``rst_host1_n`` alone is asserted. The engine forgets them, but the
+       PCIe controller keeps their completions. After the reset the engine's
+       first descriptor read gets tag 0, the old frame data arrives first as
+       its answer and is stored as descriptors, and the engine then reads and
+       sends arbitrary host memory.
+     - High
+     - The PCIe controller discards host N's outstanding reads and queued
+       completions while ``rst_hostN_n`` is low, within the 32-cycle minimum
+       (interface specification, section 7.2, and the integration notes). The
+       engine also drops and counts a completion that answers no outstanding
+       read.
+     - ``stale_cpl``, with completions pending in the controller model
+       across the reset
+   * - DR-15
+     - The arbiter charged the unpadded length. A 54-byte frame was charged
+       78 bytes but takes 84 on the line, so a stream of them left at about
+       215 Gb/s into a PCS port without ready. A 14-byte frame reserved one
+       merge cycle and left as two beats.
+     - High
+     - The merge output counts ceil((max(L, 60) + 4) / 32) beats for a frame
+       and charges max(L, 60) + 24 bytes over them (plan, section 6.2).
+     - ``sizes``, with sustained 14-byte and 54-byte frames against the
+       backlog bound
+   * - DR-16
+     - A host stalls while 64-byte frames arrive for it at line rate. The
+       64-entry length FIFO holds 48 frames at XOFF and has 16 entries left,
+       while 146 frames arrive in the headroom time, so frames are dropped
+       about 60 cycles after the crossing despite pause.
+     - High
+     - The length FIFO holds 256 frames, what 512 beats can hold, and the
+       headroom in frames is derived in the plan, section 7.2. Its cells are
+       in the sizing (DR-20).
+     - ``headroom``, with a partner that keeps sending for the assumed
+       headroom time
+   * - DR-17
+     - The credit was charged per frame while the beats left in consecutive
+       cycles. A 2,048-byte frame left as 65 beats in 65 cycles while the line
+       took about 1,444 bytes, so the PCS had to hold about 610 bytes.
+     - High
+     - Each beat is charged as it leaves, so the beats of a frame are spaced
+       at the line rate. The port runs at most 84 bytes ahead of the line
+       (interface specification, section 4.6).
+     - ``sizes``, with 2,048-byte frames against the backlog bound
+   * - DR-18
+     - ``rst_host2_n`` is low and the register port reads a host 2 counter.
+       The request waits at the crossing into the reset host domain, and
+       with that host's clock stopped it waits for good, so no other host,
+       the MAC or the classifier can be configured.
+     - High
+     - The core side of ``host_regs`` acknowledges at once with an error
+       while the host domain is in reset or the crossing is busy, with an
+       error after 64 core cycles without an answer, and discards a late
+       answer (interface specification, section 3.5).
+     - ``registers``
+   * - DR-19
+     - The line is idle and a 2,048-byte frame pulled before cycle 0 holds
+       merge cycles from cycle 5. A crossing in cycle 0 makes the pause source
+       take merge cycle 4, and the pause frame's second beat meets the pulled
+       frame, which cannot wait. Looking for a long enough gap instead makes
+       the pause frame wait about 93 cycles.
+     - High
+     - Pulled beats enter a merge buffer of 8 beats. A pause request is taken
+       at the first frame boundary with the credit not negative, while the
+       pulled beats wait, and later pulls wait equally (plan, section 6.4). A
+       pulled frame is in flight only once its first beat is scheduled.
+     - Assertions that no frame is split and that a pause at a boundary is
+       taken in the cycle after it arrives, ``pause``
+
+3 Faults found while writing the specification
+==============================================
+
+The faults found while the specification was written are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-20
+     - The 256-entry length FIFOs of DR-16 take 4 x 256 x 11 = 11,264
+       flip-flops with read multiplexers of about 1,900 cells each. With the
+       merge buffer (2,048 flip-flops) and the classifier's delay line (about
+       1,600), which the plan's unit figures left out, the top's own logic
+       comes to about 45,300 cells against the locked ceiling of 36,000, and
+       the block to about 133,000 against its 106,000-cell target.
+     - High
+     - Open until the first synthesis. The frame-length store can keep an
+       end bit for each of the 512 beats and a 5-bit last-beat count for each
+       of the 256 frames, about 1,800 flip-flops a host instead of 2,816,
+       with clock-gated rows. ``TX_QUEUES`` moves the block's total (plan,
+       section 15).
+     - First synthesis cell count by unit, the size check at sign-off
+   * - DR-21
+     - XOFF_BEATS of 96 leaves 2 beats of headroom only if a ``pcs_rx_``
+       beat reaches the buffer write within 12 cycles. At 16 cycles, 96 + 417
+       beats is more than 512, and 65-byte frames are dropped despite pause.
+     - Medium
+     - The receive pipeline bound of 12 cycles is a requirement on
+       ``mac_rx``, the classifier and the transport stages, stated with the
+       pause latency at the ports (interface specification, section 4.8).
+     - ``pause`` (first pause beat within 21 cycles of the ``pcs_rx_``
+       beat), ``headroom``
+   * - DR-22
+     - The partition outline of 126 x 95 um assumes 0.13 um2 a cell. With
+       about 35% of its 22,000 cells scan flip-flops of 0.36 um2, the cells
+       take about 4,100 um2, and with 3,464 um2 of macros the utilization
+       would be 63% against 53%.
+     - Medium
+     - The outline is fixed at RTL freeze from the measured area. The
+       estimate is about 137 x 103 um, with the top about 640 um wide (plan,
+       section 9.1).
+     - Floorplan check in CI (utilization), first synthesis
+   * - DR-23
+     - The host stream has no error flag. A core reset that flushes the
+       receive FIFO while a frame is being delivered leaves the host with the
+       first part of the frame and no last beat.
+     - Medium
+     - The frame ends without a last beat and the next beat is a first beat.
+       The host drops a frame that a first beat interrupts (interface
+       specification, section 5.3, and the integration notes).
+     - ``reset_each`` (core reset in mid-traffic)
+   * - DR-24
+     - The classifier table is SRAM and no reset clears it. In the four-state
+       simulation every lookup before the table is written reads unknown
+       entries, so the host mask and the receive valid outputs are unknown
+       after reset.
+     - Medium
+     - Software writes all 512 entries before it relies on classification
+       (interface specification, section 5.2). The four-state run writes the
+       table before it sends frames.
+     - Four-state simulation script
+   * - DR-25
+     - After XON the partner needs about 456 cycles to resume, while a host
+       draining at full rate empties the 128 beats of buffer and FIFO in
+       about 144 cycles, so its receive stream pauses.
+     - Low
+     - No fix. Avoiding it would need about 790 beats of buffer, and the
+       requirements fix it at 16 KB. No throughput requirement applies under
+       pause (plan, section 7.3).
+     - None needed
