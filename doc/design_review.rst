@@ -30,8 +30,8 @@ The findings of the first review are listed in the following table.
      - Fix, or reason for none
      - Covered by
    * - DR-1
-     - With every port registered, a sender learns that ready fell in cycle t
-       only in cycle t+1, so it either drops the beat it showed or repeats one
+     - With all ports registered, a sender learns that ready fell in cycle t
+       only in cycle t+1. It then either drops the beat it showed or repeats one
        the host took. The only safe form is a beat every other cycle, half the
        rate to one host.
      - High
@@ -48,7 +48,7 @@ The findings of the first review are listed in the following table.
        bytes.
      - ``workload`` and the top's goals
    * - DR-3
-     - A discard rewound the write pointer with no read, so the occupancy
+     - A discard rewound the write pointer with no read, and the occupancy
        count stayed high. Six bad 1,518-byte frames leave 288 beats counted
        over an empty buffer and hold XOFF for good, and a bad broadcast does
        it to all four hosts.
@@ -56,8 +56,8 @@ The findings of the first review are listed in the following table.
      - The count subtracts the discarded beats in the same cycle.
      - ``rx_errors`` (drain to XON and a zero count)
    * - DR-4
-     - All 256 bits of a buffer word are data, so frame ends need their own
-       store. A small one overflows long before the beat count reaches XOFF.
+     - Frame ends need a store of their own, because all 256 bits of a buffer
+       word are data. A small one overflows long before the beat count reaches XOFF.
      - Medium
      - A frame-length FIFO per host with XOFF also on its count, headroom in
        beats and in frames. Its first size of 64 entries was too small
@@ -81,7 +81,7 @@ The findings of the first review are listed in the following table.
      - ``reset_each``
    * - DR-7
      - Four hosts crossing XOFF in one cycle queued four single-priority
-       pause frames 3.8 cycles apart, so three arrived after the 10-cycle
+       pause frames 3.8 cycles apart, and three arrived after the 10-cycle
        bound.
      - High
      - One pause frame carries the state of all four priorities.
@@ -97,7 +97,7 @@ The findings of the first review are listed in the following table.
      - ``reset_all``
    * - DR-9
      - A 5,000-byte descriptor filled the 4 KB transmit FIFO without a last
-       beat, so nothing was released and the host deadlocked.
+       beat. Nothing was released and the host deadlocked.
      - Medium
      - Frames are at most 2,048 bytes, and the engine checks each length
        before the read and reports status 1.
@@ -111,16 +111,16 @@ The findings of the first review are listed in the following table.
        budget. Recounted from the macro widths, the partition has 770 SRAM
        inputs, and the estimate with the tap is 1.6% and 1.8% (plan, section
        13).
-     - Own hold-buffer script on both routed levels, flat timing
+     - Hold-buffer script on both routed levels, flat timing
    * - DR-11
      - The locked cell counts are twice the estimates.
      - High as raised, not adopted
      - The locked count is the size check's ceiling, set at twice each
        level's estimate because synthesis settings alone move a count by
-       half. The 106,000-cell target stays, tracked by the own count and
+       half. The 106,000-cell target stays, tracked by the project's count and
        ``TX_QUEUES``. DR-20 shows that the top's estimate now exceeds even
        this ceiling.
-     - Own cell count, README
+     - Project's cell count, README
    * - DR-12
      - With one feed point per bump the top's 2% IR share fails. The kit's
        record of 2.7% at 1.6 W/mm2 scales to about 2.5% for the partition
@@ -172,7 +172,7 @@ the following table.
        across the reset
    * - DR-15
      - The arbiter charged the unpadded length. A 54-byte frame was charged
-       78 bytes but takes 84 on the line, so a stream of them left at about
+       78 bytes but takes 84 on the line, and a stream of them left at about
        215 Gb/s into a PCS port without ready. A 14-byte frame reserved one
        merge cycle and left as two beats.
      - High
@@ -183,7 +183,7 @@ the following table.
    * - DR-16
      - A host stalls while 64-byte frames arrive for it at line rate. The
        64-entry length FIFO holds 48 frames at XOFF and has 16 entries left,
-       while 146 frames arrive in the headroom time, so frames are dropped
+       while 146 frames arrive in the headroom time. Frames are dropped
        about 60 cycles after the crossing despite pause.
      - High
      - The length FIFO holds 256 frames, what 512 beats can hold, and the
@@ -194,7 +194,7 @@ the following table.
    * - DR-17
      - The credit was charged per frame while the beats left in consecutive
        cycles. A 2,048-byte frame left as 65 beats in 65 cycles while the line
-       took about 1,444 bytes, so the PCS had to hold about 610 bytes.
+       took about 1,444 bytes, which left about 610 bytes for the PCS to hold.
      - High
      - Each beat is charged as it leaves, so the beats of a frame are spaced
        at the line rate. The port runs at most 84 bytes ahead of the line
@@ -203,8 +203,8 @@ the following table.
    * - DR-18
      - ``rst_host2_n`` is low and the register port reads a host 2 counter.
        The request waits at the crossing into the reset host domain, and
-       with that host's clock stopped it waits for good, so no other host,
-       the MAC or the classifier can be configured.
+       with that host's clock stopped it waits for good. No other host, the
+       MAC or the classifier can then be configured.
      - High
      - The core side of ``host_regs`` acknowledges at once with an error
        while the host domain is in reset or the crossing is busy, with an
@@ -286,7 +286,7 @@ following table.
    * - DR-24
      - The classifier table is SRAM and no reset clears it. In the four-state
        simulation every lookup before the table is written reads unknown
-       entries, so the host mask and the receive valid outputs are unknown
+       entries, and the host mask and the receive valid outputs are unknown
        after reset.
      - Medium
      - Software writes all 512 entries before it relies on classification
@@ -296,7 +296,7 @@ following table.
    * - DR-25
      - After XON the partner needs about 456 cycles to resume, while a host
        draining at full rate empties the 128 beats of buffer and FIFO in
-       about 144 cycles, so its receive stream pauses.
+       about 144 cycles. Its receive stream then pauses.
      - Low
      - No fix. Avoiding it would need about 790 beats of buffer, and the
        requirements fix it at 16 KB. No throughput requirement applies under

@@ -102,8 +102,8 @@ Each host's controller must meet the rules below, which the block relies on.
 * The controller returns each request's tag with its completion.
 * While ``rst_hostN_n`` is low, the controller discards host N's outstanding
   reads and the completions it holds for them, and it has done so when the
-  reset rises. The block forgets its reads at the reset, so a completion
-  kept across it would be taken as the answer to a new read.
+  reset rises. A completion kept across the reset would be taken as the
+  answer to a new read, because the block forgets its reads at the reset.
 * The controller drives ``host_clkN`` and keeps it running while host N's
   link is up.
 
@@ -115,7 +115,7 @@ Each host's controller must meet the rules below, which the block relies on.
 credit charged for each beat, and the PCS may rely on a bound on how far the
 port runs ahead of the line. Taken as the backlog of an ideal line behind the
 port, that is at most 84 bytes (interface specification, section 4.6). A PCS
-that buffers 84 bytes beyond its line rate never overflows. Frames leave with
+that buffers 84 bytes beyond its line rate does not overflow. Frames leave with
 their FCS, padded to at least 64 bytes on the wire, and a frame that the block
 could not complete leaves at its full length with an inverted FCS.
 

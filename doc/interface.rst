@@ -25,7 +25,7 @@ and the floorplan are in the design plan.
 1.1 Beats and byte order
 ------------------------
 
-Every data stream carries 256-bit beats. Byte 0 of a frame is the first byte
+The data streams carry 256-bit beats. Byte 0 of a frame is the first byte
 of the destination MAC address, and it is carried in ``data[7:0]`` of the
 frame's first beat. Byte k of a beat is carried in ``data[8k+7:8k]``. Fields
 of more than one byte are big-endian on the wire as usual, so EtherType 0x8808
@@ -107,7 +107,7 @@ Port                     Dir  Width  Meaning
 
 The six clocks are asynchronous to each other. Scan bits 7:0 belong to the
 top's own chains and bits 8N+15:8N+8 to partition N. The chains are stitched
-after placement, so ``scan_out`` is 0 in the RTL. In functional operation
+after placement, and ``scan_out`` is 0 in the RTL. In functional operation
 ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1 each reset pin
 drives its synchronized reset directly.
 
@@ -272,12 +272,12 @@ FIFO. Frames are reported in the order in which they were written.
 The arbiter pulls the beats of the reported frames in the reported order, at
 most one beat a cycle, and exactly ceil(L/32) beats for each frame. A pull
 with ``tx_pull_valid`` in cycle t gives ``tx_frame_data_valid`` in cycle t+3
-at the partition's pins. This latency is fixed. The partition never supplies
-a beat that was not pulled.
+at the partition's pins. This latency is fixed. The partition supplies no
+beat that was not pulled.
 
 At most 8 frames are reported and not yet started, where a frame is started
 when its first beat is pulled. The partition counts this from the pulls it
-sees and holds back further reports, so no credit signal is needed.
+sees and holds back further reports. No credit signal is needed.
 
 3.3 Receive frames and credits
 ------------------------------
@@ -297,7 +297,7 @@ once after ``rst_core_n`` ends. The two FIFOs use the same handshake, and the
 transmit one runs as follows.
 
 1. The partition raises ``tx_frame_flush``. While it is high it reports no
-   frame and answers every pull with ``tx_frame_data_error`` at 1 and data 0.
+   frame and answers each pull with ``tx_frame_data_error`` at 1 and data 0.
 2. The arbiter starts no new frame of this host. It pulls the rest of a frame
    that it has already started, which then leaves ``pcs_tx_`` with an
    inverted FCS, and it drops the host's other reported frames.
@@ -309,7 +309,7 @@ transmit one runs as follows.
 5. The arbiter lowers ``tx_pull_flush_ack`` in the cycle after it sees
    ``tx_frame_flush`` low.
 
-A new transmit flush never starts while ``tx_pull_flush_ack`` is still high.
+A new transmit flush does not start while ``tx_pull_flush_ack`` is still high.
 
 The receive FIFO raises ``rx_credit_flush`` and drops every ``rx_frame_``
 beat while it is high. The receive buffer stops sending to this host, drops
@@ -320,8 +320,8 @@ When ``rx_credit_flush`` falls, the receive buffer sets this host's credit to
 and are sent after the flush. After a flush the receive FIFO's write side
 drops beats until the next first beat.
 
-After ``rst_core_n`` both sides come up flushing, so the handshake runs once
-at start-up.
+Both sides come up flushing after ``rst_core_n``, and the handshake runs
+once at start-up.
 
 3.5 Register bus
 ----------------
@@ -330,7 +330,7 @@ The top sends a register request to a partition as a one-cycle pulse of
 ``reg_req_valid`` with its fields, and sends no second request to that
 partition before the first has its ``reg_ack_valid``. The core side of the
 partition carries the request into ``host_clk`` by a toggle handshake. It
-acknowledges at most 64 core cycles after ``reg_req_valid`` in every case, as
+acknowledges at most 64 core cycles after ``reg_req_valid`` in all cases, as
 the following table shows.
 
 ==========================================  ===================================
@@ -384,9 +384,10 @@ Bytes     Field
 ========  ================================================
 
 The engine reads descriptors between the consumer and the producer index in
-reads of 1 to 8 descriptors (16 to 128 bytes) that never cross the end of the
+reads of 1 to 8 descriptors (16 to 128 bytes) that do not cross the end of the
 ring. Each queue has 256/TX_QUEUES descriptors of cache space (32), so a queue
-never has more than that many descriptors fetched and not yet reported done. A fetch reads only
+never has more than that many descriptors fetched and not yet reported
+done. A fetch reads only
 descriptors below a producer index that was set before the fetch was issued.
 The size of each fetch and the order of fetches between queues are free.
 
@@ -460,8 +461,8 @@ backlog Q of an ideal line behind the port. In every cycle, Q first falls by
 200/9 bytes, but not below 0, and then grows by the charge of the beat on
 ``pcs_tx_`` in that cycle, if any. Q starts at 0 after reset. Q never exceeds
 84 bytes, which is the 32-byte credit limit of the arbiter plus the largest
-charge of one beat, 52 bytes. A PCS that stores 84 bytes beyond its line never
-overflows.
+charge of one beat, 52 bytes. A PCS that stores 84 bytes beyond its line does
+not overflow.
 
 4.7 Frame format on the PCS transmit port
 -----------------------------------------
@@ -476,7 +477,7 @@ max(L, 60) + 4 - 32 * (beats - 1).
 A frame of a host whose transmit FIFO flushed after the frame had started
 still leaves at its full length. The beats that could not be supplied carry
 zero bytes, and the frame's FCS is the bitwise inverse of the CRC of the bytes
-sent, so the receiver drops it.
+sent, and the receiver drops it.
 
 4.8 Pause frames
 ----------------
@@ -563,7 +564,7 @@ Precedence  Counter           Frame
 
 A beat that has no open frame and no ``pcs_rx_first`` is dropped and counted
 in RX_PCS_ERRORS, once for each such beat. Only frames counted in RX_FRAMES
-go on to classification. The FCS is stripped, so a delivered frame is 4 bytes
+go on to classification. The FCS is stripped. A delivered frame is thus 4 bytes
 shorter than on the wire, and a last beat that held only FCS bytes is not
 delivered.
 
@@ -623,7 +624,7 @@ Each host receives its committed frames in the order in which they arrived, on
 are sent to the partition against credits (section 3.3). Every frame
 delivered with its last beat is counted in the partition's RX_HOST_FRAMES.
 
-The host stream has no error flag, so a frame is never cut short with a last
+The host stream has no error flag, and a frame is not cut short with a last
 beat. When a flush of the receive FIFO cuts short a frame that the host has
 started to receive, that frame ends without a last beat, and the next beat on
 ``hostN_rx_`` is the first beat of a new frame. The host must drop a frame
@@ -717,7 +718,7 @@ Address    Name                Access  Reset        Content
 0x140+4N   RXBUF_BEATS[N]      RO      0            Bits 9:0, beat count B
 =========  ==================  ======  ===========  ==============================
 
-TX_FRAMES counts every frame at its last beat, including frames sent with an
+TX_FRAMES counts each frame at its last beat, including frames sent with an
 inverted FCS.
 
 6.3 Partition registers

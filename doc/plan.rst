@@ -15,7 +15,7 @@ runs at 1.125 GHz, the four host clocks at 1.0 GHz and the management clock
 at 250 MHz.
 
 One 256-bit beat per core cycle in each direction gives 288 Gb/s, which holds
-the 200GbE line rate with 64-byte frames. The ports, registers and every rule
+the 200GbE line rate with 64-byte frames. The ports, registers and all rules
 seen at them are given in the interface specification. This document gives
 the architecture, the budgets derived from it and the physical plan.
 
@@ -78,9 +78,9 @@ depend on it.
 A host rings a doorbell, and the DMA engine fetches descriptors into the
 descriptor cache, selects a queue by deficit weighted round robin, checks the
 descriptor's length and requests the frame. It issues the read only once the
-transmit FIFO has room for the whole frame, so the completion beats are always
-taken. The FIFO records a frame in its length FIFO after the frame's last
-beat, so the core side sees whole frames only and knows each length before it
+transmit FIFO has room for the whole frame, and the completion beats are
+always taken. The FIFO records a frame in its length FIFO after the frame's last
+beat. The core side thus sees whole frames only and knows each length before it
 reads the frame. The largest frame of 2,048 bytes is half the FIFO, which
 therefore holds one frame while the next is written.
 
@@ -170,8 +170,8 @@ beat of a pause frame, whose bytes ``mac_tx`` forms itself.
 3 Memories
 ==========
 
-Every memory is a kit macro behind a project wrapper. The kit's models of the
-two-clock register files have the wrong ports, so the project has its own
+Each memory is a kit macro behind a project wrapper. The kit's models of the
+two-clock register files have the wrong ports, and the project has its own
 behavioural models for those two, checked against the Liberty pin list. The
 memories are listed in the following table. The input count is the number of
 data, address and enable pins that a register drives, without clocks.
@@ -235,7 +235,7 @@ all six ports, and ``scan_en`` and ``test_mode`` are held at 1.
 4.3 Crossings
 -------------
 
-Every bit that crosses between clocks goes through a two-flop synchronizer
+Each bit that crosses between clocks goes through a two-flop synchronizer
 wrapper. Buses cross either as Gray pointers or as data held stable under a
 toggle handshake, and their paths are bounded to 700 ps with 150 ps of skew
 between bits. The crossings are listed in the following table.
@@ -265,7 +265,7 @@ Each domain has its own active-low reset pin, asynchronous at the pin and
 synchronized in the domain by a two-flop wrapper whose output asserts at once
 and releases after 2 edges. The logic uses the synchronized reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset. Output
-registers are cleared synchronously, so no gate stands between a pin and its
+registers are cleared synchronously, and no gate stands between a pin and its
 flip-flop. ``test_mode`` bypasses the synchronizers, which stay out of the
 scan chains.
 
@@ -317,7 +317,7 @@ Each domain clears its output registers at its first edge. The FIFOs of each
 partition come up flushing, and each flush ends once both of its sides are out
 of reset and the top has acknowledged it. The handshake takes about 10 core
 cycles after the later of the two releases, and the synchronizers of the other
-side's reset state add 3 cycles, so traffic can flow about 20 core cycles
+side's reset state add 3 cycles. Traffic can flow about 20 core cycles
 after the last reset is released. The behaviour at the ports is given in
 section 7 of the interface specification.
 
@@ -336,7 +336,7 @@ partition's 3 cycles and the return stage, and partition 2, which is close to
 the arbiter, has matching delay stages. The latency is a constant in
 ``mhfe_top``, the sum of these stages. The arbiter issues a pull only while
 the pulls issued less the beats that have left the merge buffer are below 8,
-so the buffer never overflows whatever the output waits for. With a pull
+so the buffer cannot overflow whatever the output waits for. With a pull
 latency of 7 cycles or less the buffer keeps one beat a cycle flowing.
 
 6.2 Line credit
@@ -344,7 +344,7 @@ latency of 7 cycles or less the buffer keeps one beat a cycle flowing.
 
 The merge output sends at most one beat a cycle, which is a data beat from the
 buffer, a generated beat that holds only pad or FCS bytes, or a pause beat. A
-frame has ceil((max(L, 60) + 4) / 32) output beats, so the padding is counted
+frame has ceil((max(L, 60) + 4) / 32) output beats, and the padding is counted
 where the beats are scheduled. The credit is kept in ninths of a byte. It
 gains 200 in each cycle, which is the line's 200/9 bytes, and it is capped at
 288, which is 32 bytes. A beat may leave only in a cycle in which the credit
@@ -379,8 +379,8 @@ A pause request is taken at the first output cycle at a frame boundary with
 the credit not negative. A frame boundary is a cycle in which no frame has
 started at the merge output without finishing. Beats already pulled for the
 next frame wait in the merge buffer while the two pause beats leave, and later
-pulls wait equally. The pause frame is charged 32 and 52 bytes, so its line
-time is paced like any frame.
+pulls wait equally. The pause frame is charged 32 and 52 bytes, and its line
+time is paced like that of any frame.
 
 
 7 Pause loop and buffer headroom
@@ -389,8 +389,8 @@ time is paced like any frame.
 7.1 Loop budget
 ---------------
 
-The receive buffer's headroom is sized on the pause loop, so its latency is
-fixed. The beat count of each host's buffer updates and compares against its
+The receive buffer's headroom is sized on the pause loop, which therefore has
+a fixed latency. The beat count of each host's buffer updates and compares against its
 thresholds in one core cycle, and a crossing must put the first beat of a
 pause frame on ``pcs_tx_`` within 10 core cycles when no frame is in flight.
 The budget is given in the following table.
@@ -435,13 +435,13 @@ classifier's delay line and the transport stages. In 549.8 cycles the line
 carries 12,217 bytes.
 
 The buffer fills fastest with frames of 65 bytes after the FCS is stripped.
-Each takes 3 beats for 89 bytes of line time, so 0.75 beats arrive per cycle.
+Each takes 3 beats for 89 bytes of line time, which is 0.75 beats a cycle.
 In the headroom time at most 138 such frames arrive, in part or whole, which
 is 414 beats. With 512 beats in the buffer, XOFF_BEATS may be at most 98, and
 the default of 96 leaves 2 beats of margin.
 
 The frame count grows fastest with 64-byte frames, 84 bytes of line time
-each, so at most 146 frames arrive in the headroom time. Every stored frame
+each, and at most 146 frames arrive in the headroom time. Every stored frame
 takes at least 2 beats, so the beat count reaches 96 with at most 48 frames
 stored, and the frame-length FIFO then needs 48 + 146 = 194 entries. If a
 higher XOFF_BEATS lets the frame count cross first, XOFF_FRAMES may be at most
@@ -449,7 +449,7 @@ higher XOFF_BEATS lets the frame count cross first, XOFF_FRAMES may be at most
 256 entries is also exactly what 512 beats can hold.
 
 A FIFO of 64 entries fails. At XOFF with 64-byte frames it holds 48 frames
-and has 16 entries left against 146 arrivals, so frames are dropped about 60
+and has 16 entries left against 146 arrivals. Frames are dropped about 60
 cycles after the crossing. Even a frame threshold of 0 could not help, because
 the headroom alone is 146 frames.
 
@@ -462,12 +462,12 @@ frames for one host come at least about 43 cycles apart. With 64-byte frames
 the frame condition of XON always holds when the beat condition does. Resuming
 takes the same loop without the partner's frame, about 456 cycles, in which a
 host that drains at its full rate of 0.89 beats a cycle would take about 406
-beats. The buffer and the receive FIFO hold 128 beats at XON, so such a host
+beats. The buffer and the receive FIFO hold 128 beats at XON, and such a host
 sees its receive stream pause after XON. A buffer large enough to avoid that
 would need XON near 342 beats and XOFF near 374, about 790 beats in all, and
 the requirements fix the buffer at 16 KB.
 
-A pause quantum is 512 bit times, 2.88 core cycles at 200 Gb/s, so the reset
+A pause quantum is 512 bit times, 2.88 core cycles at 200 Gb/s. The reset
 PAUSE_QUANTA of 0xFFFF pauses the partner for 167.8 us. A refresh is due
 every REFRESH_CYCLES cycles, 58.3 us at reset, and reaches the line at most
 104 cycles later. The link latency is the same for every pause frame, so the
@@ -480,7 +480,7 @@ partner never resumes between refreshes while REFRESH_CYCLES + 104 stays below
 
 The two hash functions h0 and h1 and the table layout are defined in section
 5.2 of the interface specification, with worked values. Two different hashes
-spread the keys over the two ways, so two keys that collide in one way seldom
+spread the keys over the two ways, and two keys that collide in one way seldom
 collide in the other. h0 is an XOR of 8 slices, three gate levels. h1 is a
 CRC-8 over 60 bits, which is a fixed linear map from the 60 key bits to 8
 index bits, each index bit the XOR of about 30 key bits. The planned
@@ -593,7 +593,7 @@ in the partition sees the difference.
 Each partition has 8 chains and the top has 8, brought out as
 ``scan_in[39:0]`` and ``scan_out[39:0]`` with bits 7:0 for the top and bits
 8N+15:8N+8 for partition N. The chains are stitched by location after the
-first global placement, so a partition chain holds about 960 flip-flops and a
+first global placement. A partition chain holds about 960 flip-flops and a
 top chain about 2,400. A chain keeps to one clock domain where it can, and
 where it passes between domains it goes through a lockup latch. No chain ends
 on a synchronizer's first stage, and the reset synchronizers are left out.
@@ -613,7 +613,7 @@ figures. Cell power takes 1.3 fJ a cycle for each clocked flip-flop with its
 share of the clock tree, 1.0 fJ for each cell output transition, and an
 activity of 0.15 transitions a cycle for logic and 0.01 for the clock-gated
 length stores. These figures come from the kit's typical Liberty at 0.7 V and
-are assumptions, so the result is an estimate. The estimate is given in the
+are assumptions, and the result is an estimate. The estimate is given in the
 following table.
 
 ==================================  ============  ============  ==============
@@ -639,7 +639,7 @@ The grid is M1 rails and M5 and M6 straps in the partition, M7 straps over the
 partitions to reach their M6 pins, and an M8 and M9 mesh at the top. Macros get
 straps across them at M5. The top is fed through the chip's bumps on a 50 um
 grid for each rail, the two rails offset by 25 um. Each bump is a 16 um pad
-and feeds the M9 straps beneath it at every point where a strap crosses under
+and feeds the M9 straps beneath it at each point where a strap crosses under
 the pad.
 
 12.3 IR drop split
@@ -648,7 +648,7 @@ the pad.
 The drops of the two levels add, so the requirements' 3% is shared as 1.0% in
 the partition and 2.0% at the top. At 0.7 V these are 7 mV and 14 mV. The
 partition's current of about 35 mA enters its M6 straps at every M7 strap that
-crosses it, so its own drop builds over a few microns of M6 and M5 and the
+crosses it. Its own drop builds over a few microns of M6 and M5 and the
 rails. The top carries the block's whole current of about 217 mA from 48 bumps
 a rail through M9, M8 and M7, and over the partition row each bump feeds about
 7.3 mA at 2.0 W/mm2. The longer path and the summed current take the larger
@@ -686,9 +686,9 @@ Limit                             8%          10%
 
 The input counts come from the macro widths in section 3, 138 + 4 x 80 +
 4 x 78 in the partition and 8 x 266 + 2 x 74 at the top. Without the early tap
-the SRAM inputs alone would take most of each limit, so the tap keeps a margin
+the SRAM inputs alone would take most of each limit. The tap keeps a margin
 for the shift-mode repair that the crowded strip behind the south pins needs.
-The own hold-buffer script measures both levels on the routed layout.
+The project's hold-buffer script measures both levels on the routed layout.
 
 
 14 Register map and reset values
@@ -730,7 +730,7 @@ mhfe_top   **own total**              23,300    45,300    to be measured
 Block      **all levels**             111,300   133,300   to be measured
 =========  =========================  ========  ========  ==================
 
-Each host's frame-length FIFO holds 256 entries of 11 bits, so the four take
+Each host's frame-length FIFO holds 256 entries of 11 bits, and the four take
 11,264 flip-flops with 1,024 row clock gates and read multiplexers of about
 1,900 cells each. The merge buffer holds 8 beats of 256 bits, 2,048
 flip-flops, and the classifier's delay line about 6 beats of 265 bits. The
