@@ -1,0 +1,97 @@
+# ============================================================================
+# mhfe_top.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/mhfe_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/mhfe_top/synth.v"
+def   = "build/pnr/mhfe_top/final.def"
+gds   = "build/pnr/mhfe_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Hardened partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "mhfe_host"
+lef  = "build/pnr/mhfe_host/abstract/mhfe_host.lef"
+gds  = "build/pnr/mhfe_host/final.gds"
+lib  = { slow = "build/pnr/mhfe_host/abstract/mhfe_host_SS.lib", typical = "build/pnr/mhfe_host/abstract/mhfe_host_TT.lib", fast = "build/pnr/mhfe_host/abstract/mhfe_host_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Memories, at the top and inside the partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mhfe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mhfe_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The scan ports carry nothing in the functional mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_mgmt_n"]
+modes  = ["func"]
+reason = "raw reset pins, each into its domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_mgmt_n", "rst_host*_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets as plain inputs"
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after the first placement"
