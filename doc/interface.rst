@@ -530,9 +530,12 @@ or after the frame's last beat when none follows it. So, seen at the ports,
 the first beat of the pause frame comes at most 21 cycles after that
 ``pcs_rx_`` beat when no frame is in flight.
 
-Refresh frames of an unchanged XOFF state come between REFRESH_CYCLES and
-REFRESH_CYCLES + 10 cycles apart when no frame is in flight, and at most a
-further 94 cycles later otherwise. With the reset values the refresh period
+While some host stays in XOFF and the state does not change, a refresh is
+requested every REFRESH_CYCLES cycles, counted from the previous request of
+either kind. A refresh frame follows its request with the same latency as a
+frame for a crossing, so on an idle line refresh frames come exactly
+REFRESH_CYCLES cycles apart, and each may come up to 94 cycles later when a
+frame is in flight. With the reset values the refresh period
 of 65536 cycles (58.3 us) is about a third of the pause time of 0xFFFF quanta
 (167.8 us).
 
