@@ -243,10 +243,10 @@ following table.
    * - DR-20
      - The 256-entry length FIFOs of DR-16 take 4 x 256 x 11 = 11,264
        flip-flops with read multiplexers of about 1,900 cells each. With the
-       merge buffer (2,048 flip-flops) and the classifier's delay line (about
-       1,600), which the plan's unit figures left out, the top's own logic
-       comes to about 45,300 cells against the locked ceiling of 36,000, and
-       the block to about 133,000 against its 106,000-cell target.
+       merge buffer (2,048 flip-flops), which the plan's unit figures also
+       left out, the top's own logic comes to about 43,800 cells against the
+       locked ceiling of 36,000, and the block to about 131,800 against its
+       106,000-cell target.
      - High
      - Open until the first synthesis. The frame-length store can keep an
        end bit for each of the 512 beats and a 5-bit last-beat count for each
@@ -302,3 +302,13 @@ following table.
        requirements fix it at 16 KB. No throughput requirement applies under
        pause (plan, section 7.3).
      - None needed
+   * - DR-26
+     - Runts of one beat arrive in consecutive cycles while a classifier
+       table write waits. The write would wait for good and miss its 8-cycle
+       bound, so after 3 lookups it takes the next cycle, and the good frame
+       that follows the runts is classified as a miss.
+     - Low
+     - Kept, because the bound needs it and only a frame right behind a
+       burst of bad frames is affected. The outcome is specified (interface
+       specification, section 6.4).
+     - ``registers`` (table writes against lookups)

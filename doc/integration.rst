@@ -163,14 +163,14 @@ The block has 40 scan chains, brought out as ``scan_in[39:0]`` and
 ``scan_out[39:0]``, with ``scan_en`` and ``test_mode``. Bits 7:0 are the top's
 chains and bits 8N+15:8N+8 partition N's. In scan shift the tester drives all
 six clock inputs at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The
-longest chain holds about 2,400 flip-flops. In functional operation
+longest chain holds about 2,240 flip-flops. In functional operation
 ``scan_en`` and ``test_mode`` are held at 0.
 
 
 8 Power
 =======
 
-The block's power is estimated at about 152 mW with 64-byte frames at line
+The block's power is estimated at about 149 mW with 64-byte frames at line
 rate in both directions, of which 85 mW is the SRAM macros (plan, section 12).
 The chip feeds it through bumps on a 50 um grid for each rail, the two rails
 offset by 25 um, each bump a 16 um pad over the block's M9 straps. The block's

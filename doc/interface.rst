@@ -782,7 +782,10 @@ the entry at the given way and index. A write with bit 30 set and bit 31
 clear reads that entry into CLS_DATA_HI and CLS_DATA_LO. In both cases the
 acknowledge waits until the table access is complete, at most 8 core cycles
 after the request reaches the core domain. Lookups have priority, and a table
-access uses a cycle in which no lookup is made.
+access uses a cycle in which no lookup is made, but it waits for at most 3
+lookups. First beats come in consecutive cycles only after one-beat runts or
+frames cut off by a first beat, and in that case the lookup that a table
+access displaces is treated as a miss (section 5.2).
 
 A frame whose first beat is on ``pcs_rx_`` after the acknowledge of a table
 write is classified with the new entry. A frame whose first beat came earlier
@@ -861,8 +864,11 @@ Classifier table write and a lookup of the    The frame sees the new entry when
 same entry                                    its first beat came after the
                                               write's acknowledge, and either
                                               entry otherwise (section 6.4)
-Classifier table access and lookups           Lookups go first. The access
-                                              completes within 8 cycles.
+Classifier table access and lookups           Lookups go first, but an access
+                                              waits for at most 3. The
+                                              lookup it then displaces is a
+                                              miss. The access completes
+                                              within 8 cycles.
 Doorbell and a descriptor fetch of the same   The fetch covers only the
 queue                                         producer index set before it was
                                               issued. A doorbell in the cycle

@@ -52,7 +52,7 @@ mhfe_top     ``mac_tx``            core_clk        Padding, FCS, pause frame byt
 mhfe_top     ``mac_rx``            core_clk        Length and FCS checks, FCS strip, frame
                                                    status, receive counters
 mhfe_top     ``classifier``        core_clk        Key hashes, two-way lookup in two 256x64
-                                                   SRAMs, delay line, table access
+                                                   SRAMs, table access
 mhfe_top     ``rx_buffer`` (x4)    core_clk        16 KB per host in two 256x256 SRAMs
                                                    banked by beat, 256-entry frame-length
                                                    FIFO, commit or rewind, credits
@@ -95,8 +95,9 @@ drives ``pcs_tx_``. Nothing after the arbiter has backpressure.
 
 ``mac_rx`` takes ``pcs_rx_`` beats, checks the length and the FCS, and strips
 the FCS. The classifier hashes the destination MAC address and VLAN ID,
-reads both ways of its table and returns a host mask, while the frame's beats
-wait in a delay line. The beats are then written into the receive buffer of
+reads both ways of its table and returns a host mask. The lookup runs while
+``mac_rx`` holds each beat until the next one shows whether it is the last to
+deliver, so the mask is ready when the first beat leaves ``mac_rx``. The beats are then written into the receive buffer of
 every host in the mask as they arrive. A frame is committed at its end if it is
 good and is removed by rewinding the write pointer otherwise. Each receive
 buffer sends committed frames to its partition's receive FIFO against credits,
@@ -196,9 +197,11 @@ Each receive buffer serves one write stream and one read stream with two
 single-port SRAMs by putting even beats in bank 0 and odd beats in bank 1.
 When both streams want the same bank, the write goes and the read waits one
 cycle, after which the two run out of phase at one beat a cycle each. The
-classifier's SRAMs serve at most one lookup every two cycles, because every
-frame has at least two beats, and they take table accesses in the free
-cycles.
+classifier's SRAMs serve at most one lookup every two cycles for good
+frames, which have at least two beats, and they take table accesses in the
+free cycles. Only runts of one beat and frames cut off by a first beat bring
+lookups in consecutive cycles, and a table access then waits for at most 3
+of them.
 
 
 4 Clocks and modes
@@ -431,7 +434,7 @@ Receive pipeline, ``pcs_rx_`` to the buffer write           Bound     12
 The PCS and PMA latency is an assumption, and so is a partner that stops
 after the frame it is sending once it has received the pause frame. The
 receive pipeline bound of 12 cycles is a requirement on ``mac_rx``, the
-classifier's delay line and the transport stages. In 549.8 cycles the line
+classifier and the transport stages. In 549.8 cycles the line
 carries 12,217 bytes.
 
 The buffer fills fastest with frames of 65 bytes after the FCS is stripped.
@@ -483,10 +486,9 @@ The two hash functions h0 and h1 and the table layout are defined in section
 spread the keys over the two ways, and two keys that collide in one way seldom
 collide in the other. h0 is an XOR of 8 slices, three gate levels. h1 is a
 CRC-8 over 60 bits, which is a fixed linear map from the 60 key bits to 8
-index bits, each index bit the XOR of about 30 key bits. The planned
-lookup computes both from the first beat in one registered stage, registers
-the SRAM address, reads both ways, compares the entries with the key and
-registers the mask, about 5 cycles from the first beat. With ``mac_rx`` and
+index bits, each index bit the XOR of about 30 key bits. The lookup
+starts from ``mac_rx``'s port register and is done by the time the first beat
+leaves the FCS strip's hold register, so the beats need no delay line. With
 the two transport stages this fits the receive pipeline bound of section 7.2.
 
 
@@ -594,11 +596,11 @@ Each partition has 8 chains and the top has 8, brought out as
 ``scan_in[39:0]`` and ``scan_out[39:0]`` with bits 7:0 for the top and bits
 8N+15:8N+8 for partition N. The chains are stitched by location after the
 first global placement. A partition chain holds about 960 flip-flops and a
-top chain about 2,400. A chain keeps to one clock domain where it can, and
+top chain about 2,240. A chain keeps to one clock domain where it can, and
 where it passes between domains it goes through a lockup latch. No chain ends
 on a synchronizer's first stage, and the reset synchronizers are left out.
 Clock gates take ``scan_en`` on their test enable. The shift at 100 MHz takes
-about 24 us for the longest chain.
+about 22 us for the longest chain.
 
 
 12 Power
@@ -620,16 +622,16 @@ following table.
 Part                                Partition     Top own       Block
 ==================================  ============  ============  ==============
 Macros                              12.5 mW       35.0 mW       85.0 mW
-Clock of flip-flops and gates       8.6 mW        13.2 mW       47.6 mW
-Logic transitions                   3.3 mW        5.8 mW        19.0 mW
-**Total**                           **24.4 mW**   **54.0 mW**   **151.6 mW**
+Clock of flip-flops and gates       8.6 mW        10.9 mW       45.3 mW
+Logic transitions                   3.3 mW        5.6 mW        18.8 mW
+**Total**                           **24.4 mW**   **51.5 mW**   **149.1 mW**
 Area                                0.012 mm2     0.099 mm2     0.146 mm2
-Density                             2.0 W/mm2     0.55 W/mm2    1.0 W/mm2
+Density                             2.0 W/mm2     0.52 W/mm2    1.0 W/mm2
 ==================================  ============  ============  ==============
 
 The macro figures are 2.5 + 4 x 1.5 + 4 x 1.0 mW for a partition and
 8 x 4.0 + 2 x 1.5 mW for the top. The partition counts 22,000 cells with 7,700
-flip-flops, and the top 45,000 cells with 19,500 flip-flops (section 15).
+flip-flops, and the top 43,800 cells with 17,900 flip-flops (section 15).
 Leakage at the typical corner is below 0.1 mW at each level.
 
 12.2 Power grid
@@ -649,7 +651,7 @@ The drops of the two levels add, so the requirements' 3% is shared as 1.0% in
 the partition and 2.0% at the top. At 0.7 V these are 7 mV and 14 mV. The
 partition's current of about 35 mA enters its M6 straps at every M7 strap that
 crosses it. Its own drop builds over a few microns of M6 and M5 and the
-rails. The top carries the block's whole current of about 217 mA from 48 bumps
+rails. The top carries the block's whole current of about 213 mA from 48 bumps
 a rail through M9, M8 and M7, and over the partition row each bump feeds about
 7.3 mA at 2.0 W/mm2. The longer path and the summed current take the larger
 share. Sign-off's IR check at each level confirms the split with the sources as
@@ -673,14 +675,14 @@ estimate is given in the following table.
 Part                              Partition   Top own
 ================================  ==========  ===========
 SRAM inputs                       770         2,276
-Flip-flops                        7,700       19,500
+Flip-flops                        7,700       17,900
 Buffers at SRAM inputs            193         569
-Buffers on scan links             770         1,950
-Buffers on functional paths       154         390
-Buffer area                       65 um2      170 um2
-Standard-cell area                4,100 um2   9,400 um2
+Buffers on scan links             770         1,790
+Buffers on functional paths       154         358
+Buffer area                       65 um2      158 um2
+Standard-cell area                4,100 um2   8,900 um2
 **Share, early tap**              **1.6%**    **1.8%**
-Share, no early tap               6.8%        8.5%
+Share, no early tap               6.8%        8.9%
 Limit                             8%          10%
 ================================  ==========  ===========
 
@@ -704,8 +706,7 @@ those derived in section 7.
 
 The table below gives the cells of each unit and level. The planned figures
 are those of the first plan. The revised figures add storage that the plan
-left out, which is the 256-entry frame-length FIFOs, the merge buffer and the
-classifier's delay line. The measured column is filled by the first synthesis,
+left out, which is the 256-entry frame-length FIFOs and the merge buffer. The measured column is filled by the first synthesis,
 and no figure in it has been measured yet.
 
 =========  =========================  ========  ========  ==================
@@ -721,20 +722,19 @@ mhfe_host  **total**                  22,000    22,000    to be measured
 mhfe_top   ``host_arbiter``           2,500     5,000     to be measured
 mhfe_top   ``mac_tx``                 4,500     4,500     to be measured
 mhfe_top   ``mac_rx``                 3,000     3,000     to be measured
-mhfe_top   ``classifier``             2,000     3,500     to be measured
+mhfe_top   ``classifier``             2,000     2,000     to be measured
 mhfe_top   ``rx_buffer`` (x4)         7,000     25,000    to be measured
 mhfe_top   ``pause_ctl``              800       800       to be measured
 mhfe_top   ``cfg_regs``               1,500     1,500     to be measured
 mhfe_top   bus stages                 2,000     2,000     to be measured
-mhfe_top   **own total**              23,300    45,300    to be measured
-Block      **all levels**             111,300   133,300   to be measured
+mhfe_top   **own total**              23,300    43,800    to be measured
+Block      **all levels**             111,300   131,800   to be measured
 =========  =========================  ========  ========  ==================
 
 Each host's frame-length FIFO holds 256 entries of 11 bits, and the four take
 11,264 flip-flops with 1,024 row clock gates and read multiplexers of about
 1,900 cells each. The merge buffer holds 8 beats of 256 bits, 2,048
-flip-flops, and the classifier's delay line about 6 beats of 265 bits. The
-revised top is above the locked cell limit of 36,000 for its level, and the
+flip-flops. The revised top is above the locked cell limit of 36,000 for its level, and the
 block is above its 106,000-cell target. The storage form of the frame-length
 FIFO and ``TX_QUEUES`` are the two settings that move this most, and the first
 synthesis decides between them (design review, row DR-20).
