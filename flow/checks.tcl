@@ -66,7 +66,7 @@ proc check_endpoints {{open {}}} {
     if {[llength $faults]} {
         error "constraints: [llength $faults] unconstrained endpoints: [join [lrange $faults 0 9] {, }]"
     }
-    puts "check: every endpoint is constrained but $count open scan pins"
+    puts "check: every endpoint is constrained but $count open pins of the stage"
 }
 
 # Macros

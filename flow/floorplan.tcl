@@ -7,7 +7,7 @@ source flow/load.tcl
 read_verilog $netlist
 link_design $design
 read_checked_sdc $sdc_file
-check_endpoints
+check_endpoints $open_endpoints
 
 # Die and rows
 set core_box [list $core_margin_x $core_margin_y \
@@ -19,6 +19,28 @@ source $track_script
 
 # Layers
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+
+# Pass-through nets
+# A port wired straight to a pin of a hardened block keeps its bare wire,
+# since the pin order puts the two on one track a micron apart. The scan
+# enable is left free, because the top's own scan flops join it later.
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getBTerms]] != 1 || ![llength [$net getITerms]] || [$net getName] eq "scan_en"} {
+        continue
+    }
+    set bare 1
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set bare 0
+        }
+    }
+    if {$bare} {
+        set_dont_touch [$net getName]
+        incr kept
+    }
+}
+puts "floorplan: $kept pass-through nets kept bare"
 
 # Area report
 set dbu        [[ord::get_db_block] getDbUnitsPerMicron]

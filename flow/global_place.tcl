@@ -8,7 +8,7 @@ source flow/load.tcl
 # Inputs
 check_macros
 check_supplies
-check_endpoints {*/SI}
+check_endpoints [concat $open_endpoints {*/SI}]
 
 set_dont_use $dont_use
 global_placement -density $place_density

@@ -7,7 +7,7 @@ source flow/load.tcl
 
 # The stitched scan outputs are cut in the functional constraints and timed
 # in the shift mode's, so they are the only open endpoints here
-check_endpoints {scan_out*}
+check_endpoints [concat $open_endpoints {scan_out*}]
 set_dont_use $dont_use
 
 # Placement

@@ -39,6 +39,9 @@ set macro_halo        1.000
 set pin_keepout       3.000
 set pin_density      50
 
+# Constraints
+set open_endpoints   {}
+
 # Placement
 set place_density     0.62
 

@@ -1,0 +1,98 @@
+# ============================================================================
+# macros.tcl  Places the partitions and the top's memories
+# ============================================================================
+
+set ::env(FLOW_FROM) 1_floorplan
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc size_of {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# Partitions
+# In a row on the south edge from the west, host 0 first, in N
+set partitions [macros_of $partition_master]
+if {[llength $partitions] != 4} {
+    error "macros: [llength $partitions] instances of $partition_master, four expected"
+}
+lassign [size_of [lindex $partitions 0]] partition_width partition_height
+set partition_x {}
+foreach inst $partitions {
+    if {![regexp {(\d+)$} [$inst getName] -> host]} {
+        error "macros: [$inst getName] has no host number"
+    }
+    set x [snap [expr {$partition_x0 + $host * $partition_step}] $partition_grid]
+    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0 -exact
+    dict set partition_x $host $x
+}
+
+# Receive buffers
+# Above each partition its two banks face each other across the channel that
+# holds that host's buffer logic: bank 0 against the partition's west edge
+# in FN, bank 1 against its east edge in N.
+set buffers [macros_of $buffer_master]
+if {[llength $buffers] != 8} {
+    error "macros: [llength $buffers] instances of $buffer_master, eight expected"
+}
+lassign [size_of [lindex $buffers 0]] buffer_width
+set buffer_y [snap [expr {$core_y0 + $partition_height + $buffer_gap}] $row_height]
+set banks {}
+foreach inst $buffers {
+    if {![regexp $buffer_host_regexp [$inst getName] -> host]} {
+        error "macros: [$inst getName] names no host"
+    }
+    dict lappend banks $host $inst
+}
+dict for {host pair} $banks {
+    if {[llength $pair] != 2 || ![dict exists $partition_x $host]} {
+        error "macros: host $host has [llength $pair] receive buffer banks"
+    }
+    set x [dict get $partition_x $host]
+    lassign $pair west east
+    place_macro -macro_name [$west getName] -location [list $x $buffer_y] -orientation MY
+    set x [snap [expr {$x + $partition_width - $buffer_width}] $site_width]
+    place_macro -macro_name [$east getName] -location [list $x $buffer_y] -orientation R0
+}
+
+# Classifier
+# Both ways against the east edge of the bay, pins facing the bay's logic
+set ways [macros_of $class_master]
+if {[llength $ways] != 2} {
+    error "macros: [llength $ways] instances of $class_master, two expected"
+}
+lassign [size_of [lindex $ways 0]] way_width way_height
+set x [snap [expr {$core_x1 - $way_width}] $site_width]
+set y $class_bottom
+foreach inst $ways {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    set y [snap [expr {$y + $way_height + $class_gap}] $row_height]
+}
+
+foreach inst [concat $partitions $buffers $ways] {
+    $inst setPlacementStatus FIRM
+}
+check_macros
+
+write_db $results/2_macros.odb

@@ -1,0 +1,56 @@
+# ============================================================================
+# pdn.tcl  Power grid of the top
+# ============================================================================
+
+set ::env(FLOW_FROM) 4_taps
+source flow/load.tcl
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell grid
+# Rails and M5 and M6 straps serve the top's own cells. M7 straps run over
+# the whole die, the partitions included, and M8 and M9 form the mesh under
+# the bumps, whose M9 straps are the supply pins. Each rail has a bump every
+# 50 um, 16 um wide, so one M9 strap of each net every 12.5 um lies under
+# every bump of that net.
+define_pdn_grid -name cells -voltage_domains CORE -pins M9
+add_pdn_stripe -grid cells -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid cells -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid cells -layer M5 -width 0.120 -spacing 0.072 -pitch 10.800 -offset 0.300
+add_pdn_stripe -grid cells -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 0.513
+add_pdn_stripe -grid cells -layer M7 -width 0.544 -spacing 0.096 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid cells -layer M8 -width 1.600 -spacing 4.650 -pitch 12.500 -offset 3.000
+add_pdn_stripe -grid cells -layer M9 -width 1.600 -spacing 4.650 -pitch 12.500 -offset 3.000
+add_pdn_connect -grid cells -layers {M1 M2}
+add_pdn_connect -grid cells -layers {M2 M5}
+add_pdn_connect -grid cells -layers {M5 M6}
+
+# The default via arrays between these straps break the cut spacing rules
+# of V6 and V8, so their cuts are spread
+add_pdn_connect -grid cells -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid cells -layers {M7 M8}
+add_pdn_connect -grid cells -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions
+# Their supply pins are M6 straps, reached by the M7 straps above them
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Memories
+# M4 supply bars across each macro, crossed by M5 straps as in the partition
+set grid_halo [expr {$macro_halo / 2}]
+define_pdn_grid -name memories -macro -cells [list $buffer_master $class_master] \
+    -voltage_domains CORE -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.600
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+check_supplies
+
+write_db  $results/5_pdn.odb
+write_def $results/5_pdn.def
