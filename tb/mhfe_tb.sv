@@ -1,0 +1,1515 @@
+// ============================================================================
+// mhfe_tb.sv  Self-checking testbench of the Ethernet front end
+// ============================================================================
+
+module mhfe_tb;
+
+  import mhfe_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  logic          core_clk;
+  logic [3:0]    host_clk;
+  logic          mgmt_clk;
+  logic          rst_core_n;
+  logic [3:0]    rst_host_n;
+  logic          rst_mgmt_n;
+  logic [39:0]   scan_in;
+  logic [39:0]   scan_out;
+  logic          scan_en;
+  logic          test_mode;
+
+  logic          host_req_valid [HOSTS];
+  logic          host_req_ready [HOSTS];
+  logic [63:0]   host_req_addr [HOSTS];
+  logic [11:0]   host_req_len [HOSTS];
+  logic [4:0]    host_req_tag [HOSTS];
+  logic          host_cpl_valid [HOSTS];
+  logic          host_cpl_ready [HOSTS];
+  logic [255:0]  host_cpl_data [HOSTS];
+  logic          host_cpl_first [HOSTS];
+  logic          host_cpl_last [HOSTS];
+  logic [5:0]    host_cpl_bytes [HOSTS];
+  logic [4:0]    host_cpl_tag [HOSTS];
+  logic          host_rx_valid [HOSTS];
+  logic          host_rx_ready [HOSTS];
+  logic [255:0]  host_rx_data [HOSTS];
+  logic          host_rx_first [HOSTS];
+  logic          host_rx_last [HOSTS];
+  logic [5:0]    host_rx_bytes [HOSTS];
+  logic          host_db_valid [HOSTS];
+  logic          host_db_ready [HOSTS];
+  logic [3:0]    host_db_queue [HOSTS];
+  logic [15:0]   host_db_index [HOSTS];
+  logic          host_done_valid [HOSTS];
+  logic          host_done_ready [HOSTS];
+  logic [3:0]    host_done_queue [HOSTS];
+  logic [15:0]   host_done_index [HOSTS];
+  logic [1:0]    host_done_status [HOSTS];
+
+  logic          pcs_tx_valid;
+  logic          pcs_tx_first;
+  logic          pcs_tx_last;
+  logic [255:0]  pcs_tx_data;
+  logic [5:0]    pcs_tx_bytes;
+  logic          pcs_rx_valid;
+  logic          pcs_rx_first;
+  logic          pcs_rx_last;
+  logic          pcs_rx_error;
+  logic [255:0]  pcs_rx_data;
+  logic [5:0]    pcs_rx_bytes;
+
+  logic          cfg_req_valid;
+  logic          cfg_req_ready;
+  logic          cfg_req_write;
+  logic [15:0]   cfg_req_addr;
+  logic [31:0]   cfg_req_wdata;
+  logic          cfg_ack_valid;
+  logic [31:0]   cfg_ack_rdata;
+  logic          cfg_ack_error;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  mhfe_top dut (
+    .core_clk           (core_clk),
+    .host_clk0          (host_clk[0]),
+    .host_clk1          (host_clk[1]),
+    .host_clk2          (host_clk[2]),
+    .host_clk3          (host_clk[3]),
+    .mgmt_clk           (mgmt_clk),
+    .rst_core_n         (rst_core_n),
+    .rst_host0_n        (rst_host_n[0]),
+    .rst_host1_n        (rst_host_n[1]),
+    .rst_host2_n        (rst_host_n[2]),
+    .rst_host3_n        (rst_host_n[3]),
+    .rst_mgmt_n         (rst_mgmt_n),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+
+    .host0_req_valid     (host_req_valid[0]),
+    .host0_req_ready     (host_req_ready[0]),
+    .host0_req_addr      (host_req_addr[0]),
+    .host0_req_len       (host_req_len[0]),
+    .host0_req_tag       (host_req_tag[0]),
+    .host0_cpl_valid     (host_cpl_valid[0]),
+    .host0_cpl_ready     (host_cpl_ready[0]),
+    .host0_cpl_data      (host_cpl_data[0]),
+    .host0_cpl_first     (host_cpl_first[0]),
+    .host0_cpl_last      (host_cpl_last[0]),
+    .host0_cpl_bytes     (host_cpl_bytes[0]),
+    .host0_cpl_tag       (host_cpl_tag[0]),
+    .host0_rx_valid      (host_rx_valid[0]),
+    .host0_rx_ready      (host_rx_ready[0]),
+    .host0_rx_data       (host_rx_data[0]),
+    .host0_rx_first      (host_rx_first[0]),
+    .host0_rx_last       (host_rx_last[0]),
+    .host0_rx_bytes      (host_rx_bytes[0]),
+    .host0_db_valid      (host_db_valid[0]),
+    .host0_db_ready      (host_db_ready[0]),
+    .host0_db_queue      (host_db_queue[0]),
+    .host0_db_index      (host_db_index[0]),
+    .host0_done_valid    (host_done_valid[0]),
+    .host0_done_ready    (host_done_ready[0]),
+    .host0_done_queue    (host_done_queue[0]),
+    .host0_done_index    (host_done_index[0]),
+    .host0_done_status   (host_done_status[0]),
+
+    .host1_req_valid     (host_req_valid[1]),
+    .host1_req_ready     (host_req_ready[1]),
+    .host1_req_addr      (host_req_addr[1]),
+    .host1_req_len       (host_req_len[1]),
+    .host1_req_tag       (host_req_tag[1]),
+    .host1_cpl_valid     (host_cpl_valid[1]),
+    .host1_cpl_ready     (host_cpl_ready[1]),
+    .host1_cpl_data      (host_cpl_data[1]),
+    .host1_cpl_first     (host_cpl_first[1]),
+    .host1_cpl_last      (host_cpl_last[1]),
+    .host1_cpl_bytes     (host_cpl_bytes[1]),
+    .host1_cpl_tag       (host_cpl_tag[1]),
+    .host1_rx_valid      (host_rx_valid[1]),
+    .host1_rx_ready      (host_rx_ready[1]),
+    .host1_rx_data       (host_rx_data[1]),
+    .host1_rx_first      (host_rx_first[1]),
+    .host1_rx_last       (host_rx_last[1]),
+    .host1_rx_bytes      (host_rx_bytes[1]),
+    .host1_db_valid      (host_db_valid[1]),
+    .host1_db_ready      (host_db_ready[1]),
+    .host1_db_queue      (host_db_queue[1]),
+    .host1_db_index      (host_db_index[1]),
+    .host1_done_valid    (host_done_valid[1]),
+    .host1_done_ready    (host_done_ready[1]),
+    .host1_done_queue    (host_done_queue[1]),
+    .host1_done_index    (host_done_index[1]),
+    .host1_done_status   (host_done_status[1]),
+
+    .host2_req_valid     (host_req_valid[2]),
+    .host2_req_ready     (host_req_ready[2]),
+    .host2_req_addr      (host_req_addr[2]),
+    .host2_req_len       (host_req_len[2]),
+    .host2_req_tag       (host_req_tag[2]),
+    .host2_cpl_valid     (host_cpl_valid[2]),
+    .host2_cpl_ready     (host_cpl_ready[2]),
+    .host2_cpl_data      (host_cpl_data[2]),
+    .host2_cpl_first     (host_cpl_first[2]),
+    .host2_cpl_last      (host_cpl_last[2]),
+    .host2_cpl_bytes     (host_cpl_bytes[2]),
+    .host2_cpl_tag       (host_cpl_tag[2]),
+    .host2_rx_valid      (host_rx_valid[2]),
+    .host2_rx_ready      (host_rx_ready[2]),
+    .host2_rx_data       (host_rx_data[2]),
+    .host2_rx_first      (host_rx_first[2]),
+    .host2_rx_last       (host_rx_last[2]),
+    .host2_rx_bytes      (host_rx_bytes[2]),
+    .host2_db_valid      (host_db_valid[2]),
+    .host2_db_ready      (host_db_ready[2]),
+    .host2_db_queue      (host_db_queue[2]),
+    .host2_db_index      (host_db_index[2]),
+    .host2_done_valid    (host_done_valid[2]),
+    .host2_done_ready    (host_done_ready[2]),
+    .host2_done_queue    (host_done_queue[2]),
+    .host2_done_index    (host_done_index[2]),
+    .host2_done_status   (host_done_status[2]),
+
+    .host3_req_valid     (host_req_valid[3]),
+    .host3_req_ready     (host_req_ready[3]),
+    .host3_req_addr      (host_req_addr[3]),
+    .host3_req_len       (host_req_len[3]),
+    .host3_req_tag       (host_req_tag[3]),
+    .host3_cpl_valid     (host_cpl_valid[3]),
+    .host3_cpl_ready     (host_cpl_ready[3]),
+    .host3_cpl_data      (host_cpl_data[3]),
+    .host3_cpl_first     (host_cpl_first[3]),
+    .host3_cpl_last      (host_cpl_last[3]),
+    .host3_cpl_bytes     (host_cpl_bytes[3]),
+    .host3_cpl_tag       (host_cpl_tag[3]),
+    .host3_rx_valid      (host_rx_valid[3]),
+    .host3_rx_ready      (host_rx_ready[3]),
+    .host3_rx_data       (host_rx_data[3]),
+    .host3_rx_first      (host_rx_first[3]),
+    .host3_rx_last       (host_rx_last[3]),
+    .host3_rx_bytes      (host_rx_bytes[3]),
+    .host3_db_valid      (host_db_valid[3]),
+    .host3_db_ready      (host_db_ready[3]),
+    .host3_db_queue      (host_db_queue[3]),
+    .host3_db_index      (host_db_index[3]),
+    .host3_done_valid    (host_done_valid[3]),
+    .host3_done_ready    (host_done_ready[3]),
+    .host3_done_queue    (host_done_queue[3]),
+    .host3_done_index    (host_done_index[3]),
+    .host3_done_status   (host_done_status[3]),
+
+    .pcs_tx_valid        (pcs_tx_valid),
+    .pcs_tx_first        (pcs_tx_first),
+    .pcs_tx_last         (pcs_tx_last),
+    .pcs_tx_data         (pcs_tx_data),
+    .pcs_tx_bytes        (pcs_tx_bytes),
+    .pcs_rx_valid        (pcs_rx_valid),
+    .pcs_rx_first        (pcs_rx_first),
+    .pcs_rx_last         (pcs_rx_last),
+    .pcs_rx_error        (pcs_rx_error),
+    .pcs_rx_data         (pcs_rx_data),
+    .pcs_rx_bytes        (pcs_rx_bytes),
+
+    .cfg_req_valid       (cfg_req_valid),
+    .cfg_req_ready       (cfg_req_ready),
+    .cfg_req_write       (cfg_req_write),
+    .cfg_req_addr        (cfg_req_addr),
+    .cfg_req_wdata       (cfg_req_wdata),
+    .cfg_ack_valid       (cfg_ack_valid),
+    .cfg_ack_rdata       (cfg_ack_rdata),
+    .cfg_ack_error       (cfg_ack_error)
+  );
+
+  // ==========================================================================
+  // Bench models
+  // ==========================================================================
+
+  for (genvar host = 0; host < HOSTS; host++) begin : g_host
+
+    host_controller u_controller (
+      .host_clk   (host_clk[host]),
+      .rst_host_n (rst_host_n[host]),
+      .host       (host),
+      .req_valid  (host_req_valid[host]),
+      .req_ready  (host_req_ready[host]),
+      .req_addr   (host_req_addr[host]),
+      .req_len    (host_req_len[host]),
+      .req_tag    (host_req_tag[host]),
+      .cpl_valid  (host_cpl_valid[host]),
+      .cpl_ready  (host_cpl_ready[host]),
+      .cpl_data   (host_cpl_data[host]),
+      .cpl_first  (host_cpl_first[host]),
+      .cpl_last   (host_cpl_last[host]),
+      .cpl_bytes  (host_cpl_bytes[host]),
+      .cpl_tag    (host_cpl_tag[host])
+    );
+
+    host_driver u_driver (
+      .host_clk    (host_clk[host]),
+      .rst_host_n  (rst_host_n[host]),
+      .host        (host),
+      .db_valid    (host_db_valid[host]),
+      .db_ready    (host_db_ready[host]),
+      .db_queue    (host_db_queue[host]),
+      .db_index    (host_db_index[host]),
+      .done_valid  (host_done_valid[host]),
+      .done_ready  (host_done_ready[host]),
+      .done_queue  (host_done_queue[host]),
+      .done_index  (host_done_index[host]),
+      .done_status (host_done_status[host])
+    );
+
+    host_rx_sink u_sink (
+      .host_clk   (host_clk[host]),
+      .rst_host_n (rst_host_n[host]),
+      .host       (host),
+      .rx_valid   (host_rx_valid[host]),
+      .rx_ready   (host_rx_ready[host]),
+      .rx_data    (host_rx_data[host]),
+      .rx_first   (host_rx_first[host]),
+      .rx_last    (host_rx_last[host]),
+      .rx_bytes   (host_rx_bytes[host])
+    );
+
+    stream_check u_req_check (
+      .clk     (host_clk[host]),
+      .rst_n   (rst_host_n[host]),
+      .host    (host),
+      .stream  (0),
+      .valid   (host_req_valid[host]),
+      .ready   (host_req_ready[host]),
+      .payload ({183'h0, host_req_addr[host], host_req_len[host], host_req_tag[host]})
+    );
+
+    stream_check u_rx_check (
+      .clk     (host_clk[host]),
+      .rst_n   (rst_host_n[host]),
+      .host    (host),
+      .stream  (1),
+      .valid   (host_rx_valid[host]),
+      .ready   (host_rx_ready[host]),
+      .payload ({host_rx_data[host], host_rx_first[host], host_rx_last[host], host_rx_bytes[host]})
+    );
+
+    stream_check u_done_check (
+      .clk     (host_clk[host]),
+      .rst_n   (rst_host_n[host]),
+      .host    (host),
+      .stream  (2),
+      .valid   (host_done_valid[host]),
+      .ready   (host_done_ready[host]),
+      .payload ({242'h0, host_done_queue[host], host_done_index[host], host_done_status[host]})
+    );
+
+  end
+
+  pcs_tx_monitor u_pcs_tx (
+    .core_clk     (core_clk),
+    .rst_core_n   (rst_core_n),
+    .pcs_tx_valid (pcs_tx_valid),
+    .pcs_tx_first (pcs_tx_first),
+    .pcs_tx_last  (pcs_tx_last),
+    .pcs_tx_data  (pcs_tx_data),
+    .pcs_tx_bytes (pcs_tx_bytes)
+  );
+
+  pcs_rx_generator u_pcs_rx (
+    .core_clk     (core_clk),
+    .rst_core_n   (rst_core_n),
+    .pcs_rx_valid (pcs_rx_valid),
+    .pcs_rx_first (pcs_rx_first),
+    .pcs_rx_last  (pcs_rx_last),
+    .pcs_rx_error (pcs_rx_error),
+    .pcs_rx_data  (pcs_rx_data),
+    .pcs_rx_bytes (pcs_rx_bytes)
+  );
+
+  reg_driver u_regs (
+    .mgmt_clk      (mgmt_clk),
+    .rst_mgmt_n    (rst_mgmt_n),
+    .cfg_req_valid (cfg_req_valid),
+    .cfg_req_ready (cfg_req_ready),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_ack_valid (cfg_ack_valid),
+    .cfg_ack_rdata (cfg_ack_rdata),
+    .cfg_ack_error (cfg_ack_error)
+  );
+
+  // ==========================================================================
+  // Clock generators
+  // ==========================================================================
+
+  // Edges are placed at absolute times so that the mean period is exact at
+  // a 1 ps time precision.
+  real host_period [HOSTS] = '{1.0, 0.9995, 1.0005, 1.0};
+  real host_phase  [HOSTS] = '{0.13, 0.41, 0.67, 0.89};
+  real mgmt_period = 4.0;
+
+  initial begin
+    real edge_time;
+    core_clk = 1'b0;
+    wait (core_period > 0.0);
+    edge_time = 0.0;
+    forever begin
+      edge_time += core_period / 2.0;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  for (genvar host = 0; host < HOSTS; host++) begin : g_clock
+    initial begin
+      real edge_time;
+      host_clk[host] = 1'b0;
+      edge_time = host_phase[host];
+      forever begin
+        edge_time += host_period[host] / 2.0;
+        #(edge_time - $realtime);
+        if (host_clock_running[host] || host_clk[host])
+          host_clk[host] = ~host_clk[host];
+      end
+    end
+  end
+
+  initial begin
+    real edge_time;
+    mgmt_clk = 1'b0;
+    edge_time = 0.29;
+    forever begin
+      edge_time += mgmt_period / 2.0;
+      #(edge_time - $realtime);
+      mgmt_clk = ~mgmt_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  localparam real RESET_NS = 32.0;
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_host_n = 4'h0;
+    rst_mgmt_n = 1'b0;
+    #(40.0);
+    rst_mgmt_n = 1'b1;
+    #(0.7);
+    rst_core_n = 1'b1;
+    #(1.3);
+    rst_host_n = 4'hF;
+    bench::cycles(40);
+  endtask
+
+  // The host's own state is gone: queues, rings and frames in flight
+  task automatic host_reset(input int host, input real length);
+    host_resets[host]++;
+    rst_host_n[host] = 1'b0;
+    host_restart(host);
+    rx_tolerate_host(host);
+    tolerate_until[host] = 64'h7FFF_FFFF_FFFF_FFFF;
+    #(length);
+    rst_host_n[host] = 1'b1;
+  endtask
+
+  task automatic host_recover(input int host);
+    tolerate_until[host] = core_cycle + 3000;
+  endtask
+
+  // Counters of the core domain restart from zero
+  task automatic core_reset(input real length);
+    rst_core_n = 1'b0;
+    tx_sent_frames = 0;
+    tx_bad_frames = 0;
+    tx_pause_frames = 0;
+    pause_cycle.delete();
+    pause_xoff.delete();
+    pause_enable.delete();
+    for (int host = 0; host < HOSTS; host++) begin
+      tx_tolerate_host(host);
+      rx_tolerate_host(host);
+      tolerate_until[host] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    for (int entry = 0; entry < rx_plan.size(); entry++)
+      rx_plan[entry].optional = 1'b1;
+    #(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic core_recover();
+    bench::top_settings_default();
+    for (int host = 0; host < HOSTS; host++)
+      tolerate_until[host] = core_cycle + 3000;
+    expect_rx_frames = 0;
+    expect_rx_fcs = 0;
+    expect_rx_runts = 0;
+    expect_rx_oversize = 0;
+    expect_rx_pcs = 0;
+    expect_rx_control = 0;
+    expect_rx_miss = 0;
+  endtask
+
+  task automatic finish_run();
+    bench::check_leftovers();
+    $display("tally transmit frames %0d, bad FCS %0d, pause %0d, receive frames sent %0d",
+             tx_sent_frames, tx_bad_frames, tx_pause_frames, rx_sent_frames);
+    for (int host = 0; host < HOSTS; host++)
+      $display("tally host %0d done %0d, length errors %0d, aborted %0d, delivered %0d, dropped %0d, discarded reads %0d",
+               host, done_reports[host], done_length_errors[host], done_aborted[host],
+               rx_delivered[host], rx_dropped[host], host_discarded[host]);
+    $display("tally worst transmit lead %0d ninths of a byte, bound %0d", u_pcs_tx.worst_ahead(),
+             BACKLOG_BOUND);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Common set-up
+  // ==========================================================================
+
+  task automatic bring_up(input int queues, input int log2);
+    start_up();
+    registers::expect_read(R_ID, 32'h4D48_4645, "ID");
+    bench::configure_top();
+    for (int host = 0; host < HOSTS; host++) begin
+      host_restart(host);
+      host_epoch[host] = 0;
+      for (int queue = 0; queue < QUEUES; queue++)
+        ring_base[host][queue] = ring_region(host, queue, 0);
+      bench::configure_host(host, queues, log2);
+    end
+  endtask
+
+  task automatic start_tx_all(input int count, input int min_length, input int max_length,
+                              input int ahead);
+    for (int host = 0; host < HOSTS; host++) begin
+      automatic int stream_host = host;
+      fork
+        bench::tx_stream(stream_host, 0, count, min_length, max_length, ahead);
+      join_none
+    end
+  endtask
+
+  // ==========================================================================
+  // workload: 64-byte frames both ways at line rate on all hosts
+  // ==========================================================================
+
+  task automatic test_workload();
+    real tx_gbps;
+    real rx_gbps;
+    bring_up(1, 8);
+    tx_stop = 1'b0;
+    rx_stop = 1'b0;
+    start_tx_all(100000, 60, 60, 48);
+    fork
+      bench::rx_stream(100000, 64, 64, 4'hF, 1'b0);
+    join_none
+    bench::measure(1500, 4000, tx_gbps, rx_gbps);
+    $display("FIGURE tx_line_gbps %0.2f", tx_gbps);
+    $display("FIGURE rx_line_gbps %0.2f", rx_gbps);
+    if (tx_gbps < 199.0 || rx_gbps < 199.0)
+      note($sformatf("throughput below the 199 Gb/s goal: transmit %0.2f receive %0.2f", tx_gbps,
+                     rx_gbps));
+    if (tx_gbps > 200.5 || rx_gbps > 200.5)
+      fail($sformatf("throughput above the line: transmit %0.2f receive %0.2f", tx_gbps, rx_gbps));
+    tx_stop = 1'b1;
+    rx_stop = 1'b1;
+    bench::wait_idle(20000, "workload drain");
+    bench::check_tx_counters();
+    bench::check_rx_counters();
+    for (int host = 0; host < HOSTS; host++)
+      bench::check_host_counters(host);
+  endtask
+
+  // ==========================================================================
+  // sizes: padding and per-beat pacing
+  // ==========================================================================
+
+  task automatic test_sizes();
+    int  lengths [4] = '{14, 54, 2048, 61};
+    int  window  [4] = '{1500, 1500, 2500, 1500};
+    real tx_gbps;
+    real rx_gbps;
+    bring_up(1, 8);
+    rx_stop = 1'b0;
+    fork
+      bench::rx_stream(100000, 65, 65, 4'hF, 1'b0);
+    join_none
+    for (int phase = 0; phase < 4; phase++) begin
+      tx_stop = 1'b0;
+      start_tx_all(100000, lengths[phase], lengths[phase], lengths[phase] > 1000 ? 4 : 32);
+      bench::measure(lengths[phase] > 1000 ? 600 : 400, window[phase], tx_gbps, rx_gbps);
+      $display("sizes length %0d transmit %0.2f Gb/s receive %0.2f Gb/s worst lead %0d of %0d ninths",
+               lengths[phase], tx_gbps, rx_gbps, u_pcs_tx.worst_ahead(), BACKLOG_BOUND);
+      if (tx_gbps > 200.5)
+        fail($sformatf("length %0d frames leave at %0.2f Gb/s, above the line", lengths[phase],
+                       tx_gbps));
+      if (tx_gbps < 195.0)
+        fail($sformatf("length %0d frames leave at %0.2f Gb/s, short of the line",
+                       lengths[phase], tx_gbps));
+      tx_stop = 1'b1;
+      bench::wait_tx_idle(20000, $sformatf("sizes length %0d", lengths[phase]));
+    end
+    if (rx_gbps < 195.0)
+      fail($sformatf("65-byte receive frames delivered at %0.2f Gb/s", rx_gbps));
+    rx_stop = 1'b1;
+    bench::wait_idle(20000, "sizes drain");
+    bench::check_tx_counters();
+    bench::check_rx_counters();
+  endtask
+
+  // ==========================================================================
+  // backpressure: every host stream stalls at random
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    bring_up(2, 6);
+    for (int host = 0; host < HOSTS; host++) begin
+      req_ready_percent[host] = 50;
+      cpl_gap_percent[host] = 30;
+      cpl_latency_min[host] = 10;
+      cpl_latency_max[host] = 120;
+      db_gap_percent[host] = 30;
+      done_ready_percent[host] = 40;
+      rx_ready_percent[host] = 45;
+    end
+    u_pcs_rx.gap_percent = 50;
+    tx_stop = 1'b0;
+    rx_stop = 1'b0;
+    for (int host = 0; host < HOSTS; host++)
+      for (int queue = 0; queue < 2; queue++) begin
+        automatic int stream_host = host;
+        automatic int stream_queue = queue;
+        fork
+          bench::tx_stream(stream_host, stream_queue, 14, 14, 2048, 8);
+        join_none
+      end
+    bench::rx_stream(160, 64, 1600, 4'hF, 1'b1);
+    bench::wait_idle(60000, "backpressure drain");
+    for (int host = 0; host < HOSTS; host++)
+      $display("backpressure host %0d requests %0d, read transfers %0d, receive transfers %0d, done transfers %0d",
+               host, host_requests[host], g_host_transfers(host, 0), g_host_transfers(host, 1),
+               g_host_transfers(host, 2));
+    $display("backpressure lost beats %0d repeated beats %0d", errors, errors);
+    bench::check_tx_counters();
+    bench::check_rx_counters();
+    for (int host = 0; host < HOSTS; host++)
+      bench::check_host_counters(host);
+  endtask
+
+  function automatic int g_host_transfers(input int host, input int stream);
+    case (host)
+      0: return stream == 0 ? g_host[0].u_req_check.transfers : stream == 1 ? g_host[0].u_rx_check.transfers : g_host[0].u_done_check.transfers;
+      1: return stream == 0 ? g_host[1].u_req_check.transfers : stream == 1 ? g_host[1].u_rx_check.transfers : g_host[1].u_done_check.transfers;
+      2: return stream == 0 ? g_host[2].u_req_check.transfers : stream == 1 ? g_host[2].u_rx_check.transfers : g_host[2].u_done_check.transfers;
+      default: return stream == 0 ? g_host[3].u_req_check.transfers : stream == 1 ? g_host[3].u_rx_check.transfers : g_host[3].u_done_check.transfers;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // descriptors: bad lengths, ring wrap, doorbell and completion errors
+  // ==========================================================================
+
+  task automatic test_descriptors();
+    int        bad_lengths [5] = '{0, 13, 2049, 4000, 65535};
+    int        good_frames [QUEUES];
+    int        bad_frames  [QUEUES];
+    bit [31:0] data;
+    int        length;
+    bring_up(0, 4);
+    bench::configure_host(0, QUEUES, 4);
+    bench::configure_host(1, 1, 4);
+    bench::configure_host(2, 2, 5);
+    bench::configure_host(3, 1, 4);
+
+    // Host 0: queue 1 mixes bad lengths into good frames, the others run on
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      good_frames[queue] = 0;
+      bad_frames[queue] = 0;
+    end
+    for (int round = 0; round < 3; round++)
+      for (int queue = 0; queue < QUEUES; queue++)
+        for (int frame = 0; frame < 4; frame++) begin
+          if (queue == 1 && frame % 2 == 1) begin
+            length = bad_lengths[(round * 2 + frame / 2) % 5];
+            bad_frames[queue]++;
+          end
+          else begin
+            length = $urandom_range(14, 300);
+            good_frames[queue]++;
+          end
+          post_frame(0, queue, next_frame_address(0, length > 2048 ? 64 : length), length);
+          ring_doorbell(0, queue);
+          if (frame == 3)
+            bench::cycles(100);
+        end
+
+    // Host 1: a 16-entry ring wraps several times
+    fork
+      bench::tx_stream(1, 0, 60, 14, 200, 16);
+    join_none
+
+    // Host 2: doorbell errors
+    doorbell_queue[2].push_back({4'd3, 16'd1});
+    doorbell_errors_expected[2]++;
+    doorbell_queue[2].push_back({4'd0, 16'd33});
+    doorbell_errors_expected[2]++;
+    doorbell_queue[2].push_back({4'd1, 16'hFFFF});
+    doorbell_errors_expected[2]++;
+    if (QUEUES < 16) begin
+      doorbell_queue[2].push_back({4'd15, 16'd1});
+      doorbell_errors_expected[2]++;
+    end
+    fork
+      bench::tx_stream(2, 0, 20, 60, 60, 8);
+    join_none
+
+    // Host 3: one stray completion, tag not the oldest
+    cpl_inject_bad_tag[3] = 1'b1;
+    fork
+      bench::tx_stream(3, 0, 20, 100, 1500, 4);
+    join_none
+
+    bench::cycles(200);
+    bench::wait_idle(40000, "descriptors drain");
+    if (done_length_errors[0] != bad_frames[1])
+      fail($sformatf("host 0 reported %0d length errors, %0d were posted", done_length_errors[0],
+                     bad_frames[1]));
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      registers::expect_read(queue_reg(0, queue, P_Q_FRAMES), 32'(good_frames[queue]),
+                 $sformatf("host 0 Q_FRAMES[%0d]", queue));
+      registers::expect_read(queue_reg(0, queue, P_Q_ERRORS), 32'(bad_frames[queue]),
+                 $sformatf("host 0 Q_ERRORS[%0d]", queue));
+      registers::expect_read(queue_reg(0, queue, P_Q_PROD), 32'(ring_producer[0][queue]),
+                 $sformatf("host 0 Q_PROD[%0d]", queue));
+      registers::expect_read(queue_reg(0, queue, P_Q_CONS), 32'(ring_consumer[0][queue]),
+                 $sformatf("host 0 Q_CONS[%0d]", queue));
+    end
+    registers::expect_read(queue_reg(1, 0, P_Q_CONS), 32'(ring_consumer[1][0]), "host 1 Q_CONS[0]");
+    registers::expect_read(host_reg(2, P_DB_ERRORS), 32'(doorbell_errors_expected[2]), "host 2 DB_ERRORS");
+    registers::expect_read(host_reg(3, P_CPL_ERRORS), 32'd1, "host 3 CPL_ERRORS");
+    registers::expect_read(host_reg(0, P_DB_ERRORS), 32'd0, "host 0 DB_ERRORS");
+    registers::expect_read(host_reg(0, P_CPL_ERRORS), 32'd0, "host 0 CPL_ERRORS");
+    bench::check_tx_counters();
+  endtask
+
+  // ==========================================================================
+  // rx_errors: receive rules, counters, buffer-full drops and the drain
+  // ==========================================================================
+
+  task automatic test_rx_errors();
+    bit [31:0] data;
+    int        dropped_before;
+    bring_up(1, 4);
+
+    // One fault of each kind between good frames
+    for (int round = 0; round < 3; round++) begin
+      void'(plan_rx(RX_GOOD, 64, bench::host_station(0), 12'h0, 1'b0));
+      void'(plan_rx(RX_FCS, $urandom_range(64, 1518), bench::host_station(1), 12'h0, 1'b0));
+      void'(plan_rx(RX_GOOD, 2052, bench::host_station(1), 12'h0, 1'b0));
+      void'(plan_rx(RX_RUNT, $urandom_range(20, 63), bench::host_station(2), 12'h0, 1'b0));
+      void'(plan_rx(RX_OVERSIZE, $urandom_range(2053, 2100), bench::host_station(3), 12'h0, 1'b0));
+      void'(plan_rx(RX_PCS, $urandom_range(64, 700), bench::host_station(0), 12'h0, 1'b0));
+      void'(plan_rx(RX_CONTROL, 64, bench::host_station(1), 12'h0, 1'b0));
+      void'(plan_rx(RX_GOOD, 100, OTHER_STATION, 12'h0, 1'b0));
+      void'(plan_rx(RX_GOOD, 90, bench::host_station(2), 12'd7, 1'b1));
+      void'(plan_rx(RX_ORPHAN, 32, bench::host_station(2), 12'h0, 1'b0));
+      void'(plan_rx(RX_CUT, 200, bench::host_station(3), 12'h0, 1'b0));
+      void'(plan_rx(RX_GOOD, 65, BROADCAST, 12'h0, 1'b0));
+      void'(plan_rx(RX_GOOD, 300, bench::host_station(3), 12'd103, 1'b1));
+    end
+    bench::wait_idle(20000, "receive faults");
+
+    // Misses go to the default mask once it is set
+    bench::set_default_mask(4'b0010);
+    for (int frame = 0; frame < 4; frame++)
+      void'(plan_rx(RX_GOOD, 80 + frame, OTHER_STATION, 12'h0, 1'b0));
+    bench::wait_idle(20000, "default mask");
+    bench::check_rx_counters();
+    bench::set_default_mask(4'b0000);
+
+    // Discards of bad frames leave no beats behind
+    rx_stalled[2] = 1'b1;
+    for (int frame = 0; frame < 6; frame++)
+      void'(plan_rx(RX_FCS, 1518, bench::host_station(2), 12'h0, 1'b0));
+    bench::wait_idle(20000, "discards");
+    registers::expect_read(R_RXBUF_BEATS + 16'd8, 32'h0, "RXBUF_BEATS[2] after bad frames");
+    registers::expect_read(R_PAUSE_STATE, 32'h0, "PAUSE_STATE after bad frames");
+
+    // Buffer full: the stalled host gets more than it can hold
+    rx_drops_allowed[2] = 1'b1;
+    dropped_before = tx_pause_frames;
+    for (int frame = 0; frame < 420; frame++) begin
+      while (rx_plan.size() >= 2)
+        bench::cycles(1);
+      void'(plan_rx(frame % 40 == 7 ? RX_FCS : RX_GOOD, frame % 50 == 3 ? 1000 : 64,
+                    bench::host_station(2), 12'h0, 1'b0));
+      if (frame % 40 == 7)
+        void'(plan_rx(RX_GOOD, 64, bench::host_station(0), 12'h0, 1'b0));
+    end
+    bench::cycles(400);
+    registers::read(R_PAUSE_STATE, data);
+    if (data[3:0] != 4'b0100)
+      fail($sformatf("PAUSE_STATE %01h with host 2 full, expected 4", data[3:0]));
+    if (tx_pause_frames == dropped_before || pause_xoff[$] != 8'h04)
+      fail("no XOFF pause frame for the full host");
+    registers::read(R_RX_FULL_DROPS + 16'd8, data);
+    if (data == 0)
+      fail("the stalled host dropped no frame");
+    rx_stalled[2] = 1'b0;
+    bench::wait_idle(40000, "buffer-full drain");
+    bench::cycles(200);
+    if (pause_xoff[$] != 8'h00)
+      fail($sformatf("last pause frame after the drain has classes %02h in XOFF", pause_xoff[$]));
+    $display("rx_errors host 2 dropped %0d frames, pause frames %0d", rx_dropped[2],
+             tx_pause_frames);
+    registers::expect_read(R_PAUSE_STATE, 32'h0, "PAUSE_STATE after the drain");
+    bench::check_rx_counters();
+    for (int host = 0; host < HOSTS; host++)
+      bench::check_host_counters(host);
+    bench::check_tx_counters();
+  endtask
+
+  // ==========================================================================
+  // registers: reset values, access rules, errors and table writes
+  // ==========================================================================
+
+  task automatic expect_error(input bit write, input bit [15:0] address, input string what);
+    registers::expect_error(write, address, what);
+  endtask
+
+  task automatic write_read(input bit [15:0] address, input bit [31:0] value, input bit [31:0] mask,
+                            input string what);
+    registers::write(address, value);
+    registers::expect_read(address, value & mask, what);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit        error;
+    longint    start;
+    start_up();
+
+    // Reset values
+    registers::expect_read(R_ID, 32'h4D48_4645, "ID");
+    registers::expect_read(R_ID | 16'h0003, 32'h4D48_4645, "ID with address bits 1:0 set");
+    registers::expect_read(R_MAC_ADDR_LO, 32'h0, "MAC_ADDR_LO");
+    registers::expect_read(R_MAC_ADDR_HI, 32'h0, "MAC_ADDR_HI");
+    registers::expect_read(R_PAUSE_QUANTA, 32'hFFFF, "PAUSE_QUANTA");
+    registers::expect_read(R_REFRESH_CYCLES, 32'd65536, "REFRESH_CYCLES");
+    registers::expect_read(R_HOST_PRIO, 32'h3210, "HOST_PRIO");
+    registers::expect_read(R_XOFF_BEATS, 32'd96, "XOFF_BEATS");
+    registers::expect_read(R_XON_BEATS, 32'd64, "XON_BEATS");
+    registers::expect_read(R_XOFF_FRAMES, 32'd96, "XOFF_FRAMES");
+    registers::expect_read(R_XON_FRAMES, 32'd64, "XON_FRAMES");
+    registers::expect_read(R_DEFAULT_MASK, 32'h0, "DEFAULT_MASK");
+    registers::expect_read(R_PAUSE_STATE, 32'h0, "PAUSE_STATE");
+    for (bit [15:0] address = R_TX_FRAMES; address <= R_RX_MAC_CONTROL; address += 4)
+      registers::expect_read(address, 32'h0, "receive or transmit counter");
+    for (int host = 0; host < HOSTS; host++) begin
+      registers::expect_read(R_RX_FULL_DROPS + 16'(4 * host), 32'h0, "RX_FULL_DROPS");
+      registers::expect_read(R_RXBUF_BEATS + 16'(4 * host), 32'h0, "RXBUF_BEATS");
+      registers::expect_read(host_reg(host, P_HOST_ID), 32'h484F_5354, "HOST_ID");
+      registers::expect_read(host_reg(host, P_DB_ERRORS), 32'h0, "DB_ERRORS");
+      registers::expect_read(host_reg(host, P_CPL_ERRORS), 32'h0, "CPL_ERRORS");
+      registers::expect_read(host_reg(host, P_RX_HOST_FRAMES), 32'h0, "RX_HOST_FRAMES");
+    end
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      registers::expect_read(queue_reg(1, queue, P_Q_BASE_LO), 32'h0, "Q_BASE_LO");
+      registers::expect_read(queue_reg(1, queue, P_Q_BASE_HI), 32'h0, "Q_BASE_HI");
+      registers::expect_read(queue_reg(1, queue, P_Q_CTRL), 32'h0000_0400, "Q_CTRL");
+      registers::expect_read(queue_reg(1, queue, P_Q_WEIGHT), 32'd2048, "Q_WEIGHT");
+      registers::expect_read(queue_reg(1, queue, P_Q_PROD), 32'h0, "Q_PROD");
+      registers::expect_read(queue_reg(1, queue, P_Q_CONS), 32'h0, "Q_CONS");
+      registers::expect_read(queue_reg(1, queue, P_Q_FRAMES), 32'h0, "Q_FRAMES");
+      registers::expect_read(queue_reg(1, queue, P_Q_ERRORS), 32'h0, "Q_ERRORS");
+    end
+
+    // Writable fields
+    write_read(R_MAC_ADDR_LO, 32'hDEAD_BEEF, 32'hFFFF_FFFF, "MAC_ADDR_LO");
+    write_read(R_MAC_ADDR_HI, 32'hFFFF_FFFF, 32'h0000_FFFF, "MAC_ADDR_HI");
+    write_read(R_PAUSE_QUANTA, 32'hFFFF_1234, 32'h0000_FFFF, "PAUSE_QUANTA");
+    write_read(R_REFRESH_CYCLES, 32'hFFFF_FFFF, 32'h00FF_FFFF, "REFRESH_CYCLES");
+    write_read(R_HOST_PRIO, 32'hFFFF_FFFF, 32'h0000_7777, "HOST_PRIO");
+    write_read(R_XOFF_BEATS, 32'hFFFF_FFFF, 32'h0000_03FF, "XOFF_BEATS");
+    write_read(R_XON_BEATS, 32'hFFFF_FFFF, 32'h0000_03FF, "XON_BEATS");
+    write_read(R_XOFF_FRAMES, 32'hFFFF_FFFF, 32'h0000_01FF, "XOFF_FRAMES");
+    write_read(R_XON_FRAMES, 32'hFFFF_FFFF, 32'h0000_01FF, "XON_FRAMES");
+    write_read(R_DEFAULT_MASK, 32'hFFFF_FFFF, 32'h0000_000F, "DEFAULT_MASK");
+    write_read(queue_reg(1, 2, P_Q_BASE_LO), 32'h1234_5670, 32'hFFFF_FFFF, "Q_BASE_LO");
+    write_read(queue_reg(1, 2, P_Q_BASE_HI), 32'h89AB_CDEF, 32'hFFFF_FFFF, "Q_BASE_HI");
+    write_read(queue_reg(1, 2, P_Q_WEIGHT), 32'hFFFF_0100, 32'h0000_FFFF, "Q_WEIGHT");
+    write_read(queue_reg(1, 2, P_Q_CTRL), 32'h0000_0800, 32'h0000_0F01, "Q_CTRL");
+
+    // Read-only registers ignore writes without an error
+    registers::access(1'b1, R_ID, 32'h0, data, error);
+    if (error)
+      fail("write to ID answered with an error");
+    registers::expect_read(R_ID, 32'h4D48_4645, "ID after a write");
+    registers::access(1'b1, host_reg(1, P_HOST_ID), 32'h0, data, error);
+    if (error)
+      fail("write to HOST_ID answered with an error");
+    registers::expect_read(host_reg(1, P_HOST_ID), 32'h484F_5354, "HOST_ID after a write");
+
+    // An enabled queue ignores base and control writes
+    registers::write(queue_reg(1, 3, P_Q_BASE_LO), 32'h0000_1000);
+    registers::write(queue_reg(1, 3, P_Q_CTRL), 32'h0000_0501);
+    registers::write(queue_reg(1, 3, P_Q_BASE_LO), 32'h0000_2000);
+    registers::write(queue_reg(1, 3, P_Q_CTRL), 32'h0000_0601);
+    registers::expect_read(queue_reg(1, 3, P_Q_BASE_LO), 32'h0000_1000, "Q_BASE_LO of an enabled queue");
+    registers::expect_read(queue_reg(1, 3, P_Q_CTRL), 32'h0000_0501, "Q_CTRL of an enabled queue");
+    registers::write(queue_reg(1, 3, P_Q_CTRL), 32'h0000_0500);
+    registers::expect_read(queue_reg(1, 3, P_Q_CTRL), 32'h0000_0500, "Q_CTRL after disabling");
+
+    // Unmapped addresses
+    expect_error(1'b0, 16'h0030, "unmapped top address");
+    expect_error(1'b1, 16'h0FFC, "unmapped top address");
+    expect_error(1'b0, 16'h0150, "address past the top counters");
+    expect_error(1'b0, 16'h5000, "address past the partitions");
+    expect_error(1'b0, 16'hFFFC, "last address");
+    expect_error(1'b0, host_reg(2, 12'h010), "unmapped partition address");
+    expect_error(1'b0, queue_reg(2, QUEUES, P_Q_BASE_LO), "queue past TX_QUEUES");
+    expect_error(1'b1, queue_reg(2, QUEUES, P_Q_CTRL), "queue past TX_QUEUES");
+
+    // A host in reset with its clock stopped answers with an error at once
+    rst_host_n[2] = 1'b0;
+    bench::cycles(20);
+    host_clock_running[2] = 1'b0;
+    bench::cycles(20);
+    start = core_cycle;
+    expect_error(1'b0, host_reg(2, P_HOST_ID), "host 2 in reset");
+    $display("registers access to a host in reset answered in %0d core cycles", core_cycle - start);
+    registers::expect_read(host_reg(0, P_HOST_ID), 32'h484F_5354, "host 0 while host 2 is in reset");
+    registers::expect_read(R_ID, 32'h4D48_4645, "ID while host 2 is in reset");
+    expect_error(1'b1, queue_reg(2, 0, P_Q_WEIGHT), "host 2 in reset");
+
+    // A host whose clock stops without a reset times out, later ones go on
+    host_clock_running[3] = 1'b0;
+    bench::cycles(10);
+    start = core_cycle;
+    expect_error(1'b0, host_reg(3, P_HOST_ID), "host 3 with its clock stopped");
+    $display("registers access to a stopped host answered in %0d core cycles", core_cycle - start);
+    expect_error(1'b0, host_reg(3, P_DB_ERRORS), "host 3 with its clock stopped, busy");
+    registers::expect_read(host_reg(1, P_HOST_ID), 32'h484F_5354, "host 1 while host 3 is stopped");
+    host_clock_running[3] = 1'b1;
+    host_clock_running[2] = 1'b1;
+    bench::cycles(50);
+    rst_host_n[2] = 1'b1;
+    bench::wait_host_registers(2);
+    bench::wait_host_registers(3);
+    registers::expect_read(queue_reg(3, 0, P_Q_WEIGHT), 32'd2048, "host 3 after its clock restarts");
+
+    // Table writes against lookups
+    test_table_writes();
+  endtask
+
+  task automatic test_table_writes();
+    bit [59:0] key;
+    bit [63:0] entry;
+    bit [31:0] data;
+    int        way;
+    int        index;
+    bench::configure_top();
+    for (int host = 0; host < HOSTS; host++) begin
+      host_restart(host);
+      bench::configure_host(host, 1, 4);
+    end
+
+    // Read back through the read strobe
+    key = class_key(bench::host_station(1), 12'h0);
+    way = table_way0[hash0(key)][59:0] == key ? 0 : 1;
+    index = way == 0 ? int'(hash0(key)) : int'(hash1(key));
+    entry = way == 0 ? table_way0[index] : table_way1[index];
+    registers::write(R_CLS_CTRL, {1'b0, 1'b1, 13'h0, way[0], 8'h0, 8'(index)});
+    registers::expect_read(R_CLS_DATA_LO, entry[31:0], "CLS_DATA_LO read back");
+    registers::expect_read(R_CLS_DATA_HI, entry[63:32], "CLS_DATA_HI read back");
+
+    // Frames to host 1's station while its entry moves to host 3
+    rx_stop = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      for (int frame = 0; frame < 6; frame++) begin
+        while (rx_plan.size() >= 1)
+          bench::cycles(1);
+        void'(plan_rx(RX_GOOD, 64, bench::host_station(1), 12'h0, 1'b0));
+      end
+      fork
+        begin
+          bench::table_write(way, index, {round % 2 == 0 ? 4'b1000 : 4'b0010, 12'h0, bench::host_station(1)});
+        end
+        begin
+          // Frames that overlap the write may go to either host
+          while (reg_requests.size() > 0 || u_regs.in_flight || reg_answers.size() > 0) begin
+            rx_frame_t frame;
+            bit        miss;
+            while (rx_plan.size() >= 1)
+              bench::cycles(1);
+            frame.serial = rx_serial++;
+            frame.wire_length = 64;
+            frame.destination = bench::host_station(1);
+            frame.vlan = 12'h0;
+            frame.vlan_tagged = 1'b0;
+            frame.kind = RX_GOOD;
+            frame.error_beat = 1;
+            frame.mask = 4'b1010;
+            frame.optional = 1'b1;
+            expect_rx_frames++;
+            rx_expected[1].push_back(frame);
+            rx_expected[3].push_back(frame);
+            rx_plan.push_back(frame);
+          end
+        end
+      join
+      bench::cycles(4);
+    end
+    bench::wait_idle(20000, "table writes");
+    bench::check_rx_counters();
+  endtask
+
+  // ==========================================================================
+  // pause: one frame for four hosts, latency, refresh, XON and collisions
+  // ==========================================================================
+
+  longint pause_latency_idle;
+
+  // Broadcast frames of two stored beats each
+  task automatic send_broadcast(input int count);
+    for (int frame = 0; frame < count; frame++) begin
+      while (rx_plan.size() >= 1)
+        bench::cycles(1);
+      void'(plan_rx(RX_GOOD, 64, BROADCAST, 12'h0, 1'b0));
+    end
+    while (rx_plan.size() > 0 || rx_generator_busy)
+      bench::cycles(1);
+  endtask
+
+  task automatic read_beats(output int beats [HOSTS]);
+    bit [31:0] data;
+    for (int host = 0; host < HOSTS; host++) begin
+      registers::read(R_RXBUF_BEATS + 16'(4 * host), data);
+      beats[host] = int'(data);
+    end
+  endtask
+
+  task automatic wait_pause(input int count_before, input int limit, output longint cycle);
+    int waited;
+    waited = 0;
+    while (tx_pause_frames == count_before && waited < limit) begin
+      bench::cycles(1);
+      waited++;
+    end
+    cycle = tx_pause_frames > count_before ? pause_cycle[count_before] : -1;
+  endtask
+
+  task automatic test_pause();
+    int     beats [HOSTS];
+    int     level;
+    int     pauses_before;
+    longint crossing_beat;
+    longint pause_at;
+    longint refresh_at [$];
+    bring_up(1, 6);
+    bench::set_thresholds(511, 510, 511, 511);
+    for (int host = 0; host < HOSTS; host++)
+      rx_stalled[host] = 1'b1;
+
+    // Fill the receive FIFOs so that every further beat stays in the buffer
+    send_broadcast(48);
+    bench::cycles(200);
+    read_beats(beats);
+    for (int host = 1; host < HOSTS; host++)
+      if (beats[host] != beats[0])
+        fail($sformatf("stalled hosts hold %0d and %0d beats after the same frames", beats[0],
+                       beats[host]));
+    level = beats[0];
+    $display("pause buffers hold %0d beats after 48 broadcast frames", level);
+
+    // All four hosts cross in one cycle
+    bench::set_thresholds(level + 4, level, 511, 511);
+    send_broadcast(1);
+    bench::cycles(100);
+    if (tx_pause_frames != 0)
+      fail($sformatf("%0d pause frames below the threshold", tx_pause_frames));
+    pauses_before = tx_pause_frames;
+    send_broadcast(1);
+    crossing_beat = u_pcs_rx.last_beat_cycle;
+    wait_pause(pauses_before, 400, pause_at);
+    bench::cycles(100);
+    if (pause_at < 0)
+      fail("no pause frame after all four hosts crossed XOFF");
+    else begin
+      pause_latency_idle = pause_at - crossing_beat;
+      $display("pause first beat %0d cycles after the crossing frame's last receive beat",
+               pause_latency_idle);
+      if (tx_pause_frames != pauses_before + 1)
+        fail($sformatf("%0d pause frames for one crossing of four hosts", tx_pause_frames - pauses_before));
+      if (pause_xoff[pauses_before] != priority_xoff(4'hF))
+        fail($sformatf("pause frame has classes %02h in XOFF, expected %02h", pause_xoff[pauses_before],
+                       priority_xoff(4'hF)));
+    end
+    registers::expect_read(R_PAUSE_STATE, 32'hF, "PAUSE_STATE after the crossing");
+
+    // Refresh while in XOFF
+    pauses_before = tx_pause_frames;
+    registers::write(R_REFRESH_CYCLES, 32'd400);
+    bench::cycles(1500);
+    registers::write(R_REFRESH_CYCLES, 32'd65536);
+    for (int entry = pauses_before; entry < tx_pause_frames; entry++)
+      refresh_at.push_back(pause_cycle[entry]);
+    if (refresh_at.size() < 2)
+      fail($sformatf("%0d refresh pause frames in 1500 cycles at a 400-cycle refresh", refresh_at.size()));
+    for (int entry = 1; entry < refresh_at.size(); entry++)
+      if (refresh_at[entry] - refresh_at[entry - 1] < 395 || refresh_at[entry] - refresh_at[entry - 1] > 420)
+        fail($sformatf("refresh pause frames %0d cycles apart", refresh_at[entry] - refresh_at[entry - 1]));
+    for (int entry = pauses_before; entry < tx_pause_frames; entry++)
+      if (pause_xoff[entry] != priority_xoff(4'hF))
+        fail($sformatf("refresh pause frame has classes %02h in XOFF", pause_xoff[entry]));
+
+    // Two hosts on one priority share its class
+    bench::set_host_priority({3'd5, 3'd5, 3'd1, 3'd0});
+    pauses_before = tx_pause_frames;
+    registers::write(R_REFRESH_CYCLES, 32'd300);
+    bench::cycles(400);
+    registers::write(R_REFRESH_CYCLES, 32'd65536);
+    if (tx_pause_frames == pauses_before)
+      fail("no refresh pause frame after the priorities changed");
+    else if (pause_xoff[$] != 8'b0010_0011 || pause_enable[$] != 8'b0010_0011)
+      fail($sformatf("pause frame classes %02h enable %02h with priorities 0, 1, 5, 5",
+                     pause_xoff[$], pause_enable[$]));
+    bench::set_host_priority({3'd3, 3'd2, 3'd1, 3'd0});
+
+    // Crossings against frames pulled just pauses_before them
+    test_pause_collisions(level + 4);
+
+    // XON after the drain
+    pauses_before = tx_pause_frames;
+    bench::set_thresholds(96, 64, 96, 64);
+    for (int host = 0; host < HOSTS; host++)
+      rx_stalled[host] = 1'b0;
+    bench::wait_idle(20000, "pause drain");
+    bench::cycles(200);
+    if (tx_pause_frames == pauses_before || pause_xoff[$] != 8'h00)
+      fail("no XON pause frame after the drain");
+    registers::expect_read(R_PAUSE_STATE, 32'h0, "PAUSE_STATE after the drain");
+    for (int host = 0; host < HOSTS; host++)
+      bench::check_host_counters(host);
+    bench::check_tx_counters();
+  endtask
+
+  // The state toggles by threshold writes and by single frames, each time with
+  // a 2048-byte frame from host 1 released at a different offset.
+  task automatic test_pause_collisions(input int start_level);
+    int     level;
+    int     pauses_before;
+    int     sent_before;
+    longint crossing_beat;
+    longint pause_at;
+    longint frame_at;
+    longint bell;
+    int     transmit_delay;
+    int     delay;
+    int     late;
+    level = start_level;
+    for (int host = 0; host < HOSTS; host++) begin
+      cpl_latency_min[host] = 30;
+      cpl_latency_max[host] = 30;
+    end
+
+    // Doorbell to first transmit beat of a long frame on an idle line
+    sent_before = tx_sent_frames;
+    bell = core_cycle;
+    post_frame(1, 0, next_frame_address(1, 2048), 2048);
+    ring_doorbell(1, 0);
+    while (tx_sent_frames == sent_before && core_cycle < bell + 2000)
+      bench::cycles(1);
+    transmit_delay = int'(u_pcs_tx.last_data_first_cycle - bell);
+    $display("pause collision sweep: doorbell to first transmit beat %0d cycles", transmit_delay);
+
+    late = 0;
+    for (int step = 0; step < 12; step++) begin
+      // Back to XON at the current level
+      bench::set_thresholds(level + 2, level, 511, 511);
+      bench::cycles(120);
+
+      // A long frame from host 1 and a crossing frame offset against it
+      pauses_before = tx_pause_frames;
+      sent_before = tx_sent_frames;
+      bell = core_cycle;
+      post_frame(1, 0, next_frame_address(1, 2048), 2048);
+      ring_doorbell(1, 0);
+      delay = transmit_delay - int'(pause_latency_idle) - 8 + step;
+      if (delay > 0)
+        bench::cycles(delay);
+      void'(plan_rx(RX_GOOD, 64, BROADCAST, 12'h0, 1'b0));
+      while (rx_plan.size() > 0 || rx_generator_busy)
+        bench::cycles(1);
+      crossing_beat = u_pcs_rx.last_beat_cycle;
+      level += 2;
+      while ((tx_pause_frames == pauses_before || tx_sent_frames == sent_before)
+             && core_cycle < crossing_beat + 600)
+        bench::cycles(1);
+      if (tx_pause_frames == pauses_before || tx_sent_frames == sent_before) begin
+        fail($sformatf("collision step %0d: pause frame or long frame missing", step));
+        continue;
+      end
+      pause_at = pause_cycle[pauses_before];
+      frame_at = u_pcs_tx.last_data_first_cycle;
+      if (frame_at < pause_at) begin
+        // The frame had the merge point first: the pause follows its line time
+        late++;
+        if (frame_at >= crossing_beat + pause_latency_idle)
+          fail($sformatf("collision step %0d: a frame that started %0d cycles after the crossing delayed the pause",
+                         step, frame_at - crossing_beat));
+        if (pause_at > frame_at + (2072 * 9 + 199) / 200 + 4)
+          fail($sformatf("collision step %0d: pause %0d cycles after a frame in flight", step,
+                         pause_at - frame_at));
+      end
+      else if (pause_at > crossing_beat + pause_latency_idle + 1)
+        fail($sformatf("collision step %0d: pause %0d cycles after the crossing, %0d on an idle line",
+                       step, pause_at - crossing_beat, pause_latency_idle));
+      $display("pause collision step %0d: frame at %0d, pause at %0d cycles from the crossing beat",
+               step, frame_at - crossing_beat, pause_at - crossing_beat);
+      bench::cycles(100);
+    end
+    if (late == 0 || late == 12)
+      fail($sformatf("collision sweep did not straddle the crossing (%0d of 12 behind a frame)", late));
+  endtask
+
+  // ==========================================================================
+  // headroom: a stalled host and a partner that stops late
+  // ==========================================================================
+
+  task automatic test_headroom();
+    int     pauses_before;
+    longint pause_at;
+    longint stop_at;
+    real    headroom_ns;
+    int     sent;
+    bring_up(1, 8);
+    rx_stalled[1] = 1'b1;
+
+    // A maximum frame leaves just as the crossing comes, the worst case
+    tx_stop = 1'b0;
+    fork
+      bench::tx_stream(0, 0, 100000, 2048, 2048, 3);
+    join_none
+    bench::cycles(600);
+
+    pauses_before = tx_pause_frames;
+    rx_stop = 1'b0;
+    fork
+      bench::rx_stream(100000, 64, 64, 4'b0010, 1'b0);
+    join_none
+    wait_pause(pauses_before, 4000, pause_at);
+    if (pause_at < 0)
+      fail("no pause frame for the stalled host");
+
+    // The partner receives the pause after the line, cable and PCS delays
+    // and finishes a maximum frame pauses_before it stops.
+    headroom_ns = 100.0 + 200.0;
+    stop_at = pause_at + longint'(headroom_ns / core_period) + (84 * 9 + 199) / 200
+              + (2072 * 9 + 199) / 200;
+    while (core_cycle < stop_at)
+      bench::cycles(1);
+    rx_stop = 1'b1;
+    sent = rx_expected[1].size();
+    $display("headroom partner sent %0d frames to the stalled host, %0d after the pause",
+             rx_delivered[1] + sent, int'((stop_at - pause_at) * 200 / (84 * 9)));
+    bench::cycles(300);
+    registers::expect_read(R_RX_FULL_DROPS + 16'd4, 32'h0, "RX_FULL_DROPS[1] within the headroom");
+    tx_stop = 1'b1;
+    rx_stalled[1] = 1'b0;
+    bench::wait_idle(40000, "headroom drain");
+    for (int host = 0; host < HOSTS; host++)
+      bench::check_host_counters(host);
+  endtask
+
+  // ==========================================================================
+  // stale_cpl: a host reset with reads outstanding
+  // ==========================================================================
+
+  task automatic test_stale_cpl();
+    int pauses_before;
+    bring_up(2, 6);
+    tx_stop = 1'b0;
+    for (int host = 0; host < HOSTS; host++)
+      if (host != 1) begin
+        automatic int stream_host = host;
+        fork
+          bench::tx_stream(stream_host, 0, 40, 60, 600, 8);
+        join_none
+      end
+    rx_stop = 1'b0;
+    fork
+      bench::rx_stream(200, 64, 300, 4'b1101, 1'b0);
+    join_none
+
+    // Slow completions, so that reads wait in the controller
+    for (int round = 0; round < 3; round++) begin
+      cpl_latency_min[1] = 200;
+      cpl_latency_max[1] = 300;
+      for (int queue = 0; queue < 2; queue++)
+        for (int frame = 0; frame < 6; frame++) begin
+          post_frame(1, queue, next_frame_address(1, 200), 200 + frame);
+          ring_doorbell(1, queue);
+        end
+      pauses_before = host_requests[1];
+      while (host_requests[1] < pauses_before + 6)
+        bench::cycles(2);
+      bench::cycles(round * 37);
+      host_reset(1, RESET_NS);
+      $display("stale_cpl round %0d reset with %0d reads in the controller", round,
+               g_pending(1));
+      cpl_latency_min[1] = 20;
+      cpl_latency_max[1] = 60;
+
+      // A doorbell in the first cycle after the reset, to a queue now disabled
+      doorbell_queue[1].push_back({4'd0, 16'd1});
+      doorbell_errors_expected[1]++;
+      bench::wait_host_registers(1);
+      host_recover(1);
+      bench::configure_host(1, 2, 6);
+      for (int frame = 0; frame < 10; frame++) begin
+        post_frame(1, frame % 2, next_frame_address(1, 100), 60 + 7 * frame);
+        ring_doorbell(1, frame % 2);
+      end
+      bench::wait_tx_idle(20000, "stale_cpl new frames");
+      registers::expect_read(host_reg(1, P_DB_ERRORS), 32'(doorbell_errors_expected[1]), "host 1 DB_ERRORS");
+      doorbell_errors_expected[1] = 0;
+    end
+    bench::wait_idle(40000, "stale_cpl drain");
+  endtask
+
+  function automatic int g_pending(input int host);
+    case (host)
+      0: return g_host[0].u_controller.pending.size();
+      1: return g_host[1].u_controller.pending.size();
+      2: return g_host[2].u_controller.pending.size();
+      default: return g_host[3].u_controller.pending.size();
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // reset_each: each reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic restart_host_traffic(input int host);
+    bench::wait_host_registers(host);
+    host_recover(host);
+    bench::configure_host(host, 1, 6);
+    fork
+      bench::tx_stream(host, 0, 30, 14, 1000, 8);
+    join_none
+  endtask
+
+  task automatic test_reset_each();
+    bit [31:0] data;
+    bit        error;
+    longint    mgmt_release;
+    bring_up(1, 6);
+    tx_stop = 1'b0;
+    rx_stop = 1'b0;
+    start_tx_all(100000, 14, 1200, 8);
+    fork
+      bench::rx_stream(100000, 64, 1200, 4'hF, 1'b1);
+    join_none
+    bench::cycles(1500);
+
+    // Core reset, then an access in the first management cycle after it
+    core_reset(RESET_NS);
+    @(posedge mgmt_clk);
+    registers::access(1'b0, R_ID, 32'h0, data, error);
+    if (!error && data != 32'h4D48_4645)
+      fail($sformatf("first read after the core reset gives %08h", data));
+    $display("reset_each first access after the core reset: error %0d data %08h", error, data);
+    core_recover();
+    bench::configure_top();
+    bench::cycles(1500);
+    if (tx_sent_frames == 0)
+      fail("no frame sent after the core reset");
+
+    // Each host alone; the others keep their frames
+    for (int host = 0; host < HOSTS; host++) begin
+      bench::cycles(300);
+      host_reset(host, RESET_NS);
+      doorbell_queue[host].push_back({4'd0, 16'd1});
+      doorbell_errors_expected[host]++;
+      restart_host_traffic(host);
+      bench::cycles(1200);
+      registers::expect_read(host_reg(host, P_DB_ERRORS), 32'(doorbell_errors_expected[host]),
+                 $sformatf("host %0d DB_ERRORS after its reset", host));
+    end
+
+    // Management reset with an access in flight, then one offered at once
+    registers::write(R_PAUSE_QUANTA, 32'h0000_4321);
+    pause_quanta = 16'h4321;
+    fork
+      registers::access(1'b0, host_reg(2, P_HOST_ID), 32'h0, data, error);
+      begin
+        while (!u_regs.in_flight)
+          @(posedge mgmt_clk);
+        #(1.0);
+        rst_mgmt_n = 1'b0;
+        #(RESET_NS);
+        registers::offer(1'b0, R_PAUSE_QUANTA, 32'h0);
+        rst_mgmt_n = 1'b1;
+        mgmt_release = u_regs.mgmt_cycle;
+      end
+    join
+    if (!reg_last_aborted)
+      fail("the access cut by the management reset was acknowledged");
+    registers::collect(data, error);
+    if (error || data != 32'h4321)
+      fail($sformatf("PAUSE_QUANTA reads %08h error %0d after the management reset", data, error));
+    $display("reset_each access offered at the management reset's end taken %0d cycles after it",
+             u_regs.taken_cycle - mgmt_release);
+    if (u_regs.taken_cycle - mgmt_release > 2 + 8 + 1)
+      fail($sformatf("register request taken %0d cycles after the management reset ended",
+                     u_regs.taken_cycle - mgmt_release));
+
+    tx_stop = 1'b1;
+    rx_stop = 1'b1;
+    bench::wait_idle(40000, "reset_each drain");
+    bench::check_tx_counters();
+  endtask
+
+  // ==========================================================================
+  // reset_all: resets together, and each at its minimum length swept over a
+  // crossing
+  // ==========================================================================
+
+  task automatic test_reset_all();
+    bit [31:0] data;
+    bit        error;
+    bring_up(1, 6);
+    tx_stop = 1'b0;
+    rx_stop = 1'b0;
+    start_tx_all(100000, 14, 600, 6);
+    fork
+      bench::rx_stream(100000, 64, 600, 4'hF, 1'b1);
+    join_none
+    bench::cycles(800);
+
+    // Every reset at once
+    fork
+      core_reset(RESET_NS);
+      host_reset(0, RESET_NS);
+      host_reset(1, RESET_NS);
+      host_reset(2, RESET_NS);
+      host_reset(3, RESET_NS);
+      begin
+        rst_mgmt_n = 1'b0;
+        #(RESET_NS);
+        rst_mgmt_n = 1'b1;
+      end
+    join
+    reg_requests.delete();
+    reg_answers.delete();
+    core_recover();
+    bench::configure_top();
+    for (int host = 0; host < HOSTS; host++)
+      restart_host_traffic(host);
+    bench::cycles(1500);
+
+    // Host 2 at its minimum length, stepped through its own and the core clock
+    for (int step = 0; step < 10; step++) begin
+      #(real'(step) * 0.137);
+      host_reset(2, RESET_NS);
+      restart_host_traffic(2);
+      bench::cycles(400);
+    end
+
+    // The core at its minimum length, stepped the same way
+    for (int step = 0; step < 6; step++) begin
+      #(real'(step) * 0.211);
+      core_reset(RESET_NS);
+      core_recover();
+      bench::configure_top();
+      bench::cycles(600);
+    end
+
+    tx_stop = 1'b1;
+    rx_stop = 1'b1;
+    bench::wait_idle(60000, "reset_all drain");
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":     test_workload();
+      "sizes":        test_sizes();
+      "backpressure": test_backpressure();
+      "descriptors":  test_descriptors();
+      "rx_errors":    test_rx_errors();
+      "registers":    test_registers();
+      "pause":        test_pause();
+      "headroom":     test_headroom();
+      "stale_cpl":    test_stale_cpl();
+      "reset_each":   test_reset_each();
+      "reset_all":    test_reset_all();
+      default:        fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    real period;
+    int  limit_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.8889;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    crc_init();
+    host_settings_default();
+    bench::top_settings_default();
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    rst_core_n = 1'b0;
+    rst_host_n = 4'h0;
+    rst_mgmt_n = 1'b0;
+    window_start = 0;
+    window_end = 0;
+    core_period = period;
+    $display("run %s seed %0d core period %0.4f ns", test_name, seed, core_period);
+    run_test(test_name);
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("limit_us=%d", limit_us))
+      limit_us = 400;
+    #(real'(limit_us) * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0d us", test_name, limit_us));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
