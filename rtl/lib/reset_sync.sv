@@ -24,7 +24,14 @@ module reset_sync (
     end
   end
 
-  // The pin drives the logic's reset directly in test mode
-  assign reset_n = test_mode ? async_reset_n : second_stage;
+  // The pin drives the logic's reset directly in test mode. The two terms are
+  // kept apart, so that no merged gate lets the pin reach the logic while
+  // test_mode is low, where only the synchronizer may pass it.
+  (* keep *) logic pin_term;
+  (* keep *) logic synchronized_term;
+
+  assign pin_term          = test_mode & async_reset_n;
+  assign synchronized_term = ~test_mode & second_stage;
+  assign reset_n           = pin_term | synchronized_term;
 
 endmodule
