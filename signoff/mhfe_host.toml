@@ -5,6 +5,9 @@
 include = "signoff/mhfe_host.limits.toml"
 design  = "designs/mhfe_host.json"
 
+# Both shift clocks are the tester's one clock, apart by the top's insertion
+related_clocks = [["test_clk", "test_clk_core"]]
+
 [files]
 synth = "build/synth/mhfe_host/synth.v"
 def   = "build/pnr/mhfe_host/final.def"
@@ -112,6 +115,49 @@ scheme = "other"
 from   = ["rst_core_n", "rst_host_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets as plain inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_fifo.commit_gray", "u_tx_fifo.freed_gray", "u_rx_fifo.commit_gray", "u_rx_fifo.freed_gray"]
+reason = "Gray pointers of committed and freed words, a two-stage synchronizer on each bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_fifo.u_host_flush.request", "u_tx_fifo.u_host_flush.acknowledge", "u_tx_fifo.u_core_flush.flushing",
+          "u_rx_fifo.u_host_flush.request", "u_rx_fifo.u_host_flush.acknowledge", "u_rx_fifo.u_core_flush.flushing"]
+reason = "levels of the FIFOs' flush and reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_toggle", "u_regs.answer_toggle"]
+reason = "toggles of the register request and answer handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_reset.second_stage"]
+reason = "the host side's synchronized reset, which the register crossing reads as the host domain's reset state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_fifo.g_length_row[*].value"]
+to     = ["u_tx_fifo.entry"]
+reason = "frame lengths, read only below the synchronized commit pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.g_word_row[*].value"]
+to     = ["u_rx_fifo.bytes_low", "u_rx_fifo.rx_out_last"]
+reason = "word delimiters, read only below the synchronized commit pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_wdata", "u_regs.request_write", "u_regs.request_word"]
+reason = "register request fields, held from the request toggle until the answer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.answer_rdata", "u_regs.answer_error"]
+reason = "register answer fields, held from the answer toggle until the next request"
 
 # ----------------------------------------------------------------------------
 # Inserted logic
