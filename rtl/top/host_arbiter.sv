@@ -326,6 +326,7 @@ module host_arbiter
   logic [6:0]  beats_left;
   logic [9:0]  last_charge;
   logic        armed;
+  logic [HOSTS-1:0] sent_state;
 
   logic        credit_ok;
   logic        boundary;
@@ -343,7 +344,7 @@ module host_arbiter
   // pulled beats wait in the merge buffer meanwhile.
   assign credit_ok         = !credit[9];
   assign boundary          = !out_active && !pause_second;
-  assign pause_wanted      = pause_wanted_in && armed;
+  assign pause_wanted      = (pause_wanted_in && armed) || pause_state != sent_state;
   assign take_pause        = boundary && credit_ok && pause_wanted;
   assign start_frame       = boundary && credit_ok && !pause_wanted
                           && frames_waiting != 4'd0 && merge_count != 4'd0;
@@ -421,14 +422,20 @@ module host_arbiter
 
   // Pause request handshake
   // The request stays high for some cycles after pause_taken while the
-  // acknowledge travels back, so a new one is taken only after a low.
+  // acknowledge travels back, so a new one is taken only after a low. A
+  // state that moves away from the one last sent asks for a frame by
+  // itself, which covers a change that came too late for that frame.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       armed       <= 1'b1;
+      sent_state  <= '0;
       pause_taken <= 1'b0;
     end else begin
       armed       <= !take_pause && (armed || !pause_wanted_in);
       pause_taken <= take_pause;
+      if (take_pause) begin
+        sent_state <= pause_state;
+      end
     end
   end
 

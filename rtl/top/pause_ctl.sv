@@ -98,25 +98,18 @@ module pause_ctl
   end
 
   // Request handshake
-  // The arbiter forms the frame from the state it sees some cycles after
-  // this unit, so an event while the request is out may be missing from
-  // that frame. Such an event asks for one more frame. The request drops
-  // for at least one cycle after pause_taken, which is how the arbiter
-  // tells a new request from the old one.
-  logic request_again;
-
+  // The request drops for at least one cycle after pause_taken, which is
+  // how the arbiter tells a new request from the old one. An event while
+  // the request is out needs nothing more, because the arbiter forms the
+  // frame from the state it sees and sends a further frame itself when the
+  // state it sees moves away from the one it sent.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       pause_request <= 1'b0;
-      request_again <= 1'b0;
     end else if (pause_request) begin
-      request_again <= request_again || request_event;
-      if (pause_taken) begin
-        pause_request <= 1'b0;
-      end
+      pause_request <= !pause_taken;
     end else begin
-      pause_request <= request_event || request_again;
-      request_again <= 1'b0;
+      pause_request <= request_event;
     end
   end
 
