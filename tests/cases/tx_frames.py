@@ -26,6 +26,7 @@ RANDOM  = 6
 FLUSH   = 7
 PAUSE   = 8
 PULLED  = 9
+REPLACE = 10
 
 # Pause frame settings the bench drives
 STATION_MAC   = 0x021122334455
@@ -86,6 +87,9 @@ def main():
 
     for index in range(16):
         add(PULLED, 0, 2048)
+
+    for index in range(3):
+        add(REPLACE, 2, 2048)
 
     # Expected pause frames, one for each state of the four hosts
     pause_words = []

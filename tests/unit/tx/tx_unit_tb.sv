@@ -23,6 +23,7 @@ module tx_unit_tb;
   localparam int          FLUSH          = 7;
   localparam int          PAUSE          = 8;
   localparam int          PULLED         = 9;
+  localparam int          REPLACE        = 10;
 
   // Settings the vectors were written for
   localparam logic [47:0] STATION_MAC    = 48'h02_11_22_33_44_55;
@@ -433,7 +434,8 @@ module tx_unit_tb;
   longint        seen_cycle   [$];
   int            seen_line    [$];
   int            pause_count;
-  byte unsigned  pause_received [$];
+  logic [15:0]   pause_states [$];
+  longint        pause_starts [$];
   longint        pause_cycle;
   longint        frame_end_cycle;
   int            good_frames;
@@ -488,6 +490,7 @@ module tx_unit_tb;
     int unsigned  body_crc;
     int           state;
     bit           matched;
+    logic [15:0]  states;
 
     body      = received.size() - 4;
     fcs_field = {received[body + 3], received[body + 2], received[body + 1], received[body]};
@@ -498,18 +501,16 @@ module tx_unit_tb;
     // checked against the state the sequence expects.
     if (received.size() == 64 && received[0] == 8'h01 && received[1] == 8'h80
         && received[12] == 8'h88) begin
-      matched = 1'b0;
+      states = '0;
       for (state = 0; state < 16; state++) begin
-        if (pause_equal(state)) begin
-          matched = 1'b1;
-        end
+        states[state] = pause_equal(state);
       end
-      if (!matched) begin
+      if (states == '0) begin
         fail("pause frame matches no host state");
       end
       pause_count++;
-      pause_received = received;
-      pause_cycle    = start;
+      pause_states.push_back(states);
+      pause_starts.push_back(start);
       return;
     end
 
@@ -629,6 +630,7 @@ module tx_unit_tb;
   // Pause state changes, seen one edge after the register moves
   logic [HOSTS-1:0] xoff_seen;
   longint           xoff_cycle;
+  longint           xoff_changes [$];
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -636,6 +638,42 @@ module tx_unit_tb;
     end else if (pause_xoff != xoff_seen) begin
       xoff_seen  <= pause_xoff;
       xoff_cycle <= cycle;
+      xoff_changes.push_back(cycle);
+    end
+  end
+
+  // Occupancy reference: counts from the events, state from the counts
+  // Both are registered on the edge of the event, as the counters are.
+  int               beats_model  [HOSTS];
+  int               frames_model [HOSTS];
+  logic [HOSTS-1:0] xoff_model;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      for (int host = 0; host < HOSTS; host++) begin
+        beats_model[host]  = 0;
+        frames_model[host] = 0;
+      end
+      xoff_model = '0;
+    end else begin
+      for (int host = 0; host < HOSTS; host++) begin
+        if (int'(rxbuf_beats[host]) != beats_model[host]) begin
+          fail($sformatf("host %0d beat count %0d, expected %0d", host,
+                         rxbuf_beats[host], beats_model[host]));
+        end
+        if (pause_xoff[host] != xoff_model[host]) begin
+          fail($sformatf("host %0d pause state %b, expected %b", host,
+                         pause_xoff[host], xoff_model[host]));
+        end
+        beats_model[host]  += int'(rxbuf_write[host]) - int'(rxbuf_read[host])
+                            - (rxbuf_discard[host] ? int'(rxbuf_discard_beats[host]) : 0);
+        frames_model[host] += int'(rxbuf_commit[host]) - int'(rxbuf_release[host]);
+        if (beats_model[host] >= 96 || frames_model[host] >= 96) begin
+          xoff_model[host] = 1'b1;
+        end else if (beats_model[host] <= 64 && frames_model[host] <= 64) begin
+          xoff_model[host] = 1'b0;
+        end
+      end
     end
   end
 
@@ -728,23 +766,22 @@ module tx_unit_tb;
   // Latency from the state register to the first pause beat on the PCS port
   task automatic expect_pause(input int state, input int latency, input int longest,
                               input string name);
-    byte unsigned reference [$];
-    int           count_before;
-    int           waited;
-    int           delay;
-    count_before = pause_count;
-    waited       = 0;
-    while (pause_count == count_before && waited < 4000) begin
+    logic [15:0] states;
+    int          waited;
+    int          delay;
+    waited = 0;
+    while (pause_states.size() == 0 && waited < 4000) begin
       wait_cycles(1);
       waited++;
     end
-    delay = int'(pause_cycle - xoff_cycle);
-    if (pause_count == count_before) begin
+    if (pause_states.size() == 0) begin
       fail($sformatf("%s: no pause frame", name));
     end else begin
+      states      = pause_states.pop_front();
+      pause_cycle = pause_starts.pop_front();
+      delay       = int'(pause_cycle - xoff_cycle);
       $display("PAUSE %s latency %0d", name, delay);
-      pause_bytes(state, reference);
-      if (!wire_equal(pause_received, reference)) begin
+      if (!states[state]) begin
         fail($sformatf("%s: pause frame is not the one of state %b", name, 4'(state)));
       end
       if (latency >= 0 && delay != latency) begin
@@ -756,7 +793,17 @@ module tx_unit_tb;
     end
   endtask
 
+  task automatic expect_no_pause(input int cycles, input string name);
+    wait_cycles(cycles);
+    if (pause_states.size() != 0) begin
+      fail($sformatf("%s: %0d pause frames more than expected", name, pause_states.size()));
+      pause_states = {};
+      pause_starts = {};
+    end
+  endtask
+
   longint refresh_start;
+  longint second_crossing;
   longint first_pull_cycle;
   longint last_frame_start;
   int     pulled_ahead = 0;
@@ -845,10 +892,7 @@ module tx_unit_tb;
     end
     buffer_events(4'b1111, 4'b0000, 4'b0000, 4'b0000);
     expect_pause(4'b1111, 9, 9, "xoff all hosts");
-    wait_cycles(100);
-    if (pause_count != 3) begin
-      fail("all hosts: more than one pause frame");
-    end
+    expect_no_pause(100, "xoff all hosts");
 
     // Refresh while in XOFF
     refresh_cycles = 24'd300;
@@ -945,6 +989,45 @@ module tx_unit_tb;
     if (pulled_ahead == 0) begin
       fail("no crossing fell behind a pulled frame");
     end
+
+    // XON replaces an XOFF that waited behind a frame
+    load_section(REPLACE);
+    for (int beat = 0; beat < 31; beat++) begin
+      buffer_events(4'b0000, 4'b1000, 4'b0000, 4'b0000);
+    end
+    expect_no_pause(20, "before replace");
+    while (!frame_open) begin
+      wait_cycles(1);
+    end
+    for (int beat = 0; beat < 32; beat++) begin
+      buffer_events(4'b1000, 4'b0000, 4'b0000, 4'b0000);
+    end
+    rxbuf_discard       <= 4'b1000;
+    rxbuf_discard_beats <= {10'd32, 10'd0, 10'd0, 10'd0};
+    wait_cycles(1);
+    rxbuf_discard       <= '0;
+    rxbuf_discard_beats <= '0;
+    expect_pause(4'b0000, -1, 9 + 94, "xon replaces an unsent xoff");
+    expect_no_pause(200, "xon replaces an unsent xoff");
+    drain("replace");
+
+    // A change after the frame was formed asks for a further frame
+    for (int beat = 0; beat < 31; beat++) begin
+      buffer_events(4'b0010, 4'b0000, 4'b0000, 4'b0000);
+    end
+    xoff_changes = {};
+    for (int beat = 0; beat < 32; beat++) begin
+      buffer_events(4'b0001, 4'b0000, 4'b0000, 4'b0000);
+    end
+    wait_cycles(7);
+    buffer_events(4'b0010, 4'b0000, 4'b0000, 4'b0000);
+    wait_cycles(2);
+    second_crossing = xoff_changes[1];
+    xoff_cycle      = xoff_changes[0];
+    expect_pause(4'b0001, 9, 9, "first of two changes");
+    xoff_cycle      = second_crossing;
+    expect_pause(4'b0011, -1, 12, "second of two changes");
+    expect_no_pause(100, "two changes");
 
     $display("COUNTERS frames %0d pause frames %0d good %0d bad %0d",
              stat_tx_frames, stat_tx_pause_frames, good_frames, bad_frames);
