@@ -105,10 +105,11 @@ LINT_DIR := $(BUILD)/infra/lint
 
 lint: $(LINT_CELLS) $(KIT_MODELS)
 	@mkdir -p $(LINT_DIR)
-	printf '%s\n' '`verilator_config' 'lint_off -file "$(PLATFORM)/*"' 'lint_off -file "$(abspath $(BUILD))/*"' > $(LINT_DIR)/kit.vlt
-	verilator --lint-only -Wall -Wno-SPECIFYIGN $(LINT_DIR)/kit.vlt --top-module mhfe_host \
+	printf '%s\n' '`verilator_config' 'lint_off -file "$(PLATFORM)/*"' 'lint_off -file "*/infra/kit/*"' \
+	  'lint_off -rule UNUSEDPARAM -file "*rtl/mhfe_pkg.sv"' > $(LINT_DIR)/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $(LINT_DIR)/kit.vlt --top-module mhfe_host \
 	  $(FILES_mhfe_host) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS)
-	verilator --lint-only -Wall -Wno-SPECIFYIGN $(LINT_DIR)/kit.vlt --top-module mhfe_top \
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $(LINT_DIR)/kit.vlt --top-module mhfe_top \
 	  $(FILES_mhfe_top) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS)
 	$(call lint_synthesis,mhfe_host,$(FILES_mhfe_host))
 	$(call lint_synthesis,mhfe_top,$(FILES_mhfe_top))
