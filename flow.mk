@@ -8,8 +8,8 @@ PNR_DIR     := $(BUILD)/pnr
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
 IMAGE_RUN   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: floorplan-host place-host placed-host abstract-host image-host check-floorplan-host
-.PHONY: floorplan-top place-top placed-top image-top check-floorplan-top pnr
+.PHONY: floorplan-host place-host placed-host abstract-host image-host check-floorplan-host check-placed-host
+.PHONY: floorplan-top place-top placed-top image-top check-placed-top check-floorplan-cases pnr
 
 # ----------------------------------------------------------------------------
 # Stage template
@@ -65,7 +65,7 @@ $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6
   $(eval $(call stage_stamp,mhfe_host,host,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 floorplan-host: $(HOST_R)/5_pdn.odb
-place-host:     $(HOST_R)/7_global.odb
+place-host:     $(HOST_R)/8_stitch.odb
 placed-host:    $(HOST_R)/placed_summary_SS.txt
 
 $(HOST_R)/placed_summary_SS.txt: $(HOST_R)/9_placed.odb flow/report.tcl
@@ -99,7 +99,7 @@ $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6
   $(eval $(call stage_stamp,mhfe_top,top,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 floorplan-top: $(TOP_R)/5_pdn.odb
-place-top:     $(TOP_R)/7_global.odb
+place-top:     $(TOP_R)/8_stitch.odb
 placed-top:    $(TOP_R)/placed_summary_SS.txt
 
 $(TOP_R)/placed_summary_SS.txt: $(TOP_R)/9_placed.odb flow/report.tcl
@@ -124,16 +124,25 @@ $(eval $(call image_rule,mhfe_top,top))
 image-host: doc/images/mhfe_host_placed.png
 image-top:  doc/images/mhfe_top_placed.png
 
-# The CI flow checks the database of its last stage
-HOST_CHECKED ?= $(HOST_R)/7_global.def
-check-floorplan-host: $(HOST_CHECKED)
-	python3 tests/check_floorplan.py --level host --def $(HOST_CHECKED)
-check-floorplan-top: $(TOP_R)/9_placed.odb
-	python3 tests/check_floorplan.py --level top --def $(TOP_R)/9_placed.def
-
-$(HOST_R)/7_global.def: $(HOST_R)/7_global.odb
+# The CI flow checks its stitched database, before legalization; the
+# placed databases are checked with their cells legalized
+check-floorplan-host: $(HOST_R)/8_stitch.odb
+	python3 tests/check_floorplan.py --level host --def $(HOST_R)/8_stitch.def
+check-placed-host: $(HOST_R)/9_placed.odb
+	python3 tests/check_floorplan.py --level host --def $(HOST_R)/9_placed.def --legal
+check-placed-top: $(TOP_R)/9_placed.odb
+	python3 tests/check_floorplan.py --level top --def $(TOP_R)/9_placed.def --legal
 
 pnr: placed-host abstract-host placed-top image-host image-top
 
 # Sign-off's early run takes the placed partition
-EARLY_mhfe_host := $(HOST_R)/7_global.def
+EARLY_mhfe_host := $(HOST_R)/8_stitch.def
+
+# The check must fail on each bad case
+check-floorplan-cases: $(HOST_R)/8_stitch.odb
+	! python3 tests/check_floorplan.py --level host --def $(HOST_R)/8_stitch.def \
+	  --settings tests/cases/floorplan_bad_layers.tcl > $(HOST_R)/case_layers.log
+	grep -q '^fault: layers' $(HOST_R)/case_layers.log
+	! python3 tests/check_floorplan.py --level host --def tests/cases/floorplan_bad_macro.def \
+	  --legal > $(HOST_R)/case_macro.log
+	grep -q 'in S, not N or FN' $(HOST_R)/case_macro.log

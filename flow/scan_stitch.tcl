@@ -215,6 +215,7 @@ proc tree_level {sinks fanout prefix} {
     return $inputs
 }
 set tree_fanout 16
+set roots {}
 set index 0
 foreach flops $chains {
     set sinks [lmap inst $flops {$inst findITerm SE}]
@@ -223,8 +224,39 @@ foreach flops $chains {
         set sinks [tree_level $sinks $tree_fanout scan_en_tree_${index}_$level]
         incr level
     }
-    [lindex $sinks 0] connect $enable
+    lappend roots {*}$sinks
     incr index
+}
+
+# The enable pins of the clock gates, and any other load the netlist gives
+# the port, get a tree of their own, in band order
+set keyed {}
+foreach iterm [$enable getITerms] {
+    if {$iterm in $roots} {
+        continue
+    }
+    lassign [centre [$iterm getInst]] x y
+    set band [expr {int($y / $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $iterm]
+}
+set sinks [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+set level 0
+while {[llength $sinks] > 1} {
+    set sinks [tree_level $sinks $tree_fanout scan_en_tree_other_$level]
+    incr level
+}
+lappend roots {*}$sinks
+
+# The port drives the roots, through one more level where they are many
+set level 0
+while {[llength $roots] > $tree_fanout} {
+    set roots [tree_level $roots $tree_fanout scan_en_tree_root_$level]
+    incr level
+}
+foreach root $roots {
+    if {[$root getNet] ne $enable} {
+        $root connect $enable
+    }
 }
 foreach inst [$block getInsts] {
     if {[string match scan_en_tree_* [$inst getName]]} {
@@ -234,4 +266,5 @@ foreach inst [$block getInsts] {
 puts "scan: enable tree of $tree buffers"
 
 global_connect
-write_db $results/8_stitch.odb
+write_db  $results/8_stitch.odb
+write_def $results/8_stitch.def

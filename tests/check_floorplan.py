@@ -378,6 +378,7 @@ def check_pins(level, settings, design, masters, faults):
     for field in fields:
         edge = field["edge"]
         along = []
+        spots = {}
         for pin in field["pins"]:
             listed.add(pin)
             placed = design["pins"].get(pin)
@@ -391,6 +392,7 @@ def check_pins(level, settings, design, masters, faults):
             if placed["layer"] != settings.get(f"pin_layer({edge})"):
                 faults.append(f"pins: {pin} on {placed['layer']}")
             along.append(placed["x"] if edge in ("south", "north") else placed["y"])
+            spots[pin] = along[-1]
         if any(b <= a for a, b in zip(along, along[1:])):
             faults.append(f"pins: field {field['name']} is out of order")
         if field["name"] in aligned:
@@ -404,8 +406,8 @@ def check_pins(level, settings, design, masters, faults):
         if along and (min(along) < low - 0.1 or max(along) > high + 0.1):
             faults.append(f"pins: field {field['name']} leaves its span")
         for clock in ("host_clk", "core_clk", "mgmt_clk"):
-            if clock in field["pins"]:
-                spot = along[field["pins"].index(clock)]
+            if clock in spots:
+                spot = spots[clock]
                 if abs(spot - (low + high) / 2) > 0.02 * (high - low):
                     faults.append(f"pins: {clock} at {spot:.2f}, not in the middle of field {field['name']}")
     if level == "top":
@@ -603,8 +605,12 @@ def main():
             ("pins", check_pins(arguments.level, settings, design, masters, faults)),
             ("chains", check_chains(arguments.level, settings, design, masters, faults)),
         ]
-    except (Fault, OSError, ValueError, KeyError) as error:
+    except Fault as error:
         print(f"FLOORPLAN FAIL: {error}")
+        return 1
+    except Exception as error:
+        # A check that cannot finish is a failed check
+        print(f"FLOORPLAN FAIL: the check stopped on {type(error).__name__}: {error}")
         return 1
     for name, summary in lines:
         print(f"{name:12s} {summary}")

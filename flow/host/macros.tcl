@@ -46,27 +46,34 @@ place_macro -macro_name [$desc getName] -location [list $core_x0 $desc_y] -orien
 # Two-clock memories
 # One row across the middle: transmit store to the west, near the DMA
 # engine, receive store to the east. In each pair the west macro is
-# flipped, so the two pin edges face each other across pair_channel.
-# Host-side logic lies south of the row and core-side logic north of it.
+# flipped, so the two pin edges face each other across a pin channel, and
+# the pairs stand back to back. Host-side logic lies south of the row and
+# core-side logic north of it.
+# The channel between the descriptor cache and the first macro is no wider
+# than the pin keep-out with a halo and an end cap on either side, so
+# no free row lies behind the first macro and its logic goes to its pins.
 set tx [macros_of $tx_master]
 set rx [macros_of $rx_master]
 if {[llength $tx] != 4 || [llength $rx] != 4} {
     error "macros: [llength $tx] x $tx_master and [llength $rx] x $rx_master, four of each expected"
 }
 lassign [size_of [lindex $tx 0]] sram_width
-set pair_width [expr {2 * $sram_width + $pair_channel}]
-set row_x0     [expr {$core_x0 + $desc_width + $desc_channel}]
-set pair_step  [expr {($core_x1 - $row_x0 - $pair_width) / 3.0}]
-if {$pair_step < $pair_width} {
-    error "macros: four pairs of [format %.2f $pair_width] um do not fit east of the descriptor cache"
+set tap_width    [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+set desc_channel [expr {2 * ($macro_halo + $tap_width + $site_width) + $pin_keepout}]
+set row_x0       [snap [expr {$core_x0 + $desc_width + $desc_channel}] $site_width]
+set pair_width   [expr {($core_x1 - $row_x0) / 4.0}]
+set pair_channel [expr {$pair_width - 2 * $sram_width}]
+if {$pair_channel < 2 * ($macro_halo + $tap_width + $site_width) + $pin_keepout} {
+    error "macros: pin channels of [format %.2f $pair_channel] um are too narrow"
 }
+puts [format "macros: descriptor channel %.2f um, pin channels %.2f um" $desc_channel $pair_channel]
 set pairs [list [lrange $tx 0 1] [lrange $tx 2 3] [lrange $rx 0 1] [lrange $rx 2 3]]
 set index 0
 foreach pair $pairs {
     lassign $pair west east
-    set x [snap [expr {$row_x0 + $index * $pair_step}] $site_width]
+    set x [snap [expr {$row_x0 + $index * $pair_width}] $site_width]
     place_macro -macro_name [$west getName] -location [list $x $sram_row_bottom] -orientation MY
-    set x [snap [expr {$x + $sram_width + $pair_channel}] $site_width]
+    set x [snap [expr {$row_x0 + ($index + 1) * $pair_width - $sram_width}] $site_width]
     place_macro -macro_name [$east getName] -location [list $x $sram_row_bottom] -orientation R0
     incr index
 }

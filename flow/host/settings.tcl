@@ -6,10 +6,11 @@ set design          mhfe_host
 set pin_file        pins/mhfe_host.pins
 
 # Outline
-# Macros take 3,464 um2. The die is sized so that macros and synthesized
-# cells fill 53% of the core before taps and repair.
+# Synthesis gives 4,650 um2 of cells and the macros take 3,464 um2, so 53%
+# asks for 15,310 um2 of core. The width is kept at the 124.2 um core that
+# the macro row and the south pin field need; 457 rows make the height.
 set die_width       126.360
-set die_height       95.040
+set die_height      125.550
 set core_margin_x     1.080
 set core_margin_y     1.080
 
@@ -27,9 +28,7 @@ set pin_field(core) {2.000 124.360}
 set desc_master     fakeram_256x128
 set tx_master       fakeregfile_128x64
 set rx_master       fakeregfile_64x64
-set desc_channel      6.000
-set pair_channel      7.000
-set sram_row_bottom  46.440
+set sram_row_bottom  71.010
 
 # Keep-outs
 # No row within macro_halo of a macro. In front of each pin edge the cell
