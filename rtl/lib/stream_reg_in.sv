@@ -28,6 +28,7 @@ module stream_reg_in #(
   logic [WIDTH-1:0] head_data;
   logic [WIDTH-1:0] tail_data;
   logic             pop;
+  logic             pop_entry;
   logic             push;
   logic             ready_register;
 
@@ -54,12 +55,14 @@ module stream_reg_in #(
   assign pop       = out_valid & out_ready;
   assign push      = arrived & ~((count == 2'd0) & out_ready);
 
-  // Skid occupancy
+  // Skid occupancy; a bypassed beat never enters it
+  assign pop_entry = pop & (count != 2'd0);
+
   always_comb begin
     count_next = count;
-    if (push && !pop) begin
+    if (push && !pop_entry) begin
       count_next = count + 2'd1;
-    end else if (pop && !push) begin
+    end else if (pop_entry && !push) begin
       count_next = count - 2'd1;
     end
   end
