@@ -36,9 +36,8 @@ module rx_fifo
 
   // Pointers count words modulo twice the depth, so full and empty differ
   logic [6:0] write_pointer;
-  logic [6:0] commit_pointer;
-  logic [6:0] commit_gray;
-  logic [6:0] commit_synced;
+  logic [6:0] write_gray;
+  logic [6:0] write_synced;
   logic [6:0] head;
   logic [6:0] freed_gray;
   logic [6:0] freed_synced;
@@ -51,7 +50,6 @@ module rx_fifo
   logic host_flushing;
   logic host_acknowledge;
   logic host_active;
-  logic host_hold;
   logic core_flushing;
   logic core_active;
 
@@ -98,37 +96,30 @@ module rx_fifo
 
   assign rx_credit_flush = core_flushing;
 
-  // Beat acceptance. Outside a frame only a first beat is taken. A first
-  // beat inside a frame starts over at the commit pointer and drops the
-  // open frame, which can only be the head of one cut off by a flush.
-  logic       frame_open;
-  logic       accept;
-  logic [6:0] beat_address;
+  // Beat acceptance. After a flush only a first beat is taken, and the
+  // words go to the host as they arrive.
+  logic frame_open;
+  logic accept;
 
-  assign accept       = beat_valid & core_active & (beat_first | frame_open);
-  assign beat_address = beat_first ? commit_pointer : write_pointer;
+  assign accept = beat_valid & core_active & (beat_first | frame_open);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || core_flushing) begin
-      write_pointer  <= '0;
-      commit_pointer <= '0;
-      frame_open     <= 1'b0;
+      write_pointer <= '0;
+      frame_open    <= 1'b0;
     end else if (accept) begin
-      write_pointer <= beat_address + 7'd1;
+      write_pointer <= write_pointer + 7'd1;
       frame_open    <= ~beat_last;
-      if (beat_last) begin
-        commit_pointer <= beat_address + 7'd1;
-      end
     end
   end
 
-  // Committed words to the host side, an edge after the last word is
-  // written
+  // Written words to the host side, an edge after each word and its row
+  // are written
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || core_flushing) begin
-      commit_gray <= '0;
+      write_gray <= '0;
     end else begin
-      commit_gray <= commit_pointer ^ (commit_pointer >> 1);
+      write_gray <= write_pointer ^ (write_pointer >> 1);
     end
   end
 
@@ -139,7 +130,7 @@ module rx_fifo
 
     clock_gate u_gate (
       .clock       (core_clk),
-      .enable      (accept && beat_address[5:0] == 6'(row)),
+      .enable      (accept && write_pointer[5:0] == 6'(row)),
       .test_enable (scan_en),
       .gated_clock (row_clock)
     );
@@ -177,7 +168,7 @@ module rx_fifo
     sram_2clk_64x64 u_sram (
       .write_clock   (core_clk),
       .write_enable  (accept),
-      .write_address (beat_address[5:0]),
+      .write_address (write_pointer[5:0]),
       .write_data    (beat_data[64*bank +: 64]),
       .read_clock    (host_clk),
       .read_enable   (read_enable),
@@ -194,7 +185,6 @@ module rx_fifo
     .clock               (host_clk),
     .reset_n             (host_reset_n),
     .partner_flushing    (core_flushing),
-    .hold                (host_hold),
     .request             (host_request),
     .flushing            (host_flushing),
     .acknowledge         (host_acknowledge),
@@ -203,34 +193,25 @@ module rx_fifo
 
   gray_pointer_sync #(
     .WIDTH (7)
-  ) u_commit_sync (
+  ) u_write_sync (
     .clock      (host_clk),
-    .gray_in    (commit_gray),
-    .binary_out (commit_synced)
+    .gray_in    (write_gray),
+    .binary_out (write_synced)
   );
 
   // The memory output feeds the slice directly. A word the slice did not
   // take is read again, and the next word is read as soon as one is taken,
-  // so the stream keeps one word a cycle without a prefetch buffer.
+  // so the stream keeps one word a cycle without a prefetch buffer. A
+  // flush from the core side stops the stream at once, even inside a frame.
   logic       at_start;
   logic       taken;
-  logic       retain;
   logic       next_at_start;
-  logic       continue_frame;
-  logic       begin_frame;
   logic [4:0] bytes_low;
 
-  assign taken          = rx_out_valid & rx_out_ready;
-  assign retain         = rx_out_valid & ~rx_out_ready;
-  assign read_address   = head + 7'(taken);
-  assign next_at_start  = taken ? rx_out_last : at_start;
-
-  // Only whole frames are committed, so the words of a begun frame are all
-  // present. A frame under way is finished before this side flushes.
-  assign continue_frame = ~next_at_start;
-  assign begin_frame    = next_at_start & host_active & (commit_synced != read_address);
-  assign read_enable    = retain | continue_frame | begin_frame;
-  assign host_hold      = retain | continue_frame;
+  assign taken         = rx_out_valid & rx_out_ready;
+  assign read_address  = head + 7'(taken);
+  assign next_at_start = taken ? rx_out_last : at_start;
+  assign read_enable   = host_active & (write_synced != read_address);
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n || host_flushing) begin
@@ -246,7 +227,7 @@ module rx_fifo
 
   always_ff @(posedge host_clk) begin
     if (read_enable) begin
-      rx_out_first           <= next_at_start;
+      rx_out_first             <= next_at_start;
       {rx_out_last, bytes_low} <= word_rows[read_address[5:0]];
     end
   end
@@ -270,5 +251,17 @@ module rx_fifo
       rx_host_frame <= taken & rx_out_last;
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // After a flush the receive buffer starts with a first beat and sends
+  // whole frames, and its credits keep a word free for every beat
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                   beat_valid && core_active |-> beat_first != frame_open);
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                   accept |-> 7'(write_pointer - freed_synced) < 7'(WORDS));
 
 endmodule

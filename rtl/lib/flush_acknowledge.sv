@@ -9,9 +9,6 @@ module flush_acknowledge (
   // Core side, synchronized here
   input  logic partner_flushing,
 
-  // A transfer that must end before this side flushes
-  input  logic hold,
-
   output logic request,
   output logic flushing,
   output logic acknowledge,
@@ -38,7 +35,7 @@ module flush_acknowledge (
       acknowledge <= 1'b0;
     end else begin
       request     <= request & ~partner_synced;
-      flushing    <= (request & ~partner_synced) | (partner_synced & (flushing | ~hold));
+      flushing    <= (request & ~partner_synced) | partner_synced;
       settled     <= flushing;
       acknowledge <= partner_synced & flushing & settled;
     end
