@@ -64,7 +64,6 @@ module tx_frame_fifo
     .clock               (host_clk),
     .reset_n             (host_reset_n),
     .partner_flushing    (core_flushing),
-    .hold                (1'b0),
     .request             (host_request),
     .flushing            (host_flushing),
     .acknowledge         (host_acknowledge),
@@ -398,5 +397,20 @@ module tx_frame_fifo
       tx_frame_data <= '0;
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The DMA engine writes only into room it has reserved
+  assert property (@(posedge host_clk) disable iff (!host_reset_n)
+                   accept |-> 8'(write_pointer - freed_synced) < 8'd128);
+
+  // The arbiter pulls only reported frames, and no more than 8 wait
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                   pull_in && !core_flushing |-> frame_active || pending_count != 4'd0);
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                   pending_count <= 4'(TX_REPORT_LIMIT));
 
 endmodule
