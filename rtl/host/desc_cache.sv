@@ -13,11 +13,14 @@ module desc_cache
   input  logic [3:0]          fill_queue,
   input  logic [79:0]         fill_data,
 
-  // Head read and pop
+  // Slot reads
   input  logic                read_valid,
   input  logic [3:0]          read_queue,
+  input  logic [7:0]          read_slot,
+  input  logic                read_turn,
   output logic                read_data_valid,
   output logic [3:0]          read_data_queue,
+  output logic                read_data_turn,
   output logic [79:0]         read_data,
 
   // Queue clear
@@ -35,42 +38,42 @@ module desc_cache
   localparam int unsigned READ_DEPTH = 4;
 
   logic [TX_QUEUES-1:0][SLOT_BITS-1:0] write_slot;
-  logic [TX_QUEUES-1:0][SLOT_BITS-1:0] read_slot;
 
   // Waiting reads
-  logic [READ_DEPTH-1:0][3:0] waiting_queue;
+  logic [READ_DEPTH-1:0][7:0] waiting_address;
+  logic [READ_DEPTH-1:0][4:0] waiting_tag;
   logic [1:0]                 waiting_write_pointer;
   logic [1:0]                 waiting_read_pointer;
   logic [2:0]                 waiting_count;
-  logic [3:0]                 head_queue;
+  logic [7:0]                 head_address;
+  logic [4:0]                 head_tag;
 
   // Access arbitration
   logic                 access_read;
   logic                 access_write;
-  logic [3:0]           access_queue;
-  logic [SLOT_BITS-1:0] access_slot;
-  logic [7:0]           access_address;
+  logic [7:0]           fill_address;
 
   // Memory inputs
   logic                 memory_enable;
   logic                 memory_write;
   logic                 memory_read;
   logic [7:0]           memory_address;
-  logic [3:0]           memory_queue;
+  logic [4:0]           memory_tag;
   logic [127:0]         memory_write_data;
   logic [127:0]         memory_read_data;
 
   // Read pipeline
   logic                 read_stage_valid;
-  logic [3:0]           read_stage_queue;
+  logic [4:0]           read_stage_tag;
   logic                 output_valid;
-  logic [3:0]           output_queue;
+  logic [4:0]           output_tag;
   logic [79:0]          output_data;
 
   // Waiting reads, in order
   always_ff @(posedge host_clk) begin
     if (read_valid) begin
-      waiting_queue[waiting_write_pointer] <= read_queue;
+      waiting_address[waiting_write_pointer] <= 8'(32'(read_queue) * SLOTS + 32'(read_slot));
+      waiting_tag[waiting_write_pointer]     <= {read_turn, read_queue};
     end
   end
 
@@ -90,37 +93,25 @@ module desc_cache
     end
   end
 
-  assign head_queue = waiting_queue[waiting_read_pointer];
+  assign head_address = waiting_address[waiting_read_pointer];
+  assign head_tag     = waiting_tag[waiting_read_pointer];
 
   // Fills come with completion beats that cannot wait, so they take the
   // memory first and a read waits for a free cycle
   assign access_write = fill_valid;
   assign access_read  = !fill_valid && (waiting_count != 3'd0);
-  assign access_queue = fill_valid ? fill_queue : head_queue;
-  assign access_slot  = fill_valid ? write_slot[fill_queue[QUEUE_BITS-1:0]]
-                                   : read_slot[head_queue[QUEUE_BITS-1:0]];
+  assign fill_address = 8'(32'(fill_queue) * SLOTS + 32'(write_slot[fill_queue[QUEUE_BITS-1:0]]));
 
-  always_comb begin
-    access_address = 8'(32'(access_queue) * SLOTS + 32'(access_slot));
-  end
-
-  // Slot pointers
+  // Fill pointers
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
       write_slot <= '0;
-      read_slot  <= '0;
     end else begin
       for (int q = 0; q < TX_QUEUES; q++) begin
         if (clear_valid && clear_queue == 4'(q)) begin
           write_slot[q] <= '0;
-          read_slot[q]  <= '0;
-        end else begin
-          if (access_write && fill_queue == 4'(q)) begin
-            write_slot[q] <= (32'(write_slot[q]) == LAST_SLOT) ? '0 : write_slot[q] + 1'b1;
-          end
-          if (access_read && head_queue == 4'(q)) begin
-            read_slot[q] <= (32'(read_slot[q]) == LAST_SLOT) ? '0 : read_slot[q] + 1'b1;
-          end
+        end else if (access_write && fill_queue == 4'(q)) begin
+          write_slot[q] <= (32'(write_slot[q]) == LAST_SLOT) ? '0 : write_slot[q] + 1'b1;
         end
       end
     end
@@ -140,9 +131,9 @@ module desc_cache
   end
 
   always_ff @(posedge host_clk) begin
-    memory_address    <= access_address;
+    memory_address    <= fill_valid ? fill_address : head_address;
     memory_write_data <= {48'b0, fill_data};
-    memory_queue      <= head_queue;
+    memory_tag        <= head_tag;
   end
 
   sram_256x128 u_memory (
@@ -167,16 +158,17 @@ module desc_cache
 
   always_ff @(posedge host_clk) begin
     if (memory_read) begin
-      read_stage_queue <= memory_queue;
+      read_stage_tag <= memory_tag;
     end
     if (read_stage_valid) begin
-      output_queue <= read_stage_queue;
-      output_data  <= memory_read_data[79:0];
+      output_tag  <= read_stage_tag;
+      output_data <= memory_read_data[79:0];
     end
   end
 
   assign read_data_valid = output_valid;
-  assign read_data_queue = output_queue;
+  assign read_data_queue = output_tag[3:0];
+  assign read_data_turn  = output_tag[4];
   assign read_data       = output_data;
 
 endmodule

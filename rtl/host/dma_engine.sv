@@ -98,7 +98,7 @@ module dma_engine
   logic [TX_QUEUES-1:0][15:0]          fetch_index;
   logic [TX_QUEUES-1:0][SLOT_BITS-1:0] cached_count;
   logic [TX_QUEUES-1:0][5:0]           busy_count;
-  logic [TX_QUEUES-1:0][17:0]          deficit;
+  logic [TX_QUEUES-1:0][16:0]          deficit;
   logic [TX_QUEUES-1:0][4:0]           ring_log2;
 
   logic                                running;
@@ -311,7 +311,7 @@ module dma_engine
     if (!host_reset_n) begin
       clear_valid <= 1'b0;
     end else begin
-      clear_valid <= span_clear;
+      clear_valid <= span_clear && (reads_in_flight == 3'd0);
     end
   end
 
@@ -325,25 +325,48 @@ module dma_engine
   // Queue selection, deficit weighted round robin
   // ==========================================================================
 
-  // The deficit is charged a frame's length when its descriptor is read, up
-  // to SELECT_DEPTH selections after the choice, so a queue can run into
-  // debt by that many frames; the debt is paid from its next turns.
+  // The queue holding the turn has its next descriptors read ahead. Each
+  // returns with its length, and the queue sends it while the length fits
+  // its deficit. The first one that does not fit ends the turn; reads of
+  // that turn still in flight come back with the old turn bit and are
+  // dropped, and the descriptors stay in the cache for the queue's next turn.
 
-  logic [QUEUE_BITS-1:0] turn_queue;
-  logic [TX_QUEUES-1:0]  eligible;
-  logic [TX_QUEUES-1:0]  others;
-  logic                  turn_positive;
-  logic                  turn_eligible;
-  logic [QUEUE_BITS-1:0] next_queue;
-  logic                  next_found;
+  localparam int unsigned SLOT_INDEX_BITS = $clog2(SLOTS);
 
-  logic [2:0]            select_credit;
-  logic [DONE_BITS:0]    done_reserved;
-  logic                  select_allowed;
-  logic                  select_stay;
-  logic                  select_alone;
-  logic                  select_move;
-  logic                  select_fire;
+  logic [TX_QUEUES-1:0][SLOT_INDEX_BITS-1:0] head_slot;
+  logic [TX_QUEUES-1:0]                      eligible;
+
+  logic                       turn_active;
+  logic [QUEUE_BITS-1:0]      turn_queue;
+  logic                       turn_bit;
+  logic [SLOT_INDEX_BITS-1:0] peek_slot;
+  logic [2:0]                 peeks_pending;
+  logic [2:0]                 reads_in_flight;
+  logic [2:0]                 select_credit;
+  logic [DONE_BITS:0]         done_reserved;
+
+  logic                       next_found;
+  logic [QUEUE_BITS-1:0]      next_queue;
+  logic                       turn_end;
+  logic                       turn_start;
+  logic                       turn_change;
+  logic                       peek_fire;
+
+  logic                       descriptor_valid;
+  logic [3:0]                 descriptor_queue;
+  logic                       descriptor_turn;
+  logic [79:0]                descriptor_data;
+  logic [QUEUE_BITS-1:0]      descriptor_slot;
+  logic [15:0]                descriptor_length;
+  logic                       descriptor_bad;
+  logic                       descriptor_current;
+  logic                       descriptor_fits;
+  logic                       descriptor_take;
+  logic                       descriptor_pass;
+  logic                       descriptor_frame;
+  logic                       descriptor_drop;
+
+  logic                       frame_grant;
 
   always_comb begin
     for (int q = 0; q < TX_QUEUES; q++) begin
@@ -351,41 +374,77 @@ module dma_engine
     end
   end
 
-  always_comb begin
-    others             = eligible;
-    others[turn_queue] = 1'b0;
-  end
-
-  assign turn_eligible = eligible[turn_queue];
-  assign turn_positive = !deficit[turn_queue][17] && (deficit[turn_queue] != 18'd0);
-
-  // Next eligible queue after the one holding the turn
+  // Next queue with a fetched descriptor, the turn's own queue last
   always_comb begin
     next_found = 1'b0;
     next_queue = turn_queue;
-    for (int step = 1; step < TX_QUEUES; step++) begin
-      if (!next_found && others[(32'(turn_queue) + step) % TX_QUEUES]) begin
+    for (int step = 1; step <= TX_QUEUES; step++) begin
+      if (!next_found && eligible[(32'(turn_queue) + step) % TX_QUEUES]) begin
         next_found = 1'b1;
         next_queue = QUEUE_BITS'((32'(turn_queue) + step) % TX_QUEUES);
       end
     end
   end
 
-  assign select_allowed = running
-                       && (32'(select_credit) < SELECT_DEPTH)
-                       && (32'(done_reserved) < DONE_DEPTH);
+  // Length check
+  assign descriptor_slot    = descriptor_queue[QUEUE_BITS-1:0];
+  assign descriptor_length  = descriptor_data[79:64];
+  assign descriptor_bad     = (32'(descriptor_length) < MIN_TX_FRAME)
+                           || (32'(descriptor_length) > MAX_FRAME);
+  assign descriptor_current = descriptor_valid && (descriptor_turn == turn_bit)
+                           && queue_enable[descriptor_slot];
+  assign descriptor_fits    = {1'b0, descriptor_length} <= deficit[descriptor_slot];
+  assign descriptor_take    = descriptor_current && (descriptor_bad || descriptor_fits);
+  assign descriptor_pass    = descriptor_current && !descriptor_bad && !descriptor_fits;
+  assign descriptor_frame   = descriptor_take && !descriptor_bad;
+  assign descriptor_drop    = descriptor_valid && !descriptor_take;
 
-  // A queue alone among the eligible ones has its debt forgiven
-  assign select_stay  = select_allowed && turn_eligible && turn_positive;
-  assign select_alone = select_allowed && turn_eligible && !turn_positive && !next_found;
-  assign select_move  = select_allowed && !select_stay && !select_alone && next_found;
-  assign select_fire  = select_stay || select_alone;
+  // A turn also ends when its queue has nothing fetched left, once its reads
+  // are back; a new turn starts when a queue has descriptors again
+  assign turn_end    = turn_active && (reads_in_flight == 3'd0) && !eligible[turn_queue];
+  assign turn_start  = !turn_active && next_found;
+  assign turn_change = descriptor_pass || turn_end || turn_start;
+
+  assign peek_fire = running
+                  && turn_active
+                  && !descriptor_pass
+                  && !turn_end
+                  && queue_enable[turn_queue]
+                  && (cached_count[turn_queue] > SLOT_BITS'(peeks_pending))
+                  && (32'(select_credit) < SELECT_DEPTH)
+                  && (32'(done_reserved) < DONE_DEPTH);
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
-      turn_queue <= '0;
-    end else if (select_move) begin
-      turn_queue <= next_queue;
+      turn_active <= 1'b0;
+      turn_queue  <= '0;
+      turn_bit    <= 1'b0;
+      peek_slot   <= '0;
+    end else if (turn_change) begin
+      turn_active <= next_found;
+      turn_queue  <= next_queue;
+      turn_bit    <= !turn_bit;
+      peek_slot   <= head_slot[next_queue];
+    end else if (peek_fire) begin
+      peek_slot <= (32'(peek_slot) == SLOTS - 1) ? '0 : peek_slot + 1'b1;
+    end
+  end
+
+  // Reads ahead of the turn, reads in flight, selections not yet read
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      peeks_pending   <= '0;
+      reads_in_flight <= '0;
+      select_credit   <= '0;
+    end else begin
+      if (turn_change) begin
+        peeks_pending <= '0;
+      end else begin
+        peeks_pending <= peeks_pending + 3'(peek_fire) - 3'(descriptor_valid && (descriptor_turn == turn_bit));
+      end
+      reads_in_flight <= reads_in_flight + 3'(peek_fire) - 3'(descriptor_valid);
+      select_credit   <= select_credit + 3'(peek_fire) - 3'(descriptor_valid && !descriptor_frame)
+                       - 3'(frame_grant);
     end
   end
 
@@ -398,41 +457,25 @@ module dma_engine
   logic [79:0] fill_data;
   logic        fill_accept;
 
-  logic        descriptor_valid;
-  logic [3:0]  descriptor_queue;
-  logic [79:0] descriptor_data;
-
   desc_cache u_desc_cache (
     .host_clk        (host_clk),
     .host_reset_n    (host_reset_n),
     .fill_valid      (fill_valid),
     .fill_queue      (fill_queue),
     .fill_data       (fill_data),
-    .read_valid      (select_fire),
+    .read_valid      (peek_fire),
     .read_queue      (4'(turn_queue)),
+    .read_slot       (8'(peek_slot)),
+    .read_turn       (turn_bit),
     .read_data_valid (descriptor_valid),
     .read_data_queue (descriptor_queue),
+    .read_data_turn  (descriptor_turn),
     .read_data       (descriptor_data),
     .clear_valid     (clear_valid),
     .clear_queue     (4'(clear_queue))
   );
 
   assign fill_accept = fill_valid;
-
-  // ==========================================================================
-  // Length check
-  // ==========================================================================
-
-  logic [15:0]           descriptor_length;
-  logic                  descriptor_bad;
-  logic                  descriptor_frame;
-  logic                  descriptor_skip;
-
-  assign descriptor_length = descriptor_data[79:64];
-  assign descriptor_bad    = (32'(descriptor_length) < MIN_TX_FRAME)
-                          || (32'(descriptor_length) > MAX_FRAME);
-  assign descriptor_frame  = descriptor_valid && !descriptor_bad;
-  assign descriptor_skip   = descriptor_valid && descriptor_bad;
 
   // ==========================================================================
   // Selected frames waiting for a read
@@ -447,7 +490,6 @@ module dma_engine
   logic [11:0]                   head_length;
   logic [6:0]                    head_beats;
   logic                          head_valid;
-  logic                          frame_grant;
 
   always_ff @(posedge host_clk) begin
     if (descriptor_frame) begin
@@ -476,15 +518,6 @@ module dma_engine
   assign head_address = select_address[select_read_pointer];
   assign head_length  = select_length[select_read_pointer];
   assign head_beats   = head_length[11:5] + 7'(head_length[4:0] != 5'd0);
-
-  // Selections not yet skipped or read
-  always_ff @(posedge host_clk) begin
-    if (!host_reset_n) begin
-      select_credit <= '0;
-    end else begin
-      select_credit <= select_credit + 3'(select_fire) - 3'(descriptor_skip) - 3'(frame_grant);
-    end
-  end
 
   // ==========================================================================
   // Transmit FIFO room
@@ -808,7 +841,7 @@ module dma_engine
   logic [1:0]                 done_event_status;
 
   always_ff @(posedge host_clk) begin
-    if (descriptor_valid) begin
+    if (descriptor_take) begin
       order_queue[order_write_pointer] <= descriptor_queue;
       order_skip[order_write_pointer]  <= descriptor_bad;
     end
@@ -832,13 +865,13 @@ module dma_engine
       verdict_read_pointer  <= '0;
       verdict_count         <= '0;
     end else begin
-      if (descriptor_valid) begin
+      if (descriptor_take) begin
         order_write_pointer <= order_write_pointer + 1'b1;
       end
       if (report_fire) begin
         order_read_pointer <= order_read_pointer + 1'b1;
       end
-      order_count <= order_count + (DONE_BITS + 1)'(descriptor_valid) - (DONE_BITS + 1)'(report_fire);
+      order_count <= order_count + (DONE_BITS + 1)'(descriptor_take) - (DONE_BITS + 1)'(report_fire);
 
       if (tx_write_done) begin
         verdict_write_pointer <= verdict_write_pointer + 1'b1;
@@ -855,7 +888,8 @@ module dma_engine
     if (!host_reset_n) begin
       done_reserved <= '0;
     end else begin
-      done_reserved <= done_reserved + (DONE_BITS + 1)'(select_fire) - (DONE_BITS + 1)'(report_fire);
+      done_reserved <= done_reserved + (DONE_BITS + 1)'(peek_fire) - (DONE_BITS + 1)'(descriptor_drop)
+                     - (DONE_BITS + 1)'(report_fire);
     end
   end
 
@@ -906,27 +940,25 @@ module dma_engine
 
   logic [TX_QUEUES-1:0] queue_fetched;
   logic [TX_QUEUES-1:0] queue_filled;
-  logic [TX_QUEUES-1:0] queue_selected;
+  logic [TX_QUEUES-1:0] queue_taken;
   logic [TX_QUEUES-1:0] queue_reported;
   logic [TX_QUEUES-1:0] queue_cleared;
   logic [TX_QUEUES-1:0] queue_doorbell;
   logic [TX_QUEUES-1:0] queue_charged;
   logic [TX_QUEUES-1:0] queue_arrived;
-  logic [TX_QUEUES-1:0] queue_forgiven;
-  logic [TX_QUEUES-1:0] queue_left_empty;
+  logic [TX_QUEUES-1:0] queue_emptied;
 
   always_comb begin
     for (int q = 0; q < TX_QUEUES; q++) begin
-      queue_fetched[q]    = fetch_grant && (32'(fetch_offer_queue) == q);
-      queue_filled[q]     = fill_accept && (32'(fill_queue) == q);
-      queue_selected[q]   = select_fire && (32'(turn_queue) == q);
-      queue_reported[q]   = report_fire && (32'(report_queue) == q);
-      queue_cleared[q]    = clear_valid && (32'(clear_queue) == q);
-      queue_doorbell[q]   = doorbell_accept && (32'(doorbell_queue) == q);
-      queue_charged[q]    = descriptor_frame && (32'(descriptor_queue) == q);
-      queue_arrived[q]    = select_move && (32'(next_queue) == q);
-      queue_forgiven[q]   = select_alone && (32'(turn_queue) == q);
-      queue_left_empty[q] = select_move && !turn_eligible && (32'(turn_queue) == q);
+      queue_fetched[q]  = fetch_grant && (32'(fetch_offer_queue) == q);
+      queue_filled[q]   = fill_accept && (32'(fill_queue) == q);
+      queue_taken[q]    = descriptor_take && (32'(descriptor_slot) == q);
+      queue_reported[q] = report_fire && (32'(report_queue) == q);
+      queue_cleared[q]  = clear_valid && (32'(clear_queue) == q);
+      queue_doorbell[q] = doorbell_accept && (32'(doorbell_queue) == q);
+      queue_charged[q]  = descriptor_frame && (32'(descriptor_slot) == q);
+      queue_arrived[q]  = turn_change && next_found && (32'(next_queue) == q);
+      queue_emptied[q]  = turn_end && (32'(turn_queue) == q);
     end
   end
 
@@ -937,6 +969,7 @@ module dma_engine
       fetch_index  <= '0;
       cached_count <= '0;
       busy_count   <= '0;
+      head_slot    <= '0;
     end else begin
       for (int q = 0; q < TX_QUEUES; q++) begin
         if (queue_cleared[q]) begin
@@ -944,6 +977,7 @@ module dma_engine
           consumer[q]     <= '0;
           fetch_index[q]  <= '0;
           cached_count[q] <= '0;
+          head_slot[q]    <= '0;
         end else begin
           if (queue_doorbell[q]) begin
             producer[q] <= doorbell_index;
@@ -954,29 +988,26 @@ module dma_engine
           if (queue_fetched[q]) begin
             fetch_index[q] <= fetch_index[q] + 16'(fetch_offer_count);
           end
-          cached_count[q] <= cached_count[q] + SLOT_BITS'(queue_filled[q]) - SLOT_BITS'(queue_selected[q]);
+          if (queue_taken[q]) begin
+            head_slot[q] <= (32'(head_slot[q]) == SLOTS - 1) ? '0 : head_slot[q] + 1'b1;
+          end
+          cached_count[q] <= cached_count[q] + SLOT_BITS'(queue_filled[q]) - SLOT_BITS'(queue_taken[q]);
         end
-        busy_count[q] <= busy_count[q] + 6'(queue_selected[q]) - 6'(queue_reported[q]);
+        busy_count[q] <= busy_count[q] + 6'(queue_taken[q]) - 6'(queue_reported[q]);
       end
     end
   end
 
   // Deficits
-  logic [TX_QUEUES-1:0][17:0] deficit_base;
-  logic [TX_QUEUES-1:0][17:0] deficit_gain;
-  logic [TX_QUEUES-1:0][17:0] deficit_charge;
+  logic [TX_QUEUES-1:0][16:0] deficit_base;
+  logic [TX_QUEUES-1:0][16:0] deficit_gain;
+  logic [TX_QUEUES-1:0][16:0] deficit_charge;
 
   always_comb begin
     for (int q = 0; q < TX_QUEUES; q++) begin
-      if (queue_forgiven[q]) begin
-        deficit_base[q] = {2'b0, queue_weight[q]};
-      end else if (queue_left_empty[q] && !deficit[q][17]) begin
-        deficit_base[q] = 18'd0;
-      end else begin
-        deficit_base[q] = deficit[q];
-      end
-      deficit_gain[q]   = queue_arrived[q] ? {2'b0, queue_weight[q]} : 18'd0;
-      deficit_charge[q] = queue_charged[q] ? {2'b0, descriptor_length} : 18'd0;
+      deficit_base[q]   = queue_emptied[q] ? 17'd0 : deficit[q];
+      deficit_gain[q]   = queue_arrived[q] ? {1'b0, queue_weight[q]} : 17'd0;
+      deficit_charge[q] = queue_charged[q] ? {1'b0, descriptor_length} : 17'd0;
     end
   end
 

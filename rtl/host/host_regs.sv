@@ -191,6 +191,7 @@ module host_regs
   // Configuration
   logic [TX_QUEUES-1:0]        enable;
   logic [TX_QUEUES-1:0][59:0]  base;
+  logic [TX_QUEUES-1:0][3:0]   base_low;
   logic [TX_QUEUES-1:0][3:0]   ring_log2;
   logic [TX_QUEUES-1:0][15:0]  weight;
 
@@ -238,7 +239,7 @@ module host_regs
 
   always_comb begin
     case (word_register)
-      QUEUE_BASE_LOW:  read_queue_value = {base[word_queue_slot][27:0], 4'b0};
+      QUEUE_BASE_LOW:  read_queue_value = {base[word_queue_slot][27:0], base_low[word_queue_slot]};
       QUEUE_BASE_HIGH: read_queue_value = base[word_queue_slot][59:28];
       QUEUE_CONTROL:   read_queue_value = {20'b0, ring_log2[word_queue_slot], 7'b0, enable[word_queue_slot]};
       QUEUE_WEIGHT:    read_queue_value = {16'b0, weight[word_queue_slot]};
@@ -298,11 +299,13 @@ module host_regs
     end
   end
 
-  // Base and ring size of an enabled queue stay as they are
+  // Base and ring size of an enabled queue stay as they are. The low four
+  // base bits are kept only to read back.
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
       enable    <= '0;
       base      <= '0;
+      base_low  <= '0;
       ring_log2 <= {TX_QUEUES{4'd4}};
       weight    <= {TX_QUEUES{16'd2048}};
     end else begin
@@ -312,6 +315,7 @@ module host_regs
             QUEUE_BASE_LOW: begin
               if (!enable[q]) begin
                 base[q][27:0] <= write_value[31:4];
+                base_low[q]   <= write_value[3:0];
               end
             end
             QUEUE_BASE_HIGH: begin
