@@ -75,10 +75,43 @@ output_ns = [0.0, 2.0]
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_host*_n"]
+to     = ["u_host*.rst_core_n", "u_host*.rst_host_n"]
+modes  = ["func"]
+reason = "raw resets pass to the partitions, which synchronize them inside; the partition's own sign-off checks those synchronizers"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_mgmt_n"]
 modes  = ["func"]
 reason = "raw reset pins, each into its domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in", "u_host*.scan_out"]
+modes  = ["func"]
+reason = "the scan chains carry nothing in the functional mode; the shift mode times them against the test clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_regs.request_level", "u_cfg_regs.answer_level"]
+reason = "levels of the register port's request and answer handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.second_stage"]
+reason = "the core domain's synchronized reset, which the register port reads as the core domain's reset state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_regs.hold_addr", "u_cfg_regs.hold_wdata", "u_cfg_regs.hold_write"]
+reason = "register request fields, held from the request level's change until the answer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_regs.core_answer_rdata", "u_cfg_regs.core_answer_error"]
+reason = "register answer fields, held from the answer level's change until the next request"
 
 [[crossing]]
 scheme = "other"
