@@ -49,8 +49,8 @@ module host_arbiter
   // Line credit in ninths of a byte, two's complement
   localparam logic [9:0]  CREDIT_GAIN  = 10'd200;
   localparam logic [9:0]  CREDIT_CAP   = 10'd288;
-  localparam logic [9:0]  BEAT_CHARGE  = 10'd288;
-  localparam logic [9:0]  PAUSE_REST   = 10'd468;
+  localparam logic [9:0]  BEAT_STEP    = CREDIT_GAIN - 10'd288;
+  localparam logic [9:0]  PAUSE_STEP   = CREDIT_GAIN - 10'd468;
 
   // ==========================================================================
   // Input registers
@@ -92,11 +92,13 @@ module host_arbiter
   logic [HOSTS-1:0][2:0]                   queue_read;
   logic [HOSTS-1:0][3:0]                   queue_count;
   logic [HOSTS-1:0][11:0]                  queue_head;
+  logic [HOSTS-1:0][6:0]                   queue_head_beats;
   logic [HOSTS-1:0]                        queue_pop;
 
   always_comb begin
     for (int host = 0; host < HOSTS; host++) begin
-      queue_head[host] = queue_len[host][queue_read[host]];
+      queue_head[host]       = queue_len[host][queue_read[host]];
+      queue_head_beats[host] = queue_head[host][11:5] + {6'd0, |queue_head[host][4:0]};
     end
   end
 
@@ -175,7 +177,7 @@ module host_arbiter
     end else if (grant) begin
       pulling    <= 1'b1;
       pull_host  <= grant_host;
-      pulls_left <= grant_len[11:5] + {6'd0, |grant_len[4:0]};
+      pulls_left <= queue_head_beats[grant_host];
       last_grant <= grant_host;
     end else if (issue_pull) begin
       pulls_left <= pulls_left - 7'd1;
@@ -324,7 +326,8 @@ module host_arbiter
   logic        pause_second;
   logic [6:0]  data_left;
   logic [6:0]  beats_left;
-  logic [9:0]  last_charge;
+  logic [9:0]  last_step;
+  logic [9:0]  spend_step;
   logic        armed;
   logic [HOSTS-1:0] sent_state;
 
@@ -337,7 +340,6 @@ module host_arbiter
   logic        send_generated;
   logic        emit;
   logic        last_beat;
-  logic [9:0]  charge;
 
   // Output choice
   // At a frame boundary a pause request goes ahead of the next frame, whose
@@ -357,29 +359,35 @@ module host_arbiter
   assign last_beat         = send_pause_second
                           || ((send_data || send_generated) && beats_left == 7'd1);
 
-  always_comb begin
-    charge = BEAT_CHARGE;
-    if (send_pause_second) begin
-      charge = PAUSE_REST;
-    end else if (last_beat) begin
-      charge = last_charge;
-    end
-  end
-
   // Frame geometry at its first beat
   // The last beat is charged the rest of the frame's wire bytes plus 20
-  // bytes of preamble and gap.
-  logic [11:0] head_padded;
-  logic [11:0] head_wire;
-  logic [6:0]  head_data_beats;
-  logic [6:0]  head_wire_beats;
-  logic [5:0]  head_last_bytes;
+  // bytes of preamble and gap. A step is the credit change of a cycle in
+  // which a beat leaves: the gain less the beat's charge. With L = 32q + r,
+  // a frame of 60 bytes or more has q + 1 wire beats, one more for r of 29
+  // and above, and its last step depends on r alone, so it comes from a
+  // table of 32 steps.
+  function automatic logic [31:0][9:0] last_steps();
+    logic [31:0][9:0] steps;
+    for (int rest = 0; rest < 32; rest++) begin
+      steps[rest] = CREDIT_GAIN - 10'(9 * (((rest + 3) % 32) + 21));
+    end
+    return steps;
+  endfunction
 
-  assign head_padded     = (head_len < MIN_PADDED) ? MIN_PADDED : head_len;
-  assign head_wire       = head_padded + 12'd4;
-  assign head_data_beats = head_len[11:5] + {6'd0, |head_len[4:0]};
-  assign head_wire_beats = head_wire[11:5] + {6'd0, |head_wire[4:0]};
-  assign head_last_bytes = {1'b0, 5'(head_wire[4:0] - 5'd1)} + 6'd21;
+  localparam logic [31:0][9:0] LAST_STEPS = last_steps();
+
+  // Beats after the first, of data and on the wire
+  logic        head_short;
+  logic [6:0]  head_data_after;
+  logic [6:0]  head_wire_after;
+  logic [9:0]  head_last_step;
+
+  assign head_short      = head_len < MIN_PADDED;
+  assign head_data_after = (head_len[4:0] != 5'd0) ? head_len[11:5] : head_len[11:5] - 7'd1;
+  assign head_wire_after = head_short                ? 7'd1
+                         : (head_len[4:0] >= 5'd29) ? head_len[11:5] + 7'd1
+                         :                            head_len[11:5];
+  assign head_last_step  = head_short ? PAUSE_STEP : LAST_STEPS[head_len[4:0]];
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -387,13 +395,13 @@ module host_arbiter
       pause_second <= 1'b0;
       data_left    <= '0;
       beats_left   <= '0;
-      last_charge  <= '0;
+      last_step    <= '0;
     end else begin
       if (start_frame) begin
-        out_active  <= 1'b1;
-        data_left   <= head_data_beats - 7'd1;
-        beats_left  <= head_wire_beats - 7'd1;
-        last_charge <= {1'b0, head_last_bytes, 3'd0} + {4'd0, head_last_bytes};
+        out_active <= 1'b1;
+        data_left  <= head_data_after;
+        beats_left <= head_wire_after;
+        last_step  <= head_last_step;
       end else if (send_data || send_generated) begin
         data_left  <= data_left - {6'd0, send_data};
         beats_left <= beats_left - 7'd1;
@@ -405,18 +413,39 @@ module host_arbiter
     end
   end
 
-  // Credit gains a cycle of line and is capped at one beat
-  logic [9:0] credit_sum;
+  // Step of the beat that can leave next, kept ready for the credit sum
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      spend_step <= BEAT_STEP;
+    end else if (take_pause) begin
+      spend_step <= PAUSE_STEP;
+    end else if (start_frame) begin
+      spend_step <= (head_wire_after == 7'd1) ? head_last_step : BEAT_STEP;
+    end else if (send_data || send_generated) begin
+      spend_step <= (beats_left == 7'd2) ? last_step : BEAT_STEP;
+    end else if (send_pause_second) begin
+      spend_step <= BEAT_STEP;
+    end
+  end
 
-  assign credit_sum = credit - (emit ? charge : 10'd0) + CREDIT_GAIN;
+  // Credit gains a cycle of line and is capped at one beat
+  // Both outcomes are summed ahead of the output choice, which then only
+  // selects one.
+  logic [9:0] credit_spent;
+  logic [9:0] credit_kept;
+
+  function automatic logic [9:0] capped(input logic [9:0] sum);
+    return (!sum[9] && sum > CREDIT_CAP) ? CREDIT_CAP : sum;
+  endfunction
+
+  assign credit_spent = capped(credit + spend_step);
+  assign credit_kept  = capped(credit + CREDIT_GAIN);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       credit <= '0;
-    end else if (!credit_sum[9] && credit_sum > CREDIT_CAP) begin
-      credit <= CREDIT_CAP;
     end else begin
-      credit <= credit_sum;
+      credit <= emit ? credit_spent : credit_kept;
     end
   end
 

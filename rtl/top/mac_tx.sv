@@ -374,15 +374,21 @@ module mac_tx
   end
 
   // Counters
+  // Each half counts on its own, the upper one when the lower is all ones,
+  // which halves the carry path of the increment.
+  function automatic logic [31:0] count_up(input logic [31:0] count);
+    return {count[31:16] + {15'd0, &count[15:0]}, count[15:0] + 16'd1};
+  endfunction
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       stat_tx_frames       <= '0;
       stat_tx_pause_frames <= '0;
     end else if (b_valid && b_last) begin
       if (b_pause) begin
-        stat_tx_pause_frames <= stat_tx_pause_frames + 32'd1;
+        stat_tx_pause_frames <= count_up(stat_tx_pause_frames);
       end else begin
-        stat_tx_frames <= stat_tx_frames + 32'd1;
+        stat_tx_frames <= count_up(stat_tx_frames);
       end
     end
   end

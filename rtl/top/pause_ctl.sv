@@ -77,20 +77,33 @@ module pause_ctl
 
   // Refresh timer
   // Counts the cycles since the last request while any host is in XOFF.
-  logic [23:0] refresh_count;
-  logic [24:0] refresh_elapsed;
-  logic        state_change;
-  logic        refresh_due;
-  logic        request_event;
-
-  assign state_change    = xoff_next != pause_xoff;
-  assign refresh_elapsed = {1'b0, refresh_count} + 25'd1;
-  assign refresh_due     = !state_change && (|xoff_next)
-                        && refresh_elapsed >= {1'b0, cfg_refresh_cycles};
-  assign request_event   = state_change || refresh_due;
+  // A state change is seen here one cycle after the state register moves.
+  // The arbiter sees the change itself, so the request for it is not on
+  // the pause loop's path.
+  logic [HOSTS-1:0] xoff_previous;
+  logic [23:0]      refresh_count;
+  logic [24:0]      refresh_elapsed;
+  logic             state_changed;
+  logic             refresh_due;
+  logic             request_event;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || request_event || !(|xoff_next)) begin
+    if (!core_reset_n) begin
+      xoff_previous <= '0;
+    end else begin
+      xoff_previous <= pause_xoff;
+    end
+  end
+
+  assign state_changed = pause_xoff != xoff_previous;
+
+  assign refresh_elapsed = {1'b0, refresh_count} + 25'd1;
+  assign refresh_due     = !state_changed && (|pause_xoff)
+                        && refresh_elapsed >= {1'b0, cfg_refresh_cycles};
+  assign request_event   = state_changed || refresh_due;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || request_event || !(|pause_xoff)) begin
       refresh_count <= '0;
     end else begin
       refresh_count <= refresh_elapsed[23:0];
