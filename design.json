@@ -110,7 +110,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/top/settings.tcl",
     "sdc": [
       "constraints/mhfe_top.func.sdc"
     ]

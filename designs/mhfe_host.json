@@ -55,7 +55,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/host/settings.tcl",
     "sdc": [
       "constraints/mhfe_host.func.sdc"
     ]
