@@ -679,7 +679,9 @@ module mhfe_top
   // Receive
   // ==========================================================================
   logic                 lookup_valid;
-  logic [127:0]         lookup_header;
+  logic [47:0]          lookup_destination;
+  logic [15:0]          lookup_type;
+  logic [11:0]          lookup_vlan;
   logic                 rx_beat_valid;
   logic                 rx_beat_first;
   logic                 rx_beat_last;
@@ -699,6 +701,7 @@ module mhfe_top
   mac_rx u_mac_rx (
     .core_clk            (core_clk),
     .core_reset_n        (core_reset_n),
+    .scan_en             (scan_en),
     .pcs_rx_valid        (pcs_rx_valid),
     .pcs_rx_first        (pcs_rx_first),
     .pcs_rx_last         (pcs_rx_last),
@@ -706,7 +709,9 @@ module mhfe_top
     .pcs_rx_data         (pcs_rx_data),
     .pcs_rx_bytes        (pcs_rx_bytes),
     .lookup_valid        (lookup_valid),
-    .lookup_header       (lookup_header),
+    .lookup_destination  (lookup_destination),
+    .lookup_type         (lookup_type),
+    .lookup_vlan         (lookup_vlan),
     .rx_beat_valid       (rx_beat_valid),
     .rx_beat_first       (rx_beat_first),
     .rx_beat_last        (rx_beat_last),
@@ -733,8 +738,11 @@ module mhfe_top
   classifier u_classifier (
     .core_clk           (core_clk),
     .core_reset_n       (core_reset_n),
+    .scan_en            (scan_en),
     .lookup_valid       (lookup_valid),
-    .lookup_header      (lookup_header),
+    .lookup_destination (lookup_destination),
+    .lookup_type        (lookup_type),
+    .lookup_vlan        (lookup_vlan),
     .rx_beat_valid      (rx_beat_valid),
     .rx_beat_first      (rx_beat_first),
     .rx_end_valid       (rx_end_valid),
@@ -883,6 +891,7 @@ module mhfe_top
     .mgmt_reset_n         (mgmt_reset_n),
     .core_clk             (core_clk),
     .core_reset_n         (core_reset_n),
+    .scan_en              (scan_en),
     .cfg_req_valid        (cfg_req_valid),
     .cfg_req_ready        (cfg_req_ready),
     .cfg_req_write        (cfg_req_write),

@@ -41,18 +41,329 @@ module rx_buffer
   output logic [31:0]           stat_rx_full_drops
 );
 
-  assign rx_frame_valid      = 1'b0;
-  assign rx_frame_data       = '0;
-  assign rx_frame_first      = 1'b0;
-  assign rx_frame_last       = 1'b0;
-  assign rx_frame_bytes      = '0;
-  assign rx_frame_flush_ack  = 1'b0;
-  assign rxbuf_write         = 1'b0;
-  assign rxbuf_read          = 1'b0;
-  assign rxbuf_discard       = 1'b0;
-  assign rxbuf_discard_beats = '0;
-  assign rxbuf_commit        = 1'b0;
-  assign rxbuf_release       = 1'b0;
-  assign stat_rx_full_drops  = '0;
+  localparam int unsigned ADDRESS_BITS = $clog2(RXBUF_BEATS);
+  localparam int unsigned POINTER_BITS = ADDRESS_BITS + 1;
+  localparam int unsigned CREDIT_BITS  = $clog2(RX_FIFO_BEATS + 1);
+
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+
+  // Frame ends are kept per beat, not per frame. Every stored frame has at
+  // least two beats (60 bytes after the FCS is stripped), so two bits a beat
+  // cost less than a length a frame, and 512 beats can never hold more than
+  // 256 frames, which makes the frame limit the beat limit.
+  typedef struct packed {
+    logic last;
+    logic partial;
+  } tag_t;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+  pointer_t write_pointer;
+  pointer_t commit_pointer;
+  pointer_t read_pointer;
+  logic     frame_open;
+  logic     frame_dropped;
+
+  logic     beat_taken;
+  logic     buffer_full;
+  logic     write_beat;
+  logic     drop_now;
+  logic     frame_ends;
+  logic     frame_commits;
+  logic     frame_rewinds;
+  logic     frame_counted;
+  pointer_t written_pointer;
+  pointer_t frame_beats;
+
+  // Beat of this host's open frame
+  assign beat_taken  = beat_valid && (beat_first ? beat_select
+                                                 : frame_open && !frame_dropped);
+  assign buffer_full = write_pointer == {~read_pointer[ADDRESS_BITS],
+                                         read_pointer[ADDRESS_BITS-1:0]};
+  assign write_beat  = beat_taken && !buffer_full;
+  assign drop_now    = beat_taken && buffer_full;
+
+  // Frame end, in the cycle of the last beat or later
+  // The end of a frame comes before the first beat of the next one, so a
+  // first beat always finds the write pointer at the commit pointer.
+  assign written_pointer = write_pointer + pointer_t'(write_beat);
+  assign frame_beats     = written_pointer - commit_pointer;
+  assign frame_ends      = end_valid && frame_open;
+  assign frame_commits   = frame_ends && end_good && !frame_dropped && !drop_now;
+  assign frame_rewinds   = frame_ends && !end_good && !frame_dropped && !drop_now;
+  assign frame_counted   = frame_ends && end_good && (frame_dropped || drop_now);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      write_pointer  <= '0;
+      commit_pointer <= '0;
+      frame_open     <= 1'b0;
+      frame_dropped  <= 1'b0;
+    end else begin
+      if (drop_now || frame_rewinds) begin
+        write_pointer <= commit_pointer;
+      end else begin
+        write_pointer <= written_pointer;
+      end
+
+      if (frame_commits) begin
+        commit_pointer <= written_pointer;
+      end
+
+      if (frame_ends) begin
+        frame_open    <= 1'b0;
+        frame_dropped <= 1'b0;
+      end else begin
+        if (beat_valid && beat_first) begin
+          frame_open <= beat_select;
+        end
+        if (drop_now) begin
+          frame_dropped <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Stored form of a short last beat
+  // Its byte count goes into byte 31, which mac_rx has zeroed, so that no
+  // flip-flop has to hold a length.
+  logic                 beat_partial;
+  logic [DATA_BITS-1:0] store_data;
+  tag_t                 store_tag;
+
+  assign beat_partial = beat_last && !beat_bytes[5];
+  assign store_tag    = '{last: beat_last, partial: beat_partial};
+
+  always_comb begin
+    store_data = beat_data;
+    if (beat_partial) begin
+      store_data[DATA_BITS-8 +: 5] = beat_bytes[4:0];
+    end
+  end
+
+  // ==========================================================================
+  // Beat tags
+  // ==========================================================================
+  // One clock gate a row, which costs fewer cells than an enable on each of
+  // the row's two flip-flops.
+  tag_t [RXBUF_BEATS-1:0] tags;
+
+  for (genvar row = 0; row < RXBUF_BEATS; row++) begin : g_tag
+    logic row_clock;
+    tag_t row_tag;
+
+    clock_gate u_gate (
+      .clock       (core_clk),
+      .enable      (write_beat && write_pointer[ADDRESS_BITS-1:0] == row),
+      .test_enable (scan_en),
+      .gated_clock (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_tag <= store_tag;
+    end
+
+    assign tags[row] = row_tag;
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+  logic [CREDIT_BITS-1:0] credit;
+  logic [2:0]             credit_return;
+  logic                   flush_seen;
+  logic                   flush_ack;
+  logic                   at_frame_start;
+  logic                   read_pending;
+  logic                   read_bank;
+  logic                   read_first;
+  tag_t                   read_tag;
+
+  logic                   frames_waiting;
+  logic                   bank_busy;
+  logic                   read_issue;
+  logic                   read_skip;
+  logic                   read_step;
+  tag_t                   head_tag;
+
+  // Credit and flush inputs are registered at the boundary
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      credit_return <= '0;
+      flush_seen    <= 1'b0;
+    end else begin
+      credit_return <= rx_credit_count;
+      flush_seen    <= rx_credit_flush;
+    end
+  end
+
+  // Issue, skip or wait
+  // A write and a read of the same bank in one cycle let the write go; the
+  // read follows a cycle later, after which the two stay out of phase.
+  assign head_tag       = tags[read_pointer[ADDRESS_BITS-1:0]];
+  assign frames_waiting = read_pointer != commit_pointer;
+  assign bank_busy      = write_beat && write_pointer[0] == read_pointer[0];
+  assign read_issue     = frames_waiting && !flush_seen && !flush_ack && credit != '0
+                       && !bank_busy;
+  assign read_skip      = frames_waiting && flush_seen && !at_frame_start;
+  assign read_step      = read_issue || read_skip;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      read_pointer   <= '0;
+      at_frame_start <= 1'b1;
+      credit         <= '0;
+      flush_ack      <= 1'b0;
+      read_pending   <= 1'b0;
+    end else begin
+      if (read_step) begin
+        read_pointer   <= read_pointer + 1'b1;
+        at_frame_start <= head_tag.last;
+      end
+
+      // Credits restart full when the flush ends
+      if (flush_ack && !flush_seen) begin
+        credit <= CREDIT_BITS'(RX_FIFO_BEATS);
+      end else if (!flush_seen) begin
+        credit <= credit + CREDIT_BITS'(credit_return) - CREDIT_BITS'(read_issue);
+      end
+
+      // Acknowledge once the started frame is passed and no beat is in flight
+      if (!flush_seen) begin
+        flush_ack <= 1'b0;
+      end else if (at_frame_start && !read_pending) begin
+        flush_ack <= 1'b1;
+      end
+
+      read_pending <= read_issue;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_issue) begin
+      read_bank  <= read_pointer[0];
+      read_first <= at_frame_start;
+      read_tag   <= head_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Memories
+  // ==========================================================================
+  logic [1:0]                bank_enable;
+  logic [1:0]                bank_write;
+  logic [1:0][7:0]           bank_address;
+  logic [1:0][DATA_BITS-1:0] bank_read_data;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic bank_writes;
+    logic bank_reads;
+
+    assign bank_writes         = write_beat && write_pointer[0] == bank;
+    assign bank_reads          = read_issue && read_pointer[0] == bank;
+    assign bank_enable[bank]   = bank_writes || bank_reads;
+    assign bank_write[bank]    = bank_writes;
+    assign bank_address[bank]  = bank_writes ? write_pointer[ADDRESS_BITS-1:1]
+                                             : read_pointer[ADDRESS_BITS-1:1];
+
+    sram_256x256 u_sram (
+      .clock      (core_clk),
+      .enable     (bank_enable[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data (store_data),
+      .read_data  (bank_read_data[bank])
+    );
+  end
+
+  // ==========================================================================
+  // Partition port
+  // ==========================================================================
+  logic [DATA_BITS-1:0] read_word;
+  logic [DATA_BITS-1:0] out_data;
+  logic [5:0]           out_bytes;
+  logic                 out_partial;
+  logic                 data_clock;
+
+  assign read_word   = bank_read_data[read_bank];
+  assign out_partial = read_tag.last && read_tag.partial;
+
+  always_comb begin
+    out_data  = read_word;
+    out_bytes = 6'd32;
+    if (out_partial) begin
+      out_data[DATA_BITS-1 -: 8] = '0;
+      out_bytes                  = {1'b0, read_word[DATA_BITS-8 +: 5]};
+    end
+  end
+
+  assign rx_frame_flush_ack = flush_ack;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rx_frame_valid <= 1'b0;
+    end else begin
+      rx_frame_valid <= read_pending;
+    end
+  end
+
+  // The data register loads only with a beat
+  clock_gate u_data_gate (
+    .clock       (core_clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    rx_frame_data  <= out_data;
+    rx_frame_first <= read_first;
+    rx_frame_last  <= read_tag.last;
+    rx_frame_bytes <= out_bytes;
+  end
+
+  // ==========================================================================
+  // Occupancy events and counter
+  // ==========================================================================
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rxbuf_write   <= 1'b0;
+      rxbuf_read    <= 1'b0;
+      rxbuf_discard <= 1'b0;
+      rxbuf_commit  <= 1'b0;
+      rxbuf_release <= 1'b0;
+    end else begin
+      rxbuf_write   <= write_beat;
+      rxbuf_read    <= read_step;
+      rxbuf_discard <= drop_now || frame_rewinds;
+      rxbuf_commit  <= frame_commits;
+      rxbuf_release <= read_step && head_tag.last;
+    end
+  end
+
+  // A drop discards the beats before the one that found no room
+  always_ff @(posedge core_clk) begin
+    rxbuf_discard_beats <= 10'(frame_beats);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      stat_rx_full_drops <= '0;
+    end else if (frame_counted) begin
+      stat_rx_full_drops <= stat_rx_full_drops + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // A first beat never finds a frame still open
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                   beat_valid && beat_first |-> !frame_open);
+
+  // Credits stay within the receive FIFO
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                   credit <= CREDIT_BITS'(RX_FIFO_BEATS));
 
 endmodule
