@@ -264,6 +264,9 @@ module tx_unit_tb;
 
   initial begin
     $readmemh("tests/cases/tx_frames.hex", vectors);
+    if ($isunknown(vectors[0]) || vectors[0] == '0) begin
+      $fatal(1, "no vectors in tests/cases/tx_frames.hex");
+    end
     frame_total   = int'(vectors[0][31:0]);
     frame_section = new[frame_total];
     frame_host    = new[frame_total];
