@@ -318,7 +318,9 @@ module fifo_unit_tb;
             fork
               pulse_core_reset($urandom_range(32, 60));
               begin
-                #(1000 * $urandom_range(0, 40) + $urandom_range(0, 999));
+                // Up to 60 ns after the core reset ends, to meet the end of
+                // the start-up flush
+                #(1000 * $urandom_range(0, 120) + $urandom_range(0, 999));
                 pulse_host_reset($urandom_range(32, 60));
               end
             join
@@ -537,7 +539,11 @@ module fifo_unit_tb;
         end
       end
 
-      // Flush: finish the frame under way, drop the rest, then acknowledge
+      // Flush: finish the frame under way, drop the rest, then acknowledge.
+      // A new flush never starts while the acknowledge is still high.
+      if (tx_frame_flush && !arb_flush_seen && tx_pull_flush_ack) begin
+        fail("transmit flush started while its acknowledge was high");
+      end
       if (tx_frame_flush && !arb_flush_seen) begin
         tx_flush_count++;
         tx_committed.delete();
@@ -649,6 +655,9 @@ module fifo_unit_tb;
       // Flush: stop, drop the rest of the frame, acknowledge; credits back
       // to 64 when the flush ends
       beat = '0;
+      if (rx_credit_flush && !rxb_flush_line[1] && rx_frame_flush_ack) begin
+        fail("receive flush started while its acknowledge was high");
+      end
       if (rxb_flush_line[stage_delay] && !rxb_flushing) begin
         rx_flush_count++;
         rxb_sending = 1'b0;
