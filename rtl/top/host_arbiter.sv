@@ -497,8 +497,10 @@ module host_arbiter
       mrg_last  <= last_beat;
       mrg_error <= read_beat && merge_error[merge_read];
       mrg_pause <= take_pause || send_pause_second;
-      mrg_xoff  <= pause_state;
-      mrg_len   <= take_pause ? PAUSE_LENGTH : head_len;
+      if (take_pause || start_frame) begin
+        mrg_xoff <= pause_state;
+        mrg_len  <= take_pause ? PAUSE_LENGTH : head_len;
+      end
     end
   end
 
