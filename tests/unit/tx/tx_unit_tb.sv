@@ -630,6 +630,17 @@ module tx_unit_tb;
     end
   end
 
+  // Control outputs are known from the first edge after reset
+  always @(posedge core_clk) begin
+    if (core_reset_n && $isunknown({pcs_tx_valid, pcs_tx_first, pcs_tx_last, pcs_tx_bytes,
+                                    tx_pull_valid, tx_pull_flush_ack, pause_taken,
+                                    mrg_valid, mrg_first, mrg_last, mrg_pause, mrg_error,
+                                    pause_request, pause_xoff, stat_tx_frames,
+                                    stat_tx_pause_frames})) begin
+      fail("control output unknown");
+    end
+  end
+
   // Pause state changes, seen one edge after the register moves
   logic [HOSTS-1:0] xoff_seen;
   longint           xoff_cycle;
