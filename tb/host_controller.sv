@@ -58,10 +58,10 @@ module host_controller
     int        count;
     int        size;
     bit [31:0] offset;
-    queue = int'(read.address[35:32]);
-    epoch = int'(read.address[43:36]);
-    offset = read.address[31:0];
-    if (int'(read.address[47:44]) != host + 1 || read.address[63:48] != 0 || queue >= QUEUES)
+    queue = int'(read.address[19:16]);
+    epoch = int'(read.address[27:20]);
+    offset = {16'h0000, read.address[15:0]};
+    if (int'(read.address[31:28]) != host + 1 || read.address[63:32] != 0 || queue >= QUEUES)
       return 1'b0;
     if (epoch != (host_epoch[host] & 8'hFF)) begin
       fail($sformatf("host %0d descriptor read at %016h from an old ring", host, read.address));

@@ -42,28 +42,34 @@ module host_rx_sink
     return 1'b1;
   endfunction
 
+  // The frame received is looked up among those expected, so that a lost
+  // frame is reported once and the frames after it still compare.
   function automatic void first_beat();
-    int skipped;
-    skipped = 0;
-    while (rx_expected[host].size() > 0 && !beat_matches(rx_expected[host][0], 0)
-           && (rx_drops_allowed[host] || rx_expected[host][0].optional)) begin
-      if (!rx_expected[host][0].optional)
-        skipped++;
-      void'(rx_expected[host].pop_front());
-    end
-    rx_dropped[host] += skipped;
-    if (rx_expected[host].size() == 0) begin
-      fail($sformatf("host %0d received a frame that no planned frame matches", host));
+    int found;
+    found = -1;
+    foreach (rx_expected[host][entry])
+      if (found < 0 && beat_matches(rx_expected[host][entry], 0))
+        found = entry;
+    if (found < 0) begin
+      fail($sformatf("host %0d received a first beat of %0d bytes from frame %0d that it does not expect",
+                     host, rx_bytes, int'(rx_data[8*8 +: 8]) << 24 | int'(rx_data[9*8 +: 8]) << 16
+                     | int'(rx_data[10*8 +: 8]) << 8 | int'(rx_data[11*8 +: 8])));
       current_bad = 1'b1;
       return;
     end
+    for (int entry = 0; entry < found; entry++) begin
+      if (!rx_expected[host][0].optional) begin
+        if (rx_drops_allowed[host])
+          rx_dropped[host]++;
+        else
+          fail($sformatf("host %0d never received frame %0d of %0d bytes, frame %0d came instead",
+                         host, rx_expected[host][0].serial, rx_expected[host][0].wire_length - 4,
+                         rx_expected[host][found - entry].serial));
+      end
+      void'(rx_expected[host].pop_front());
+    end
     current = rx_expected[host].pop_front();
     current_bad = 1'b0;
-    if (!beat_matches(current, 0)) begin
-      fail($sformatf("host %0d frame %0d first beat differs from the frame sent", host,
-                     current.serial));
-      current_bad = 1'b1;
-    end
   endfunction
 
   function automatic void take_beat();
@@ -72,7 +78,8 @@ module host_rx_sink
         fail($sformatf("host %0d receive beat byte %0d past the end is not zero", host, index));
         break;
       end
-    if (rx_first && open)
+    // A frame cut by a flush after a core reset ends with the next first beat
+    if (rx_first && open && !tolerating(host))
       fail($sformatf("host %0d first beat inside an open frame", host));
     if (!rx_first && !open) begin
       fail($sformatf("host %0d beat outside a frame", host));
@@ -90,6 +97,7 @@ module host_rx_sink
     end
     offset += BEAT;
     beats++;
+    rx_last_beat_cycle[host] = core_cycle;
     if (rx_last) begin
       open = 1'b0;
       frames++;

@@ -334,6 +334,12 @@ package mhfe_tb_pkg;
   // Doorbells waiting to be rung, {queue, index}
   bit [19:0] doorbell_queue [HOSTS][$];
 
+  // Per host, {epoch, queue, index}: frames sent with a good FCS, and
+  // status-0 done reports, each in order of arrival
+  bit [35:0] tx_sent_order [HOSTS][$];
+  bit [35:0] tx_done_order [HOSTS][$];
+  bit        round_robin_check;
+
   // Tallies
   int        tx_sent_frames;
   int        tx_bad_frames;
@@ -358,8 +364,10 @@ package mhfe_tb_pkg;
     return 1'b0;
   endfunction
 
+  // Rings sit below 4 GB so that Q_BASE_HI keeps its reset value; a ring of
+  // the bench has at most 2^12 entries.
   function automatic bit [63:0] ring_region(int host, int queue, int epoch);
-    return {16'h0000, 4'(host + 1), 8'(epoch), 4'(queue), 32'h0000_0000};
+    return {32'h0000_0000, 4'(host + 1), 8'(epoch), 4'(queue), 16'h0000};
   endfunction
 
   function automatic bit [63:0] frame_region(int host, int epoch);
@@ -550,6 +558,16 @@ package mhfe_tb_pkg;
     return frame.mask;
   endfunction
 
+  // Last core cycle of a core reset, as the pin rises
+  longint    core_reset_end = -1000;
+
+  function automatic void rx_mark_optional(int serial);
+    for (int host = 0; host < HOSTS; host++)
+      foreach (rx_expected[host][entry])
+        if (rx_expected[host][entry].serial == serial)
+          rx_expected[host][entry].optional = 1'b1;
+  endfunction
+
   // Frames planned or on their way to a host may be lost from here on
   function automatic void rx_tolerate_host(int host);
     foreach (rx_expected[host][entry])
@@ -557,6 +575,7 @@ package mhfe_tb_pkg;
   endfunction
 
   bit        rx_generator_busy;
+  longint    rx_last_beat_cycle [HOSTS];
 
   // ==========================================================================
   // Pause frames seen on the PCS transmit port
@@ -609,6 +628,10 @@ package mhfe_tb_pkg;
   localparam bit [47:0] BROADCAST     = 48'hFFFF_FFFF_FFFF;
   bit tx_stop;
   bit rx_stop;
+
+  function automatic bit [47:0] host_station(input int host);
+    return 48'h02_00_5E_00_00_10 + 48'(host);
+  endfunction
 
   class bench;
     // ==========================================================================
@@ -663,9 +686,6 @@ package mhfe_tb_pkg;
     // Classifier table
     // ==========================================================================
 
-    static function automatic bit [47:0] host_station(input int host);
-      return 48'h02_00_5E_00_00_10 + 48'(host);
-    endfunction
 
 
     static task automatic table_write(input int way, input int index, input bit [63:0] entry);
@@ -691,13 +711,16 @@ package mhfe_tb_pkg;
         fail($sformatf("no free way for station %012h vlan %0d", mac, vlan));
     endtask
 
-    static task automatic configure_top();
-      set_station(48'h02_4D_48_46_45_01);
-      for (int host = 0; host < HOSTS; host++) begin
+    // Entries the bench never writes cannot match its keys, whatever the
+    // SRAM holds, so only the stations in use are written.
+    static task automatic configure_top(input bit full);
+      for (int host = 0; host < HOSTS; host++)
         add_station(host_station(host), 12'h000, 4'(1 << host));
-        add_station(host_station(host), 12'(100 + host), 4'(1 << ((host + 1) % HOSTS)));
+      if (full) begin
+        for (int host = 0; host < HOSTS; host++)
+          add_station(host_station(host), 12'(100 + host), 4'(1 << ((host + 1) % HOSTS)));
+        add_station(GROUP_STATION, 12'h000, 4'b0101);
       end
-      add_station(GROUP_STATION, 12'h000, 4'b0101);
     endtask
 
     // ==========================================================================
@@ -710,8 +733,8 @@ package mhfe_tb_pkg;
       ring_base[host][queue] = base;
       ring_log2[host][queue] = log2;
       registers::write(queue_reg(host, queue, P_Q_BASE_LO), base[31:0]);
-      registers::write(queue_reg(host, queue, P_Q_BASE_HI), base[63:32]);
-      registers::write(queue_reg(host, queue, P_Q_WEIGHT), 32'(weight));
+      if (weight != 2048)
+        registers::write(queue_reg(host, queue, P_Q_WEIGHT), 32'(weight));
       registers::write(queue_reg(host, queue, P_Q_CTRL), {20'h0, 4'(log2), 7'h0, 1'b1});
       ring_enabled[host][queue] = 1'b1;
     endtask
@@ -879,6 +902,39 @@ package mhfe_tb_pkg;
       cycles(60);
     endtask
 
+    // Receive side only: planned frames sent and every host's expectations met
+    static task automatic wait_rx_idle(input int limit, input string what);
+      int waited;
+      waited = 0;
+      while (rx_left() > 0 && waited < limit) begin
+        cycles(10);
+        waited += 10;
+      end
+      if (rx_left() > 0)
+        fail($sformatf("%s: %0d receive items still open after %0d cycles", what, rx_left(), limit));
+      cycles(40);
+    endtask
+
+    // A host that may drop frames is drained once its stream has been quiet;
+    // the frames it never got are then counted as dropped.
+    static task automatic drain_drops(input int host, input int quiet, input int limit);
+      int waited;
+      waited = 0;
+      rx_last_beat_cycle[host] = core_cycle;
+      while ((rx_plan.size() > 0 || rx_generator_busy || core_cycle - rx_last_beat_cycle[host] < quiet)
+             && waited < limit) begin
+        cycles(10);
+        waited += 10;
+      end
+      if (waited >= limit)
+        fail($sformatf("host %0d receive stream still busy after %0d cycles", host, limit));
+      foreach (rx_expected[host][entry])
+        if (!rx_expected[host][entry].optional)
+          rx_dropped[host]++;
+      rx_expected[host].delete();
+      rx_drops_allowed[host] = 1'b0;
+    endtask
+
     static task automatic wait_tx_idle(input int limit, input string what);
       int waited;
       waited = 0;
@@ -890,7 +946,27 @@ package mhfe_tb_pkg;
         fail($sformatf("%s: %0d transmit items still open after %0d cycles", what, tx_left(), limit));
     endtask
 
+    // Frames of one host leave in the order of its status-0 done reports
+    static function automatic void check_host_order();
+      for (int host = 0; host < HOSTS; host++) begin
+        int position;
+        position = 0;
+        foreach (tx_sent_order[host][sent]) begin
+          while (position < tx_done_order[host].size()
+                 && tx_done_order[host][position] != tx_sent_order[host][sent])
+            position++;
+          if (position == tx_done_order[host].size()) begin
+            fail($sformatf("host %0d queue %0d index %0d left out of the order of its done reports",
+                           host, tx_sent_order[host][sent][19:16], tx_sent_order[host][sent][15:0]));
+            break;
+          end
+          position++;
+        end
+      end
+    endfunction
+
     static function automatic void check_leftovers();
+      check_host_order();
       for (int host = 0; host < HOSTS; host++) begin
         for (int queue = 0; queue < QUEUES; queue++) begin
           foreach (tx_posted[host][queue][entry])

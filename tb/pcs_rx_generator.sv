@@ -63,6 +63,11 @@ module pcs_rx_generator
     if (!sending && !paused && rx_plan.size() > 0) begin
       current = rx_plan.pop_front();
       build(current);
+
+      // A frame that starts while the core domain is in reset, or just after,
+      // may be lost
+      if (!rst_core_n || core_cycle <= core_reset_end + 20)
+        rx_mark_optional(current.serial);
       sending = 1'b1;
       rx_generator_busy = 1'b1;
       offset = 0;

@@ -24,8 +24,9 @@ module pcs_tx_monitor
   int       backlog;
   int       worst_backlog;
 
-  // First beat of the last data frame
+  // First beat of the last data frame, and its host
   longint   last_data_first_cycle;
+  int       last_host = -1;
 
   function automatic int beat_charge(bit last, int wire_length, int beat_number);
     if (!last)
@@ -145,6 +146,14 @@ module pcs_tx_monitor
                        tx_posted[found_host][found_queue][entry].index));
     for (int entry = 0; entry <= found_entry; entry++)
       void'(tx_posted[found_host][found_queue].pop_front());
+    if (good)
+      tx_sent_order[found_host].push_back({8'(candidate.epoch), 12'(found_queue), 16'(candidate.index)});
+
+    // With every host busy, whole frames alternate over the hosts
+    if (round_robin_check && last_host >= 0 && found_host != (last_host + 1) % HOSTS)
+      fail($sformatf("frame of host %0d at cycle %0d follows one of host %0d with all hosts busy",
+                     found_host, first_cycle, last_host));
+    last_host = found_host;
     if (verbose)
       note($sformatf("frame host %0d queue %0d index %0d length %0d %s", found_host, found_queue,
                      candidate.index, candidate.length, good ? "sent" : "ended with a bad FCS"));
@@ -185,8 +194,6 @@ module pcs_tx_monitor
       else
         tx_bad_frames++;
     end
-    if (first_cycle >= window_start && first_cycle < window_end)
-      tx_window_bytes += longint'(wire_length + LINE_OVERHEAD);
   endfunction
 
   // ==========================================================================
@@ -195,11 +202,7 @@ module pcs_tx_monitor
 
   always @(posedge core_clk) begin
     int count;
-    // A frame cut by a core reset never ends, which counts as not sent
-    if (!rst_core_n && open) begin
-      open = 1'b0;
-      note($sformatf("frame started at cycle %0d cut by the core reset", first_cycle));
-    end
+    int charge;
     if (pcs_tx_valid) begin
       count = int'(pcs_tx_bytes);
       if (pcs_tx_first && open)
@@ -219,7 +222,10 @@ module pcs_tx_monitor
           frame.push_back(pcs_tx_data[8*index +: 8]);
         else if (pcs_tx_data[8*index +: 8] != 8'h00)
           fail($sformatf("invalid byte %0d of the beat at cycle %0d is not zero", index, core_cycle));
-      backlog += beat_charge(pcs_tx_last, frame.size(), beats);
+      charge = beat_charge(pcs_tx_last, frame.size(), beats);
+      backlog += charge;
+      if (core_cycle >= window_start && core_cycle < window_end)
+        tx_window_bytes += longint'(charge / COST);
       if (backlog > worst_backlog)
         worst_backlog = backlog;
       if (backlog > BACKLOG_BOUND)
@@ -232,6 +238,13 @@ module pcs_tx_monitor
       end
     end
     backlog = backlog > GAIN ? backlog - GAIN : 0;
+
+    // The beat at the edge where a core reset takes effect is the last one,
+    // and a frame it leaves open never ends, which counts as not sent
+    if (!rst_core_n && open) begin
+      open = 1'b0;
+      note($sformatf("frame started at cycle %0d cut by the core reset", first_cycle));
+    end
   end
 
   function automatic int worst_ahead();

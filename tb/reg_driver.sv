@@ -18,7 +18,7 @@ module reg_driver
   input  logic         cfg_ack_error
 );
 
-  localparam int ACK_LIMIT = 400;
+  localparam int ACK_LIMIT = 32;
 
   bit      in_flight;
   int      waited;
