@@ -67,14 +67,15 @@ module dma_engine
 );
 
   // Sizes
-  localparam int unsigned QUEUE_BITS    = $clog2(TX_QUEUES);
-  localparam int unsigned SLOTS         = 256 / TX_QUEUES;
-  localparam int unsigned SLOT_BITS     = $clog2(SLOTS + 1);
-  localparam int unsigned TAGS          = 1 << TAG_BITS;
-  localparam int unsigned SELECT_DEPTH  = 4;
-  localparam int unsigned DONE_DEPTH    = 32;
-  localparam int unsigned DONE_BITS     = $clog2(DONE_DEPTH);
-  localparam int unsigned RELEASE_DELAY = 3;
+  localparam int unsigned QUEUE_BITS      = $clog2(TX_QUEUES);
+  localparam int unsigned SLOTS           = 256 / TX_QUEUES;
+  localparam int unsigned SLOT_BITS       = $clog2(SLOTS);
+  localparam int unsigned COUNT_BITS      = $clog2(SLOTS + 1);
+  localparam int unsigned TAGS            = 1 << TAG_BITS;
+  localparam int unsigned SELECT_DEPTH    = 4;
+  localparam int unsigned DONE_DEPTH      = 32;
+  localparam int unsigned DONE_BITS       = $clog2(DONE_DEPTH);
+  localparam int unsigned RELEASE_DELAY   = 3;
 
   // Done status codes
   localparam logic [1:0] STATUS_SENT    = 2'd0;
@@ -93,20 +94,41 @@ module dma_engine
   // Queue state
   // ==========================================================================
 
-  logic [TX_QUEUES-1:0][15:0]          producer;
-  logic [TX_QUEUES-1:0][15:0]          consumer;
-  logic [TX_QUEUES-1:0][15:0]          fetch_index;
-  logic [TX_QUEUES-1:0][SLOT_BITS-1:0] cached_count;
-  logic [TX_QUEUES-1:0][5:0]           busy_count;
-  logic [TX_QUEUES-1:0][16:0]          deficit;
-  logic [TX_QUEUES-1:0][4:0]           ring_log2;
+  logic [TX_QUEUES-1:0][15:0]           producer;
+  logic [TX_QUEUES-1:0][15:0]           consumer;
+  logic [TX_QUEUES-1:0][15:0]           fetch_index;
+  logic [TX_QUEUES-1:0][COUNT_BITS-1:0] cached_count;
+  logic [TX_QUEUES-1:0][5:0]            busy_count;
+  logic [TX_QUEUES-1:0][SLOT_BITS-1:0]  head_slot;
+  logic [TX_QUEUES-1:0][16:0]           deficit;
+  logic [TX_QUEUES-1:0][4:0]            ring_log2;
+  logic [TX_QUEUES-1:0]                 eligible;
 
-  logic                                running;
+  logic                                 running;
+  logic [2:0]                           reads_in_flight;
+
+  // Events between the sections below
+  logic                                 doorbell_accept;
+  logic                                 fetch_grant;
+  logic                                 frame_grant;
+  logic                                 clear_valid;
+  logic [QUEUE_BITS-1:0]                clear_queue;
+  logic                                 fill_valid;
+  logic [3:0]                           fill_queue;
+  logic                                 report_fire;
+  logic [QUEUE_BITS-1:0]                report_slot;
+  logic [15:0]                          report_index;
 
   // Rings are at least 16 entries
   always_comb begin
     for (int q = 0; q < TX_QUEUES; q++) begin
       ring_log2[q] = (queue_ring_log2[q] < 4'd4) ? 5'd4 : {1'b0, queue_ring_log2[q]};
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < TX_QUEUES; q++) begin
+      eligible[q] = queue_enable[q] && (cached_count[q] != '0);
     end
   end
 
@@ -130,7 +152,6 @@ module dma_engine
   logic [15:0]           doorbell_distance;
   logic [16:0]           doorbell_ring_size;
   logic                  doorbell_error;
-  logic                  doorbell_accept;
   logic                  doorbell_error_event;
 
   assign db_ready = running;
@@ -188,9 +209,8 @@ module dma_engine
   logic [15:0]           copy_consumer;
   logic [15:0]           copy_fetch;
   logic [5:0]            copy_busy;
-  logic [SLOT_BITS-1:0]  copy_cached;
+  logic [COUNT_BITS-1:0] copy_cached;
   logic [4:0]            copy_ring_log2;
-  logic [59:0]           copy_base;
 
   logic [15:0]           copy_outstanding;
   logic [15:0]           copy_issued;
@@ -205,7 +225,6 @@ module dma_engine
   logic [16:0]           span_to_end;
   logic [15:0]           span_ring_position;
   logic                  span_idle;
-  logic [59:0]           span_base;
 
   logic [3:0]            span_want;
   logic                  span_room;
@@ -217,11 +236,7 @@ module dma_engine
   logic [3:0]            fetch_offer_count;
   logic [59:0]           fetch_offer_address;
   logic                  fetch_offer_cancel;
-  logic                  fetch_grant;
   logic                  fetch_taken;
-
-  logic                  clear_valid;
-  logic [QUEUE_BITS-1:0] clear_queue;
 
   assign fetch_offer_cancel = fetch_offer_valid && !queue_enable[fetch_offer_queue];
   assign fetch_taken        = fetch_grant || fetch_offer_cancel;
@@ -250,7 +265,6 @@ module dma_engine
       copy_busy      <= busy_count[scan_queue];
       copy_cached    <= cached_count[scan_queue];
       copy_ring_log2 <= ring_log2[scan_queue];
-      copy_base      <= queue_base[scan_queue];
     end
   end
 
@@ -269,7 +283,6 @@ module dma_engine
       span_to_end        <= copy_ring_size - {1'b0, copy_ring_position};
       span_ring_position <= copy_ring_position;
       span_idle          <= (copy_issued == 16'(copy_cached)) && (copy_busy == 6'd0);
-      span_base          <= copy_base;
     end
   end
 
@@ -299,11 +312,13 @@ module dma_engine
     end
   end
 
+  // The base of an enabled queue cannot change, and a disabled queue's
+  // offer is cancelled
   always_ff @(posedge host_clk) begin
     if (scan_advance) begin
       fetch_offer_queue   <= span_queue;
       fetch_offer_count   <= span_want;
-      fetch_offer_address <= span_base + 60'(span_ring_position);
+      fetch_offer_address <= queue_base[span_queue] + 60'(span_ring_position);
     end
   end
 
@@ -331,48 +346,35 @@ module dma_engine
   // that turn still in flight come back with the old turn bit and are
   // dropped, and the descriptors stay in the cache for the queue's next turn.
 
-  localparam int unsigned SLOT_INDEX_BITS = $clog2(SLOTS);
+  logic                  turn_active;
+  logic [QUEUE_BITS-1:0] turn_queue;
+  logic                  turn_bit;
+  logic [SLOT_BITS-1:0]  peek_slot;
+  logic [2:0]            peeks_pending;
+  logic [2:0]            select_credit;
+  logic [DONE_BITS:0]    done_reserved;
 
-  logic [TX_QUEUES-1:0][SLOT_INDEX_BITS-1:0] head_slot;
-  logic [TX_QUEUES-1:0]                      eligible;
+  logic                  next_found;
+  logic [QUEUE_BITS-1:0] next_queue;
+  logic                  turn_end;
+  logic                  turn_start;
+  logic                  turn_change;
+  logic                  peek_fire;
 
-  logic                       turn_active;
-  logic [QUEUE_BITS-1:0]      turn_queue;
-  logic                       turn_bit;
-  logic [SLOT_INDEX_BITS-1:0] peek_slot;
-  logic [2:0]                 peeks_pending;
-  logic [2:0]                 reads_in_flight;
-  logic [2:0]                 select_credit;
-  logic [DONE_BITS:0]         done_reserved;
-
-  logic                       next_found;
-  logic [QUEUE_BITS-1:0]      next_queue;
-  logic                       turn_end;
-  logic                       turn_start;
-  logic                       turn_change;
-  logic                       peek_fire;
-
-  logic                       descriptor_valid;
-  logic [3:0]                 descriptor_queue;
-  logic                       descriptor_turn;
-  logic [79:0]                descriptor_data;
-  logic [QUEUE_BITS-1:0]      descriptor_slot;
-  logic [15:0]                descriptor_length;
-  logic                       descriptor_bad;
-  logic                       descriptor_current;
-  logic                       descriptor_fits;
-  logic                       descriptor_take;
-  logic                       descriptor_pass;
-  logic                       descriptor_frame;
-  logic                       descriptor_drop;
-
-  logic                       frame_grant;
-
-  always_comb begin
-    for (int q = 0; q < TX_QUEUES; q++) begin
-      eligible[q] = queue_enable[q] && (cached_count[q] != '0);
-    end
-  end
+  logic                  descriptor_valid;
+  logic [3:0]            descriptor_queue;
+  logic                  descriptor_turn;
+  logic [79:0]           descriptor_data;
+  logic [QUEUE_BITS-1:0] descriptor_slot;
+  logic [15:0]           descriptor_length;
+  logic [17:0]           descriptor_remainder;
+  logic                  descriptor_bad;
+  logic                  descriptor_current;
+  logic                  descriptor_fits;
+  logic                  descriptor_take;
+  logic                  descriptor_pass;
+  logic                  descriptor_frame;
+  logic                  descriptor_drop;
 
   // Next queue with a fetched descriptor, the turn's own queue last
   always_comb begin
@@ -386,18 +388,19 @@ module dma_engine
     end
   end
 
-  // Length check
-  assign descriptor_slot    = descriptor_queue[QUEUE_BITS-1:0];
-  assign descriptor_length  = descriptor_data[79:64];
-  assign descriptor_bad     = (32'(descriptor_length) < MIN_TX_FRAME)
-                           || (32'(descriptor_length) > MAX_FRAME);
-  assign descriptor_current = descriptor_valid && (descriptor_turn == turn_bit)
-                           && queue_enable[descriptor_slot];
-  assign descriptor_fits    = {1'b0, descriptor_length} <= deficit[descriptor_slot];
-  assign descriptor_take    = descriptor_current && (descriptor_bad || descriptor_fits);
-  assign descriptor_pass    = descriptor_current && !descriptor_bad && !descriptor_fits;
-  assign descriptor_frame   = descriptor_take && !descriptor_bad;
-  assign descriptor_drop    = descriptor_valid && !descriptor_take;
+  // Length check, and the deficit left if the frame is sent
+  assign descriptor_slot      = descriptor_queue[QUEUE_BITS-1:0];
+  assign descriptor_length    = descriptor_data[79:64];
+  assign descriptor_remainder = {1'b0, deficit[descriptor_slot]} - {2'b0, descriptor_length};
+  assign descriptor_bad       = (32'(descriptor_length) < MIN_TX_FRAME)
+                             || (32'(descriptor_length) > MAX_FRAME);
+  assign descriptor_current   = descriptor_valid && (descriptor_turn == turn_bit)
+                             && queue_enable[descriptor_slot];
+  assign descriptor_fits      = !descriptor_remainder[17];
+  assign descriptor_take      = descriptor_current && (descriptor_bad || descriptor_fits);
+  assign descriptor_pass      = descriptor_current && !descriptor_bad && !descriptor_fits;
+  assign descriptor_frame     = descriptor_take && !descriptor_bad;
+  assign descriptor_drop      = descriptor_valid && !descriptor_take;
 
   // A turn also ends when its queue has nothing fetched left, once its reads
   // are back; a new turn starts when a queue has descriptors again
@@ -410,7 +413,7 @@ module dma_engine
                   && !descriptor_pass
                   && !turn_end
                   && queue_enable[turn_queue]
-                  && (cached_count[turn_queue] > SLOT_BITS'(peeks_pending))
+                  && (cached_count[turn_queue] > COUNT_BITS'(peeks_pending))
                   && (32'(select_credit) < SELECT_DEPTH)
                   && (32'(done_reserved) < DONE_DEPTH);
 
@@ -430,7 +433,7 @@ module dma_engine
     end
   end
 
-  // Reads ahead of the turn, reads in flight, selections not yet read
+  // Reads ahead in this turn, reads in flight, selections not yet read
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
       peeks_pending   <= '0;
@@ -452,10 +455,7 @@ module dma_engine
   // Descriptor cache
   // ==========================================================================
 
-  logic        fill_valid;
-  logic [3:0]  fill_queue;
   logic [79:0] fill_data;
-  logic        fill_accept;
 
   desc_cache u_desc_cache (
     .host_clk        (host_clk),
@@ -474,8 +474,6 @@ module dma_engine
     .clear_valid     (clear_valid),
     .clear_queue     (4'(clear_queue))
   );
-
-  assign fill_accept = fill_valid;
 
   // ==========================================================================
   // Selected frames waiting for a read
@@ -524,20 +522,18 @@ module dma_engine
   // ==========================================================================
 
   // A written beat leaves the reservation only once the FIFO's free count
-  // can show it, RELEASE_DELAY cycles after it left this block.
+  // can show it, RELEASE_DELAY cycles after it was offered.
 
   logic [7:0]               reserved_words;
   logic [RELEASE_DELAY-1:0] release_line;
   logic signed [9:0]        available_words;
   logic                     frame_room;
 
-  logic                     write_valid;
-
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
       release_line <= '0;
     end else begin
-      release_line <= {release_line[RELEASE_DELAY-2:0], write_valid};
+      release_line <= {release_line[RELEASE_DELAY-2:0], tx_write_valid};
     end
   end
 
@@ -560,26 +556,28 @@ module dma_engine
 
   // Entry of a read in flight, by tag: a frame keeps the index and byte
   // count of its last beat, a descriptor read its queue and count.
-  logic [TAGS-1:0]         entry_frame;
-  logic [TAGS-1:0][11:0]   entry_detail;
+  logic [TAGS-1:0]       entry_frame;
+  logic [TAGS-1:0][11:0] entry_detail;
+  logic                  new_frame;
+  logic [11:0]           new_detail;
 
-  logic [TAG_BITS:0]       issued_reads;
-  logic [TAG_BITS:0]       completed_reads;
-  logic [TAG_BITS:0]       outstanding_reads;
-  logic                    tag_free;
-  logic                    request_open;
-  logic                    frame_want;
-  logic                    fetch_want;
-  logic                    fetch_first;
-  logic                    request_fire;
+  logic [TAG_BITS:0]     issued_reads;
+  logic [TAG_BITS:0]     completed_reads;
+  logic [TAG_BITS:0]     outstanding_reads;
+  logic                  tag_free;
+  logic                  request_open;
+  logic                  frame_want;
+  logic                  fetch_want;
+  logic                  fetch_first;
+  logic                  request_fire;
 
-  logic [5:0]              head_last_beat;
-  logic [5:0]              head_last_bytes;
+  logic [5:0]            head_last_beat;
+  logic [5:0]            head_last_bytes;
 
-  logic                    request_valid;
-  logic [63:0]             request_address;
-  logic [11:0]             request_length;
-  logic [TAG_BITS-1:0]     request_tag;
+  logic                  request_valid;
+  logic [63:0]           request_address;
+  logic [11:0]           request_length;
+  logic [TAG_BITS-1:0]   request_tag;
 
   assign outstanding_reads = issued_reads - completed_reads;
   assign tag_free          = 32'(outstanding_reads) < TAGS;
@@ -595,6 +593,10 @@ module dma_engine
 
   assign head_last_beat  = 6'(head_beats - 7'd1);
   assign head_last_bytes = (head_length[4:0] == 5'd0) ? 6'd32 : {1'b0, head_length[4:0]};
+
+  assign new_frame  = frame_grant;
+  assign new_detail = frame_grant ? {head_last_beat, head_last_bytes}
+                                  : {5'b0, 4'(fetch_offer_queue), 3'(fetch_offer_count - 4'd1)};
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
@@ -621,24 +623,17 @@ module dma_engine
   end
 
   always_ff @(posedge host_clk) begin
-    if (frame_grant) begin
-      request_address <= head_address;
-      request_length  <= head_length;
-      request_tag     <= issued_reads[TAG_BITS-1:0];
-    end else if (fetch_grant) begin
-      request_address <= {fetch_offer_address, 4'b0};
-      request_length  <= {4'b0, fetch_offer_count, 4'b0};
+    if (request_fire) begin
+      request_address <= frame_grant ? head_address : {fetch_offer_address, 4'b0};
+      request_length  <= frame_grant ? head_length : {4'b0, fetch_offer_count, 4'b0};
       request_tag     <= issued_reads[TAG_BITS-1:0];
     end
   end
 
   always_ff @(posedge host_clk) begin
-    if (frame_grant) begin
-      entry_frame[issued_reads[TAG_BITS-1:0]]  <= 1'b1;
-      entry_detail[issued_reads[TAG_BITS-1:0]] <= {head_last_beat, head_last_bytes};
-    end else if (fetch_grant) begin
-      entry_frame[issued_reads[TAG_BITS-1:0]]  <= 1'b0;
-      entry_detail[issued_reads[TAG_BITS-1:0]] <= {5'b0, 4'(fetch_offer_queue), 3'(fetch_offer_count - 4'd1)};
+    if (request_fire) begin
+      entry_frame[issued_reads[TAG_BITS-1:0]]  <= new_frame;
+      entry_detail[issued_reads[TAG_BITS-1:0]] <= new_detail;
     end
   end
 
@@ -651,45 +646,60 @@ module dma_engine
   // Completion steering
   // ==========================================================================
 
-  steer_state_t          steer_state;
-  logic [TAG_BITS-1:0]   oldest_tag;
-  logic                  oldest_frame;
-  logic [11:0]           oldest_detail;
-  logic                  cpl_match;
-  logic                  cpl_reject;
-  logic                  frame_beat;
-  logic                  descriptor_beat;
-  logic                  descriptor_hold;
+  steer_state_t        steer_state;
+  logic [TAG_BITS-1:0] oldest_tag;
+  logic [TAG_BITS:0]   next_completed;
+  logic                oldest_frame;
+  logic [11:0]         oldest_detail;
+  logic                cpl_match;
+  logic                cpl_reject;
+  logic                frame_beat;
+  logic                descriptor_beat;
+  logic                descriptor_hold;
 
-  logic [5:0]            frame_beat_index;
-  logic [5:0]            frame_last_beat;
-  logic [5:0]            frame_last_bytes;
-  logic [5:0]            beat_last_beat;
-  logic [5:0]            beat_last_bytes;
-  logic                  beat_is_last;
+  logic [5:0]          frame_beat_index;
+  logic [5:0]          frame_last_beat;
+  logic [5:0]          frame_last_bytes;
+  logic [5:0]          beat_last_beat;
+  logic [5:0]          beat_last_bytes;
+  logic                beat_is_last;
 
-  logic [3:0]            fill_queue_held;
-  logic [2:0]            fill_last_held;
-  logic [2:0]            fill_index;
-  logic [2:0]            beat_fill_last;
-  logic                  fill_upper;
-  logic                  fill_final;
+  logic [3:0]          fill_queue_held;
+  logic [2:0]          fill_last_held;
+  logic [2:0]          fill_index;
+  logic [2:0]          beat_fill_last;
+  logic                fill_upper;
+  logic                fill_final;
 
-  logic                  read_complete;
-  logic                  cpl_error_event;
+  logic                read_complete;
+  logic                cpl_error_event;
 
-  assign oldest_tag    = completed_reads[TAG_BITS-1:0];
-  assign oldest_frame  = entry_frame[oldest_tag];
-  assign oldest_detail = entry_detail[oldest_tag];
+  // The oldest read's entry is kept in a register so that a completion
+  // beat meets only a tag compare on its way to the FIFO. A read issued
+  // with nothing outstanding becomes the oldest at once.
+  assign oldest_tag     = completed_reads[TAG_BITS-1:0];
+  assign next_completed = completed_reads + (TAG_BITS + 1)'(read_complete);
+
+  always_ff @(posedge host_clk) begin
+    if (request_fire && (issued_reads == next_completed)) begin
+      oldest_frame  <= new_frame;
+      oldest_detail <= new_detail;
+    end else begin
+      oldest_frame  <= entry_frame[next_completed[TAG_BITS-1:0]];
+      oldest_detail <= entry_detail[next_completed[TAG_BITS-1:0]];
+    end
+  end
 
   // Only the first beat of the oldest read's completion opens a completion
   assign cpl_match  = cpl_first && (outstanding_reads != '0) && (cpl_tag == oldest_tag);
   assign cpl_reject = (steer_state == STEER_IDLE) && cpl_valid && !cpl_match;
 
-  assign frame_beat      = cpl_valid && ((steer_state == STEER_FRAME)
-                                      || ((steer_state == STEER_IDLE) && cpl_match && oldest_frame));
-  assign descriptor_beat = cpl_valid && ((steer_state == STEER_DESCRIPTOR)
-                                      || ((steer_state == STEER_IDLE) && cpl_match && !oldest_frame));
+  assign frame_beat      = running && cpl_valid
+                        && ((steer_state == STEER_FRAME)
+                         || ((steer_state == STEER_IDLE) && cpl_match && oldest_frame));
+  assign descriptor_beat = running && cpl_valid
+                        && ((steer_state == STEER_DESCRIPTOR)
+                         || ((steer_state == STEER_IDLE) && cpl_match && !oldest_frame));
 
   // Frame beats
   assign beat_last_beat  = (steer_state == STEER_IDLE) ? oldest_detail[11:6] : frame_last_beat;
@@ -707,7 +717,7 @@ module dma_engine
   assign descriptor_hold = descriptor_beat && !fill_upper && !fill_final;
   assign cpl_ready       = running && !descriptor_hold;
 
-  assign read_complete = (frame_beat && beat_is_last) || (fill_accept && fill_final);
+  assign read_complete = (frame_beat && beat_is_last) || (fill_valid && fill_final);
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
@@ -717,9 +727,7 @@ module dma_engine
       fill_upper       <= 1'b0;
       completed_reads  <= '0;
     end else begin
-      if (read_complete) begin
-        completed_reads <= completed_reads + 1'b1;
-      end
+      completed_reads <= next_completed;
 
       case (steer_state)
         STEER_IDLE: begin
@@ -727,7 +735,7 @@ module dma_engine
             steer_state <= STEER_DROP;
           end else if (frame_beat && !beat_is_last) begin
             steer_state <= STEER_FRAME;
-          end else if (descriptor_beat && !(fill_accept && fill_final)) begin
+          end else if (descriptor_beat && !fill_final) begin
             steer_state <= STEER_DESCRIPTOR;
           end
         end
@@ -737,7 +745,7 @@ module dma_engine
           end
         end
         STEER_DESCRIPTOR: begin
-          if (fill_accept && fill_final) begin
+          if (fill_valid && fill_final) begin
             steer_state <= STEER_IDLE;
           end
         end
@@ -752,7 +760,7 @@ module dma_engine
         frame_beat_index <= beat_is_last ? 6'd0 : frame_beat_index + 1'b1;
       end
 
-      if (fill_accept) begin
+      if (fill_valid) begin
         fill_index <= fill_final ? 3'd0 : fill_index + 1'b1;
         fill_upper <= !fill_final && !fill_upper;
       end
@@ -778,40 +786,19 @@ module dma_engine
 
   assign event_cpl_error = cpl_error_event;
 
-  // Frame beats to the transmit FIFO
-  logic [255:0] write_data;
-  logic         write_first;
-  logic         write_last;
-  logic [5:0]   write_bytes;
-
-  always_ff @(posedge host_clk) begin
-    if (!host_reset_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= running && frame_beat;
-    end
-  end
-
-  always_ff @(posedge host_clk) begin
-    if (frame_beat) begin
-      write_data  <= cpl_data;
-      write_first <= frame_beat_index == 6'd0;
-      write_last  <= beat_is_last;
-      write_bytes <= beat_is_last ? beat_last_bytes : 6'd32;
-    end
-  end
-
-  assign tx_write_valid = write_valid;
-  assign tx_write_data  = write_data;
-  assign tx_write_first = write_first;
-  assign tx_write_last  = write_last;
-  assign tx_write_bytes = write_bytes;
+  // Frame beats go to the FIFO as they come, with the engine's own count of
+  // beats and bytes
+  assign tx_write_valid = frame_beat;
+  assign tx_write_data  = cpl_data;
+  assign tx_write_first = frame_beat_index == 6'd0;
+  assign tx_write_last  = beat_is_last;
+  assign tx_write_bytes = beat_is_last ? beat_last_bytes : 6'd32;
 
   // ==========================================================================
   // Done reports
   // ==========================================================================
 
-  // Every selected descriptor holds a place in selection order; a frame's
+  // Every descriptor taken holds a place in selection order; a frame's
   // place waits for the FIFO's verdict, which comes back in frame order.
 
   logic [DONE_DEPTH-1:0][3:0] order_queue;
@@ -826,9 +813,7 @@ module dma_engine
   logic [DONE_BITS:0]         verdict_count;
 
   logic                       report_ready;
-  logic                       report_fire;
   logic [3:0]                 report_queue;
-  logic [QUEUE_BITS-1:0]      report_slot;
   logic                       report_skip;
 
   logic                       done_valid_q;
@@ -853,6 +838,7 @@ module dma_engine
   assign report_queue = order_queue[order_read_pointer];
   assign report_slot  = report_queue[QUEUE_BITS-1:0];
   assign report_skip  = order_skip[order_read_pointer];
+  assign report_index = consumer[report_slot] + 16'd1;
   assign report_ready = (order_count != '0) && (report_skip || (verdict_count != '0));
   assign report_fire  = running && report_ready && (!done_valid_q || done_ready);
 
@@ -864,6 +850,7 @@ module dma_engine
       verdict_write_pointer <= '0;
       verdict_read_pointer  <= '0;
       verdict_count         <= '0;
+      done_reserved         <= '0;
     end else begin
       if (descriptor_take) begin
         order_write_pointer <= order_write_pointer + 1'b1;
@@ -881,13 +868,7 @@ module dma_engine
       end
       verdict_count <= verdict_count + (DONE_BITS + 1)'(tx_write_done)
                      - (DONE_BITS + 1)'(report_fire && !report_skip);
-    end
-  end
 
-  always_ff @(posedge host_clk) begin
-    if (!host_reset_n) begin
-      done_reserved <= '0;
-    end else begin
       done_reserved <= done_reserved + (DONE_BITS + 1)'(peek_fire) - (DONE_BITS + 1)'(descriptor_drop)
                      - (DONE_BITS + 1)'(report_fire);
     end
@@ -906,7 +887,7 @@ module dma_engine
   always_ff @(posedge host_clk) begin
     if (report_fire) begin
       done_queue_q  <= report_queue;
-      done_index_q  <= consumer[report_slot] + 16'd1;
+      done_index_q  <= report_index;
       done_status_q <= report_skip ? STATUS_LENGTH
                      : (verdict_committed[verdict_read_pointer] ? STATUS_SENT : STATUS_ABORTED);
     end
@@ -938,6 +919,13 @@ module dma_engine
   // Queue index and count updates
   // ==========================================================================
 
+  // One queue at most moves each index in a cycle, so each new value is
+  // formed once and loaded into the queue it belongs to
+
+  logic [15:0]          fetch_next_index;
+  logic [SLOT_BITS-1:0] head_next_slot;
+  logic [16:0]          arrival_deficit;
+
   logic [TX_QUEUES-1:0] queue_fetched;
   logic [TX_QUEUES-1:0] queue_filled;
   logic [TX_QUEUES-1:0] queue_taken;
@@ -948,14 +936,18 @@ module dma_engine
   logic [TX_QUEUES-1:0] queue_arrived;
   logic [TX_QUEUES-1:0] queue_emptied;
 
+  assign fetch_next_index = fetch_index[fetch_offer_queue] + 16'(fetch_offer_count);
+  assign head_next_slot   = (32'(head_slot[descriptor_slot]) == SLOTS - 1) ? '0 : head_slot[descriptor_slot] + 1'b1;
+  assign arrival_deficit  = deficit[next_queue] + {1'b0, queue_weight[next_queue]};
+
   always_comb begin
     for (int q = 0; q < TX_QUEUES; q++) begin
       queue_fetched[q]  = fetch_grant && (32'(fetch_offer_queue) == q);
-      queue_filled[q]   = fill_accept && (32'(fill_queue) == q);
+      queue_filled[q]   = fill_valid && (32'(fill_queue) == q);
       queue_taken[q]    = descriptor_take && (32'(descriptor_slot) == q);
-      queue_reported[q] = report_fire && (32'(report_queue) == q);
+      queue_reported[q] = report_fire && (32'(report_slot) == q);
       queue_cleared[q]  = clear_valid && (32'(clear_queue) == q);
-      queue_doorbell[q] = doorbell_accept && (32'(doorbell_queue) == q);
+      queue_doorbell[q] = doorbell_accept && (32'(doorbell_slot) == q);
       queue_charged[q]  = descriptor_frame && (32'(descriptor_slot) == q);
       queue_arrived[q]  = turn_change && next_found && (32'(next_queue) == q);
       queue_emptied[q]  = turn_end && (32'(turn_queue) == q);
@@ -983,43 +975,35 @@ module dma_engine
             producer[q] <= doorbell_index;
           end
           if (queue_reported[q]) begin
-            consumer[q] <= consumer[q] + 16'd1;
+            consumer[q] <= report_index;
           end
           if (queue_fetched[q]) begin
-            fetch_index[q] <= fetch_index[q] + 16'(fetch_offer_count);
+            fetch_index[q] <= fetch_next_index;
           end
           if (queue_taken[q]) begin
-            head_slot[q] <= (32'(head_slot[q]) == SLOTS - 1) ? '0 : head_slot[q] + 1'b1;
+            head_slot[q] <= head_next_slot;
           end
-          cached_count[q] <= cached_count[q] + SLOT_BITS'(queue_filled[q]) - SLOT_BITS'(queue_taken[q]);
+          cached_count[q] <= cached_count[q] + COUNT_BITS'(queue_filled[q]) - COUNT_BITS'(queue_taken[q]);
         end
         busy_count[q] <= busy_count[q] + 6'(queue_taken[q]) - 6'(queue_reported[q]);
       end
     end
   end
 
-  // Deficits
-  logic [TX_QUEUES-1:0][16:0] deficit_base;
-  logic [TX_QUEUES-1:0][16:0] deficit_gain;
-  logic [TX_QUEUES-1:0][16:0] deficit_charge;
-
-  always_comb begin
-    for (int q = 0; q < TX_QUEUES; q++) begin
-      deficit_base[q]   = queue_emptied[q] ? 17'd0 : deficit[q];
-      deficit_gain[q]   = queue_arrived[q] ? {1'b0, queue_weight[q]} : 17'd0;
-      deficit_charge[q] = queue_charged[q] ? {1'b0, descriptor_length} : 17'd0;
-    end
-  end
-
+  // Deficits: a turn's queue gains its weight, a frame sent takes its
+  // length, and a queue left with nothing fetched loses what it had. A
+  // frame is never charged in the cycle of a turn change.
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
       deficit <= '0;
     end else begin
       for (int q = 0; q < TX_QUEUES; q++) begin
-        if (queue_cleared[q]) begin
+        if (queue_cleared[q] || queue_emptied[q]) begin
           deficit[q] <= '0;
-        end else begin
-          deficit[q] <= deficit_base[q] + deficit_gain[q] - deficit_charge[q];
+        end else if (queue_arrived[q]) begin
+          deficit[q] <= arrival_deficit;
+        end else if (queue_charged[q]) begin
+          deficit[q] <= descriptor_remainder[16:0];
         end
       end
     end
