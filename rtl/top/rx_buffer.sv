@@ -280,48 +280,29 @@ module rx_buffer
   // ==========================================================================
   // Partition port
   // ==========================================================================
+  // The beat leaves straight from the memory, whose read stands in for a
+  // launching register. The memory's 218 ps and the bank multiplexer fit
+  // well inside the 600 ps the partition leaves outside its port registers,
+  // and a data register here would cost 256 flip-flops a host.
   logic [DATA_BITS-1:0] read_word;
-  logic [DATA_BITS-1:0] out_data;
-  logic [5:0]           out_bytes;
   logic                 out_partial;
-  logic                 data_clock;
 
   assign read_word   = bank_read_data[read_bank];
   assign out_partial = read_tag.last && read_tag.partial;
 
   always_comb begin
-    out_data  = read_word;
-    out_bytes = 6'd32;
+    rx_frame_data  = read_word;
+    rx_frame_bytes = 6'd32;
     if (out_partial) begin
-      out_data[DATA_BITS-1 -: 8] = '0;
-      out_bytes                  = {1'b0, read_word[DATA_BITS-8 +: 5]};
+      rx_frame_data[DATA_BITS-1 -: 8] = '0;
+      rx_frame_bytes                  = {1'b0, read_word[DATA_BITS-8 +: 5]};
     end
   end
 
+  assign rx_frame_valid     = read_pending;
+  assign rx_frame_first     = read_first;
+  assign rx_frame_last      = read_tag.last;
   assign rx_frame_flush_ack = flush_ack;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      rx_frame_valid <= 1'b0;
-    end else begin
-      rx_frame_valid <= read_pending;
-    end
-  end
-
-  // The data register loads only with a beat
-  clock_gate u_data_gate (
-    .clock       (core_clk),
-    .enable      (read_pending),
-    .test_enable (scan_en),
-    .gated_clock (data_clock)
-  );
-
-  always_ff @(posedge data_clock) begin
-    rx_frame_data  <= out_data;
-    rx_frame_first <= read_first;
-    rx_frame_last  <= read_tag.last;
-    rx_frame_bytes <= out_bytes;
-  end
 
   // ==========================================================================
   // Occupancy events and counter
