@@ -112,11 +112,15 @@ $(TOP_R)/placed_summary_SS.txt: $(TOP_R)/9_placed.odb flow/report.tcl
 # ----------------------------------------------------------------------------
 
 # image_rule DESIGN, LEVEL
+# The picture is drawn at 4000 pixels, where the cells still show, and
+# scaled down to 1600
 define image_rule
 doc/images/$(1)_placed.png: $(PNR_DIR)/$(1)/9_placed.odb flow/image.tcl
 	@mkdir -p $$(@D)
-	FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(2) FLOW_DEF=$(PNR_DIR)/$(1)/9_placed.def FLOW_IMAGE=$$@ \
+	FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(2) FLOW_RESULTS=$(PNR_DIR)/$(1) FLOW_DEF=$(PNR_DIR)/$(1)/9_placed.def \
+	  FLOW_IMAGE=$(abspath $(PNR_DIR)/$(1))/placed_full.png FLOW_IMAGE_WIDTH=4000 \
 	  $(IMAGE_RUN) flow/image.tcl > $(PNR_DIR)/$(1)/image.log 2>&1 || { tail -20 $(PNR_DIR)/$(1)/image.log; exit 1; }
+	magick $(PNR_DIR)/$(1)/placed_full.png -resize 1600x $$@
 	test -s $$@
 endef
 $(eval $(call image_rule,mhfe_host,host))

@@ -11,13 +11,18 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(FLOW_DEF)
 
-# Supply wires hide the cells, so they are taken out of this session's
-# copy unless FLOW_IMAGE_SUPPLY asks for them
+# Supply wires and pins hide the cells, so they are taken out of this
+# session's copy unless FLOW_IMAGE_SUPPLY asks for them
 if {![info exists ::env(FLOW_IMAGE_SUPPLY)]} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} {
             foreach wire [$net getSWires] {
                 odb::dbSWire_destroy $wire
+            }
+            foreach bterm [$net getBTerms] {
+                foreach shape [$bterm getBPins] {
+                    odb::dbBPin_destroy $shape
+                }
             }
         }
     }

@@ -76,6 +76,56 @@ dict for {host pair} $banks {
     place_macro -macro_name [$east getName] -location [list $x $buffer_y] -orientation R0
 }
 
+# Receive buffer logic
+# Each host's buffer logic is held to the channel between its two banks,
+# from the partition's north edge to the banks' top, where the banks' pins
+# and the partition's rx_frame_ pins both lie
+set regions 0
+set members {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp $buffer_host_regexp [$inst getName] -> host]} {
+        continue
+    }
+    dict lappend members $host $inst
+}
+dict for {host pair} $banks {
+    lassign $pair west east
+    set x0 [expr {[[$west getBBox] xMax] + round($macro_halo * $dbu)}]
+    set x1 [expr {[[$east getBBox] xMin] - round($macro_halo * $dbu)}]
+    set y0 [expr {round(($core_y0 + $partition_height) * $dbu)}]
+    set y1 [[$west getBBox] yMax]
+    set region [odb::dbRegion_create $block rx_buffer_$host]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region rx_buffer_$host]
+    foreach inst [dict get $members $host] {
+        $group addInst $inst
+    }
+    puts "macros: [llength [dict get $members $host]] cells of host $host's receive buffer held to its channel"
+    incr regions
+}
+
+# Bus stages
+dict for {stage box} $stage_regions {
+    set region [odb::dbRegion_create $block $stage]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $stage]
+    set count 0
+    set prefix $stage.
+    foreach inst [$block getInsts] {
+        if {[string equal -length [string length $prefix] $prefix [string map {\\ {}} [$inst getName]]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {!$count} {
+        error "macros: no cells of $stage"
+    }
+    puts "macros: $count cells of $stage held to its box"
+}
+
 # Classifier
 # Both ways against the east edge of the bay, pins facing the bay's logic
 set ways [macros_of $class_master]

@@ -38,11 +38,22 @@ set partition_grid     0.432
 
 # Memories
 set buffer_master    fakeram7_256x256
-set buffer_host_regexp {g_rx_buffer.(\d+).}
+set buffer_host_regexp {g_rx_buffer\D*(\d+)}
 set buffer_gap         6.210
 set class_master     fakeram_256x64
 set class_bottom     110.160
 set class_gap          4.320
+
+# Spine boxes
+# The classifier's bus reaches hosts 0 and 1 through the middle and west
+# stages; the west stage is held between the two hosts' buffer channels,
+# so neither span is much over 200 um. The arbiter is held to the middle of
+# the spine, where the four transmit buses meet. Each unit is named by its
+# path without escapes; boxes must not overlap.
+set stage_regions {
+    u_receive_west      {96.0 216.9 140.0 241.1}
+    u_arbiter           {258.0 216.9 350.0 241.1}
+}
 
 # Keep-outs
 set macro_halo        1.000
