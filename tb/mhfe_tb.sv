@@ -402,7 +402,10 @@ module mhfe_tb;
 
   localparam real RESET_NS = 32.0;
 
+  // The pins start high and fall together, so that the synchronizers assert
+  // at once whatever state the flip-flops start in
   task automatic start_up();
+    #(0.05);
     rst_core_n = 1'b0;
     rst_host_n = 4'h0;
     rst_mgmt_n = 1'b0;
@@ -1491,9 +1494,9 @@ module mhfe_tb;
     scan_in = '0;
     scan_en = 1'b0;
     test_mode = 1'b0;
-    rst_core_n = 1'b0;
-    rst_host_n = 4'h0;
-    rst_mgmt_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_host_n = 4'hF;
+    rst_mgmt_n = 1'b1;
     window_start = 0;
     window_end = 0;
     core_period = period;

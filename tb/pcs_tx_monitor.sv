@@ -200,10 +200,17 @@ module pcs_tx_monitor
   // Beats
   // ==========================================================================
 
+  // Outputs are judged from the edge after the first one that saw the reset
+  bit       armed;
+  bit       reset_seen;
+
   always @(posedge core_clk) begin
     int count;
     int charge;
-    if (pcs_tx_valid) begin
+    armed = reset_seen;
+    if (!rst_core_n)
+      reset_seen = 1'b1;
+    if (pcs_tx_valid && armed) begin
       count = int'(pcs_tx_bytes);
       if (pcs_tx_first && open)
         fail($sformatf("first beat at cycle %0d inside an open frame", core_cycle));

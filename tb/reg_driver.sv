@@ -26,6 +26,8 @@ module reg_driver
   int      accesses;
   int      worst_cycles;
   longint  taken_cycle;
+  bit      armed;
+  bit      reset_seen;
 
   // ==========================================================================
   // Port
@@ -36,8 +38,12 @@ module reg_driver
     access_t access;
     mgmt_cycle++;
 
-    if (cfg_ack_valid && !in_flight)
+    // Outputs are judged from the edge after the first one that saw the reset
+    if (cfg_ack_valid && !in_flight && armed)
       fail("register acknowledge with no access in flight");
+    armed = armed || reset_seen;
+    if (!rst_mgmt_n)
+      reset_seen = 1'b1;
 
     if (!rst_mgmt_n) begin
       // An access in flight is aborted and gets no acknowledge
