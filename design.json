@@ -97,7 +97,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mhfe_tb",
+    "files": [
+      "tb/mhfe_tb_pkg.sv",
+      "tb/stream_check.sv",
+      "tb/host_controller.sv",
+      "tb/host_driver.sv",
+      "tb/host_rx_sink.sv",
+      "tb/pcs_tx_monitor.sv",
+      "tb/pcs_rx_generator.sv",
+      "tb/reg_driver.sv",
+      "tb/mhfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=sizes",
+      "+test=backpressure +seed=2",
+      "+test=descriptors",
+      "+test=rx_errors",
+      "+test=registers",
+      "+test=pause",
+      "+test=headroom",
+      "+test=stale_cpl",
+      "+test=reset_each +seed=3",
+      "+test=reset_all +seed=4 +verilator+rand+reset+2 +verilator+seed+5"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/plan.rst",
   "model": "model/",
   "macros": [

@@ -45,7 +45,50 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mhfe_tb",
+    "files": [
+      "rtl/lib/sram_256x64.sv",
+      "rtl/lib/sram_256x256.sv",
+      "rtl/top/crc32_beat.sv",
+      "rtl/top/mac_tx.sv",
+      "rtl/top/mac_rx.sv",
+      "rtl/top/classifier.sv",
+      "rtl/top/rx_buffer.sv",
+      "rtl/top/pause_ctl.sv",
+      "rtl/top/host_arbiter.sv",
+      "rtl/top/bus_stage.sv",
+      "rtl/top/cfg_regs.sv",
+      "rtl/top/mhfe_top.sv",
+      "tb/mhfe_tb_pkg.sv",
+      "tb/stream_check.sv",
+      "tb/host_controller.sv",
+      "tb/host_driver.sv",
+      "tb/host_rx_sink.sv",
+      "tb/pcs_tx_monitor.sv",
+      "tb/pcs_rx_generator.sv",
+      "tb/reg_driver.sv",
+      "tb/mhfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_host0",
+    "plusargs": [
+      "+test=workload",
+      "+test=sizes",
+      "+test=backpressure +seed=2",
+      "+test=descriptors",
+      "+test=rx_errors",
+      "+test=registers",
+      "+test=pause",
+      "+test=headroom",
+      "+test=stale_cpl",
+      "+test=reset_each +seed=3",
+      "+test=reset_all +seed=4 +verilator+rand+reset+2 +verilator+seed+5"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/plan.rst",
   "model": "model/",
   "macros": [
