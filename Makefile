@@ -6,7 +6,7 @@ BUILD     := build
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 THREADS   := 4
 
-.PHONY: all synth synth-host synth-top lint bench check-design early signoff FORCE
+.PHONY: all synth synth-host synth-top lint bench bench-four-state check-design early signoff FORCE
 all: synth
 
 include tools/tools.mk
@@ -134,15 +134,29 @@ $(BENCH_SIM): $(BENCH_DIR)/inputs.sha256 $(KIT_MODELS)
 	  $(FILES_mhfe_top) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
-# Each run passes when its last line is BENCH PASS and no line reports a failure
+# Each run passes when its last line is BENCH PASS and no line reports a
+# failure; the simulator's own closing lines begin with a dash
 bench: $(BENCH_SIM)
 	python3 -c 'import json; [print(run) for run in json.load(open("$(TOP_JSON)"))["bench"]["plusargs"]]' > $(BENCH_DIR)/runs.txt
 	@failed=0; while read -r run; do \
 	  log=$(BENCH_DIR)/$$(echo "$$run" | tr -c 'A-Za-z0-9=\n' '_').log; \
-	  timeout 120 $(BENCH_SIM) $$run +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$run"; \
+	  timeout 120 $(BENCH_SIM) $$run +period_ns=$(BENCH_CLOCK) +verilator+quiet > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run ($$log)"; failed=1; fi; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
+
+# The first run again in four states, from unknown registers and memories
+FOUR_STATE_LIST := $(BENCH_DIR)/four_state.f
+
+bench-four-state: $(KIT_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(FILES_mhfe_top) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS) $(BENCH_FILES) > $(FOUR_STATE_LIST)
+	run=$$(python3 -c 'import json; print(json.load(open("$(TOP_JSON)"))["bench"]["plusargs"][0])'); \
+	  timeout 600 $(call simulate_four_state,$(BENCH_TOP),$(FOUR_STATE_LIST),1,$$run +period_ns=$(BENCH_CLOCK)) \
+	  > $(BENCH_DIR)/four_state.log 2>&1; status=$$?; \
+	  tail -n 3 $(BENCH_DIR)/four_state.log; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/four_state.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/four_state.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
