@@ -59,4 +59,5 @@ set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $cor
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
     $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
-write_db $results/1_floorplan.odb
+write_db  $results/1_floorplan.odb
+write_def $results/1_floorplan.def

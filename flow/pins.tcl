@@ -127,4 +127,5 @@ dict for {field entry} $fields {
 }
 puts "pins: $placed placed"
 
-write_db $results/3_pins.odb
+write_db  $results/3_pins.odb
+write_def $results/3_pins.def

@@ -72,4 +72,5 @@ foreach name $kept {
     puts "scan: kept $name"
 }
 
-write_db $results/6_scan.odb
+write_db  $results/6_scan.odb
+write_def $results/6_scan.def

@@ -41,4 +41,5 @@ foreach inst [$block getInsts] {
 }
 puts "taps: $keepouts pin-edge keep-outs at $pin_density% density"
 
-write_db $results/4_taps.odb
+write_db  $results/4_taps.odb
+write_def $results/4_taps.def

@@ -544,6 +544,15 @@ def check_chains(level, settings, design, masters, faults):
         faults.append(f"chains: {len(missing)} scan flops in no chain, {sorted(missing)[0]} first")
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"chains: lengths {min(lengths)} to {max(lengths)}")
+    # At the top, the partitions' chains pass straight through
+    if level == "top":
+        for host in range(4):
+            for bit in range(SCAN_CHAINS):
+                for port, pin in ((f"scan_in[{8 * host + 8 + bit}]", f"scan_in[{bit}]"),
+                                  (f"scan_out[{8 * host + 8 + bit}]", f"scan_out[{bit}]")):
+                    net = design["pins"].get(port, {}).get("net")
+                    if (f"u_host{host}", pin) not in design["nets"].get(net, []):
+                        faults.append(f"chains: {port} is not wired to u_host{host}/{pin}")
     # Scan enable tree
     enable = design["pins"].get("scan_en", {}).get("net")
     fanout = len(loads.get(enable, []))

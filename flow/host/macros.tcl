@@ -83,4 +83,5 @@ foreach inst [concat $desc $tx $rx] {
 }
 check_macros
 
-write_db $results/2_macros.odb
+write_db  $results/2_macros.odb
+write_def $results/2_macros.def

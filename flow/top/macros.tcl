@@ -145,4 +145,5 @@ foreach inst [concat $partitions $buffers $ways] {
 }
 check_macros
 
-write_db $results/2_macros.odb
+write_db  $results/2_macros.odb
+write_def $results/2_macros.def
