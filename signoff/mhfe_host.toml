@@ -28,6 +28,13 @@ model = ["models/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# The top's memories, which the partition's bench builds with the top
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
