@@ -147,13 +147,14 @@ module mac_rx
   // EtherType at bytes 12 and 13
   assign is_control = port_data[103:96] == 8'h88 && port_data[111:104] == 8'h08;
 
-  // Wire length from the beat number and the last beat's bytes
-  // Below 64 bytes only a first beat, or a second one that is short, can end
-  // a frame. Past 2052 bytes the frame has a 66th beat, or a 65th with more
-  // than the FCS. A 65th beat that is not the last settles it early.
-  assign is_runt     = beat_number == 7'd1 || (beat_number == 7'd2 && !port_bytes[5]);
-  assign is_oversize = beat_number > 7'(MAX_BEATS)
-                    || (beat_number == 7'(MAX_BEATS) && port_bytes > 6'(FCS_BYTES));
+  // Wire length of a frame that ends in this beat
+  logic [11:0] wire_length;
+
+  assign wire_length = {beat_number - 7'd1, 5'd0} + 12'(port_bytes);
+  assign is_runt     = wire_length < 12'(MIN_RX_WIRE);
+  assign is_oversize = wire_length > 12'(MAX_FRAME + FCS_BYTES);
+
+  // A 65th beat that is not the last already makes the frame oversize
   assign too_long    = !port_last && beat_number >= 7'(MAX_BEATS);
 
   assign has_pcs_error = port_error || (continues && frame_pcs_error);
