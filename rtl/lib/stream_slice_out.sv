@@ -24,47 +24,52 @@ module stream_slice_out #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             take;
-  logic             main_load;
+  logic             fill_valid;
+  logic [WIDTH-1:0] fill_data;
+  logic [WIDTH-1:0] move_data;
+  logic [WIDTH-1:0] keep_data;
+  logic [WIDTH-1:0] spare_load;
 
   // Registered ready: room while the spare entry is empty
   assign in_ready = ~spare_valid;
   assign take     = in_valid & in_ready;
 
-  // The ready pin is the only input with logic before a flip-flop. It
-  // reaches no further than these enables and the main entry's select.
-  assign main_load = ~main_valid | out_ready;
+  // The beat that moves into the main entry next, the spare one first
+  assign fill_valid = spare_valid | take;
+  assign fill_data  = spare_valid ? spare_data : in_data;
 
-  // Valid flags
+  // Next values for a high and for a low ready pin, from flip-flops and the
+  // inside alone. The pin only picks between them and sets the flags, the
+  // one input with logic before a flip-flop.
+  assign move_data  = fill_valid ? fill_data : main_data;
+  assign keep_data  = main_valid ? main_data : move_data;
+  assign spare_load = (take && main_valid) ? in_data : spare_data;
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       main_valid  <= 1'b0;
       spare_valid <= 1'b0;
+    end else if (out_ready) begin
+      main_valid  <= fill_valid;
+      spare_valid <= 1'b0;
     end else begin
-      if (main_load) begin
-        main_valid <= spare_valid | take;
-      end
-      if (spare_valid) begin
-        spare_valid <= ~main_load;
-      end else begin
-        spare_valid <= take & ~main_load;
-      end
+      main_valid  <= main_valid | fill_valid;
+      spare_valid <= spare_valid | (take & main_valid);
     end
   end
 
-  // Main entry drives the pins
   always_ff @(posedge clock) begin
-    if (main_load && spare_valid) begin
-      main_data <= spare_data;
-    end else if (main_load && take) begin
-      main_data <= in_data;
+    if (out_ready) begin
+      main_data <= move_data;
+    end else begin
+      main_data <= keep_data;
     end
   end
 
-  // Spare entry takes a beat while the pins hold one
+  // The spare entry may take a beat it does not need, so it does without
+  // the pin and halves its load
   always_ff @(posedge clock) begin
-    if (take && !main_load) begin
-      spare_data <= in_data;
-    end
+    spare_data <= spare_load;
   end
 
   assign out_valid = main_valid;
