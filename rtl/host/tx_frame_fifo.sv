@@ -262,8 +262,11 @@ module tx_frame_fifo
 
   assign tx_frame_flush = core_flushing;
 
-  // Report stage
-  logic [6:0]  report_index;
+  // Report stage. The length row to read is kept as a one-hot row within a
+  // group of 16 and a one-hot group, so the read needs no decoder.
+  logic [15:0] row_select;
+  logic [7:0]  group_select;
+  logic [10:0] entry_read;
   logic [7:0]  report_words;
   logic        entry_present;
   logic        entry_valid;
@@ -271,29 +274,45 @@ module tx_frame_fifo
   logic [3:0]  pending_count;
   logic        report;
 
-  // A committed word past the reported ones means the length entry at
-  // report_index is written, so the entry register loads only then. The
+  // A committed word past the reported ones means the next length entry is
+  // written, so the entry register loads only then. The
   // register is stale for the cycle after a report, so reports are at
   // most every other cycle.
   assign entry_present = core_active & (commit_synced != report_words);
   assign report        = entry_valid & core_active & ~pending_count[3];
 
+  always_comb begin
+    entry_read = '0;
+    for (int group = 0; group < 8; group++) begin
+      logic [10:0] group_value;
+      group_value = '0;
+      for (int row = 0; row < 16; row++) begin
+        group_value = group_value | (length_rows[16*group + row] & {11{row_select[row]}});
+      end
+      entry_read = entry_read | (group_value & {11{group_select[group]}});
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (entry_present) begin
-      entry <= length_rows[report_index];
+      entry <= entry_read;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || core_flushing) begin
-      report_index <= '0;
+      row_select   <= 16'd1;
+      group_select <= 8'd1;
       report_words <= '0;
       entry_valid  <= 1'b0;
     end else begin
       entry_valid <= entry_present & ~report;
       if (report) begin
-        report_index <= report_index + 7'd1;
+        row_select   <= {row_select[14:0], row_select[15]};
         report_words <= report_words + {2'b00, entry[10:5]} + 8'd1;
+      end
+      if (report && row_select[15]) begin
+        group_select <= {group_select[6:0], group_select[7]};
       end
     end
   end
