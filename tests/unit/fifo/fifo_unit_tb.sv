@@ -670,7 +670,7 @@ module fifo_unit_tb;
       if (rxb_credit > 64) fail($sformatf("receive credit %0d", rxb_credit));
 
       // Frames against credits
-      if (rx_on && !rxb_flushing && rxb_credit > 0 && $urandom_range(0, 99) < 85) begin
+      if (rx_on && !rxb_flushing && rxb_credit > 0 && (test == "rx_rate" || $urandom_range(0, 99) < 85)) begin
         int words;
         if (!rxb_sending) begin
           rxb_frame   = '{rxb_next_id, pick_length(60, 2048), rx_flush_count};
