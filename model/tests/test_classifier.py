@@ -72,3 +72,13 @@ def test_entry_registers():
     low, high = classifier.register_words(word)
     assert low == 0x0C0D0E0F
     assert high == 0xA1230A0B
+
+
+def test_interface_worked_keys():
+    # Worked values of the interface specification, section 5.2
+    for mac, vlan, value, first, second in ((0x020000000001, 0, 0x000020000000001, 0x03, 0x55),
+                                            (0x001122334455, 5, 0x005001122334455, 0x14, 0xE7),
+                                            (0x0180C2000001, 0xFFF, 0xFFF0180C2000001, 0xB2, 0x9A)):
+        assert classifier.key(mac, vlan) == value
+        assert classifier.hash0(value) == first
+        assert classifier.hash1(value) == second

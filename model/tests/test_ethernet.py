@@ -95,3 +95,11 @@ def test_pause_frame_shared_priority():
 
 def test_station_mac():
     assert ethernet.station_mac(0x22334455, 0x0211) == 0x021122334455
+
+
+def test_pause_frame_interface_example():
+    # Worked example of the interface specification, section 4.8
+    beat0 = bytes.fromhex("0180c200000102000000000188080101000f0000ffff0000ffff000000000000")
+    beat1 = bytes.fromhex("00000000000000000000000000000000000000000000000000000000735167d3")
+    wire = ethernet.pause_frame(0x020000000001, [0, 1, 2, 3], [False, True, False, True], 0xFFFF)
+    assert wire == beat0 + beat1
