@@ -1489,6 +1489,7 @@ module mhfe_tb;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     crc_init();
+    check_vectors();
     host_settings_default();
     bench::top_settings_default();
     scan_in = '0;

@@ -605,6 +605,89 @@ package mhfe_tb_pkg;
     return xoff;
   endfunction
 
+  // Whole pause frame with its FCS, byte 0 in bits 7:0
+  function automatic bit [511:0] pause_frame_classes(bit [47:0] mac, bit [7:0] enable,
+                                                     bit [7:0] xoff, bit [15:0] quanta);
+    bit [511:0] frame;
+    bit [31:0]  crc;
+    frame = '0;
+    frame[47:0] = 48'h01_00_00_C2_80_01;
+    for (int index = 0; index < 6; index++)
+      frame[8*(6 + index) +: 8] = mac[8*(5 - index) +: 8];
+    frame[8*12 +: 16] = 16'h0888;
+    frame[8*14 +: 16] = 16'h0101;
+    frame[8*17 +: 8] = enable;
+    for (int class_index = 0; class_index < 8; class_index++)
+      if (xoff[class_index]) begin
+        frame[8*(18 + 2*class_index) +: 8] = quanta[15:8];
+        frame[8*(19 + 2*class_index) +: 8] = quanta[7:0];
+      end
+    crc = 32'hFFFF_FFFF;
+    for (int index = 0; index < 60; index++)
+      crc = crc_byte(crc, frame[8*index +: 8]);
+    frame[8*60 +: 32] = ~crc;
+    return frame;
+  endfunction
+
+  function automatic bit [511:0] pause_frame_hosts(bit [47:0] mac, bit [11:0] priorities,
+                                                   bit [3:0] host_xoff, bit [15:0] quanta);
+    bit [7:0] enable;
+    bit [7:0] xoff;
+    enable = 8'h00;
+    xoff = 8'h00;
+    for (int host = 0; host < HOSTS; host++) begin
+      enable[priorities[3*host +: 3]] = 1'b1;
+      if (host_xoff[host])
+        xoff[priorities[3*host +: 3]] = 1'b1;
+    end
+    return pause_frame_classes(mac, enable, xoff, quanta);
+  endfunction
+
+  // ==========================================================================
+  // Bench functions against the reference model's vectors
+  // ==========================================================================
+
+  localparam bit [63:0] VECTOR_MAGIC = 64'h4D48_4645_5442_0001;
+
+  bit [255:0] vectors [46];
+
+  function automatic void check_vectors();
+    bit [59:0]  key;
+    bit [31:0]  crc;
+    int         length;
+    bit [255:0] config_word;
+    bit [511:0] frame;
+    for (int index = 0; index < 46; index++)
+      vectors[index] = '0;
+    $readmemh("tests/cases/bench_vectors.hex", vectors);
+    if (vectors[0][63:0] != VECTOR_MAGIC || vectors[45][63:0] != VECTOR_MAGIC) begin
+      fail("tests/cases/bench_vectors.hex is missing or incomplete");
+      return;
+    end
+    for (int index = 1; index <= 16; index++) begin
+      key = vectors[index][59:0];
+      if (hash0(key) != vectors[index][71:64] || hash1(key) != vectors[index][79:72])
+        fail($sformatf("bench hashes of key %015h give %02h %02h, the model %02h %02h", key,
+                       hash0(key), hash1(key), vectors[index][71:64], vectors[index][79:72]));
+    end
+    for (int index = 17; index <= 32; index++) begin
+      length = int'(vectors[index][15:0]);
+      crc = 32'hFFFF_FFFF;
+      for (int position = 0; position < length; position++)
+        crc = crc_byte(crc, 8'((37 * position + length) % 256));
+      if (~crc != vectors[index][47:16])
+        fail($sformatf("bench CRC of %0d bytes gives %08h, the model %08h", length, ~crc,
+                       vectors[index][47:16]));
+    end
+    for (int index = 0; index < 4; index++) begin
+      config_word = vectors[33 + index];
+      frame = pause_frame_hosts(config_word[47:0], config_word[59:48], config_word[63:60],
+                                config_word[79:64]);
+      if (frame != {vectors[38 + 2*index], vectors[37 + 2*index]})
+        fail($sformatf("bench pause frame %0d differs from the model's", index));
+    end
+  endfunction
+
   // ==========================================================================
   // Throughput window
   // ==========================================================================

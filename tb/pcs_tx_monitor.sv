@@ -73,6 +73,16 @@ module pcs_tx_monitor
     for (int index = 34; index < 60; index++)
       if (frame[index] != 8'h00)
         fail($sformatf("pause frame byte %0d is %02h, expected 0", index, frame[index]));
+    begin
+      bit [511:0] expected;
+      expected = pause_frame_classes(station_mac, priority_enable(), xoff, pause_quanta);
+      for (int index = 0; index < 64; index++)
+        if (frame[index] != expected[8*index +: 8]) begin
+          fail($sformatf("pause frame byte %0d is %02h, expected %02h", index, frame[index],
+                         expected[8*index +: 8]));
+          break;
+        end
+    end
     pause_cycle.push_back(first_cycle);
     pause_xoff.push_back(xoff);
     pause_enable.push_back(enable);
