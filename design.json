@@ -111,7 +111,9 @@
       "tb/mhfe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/bench_vectors.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -71,7 +71,9 @@
       "tb/mhfe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/bench_vectors.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_host0",
     "plusargs": [
