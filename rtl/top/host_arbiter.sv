@@ -49,8 +49,10 @@ module host_arbiter
   // Line credit in ninths of a byte, two's complement
   localparam logic [9:0]  CREDIT_GAIN  = 10'd200;
   localparam logic [9:0]  CREDIT_CAP   = 10'd288;
+  // Steps of a 32-byte beat and of the 52-byte last beat of a 60-byte
+  // frame, pause frames included
   localparam logic [9:0]  BEAT_STEP    = CREDIT_GAIN - 10'd288;
-  localparam logic [9:0]  PAUSE_STEP   = CREDIT_GAIN - 10'd468;
+  localparam logic [9:0]  PADDED_STEP  = CREDIT_GAIN - 10'd468;
 
   // ==========================================================================
   // Input registers
@@ -387,7 +389,7 @@ module host_arbiter
   assign head_wire_after = head_short                ? 7'd1
                          : (head_len[4:0] >= 5'd29) ? head_len[11:5] + 7'd1
                          :                            head_len[11:5];
-  assign head_last_step  = head_short ? PAUSE_STEP : LAST_STEPS[head_len[4:0]];
+  assign head_last_step  = head_short ? PADDED_STEP : LAST_STEPS[head_len[4:0]];
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -418,7 +420,7 @@ module host_arbiter
     if (!core_reset_n) begin
       spend_step <= BEAT_STEP;
     end else if (take_pause) begin
-      spend_step <= PAUSE_STEP;
+      spend_step <= PADDED_STEP;
     end else if (start_frame) begin
       spend_step <= (head_wire_after == 7'd1) ? head_last_step : BEAT_STEP;
     end else if (send_data || send_generated) begin
