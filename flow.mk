@@ -4,6 +4,7 @@
 
 include tools/pnr.mk
 
+FLOW_HOME   ?= /opt/orfs/flow
 PNR_DIR     := $(BUILD)/pnr
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
 IMAGE_RUN   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
