@@ -46,6 +46,30 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
     lappend lines [format "%-11s WNS %s ps  TNS %.1f ps  failing %d" $clock $wns $tns [llength $paths]]
 }
+# Failing endpoints by the units at their two ends
+lappend lines "" [format "%-9s %-44s %6s %9s" clock "from unit -> to unit" paths worst]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set units {}
+    foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set ends {}
+        foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+            set name [string map {\\ {}} [get_full_name $end]]
+            if {[regexp {[./]} $name]} {
+                regsub {^([^./]+(\[[0-9]+\])?)[./].*$} $name {\1} unit
+            } else {
+                regsub {\[[0-9]+\]$} $name {} unit
+            }
+            lappend ends $unit
+        }
+        dict lappend units [join $ends " -> "] [get_property $path slack]
+    }
+    dict for {pair slacks} $units {
+        lappend lines [format "%-9s %-44s %6d %9.1f" $clock $pair [llength $slacks] \
+            [tcl::mathfunc::min {*}$slacks]]
+    }
+}
+
 set handle [open $results/placed_summary_$corner.txt w]
 puts $handle [join $lines "\n"]
 close $handle
