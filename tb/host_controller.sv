@@ -95,7 +95,7 @@ module host_controller
 
   function automatic void take_frame_read(ref read_t read);
     for (int queue = 0; queue < QUEUES; queue++)
-      foreach (tx_posted[host][queue][entry])
+      for (int entry = 0; entry < tx_posted[host][queue].size(); entry++)
         if (!tx_posted[host][queue][entry].requested
             && tx_posted[host][queue][entry].epoch == host_epoch[host]) begin
           if (tx_posted[host][queue][entry].address == read.address) begin

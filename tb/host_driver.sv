@@ -29,7 +29,7 @@ module host_driver
   // ==========================================================================
 
   function automatic void mark_aborted(int queue, int index);
-    foreach (tx_posted[host][queue][entry])
+    for (int entry = 0; entry < tx_posted[host][queue].size(); entry++)
       if (tx_posted[host][queue][entry].index == index
           && tx_posted[host][queue][entry].epoch == host_epoch[host]) begin
         tx_posted[host][queue][entry].aborted = 1'b1;

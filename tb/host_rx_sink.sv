@@ -47,7 +47,7 @@ module host_rx_sink
   function automatic void first_beat();
     int found;
     found = -1;
-    foreach (rx_expected[host][entry])
+    for (int entry = 0; entry < rx_expected[host].size(); entry++)
       if (found < 0 && beat_matches(rx_expected[host][entry], 0))
         found = entry;
     if (found < 0) begin

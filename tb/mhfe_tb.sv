@@ -4,10 +4,10 @@
 
 module mhfe_tb;
 
-  import mhfe_tb_pkg::*;
-
   timeunit      1ns;
   timeprecision 1ps;
+
+  import mhfe_tb_pkg::*;
 
   // ==========================================================================
   // Clocks, resets and ports

@@ -421,7 +421,7 @@ package mhfe_tb_pkg;
   function automatic int tx_outstanding(int host, int queue);
     int count;
     count = 0;
-    foreach (tx_posted[host][queue][entry])
+    for (int entry = 0; entry < tx_posted[host][queue].size(); entry++)
       if (!tx_posted[host][queue][entry].optional && !tx_posted[host][queue][entry].sent)
         count++;
     return count;
@@ -430,7 +430,7 @@ package mhfe_tb_pkg;
   // Everything a host has in flight may be lost from here on
   function automatic void tx_tolerate_host(int host);
     for (int queue = 0; queue < QUEUES; queue++)
-      foreach (tx_posted[host][queue][entry])
+      for (int entry = 0; entry < tx_posted[host][queue].size(); entry++)
         if (!tx_posted[host][queue][entry].sent)
           tx_posted[host][queue][entry].optional = 1'b1;
   endfunction
@@ -563,14 +563,14 @@ package mhfe_tb_pkg;
 
   function automatic void rx_mark_optional(int serial);
     for (int host = 0; host < HOSTS; host++)
-      foreach (rx_expected[host][entry])
+      for (int entry = 0; entry < rx_expected[host].size(); entry++)
         if (rx_expected[host][entry].serial == serial)
           rx_expected[host][entry].optional = 1'b1;
   endfunction
 
   // Frames planned or on their way to a host may be lost from here on
   function automatic void rx_tolerate_host(int host);
-    foreach (rx_expected[host][entry])
+    for (int entry = 0; entry < rx_expected[host].size(); entry++)
       rx_expected[host][entry].optional = 1'b1;
   endfunction
 
@@ -966,7 +966,7 @@ package mhfe_tb_pkg;
       int count;
       count = rx_plan.size() + (rx_generator_busy ? 1 : 0);
       for (int host = 0; host < HOSTS; host++)
-        foreach (rx_expected[host][entry])
+        for (int entry = 0; entry < rx_expected[host].size(); entry++)
           if (!rx_expected[host][entry].optional && !rx_drops_allowed[host])
             count++;
       return count;
@@ -1011,7 +1011,7 @@ package mhfe_tb_pkg;
       end
       if (waited >= limit)
         fail($sformatf("host %0d receive stream still busy after %0d cycles", host, limit));
-      foreach (rx_expected[host][entry])
+      for (int entry = 0; entry < rx_expected[host].size(); entry++)
         if (!rx_expected[host][entry].optional)
           rx_dropped[host]++;
       rx_expected[host].delete();
@@ -1034,7 +1034,7 @@ package mhfe_tb_pkg;
       for (int host = 0; host < HOSTS; host++) begin
         int position;
         position = 0;
-        foreach (tx_sent_order[host][sent]) begin
+        for (int sent = 0; sent < tx_sent_order[host].size(); sent++) begin
           while (position < tx_done_order[host].size()
                  && tx_done_order[host][position] != tx_sent_order[host][sent])
             position++;
@@ -1052,7 +1052,7 @@ package mhfe_tb_pkg;
       check_host_order();
       for (int host = 0; host < HOSTS; host++) begin
         for (int queue = 0; queue < QUEUES; queue++) begin
-          foreach (tx_posted[host][queue][entry])
+          for (int entry = 0; entry < tx_posted[host][queue].size(); entry++)
             if (!tx_posted[host][queue][entry].optional && !tx_posted[host][queue][entry].sent)
               fail($sformatf("host %0d queue %0d index %0d length %0d never left", host, queue,
                              tx_posted[host][queue][entry].index,
@@ -1061,7 +1061,7 @@ package mhfe_tb_pkg;
             fail($sformatf("host %0d queue %0d has %0d done reports missing", host, queue,
                            done_pending[host][queue].size()));
         end
-        foreach (rx_expected[host][entry])
+        for (int entry = 0; entry < rx_expected[host].size(); entry++)
           if (!rx_expected[host][entry].optional && !rx_drops_allowed[host])
             fail($sformatf("host %0d never received frame %0d", host,
                            rx_expected[host][entry].serial));

@@ -115,7 +115,7 @@ module pcs_tx_monitor
     found_entry = -1;
     for (int host = 0; host < HOSTS && found_host < 0; host++)
       for (int queue = 0; queue < QUEUES && found_host < 0; queue++)
-        foreach (tx_posted[host][queue][entry])
+        for (int entry = 0; entry < tx_posted[host][queue].size(); entry++)
           if (found_host < 0 && !tx_posted[host][queue][entry].sent
               && head_matches(tx_posted[host][queue][entry], wire_length)) begin
             found_host = host;
