@@ -315,6 +315,27 @@ def check_macros(level, settings, design, masters, faults, legal):
         if beside["back"] > beside["pin"]:
             faults.append(f"macros: {name} has its pins {side}, but {beside['back']} of its "
                           f"{beside['pin'] + beside['back']} cells beside it lie behind it")
+        # A two-clock macro has its write-side logic on one side of its row
+        # and its read-side logic on the other
+        if "wclk" in master["pins"] and "rclk" in master["pins"]:
+            sides = {"write": [], "read": []}
+            for net in design["nets"].values():
+                for instance, pin in net:
+                    if instance != name:
+                        continue
+                    port = "write" if pin.startswith(("wdata", "waddr", "wen")) else \
+                           "read" if pin.startswith(("rdata", "raddr", "ren")) else None
+                    if port:
+                        sides[port] += [design["components"][other]["y"] for other, _ in net
+                                        if other != name and other in design["components"]
+                                        and masters[design["components"][other]["master"]]["class"] != "BLOCK"]
+            if sides["write"] and sides["read"]:
+                middle_y = (box[1] + box[3]) / 2
+                write_y = sum(sides["write"]) / len(sides["write"])
+                read_y = sum(sides["read"]) / len(sides["read"])
+                if (write_y - middle_y) * (read_y - middle_y) >= 0:
+                    faults.append(f"macros: {name} has its write logic at y {write_y:.1f} and its "
+                                  f"read logic at y {read_y:.1f}, on one side of its row")
         if keepout_masters and component["master"] not in keepout_masters:
             continue
         edge = box[0] if side == "west" else box[2]
@@ -623,10 +644,16 @@ def main():
         return 1
     for name, summary in lines:
         print(f"{name:12s} {summary}")
-    for fault in faults[:40]:
-        print(f"fault: {fault}")
-    if len(faults) > 40:
-        print(f"fault: {len(faults) - 40} more")
+    # Each kind of fault shows its first ten
+    shown = {}
+    for fault in faults:
+        kind = fault.split(":")[0]
+        shown[kind] = shown.get(kind, 0) + 1
+        if shown[kind] <= 10:
+            print(f"fault: {fault}")
+    for kind, count in shown.items():
+        if count > 10:
+            print(f"fault: {kind}: {count - 10} more")
     print(f"FLOORPLAN {'FAIL' if faults else 'PASS'}: {design_name}, {len(faults)} faults")
     return 1 if faults else 0
 
