@@ -396,6 +396,25 @@ module mhfe_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
+  // A reset pin never moves within 2 ps of a clock edge, where the order of
+  // the pin and the edge would be the simulator's choice
+  function automatic bit near_edge(input real phase, input real half);
+    real steps;
+    real nearest;
+    steps = ($realtime - phase) / half;
+    nearest = phase + $floor(steps + 0.5) * half;
+    return $realtime - nearest < 0.0025 && nearest - $realtime < 0.0025;
+  endfunction
+
+  task automatic off_edge();
+    while (near_edge(0.0, core_period / 2.0) || near_edge(0.13, mgmt_period / 2.0)
+           || near_edge(host_phase[0], host_period[0] / 2.0)
+           || near_edge(host_phase[1], host_period[1] / 2.0)
+           || near_edge(host_phase[2], host_period[2] / 2.0)
+           || near_edge(host_phase[3], host_period[3] / 2.0))
+      #(0.003);
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -406,14 +425,18 @@ module mhfe_tb;
   // at once whatever state the flip-flops start in
   task automatic start_up();
     #(0.05);
+    off_edge();
     rst_core_n = 1'b0;
     rst_host_n = 4'h0;
     rst_mgmt_n = 1'b0;
     #(40.0);
+    off_edge();
     rst_mgmt_n = 1'b1;
     #(0.7);
+    off_edge();
     rst_core_n = 1'b1;
     #(1.3);
+    off_edge();
     rst_host_n = 4'hF;
     bench::cycles(40);
   endtask
@@ -421,11 +444,13 @@ module mhfe_tb;
   // The host's own state is gone: queues, rings and frames in flight
   task automatic host_reset(input int host, input real length);
     host_resets[host]++;
+    off_edge();
     rst_host_n[host] = 1'b0;
     host_restart(host);
     rx_tolerate_host(host);
     tolerate_until[host] = 64'h7FFF_FFFF_FFFF_FFFF;
     #(length);
+    off_edge();
     rst_host_n[host] = 1'b1;
   endtask
 
@@ -436,6 +461,7 @@ module mhfe_tb;
 
   // Counters of the core domain restart from zero
   task automatic core_reset(input real length);
+    off_edge();
     rst_core_n = 1'b0;
     tx_sent_frames = 0;
     tx_bad_frames = 0;
@@ -449,6 +475,7 @@ module mhfe_tb;
       tolerate_until[host] = 64'h7FFF_FFFF_FFFF_FFFF;
     end
     #(length);
+    off_edge();
     rst_core_n = 1'b1;
     core_reset_end = core_cycle;
   endtask
@@ -903,6 +930,7 @@ module mhfe_tb;
     registers::expect_error(1'b1, queue_reg(2, QUEUES, P_Q_CTRL), "queue past TX_QUEUES");
 
     // A host in reset with its clock stopped answers with an error at once
+    off_edge();
     rst_host_n[2] = 1'b0;
     bench::cycles(20);
     host_clock_running[2] = 1'b0;
@@ -924,6 +952,7 @@ module mhfe_tb;
     host_clock_running[3] = 1'b1;
     host_clock_running[2] = 1'b1;
     bench::cycles(40);
+    off_edge();
     rst_host_n[2] = 1'b1;
     bench::wait_host_registers(2);
     bench::wait_host_registers(3);
@@ -1370,9 +1399,11 @@ module mhfe_tb;
         while (!u_regs.in_flight)
           @(posedge mgmt_clk);
         #(1.0);
+        off_edge();
         rst_mgmt_n = 1'b0;
         #(RESET_NS);
         registers::offer(1'b0, R_PAUSE_QUANTA, 32'h0);
+        off_edge();
         rst_mgmt_n = 1'b1;
         mgmt_release = u_regs.mgmt_cycle;
       end
@@ -1417,8 +1448,10 @@ module mhfe_tb;
       host_reset(2, RESET_NS);
       host_reset(3, RESET_NS);
       begin
+        off_edge();
         rst_mgmt_n = 1'b0;
         #(RESET_NS);
+        off_edge();
         rst_mgmt_n = 1'b1;
       end
     join
