@@ -513,6 +513,7 @@ def check_chains(level, settings, design, masters, faults):
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
     chained = set()
     lengths = []
+    ends = []
     chains = int(settings["scan_chains"])
     if chains != SCAN_CHAINS:
         faults.append(f"chains: settings give {chains} chains, not {SCAN_CHAINS}")
@@ -560,6 +561,31 @@ def check_chains(level, settings, design, masters, faults):
                 previous = (instance, previous[1] if previous else None, "latch")
                 net = net_of.get((instance, "Q"))
         lengths.append(len(members))
+        if members:
+            ends.append(members[-1])
+    # No chain ends on a flop that takes its D straight from a flop of
+    # another domain, as a synchronizer's first stage does
+    def launching_flop(instance):
+        net = net_of.get((instance, "D"))
+        for _ in range(16):
+            source = drivers.get(net, [])
+            if not source or source[0][0] == "PIN":
+                return None
+            driver, _ = source[0]
+            master_name = components[driver]["master"]
+            if re.match(r"(BUF|HB|INV)", master_name):
+                net = net_of.get((driver, "A"))
+            elif re.match(r"(SDF|DFF|DHL|DLL)", master_name):
+                return driver
+            else:
+                return None
+        return None
+
+    for chain, instance in enumerate(ends):
+        source = launching_flop(instance)
+        if source and clock_source(source) != clock_source(instance):
+            faults.append(f"chains: chain {chain} ends on {instance}, which takes its D from "
+                          f"{source} of another domain")
     missing = scan_flops - chained
     if missing:
         faults.append(f"chains: {len(missing)} scan flops in no chain, {sorted(missing)[0]} first")
