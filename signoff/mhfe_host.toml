@@ -111,6 +111,14 @@ against   = "mean"
 # Crossings
 # ----------------------------------------------------------------------------
 
+# First, so that no register's own entry takes the path from a chain's end
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "a chain's last register drives its scan output, which carries nothing in the functional mode"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_host_n"]

@@ -74,6 +74,14 @@ output_ns = [0.0, 2.0]
 # Crossings
 # ----------------------------------------------------------------------------
 
+# First, so that no register's own entry takes the path from a chain's end
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["u_host*.scan_in", "scan_out*"]
+modes  = ["func"]
+reason = "the scan chains carry nothing in the functional mode; the shift mode times them against the test clock"
+
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_host*_n"]
@@ -87,11 +95,6 @@ from   = ["rst_core_n", "rst_mgmt_n"]
 modes  = ["func"]
 reason = "raw reset pins, each into its domain's two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["scan_in", "u_host*.scan_out"]
-modes  = ["func"]
-reason = "the scan chains carry nothing in the functional mode; the shift mode times them against the test clock"
 
 [[crossing]]
 scheme = "synchroniser"
