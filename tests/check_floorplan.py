@@ -586,6 +586,14 @@ def check_chains(level, settings, design, masters, faults):
         if source and clock_source(source) != clock_source(instance):
             faults.append(f"chains: chain {chain} ends on {instance}, which takes its D from "
                           f"{source} of another domain")
+    # The excluded first stages exist and stay plain flip-flops
+    kept = [name for name in components
+            if any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in excluded)]
+    if not kept:
+        faults.append(f"chains: the exclusions {' '.join(excluded)} match no flop")
+    for name in kept:
+        if name in scan_flops:
+            faults.append(f"chains: excluded flop {name} was made a scan flop")
     missing = scan_flops - chained
     if missing:
         faults.append(f"chains: {len(missing)} scan flops in no chain, {sorted(missing)[0]} first")
@@ -618,7 +626,8 @@ def check_chains(level, settings, design, masters, faults):
                 pending.append(net_of.get((instance, "Y")))
     if scan_flops - reached:
         faults.append(f"chains: {len(scan_flops - reached)} scan enables not reached through buffers")
-    return f"{chains} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops"
+    return (f"{chains} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops, "
+            f"{len(kept)} first stages kept out")
 
 
 def main():
