@@ -66,8 +66,16 @@ module fifo_unit_tb;
     end
   end
 
-  logic rst_core_n = 1'b0;
-  logic rst_host_n = 1'b0;
+  // The pins fall just after time 0, so the synchronizers clear from any
+  // start state
+  logic rst_core_n = 1'b1;
+  logic rst_host_n = 1'b1;
+
+  initial begin
+    #1;
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+  end
   logic core_reset_n;
   logic host_reset_n;
 
@@ -278,6 +286,8 @@ module fifo_unit_tb;
   int     resets_core;
   int     resets_host;
   longint reset_end;
+  int     tx_frames_after_reset;
+  int     rx_frames_after_reset;
 
   task automatic pulse_core_reset(int length_ns);
     rst_core_n = 1'b0;
@@ -470,7 +480,6 @@ module fifo_unit_tb;
   int     arb_beat_received;
   int     tx_frames_checked;
   int     tx_frames_cut;
-  int     tx_frames_after_reset;
   int     arb_stall;
 
   initial begin
@@ -719,7 +728,6 @@ module fifo_unit_tb;
   int     host_len;
   logic [255:0] host_beats[64];
   int     rx_frames_checked;
-  int     rx_frames_after_reset;
   int     rx_beats_received;
   int     rx_host_frame_count;
   longint rx_window_start;
@@ -858,6 +866,39 @@ module fifo_unit_tb;
       end
       port_out_ready <= (test == "port_rate") || $urandom_range(0, 99) < ready_percent;
     end
+  end
+
+  // ==========================================================================
+  // Known control outputs
+  // ==========================================================================
+
+  // From the edge after a reset has first acted, no control output of
+  // either domain is unknown, whatever state the flip-flops started in
+  bit core_reset_acted;
+  bit host_reset_acted;
+
+  always @(posedge core_clk) begin
+    if (core_reset_acted) begin
+      if ($isunknown({tx_frame_valid, tx_frame_flush, tx_frame_data_valid, tx_frame_data_error,
+                      rx_credit_count, rx_credit_flush})) begin
+        fail("unknown core-side control output");
+      end
+      if (tx_frame_valid && $isunknown(tx_frame_len)) fail("unknown tx_frame_len");
+      if (tx_frame_data_valid && $isunknown(tx_frame_data)) fail("unknown tx_frame_data");
+    end
+    if (!core_reset_n) core_reset_acted = 1'b1;
+  end
+
+  always @(posedge host_clk) begin
+    if (host_reset_acted) begin
+      if ($isunknown({tx_write_done, tx_write_flush, tx_free_words, host_rx_valid, rx_host_frame,
+                      port_in_ready, port_out_valid})) begin
+        fail("unknown host-side control output");
+      end
+      if (tx_write_done && $isunknown(tx_write_committed)) fail("unknown tx_write_committed");
+      if (host_rx_valid && $isunknown({host_rx_first, host_rx_last, host_rx_bytes})) fail("unknown host_rx_ fields");
+    end
+    if (!host_reset_n) host_reset_acted = 1'b1;
   end
 
   // ==========================================================================
