@@ -125,7 +125,7 @@ module pcs_tx_monitor
 
     if (found_host < 0) begin
       if (good)
-        fail($sformatf("frame of %0d wire_length bytes at cycle %0d matches no posted descriptor",
+        fail($sformatf("frame of %0d wire bytes at cycle %0d matches no posted descriptor",
                        wire_length, first_cycle));
       return;
     end
@@ -187,11 +187,11 @@ module pcs_tx_monitor
     good = fcs == ~crc;
     inverted = fcs == crc;
     if (wire_length < 64 || wire_length > 2052)
-      fail($sformatf("frame of %0d wire_length bytes at cycle %0d", wire_length, first_cycle));
+      fail($sformatf("frame of %0d wire bytes at cycle %0d", wire_length, first_cycle));
     if (!good && !inverted)
-      fail($sformatf("frame of %0d wire_length bytes at cycle %0d has a corrupt FCS", wire_length, first_cycle));
+      fail($sformatf("frame of %0d wire bytes at cycle %0d has a corrupt FCS", wire_length, first_cycle));
     if (inverted && !any_tolerating())
-      fail($sformatf("frame of %0d wire_length bytes at cycle %0d has an inverted FCS outside a reset",
+      fail($sformatf("frame of %0d wire bytes at cycle %0d has an inverted FCS outside a reset",
                      wire_length, first_cycle));
 
     if (good && is_pause(wire_length))
