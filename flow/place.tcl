@@ -15,6 +15,11 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair on the placed wires
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement -verbose
 
 write_db  $results/9_placed.odb

@@ -30,7 +30,7 @@ add_pdn_connect -grid cells -layers {M5 M6}
 set grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name memories -macro -cells [list $desc_master $tx_master $rx_master] \
     -voltage_domains CORE -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.600
+add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 1.350 -offset 0.600
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
