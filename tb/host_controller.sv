@@ -46,6 +46,7 @@ module host_controller
   int     discarded;
   int     bad_tags_sent;
   bit     stray_on_bus;
+  int     stray_left;
 
   // ==========================================================================
   // Request check against the rings and the posted frames
@@ -161,6 +162,7 @@ module host_controller
       pending.delete();
       sending = 1'b0;
       stray_on_bus = 1'b0;
+      stray_left = 0;
       cpl_valid <= 1'b0;
       req_ready <= 1'b0;
     end
@@ -189,7 +191,7 @@ module host_controller
       // Completions in request order
       if (cpl_valid && cpl_ready) begin
         if (stray_on_bus)
-          stray_on_bus = 1'b0;
+          stray_on_bus = stray_left > 0;
         else begin
           sent_bytes += int'(cpl_bytes);
           if (sent_bytes >= current.length)
@@ -204,17 +206,22 @@ module host_controller
           sent_bytes = 0;
         end
         if (sending && $urandom_range(0, 99) >= cpl_gap_percent[host]) begin
-          if (cpl_inject_bad_tag[host] && sent_bytes == 0) begin
-            // One stray completion ahead of the real one, its tag not the oldest
-            cpl_inject_bad_tag[host] = 1'b0;
+          if ((cpl_inject_bad_tag[host] || stray_left > 0) && sent_bytes == 0) begin
+            // A stray completion of two beats ahead of the real one, its tag
+            // not the oldest
+            if (cpl_inject_bad_tag[host]) begin
+              cpl_inject_bad_tag[host] = 1'b0;
+              stray_left = 2;
+              bad_tags_sent++;
+            end
+            stray_left--;
             stray_on_bus = 1'b1;
-            bad_tags_sent++;
             cpl_valid <= 1'b1;
-            cpl_first <= 1'b1;
-            cpl_last <= 1'b1;
-            cpl_bytes <= 6'd16;
+            cpl_first <= stray_left == 1;
+            cpl_last <= stray_left == 0;
+            cpl_bytes <= stray_left == 1 ? 6'd32 : 6'd16;
             cpl_tag <= current.tag + 5'd17;
-            cpl_data <= {128'h0, {8{16'hDEAD}}};
+            cpl_data <= stray_left == 1 ? {16{16'hDEAD}} : {128'h0, {8{16'hBEEF}}};
           end
           else
             load_beat();

@@ -675,7 +675,8 @@ module mhfe_tb;
       host_epoch[host] = 0;
     bench::configure_host(0, QUEUES, 4);
     bench::configure_host(1, 1, 4);
-    bench::configure_host(2, 2, 5);
+    bench::queue_setup(2, 0, 5, 4096);
+    bench::queue_setup(2, 1, 5, 1024);
     bench::configure_host(3, 1, 4);
 
     // Host 0: queue 1 mixes bad lengths into good frames, the others run on
@@ -714,9 +715,12 @@ module mhfe_tb;
       doorbell_queue[2].push_back({4'd15, 16'd1});
       doorbell_errors_expected[2]++;
     end
-    fork
-      bench::tx_stream(2, 0, 10, 60, 60, 8);
-    join_none
+    // Weights of 4096 and 1024 bytes with 256-byte frames, both queues full
+    for (int frame = 0; frame < 16; frame++)
+      for (int queue = 0; queue < 2; queue++)
+        post_frame(2, queue, next_frame_address(2, 256), 256);
+    ring_doorbell(2, 0);
+    ring_doorbell(2, 1);
 
     // Host 3: one stray completion, its tag not the oldest
     cpl_inject_bad_tag[3] = 1'b1;
@@ -726,6 +730,18 @@ module mhfe_tb;
 
     bench::cycles(200);
     bench::wait_idle(20000, "descriptors drain");
+    begin
+      int first_queue;
+      first_queue = 0;
+      for (int report = 0; report < 15 && report < tx_done_order[2].size(); report++)
+        if (tx_done_order[2][report][19:16] == 4'd0)
+          first_queue++;
+      $display("descriptors host 2: %0d of the first 15 frames from the queue of weight 4096",
+               first_queue);
+      if (first_queue < 9)
+        fail($sformatf("host 2 sent %0d of its first 15 frames from the queue of weight 4096, 1024 on the other",
+                       first_queue));
+    end
     if (done_length_errors[0] != bad_frames[1])
       fail($sformatf("host 0 reported %0d length errors, %0d were posted", done_length_errors[0],
                      bad_frames[1]));
@@ -760,7 +776,7 @@ module mhfe_tb;
     void'(plan_rx(RX_FCS, $urandom_range(64, 1518), host_station(1), 12'h0, 1'b0));
     void'(plan_rx(RX_GOOD, 2052, host_station(1), 12'h0, 1'b0));
     void'(plan_rx(RX_RUNT, $urandom_range(20, 63), host_station(2), 12'h0, 1'b0));
-    void'(plan_rx(RX_OVERSIZE, $urandom_range(2053, 2100), host_station(3), 12'h0, 1'b0));
+    void'(plan_rx(RX_OVERSIZE, $urandom_range(2053, 2300), host_station(3), 12'h0, 1'b0));
     void'(plan_rx(RX_PCS, $urandom_range(64, 700), host_station(0), 12'h0, 1'b0));
     void'(plan_rx(RX_CONTROL, 64, host_station(1), 12'h0, 1'b0));
     void'(plan_rx(RX_GOOD, 100, OTHER_STATION, 12'h0, 1'b0));
@@ -799,6 +815,10 @@ module mhfe_tb;
                     host_station(2), 12'h0, 1'b0));
       if (frame % 60 == 7)
         void'(plan_rx(RX_GOOD, 64, host_station(0), 12'h0, 1'b0));
+
+      // A broadcast that finds host 2 full still reaches the others
+      if (frame % 50 == 40)
+        void'(plan_rx(RX_GOOD, 96, BROADCAST, 12'h0, 1'b0));
     end
     bench::cycles(60);
     registers::read(R_PAUSE_STATE, data);
