@@ -19,7 +19,6 @@ module desc_cache
   input  logic [7:0]          read_slot,
   input  logic                read_turn,
   output logic                read_data_valid,
-  output logic [3:0]          read_data_queue,
   output logic                read_data_turn,
   output logic [79:0]         read_data,
 
@@ -41,12 +40,12 @@ module desc_cache
 
   // Waiting reads
   logic [READ_DEPTH-1:0][7:0] waiting_address;
-  logic [READ_DEPTH-1:0][4:0] waiting_tag;
+  logic [READ_DEPTH-1:0]      waiting_turn;
   logic [1:0]                 waiting_write_pointer;
   logic [1:0]                 waiting_read_pointer;
   logic [2:0]                 waiting_count;
   logic [7:0]                 head_address;
-  logic [4:0]                 head_tag;
+  logic                       head_turn;
 
   // Access arbitration
   logic                 access_read;
@@ -58,22 +57,22 @@ module desc_cache
   logic                 memory_write;
   logic                 memory_read;
   logic [7:0]           memory_address;
-  logic [4:0]           memory_tag;
+  logic                 memory_turn;
   logic [127:0]         memory_write_data;
   logic [127:0]         memory_read_data;
 
   // Read pipeline
   logic                 read_stage_valid;
-  logic [4:0]           read_stage_tag;
+  logic                 read_stage_turn;
   logic                 output_valid;
-  logic [4:0]           output_tag;
+  logic                 output_turn;
   logic [79:0]          output_data;
 
   // Waiting reads, in order
   always_ff @(posedge host_clk) begin
     if (read_valid) begin
       waiting_address[waiting_write_pointer] <= 8'(32'(read_queue) * SLOTS + 32'(read_slot));
-      waiting_tag[waiting_write_pointer]     <= {read_turn, read_queue};
+      waiting_turn[waiting_write_pointer]    <= read_turn;
     end
   end
 
@@ -94,7 +93,7 @@ module desc_cache
   end
 
   assign head_address = waiting_address[waiting_read_pointer];
-  assign head_tag     = waiting_tag[waiting_read_pointer];
+  assign head_turn    = waiting_turn[waiting_read_pointer];
 
   // Fills come with completion beats that cannot wait, so they take the
   // memory first and a read waits for a free cycle
@@ -133,7 +132,7 @@ module desc_cache
   always_ff @(posedge host_clk) begin
     memory_address    <= fill_valid ? fill_address : head_address;
     memory_write_data <= {48'b0, fill_data};
-    memory_tag        <= head_tag;
+    memory_turn       <= head_turn;
   end
 
   sram_256x128 u_memory (
@@ -158,17 +157,16 @@ module desc_cache
 
   always_ff @(posedge host_clk) begin
     if (memory_read) begin
-      read_stage_tag <= memory_tag;
+      read_stage_turn <= memory_turn;
     end
     if (read_stage_valid) begin
-      output_tag  <= read_stage_tag;
+      output_turn <= read_stage_turn;
       output_data <= memory_read_data[79:0];
     end
   end
 
   assign read_data_valid = output_valid;
-  assign read_data_queue = output_tag[3:0];
-  assign read_data_turn  = output_tag[4];
+  assign read_data_turn  = output_turn;
   assign read_data       = output_data;
 
 endmodule

@@ -102,6 +102,7 @@ module dma_engine
   logic [TX_QUEUES-1:0][SLOT_BITS-1:0]  head_slot;
   logic [TX_QUEUES-1:0][16:0]           deficit;
   logic [TX_QUEUES-1:0][4:0]            ring_log2;
+  logic [TX_QUEUES-1:0][15:0]           ring_mask;
   logic [TX_QUEUES-1:0]                 eligible;
 
   logic                                 running;
@@ -116,6 +117,7 @@ module dma_engine
   logic                                 fill_valid;
   logic [3:0]                           fill_queue;
   logic                                 report_fire;
+  logic [DONE_BITS:0]                   order_count;
   logic [QUEUE_BITS-1:0]                report_slot;
   logic [15:0]                          report_index;
 
@@ -123,6 +125,7 @@ module dma_engine
   always_comb begin
     for (int q = 0; q < TX_QUEUES; q++) begin
       ring_log2[q] = (queue_ring_log2[q] < 4'd4) ? 5'd4 : {1'b0, queue_ring_log2[q]};
+      ring_mask[q] = 16'((17'd1 << ring_log2[q]) - 17'd1);
     end
   end
 
@@ -205,16 +208,14 @@ module dma_engine
   logic                  copy_valid;
   logic [QUEUE_BITS-1:0] copy_queue;
   logic                  copy_enable;
-  logic [15:0]           copy_producer;
-  logic [15:0]           copy_consumer;
   logic [15:0]           copy_fetch;
-  logic [5:0]            copy_busy;
-  logic [COUNT_BITS-1:0] copy_cached;
-  logic [4:0]            copy_ring_log2;
-
   logic [15:0]           copy_outstanding;
   logic [15:0]           copy_issued;
-  logic [16:0]           copy_ring_size;
+  logic [15:0]           copy_ahead;
+  logic [5:0]            copy_busy;
+  logic [COUNT_BITS-1:0] copy_cached;
+  logic [15:0]           copy_ring_mask;
+
   logic [15:0]           copy_ring_position;
 
   logic                  span_valid;
@@ -225,6 +226,7 @@ module dma_engine
   logic [16:0]           span_to_end;
   logic [15:0]           span_ring_position;
   logic                  span_idle;
+  logic [59:0]           span_base;
 
   logic [3:0]            span_want;
   logic                  span_room;
@@ -259,30 +261,29 @@ module dma_engine
     if (scan_advance) begin
       copy_queue     <= scan_queue;
       copy_enable    <= queue_enable[scan_queue];
-      copy_producer  <= producer[scan_queue];
-      copy_consumer  <= consumer[scan_queue];
-      copy_fetch     <= fetch_index[scan_queue];
+      copy_fetch       <= fetch_index[scan_queue];
+      copy_outstanding <= producer[scan_queue] - consumer[scan_queue];
+      copy_issued      <= fetch_index[scan_queue] - consumer[scan_queue];
+      copy_ahead       <= producer[scan_queue] - fetch_index[scan_queue];
       copy_busy      <= busy_count[scan_queue];
       copy_cached    <= cached_count[scan_queue];
-      copy_ring_log2 <= ring_log2[scan_queue];
+      copy_ring_mask <= ring_mask[scan_queue];
     end
   end
 
-  assign copy_outstanding   = copy_producer - copy_consumer;
-  assign copy_issued        = copy_fetch - copy_consumer;
-  assign copy_ring_size     = 17'd1 << copy_ring_log2;
-  assign copy_ring_position = copy_fetch & 16'(copy_ring_size - 17'd1);
+  assign copy_ring_position = copy_fetch & copy_ring_mask;
 
   // Index differences
   always_ff @(posedge host_clk) begin
     if (scan_advance) begin
       span_queue         <= copy_queue;
       span_enable        <= copy_enable;
-      span_to_fetch      <= (copy_outstanding > copy_issued) ? copy_outstanding - copy_issued : 16'd0;
+      span_to_fetch      <= (copy_outstanding > copy_issued) ? copy_ahead : 16'd0;
       span_used          <= copy_issued - 16'(copy_busy);
-      span_to_end        <= copy_ring_size - {1'b0, copy_ring_position};
+      span_to_end        <= {1'b0, ~copy_fetch & copy_ring_mask} + 17'd1;
       span_ring_position <= copy_ring_position;
       span_idle          <= (copy_issued == 16'(copy_cached)) && (copy_busy == 6'd0);
+      span_base          <= queue_base[copy_queue];
     end
   end
 
@@ -313,12 +314,12 @@ module dma_engine
   end
 
   // The base of an enabled queue cannot change, and a disabled queue's
-  // offer is cancelled
+  // offer is cancelled, so the copied base stays right
   always_ff @(posedge host_clk) begin
     if (scan_advance) begin
       fetch_offer_queue   <= span_queue;
       fetch_offer_count   <= span_want;
-      fetch_offer_address <= queue_base[span_queue] + 60'(span_ring_position);
+      fetch_offer_address <= span_base + 60'(span_ring_position);
     end
   end
 
@@ -351,21 +352,24 @@ module dma_engine
   logic                  turn_bit;
   logic [SLOT_BITS-1:0]  peek_slot;
   logic [2:0]            peeks_pending;
-  logic [2:0]            select_credit;
-  logic [DONE_BITS:0]    done_reserved;
+  logic [SELECT_DEPTH-1:0] select_credit;
+  logic                    credit_return_one;
+  logic                    credit_return_two;
+  logic [16:0]           turn_deficit;
 
+  logic                  search_found;
+  logic [QUEUE_BITS-1:0] search_queue;
   logic                  next_found;
   logic [QUEUE_BITS-1:0] next_queue;
+  logic                  turn_settled;
   logic                  turn_end;
   logic                  turn_start;
   logic                  turn_change;
   logic                  peek_fire;
 
   logic                  descriptor_valid;
-  logic [3:0]            descriptor_queue;
   logic                  descriptor_turn;
   logic [79:0]           descriptor_data;
-  logic [QUEUE_BITS-1:0] descriptor_slot;
   logic [15:0]           descriptor_length;
   logic [17:0]           descriptor_remainder;
   logic                  descriptor_bad;
@@ -374,48 +378,63 @@ module dma_engine
   logic                  descriptor_take;
   logic                  descriptor_pass;
   logic                  descriptor_frame;
-  logic                  descriptor_drop;
 
-  // Next queue with a fetched descriptor, the turn's own queue last
+  // Next queue with a fetched descriptor, the turn's own queue last. The
+  // search is registered to keep it off the deficit adder, and a turn never
+  // changes in the cycle after a change, so its result always starts from
+  // the queue holding the turn. A descriptor fetched in the cycle before a
+  // change may miss that change.
   always_comb begin
-    next_found = 1'b0;
-    next_queue = turn_queue;
+    search_found = 1'b0;
+    search_queue = turn_queue;
     for (int step = 1; step <= TX_QUEUES; step++) begin
-      if (!next_found && eligible[(32'(turn_queue) + step) % TX_QUEUES]) begin
-        next_found = 1'b1;
-        next_queue = QUEUE_BITS'((32'(turn_queue) + step) % TX_QUEUES);
+      if (!search_found && eligible[(32'(turn_queue) + step) % TX_QUEUES]) begin
+        search_found = 1'b1;
+        search_queue = QUEUE_BITS'((32'(turn_queue) + step) % TX_QUEUES);
       end
     end
   end
 
-  // Length check, and the deficit left if the frame is sent
-  assign descriptor_slot      = descriptor_queue[QUEUE_BITS-1:0];
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      next_found   <= 1'b0;
+      next_queue   <= '0;
+      turn_settled <= 1'b0;
+    end else begin
+      next_found   <= search_found;
+      next_queue   <= search_queue;
+      turn_settled <= !turn_change;
+    end
+  end
+
+  // Length check, and the deficit left if the frame is sent. A descriptor of
+  // the current turn belongs to the turn's queue, whose deficit is kept in
+  // turn_deficit while the turn lasts.
   assign descriptor_length    = descriptor_data[79:64];
-  assign descriptor_remainder = {1'b0, deficit[descriptor_slot]} - {2'b0, descriptor_length};
+  assign descriptor_remainder = {1'b0, turn_deficit} - {2'b0, descriptor_length};
   assign descriptor_bad       = (32'(descriptor_length) < MIN_TX_FRAME)
                              || (32'(descriptor_length) > MAX_FRAME);
   assign descriptor_current   = descriptor_valid && (descriptor_turn == turn_bit)
-                             && queue_enable[descriptor_slot];
+                             && queue_enable[turn_queue];
   assign descriptor_fits      = !descriptor_remainder[17];
   assign descriptor_take      = descriptor_current && (descriptor_bad || descriptor_fits);
   assign descriptor_pass      = descriptor_current && !descriptor_bad && !descriptor_fits;
   assign descriptor_frame     = descriptor_take && !descriptor_bad;
-  assign descriptor_drop      = descriptor_valid && !descriptor_take;
 
   // A turn also ends when its queue has nothing fetched left, once its reads
   // are back; a new turn starts when a queue has descriptors again
-  assign turn_end    = turn_active && (reads_in_flight == 3'd0) && !eligible[turn_queue];
-  assign turn_start  = !turn_active && next_found;
+  assign turn_end    = turn_settled && turn_active && (reads_in_flight == 3'd0) && !eligible[turn_queue];
+  assign turn_start  = turn_settled && !turn_active && next_found;
   assign turn_change = descriptor_pass || turn_end || turn_start;
 
+  // A read issued in the cycle that ends the turn carries the old turn bit
+  // and is dropped when it returns
   assign peek_fire = running
                   && turn_active
-                  && !descriptor_pass
-                  && !turn_end
                   && queue_enable[turn_queue]
                   && (cached_count[turn_queue] > COUNT_BITS'(peeks_pending))
-                  && (32'(select_credit) < SELECT_DEPTH)
-                  && (32'(done_reserved) < DONE_DEPTH);
+                  && !select_credit[SELECT_DEPTH-1]
+                  && (32'(order_count) < DONE_DEPTH - SELECT_DEPTH);
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
@@ -433,7 +452,12 @@ module dma_engine
     end
   end
 
-  // Reads ahead in this turn, reads in flight, selections not yet read
+  // Reads ahead in this turn, reads in flight, and selections not yet read,
+  // the last counted in a thermometer code so that a read issued meets only
+  // a multiplexer
+  assign credit_return_two = (descriptor_valid && !descriptor_frame) && frame_grant;
+  assign credit_return_one = (descriptor_valid && !descriptor_frame) != frame_grant;
+
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
       peeks_pending   <= '0;
@@ -446,8 +470,13 @@ module dma_engine
         peeks_pending <= peeks_pending + 3'(peek_fire) - 3'(descriptor_valid && (descriptor_turn == turn_bit));
       end
       reads_in_flight <= reads_in_flight + 3'(peek_fire) - 3'(descriptor_valid);
-      select_credit   <= select_credit + 3'(peek_fire) - 3'(descriptor_valid && !descriptor_frame)
-                       - 3'(frame_grant);
+      case ({peek_fire, credit_return_two, credit_return_one})
+        3'b100:  select_credit <= {select_credit[SELECT_DEPTH-2:0], 1'b1};
+        3'b001:  select_credit <= {1'b0, select_credit[SELECT_DEPTH-1:1]};
+        3'b010:  select_credit <= {2'b0, select_credit[SELECT_DEPTH-1:2]};
+        3'b110:  select_credit <= {1'b0, select_credit[SELECT_DEPTH-1:1]};
+        default: select_credit <= select_credit;
+      endcase
     end
   end
 
@@ -468,7 +497,6 @@ module dma_engine
     .read_slot       (8'(peek_slot)),
     .read_turn       (turn_bit),
     .read_data_valid (descriptor_valid),
-    .read_data_queue (descriptor_queue),
     .read_data_turn  (descriptor_turn),
     .read_data       (descriptor_data),
     .clear_valid     (clear_valid),
@@ -649,6 +677,7 @@ module dma_engine
   steer_state_t        steer_state;
   logic [TAG_BITS-1:0] oldest_tag;
   logic [TAG_BITS:0]   next_completed;
+  logic [TAG_BITS-1:0] following_tag;
   logic                oldest_frame;
   logic [11:0]         oldest_detail;
   logic                cpl_match;
@@ -684,9 +713,9 @@ module dma_engine
     if (request_fire && (issued_reads == next_completed)) begin
       oldest_frame  <= new_frame;
       oldest_detail <= new_detail;
-    end else begin
-      oldest_frame  <= entry_frame[next_completed[TAG_BITS-1:0]];
-      oldest_detail <= entry_detail[next_completed[TAG_BITS-1:0]];
+    end else if (read_complete) begin
+      oldest_frame  <= entry_frame[following_tag];
+      oldest_detail <= entry_detail[following_tag];
     end
   end
 
@@ -726,8 +755,12 @@ module dma_engine
       fill_index       <= '0;
       fill_upper       <= 1'b0;
       completed_reads  <= '0;
+      following_tag    <= TAG_BITS'(1);
     end else begin
       completed_reads <= next_completed;
+      if (read_complete) begin
+        following_tag <= following_tag + 1'b1;
+      end
 
       case (steer_state)
         STEER_IDLE: begin
@@ -805,7 +838,6 @@ module dma_engine
   logic [DONE_DEPTH-1:0]      order_skip;
   logic [DONE_BITS-1:0]       order_write_pointer;
   logic [DONE_BITS-1:0]       order_read_pointer;
-  logic [DONE_BITS:0]         order_count;
 
   logic [DONE_DEPTH-1:0]      verdict_committed;
   logic [DONE_BITS-1:0]       verdict_write_pointer;
@@ -815,6 +847,11 @@ module dma_engine
   logic                       report_ready;
   logic [3:0]                 report_queue;
   logic                       report_skip;
+
+  logic                       stage_valid;
+  logic [3:0]                 stage_queue;
+  logic [1:0]                 stage_status;
+  logic                       stage_move;
 
   logic                       done_valid_q;
   logic [3:0]                 done_queue_q;
@@ -827,7 +864,7 @@ module dma_engine
 
   always_ff @(posedge host_clk) begin
     if (descriptor_take) begin
-      order_queue[order_write_pointer] <= descriptor_queue;
+      order_queue[order_write_pointer] <= 4'(turn_queue);
       order_skip[order_write_pointer]  <= descriptor_bad;
     end
     if (tx_write_done) begin
@@ -836,11 +873,33 @@ module dma_engine
   end
 
   assign report_queue = order_queue[order_read_pointer];
-  assign report_slot  = report_queue[QUEUE_BITS-1:0];
   assign report_skip  = order_skip[order_read_pointer];
-  assign report_index = consumer[report_slot] + 16'd1;
   assign report_ready = (order_count != '0) && (report_skip || (verdict_count != '0));
-  assign report_fire  = running && report_ready && (!done_valid_q || done_ready);
+
+  // A report is staged before its index is formed, which keeps the order
+  // store's read apart from the index increment
+  assign stage_move   = stage_valid && (!done_valid_q || done_ready);
+  assign report_fire  = running && report_ready && (!stage_valid || stage_move);
+  assign report_slot  = stage_queue[QUEUE_BITS-1:0];
+  assign report_index = consumer[report_slot] + 16'd1;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      stage_valid <= 1'b0;
+    end else if (report_fire) begin
+      stage_valid <= 1'b1;
+    end else if (stage_move) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (report_fire) begin
+      stage_queue  <= report_queue;
+      stage_status <= report_skip ? STATUS_LENGTH
+                    : (verdict_committed[verdict_read_pointer] ? STATUS_SENT : STATUS_ABORTED);
+    end
+  end
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
@@ -850,7 +909,6 @@ module dma_engine
       verdict_write_pointer <= '0;
       verdict_read_pointer  <= '0;
       verdict_count         <= '0;
-      done_reserved         <= '0;
     end else begin
       if (descriptor_take) begin
         order_write_pointer <= order_write_pointer + 1'b1;
@@ -868,16 +926,13 @@ module dma_engine
       end
       verdict_count <= verdict_count + (DONE_BITS + 1)'(tx_write_done)
                      - (DONE_BITS + 1)'(report_fire && !report_skip);
-
-      done_reserved <= done_reserved + (DONE_BITS + 1)'(peek_fire) - (DONE_BITS + 1)'(descriptor_drop)
-                     - (DONE_BITS + 1)'(report_fire);
     end
   end
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
       done_valid_q <= 1'b0;
-    end else if (report_fire) begin
+    end else if (stage_move) begin
       done_valid_q <= 1'b1;
     end else if (done_ready) begin
       done_valid_q <= 1'b0;
@@ -885,11 +940,10 @@ module dma_engine
   end
 
   always_ff @(posedge host_clk) begin
-    if (report_fire) begin
-      done_queue_q  <= report_queue;
+    if (stage_move) begin
+      done_queue_q  <= stage_queue;
       done_index_q  <= report_index;
-      done_status_q <= report_skip ? STATUS_LENGTH
-                     : (verdict_committed[verdict_read_pointer] ? STATUS_SENT : STATUS_ABORTED);
+      done_status_q <= stage_status;
     end
   end
 
@@ -924,7 +978,6 @@ module dma_engine
 
   logic [15:0]          fetch_next_index;
   logic [SLOT_BITS-1:0] head_next_slot;
-  logic [16:0]          arrival_deficit;
 
   logic [TX_QUEUES-1:0] queue_fetched;
   logic [TX_QUEUES-1:0] queue_filled;
@@ -932,25 +985,20 @@ module dma_engine
   logic [TX_QUEUES-1:0] queue_reported;
   logic [TX_QUEUES-1:0] queue_cleared;
   logic [TX_QUEUES-1:0] queue_doorbell;
-  logic [TX_QUEUES-1:0] queue_charged;
-  logic [TX_QUEUES-1:0] queue_arrived;
-  logic [TX_QUEUES-1:0] queue_emptied;
+  logic [TX_QUEUES-1:0] queue_left;
 
   assign fetch_next_index = fetch_index[fetch_offer_queue] + 16'(fetch_offer_count);
-  assign head_next_slot   = (32'(head_slot[descriptor_slot]) == SLOTS - 1) ? '0 : head_slot[descriptor_slot] + 1'b1;
-  assign arrival_deficit  = deficit[next_queue] + {1'b0, queue_weight[next_queue]};
+  assign head_next_slot   = (32'(head_slot[turn_queue]) == SLOTS - 1) ? '0 : head_slot[turn_queue] + 1'b1;
 
   always_comb begin
     for (int q = 0; q < TX_QUEUES; q++) begin
       queue_fetched[q]  = fetch_grant && (32'(fetch_offer_queue) == q);
       queue_filled[q]   = fill_valid && (32'(fill_queue) == q);
-      queue_taken[q]    = descriptor_take && (32'(descriptor_slot) == q);
-      queue_reported[q] = report_fire && (32'(report_slot) == q);
+      queue_taken[q]    = descriptor_take && (32'(turn_queue) == q);
+      queue_reported[q] = stage_move && (32'(report_slot) == q);
       queue_cleared[q]  = clear_valid && (32'(clear_queue) == q);
       queue_doorbell[q] = doorbell_accept && (32'(doorbell_slot) == q);
-      queue_charged[q]  = descriptor_frame && (32'(descriptor_slot) == q);
-      queue_arrived[q]  = turn_change && next_found && (32'(next_queue) == q);
-      queue_emptied[q]  = turn_end && (32'(turn_queue) == q);
+      queue_left[q]     = turn_change && turn_active && (32'(turn_queue) == q);
     end
   end
 
@@ -991,19 +1039,37 @@ module dma_engine
   end
 
   // Deficits: a turn's queue gains its weight, a frame sent takes its
-  // length, and a queue left with nothing fetched loses what it had. A
-  // frame is never charged in the cycle of a turn change.
+  // length, and a queue left with nothing fetched loses what it had. The
+  // turn's own deficit lives in turn_deficit and goes back to its queue
+  // when the turn moves on. A frame is never charged in the cycle of a
+  // turn change.
+  logic [16:0] leaving_deficit;
+  logic [16:0] arrival_base;
+  logic [16:0] arrival_deficit;
+
+  assign leaving_deficit = turn_end ? 17'd0 : turn_deficit;
+  assign arrival_base    = (turn_active && (next_queue == turn_queue)) ? leaving_deficit : deficit[next_queue];
+  assign arrival_deficit = arrival_base + {1'b0, queue_weight[next_queue]};
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      turn_deficit <= '0;
+    end else if (turn_change) begin
+      turn_deficit <= arrival_deficit;
+    end else if (descriptor_frame) begin
+      turn_deficit <= descriptor_remainder[16:0];
+    end
+  end
+
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
       deficit <= '0;
     end else begin
       for (int q = 0; q < TX_QUEUES; q++) begin
-        if (queue_cleared[q] || queue_emptied[q]) begin
+        if (queue_cleared[q]) begin
           deficit[q] <= '0;
-        end else if (queue_arrived[q]) begin
-          deficit[q] <= arrival_deficit;
-        end else if (queue_charged[q]) begin
-          deficit[q] <= descriptor_remainder[16:0];
+        end else if (queue_left[q]) begin
+          deficit[q] <= leaving_deficit;
         end
       end
     end

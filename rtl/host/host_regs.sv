@@ -349,32 +349,49 @@ module host_regs
   // Counters
   // ==========================================================================
 
+  // Counter 0 DB_ERRORS, 1 CPL_ERRORS, 2 RX_HOST_FRAMES, then Q_FRAMES and
+  // Q_ERRORS of each queue. A registered flag tells that a counter's lower
+  // half is all ones, so its two 16-bit halves count without a carry chain
+  // between them.
+  localparam int unsigned COUNTERS = 3 + 2 * TX_QUEUES;
+
+  logic [COUNTERS-1:0][31:0] count_value;
+  logic [COUNTERS-1:0]       count_lower_full;
+  logic [COUNTERS-1:0]       count_event;
+
+  always_comb begin
+    count_event[0] = event_db_error;
+    count_event[1] = event_cpl_error;
+    count_event[2] = rx_host_frame;
+    for (int q = 0; q < TX_QUEUES; q++) begin
+      count_event[3 + q]             = event_done && (32'(event_done_queue) == q) && (event_done_status == 2'd0);
+      count_event[3 + TX_QUEUES + q] = event_done && (32'(event_done_queue) == q) && (event_done_status != 2'd0);
+    end
+  end
+
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
-      db_errors      <= '0;
-      cpl_errors     <= '0;
-      rx_host_frames <= '0;
-      queue_frames   <= '0;
-      queue_errors   <= '0;
+      count_value      <= '0;
+      count_lower_full <= '0;
     end else begin
-      if (event_db_error) begin
-        db_errors <= db_errors + 32'd1;
-      end
-      if (event_cpl_error) begin
-        cpl_errors <= cpl_errors + 32'd1;
-      end
-      if (rx_host_frame) begin
-        rx_host_frames <= rx_host_frames + 32'd1;
-      end
-      for (int q = 0; q < TX_QUEUES; q++) begin
-        if (event_done && (32'(event_done_queue) == q)) begin
-          if (event_done_status == 2'd0) begin
-            queue_frames[q] <= queue_frames[q] + 32'd1;
-          end else begin
-            queue_errors[q] <= queue_errors[q] + 32'd1;
-          end
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (count_event[c]) begin
+          count_value[c][15:0]  <= count_value[c][15:0] + 16'd1;
+          count_value[c][31:16] <= count_value[c][31:16] + 16'(count_lower_full[c]);
+          count_lower_full[c]   <= count_value[c][15:0] == 16'hFFFE;
         end
       end
+    end
+  end
+
+  assign db_errors      = count_value[0];
+  assign cpl_errors     = count_value[1];
+  assign rx_host_frames = count_value[2];
+
+  always_comb begin
+    for (int q = 0; q < TX_QUEUES; q++) begin
+      queue_frames[q] = count_value[3 + q];
+      queue_errors[q] = count_value[3 + TX_QUEUES + q];
     end
   end
 

@@ -1101,6 +1101,13 @@ module dma_unit_tb;
     end
     register_expect(32'h00C, 32'd5);
 
+    // Across the carry between the counter's halves
+    @(posedge host_clk);
+    rx_host_frame <= 1'b1;
+    repeat (65531) @(posedge host_clk);
+    rx_host_frame <= 1'b0;
+    register_expect(32'h00C, 32'h0001_0000);
+
     // Host side in reset: answered at once with an error
     @(posedge host_clk);
     host_reset_n <= 1'b0;
