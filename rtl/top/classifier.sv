@@ -21,7 +21,7 @@ module classifier
   input  logic                  rx_end_valid,
   input  logic                  rx_end_good,
 
-  // Hosts of the frame, held from its first beat
+  // Hosts of the frame, a cycle after its first beat
   output logic [HOSTS-1:0]      rx_beat_mask,
 
   // Table access
@@ -69,21 +69,75 @@ module classifier
     return crc;
   endfunction
 
+  // Counter step of 0 to 2 in 8-bit segments
+  // A plain 32-bit increment becomes one carry chain, far too slow for the
+  // core clock. Each segment here carries from a registered flag that
+  // segments 1 and 2 are all ones, so no path is longer than one segment.
+  typedef struct packed {
+    logic [2:1]  full;
+    logic [31:0] value;
+  } counter_t;
+
+  function automatic counter_t count_up(input counter_t counter,
+                                        input logic [1:0] amount);
+    counter_t   next;
+    logic [3:1] carry;
+    carry[1] = &counter.value[7:1] && (counter.value[0] ? amount != 2'd0 : amount[1]);
+    carry[2] = carry[1] && counter.full[1];
+    carry[3] = carry[2] && counter.full[2];
+    next.value[7:0] = counter.value[7:0] + 8'(amount);
+    for (int segment = 1; segment < 4; segment++) begin
+      next.value[8*segment +: 8] = counter.value[8*segment +: 8] + 8'(carry[segment]);
+    end
+    for (int segment = 1; segment < 3; segment++) begin
+      next.full[segment] = carry[segment] ? counter.value[8*segment +: 8] == 8'hFE
+                                          : counter.full[segment];
+    end
+    return next;
+  endfunction
+
   // ==========================================================================
   // Key
   // ==========================================================================
-  // The lookup runs from mac_rx's port register. The FCS strip there holds
-  // each beat until the next arrives, so the mask is ready by the time the
-  // first beat leaves mac_rx and the beats need no delay line.
+  // The key and both indices are taken from mac_rx's port register into a
+  // register here, the memories are read in the next cycle and the mask is
+  // registered in the one after. The FCS strip in mac_rx holds each beat
+  // until the next arrives, so the first beat is then one stage down the
+  // bus, and the mask joins it at the second stage; no delay line is needed.
   logic                vlan_tagged;
   logic [11:0]         vlan_id;
   logic [KEY_BITS-1:0] key;
-  logic                broadcast;
+  logic                key_valid;
+  logic                key_broadcast;
+  logic [KEY_BITS-1:0] key_value;
+  logic [1:0][7:0]     key_index;
+  logic                key_clock;
 
   assign vlan_tagged = lookup_type == 16'h8100;
   assign vlan_id     = vlan_tagged ? lookup_vlan : 12'd0;
   assign key         = {vlan_id, lookup_destination};
-  assign broadcast   = &lookup_destination;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      key_valid <= 1'b0;
+    end else begin
+      key_valid <= lookup_valid;
+    end
+  end
+
+  clock_gate u_key_gate (
+    .clock       (core_clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clock (key_clock)
+  );
+
+  always_ff @(posedge key_clock) begin
+    key_broadcast <= &lookup_destination;
+    key_value     <= key;
+    key_index[0]  <= way0_index(key);
+    key_index[1]  <= way1_index(key);
+  end
 
   // ==========================================================================
   // Table port
@@ -97,7 +151,7 @@ module classifier
   logic       table_go;
   logic       lookup_go;
 
-  assign lookup_memory = lookup_valid && !broadcast;
+  assign lookup_memory = key_valid && !key_broadcast;
   assign table_go      = table_pending && (!lookup_memory || table_waited == TABLE_WAIT);
   assign lookup_go     = lookup_memory && !table_go;
 
@@ -121,14 +175,12 @@ module classifier
   entry_t [1:0]     way_entry;
 
   for (genvar way = 0; way < 2; way++) begin : g_way
-    logic       table_here;
-    logic [7:0] hash_index;
+    logic table_here;
 
     assign table_here       = table_go && cls_req_way == way;
-    assign hash_index       = (way == 0) ? way0_index(key) : way1_index(key);
     assign way_enable[way]  = lookup_go || table_here;
     assign way_write[way]   = table_here && cls_req_write;
-    assign way_address[way] = table_here ? cls_req_index : hash_index;
+    assign way_address[way] = table_here ? cls_req_index : key_index[way];
 
     sram_256x64 u_sram (
       .clock      (core_clk),
@@ -143,39 +195,28 @@ module classifier
   // ==========================================================================
   // Compare
   // ==========================================================================
-  logic                result_pending;
-  logic                result_broadcast;
-  logic                result_lost;
-  logic [KEY_BITS-1:0] result_key;
-  logic                key_clock;
-  logic [1:0]          way_hit;
-  logic                result_miss;
+  // The key register may already hold the next frame's key, but only when
+  // that frame's first beat ended this one as a PCS error, so the result is
+  // then never used.
+  logic             result_pending;
+  logic             result_lost;
+  logic [1:0]       way_hit;
+  logic             result_miss;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       result_pending <= 1'b0;
+      result_lost    <= 1'b0;
     end else begin
-      result_pending <= lookup_valid;
+      result_pending <= key_valid;
+      result_lost    <= lookup_memory && table_go;
     end
-  end
-
-  clock_gate u_key_gate (
-    .clock       (core_clk),
-    .enable      (lookup_valid),
-    .test_enable (scan_en),
-    .gated_clock (key_clock)
-  );
-
-  always_ff @(posedge key_clock) begin
-    result_broadcast <= broadcast;
-    result_lost      <= lookup_memory && table_go;
-    result_key       <= key;
   end
 
   for (genvar way = 0; way < 2; way++) begin : g_hit
     assign way_hit[way] = way_entry[way].mask != '0
-                       && way_entry[way].mac  == result_key[47:0]
-                       && way_entry[way].vlan == result_key[59:48];
+                       && way_entry[way].mac  == key_value[47:0]
+                       && way_entry[way].vlan == key_value[59:48];
   end
 
   // Way 0 wins when both hit
@@ -185,7 +226,7 @@ module classifier
   always_comb begin
     result_mask   = cfg_default_mask;
     result_missed = 1'b0;
-    if (result_broadcast) begin
+    if (key_broadcast) begin
       result_mask = '1;
     end else if (!result_lost && way_hit[0]) begin
       result_mask = way_entry[0].mask;
@@ -234,24 +275,38 @@ module classifier
   // ==========================================================================
   // Miss counter
   // ==========================================================================
-  // Only frames that turn out good are counted, at their end
+  // Only frames that turn out good are counted. The mask and miss come a
+  // cycle after the first beat leaves mac_rx, so the miss is taken and the
+  // end counted a cycle late.
+  logic first_passed;
+  logic good_end_passed;
   logic frame_miss;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      frame_miss <= 1'b0;
-    end else if (rx_beat_valid && rx_beat_first) begin
-      frame_miss <= result_miss;
+      first_passed    <= 1'b0;
+      good_end_passed <= 1'b0;
+      frame_miss      <= 1'b0;
+    end else begin
+      first_passed    <= rx_beat_valid && rx_beat_first;
+      good_end_passed <= rx_end_valid && rx_end_good;
+      if (first_passed) begin
+        frame_miss <= result_miss;
+      end
     end
   end
 
+  counter_t miss_count;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      stat_rx_class_miss <= '0;
-    end else if (rx_end_valid && rx_end_good && frame_miss) begin
-      stat_rx_class_miss <= stat_rx_class_miss + 1'b1;
+      miss_count <= '0;
+    end else if (good_end_passed && frame_miss) begin
+      miss_count <= count_up(miss_count, 2'd1);
     end
   end
+
+  assign stat_rx_class_miss = miss_count.value;
 
   // ==========================================================================
   // Checks

@@ -85,6 +85,33 @@ module mac_rx
     return kept;
   endfunction
 
+  // Counter step of 0 to 2 in 8-bit segments
+  // A plain 32-bit increment becomes one carry chain, far too slow for the
+  // core clock. Each segment here carries from a registered flag that
+  // segments 1 and 2 are all ones, so no path is longer than one segment.
+  typedef struct packed {
+    logic [2:1]  full;
+    logic [31:0] value;
+  } counter_t;
+
+  function automatic counter_t count_up(input counter_t counter,
+                                        input logic [1:0] amount);
+    counter_t   next;
+    logic [3:1] carry;
+    carry[1] = &counter.value[7:1] && (counter.value[0] ? amount != 2'd0 : amount[1]);
+    carry[2] = carry[1] && counter.full[1];
+    carry[3] = carry[2] && counter.full[2];
+    next.value[7:0] = counter.value[7:0] + 8'(amount);
+    for (int segment = 1; segment < 4; segment++) begin
+      next.value[8*segment +: 8] = counter.value[8*segment +: 8] + 8'(carry[segment]);
+    end
+    for (int segment = 1; segment < 3; segment++) begin
+      next.full[segment] = carry[segment] ? counter.value[8*segment +: 8] == 8'hFE
+                                          : counter.full[segment];
+    end
+    return next;
+  endfunction
+
   // ==========================================================================
   // Port register
   // ==========================================================================
@@ -366,33 +393,47 @@ module mac_rx
 
   assign pcs_errors_now = 2'(orphan) + 2'(kills) + 2'(ends && has_pcs_error);
 
+  counter_t frames_count;
+  counter_t fcs_errors_count;
+  counter_t runts_count;
+  counter_t oversize_count;
+  counter_t pcs_errors_count;
+  counter_t mac_control_count;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      stat_rx_frames      <= '0;
-      stat_rx_fcs_errors  <= '0;
-      stat_rx_runts       <= '0;
-      stat_rx_oversize    <= '0;
-      stat_rx_pcs_errors  <= '0;
-      stat_rx_mac_control <= '0;
+      frames_count      <= '0;
+      fcs_errors_count  <= '0;
+      runts_count       <= '0;
+      oversize_count    <= '0;
+      pcs_errors_count  <= '0;
+      mac_control_count <= '0;
     end else begin
-      stat_rx_pcs_errors <= stat_rx_pcs_errors + 32'(pcs_errors_now);
+      pcs_errors_count <= count_up(pcs_errors_count, pcs_errors_now);
       if (ends && !has_pcs_error && is_runt) begin
-        stat_rx_runts <= stat_rx_runts + 1'b1;
+        runts_count <= count_up(runts_count, 2'd1);
       end
       if (ends && !has_pcs_error && !is_runt && is_oversize) begin
-        stat_rx_oversize <= stat_rx_oversize + 1'b1;
+        oversize_count <= count_up(oversize_count, 2'd1);
       end
       if (status_valid && !fcs_good) begin
-        stat_rx_fcs_errors <= stat_rx_fcs_errors + 1'b1;
+        fcs_errors_count <= count_up(fcs_errors_count, 2'd1);
       end
       if (status_valid && fcs_good && status_control) begin
-        stat_rx_mac_control <= stat_rx_mac_control + 1'b1;
+        mac_control_count <= count_up(mac_control_count, 2'd1);
       end
       if (status_valid && fcs_good && !status_control) begin
-        stat_rx_frames <= stat_rx_frames + 1'b1;
+        frames_count <= count_up(frames_count, 2'd1);
       end
     end
   end
+
+  assign stat_rx_frames      = frames_count.value;
+  assign stat_rx_fcs_errors  = fcs_errors_count.value;
+  assign stat_rx_runts       = runts_count.value;
+  assign stat_rx_oversize    = oversize_count.value;
+  assign stat_rx_pcs_errors  = pcs_errors_count.value;
+  assign stat_rx_mac_control = mac_control_count.value;
 
   // ==========================================================================
   // Checks

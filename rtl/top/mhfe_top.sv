@@ -765,19 +765,22 @@ module mhfe_top
   // between hosts 0 and 1 (x = 131). Hosts 2 and 3 are 235 um and 99 um
   // away; they take the first stage's output through a matching stage
   // between them (x = 403), so all four buffers see a beat in one cycle.
+  // The classifier's mask comes a cycle after the first beat leaves mac_rx
+  // and joins the beats at the second stage, which its four bits reach in
+  // one cycle on M7 (439 um to the west stage).
   localparam int unsigned FIELD_BITS = RECEIVE_BITS - HOSTS;
   localparam int unsigned HALF_BITS  = FIELD_BITS + HOSTS / 2;
 
-  logic [RECEIVE_BITS-1:0] receive_bus;
-  logic [RECEIVE_BITS-1:0] receive_bus_middle;
+  logic [FIELD_BITS-1:0]   receive_bus;
+  logic [FIELD_BITS-1:0]   receive_bus_middle;
   logic [HALF_BITS-1:0]    receive_bus_west;
   logic [HALF_BITS-1:0]    receive_bus_east;
 
   assign receive_bus = {rx_beat_valid, rx_beat_first, rx_beat_last,
                         rx_beat_bytes, rx_beat_data,
-                        rx_end_valid, rx_end_good, rx_beat_mask};
+                        rx_end_valid, rx_end_good};
 
-  bus_stage #(.WIDTH(RECEIVE_BITS)) u_receive_middle (
+  bus_stage #(.WIDTH(FIELD_BITS)) u_receive_middle (
     .clock     (core_clk),
     .stage_in  (receive_bus),
     .stage_out (receive_bus_middle)
@@ -786,15 +789,13 @@ module mhfe_top
   // Each half carries the mask bits of its own two hosts
   bus_stage #(.WIDTH(HALF_BITS)) u_receive_west (
     .clock     (core_clk),
-    .stage_in  ({receive_bus_middle[RECEIVE_BITS-1:HOSTS],
-                 receive_bus_middle[1:0]}),
+    .stage_in  ({receive_bus_middle, rx_beat_mask[1:0]}),
     .stage_out (receive_bus_west)
   );
 
   bus_stage #(.WIDTH(HALF_BITS)) u_receive_east (
     .clock     (core_clk),
-    .stage_in  ({receive_bus_middle[RECEIVE_BITS-1:HOSTS],
-                 receive_bus_middle[3:2]}),
+    .stage_in  ({receive_bus_middle, rx_beat_mask[3:2]}),
     .stage_out (receive_bus_east)
   );
 

@@ -56,25 +56,53 @@ module rx_buffer
     logic partial;
   } tag_t;
 
+  // Counter step of 0 to 2 in 8-bit segments
+  // A plain 32-bit increment becomes one carry chain, far too slow for the
+  // core clock. Each segment here carries from a registered flag that
+  // segments 1 and 2 are all ones, so no path is longer than one segment.
+  typedef struct packed {
+    logic [2:1]  full;
+    logic [31:0] value;
+  } counter_t;
+
+  function automatic counter_t count_up(input counter_t counter,
+                                        input logic [1:0] amount);
+    counter_t   next;
+    logic [3:1] carry;
+    carry[1] = &counter.value[7:1] && (counter.value[0] ? amount != 2'd0 : amount[1]);
+    carry[2] = carry[1] && counter.full[1];
+    carry[3] = carry[2] && counter.full[2];
+    next.value[7:0] = counter.value[7:0] + 8'(amount);
+    for (int segment = 1; segment < 4; segment++) begin
+      next.value[8*segment +: 8] = counter.value[8*segment +: 8] + 8'(carry[segment]);
+    end
+    for (int segment = 1; segment < 3; segment++) begin
+      next.full[segment] = carry[segment] ? counter.value[8*segment +: 8] == 8'hFE
+                                          : counter.full[segment];
+    end
+    return next;
+  endfunction
+
   // ==========================================================================
   // Write side
   // ==========================================================================
-  pointer_t write_pointer;
-  pointer_t commit_pointer;
-  pointer_t read_pointer;
-  logic     frame_open;
-  logic     frame_dropped;
+  pointer_t   write_pointer;
+  pointer_t   commit_pointer;
+  pointer_t   read_pointer;
+  pointer_t   write_advanced;
+  pointer_t   written_pointer;
+  logic [6:0] frame_written;
+  logic       frame_open;
+  logic       frame_dropped;
 
-  logic     beat_taken;
-  logic     buffer_full;
-  logic     write_beat;
-  logic     drop_now;
-  logic     frame_ends;
-  logic     frame_commits;
-  logic     frame_rewinds;
-  logic     frame_counted;
-  pointer_t written_pointer;
-  pointer_t frame_beats;
+  logic       beat_taken;
+  logic       buffer_full;
+  logic       write_beat;
+  logic       drop_now;
+  logic       frame_ends;
+  logic       frame_commits;
+  logic       frame_rewinds;
+  logic       frame_counted;
 
   // Beat of this host's open frame
   assign beat_taken  = beat_valid && (beat_first ? beat_select
@@ -87,8 +115,8 @@ module rx_buffer
   // Frame end, in the cycle of the last beat or later
   // The end of a frame comes before the first beat of the next one, so a
   // first beat always finds the write pointer at the commit pointer.
-  assign written_pointer = write_pointer + pointer_t'(write_beat);
-  assign frame_beats     = written_pointer - commit_pointer;
+  assign write_advanced  = write_pointer + 1'b1;
+  assign written_pointer = write_beat ? write_advanced : write_pointer;
   assign frame_ends      = end_valid && frame_open;
   assign frame_commits   = frame_ends && end_good && !frame_dropped && !drop_now;
   assign frame_rewinds   = frame_ends && !end_good && !frame_dropped && !drop_now;
@@ -100,7 +128,14 @@ module rx_buffer
       commit_pointer <= '0;
       frame_open     <= 1'b0;
       frame_dropped  <= 1'b0;
+      frame_written  <= '0;
     end else begin
+      if (frame_ends || drop_now) begin
+        frame_written <= '0;
+      end else if (write_beat) begin
+        frame_written <= frame_written + 1'b1;
+      end
+
       if (drop_now || frame_rewinds) begin
         write_pointer <= commit_pointer;
       end else begin
@@ -185,6 +220,7 @@ module rx_buffer
   logic                   read_issue;
   logic                   read_skip;
   logic                   read_step;
+  pointer_t               read_advanced;
   tag_t                   head_tag;
 
   // Credit and flush inputs are registered at the boundary
@@ -198,12 +234,22 @@ module rx_buffer
     end
   end
 
+  // Both outcomes of the credit are ready before the late issue decision
+  logic [CREDIT_BITS-1:0] credit_gained;
+  logic [CREDIT_BITS-1:0] credit_spent;
+
+  assign credit_gained = credit + CREDIT_BITS'(credit_return);
+  assign credit_spent  = credit + CREDIT_BITS'(credit_return) - 1'b1;
+
   // Issue, skip or wait
   // A write and a read of the same bank in one cycle let the write go; the
-  // read follows a cycle later, after which the two stay out of phase.
+  // read follows a cycle later, after which the two stay out of phase. The
+  // read also waits for a beat that is dropped for want of room, which
+  // keeps the full compare off the read decision.
+  assign read_advanced  = read_pointer + 1'b1;
   assign head_tag       = tags[read_pointer[ADDRESS_BITS-1:0]];
   assign frames_waiting = read_pointer != commit_pointer;
-  assign bank_busy      = write_beat && write_pointer[0] == read_pointer[0];
+  assign bank_busy      = beat_taken && write_pointer[0] == read_pointer[0];
   assign read_issue     = frames_waiting && !flush_seen && !flush_ack && credit != '0
                        && !bank_busy;
   assign read_skip      = frames_waiting && flush_seen && !at_frame_start;
@@ -218,7 +264,7 @@ module rx_buffer
       read_pending   <= 1'b0;
     end else begin
       if (read_step) begin
-        read_pointer   <= read_pointer + 1'b1;
+        read_pointer   <= read_advanced;
         at_frame_start <= head_tag.last;
       end
 
@@ -226,7 +272,7 @@ module rx_buffer
       if (flush_ack && !flush_seen) begin
         credit <= CREDIT_BITS'(RX_FIFO_BEATS);
       end else if (!flush_seen) begin
-        credit <= credit + CREDIT_BITS'(credit_return) - CREDIT_BITS'(read_issue);
+        credit <= read_issue ? credit_spent : credit_gained;
       end
 
       // Acknowledge once the started frame is passed and no beat is in flight
@@ -325,16 +371,26 @@ module rx_buffer
 
   // A drop discards the beats before the one that found no room
   always_ff @(posedge core_clk) begin
-    rxbuf_discard_beats <= 10'(frame_beats);
+    rxbuf_discard_beats <= 10'(frame_written) + 10'(write_beat);
   end
+
+  // Counted a cycle after the frame's end, off the write decision's path
+  logic     drop_counted;
+  counter_t drops_count;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      stat_rx_full_drops <= '0;
-    end else if (frame_counted) begin
-      stat_rx_full_drops <= stat_rx_full_drops + 1'b1;
+      drop_counted <= 1'b0;
+      drops_count  <= '0;
+    end else begin
+      drop_counted <= frame_counted;
+      if (drop_counted) begin
+        drops_count <= count_up(drops_count, 2'd1);
+      end
     end
   end
+
+  assign stat_rx_full_drops = drops_count.value;
 
   // ==========================================================================
   // Checks

@@ -140,6 +140,13 @@ module rx_unit_tb;
   );
 
   logic [HOSTS-1:0]                rx_frame_valid;
+  logic                            stage_valid;
+  logic                            stage_first;
+  logic                            stage_last;
+  logic [5:0]                      stage_bytes;
+  logic [DATA_BITS-1:0]            stage_data;
+  logic                            stage_end_valid;
+  logic                            stage_end_good;
   logic [HOSTS-1:0][DATA_BITS-1:0] rx_frame_data;
   logic [HOSTS-1:0]                rx_frame_first;
   logic [HOSTS-1:0]                rx_frame_last;
@@ -158,19 +165,30 @@ module rx_unit_tb;
   logic [HOSTS-1:0]                flush_request = '0;
   int unsigned                     drain_percent [HOSTS] = '{100, 100, 100, 100};
 
+  // The first transport stage of the top; the mask joins after it
+  always_ff @(posedge core_clk) begin
+    stage_valid     <= rx_beat_valid;
+    stage_first     <= rx_beat_first;
+    stage_last      <= rx_beat_last;
+    stage_bytes     <= rx_beat_bytes;
+    stage_data      <= rx_beat_data;
+    stage_end_valid <= rx_end_valid;
+    stage_end_good  <= rx_end_good;
+  end
+
   for (genvar host = 0; host < HOSTS; host++) begin : g_host
     rx_buffer u_buffer (
       .core_clk            (core_clk),
       .core_reset_n        (core_reset_n),
       .scan_en             (1'b0),
-      .beat_valid          (rx_beat_valid),
-      .beat_first          (rx_beat_first),
-      .beat_last           (rx_beat_last),
-      .beat_bytes          (rx_beat_bytes),
-      .beat_data           (rx_beat_data),
+      .beat_valid          (stage_valid),
+      .beat_first          (stage_first),
+      .beat_last           (stage_last),
+      .beat_bytes          (stage_bytes),
+      .beat_data           (stage_data),
       .beat_select         (rx_beat_mask[host]),
-      .end_valid           (rx_end_valid),
-      .end_good            (rx_end_good),
+      .end_valid           (stage_end_valid),
+      .end_good            (stage_end_good),
       .rx_frame_valid      (rx_frame_valid[host]),
       .rx_frame_data       (rx_frame_data[host]),
       .rx_frame_first      (rx_frame_first[host]),
