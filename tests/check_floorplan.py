@@ -329,13 +329,17 @@ def check_macros(level, settings, design, masters, faults, legal):
                         sides[port] += [design["components"][other]["y"] for other, _ in net
                                         if other != name and other in design["components"]
                                         and masters[design["components"][other]["master"]]["class"] != "BLOCK"]
+            # Their mean heights lie a quarter of a macro apart or more, and
+            # not both beyond the same edge of the row
             if sides["write"] and sides["read"]:
-                middle_y = (box[1] + box[3]) / 2
                 write_y = sum(sides["write"]) / len(sides["write"])
                 read_y = sum(sides["read"]) / len(sides["read"])
-                if (write_y - middle_y) * (read_y - middle_y) >= 0:
+                apart = abs(write_y - read_y) >= (box[3] - box[1]) / 4
+                below = write_y < box[1] and read_y < box[1]
+                above = write_y > box[3] and read_y > box[3]
+                if not apart or below or above:
                     faults.append(f"macros: {name} has its write logic at y {write_y:.1f} and its "
-                                  f"read logic at y {read_y:.1f}, on one side of its row")
+                                  f"read logic at y {read_y:.1f}, not on two sides of its row")
         if keepout_masters and component["master"] not in keepout_masters:
             continue
         edge = box[0] if side == "west" else box[2]

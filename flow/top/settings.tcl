@@ -2,47 +2,47 @@
 # settings.tcl  Floorplan and placement settings of mhfe_top
 # ============================================================================
 
-set design          mhfe_top
-set pin_file        pins/mhfe_top.pins
+set design               mhfe_top
+set pin_file             pins/mhfe_top.pins
 
 # Outline
 # Four partitions of 126.36 um with 10.15 um channels make a 535.9 um row
 # along the south edge; the east bay beside it holds the PCS side and the
 # classifier. The height takes a partition, the receive buffers above it
 # and the spine, about 2.5 times less than the width.
-set die_width       605.232
-set die_height      242.190
-set core_margin_x     1.080
-set core_margin_y     1.080
+set die_width            605.232
+set die_height           242.190
+set core_margin_x        1.080
+set core_margin_y        1.080
 
 # Routing; M8 and M9 carry power only
-set min_layer       M2
-set max_layer       M7
-set min_clock_layer M4
+set min_layer            M2
+set max_layer            M7
+set min_clock_layer      M4
 
 # Pin fields along each edge, from and to in um; the host fields lie under
 # the partition pins that they feed
-set pin_align_fields {host0 host1 host2 host3}
-set pin_field(pcs)      {538.500 604.000}
-set pin_field(register) {110.000 232.000}
-set pin_field(test)     {262.616 342.616}
+set pin_align_fields     {host0 host1 host2 host3}
+set pin_field(pcs)       {538.500 604.000}
+set pin_field(register)  {110.000 232.000}
+set pin_field(test)      {262.616 342.616}
 
 # Partitions
 # Partition x positions are multiples of 0.432 um, the step common to the
 # sites and the M5 tracks, so that the partition's pins stay on the top's
 # tracks.
-set partition_master mhfe_host
-set partition_step   136.512
-set partition_x0       1.296
-set partition_grid     0.432
+set partition_master     mhfe_host
+set partition_step       136.512
+set partition_x0         1.296
+set partition_grid       0.432
 
 # Memories
-set buffer_master    fakeram7_256x256
-set buffer_host_regexp {g_rx_buffer\D*(\d+)}
-set buffer_gap         6.210
-set class_master     fakeram_256x64
-set class_bottom     110.160
-set class_gap          4.320
+set buffer_master        fakeram7_256x256
+set buffer_host_regexp   {g_rx_buffer\D*(\d+)}
+set buffer_gap           6.210
+set class_master         fakeram_256x64
+set class_bottom         110.160
+set class_gap            4.320
 
 # Spine boxes
 # The classifier's bus reaches hosts 0 and 1 through the middle and west
@@ -56,27 +56,27 @@ set stage_regions {
 }
 
 # Keep-outs
-set macro_halo        1.000
-set pin_keepout       3.000
-set pin_density      50
-set keepout_masters  [list $buffer_master $class_master]
+set macro_halo           1.000
+set pin_keepout          3.000
+set pin_density          50
+set keepout_masters      [list $buffer_master $class_master]
 
 # Constraints
 # The partitions' raw reset pins are reached only from the reset ports,
 # whose hold is cut and whose setup is bounded by the crossing limit, so the
 # timer lists them as open endpoints
-set open_endpoints   {u_host*/rst_core_n u_host*/rst_host_n}
+set open_endpoints       {u_host*/rst_core_n u_host*/rst_host_n}
 
 # Placement
-set place_density     0.40
+set place_density        0.40
 
 # Scan
-set scan_chains       8
-set scan_exclude      {*first_stage*}
+set scan_chains          8
+set scan_exclude         {*first_stage*}
 
 # Views
-set host_abstract    $::env(FLOW_RESULTS)/../mhfe_host/abstract
-set macro_lefs [list $platform_dir/lef/$buffer_master.lef $platform_dir/lef/$class_master.lef \
+set host_abstract        $::env(FLOW_RESULTS)/../mhfe_host/abstract
+set macro_lefs           [list $platform_dir/lef/$buffer_master.lef $platform_dir/lef/$class_master.lef \
     $host_abstract/mhfe_host.lef]
-set macro_libs [list $platform_dir/lib/NLDM/$buffer_master.lib $platform_dir/lib/NLDM/$class_master.lib \
+set macro_libs           [list $platform_dir/lib/NLDM/$buffer_master.lib $platform_dir/lib/NLDM/$class_master.lib \
     $host_abstract/mhfe_host_$corner.lib]
