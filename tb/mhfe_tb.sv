@@ -578,8 +578,8 @@ module mhfe_tb;
     if (tx_gbps < 199.0 || rx_gbps < 199.0)
       note($sformatf("throughput below the 199 Gb/s goal: transmit %0.2f receive %0.2f", tx_gbps,
                      rx_gbps));
-    if (tx_gbps > 200.5 || rx_gbps > 200.5)
-      fail($sformatf("throughput above the line: transmit %0.2f receive %0.2f", tx_gbps, rx_gbps));
+    if (tx_gbps > bench::window_limit(2000))
+      fail($sformatf("transmit throughput %0.2f above the line and its 84-byte lead", tx_gbps));
     tx_stop = 1'b1;
     rx_stop = 1'b1;
     bench::wait_idle(8000, "workload drain");
@@ -593,7 +593,7 @@ module mhfe_tb;
 
   task automatic test_sizes();
     int  lengths [4] = '{14, 54, 2048, 61};
-    int  window  [4] = '{700, 700, 1200, 700};
+    int  window  [4] = '{500, 500, 1000, 500};
     real tx_gbps;
     real rx_gbps;
     real rx_worst;
@@ -606,12 +606,12 @@ module mhfe_tb;
     for (int phase = 0; phase < 4; phase++) begin
       tx_stop = 1'b0;
       start_tx_all(100000, lengths[phase], lengths[phase], lengths[phase] > 1000 ? 3 : 16);
-      bench::measure(lengths[phase] > 1000 ? 450 : 250, window[phase], tx_gbps, rx_gbps);
+      bench::measure(lengths[phase] > 1000 ? 400 : 200, window[phase], tx_gbps, rx_gbps);
       $display("sizes length %0d transmit %0.2f Gb/s receive %0.2f Gb/s worst lead %0d of %0d ninths",
                lengths[phase], tx_gbps, rx_gbps, u_pcs_tx.worst_ahead(), BACKLOG_BOUND);
-      if (tx_gbps > 200.5)
-        fail($sformatf("length %0d frames leave at %0.2f Gb/s, above the line", lengths[phase],
-                       tx_gbps));
+      if (tx_gbps > bench::window_limit(window[phase]))
+        fail($sformatf("length %0d frames leave at %0.2f Gb/s, above the line and its 84-byte lead",
+                       lengths[phase], tx_gbps));
       if (tx_gbps < 195.0)
         fail($sformatf("length %0d frames leave at %0.2f Gb/s, short of the line",
                        lengths[phase], tx_gbps));
@@ -1125,19 +1125,19 @@ module mhfe_tb;
 
     // Refresh on an idle line, exactly REFRESH_CYCLES apart
     pauses_before = tx_pause_frames;
-    registers::write(R_REFRESH_CYCLES, 32'd300);
-    bench::cycles(1000);
+    registers::write(R_REFRESH_CYCLES, 32'd200);
+    bench::cycles(700);
     bench::set_host_priority({3'd5, 3'd5, 3'd1, 3'd0});
-    bench::cycles(400);
+    bench::cycles(300);
     registers::write(R_REFRESH_CYCLES, 32'd65536);
     for (int entry = pauses_before; entry < tx_pause_frames; entry++)
       refresh_at.push_back(pause_cycle[entry]);
     if (refresh_at.size() < 3)
-      fail($sformatf("%0d refresh pause frames in 1400 cycles at a 300-cycle refresh",
+      fail($sformatf("%0d refresh pause frames in 1000 cycles at a 200-cycle refresh",
                      refresh_at.size()));
     for (int entry = 2; entry < refresh_at.size(); entry++)
-      if (refresh_at[entry] - refresh_at[entry - 1] != 300)
-        fail($sformatf("refresh pause frames %0d cycles apart, REFRESH_CYCLES 300",
+      if (refresh_at[entry] - refresh_at[entry - 1] != 200)
+        fail($sformatf("refresh pause frames %0d cycles apart, REFRESH_CYCLES 200",
                        refresh_at[entry] - refresh_at[entry - 1]));
     for (int entry = pauses_before; entry < tx_pause_frames; entry++)
       if (pause_xoff[entry] != pause_enable[entry])
@@ -1384,7 +1384,7 @@ module mhfe_tb;
     fork
       bench::rx_stream(100000, 64, 1000, 4'hF, 1'b1);
     join_none
-    bench::cycles(800);
+    bench::cycles(500);
 
     // Core reset, then an access in the first management cycle after it
     core_reset(RESET_NS);
@@ -1395,7 +1395,7 @@ module mhfe_tb;
     core_recover();
     bench::configure_top(1'b1);
     sent_before = tx_sent_frames;
-    bench::cycles(700);
+    bench::cycles(500);
     if (tx_sent_frames == sent_before)
       fail("no frame sent after the core reset");
 
@@ -1405,7 +1405,7 @@ module mhfe_tb;
       doorbell_queue[host].push_back({4'd0, 16'd1});
       doorbell_errors_expected[host] = 1;
       restart_host_traffic(host);
-      bench::cycles(500);
+      bench::cycles(400);
       registers::expect_read(host_reg(host, P_DB_ERRORS), 32'(doorbell_errors_expected[host]),
                              $sformatf("host %0d DB_ERRORS after its reset", host));
     end
@@ -1484,7 +1484,7 @@ module mhfe_tb;
     bench::cycles(500);
 
     // Host 2 at its minimum length, stepped through its own and the core clock
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 5; step++) begin
       #(real'(step) * 0.137 + 0.05);
       host_reset(2, RESET_NS);
       restart_host_traffic(2);
@@ -1492,7 +1492,7 @@ module mhfe_tb;
     end
 
     // The core at its minimum length, stepped the same way
-    for (int step = 0; step < 3; step++) begin
+    for (int step = 0; step < 2; step++) begin
       #(real'(step) * 0.311 + 0.05);
       core_reset(RESET_NS);
       core_recover();

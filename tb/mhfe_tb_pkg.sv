@@ -1018,6 +1018,11 @@ package mhfe_tb_pkg;
       rx_drops_allowed[host] = 1'b0;
     endtask
 
+    // Most a window of the port can carry: the line plus the 84-byte lead
+    static function automatic real window_limit(input int length);
+      return (real'(length) * 200.0 / 9.0 + 84.0) * 8.0 / (real'(length) * core_period);
+    endfunction
+
     static task automatic wait_tx_idle(input int limit, input string what);
       int waited;
       waited = 0;
