@@ -34,7 +34,7 @@ module rx_fifo
   localparam int unsigned WORDS = RX_FIFO_BEATS;
   localparam int unsigned BANKS = DATA_BITS / 64;
 
-  // Pointers count words modulo twice the depth, so full and empty differ
+  // Word pointers, modulo twice the depth
   logic [6:0] write_pointer;
   logic [6:0] write_gray;
   logic [6:0] write_synced;
@@ -200,9 +200,9 @@ module rx_fifo
   );
 
   // The memory output feeds the slice directly. A word the slice did not
-  // take is read again, and the next word is read as soon as one is taken,
-  // so the stream keeps one word a cycle without a prefetch buffer. A
-  // flush from the core side stops the stream at once, even inside a frame.
+  // take is read again, and the next word is read in the cycle one is
+  // taken, which keeps one word a cycle without a prefetch buffer. A flush
+  // from the core side stops the stream at once, even inside a frame.
   logic       at_start;
   logic       taken;
   logic       next_at_start;

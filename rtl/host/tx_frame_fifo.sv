@@ -36,7 +36,7 @@ module tx_frame_fifo
   localparam int unsigned WORDS = 128;
   localparam int unsigned BANKS = DATA_BITS / 64;
 
-  // Pointers count words modulo twice the depth, so full and empty differ
+  // Word pointers, modulo twice the depth
   logic [7:0]  write_pointer;
   logic [7:0]  commit_pointer;
   logic [7:0]  commit_gray;
@@ -143,8 +143,8 @@ module tx_frame_fifo
     end
   end
 
-  // Free words as the DMA engine counts them: a beat offered in this cycle
-  // is already taken off
+  // Free words count a beat offered in this cycle as written, as the DMA
+  // engine's own reservation does
   always_ff @(posedge host_clk) begin
     if (!host_reset_n || !host_active) begin
       tx_free_words <= '0;
@@ -262,8 +262,8 @@ module tx_frame_fifo
 
   assign tx_frame_flush = core_flushing;
 
-  // Report stage. The length row to read is kept as a one-hot row within a
-  // group of 16 and a one-hot group, so the read needs no decoder.
+  // Report stage. The length row to read is held as a one-hot row within a
+  // group of 16 and a one-hot group, which keeps a decoder out of the read.
   logic [15:0] row_select;
   logic [7:0]  group_select;
   logic [10:0] entry_read;
@@ -274,10 +274,10 @@ module tx_frame_fifo
   logic [3:0]  pending_count;
   logic        report;
 
-  // A committed word past the reported ones means the next length entry is
-  // written, so the entry register loads only then. The
-  // register is stale for the cycle after a report, so reports are at
-  // most every other cycle.
+  // The entry register loads only while a committed word lies past the
+  // reported ones, which means the next length entry is written. It is
+  // stale in the cycle after a report, and reports come at most every
+  // other cycle.
   assign entry_present = core_active & (commit_synced != report_words);
   assign report        = entry_valid & core_active & ~pending_count[3];
 

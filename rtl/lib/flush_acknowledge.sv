@@ -25,7 +25,7 @@ module flush_acknowledge (
   );
 
   // After a reset this side asks for a flush until the core side is seen
-  // flushing, so even a reset too short to be sampled there is not lost.
+  // flushing. A reset too short to be sampled there is not lost that way.
   // The acknowledge rises an edge after the pointers are cleared.
   always_ff @(posedge clock) begin
     if (!reset_n) begin

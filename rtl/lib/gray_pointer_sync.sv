@@ -31,8 +31,8 @@ module gray_pointer_sync #(
   end
 
   // The extra stage keeps the pointer one edge behind the flush bits that
-  // cross beside it, so a pointer cleared by a reset is never used before
-  // the flush that goes with it is seen
+  // cross beside it. A pointer cleared by a reset is then never used before
+  // the flush that goes with it is seen.
   always_ff @(posedge clock) begin
     binary_out <= binary;
   end

@@ -33,7 +33,7 @@ module stream_reg_in #(
   logic             ready_register;
 
   // Pins straight into flip-flops. The ready of the same cycle is kept
-  // beside them, so a captured beat counts only if it was a transfer.
+  // beside them, and a captured beat counts only if it was a transfer.
   always_ff @(posedge clock) begin
     capture_valid <= in_valid;
     capture_data  <= in_data;

@@ -66,8 +66,8 @@ module stream_slice_out #(
     end
   end
 
-  // The spare entry may take a beat it does not need, so it does without
-  // the pin and halves its load
+  // The spare entry may take a beat it does not need. It loads without the
+  // pin, which halves the pin's load.
   always_ff @(posedge clock) begin
     spare_data <= spare_load;
   end
