@@ -1450,6 +1450,15 @@ module mhfe_tb;
   // the cycles of a crossing
   // ==========================================================================
 
+  // The cycle in which a done report of the host arrives, so a frame has
+  // just been committed to its transmit FIFO
+  task automatic wait_done(input int host);
+    int reports;
+    reports = done_reports[host];
+    while (done_reports[host] == reports)
+      bench::cycles(1);
+  endtask
+
   task automatic test_reset_all();
     bring_up(1, 6, 1'b0);
     tx_stop = 1'b0;
@@ -1483,21 +1492,24 @@ module mhfe_tb;
       restart_host_traffic(host);
     bench::cycles(500);
 
-    // Host 2 at its minimum length, stepped through its own and the core clock
-    for (int step = 0; step < 5; step++) begin
-      #(real'(step) * 0.137 + 0.05);
+    // Host 2 at its minimum length, stepped in 0.7 ns through the cycles in
+    // which a frame's commit crosses from the host clock to the core clock
+    for (int step = 0; step < 6; step++) begin
+      wait_done(2);
+      #(real'(step) * 0.7);
       host_reset(2, RESET_NS);
       restart_host_traffic(2);
       bench::cycles(250);
     end
 
-    // The core at its minimum length, stepped the same way
-    for (int step = 0; step < 2; step++) begin
-      #(real'(step) * 0.311 + 0.05);
+    // The core at its minimum length, stepped the same way after a commit of host 1
+    for (int step = 0; step < 3; step++) begin
+      wait_done(1);
+      #(real'(step) * 1.1);
       core_reset(RESET_NS);
       core_recover();
       bench::configure_top(1'b0);
-      bench::cycles(300);
+      bench::cycles(250);
     end
 
     tx_stop = 1'b1;
