@@ -393,6 +393,10 @@ module mac_rx
 
   assign pcs_errors_now = 2'(orphan) + 2'(kills) + 2'(ends && has_pcs_error);
 
+  // The FCS outcome is counted a cycle late, off the compare's path
+  logic     counted_status;
+  logic     counted_good;
+  logic     counted_control;
   counter_t frames_count;
   counter_t fcs_errors_count;
   counter_t runts_count;
@@ -408,7 +412,9 @@ module mac_rx
       oversize_count    <= '0;
       pcs_errors_count  <= '0;
       mac_control_count <= '0;
+      counted_status    <= 1'b0;
     end else begin
+      counted_status <= status_valid;
       pcs_errors_count <= count_up(pcs_errors_count, pcs_errors_now);
       if (ends && !has_pcs_error && is_runt) begin
         runts_count <= count_up(runts_count, 2'd1);
@@ -416,16 +422,21 @@ module mac_rx
       if (ends && !has_pcs_error && !is_runt && is_oversize) begin
         oversize_count <= count_up(oversize_count, 2'd1);
       end
-      if (status_valid && !fcs_good) begin
+      if (counted_status && !counted_good) begin
         fcs_errors_count <= count_up(fcs_errors_count, 2'd1);
       end
-      if (status_valid && fcs_good && status_control) begin
+      if (counted_status && counted_good && counted_control) begin
         mac_control_count <= count_up(mac_control_count, 2'd1);
       end
-      if (status_valid && fcs_good && !status_control) begin
+      if (counted_status && counted_good && !counted_control) begin
         frames_count <= count_up(frames_count, 2'd1);
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    counted_good    <= fcs_good;
+    counted_control <= status_control;
   end
 
   assign stat_rx_frames      = frames_count.value;
