@@ -264,4 +264,20 @@ module rx_fifo
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
                    accept |-> 7'(write_pointer - freed_synced) < 7'(WORDS));
 
+  // The receive buffer zeroes the lanes past a last beat's byte count,
+  // which pass to the host unchanged
+  function automatic logic tail_is_zero(logic [DATA_BITS-1:0] data, logic [4:0] bytes);
+    logic zero;
+    zero = 1'b1;
+    for (int lane = 1; lane < DATA_BYTES; lane++) begin
+      if (bytes != 5'd0 && 5'(lane) >= bytes && data[8*lane +: 8] != 8'd0) begin
+        zero = 1'b0;
+      end
+    end
+    return zero;
+  endfunction
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                   accept && beat_last |-> tail_is_zero(beat_data, beat_bytes));
+
 endmodule
