@@ -813,6 +813,34 @@ module rx_unit_tb;
     check_register(16'h0044, 32'h0000_0001);
     check_register(16'h0048, 32'h1000_0000);
 
+    // Table accesses against a lookup in every cycle: a PCS that sends only
+    // first beats still lets them through within the bound
+    fork
+      begin
+        for (int beat = 0; beat < 400; beat++) begin
+          @(negedge core_clk);
+          pcs_rx_valid = 1'b1;
+          pcs_rx_first = 1'b1;
+          pcs_rx_last  = 1'b0;
+          pcs_rx_error = 1'b0;
+          pcs_rx_bytes = 6'd32;
+          pcs_rx_data  = {$urandom(), $urandom(), $urandom(), $urandom(),
+                          $urandom(), $urandom(), 16'h0800, 48'h00, 48'h0200_0000_0001 + 48'(beat)};
+        end
+        @(negedge core_clk);
+        pcs_rx_valid = 1'b0;
+      end
+      begin
+        idle_cycles(20);
+        write_table(1'b0, 8'h33, 64'h2000_0000_0000_0033);
+        write_register(16'h0040, 32'h4000_0033);
+        check_register(16'h0044, 32'h0000_0033);
+        check_register(16'h0048, 32'h2000_0000);
+      end
+    join
+    idle_cycles(20);
+    check_register(16'h0118, 32'd399);
+
     // Partitions
     for (int host = 0; host < HOSTS; host++) begin
       check_register(16'h1000 + 16'(4096 * host) + 16'h123 - 16'h3, {8'hA0 + 8'(host), 12'd0, 12'h120});
