@@ -1191,6 +1191,44 @@ module dma_unit_tb;
   endtask
 
   // ==========================================================================
+  // No unknown control output once reset has acted
+  // ==========================================================================
+
+  bit host_settled = 1'b0;
+  bit core_settled = 1'b0;
+
+  always @(posedge host_clk) begin
+    host_settled <= host_reset_n;
+    if (host_settled) begin
+      if ($isunknown({req_valid, cpl_ready, db_ready, done_valid, tx_write_valid,
+                      event_db_error, event_cpl_error, event_done, queue_enable})) begin
+        fail("unknown host-side control output");
+      end
+      if (req_valid && $isunknown({req_addr, req_len, req_tag})) begin
+        fail("unknown request fields");
+      end
+      if (done_valid && $isunknown({done_queue, done_index, done_status})) begin
+        fail("unknown done report fields");
+      end
+      if (tx_write_valid && $isunknown({tx_write_first, tx_write_last, tx_write_bytes})) begin
+        fail("unknown FIFO write fields");
+      end
+      if (event_done && $isunknown({event_done_queue, event_done_status})) begin
+        fail("unknown done event fields");
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_settled <= core_reset_n;
+    if (core_settled && host_clock_run) begin
+      if ($isunknown(reg_ack_valid) || (reg_ack_valid && $isunknown({reg_ack_rdata, reg_ack_error}))) begin
+        fail("unknown register acknowledge");
+      end
+    end
+  end
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
