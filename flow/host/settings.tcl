@@ -6,9 +6,10 @@ set design               mhfe_host
 set pin_file             pins/mhfe_host.pins
 
 # Outline
-# Synthesis gives 4,650 um2 of cells and the macros take 3,464 um2, so 53%
-# asks for 15,310 um2 of core. The width is kept at the 124.2 um core that
-# the macro row and the south pin field need; 457 rows make the height.
+# The first full synthesis gave 4,650 um2 of cells and the macros take
+# 3,464 um2, so 53% asks for 15,310 um2 of core. The width is kept at the
+# 124.2 um core that the macro row and the south pin field need; 457 rows
+# make the height.
 set die_width            126.360
 set die_height           125.550
 set core_margin_x        1.080
