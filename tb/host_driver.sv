@@ -66,8 +66,12 @@ module host_driver
     else if (expected.status == 0 && status != 0)
       fail($sformatf("host %0d queue %0d index %0d done status %0d, expected 0", host, queue,
                      index, status));
-    if (status == 0)
+    if (status == 0) begin
       tx_done_order[host].push_back({8'(expected.epoch), 12'(queue), 16'(index - 16'd1)});
+      queue_sent[host][queue]++;
+    end
+    else
+      queue_failed[host][queue]++;
     if (status == 1)
       done_length_errors[host]++;
     ring_consumer[host][queue] = index;

@@ -532,7 +532,7 @@ module mhfe_tb;
     for (int host = 0; host < HOSTS; host++) begin
       automatic int stream_host = host;
       fork
-        bench::tx_stream(stream_host, 0, count, min_length, max_length, ahead);
+        bench::tx_stream(stream_host, qn(stream_host, 0), count, min_length, max_length, ahead);
       join_none
     end
   endtask
@@ -585,6 +585,8 @@ module mhfe_tb;
     bench::wait_idle(8000, "workload drain");
     bench::check_tx_counters();
     registers::expect_read(R_RX_FRAMES, 32'(expect_rx_frames), "RX_FRAMES");
+    for (int host = 0; host < HOSTS; host++)
+      bench::check_queue_counters(host);
   endtask
 
   // ==========================================================================
@@ -593,6 +595,7 @@ module mhfe_tb;
 
   task automatic test_sizes();
     int  lengths [4] = '{14, 54, 2048, 61};
+    int  longest [4] = '{14, 54, 2048, 95};
     int  window  [4] = '{500, 500, 1000, 500};
     real tx_gbps;
     real rx_gbps;
@@ -605,7 +608,7 @@ module mhfe_tb;
     join_none
     for (int phase = 0; phase < 4; phase++) begin
       tx_stop = 1'b0;
-      start_tx_all(100000, lengths[phase], lengths[phase], lengths[phase] > 1000 ? 3 : 16);
+      start_tx_all(100000, lengths[phase], longest[phase], lengths[phase] > 1000 ? 3 : 16);
       bench::measure(lengths[phase] > 1000 ? 400 : 200, window[phase], tx_gbps, rx_gbps);
       $display("sizes length %0d transmit %0.2f Gb/s receive %0.2f Gb/s worst lead %0d of %0d ninths",
                lengths[phase], tx_gbps, rx_gbps, u_pcs_tx.worst_ahead(), BACKLOG_BOUND);
@@ -633,7 +636,7 @@ module mhfe_tb;
 
   task automatic test_backpressure();
     int lost;
-    bring_up(1, 6, 1'b1);
+    bring_up(2, 6, 1'b1);
     for (int host = 0; host < HOSTS; host++) begin
       req_ready_percent[host] = 50;
       cpl_gap_percent[host] = 30;
@@ -646,7 +649,13 @@ module mhfe_tb;
     u_pcs_rx.gap_percent = 50;
     tx_stop = 1'b0;
     rx_stop = 1'b0;
-    start_tx_all(12, 14, 1500, 6);
+    start_tx_all(8, 14, 1500, 6);
+    for (int host = 0; host < HOSTS; host++) begin
+      automatic int stream_host = host;
+      fork
+        bench::tx_stream(stream_host, qn(stream_host, 1), 6, 14, 700, 4);
+      join_none
+    end
     bench::rx_stream(70, 64, 1100, 4'hF, 1'b1);
     lost = errors;
     bench::wait_idle(30000, "backpressure drain");
@@ -655,8 +664,10 @@ module mhfe_tb;
                host, transfers(host, 0), transfers(host, 1), transfers(host, 2));
     $display("backpressure frames or beats lost or repeated: %0d", errors);
     bench::check_rx_counters();
-    for (int host = 0; host < HOSTS; host++)
+    for (int host = 0; host < HOSTS; host++) begin
       bench::check_host_counters(host);
+      bench::check_queue_counters(host);
+    end
   endtask
 
   // ==========================================================================
@@ -673,10 +684,11 @@ module mhfe_tb;
     bench::configure_top(1'b0);
     for (int host = 0; host < HOSTS; host++)
       host_epoch[host] = 0;
-    bench::configure_host(0, QUEUES, 4);
+    for (int queue = 0; queue < QUEUES; queue++)
+      bench::queue_setup(0, queue, 4, 2048);
     bench::configure_host(1, 1, 4);
-    bench::queue_setup(2, 0, 5, 4096);
-    bench::queue_setup(2, 1, 5, 1024);
+    bench::queue_setup(2, qn(2, 0), 5, 4096);
+    bench::queue_setup(2, qn(2, 1), 5, 1024);
     bench::configure_host(3, 1, 4);
 
     // Host 0: queue 1 mixes bad lengths into good frames, the others run on
@@ -703,13 +715,13 @@ module mhfe_tb;
 
     // Host 1: a 16-entry ring wraps twice
     fork
-      bench::tx_stream(1, 0, 40, 14, 100, 12);
+      bench::tx_stream(1, qn(1, 0), 40, 14, 100, 12);
     join_none
 
     // Host 2: doorbell errors, then frames
-    doorbell_queue[2].push_back({4'd3, 16'd1});
-    doorbell_queue[2].push_back({4'd0, 16'd33});
-    doorbell_queue[2].push_back({4'd1, 16'hFFFF});
+    doorbell_queue[2].push_back({4'(qn(2, 3)), 16'd1});
+    doorbell_queue[2].push_back({4'(qn(2, 0)), 16'd33});
+    doorbell_queue[2].push_back({4'(qn(2, 1)), 16'hFFFF});
     doorbell_errors_expected[2] = 3;
     if (QUEUES < 16) begin
       doorbell_queue[2].push_back({4'd15, 16'd1});
@@ -718,23 +730,47 @@ module mhfe_tb;
     // Weights of 4096 and 1024 bytes with 256-byte frames, both queues full
     for (int frame = 0; frame < 16; frame++)
       for (int queue = 0; queue < 2; queue++)
-        post_frame(2, queue, next_frame_address(2, 256), 256);
-    ring_doorbell(2, 0);
-    ring_doorbell(2, 1);
+        post_frame(2, qn(2, queue), next_frame_address(2, 256), 256);
+    ring_doorbell(2, qn(2, 0));
+    ring_doorbell(2, qn(2, 1));
 
     // Host 3: one stray completion, its tag not the oldest
     cpl_inject_bad_tag[3] = 1'b1;
     fork
-      bench::tx_stream(3, 0, 8, 100, 1500, 4);
+      bench::tx_stream(3, qn(3, 0), 8, 100, 1500, 4);
     join_none
 
     bench::cycles(200);
     bench::wait_idle(20000, "descriptors drain");
+
+    // A disabled queue resets its indices once idle, and starts again at 0
+    begin
+      bit [31:0] data;
+      int        queue;
+      queue = qn(3, 0);
+      registers::write(queue_reg(3, queue, P_Q_CTRL), 32'h0000_0400);
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        registers::read(queue_reg(3, queue, P_Q_CONS), data);
+        if (data == 0)
+          break;
+      end
+      registers::expect_read(queue_reg(3, queue, P_Q_PROD), 32'h0, "Q_PROD of a disabled queue");
+      registers::expect_read(queue_reg(3, queue, P_Q_CONS), 32'h0, "Q_CONS of a disabled queue");
+      ring_producer[3][queue] = 16'd0;
+      ring_consumer[3][queue] = 16'd0;
+      ring_fetched[3][queue] = 16'd0;
+      registers::write(queue_reg(3, queue, P_Q_CTRL), 32'h0000_0401);
+      for (int frame = 0; frame < 5; frame++) begin
+        post_frame(3, queue, next_frame_address(3, 80), 80 + frame);
+        ring_doorbell(3, queue);
+      end
+      bench::wait_idle(6000, "queue enabled again");
+    end
     begin
       int first_queue;
       first_queue = 0;
       for (int report = 0; report < 15 && report < tx_done_order[2].size(); report++)
-        if (tx_done_order[2][report][19:16] == 4'd0)
+        if (int'(tx_done_order[2][report][27:16]) == qn(2, 0))
           first_queue++;
       $display("descriptors host 2: %0d of the first 15 frames from the queue of weight 4096",
                first_queue);
@@ -754,7 +790,8 @@ module mhfe_tb;
     registers::expect_read(queue_reg(0, QUEUES - 1, P_Q_PROD), 32'(ring_producer[0][QUEUES - 1]),
                            "host 0 Q_PROD of the last queue");
     registers::expect_read(queue_reg(0, 1, P_Q_CONS), 32'(ring_consumer[0][1]), "host 0 Q_CONS[1]");
-    registers::expect_read(queue_reg(1, 0, P_Q_CONS), 32'(ring_consumer[1][0]), "host 1 Q_CONS[0]");
+    for (int host = 1; host < HOSTS; host++)
+      bench::check_queue_counters(host);
     registers::expect_read(host_reg(2, P_DB_ERRORS), 32'(doorbell_errors_expected[2]),
                            "host 2 DB_ERRORS");
     registers::expect_read(host_reg(3, P_CPL_ERRORS), 32'd1, "host 3 CPL_ERRORS");
@@ -788,6 +825,13 @@ module mhfe_tb;
     void'(plan_rx(RX_GOOD, 77, GROUP_STATION, 12'h0, 1'b0));
     void'(plan_rx(RX_RUNT, 63, host_station(0), 12'h0, 1'b0));
     void'(plan_rx(RX_GOOD, 68, host_station(0), 12'h0, 1'b0));
+    void'(plan_rx(RX_PCS, 200, host_station(1), 12'h0, 1'b0));
+    rx_plan[$].error_beat = 0;
+    void'(plan_rx(RX_PCS, 200, host_station(2), 12'h0, 1'b0));
+    rx_plan[$].error_beat = 6;
+    void'(plan_rx(RX_PCS, 24, host_station(3), 12'h0, 1'b0));
+    rx_plan[$].error_beat = 0;
+    void'(plan_rx(RX_GOOD, 64, host_station(1), 12'h0, 1'b0));
     bench::wait_idle(8000, "receive faults");
 
     // Misses go to the default mask once it is set
@@ -1080,6 +1124,9 @@ module mhfe_tb;
     registers::write(R_XOFF_BEATS, 32'd511);
     registers::write(R_XOFF_FRAMES, 32'd511);
     registers::write(R_XON_FRAMES, 32'd510);
+    // Three beats through every receive FIFO, so its pointers are odd
+    void'(plan_rx(RX_GOOD, 100, BROADCAST, 12'h0, 1'b0));
+    bench::wait_rx_idle(2000, "odd beats");
     for (int host = 0; host < HOSTS; host++)
       rx_stalled[host] = 1'b1;
 
@@ -1188,8 +1235,8 @@ module mhfe_tb;
     // Doorbell to first transmit beat of a long frame on an idle line
     sent_before = tx_sent_frames;
     bell = core_cycle;
-    post_frame(1, 0, next_frame_address(1, 2048), 2048);
-    ring_doorbell(1, 0);
+    post_frame(1, qn(1, 0), next_frame_address(1, 2048), 2048);
+    ring_doorbell(1, qn(1, 0));
     while (tx_sent_frames == sent_before && core_cycle < bell + 2000)
       bench::cycles(1);
     transmit_delay = int'(u_pcs_tx.last_data_first_cycle - bell);
@@ -1206,8 +1253,8 @@ module mhfe_tb;
       pauses_before = tx_pause_frames;
       sent_before = tx_sent_frames;
       bell = core_cycle;
-      post_frame(1, 0, next_frame_address(1, 2048), 2048);
-      ring_doorbell(1, 0);
+      post_frame(1, qn(1, 0), next_frame_address(1, 2048), 2048);
+      ring_doorbell(1, qn(1, 0));
       delay = transmit_delay - int'(pause_latency_idle) - 7 + step;
       if (delay > 0)
         bench::cycles(delay);
@@ -1261,7 +1308,7 @@ module mhfe_tb;
     // Maximum frames leave all the time, so one is in flight at the crossing
     tx_stop = 1'b0;
     fork
-      bench::tx_stream(0, 0, 100000, 2048, 2048, 3);
+      bench::tx_stream(0, qn(0, 0), 100000, 2048, 2048, 3);
     join_none
     bench::cycles(300);
 
@@ -1309,7 +1356,7 @@ module mhfe_tb;
       if (host != 1) begin
         automatic int stream_host = host;
         fork
-          bench::tx_stream(stream_host, 0, 30, 60, 600, 6);
+          bench::tx_stream(stream_host, qn(stream_host, 0), 30, 60, 600, 6);
         join_none
       end
     rx_stop = 1'b0;
@@ -1323,8 +1370,8 @@ module mhfe_tb;
       cpl_latency_max[1] = 250;
       for (int queue = 0; queue < 2; queue++)
         for (int frame = 0; frame < 6; frame++) begin
-          post_frame(1, queue, next_frame_address(1, 200), 200 + frame);
-          ring_doorbell(1, queue);
+          post_frame(1, qn(1, queue), next_frame_address(1, 200), 200 + frame);
+          ring_doorbell(1, qn(1, queue));
         end
       requests_before = host_requests[1];
       while (host_requests[1] < requests_before + 5)
@@ -1340,14 +1387,14 @@ module mhfe_tb;
       cpl_latency_max[1] = 60;
 
       // A doorbell in the first cycle after the reset, to a queue now disabled
-      doorbell_queue[1].push_back({4'd0, 16'd1});
+      doorbell_queue[1].push_back({4'(qn(1, 0)), 16'd1});
       doorbell_errors_expected[1] = 1;
       bench::wait_host_registers(1);
       host_recover(1);
       bench::configure_host(1, 2, 6);
       for (int frame = 0; frame < 8; frame++) begin
-        post_frame(1, frame % 2, next_frame_address(1, 100), 60 + 7 * frame);
-        ring_doorbell(1, frame % 2);
+        post_frame(1, qn(1, frame % 2), next_frame_address(1, 100), 60 + 7 * frame);
+        ring_doorbell(1, qn(1, frame % 2));
       end
       bench::wait_tx_idle(8000, "stale_cpl new frames");
       registers::expect_read(host_reg(1, P_DB_ERRORS), 32'(doorbell_errors_expected[1]),
@@ -1356,6 +1403,8 @@ module mhfe_tb;
     tx_stop = 1'b1;
     rx_stop = 1'b1;
     bench::wait_idle(8000, "stale_cpl drain");
+    for (int host = 0; host < HOSTS; host++)
+      bench::check_queue_counters(host);
   endtask
 
   // ==========================================================================
@@ -1367,7 +1416,7 @@ module mhfe_tb;
     host_recover(host);
     bench::configure_host(host, 1, 6);
     fork
-      bench::tx_stream(host, 0, 100000, 14, 1000, 6);
+      bench::tx_stream(host, qn(host, 0), 100000, 14, 1000, 6);
     join_none
   endtask
 
@@ -1402,7 +1451,7 @@ module mhfe_tb;
     // Each host alone, with a doorbell offered in the first cycle after it
     for (int host = 0; host < HOSTS; host++) begin
       host_reset(host, RESET_NS);
-      doorbell_queue[host].push_back({4'd0, 16'd1});
+      doorbell_queue[host].push_back({4'(qn(host, 0)), 16'd1});
       doorbell_errors_expected[host] = 1;
       restart_host_traffic(host);
       bench::cycles(400);
@@ -1522,6 +1571,17 @@ module mhfe_tb;
   // ==========================================================================
 
   task automatic run_test(input string name);
+    case (name)
+      "workload", "registers": queue_offset = 0;
+      "sizes":                 queue_offset = 1;
+      "backpressure":          queue_offset = 2;
+      "descriptors":           queue_offset = 3;
+      "rx_errors", "headroom": queue_offset = 4;
+      "pause":                 queue_offset = 5;
+      "stale_cpl":             queue_offset = 6;
+      "reset_each":            queue_offset = 7;
+      default:                 queue_offset = 3;
+    endcase
     case (name)
       "workload":     test_workload();
       "sizes":        test_sizes();

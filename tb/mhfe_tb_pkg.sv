@@ -331,6 +331,18 @@ package mhfe_tb_pkg;
   int        host_epoch     [HOSTS];
   int        frame_serial   [HOSTS];
 
+  // Queues in use: each run starts at its own offset, so that over the runs
+  // every host uses every queue
+  int        queue_offset;
+
+  function automatic int qn(int host, int k);
+    return (queue_offset + 3 * host + k) % QUEUES;
+  endfunction
+
+  // Done reports of the current epoch per queue: status 0, and status 1 or 2
+  int        queue_sent   [HOSTS][QUEUES];
+  int        queue_failed [HOSTS][QUEUES];
+
   // Doorbells waiting to be rung, {queue, index}
   bit [19:0] doorbell_queue [HOSTS][$];
 
@@ -443,6 +455,8 @@ package mhfe_tb_pkg;
     doorbell_queue[host].delete();
     for (int queue = 0; queue < QUEUES; queue++) begin
       done_pending[host][queue].delete();
+      queue_sent[host][queue] = 0;
+      queue_failed[host][queue] = 0;
       ring_enabled[host][queue] = 1'b0;
       ring_producer[host][queue] = 16'd0;
       ring_consumer[host][queue] = 16'd0;
@@ -824,7 +838,20 @@ package mhfe_tb_pkg;
 
     static task automatic configure_host(input int host, input int queues, input int log2);
       for (int queue = 0; queue < queues; queue++)
-        queue_setup(host, queue, log2, 2048);
+        queue_setup(host, qn(host, queue), log2, 2048);
+    endtask
+
+    // Frame and error counts and the consumer index of every enabled queue
+    static task automatic check_queue_counters(input int host);
+      for (int queue = 0; queue < QUEUES; queue++)
+        if (ring_enabled[host][queue]) begin
+          registers::expect_read(queue_reg(host, queue, P_Q_FRAMES), 32'(queue_sent[host][queue]),
+                                 $sformatf("host %0d Q_FRAMES[%0d]", host, queue));
+          registers::expect_read(queue_reg(host, queue, P_Q_ERRORS), 32'(queue_failed[host][queue]),
+                                 $sformatf("host %0d Q_ERRORS[%0d]", host, queue));
+          registers::expect_read(queue_reg(host, queue, P_Q_CONS), 32'(ring_consumer[host][queue]),
+                                 $sformatf("host %0d Q_CONS[%0d]", host, queue));
+        end
     endtask
 
     // A host register access may answer with an error until the host domain
