@@ -181,25 +181,42 @@ module rx_buffer
   // Beat tags
   // ==========================================================================
   // One clock gate a row, which costs fewer cells than an enable on each of
-  // the row's two flip-flops.
+  // the row's two flip-flops. The row gates hang from 32 group gates, so
+  // each row's enable is one of 16 shared decodes of the pointer's low bits
+  // and no row needs a decode of its own.
+  localparam int unsigned ROW_BITS = 4;
+  localparam int unsigned ROWS     = 2 ** ROW_BITS;
+  localparam int unsigned GROUPS   = RXBUF_BEATS / ROWS;
+
   tag_t [RXBUF_BEATS-1:0] tags;
 
-  for (genvar row = 0; row < RXBUF_BEATS; row++) begin : g_tag
-    logic row_clock;
-    tag_t row_tag;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic group_clock;
 
     clock_gate u_gate (
       .clock       (core_clk),
-      .enable      (write_beat && write_pointer[ADDRESS_BITS-1:0] == row),
+      .enable      (write_beat && write_pointer[ADDRESS_BITS-1:ROW_BITS] == group),
       .test_enable (scan_en),
-      .gated_clock (row_clock)
+      .gated_clock (group_clock)
     );
 
-    always_ff @(posedge row_clock) begin
-      row_tag <= store_tag;
-    end
+    for (genvar row = 0; row < ROWS; row++) begin : g_tag
+      logic row_clock;
+      tag_t row_tag;
 
-    assign tags[row] = row_tag;
+      clock_gate u_gate (
+        .clock       (group_clock),
+        .enable      (write_pointer[ROW_BITS-1:0] == row),
+        .test_enable (scan_en),
+        .gated_clock (row_clock)
+      );
+
+      always_ff @(posedge row_clock) begin
+        row_tag <= store_tag;
+      end
+
+      assign tags[ROWS*group + row] = row_tag;
+    end
   end
 
   // ==========================================================================
