@@ -96,6 +96,7 @@ module dma_engine
 
   logic [TX_QUEUES-1:0][15:0]           producer;
   logic [TX_QUEUES-1:0][15:0]           consumer;
+  logic [TX_QUEUES-1:0]                 consumer_low_full;
   logic [TX_QUEUES-1:0][15:0]           fetch_index;
   logic [TX_QUEUES-1:0][COUNT_BITS-1:0] cached_count;
   logic [TX_QUEUES-1:0][5:0]            busy_count;
@@ -222,14 +223,13 @@ module dma_engine
   logic [QUEUE_BITS-1:0] span_queue;
   logic                  span_enable;
   logic [15:0]           span_to_fetch;
-  logic [15:0]           span_used;
+  logic [15:0]           span_free;
   logic [16:0]           span_to_end;
   logic [15:0]           span_ring_position;
   logic                  span_idle;
   logic [59:0]           span_base;
 
   logic [3:0]            span_want;
-  logic                  span_room;
   logic                  span_fetch;
   logic                  span_clear;
 
@@ -279,7 +279,7 @@ module dma_engine
       span_queue         <= copy_queue;
       span_enable        <= copy_enable;
       span_to_fetch      <= (copy_outstanding > copy_issued) ? copy_ahead : 16'd0;
-      span_used          <= copy_issued - 16'(copy_busy);
+      span_free          <= 16'(SLOTS) - copy_issued;
       span_to_end        <= {1'b0, ~copy_fetch & copy_ring_mask} + 17'd1;
       span_ring_position <= copy_ring_position;
       span_idle          <= (copy_issued == 16'(copy_cached)) && (copy_busy == 6'd0);
@@ -287,7 +287,9 @@ module dma_engine
     end
   end
 
-  // Reads stop at eight descriptors, the ring end and the free slots
+  // Reads stop at eight descriptors, the ring end and the free slots. A
+  // slot counts as used from its fetch until its descriptor's done report,
+  // so with frames in flight a read takes what is free rather than wait.
   always_comb begin
     span_want = 4'd8;
     if (span_to_fetch < 16'(span_want)) begin
@@ -296,10 +298,12 @@ module dma_engine
     if (span_to_end < 17'(span_want)) begin
       span_want = span_to_end[3:0];
     end
+    if (span_free < 16'(span_want)) begin
+      span_want = span_free[3:0];
+    end
   end
 
-  assign span_room  = 32'(span_used) + 32'(span_want) <= SLOTS;
-  assign span_fetch = span_valid && span_enable && (span_want != 4'd0) && span_room;
+  assign span_fetch = span_valid && span_enable && (span_want != 4'd0);
 
   // A disabled queue drops its indices once nothing of it is in flight
   assign span_clear = span_valid && scan_advance && !span_enable && span_idle
@@ -362,6 +366,9 @@ module dma_engine
   logic                  next_found;
   logic [QUEUE_BITS-1:0] next_queue;
   logic                  turn_settled;
+  logic [16:0]           next_deficit;
+  logic [15:0]           next_weight;
+  logic [15:0]           turn_weight;
   logic                  turn_end;
   logic                  turn_start;
   logic                  turn_change;
@@ -400,10 +407,16 @@ module dma_engine
       next_found   <= 1'b0;
       next_queue   <= '0;
       turn_settled <= 1'b0;
+      next_deficit <= '0;
+      next_weight  <= '0;
+      turn_weight  <= '0;
     end else begin
       next_found   <= search_found;
       next_queue   <= search_queue;
       turn_settled <= !turn_change;
+      next_deficit <= deficit[search_queue];
+      next_weight  <= queue_weight[search_queue];
+      turn_weight  <= queue_weight[turn_queue];
     end
   end
 
@@ -881,7 +894,9 @@ module dma_engine
   assign stage_move   = stage_valid && (!done_valid_q || done_ready);
   assign report_fire  = running && report_ready && (!stage_valid || stage_move);
   assign report_slot  = stage_queue[QUEUE_BITS-1:0];
-  assign report_index = consumer[report_slot] + 16'd1;
+  // The upper byte takes its carry from a registered flag of each queue
+  assign report_index = {consumer[report_slot][15:8] + 8'(consumer_low_full[report_slot]),
+                         consumer[report_slot][7:0] + 8'd1};
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
@@ -1004,8 +1019,9 @@ module dma_engine
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
-      producer     <= '0;
-      consumer     <= '0;
+      producer          <= '0;
+      consumer          <= '0;
+      consumer_low_full <= '0;
       fetch_index  <= '0;
       cached_count <= '0;
       busy_count   <= '0;
@@ -1013,8 +1029,9 @@ module dma_engine
     end else begin
       for (int q = 0; q < TX_QUEUES; q++) begin
         if (queue_cleared[q]) begin
-          producer[q]     <= '0;
-          consumer[q]     <= '0;
+          producer[q]          <= '0;
+          consumer[q]          <= '0;
+          consumer_low_full[q] <= 1'b0;
           fetch_index[q]  <= '0;
           cached_count[q] <= '0;
           head_slot[q]    <= '0;
@@ -1023,7 +1040,8 @@ module dma_engine
             producer[q] <= doorbell_index;
           end
           if (queue_reported[q]) begin
-            consumer[q] <= report_index;
+            consumer[q]          <= report_index;
+            consumer_low_full[q] <= consumer[q][7:0] == 8'hFE;
           end
           if (queue_fetched[q]) begin
             fetch_index[q] <= fetch_next_index;
@@ -1043,13 +1061,18 @@ module dma_engine
   // turn's own deficit lives in turn_deficit and goes back to its queue
   // when the turn moves on. A frame is never charged in the cycle of a
   // turn change.
+  //
+  // A turn that passes to its own queue adds the weight to the deficit it
+  // has. Another queue's deficit and weight were taken with the search, a
+  // cycle early; stored deficits change only at turn changes, which are a
+  // cycle apart, so they are current. A weight written in that cycle counts
+  // from the queue's next turn.
   logic [16:0] leaving_deficit;
-  logic [16:0] arrival_base;
   logic [16:0] arrival_deficit;
 
   assign leaving_deficit = turn_end ? 17'd0 : turn_deficit;
-  assign arrival_base    = (turn_active && (next_queue == turn_queue)) ? leaving_deficit : deficit[next_queue];
-  assign arrival_deficit = arrival_base + {1'b0, queue_weight[next_queue]};
+  assign arrival_deficit = (turn_active && (next_queue == turn_queue)) ? turn_deficit + {1'b0, turn_weight}
+                                                                       : next_deficit + {1'b0, next_weight};
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
