@@ -565,7 +565,8 @@ module mhfe_tb;
     bring_up(1, 8, 1'b0);
     tx_stop = 1'b0;
     rx_stop = 1'b0;
-    start_tx_all(100000, 60, 60, 24);
+    // More descriptors posted than a queue's share of the cache
+    start_tx_all(100000, 60, 60, 40);
     fork
       bench::rx_stream(100000, 64, 64, 4'hF, 1'b0);
     join_none
@@ -674,6 +675,35 @@ module mhfe_tb;
   // descriptors: bad lengths, ring wrap, doorbell and completion errors
   // ==========================================================================
 
+  // The middle of a host's done order over two queues of weights 2048 and
+  // 1024 with 1024-byte frames, where both have frames: turns of 2 and 1
+  task automatic check_turns(input int host, input int first, input int second);
+    string order;
+    int    run;
+    int    last;
+    int    seen;
+    order = "";
+    run = 0;
+    last = -1;
+    seen = 0;
+    for (int report = 0; report < tx_done_order[host].size(); report++) begin
+      int queue;
+      queue = int'(tx_done_order[host][report][27:16]);
+      if (queue != first && queue != second)
+        continue;
+      queue = queue == first ? 0 : 1;
+      order = {order, queue == 0 ? "A" : "b"};
+      if (seen > 4 && seen < 20 && queue != last && run != (last == 0 ? 2 : 1))
+        fail($sformatf("host %0d sent %0d frames in a turn of its queue of weight %0d", host, run,
+                       last == 0 ? 2048 : 1024));
+      run = queue == last ? run + 1 : 1;
+      last = queue;
+      seen++;
+    end
+    $display("descriptors host %0d turns of the queues of weight 2048 (A) and 1024 (b): %s", host,
+             order);
+  endtask
+
   task automatic test_descriptors();
     int        bad_lengths [5] = '{0, 13, 2049, 4000, 65535};
     int        good_frames [QUEUES];
@@ -687,9 +717,21 @@ module mhfe_tb;
     for (int queue = 0; queue < QUEUES; queue++)
       bench::queue_setup(0, queue, 4, 2048);
     bench::configure_host(1, 1, 4);
-    bench::queue_setup(2, qn(2, 0), 5, 4096);
-    bench::queue_setup(2, qn(2, 1), 5, 1024);
+    bench::queue_setup(2, qn(2, 0), 5, 2048);
+    bench::queue_setup(2, qn(2, 1), 5, 2048);
     bench::configure_host(3, 1, 4);
+
+    // Hosts 1 to 3: weights of 2048 and 1024 bytes with 1024-byte frames, both
+    // queues full, so two frames of the first queue a turn, then one of the second
+    for (int host = 1; host < HOSTS; host++) begin
+      bench::queue_setup(host, qn(host, 2), 6, 2048);
+      bench::queue_setup(host, qn(host, 4), 6, 1024);
+      for (int frame = 0; frame < 12; frame++)
+        for (int queue = 2; queue <= 4; queue += 2)
+          post_frame(host, qn(host, queue), next_frame_address(host, 1024), 1024);
+      ring_doorbell(host, qn(host, 2));
+      ring_doorbell(host, qn(host, 4));
+    end
 
     // Host 0: queue 1 mixes bad lengths into good frames, the others run on
     bad = 0;
@@ -727,12 +769,6 @@ module mhfe_tb;
       doorbell_queue[2].push_back({4'd15, 16'd1});
       doorbell_errors_expected[2]++;
     end
-    // Weights of 4096 and 1024 bytes with 256-byte frames, both queues full
-    for (int frame = 0; frame < 16; frame++)
-      for (int queue = 0; queue < 2; queue++)
-        post_frame(2, qn(2, queue), next_frame_address(2, 256), 256);
-    ring_doorbell(2, qn(2, 0));
-    ring_doorbell(2, qn(2, 1));
 
     // Host 3: one stray completion, its tag not the oldest
     cpl_inject_bad_tag[3] = 1'b1;
@@ -766,18 +802,8 @@ module mhfe_tb;
       end
       bench::wait_idle(6000, "queue enabled again");
     end
-    begin
-      int first_queue;
-      first_queue = 0;
-      for (int report = 0; report < 15 && report < tx_done_order[2].size(); report++)
-        if (int'(tx_done_order[2][report][27:16]) == qn(2, 0))
-          first_queue++;
-      $display("descriptors host 2: %0d of the first 15 frames from the queue of weight 4096",
-               first_queue);
-      if (first_queue < 9)
-        fail($sformatf("host 2 sent %0d of its first 15 frames from the queue of weight 4096, 1024 on the other",
-                       first_queue));
-    end
+    for (int host = 1; host < HOSTS; host++)
+      check_turns(host, qn(host, 2), qn(host, 4));
     if (done_length_errors[0] != bad_frames[1])
       fail($sformatf("host 0 reported %0d length errors, %0d were posted", done_length_errors[0],
                      bad_frames[1]));
@@ -832,6 +858,19 @@ module mhfe_tb;
     void'(plan_rx(RX_PCS, 24, host_station(3), 12'h0, 1'b0));
     rx_plan[$].error_beat = 0;
     void'(plan_rx(RX_GOOD, 64, host_station(1), 12'h0, 1'b0));
+
+    // Beats with an error outside a frame and at the start of one, each
+    // followed at once by a good frame
+    void'(plan_rx(RX_ORPHAN, 32, host_station(2), 12'h0, 1'b0));
+    rx_plan[$].error_beat = 0;
+    void'(plan_rx(RX_GOOD, 97, host_station(2), 12'h0, 1'b0));
+    void'(plan_rx(RX_CUT, 150, host_station(0), 12'h0, 1'b0));
+    void'(plan_rx(RX_PCS, 90, host_station(0), 12'h0, 1'b0));
+    rx_plan[$].error_beat = 0;
+    void'(plan_rx(RX_GOOD, 129, host_station(0), 12'h0, 1'b0));
+    void'(plan_rx(RX_PCS, 130, host_station(3), 12'h0, 1'b0));
+    rx_plan[$].error_beat = 4;
+    void'(plan_rx(RX_GOOD, 65, host_station(3), 12'h0, 1'b0));
     bench::wait_idle(8000, "receive faults");
 
     // Misses go to the default mask once it is set
@@ -1442,6 +1481,7 @@ module mhfe_tb;
       fail($sformatf("first read after the core reset gives %08h", data));
     $display("reset_each first access after the core reset: error %0d data %08h", error, data);
     core_recover();
+    bench::wait_core_registers();
     bench::configure_top(1'b1);
     sent_before = tx_sent_frames;
     bench::cycles(500);
@@ -1536,6 +1576,7 @@ module mhfe_tb;
     reg_requests.delete();
     reg_answers.delete();
     core_recover();
+    bench::wait_core_registers();
     bench::configure_top(1'b0);
     for (int host = 0; host < HOSTS; host++)
       restart_host_traffic(host);
@@ -1557,6 +1598,7 @@ module mhfe_tb;
       #(real'(step) * 1.1);
       core_reset(RESET_NS);
       core_recover();
+      bench::wait_core_registers();
       bench::configure_top(1'b0);
       bench::cycles(250);
     end
@@ -1572,13 +1614,14 @@ module mhfe_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload", "registers": queue_offset = 0;
+      "workload":              queue_offset = 6;
+      "registers":             queue_offset = 0;
       "sizes":                 queue_offset = 1;
       "backpressure":          queue_offset = 2;
       "descriptors":           queue_offset = 3;
       "rx_errors", "headroom": queue_offset = 4;
       "pause":                 queue_offset = 5;
-      "stale_cpl":             queue_offset = 6;
+      "stale_cpl":             queue_offset = 0;
       "reset_each":            queue_offset = 7;
       default:                 queue_offset = 3;
     endcase

@@ -549,6 +549,8 @@ package mhfe_tb_pkg;
     frame.optional = 1'b0;
     if (kind == RX_PCS)
       frame.error_beat = $urandom_range(0, (wire_length - 1) / BEAT);
+    if (kind == RX_ORPHAN)
+      frame.error_beat = -1;
     case (kind)
       RX_GOOD: begin
         expect_rx_frames++;
@@ -839,6 +841,22 @@ package mhfe_tb_pkg;
     static task automatic configure_host(input int host, input int queues, input int log2);
       for (int queue = 0; queue < queues; queue++)
         queue_setup(host, qn(host, queue), log2, 2048);
+    endtask
+
+    // The core domain answers with an error until it has left its reset
+    static task automatic wait_core_registers();
+      bit [31:0] data;
+      bit        error;
+      for (int attempt = 0; attempt < 50; attempt++) begin
+        registers::access(1'b0, R_ID, 32'h0, data, error);
+        if (!error) begin
+          if (data != 32'h4D48_4645)
+            fail($sformatf("ID reads %08h after a core reset", data));
+          return;
+        end
+        cycles(20);
+      end
+      fail("top registers answer with an error after the core reset");
     endtask
 
     // Frame and error counts and the consumer index of every enabled queue

@@ -86,7 +86,8 @@ module pcs_rx_generator
       pcs_rx_valid <= 1'b1;
       pcs_rx_first <= beat_number == 0 && current.kind != RX_ORPHAN;
       pcs_rx_last <= last;
-      pcs_rx_error <= current.kind == RX_PCS && beat_number == current.error_beat;
+      pcs_rx_error <= (current.kind == RX_PCS || current.kind == RX_ORPHAN)
+                      && beat_number == current.error_beat;
       pcs_rx_bytes <= 6'(count);
       for (int index = 0; index < BEAT; index++)
         pcs_rx_data[8*index +: 8] <= index < count ? wire_bytes[offset + index] : 8'h00;
