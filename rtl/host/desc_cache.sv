@@ -60,6 +60,7 @@ module desc_cache
   logic                 memory_turn;
   logic [127:0]         memory_write_data;
   logic [127:0]         memory_read_data;
+  logic [47:0]          memory_read_unused;
 
   // Read pipeline
   logic                 read_stage_valid;
@@ -143,6 +144,9 @@ module desc_cache
     .write_data (memory_write_data),
     .read_data  (memory_read_data)
   );
+
+  // Descriptor bytes 10 to 15 are not stored
+  assign memory_read_unused = memory_read_data[127:80];
 
   // Read data capture
   always_ff @(posedge host_clk) begin

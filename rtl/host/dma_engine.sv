@@ -715,6 +715,7 @@ module dma_engine
 
   logic                read_complete;
   logic                cpl_error_event;
+  logic [5:0]          cpl_bytes_unused;
 
   // The oldest read's entry is kept in a register so that a completion
   // beat meets only a tag compare on its way to the FIFO. A read issued
@@ -833,7 +834,8 @@ module dma_engine
   assign event_cpl_error = cpl_error_event;
 
   // Frame beats go to the FIFO as they come, with the engine's own count of
-  // beats and bytes
+  // beats and bytes, so the completion's byte count is not needed
+  assign cpl_bytes_unused = cpl_bytes;
   assign tx_write_valid = frame_beat;
   assign tx_write_data  = cpl_data;
   assign tx_write_first = frame_beat_index == 6'd0;

@@ -53,6 +53,11 @@ module host_regs
 
   localparam int unsigned QUEUE_BITS = $clog2(TX_QUEUES);
 
+  // Registers are whole words, so the low address bits are ignored
+  logic [1:0] address_byte_unused;
+
+  assign address_byte_unused = reg_req_addr[1:0];
+
   // ==========================================================================
   // Crossing
   // ==========================================================================
@@ -246,7 +251,7 @@ module host_regs
       QUEUE_PRODUCER:  read_queue_value = {16'b0, queue_producer[word_queue_slot]};
       QUEUE_CONSUMER:  read_queue_value = {16'b0, queue_consumer[word_queue_slot]};
       QUEUE_FRAMES:    read_queue_value = queue_frames[word_queue_slot];
-      default:         read_queue_value = queue_errors[word_queue_slot];
+      QUEUE_ERRORS:    read_queue_value = queue_errors[word_queue_slot];
     endcase
   end
 
