@@ -5,7 +5,7 @@
 package mhfe_pkg;
 
   // Sizing
-  localparam int unsigned TX_QUEUES       = 8;
+  localparam int unsigned TX_QUEUES       = 4;
   localparam int unsigned HOSTS           = 4;
 
   // Beats
