@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 
-# Slack by clock
+# Slack by group
 set lines {}
 lappend lines [format "design      %s" $design]
 lappend lines [format "corner      %s" $corner]
@@ -35,22 +35,32 @@ lappend lines [format "cells       %d" $cells]
 lappend lines [format "cell area   %.1f um2" $cell_area]
 lappend lines [format "macro area  %.1f um2" $macro_area]
 lappend lines [format "utilization %.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 \
+# Paths under set_max_delay and to asynchronous pins form groups of their own
+set groups [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] {{path delay} asynchronous}]
+foreach group $groups {
+    set paths [find_timing_paths -path_group [list $group] -sort_by_slack -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max 0]
     set tns 0.0
     foreach path $paths {
         set tns [expr {$tns + [get_property $path slack]}]
     }
-    set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
+    set worst [find_timing_paths -path_group [list $group] -sort_by_slack -group_path_count 1]
     set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
-    lappend lines [format "%-11s WNS %s ps  TNS %.1f ps  failing %d" $clock $wns $tns [llength $paths]]
+    lappend lines [format "%-12s WNS %s ps  TNS %.1f ps  failing %d" $group $wns $tns [llength $paths]]
 }
+
+# Hold, by ideal clocks until the tree is built
+set holds [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+set worst [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
+set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+lappend lines [format "%-12s WNS %s ps  failing %d" hold $wns [llength $holds]]
+
 # Failing endpoints by the units at their two ends
-lappend lines "" [format "%-9s %-44s %6s %9s" clock "from unit -> to unit" paths worst]
-foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+lappend lines "" [format "%-10s %-44s %6s %9s" group "from unit -> to unit" paths worst]
+foreach group $groups {
     set units {}
-    foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 \
+    foreach path [find_timing_paths -path_group [list $group] -sort_by_slack -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max 0] {
         set ends {}
         foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
@@ -65,7 +75,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         dict lappend units [join $ends " -> "] [get_property $path slack]
     }
     dict for {pair slacks} $units {
-        lappend lines [format "%-9s %-44s %6d %9.1f" $clock $pair [llength $slacks] \
+        lappend lines [format "%-10s %-44s %6d %9.1f" $group $pair [llength $slacks] \
             [tcl::mathfunc::min {*}$slacks]]
     }
 }
