@@ -124,6 +124,16 @@ set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 
+# With scan_en low every scan flop takes its functional input, so no
+# register samples scan_in. The pins are held at 0 here, which drops their
+# paths into the partitions' host_clk chains instead of timing them as
+# crossings from core_clk; the shift mode times the chains.
+set_case_analysis 0 [get_ports scan_in*]
+
+# The last flop of a chain is a functional register, and nothing reads its
+# copy on scan_out in this mode. The shift mode times these paths.
+set_false_path -to [get_ports scan_out*]
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
