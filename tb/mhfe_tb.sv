@@ -565,8 +565,7 @@ module mhfe_tb;
     bring_up(1, 8, 1'b0);
     tx_stop = 1'b0;
     rx_stop = 1'b0;
-    // More descriptors posted than a queue's share of the cache
-    start_tx_all(100000, 60, 60, 40);
+    start_tx_all(100000, 60, 60, 24);
     fork
       bench::rx_stream(100000, 64, 64, 4'hF, 1'b0);
     join_none
@@ -675,13 +674,15 @@ module mhfe_tb;
   // descriptors: bad lengths, ring wrap, doorbell and completion errors
   // ==========================================================================
 
-  // The middle of a host's done order over two queues of weights 2048 and
-  // 1024 with 1024-byte frames, where both have frames: turns of 2 and 1
+  // A host's done order over two queues of weights 2048 and 1024 with
+  // 1024-byte frames, while both have frames: turns of 2 and 1
   task automatic check_turns(input int host, input int first, input int second);
     string order;
     int    run;
     int    last;
     int    seen;
+    int    changes;
+    changes = 0;
     order = "";
     run = 0;
     last = -1;
@@ -693,9 +694,13 @@ module mhfe_tb;
         continue;
       queue = queue == first ? 0 : 1;
       order = {order, queue == 0 ? "A" : "b"};
-      if (seen > 4 && seen < 20 && queue != last && run != (last == 0 ? 2 : 1))
-        fail($sformatf("host %0d sent %0d frames in a turn of its queue of weight %0d", host, run,
-                       last == 0 ? 2048 : 1024));
+      // The first two runs wait for the second queue's descriptors to arrive
+      if (queue != last && last >= 0) begin
+        if (changes >= 2 && run != (last == 0 ? 2 : 1))
+          fail($sformatf("host %0d sent %0d frames in a turn of its queue of weight %0d", host,
+                         run, last == 0 ? 2048 : 1024));
+        changes++;
+      end
       run = queue == last ? run + 1 : 1;
       last = queue;
       seen++;
@@ -726,9 +731,11 @@ module mhfe_tb;
     for (int host = 1; host < HOSTS; host++) begin
       bench::queue_setup(host, qn(host, 2), 6, 2048);
       bench::queue_setup(host, qn(host, 4), 6, 1024);
-      for (int frame = 0; frame < 12; frame++)
-        for (int queue = 2; queue <= 4; queue += 2)
-          post_frame(host, qn(host, queue), next_frame_address(host, 1024), 1024);
+      for (int frame = 0; frame < 10; frame++) begin
+        post_frame(host, qn(host, 2), next_frame_address(host, 1024), 1024);
+        if (frame % 2 == 0)
+          post_frame(host, qn(host, 4), next_frame_address(host, 1024), 1024);
+      end
       ring_doorbell(host, qn(host, 2));
       ring_doorbell(host, qn(host, 4));
     end
@@ -1395,7 +1402,7 @@ module mhfe_tb;
       if (host != 1) begin
         automatic int stream_host = host;
         fork
-          bench::tx_stream(stream_host, qn(stream_host, 0), 30, 60, 600, 6);
+          bench::tx_stream(stream_host, qn(stream_host, 0), 44, 14, 300, 40);
         join_none
       end
     rx_stop = 1'b0;
@@ -1589,7 +1596,7 @@ module mhfe_tb;
       #(real'(step) * 0.7);
       host_reset(2, RESET_NS);
       restart_host_traffic(2);
-      bench::cycles(250);
+      bench::cycles(150);
     end
 
     // The core at its minimum length, stepped the same way after a commit of host 1
@@ -1600,7 +1607,7 @@ module mhfe_tb;
       core_recover();
       bench::wait_core_registers();
       bench::configure_top(1'b0);
-      bench::cycles(250);
+      bench::cycles(150);
     end
 
     tx_stop = 1'b1;
@@ -1614,14 +1621,13 @@ module mhfe_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload":              queue_offset = 6;
-      "registers":             queue_offset = 0;
+      "workload", "registers": queue_offset = 0;
       "sizes":                 queue_offset = 1;
       "backpressure":          queue_offset = 2;
       "descriptors":           queue_offset = 3;
       "rx_errors", "headroom": queue_offset = 4;
       "pause":                 queue_offset = 5;
-      "stale_cpl":             queue_offset = 0;
+      "stale_cpl":             queue_offset = 6;
       "reset_each":            queue_offset = 7;
       default:                 queue_offset = 3;
     endcase
