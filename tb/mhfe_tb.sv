@@ -722,22 +722,20 @@ module mhfe_tb;
     for (int queue = 0; queue < QUEUES; queue++)
       bench::queue_setup(0, queue, 4, 2048);
     bench::configure_host(1, 1, 4);
-    bench::queue_setup(2, qn(2, 0), 5, 2048);
-    bench::queue_setup(2, qn(2, 1), 5, 2048);
     bench::configure_host(3, 1, 4);
 
     // Hosts 1 to 3: weights of 2048 and 1024 bytes with 1024-byte frames, both
     // queues full, so two frames of the first queue a turn, then one of the second
     for (int host = 1; host < HOSTS; host++) begin
-      bench::queue_setup(host, qn(host, 2), 6, 2048);
-      bench::queue_setup(host, qn(host, 4), 6, 1024);
+      bench::queue_setup(host, qn(host, 1), 6, 2048);
+      bench::queue_setup(host, qn(host, 2), 6, 1024);
       for (int frame = 0; frame < 10; frame++) begin
-        post_frame(host, qn(host, 2), next_frame_address(host, 1024), 1024);
+        post_frame(host, qn(host, 1), next_frame_address(host, 1024), 1024);
         if (frame % 2 == 0)
-          post_frame(host, qn(host, 4), next_frame_address(host, 1024), 1024);
+          post_frame(host, qn(host, 2), next_frame_address(host, 1024), 1024);
       end
+      ring_doorbell(host, qn(host, 1));
       ring_doorbell(host, qn(host, 2));
-      ring_doorbell(host, qn(host, 4));
     end
 
     // Host 0: queue 1 mixes bad lengths into good frames, the others run on
@@ -767,10 +765,10 @@ module mhfe_tb;
       bench::tx_stream(1, qn(1, 0), 40, 14, 100, 12);
     join_none
 
-    // Host 2: doorbell errors, then frames
+    // Host 2: doorbells to a disabled queue and past the end of 64-entry rings
     doorbell_queue[2].push_back({4'(qn(2, 3)), 16'd1});
-    doorbell_queue[2].push_back({4'(qn(2, 0)), 16'd33});
-    doorbell_queue[2].push_back({4'(qn(2, 1)), 16'hFFFF});
+    doorbell_queue[2].push_back({4'(qn(2, 1)), 16'd75});
+    doorbell_queue[2].push_back({4'(qn(2, 2)), 16'hFFFF});
     doorbell_errors_expected[2] = 3;
     if (QUEUES < 16) begin
       doorbell_queue[2].push_back({4'd15, 16'd1});
@@ -810,7 +808,7 @@ module mhfe_tb;
       bench::wait_idle(6000, "queue enabled again");
     end
     for (int host = 1; host < HOSTS; host++)
-      check_turns(host, qn(host, 2), qn(host, 4));
+      check_turns(host, qn(host, 1), qn(host, 2));
     if (done_length_errors[0] != bad_frames[1])
       fail($sformatf("host 0 reported %0d length errors, %0d were posted", done_length_errors[0],
                      bad_frames[1]));
