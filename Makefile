@@ -184,3 +184,6 @@ signoff: $(SIGNOFF_INPUTS)
 	signoff run signoff/mhfe_top.toml
 
 FORCE:
+
+# Checks of every landing
+include ci.mk
