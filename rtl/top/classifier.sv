@@ -132,11 +132,20 @@ module classifier
     .gated_clock (key_clock)
   );
 
+  // Both hashes are linear in the key, so the destination's part and the
+  // VLAN's part are hashed apart and the tag compare only selects the
+  // second. The compare then runs beside the XOR trees, not ahead of them.
+  logic [KEY_BITS-1:0] destination_key;
+  logic [KEY_BITS-1:0] vlan_key;
+
+  assign destination_key = {12'd0, lookup_destination};
+  assign vlan_key        = {lookup_vlan, 48'd0};
+
   always_ff @(posedge key_clock) begin
     key_broadcast <= &lookup_destination;
     key_value     <= key;
-    key_index[0]  <= way0_index(key);
-    key_index[1]  <= way1_index(key);
+    key_index[0]  <= way0_index(destination_key) ^ (vlan_tagged ? way0_index(vlan_key) : 8'd0);
+    key_index[1]  <= way1_index(destination_key) ^ (vlan_tagged ? way1_index(vlan_key) : 8'd0);
   end
 
   // ==========================================================================

@@ -32,6 +32,34 @@ module pause_ctl
   output logic [HOSTS-1:0][9:0]   rxbuf_beats
 );
 
+  // ==========================================================================
+  // Event registers
+  // ==========================================================================
+  // The receive buffers lie up to 250 um away along the spine, so their
+  // events take a cycle of their own to get here and reach the counts one
+  // cycle later. Each host's events are folded into the signed change of
+  // its two counts on the way, which leaves the counter cycle one addition.
+  logic [HOSTS-1:0][10:0] beats_change;
+  logic [HOSTS-1:0][1:0]  frames_change;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      beats_change  <= '0;
+      frames_change <= '0;
+    end else begin
+      for (int host = 0; host < HOSTS; host++) begin
+        beats_change[host]  <= {10'b0, rxbuf_write[host]}
+                             - {10'b0, rxbuf_read[host]}
+                             - (rxbuf_discard[host] ? {1'b0, rxbuf_discard_beats[host]} : 11'd0);
+        frames_change[host] <= {1'b0, rxbuf_commit[host]}
+                             - {1'b0, rxbuf_release[host]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counts and state
+  // ==========================================================================
   logic [HOSTS-1:0][10:0] beats_sum;
   logic [HOSTS-1:0][9:0]  frames_sum;
   logic [HOSTS-1:0][9:0]  beats_next;
@@ -41,16 +69,12 @@ module pause_ctl
 
   // Counter update and threshold compare
   // Both work on the updated counts, so a crossing is registered in the
-  // same cycle as the event that causes it.
+  // same cycle as the count that causes it.
   always_comb begin
     for (int host = 0; host < HOSTS; host++) begin
-      beats_sum[host]   = {1'b0, rxbuf_beats[host]}
-                        + {10'b0, rxbuf_write[host]}
-                        - {10'b0, rxbuf_read[host]}
-                        - (rxbuf_discard[host] ? {1'b0, rxbuf_discard_beats[host]} : 11'd0);
+      beats_sum[host]   = {1'b0, rxbuf_beats[host]} + beats_change[host];
       frames_sum[host]  = {1'b0, frames[host]}
-                        + {9'b0, rxbuf_commit[host]}
-                        - {9'b0, rxbuf_release[host]};
+                        + {{8{frames_change[host][1]}}, frames_change[host]};
       beats_next[host]  = beats_sum[host][9:0];
       frames_next[host] = frames_sum[host][8:0];
 

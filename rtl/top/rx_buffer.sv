@@ -240,6 +240,29 @@ module rx_buffer
   pointer_t               read_advanced;
   tag_t                   head_tag;
 
+  // Head tag
+  // The tags of the head beat and of the one after it are read a cycle
+  // ahead, one from the even entries and one from the odd, so that the
+  // 512-way multiplexer has a cycle of its own; a step moves the head to the
+  // other one. The reader uses a tag only once the beat's frame has been
+  // committed, which is at the earliest in the cycle that writes the beat,
+  // and it reaches that beat at least a cycle later, so both tags read here
+  // are already the written ones.
+  logic [ADDRESS_BITS-2:0] even_index;
+  logic [ADDRESS_BITS-2:0] odd_index;
+  tag_t                    even_tag;
+  tag_t                    odd_tag;
+
+  assign odd_index  = read_pointer[ADDRESS_BITS-1:1];
+  assign even_index = read_pointer[ADDRESS_BITS-1:1] + (ADDRESS_BITS-1)'(read_pointer[0]);
+
+  always_ff @(posedge core_clk) begin
+    even_tag <= tags[{even_index, 1'b0}];
+    odd_tag  <= tags[{odd_index, 1'b1}];
+  end
+
+  assign head_tag = read_pointer[0] ? odd_tag : even_tag;
+
   // Credit and flush inputs are registered at the boundary
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -264,7 +287,6 @@ module rx_buffer
   // read also waits for a beat that is dropped for want of room, which
   // keeps the full compare off the read decision.
   assign read_advanced  = read_pointer + 1'b1;
-  assign head_tag       = tags[read_pointer[ADDRESS_BITS-1:0]];
   assign frames_waiting = read_pointer != commit_pointer;
   assign bank_busy      = beat_taken && write_pointer[0] == read_pointer[0];
   assign read_issue     = frames_waiting && !flush_seen && !flush_ack && credit != '0
