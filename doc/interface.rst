@@ -523,10 +523,11 @@ The first beat of a pause frame is on ``pcs_tx_`` within 10 core cycles of
 the threshold crossing that requested it when no frame is in flight, and a
 frame is in flight from the cycle it is scheduled at the merge point until
 its line time ends. Otherwise it follows the frame in flight, after at most a
-further 94 cycles. The crossing happens in the cycle in which the receive
-buffer writes the beat that crosses the threshold. That beat is written at
-most 12 core cycles after the ``pcs_rx_`` beat that follows it in the frame,
-or after the frame's last beat when none follows it. So, seen at the ports,
+further 94 cycles. The crossing happens in the cycle in which the count takes
+the beat that crosses the threshold, two cycles after the receive buffer
+writes it. The count takes that beat at most 12 core cycles after the
+``pcs_rx_`` beat that follows it in the frame, or after the frame's last beat
+when none follows it. So, seen at the ports,
 the first beat of the pause frame comes at most 21 cycles after that
 ``pcs_rx_`` beat when no frame is in flight.
 

@@ -427,14 +427,19 @@ Pause frame on the line, 84 / 22.22                         Bytes     3.8
 Cable of 10 m, 100 ns there and back                        Assumed   112.5
 PCS and PMA latency of both ends, 200 ns in total           Assumed   225.0
 Partner finishing a maximum frame, (2,052 + 20) / 22.22     Bytes     93.2
-Receive pipeline, ``pcs_rx_`` to the buffer write           Bound     12
+Receive pipeline, ``pcs_rx_`` to the count                  Bound     12
 **Total**                                                             **549.8**
 ==========================================================  ========  ==========
 
 The PCS and PMA latency is an assumption, and so is a partner that stops
 after the frame it is sending once it has received the pause frame. The
 receive pipeline bound of 12 cycles is a requirement on ``mac_rx``, the
-classifier and the transport stages. In 549.8 cycles the line
+classifier, the transport stages and the event path to the counter. The
+design takes 7 of them. A beat on ``pcs_rx_`` in cycle 0 passes the port,
+hold and output registers of ``mac_rx`` and the two transport stages and is
+written in cycle 5. The buffer registers its event, ``pause_ctl`` registers it
+again beside the counter, and the count takes it in cycle 7, which is cycle 0
+of the loop. The 5 cycles to spare stay in the total. In 549.8 cycles the line
 carries 12,217 bytes.
 
 The buffer fills fastest with frames of 65 bytes after the FCS is stripped.
