@@ -19,6 +19,10 @@ Run  Level      Stage   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC   Cell are
 ===  =========  ======  ========  =========  =========  ========  ====  ===============  ========================
 1    mhfe_top   placed  -1,059.7  -74,621.4  -9.0       not kept  none  9,990.0          `01_top_scan_paths.rst`_
 2    mhfe_top   placed  -101.6    -1,465.9   not read   0.0977    none  10,036.4         `01_top_scan_paths.rst`_
+3    mhfe_top   placed  -47.3     -170.6     -9.3       0.0975    none  9,955.6          `02_top_core_paths.rst`_
+3    mhfe_host  placed  +39.2     0.0        -8.6       0.0986    none  4,619.1          `02_top_core_paths.rst`_
+4    mhfe_top   placed  +3.0      0.0        -9.3       0.0990    none  10,016.9         `02_top_core_paths.rst`_
 ===  =========  ======  ========  =========  =========  ========  ====  ===============  ========================
 
 .. _01_top_scan_paths.rst: 01_top_scan_paths.rst
+.. _02_top_core_paths.rst: 02_top_core_paths.rst
