@@ -7,8 +7,9 @@ include tools/equivalence.mk
 CI_DIR     := $(BUILD)/ci
 CI_CORES   ?= 4
 
-# Mutants add about ten minutes a level on four cores. They stay off by
-# default until the bench catches as many as the limits ask.
+# Mutants add about 10 minutes at the partition and 21 at the top on four
+# cores. They stay off by default until the bench catches as many as the
+# limits ask.
 CI_MUTANTS ?= 0
 ci_comma        := ,
 CI_SIGNOFF_ONLY ?= lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(ci_comma)mutants)
