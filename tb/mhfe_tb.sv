@@ -594,12 +594,13 @@ module mhfe_tb;
   // ==========================================================================
 
   task automatic test_sizes();
-    int  lengths [4] = '{14, 54, 2048, 61};
-    int  longest [4] = '{14, 54, 2048, 95};
-    int  window  [4] = '{500, 500, 1000, 500};
+    int  lengths [4] = '{-1, 14, 54, 2048};
+    int  frames  [4] = '{130, 100000, 100000, 100000};
+    int  window  [4] = '{500, 500, 500, 1000};
     real tx_gbps;
     real rx_gbps;
     real rx_worst;
+    string label;
     bring_up(1, 8, 1'b0);
     rx_stop = 1'b0;
     rx_worst = 1000.0;
@@ -608,20 +609,20 @@ module mhfe_tb;
     join_none
     for (int phase = 0; phase < 4; phase++) begin
       tx_stop = 1'b0;
-      start_tx_all(100000, lengths[phase], longest[phase], lengths[phase] > 1000 ? 3 : 16);
+      label = lengths[phase] < 0 ? "14 to 255" : $sformatf("%0d", lengths[phase]);
+      start_tx_all(frames[phase], lengths[phase], lengths[phase], lengths[phase] > 1000 ? 3 : 16);
       bench::measure(lengths[phase] > 1000 ? 400 : 200, window[phase], tx_gbps, rx_gbps);
-      $display("sizes length %0d transmit %0.2f Gb/s receive %0.2f Gb/s worst lead %0d of %0d ninths",
-               lengths[phase], tx_gbps, rx_gbps, u_pcs_tx.worst_ahead(), BACKLOG_BOUND);
+      $display("sizes length %0s transmit %0.2f Gb/s receive %0.2f Gb/s worst lead %0d of %0d ninths",
+               label, tx_gbps, rx_gbps, u_pcs_tx.worst_ahead(), BACKLOG_BOUND);
       if (tx_gbps > bench::window_limit(window[phase]))
-        fail($sformatf("length %0d frames leave at %0.2f Gb/s, above the line and its 84-byte lead",
-                       lengths[phase], tx_gbps));
+        fail($sformatf("length %0s frames leave at %0.2f Gb/s, above the line and its 84-byte lead",
+                       label, tx_gbps));
       if (tx_gbps < 195.0)
-        fail($sformatf("length %0d frames leave at %0.2f Gb/s, short of the line",
-                       lengths[phase], tx_gbps));
+        fail($sformatf("length %0s frames leave at %0.2f Gb/s, short of the line", label, tx_gbps));
       if (rx_gbps < rx_worst)
         rx_worst = rx_gbps;
       tx_stop = 1'b1;
-      bench::wait_tx_idle(6000, $sformatf("sizes length %0d", lengths[phase]));
+      bench::wait_tx_idle(6000, {"sizes length ", label});
     end
     if (rx_worst < 195.0)
       fail($sformatf("65-byte receive frames delivered at %0.2f Gb/s", rx_worst));
@@ -635,7 +636,6 @@ module mhfe_tb;
   // ==========================================================================
 
   task automatic test_backpressure();
-    int lost;
     bring_up(2, 6, 1'b1);
     for (int host = 0; host < HOSTS; host++) begin
       req_ready_percent[host] = 50;
@@ -657,12 +657,21 @@ module mhfe_tb;
       join_none
     end
     bench::rx_stream(70, 64, 1100, 4'hF, 1'b1);
-    lost = errors;
     bench::wait_idle(30000, "backpressure drain");
     for (int host = 0; host < HOSTS; host++)
       $display("backpressure host %0d transfers: read requests %0d, receive beats %0d, done reports %0d",
                host, transfers(host, 0), transfers(host, 1), transfers(host, 2));
-    $display("backpressure frames or beats lost or repeated: %0d", errors);
+    // A lost or repeated beat also breaks a frame's compare on the way
+    begin
+      int delivered;
+      delivered = 0;
+      for (int host = 0; host < HOSTS; host++)
+        delivered += rx_delivered[host];
+      $display("backpressure receive frames planned %0d delivered %0d, transmit frames posted %0d sent %0d",
+               rx_planned_deliveries, delivered, tx_posted_frames, tx_sent_frames);
+      if (delivered != rx_planned_deliveries || tx_sent_frames != tx_posted_frames)
+        fail("backpressure lost or repeated frames");
+    end
     bench::check_rx_counters();
     for (int host = 0; host < HOSTS; host++) begin
       bench::check_host_counters(host);
@@ -1033,9 +1042,11 @@ module mhfe_tb;
     registers::expect_error(1'b0, 16'h0150, "address past the top counters");
     registers::expect_error(1'b0, 16'h5000, "address past the partitions");
     registers::expect_error(1'b0, 16'hFFFC, "last address");
-    registers::expect_error(1'b0, host_reg(2, 12'h010), "unmapped partition address");
-    registers::expect_error(1'b0, queue_reg(2, QUEUES, P_Q_BASE_LO), "queue past TX_QUEUES");
-    registers::expect_error(1'b1, queue_reg(2, QUEUES, P_Q_CTRL), "queue past TX_QUEUES");
+    for (int host = 0; host < HOSTS; host++) begin
+      registers::expect_error(1'b0, host_reg(host, 12'h010), "unmapped partition address");
+      registers::expect_error(1'b0, host_reg(host, 12'h080), "unmapped partition address");
+      registers::expect_error(host % 2 == 1, queue_reg(host, QUEUES, 12'(4 * host)), "queue past TX_QUEUES");
+    end
 
     // A host in reset with its clock stopped answers with an error at once
     off_edge();
@@ -1394,13 +1405,14 @@ module mhfe_tb;
 
   task automatic test_stale_cpl();
     int requests_before;
-    bring_up(2, 6, 1'b0);
+    bring_up(2, 7, 1'b0);
     tx_stop = 1'b0;
     for (int host = 0; host < HOSTS; host++)
       if (host != 1) begin
         automatic int stream_host = host;
         fork
-          bench::tx_stream(stream_host, qn(stream_host, 0), 44, 14, 300, 40);
+          // More descriptors posted than a queue's share of the cache
+          bench::tx_stream(stream_host, qn(stream_host, 0), 90, 14, 200, 80);
         join_none
       end
     rx_stop = 1'b0;
@@ -1421,6 +1433,8 @@ module mhfe_tb;
       while (host_requests[1] < requests_before + 5)
         bench::cycles(2);
       bench::cycles(round * 37);
+      for (int waited = 0; waited < 3000 && reads_waiting(1) < 2; waited++)
+        bench::cycles(1);
       $display("stale_cpl round %0d reset with %0d reads in the controller", round,
                reads_waiting(1));
       if (reads_waiting(1) < 2)

@@ -409,8 +409,10 @@ package mhfe_tb_pkg;
     report.status = frame.status;
     report.epoch = host_epoch[host];
     done_pending[host][queue].push_back(report);
-    if (frame.status == 0)
+    if (frame.status == 0) begin
       tx_posted[host][queue].push_back(frame);
+      tx_posted_frames++;
+    end
     ring_producer[host][queue] = ring_producer[host][queue] + 16'd1;
   endfunction
 
@@ -492,6 +494,8 @@ package mhfe_tb_pkg;
   int        rx_dropped [HOSTS];
   int        rx_delivered [HOSTS];
   int        rx_sent_frames;
+  int        rx_planned_deliveries;
+  int        tx_posted_frames;
 
   // Expected receive counters
   int        expect_rx_frames;
@@ -568,8 +572,10 @@ package mhfe_tb_pkg;
       default: ;
     endcase
     for (int host = 0; host < HOSTS; host++)
-      if (frame.mask[host])
+      if (frame.mask[host]) begin
         rx_expected[host].push_back(frame);
+        rx_planned_deliveries++;
+      end
     rx_plan.push_back(frame);
     return frame.mask;
   endfunction
@@ -905,7 +911,12 @@ package mhfe_tb_pkg;
           cycles(2);
         if (tx_stop || epoch != host_epoch[host])
           return;
-        length = $urandom_range(min_length, max_length);
+        // A negative range walks the lengths 14 to 255, a different one for
+        // each of the first 128 frames
+        if (min_length < 0)
+          length = 14 + (37 * frame) % 242;
+        else
+          length = $urandom_range(min_length, max_length);
         post_frame(host, queue, next_frame_address(host, length), length);
         ring_doorbell(host, queue);
       end
