@@ -20,10 +20,10 @@ CI_SIGNOFF_ONLY ?= lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(ci_comma)mu
 # Steps
 # ----------------------------------------------------------------------------
 
-# ci_step NAME, TARGETS: one make run, timed
+# ci_step NAME, TARGETS: one make run, timed, with layout on the CI cores
 define ci_step
 	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $(2) || { echo "ci: $(1) failed"; exit 1; }; \
+	  $(MAKE) --no-print-directory PNR_THREADS=$(CI_CORES) $(2) || { echo "ci: $(1) failed"; exit 1; }; \
 	  echo "$(1) $$(( $$(date +%s) - start ))" >> $(CI_DIR)/times.txt
 endef
 
@@ -35,7 +35,7 @@ ci:
 	$(call ci_step,signoff-host,ci-signoff-host)
 	$(call ci_step,signoff-top,ci-signoff-top)
 	$(call ci_step,synthesis,synth-host synth-top)
-	$(call ci_step,layout,PNR_THREADS=$(CI_CORES) placed-host)
+	$(call ci_step,layout,placed-host)
 	$(call ci_step,equivalence,$(EQUIVALENCE_TARGETS))
 	$(call ci_step,early,early)
 	$(call ci_step,floorplan,check-placed-host check-floorplan-cases)
