@@ -39,7 +39,8 @@ mhfe_host    ``tx_frame_fifo``     host to core    4 KB frame store in four 128x
                                                    SRAMs, length FIFO, whole-frame release,
                                                    pulls
 mhfe_host    ``rx_fifo``           core to host    2 KB store in four 64x64 two-clock SRAMs,
-                                                   credits to the top
+                                                   cut-through to the host, credits to the
+                                                   top
 mhfe_host    ``host_regs``         core to host    Queue and statistics registers behind a
                                                    toggle handshake crossing
 mhfe_host    port registers        both            Host and core port registers, reset
@@ -54,19 +55,20 @@ mhfe_top     ``mac_rx``            core_clk        Length and FCS checks, FCS st
 mhfe_top     ``classifier``        core_clk        Key hashes, two-way lookup in two 256x64
                                                    SRAMs, table access
 mhfe_top     ``rx_buffer`` (x4)    core_clk        16 KB per host in two 256x256 SRAMs
-                                                   banked by beat, 256-entry frame-length
-                                                   FIFO, commit or rewind, credits
+                                                   banked by beat, two tag bits a beat,
+                                                   commit or rewind, credits
 mhfe_top     ``pause_ctl``         core_clk        Occupancy counts, XOFF and XON, pause
                                                    requests and refresh
-mhfe_top     ``cfg_regs``          mgmt to core    Register port, crossing, top registers,
-                                                   register bus to the partitions
+mhfe_top     ``cfg_regs``          mgmt to core    Register port, level handshake crossing,
+                                                   top registers, register bus to the
+                                                   partitions
 mhfe_top     bus stages            core_clk        Register stages on the long buses
 ===========  ====================  ==============  ==========================================
 
 ``TX_QUEUES`` (planned 8, allowed 4 to 16) is set in the package ``mhfe_pkg``
-and is never overridden at an instance. It is set after the first synthesis
-to bring the whole design nearest 106,000 placed cells. Throughput does not
-depend on it.
+and is never overridden at an instance. The first synthesis set it to 4, the
+value that brings the whole design nearest 106,000 cells (section 15).
+Throughput does not depend on it.
 
 
 2 Data flow
