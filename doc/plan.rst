@@ -96,14 +96,31 @@ drives ``pcs_tx_``. Nothing after the arbiter has backpressure.
 -----------
 
 ``mac_rx`` takes ``pcs_rx_`` beats, checks the length and the FCS, and strips
-the FCS. The classifier hashes the destination MAC address and VLAN ID,
-reads both ways of its table and returns a host mask. The lookup runs while
-``mac_rx`` holds each beat until the next one shows whether it is the last to
-deliver, so the mask is ready when the first beat leaves ``mac_rx``. The beats are then written into the receive buffer of
-every host in the mask as they arrive. A frame is committed at its end if it is
-good and is removed by rewinding the write pointer otherwise. Each receive
-buffer sends committed frames to its partition's receive FIFO against credits,
-and the FIFO sends them to the host. The occupancy of each receive buffer
+the FCS. Each beat waits in a hold register until the next one shows whether
+it is the last to deliver. The classifier takes the key of a frame from its
+first beat in ``mac_rx``'s port register, registers the key with both hash
+indices, reads both ways of its table in the next cycle and registers the
+host mask in the one after. The mask therefore comes a cycle after the first
+beat leaves ``mac_rx`` and joins the beats at the second transport stage, and
+the beats need no delay line (section 8). The beats are written into the
+receive buffer of every host in the mask as they arrive. A frame is committed
+at its end if it is good and is removed by rewinding the write pointer
+otherwise.
+
+A receive buffer stores no frame lengths. Each beat carries two tag bits, one
+for the last beat of a frame and one for a short last beat, in flip-flop rows
+with a clock gate for each row. A short last beat holds its byte count in its
+own byte 31, which ``mac_rx`` has zeroed, and the buffer zeroes that byte
+again as the beat leaves. A frame that reaches a buffer is at least 60 bytes
+long without its FCS, so it takes at least two beats, and the 512 beats never
+hold more than 256 frames. The beat limit is therefore also the frame limit.
+
+Each receive buffer sends committed frames to its partition's receive FIFO
+against credits. The beats go to the partition straight from the bank
+multiplexer of its two memories, whose read stands in for an output register.
+The receive FIFO passes each word on to the host as soon as it is written, so
+a frame is not held back until its last beat, and the host stream can have
+cycles without a beat inside a frame. The occupancy of each receive buffer
 drives the pause state of that host's priority.
 
 2.3 Frame sizes
@@ -131,7 +148,8 @@ Signal                   From  Width  Meaning
 ``tx_write_done``        fifo  1      One pulse per frame, 1 or 2 cycles after its
                                       last beat
 ``tx_write_committed``   fifo  1      With done, 1 committed, 0 dropped by a flush
-``tx_free_words``        fifo  8      Free words, 128 - (written - freed)
+``tx_free_words``        fifo  8      Free words, 128 - (written - freed), 0
+                                      while the write side flushes
 ``tx_write_flush``       fifo  1      Level, the write side is flushing
 =======================  ====  =====  ==============================================
 
@@ -163,9 +181,21 @@ units               ``cfg_regs``        ``stat_*`` counters, ``rxbuf_beats``,
                                         ``pause_xoff``
 ==================  ==================  ==================================================
 
-``pause_request`` is a level held until ``pause_taken`` returns. Because the
-two directions are staged, ``pause_ctl`` raises a new request for a state
-change that comes after the frame's state was formed, so no change is lost.
+Each receive buffer registers its events, and ``pause_ctl`` registers them
+again on arrival, folded into the signed change of each host's two counts,
+because the buffers lie up to 250 um from it. The counts then update with one
+addition and the compares in their own cycle.
+
+``pause_ctl`` raises ``pause_request`` for a change of the state vector or
+for a refresh that is due, holds it until ``pause_taken`` returns, and then
+drops it for at least one cycle. It raises no request for an event while its
+request is high. The arbiter takes the request only if it has seen the level
+low since its last pause frame, which tells a new request from one whose
+``pause_taken`` is still on its way. It also compares the state that it sees
+with the state of the last pause frame that it formed and asks for a frame
+itself while the two differ. A change that comes too late for one frame
+thus gets the next, and no change is lost.
+
 ``mrg_len`` is valid on a frame's first beat, and ``mrg_xoff`` on the first
 beat of a pause frame, whose bytes ``mac_tx`` forms itself.
 
