@@ -227,13 +227,20 @@ hold at every corner. The figures that rest on them are estimates.
 
 Each receive buffer serves one write stream and one read stream with two
 single-port SRAMs by putting even beats in bank 0 and odd beats in bank 1.
-When both streams want the same bank, the write goes and the read waits one
-cycle, after which the two run out of phase at one beat a cycle each. The
-classifier's SRAMs serve at most one lookup every two cycles for good
-frames, which have at least two beats, and they take table accesses in the
-free cycles. Only runts of one beat and frames cut off by a first beat bring
-lookups in consecutive cycles, and a table access then waits for at most 3
-of them.
+When a beat for the buffer's host arrives for the bank that the read wants,
+the write goes and the read waits one cycle, after which the two run out of
+phase at one beat a cycle each. The read also waits for such a beat when it
+is dropped for want of room, which keeps the full compare off the read
+decision.
+
+The classifier's SRAMs serve at most one lookup every two cycles in normal
+traffic and take table accesses in the free cycles. A lookup is made only
+for a first beat that is not also a last beat, carries no PCS error and does
+not start a MAC control frame, and a broadcast needs none. Two lookups come
+in consecutive cycles only when a first beat is followed at once by the next
+frame's first beat, which ends the first frame as a PCS error. A table access
+waits for at most 3 lookups and then takes the next cycle, and the lookup
+that it displaces is taken as a miss.
 
 
 4 Clocks and modes
@@ -272,8 +279,8 @@ all six ports, and ``scan_en`` and ``test_mode`` are held at 1.
 
 Each bit that crosses between clocks goes through a two-flop synchronizer
 wrapper. Buses cross either as Gray pointers or as data held stable under a
-toggle handshake, and their paths are bounded to 700 ps with 150 ps of skew
-between bits. The crossings are listed in the following table.
+toggle or level handshake, and their paths are bounded to 700 ps with 150 ps
+of skew between bits. The crossings are listed in the following table.
 
 ====================================  ==================  ======================================
 Crossing                              Clocks              Form
@@ -285,9 +292,19 @@ Receive FIFO freed-word pointer       host to core        7-bit Gray pointer
 FIFO reset handshakes                 both ways           One bit each way for each FIFO
 Partition register access             core to host, back  Toggle with held address and data
 Host reset state for ``host_regs``    host to core        One bit
-Register port access                  mgmt to core, back  Toggle with held address and data
+Register port access                  mgmt to core, back  Level each way, four-phase, with
+                                                          held address and data
 Core reset state for ``cfg_regs``     core to mgmt        One bit
 ====================================  ==================  ======================================
+
+The register port's handshake uses a level each way. The management side
+raises its request with the access's fields held, the core side raises its
+answer once the access is done, and each side lowers its level after it sees
+the other's. The core side drops, without an answer, an access whose
+request fell before the access was done, and the management side sends a
+new request only after the last answer has fallen. A toggle would need both
+sides to agree on its state, which a reset of one side alone breaks (design
+review, row DR-27).
 
 
 5 Resets
