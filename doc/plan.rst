@@ -321,6 +321,17 @@ registers are cleared synchronously, and no gate stands between a pin and its
 flip-flop. ``test_mode`` bypasses the synchronizers, which stay out of the
 scan chains.
 
+Each level synchronizes the reset pins that it uses itself. The top has one
+synchronizer for its own core logic and one for the management domain, and
+each partition has one for its core side and one for its host side, so
+``rst_core_n`` has five synchronizers whose releases can differ by a cycle.
+The flush handshakes absorb that difference (section 5.3). Each synchronized
+reset fans out to its whole level as an ordinary path of its clock, and the
+raw pins reach only the synchronizers' clear pins. The bus stages have no
+reset, because every source of a stage is cleared by the same reset and the
+stages are empty two cycles later. ``cfg_regs`` and ``host_regs`` learn the
+state of another domain's reset through a synchronizer of their own.
+
 5.2 Each reset alone
 --------------------
 
@@ -351,15 +362,19 @@ the reset would be taken as answers to the engine's first new reads. The rule
 is stated in section 7.2 of the interface specification and in the
 integration notes.
 
-A management reset aborts the access in flight, but the core side may still
-be waiting for a partition's acknowledge. That can take 64 core cycles
-(57 ns) after the request reached the core domain, about 3 ns after it was
-taken, and 12 ns more to return through the synchronizer. The core side
-finishes that access and discards its result, because the partition must not
-get a second request before the first one's acknowledge, and the management
-side raises ``cfg_req_ready`` only once the core side is idle. The reset lasts
-at least 32 ns, so the core side is idle at most about 40 ns after the pin
-rises, and ready rises at most 20 management cycles after the pin rises.
+A management reset clears the management side's request level at its first
+edge, and the core side sees the level fall within 3 core cycles. It
+finishes an access that it has already started, which takes at most about 66
+core cycles (59 ns) for a partition that does not answer, because the
+partition must not get a second request before the first one's acknowledge.
+It then drops the result without an answer. The management side raises
+``cfg_req_ready`` at the third edge after the pin rises, as after any reset,
+and can take a request at once. It raises that request's level once the last
+answer has fallen, and the core side starts it after the aborted access. The
+reset lasts at least 32 ns, so the aborted access ends at most about 35 ns
+after the pin rises. The first request after the reset is then acknowledged
+at most about 24 management cycles after it was taken, within the bound of
+32 for every request.
 
 5.3 Resets together
 -------------------
