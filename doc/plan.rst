@@ -412,12 +412,17 @@ latency of 7 cycles or less the buffer keeps one beat a cycle flowing.
 The merge output sends at most one beat a cycle, which is a data beat from the
 buffer, a generated beat that holds only pad or FCS bytes, or a pause beat. A
 frame has ceil((max(L, 60) + 4) / 32) output beats, and the padding is counted
-where the beats are scheduled. The credit is kept in ninths of a byte. It
-gains 200 in each cycle, which is the line's 200/9 bytes, and it is capped at
-288, which is 32 bytes. A beat may leave only in a cycle in which the credit
-is not negative, and it is charged when it leaves. A beat other than a frame's
-last is charged 32 bytes, and the last beat the rest of the frame's wire
-length plus 20 bytes, that is max(L, 60) + 24 - 32 * (beats - 1) bytes.
+where the beats are scheduled. The credit C is kept in ninths of a byte and
+is 0 after reset. A beat may leave only in a cycle in which C is not
+negative, and it is charged when it leaves. In each cycle C gains 200, which
+is the line's 200/9 bytes, loses the charge of the beat that leaves, if any,
+and is then capped at 288, which is 32 bytes::
+
+   C(next) = min(C + 200 - 9 * charge, 288)
+
+A beat other than a frame's last is charged 32 bytes, and the last beat the
+rest of the frame's wire length plus 20 bytes, that is
+max(L, 60) + 24 - 32 * (beats - 1) bytes, between 21 and 52.
 
 Charging each beat spaces the beats of a long frame at the line rate. Charging
 the frame as a whole when it starts would let a 2,048-byte frame leave as 65
@@ -429,25 +434,35 @@ stream of them would leave at about 215 Gb/s.
 6.3 Burst bound
 ---------------
 
-Let Q = (288 - C) / 9, in bytes, where C is the credit. Q is the backlog of an
-ideal line behind the port, in the form given in section 4.6 of the interface
-specification. The cap keeps Q at 0 or more. A beat leaves only when C is 0 or
-more, that is Q is 32 or less, and its charge is at most 52 bytes, which is
-the last beat of a frame whose wire length is a multiple of 32. So Q is at most
-32 + 52 = 84 bytes just after a charge, and the PCS port never runs more than
-84 bytes ahead of the line. The charges of a frame add up to its wire length
-plus 20 bytes, so a steady stream leaves at exactly the line rate, and the
-pacing loses no throughput.
+Let P = (288 - C) / 9 in bytes, where C is the credit. The update of section
+6.2 gives P(next) = max(P - 200/9 + charge, 0), and a beat leaves only while
+P is 32 or less. The backlog Q of an ideal line behind the port, in the form
+given in section 4.6 of the interface specification, follows
+Q(next) = max(Q - 200/9, 0) + charge. The two fall and grow alike while the
+ideal line is busy. In a cycle in which the ideal line runs empty, Q
+restarts from the charge of the beat while P keeps at least that charge less
+200/9, so Q exceeds P by at most 200/9 bytes then, and no later cycle makes
+the difference larger. When a beat leaves with Q at 200/9 or more, Q(next)
+is therefore at most P plus the charge, and otherwise it is the charge
+alone. The largest charge is 52 bytes, the last beat of a frame whose wire
+length is a multiple of 32, so Q never exceeds 32 + 52 = 84 bytes, and the
+PCS port never runs more than 84 bytes ahead of the line. The testbench's
+workload run measures a largest lead of exactly 84 bytes. The charges of a
+frame add up to its wire length plus 20 bytes, so a steady stream leaves at
+exactly the line rate, and the pacing loses no throughput.
 
 6.4 Pause insertion
 -------------------
 
-A pause request is taken at the first output cycle at a frame boundary with
-the credit not negative. A frame boundary is a cycle in which no frame has
+The arbiter wants a pause frame while a new request from ``pause_ctl`` is
+high, or while the state that it sees differs from the state of its last
+pause frame (section 2.4). It takes it at the first output cycle at a frame
+boundary with the credit not negative. A frame boundary is a cycle in which no frame has
 started at the merge output without finishing. Beats already pulled for the
 next frame wait in the merge buffer while the two pause beats leave, and later
-pulls wait equally. The pause frame is charged 32 and 52 bytes, and its line
-time is paced like that of any frame.
+pulls wait equally. The first pause beat is charged 32 bytes and the second
+52, so its line time is paced like that of any frame. The frame carries the
+state that the arbiter sees in the cycle in which it takes the pause.
 
 
 7 Pause loop and buffer headroom
