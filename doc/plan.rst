@@ -455,14 +455,14 @@ exactly the line rate, and the pacing loses no throughput.
 -------------------
 
 The arbiter wants a pause frame while a new request from ``pause_ctl`` is
-high, or while the state that it sees differs from the state of its last
-pause frame (section 2.4). It takes it at the first output cycle at a frame
-boundary with the credit not negative. A frame boundary is a cycle in which no frame has
-started at the merge output without finishing. Beats already pulled for the
-next frame wait in the merge buffer while the two pause beats leave, and later
-pulls wait equally. The first pause beat is charged 32 bytes and the second
-52, so its line time is paced like that of any frame. The frame carries the
-state that the arbiter sees in the cycle in which it takes the pause.
+high, or while the state that it sees differs from the state of its last pause
+frame (section 2.4). It takes it at the first output cycle at a frame boundary
+with the credit not negative. A frame boundary is a cycle in which no frame
+has started at the merge output without finishing. Beats already pulled for
+the next frame wait in the merge buffer while the two pause beats leave, and
+later pulls wait equally. The first pause beat is charged 32 bytes and the
+second 52, so its line time is paced like that of any frame. The frame carries
+the state that the arbiter sees in the cycle in which it takes the pause.
 
 
 7 Pause loop and buffer headroom
