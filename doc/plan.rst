@@ -527,26 +527,24 @@ In the headroom time at most 138 such frames arrive, in part or whole, which
 is 414 beats. With 512 beats in the buffer, XOFF_BEATS may be at most 98, and
 the default of 96 leaves 2 beats of margin.
 
-The frame count grows fastest with 64-byte frames, 84 bytes of line time
-each, and at most 146 frames arrive in the headroom time. Every stored frame
-takes at least 2 beats, so the beat count reaches 96 with at most 48 frames
-stored, and the frame-length FIFO then needs 48 + 146 = 194 entries. If a
-higher XOFF_BEATS lets the frame count cross first, XOFF_FRAMES may be at most
-256 - 146 = 110, and the default of 96 leaves 14 entries of margin. A FIFO of
-256 entries is also exactly what 512 beats can hold.
-
-A FIFO of 64 entries fails. At XOFF with 64-byte frames it holds 48 frames
-and has 16 entries left against 146 arrivals. Frames are dropped about 60
-cycles after the crossing. Even a frame threshold of 0 could not help, because
-the headroom alone is 146 frames.
+The receive buffer stores no frame lengths and so has no frame limit of its
+own. Every stored frame takes at least 2 beats, so 512 beats never hold more
+than 256 frames, and the beat headroom above covers every mix of lengths.
+The frame count F and its thresholds remain. Only the frame being read can
+have a single beat left, so B is never below 2F - 1, and F reaches
+XOFF_FRAMES only after B has reached 2 x XOFF_FRAMES - 1. With the reset
+values of 96 and 64 frames, the frame thresholds therefore never decide the
+state, and the beat count alone decides it. Software can set XOFF_FRAMES
+below half of XOFF_BEATS to pause on the frame count first.
 
 7.3 XON and refresh
 -------------------
 
 The XON thresholds of 64 beats and 64 frames are 32 below XOFF, so a host's
 state changes at most once for every 32 beats that arrive or drain, and pause
-frames for one host come at least about 43 cycles apart. With 64-byte frames
-the frame condition of XON always holds when the beat condition does. Resuming
+frames for one host come at least about 43 cycles apart. With the reset
+values the frame condition of XON always holds when the beat condition does
+(section 7.2). Resuming
 takes the same loop without the partner's frame, about 456 cycles, in which a
 host that drains at its full rate of 0.89 beats a cycle would take about 406
 beats. The buffer and the receive FIFO hold 128 beats at XON, and such a host
@@ -570,10 +568,17 @@ The two hash functions h0 and h1 and the table layout are defined in section
 spread the keys over the two ways, and two keys that collide in one way seldom
 collide in the other. h0 is an XOR of 8 slices, three gate levels. h1 is a
 CRC-8 over 60 bits, which is a fixed linear map from the 60 key bits to 8
-index bits, each index bit the XOR of about 30 key bits. The lookup
-starts from ``mac_rx``'s port register and is done by the time the first beat
-leaves the FCS strip's hold register, so the beats need no delay line. With
-the two transport stages this fits the receive pipeline bound of section 7.2.
+index bits, each index bit the XOR of about 30 key bits.
+
+The key register takes the key and both indices from the first beat in
+``mac_rx``'s port register. The memories are read in the next cycle, and the
+mask is registered in the cycle after, a cycle after the first beat leaves
+``mac_rx``. The mask joins the beats at the second transport stage, which its
+four bits reach in one cycle on M7, so the beats need no delay line and the
+lookup adds nothing to the receive pipeline of section 7.2. The destination
+and VLAN parts of the key are hashed apart, since both hashes are linear,
+and the compare of bytes 12 and 13 with 0x8100 only selects the VLAN part's
+indices, so it does not stand ahead of the hash trees.
 
 
 9 Floorplan
