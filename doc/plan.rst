@@ -793,37 +793,80 @@ those derived in section 7.
 15 Sizing
 =========
 
-The table below gives the cells of each unit and level. The planned figures
-are those of the first plan. The revised figures add storage that the plan
-left out, which is the 256-entry frame-length FIFOs and the merge buffer. The measured column is filled by the first synthesis,
-and no figure in it has been measured yet.
+15.1 Cells by unit and level
+----------------------------
 
-=========  =========================  ========  ========  ==================
-Level      Unit                       Planned   Revised   Measured
-=========  =========================  ========  ========  ==================
-mhfe_host  ``dma_engine``             7,000     7,000     to be measured
-mhfe_host  ``desc_cache``             2,500     2,500     to be measured
-mhfe_host  ``tx_frame_fifo``          3,500     3,500     to be measured
-mhfe_host  ``rx_fifo``                2,500     2,500     to be measured
-mhfe_host  ``host_regs``              2,500     2,500     to be measured
-mhfe_host  port registers             4,000     4,000     to be measured
-mhfe_host  **total**                  22,000    22,000    to be measured
-mhfe_top   ``host_arbiter``           2,500     5,000     to be measured
-mhfe_top   ``mac_tx``                 4,500     4,500     to be measured
-mhfe_top   ``mac_rx``                 3,000     3,000     to be measured
-mhfe_top   ``classifier``             2,000     2,000     to be measured
-mhfe_top   ``rx_buffer`` (x4)         7,000     25,000    to be measured
-mhfe_top   ``pause_ctl``              800       800       to be measured
-mhfe_top   ``cfg_regs``               1,500     1,500     to be measured
-mhfe_top   bus stages                 2,000     2,000     to be measured
-mhfe_top   **own total**              23,300    43,800    to be measured
-Block      **all levels**             111,300   131,800   to be measured
-=========  =========================  ========  ========  ==================
+The cells of each unit and level are given in the following table beside the
+plan's estimates. The measured figures come from synthesis at the slow
+corner with ``TX_QUEUES`` at 4, on the RTL of commit 9461b71, counted by unit
+with ``scripts/unit_cells.py`` on the two netlists. The partition is
+synthesized alone and the top with the partitions as black boxes. Every
+register is kept by name for the checks against the RTL.
 
-Each host's frame-length FIFO holds 256 entries of 11 bits, and the four take
-11,264 flip-flops with 1,024 row clock gates and read multiplexers of about
-1,900 cells each. The merge buffer holds 8 beats of 256 bits, 2,048
-flip-flops. The revised top is above the locked cell limit of 36,000 for its level, and the
-block is above its 106,000-cell target. The storage form of the frame-length
-FIFO and ``TX_QUEUES`` are the two settings that move this most, and the first
-synthesis decides between them (design review, row DR-20).
+=========  ===========================  ========  ========  =========
+Level      Unit                         Planned   Measured  Registers
+=========  ===========================  ========  ========  =========
+mhfe_host  ``dma_engine``               7,000     8,128     1,896
+mhfe_host  ``desc_cache``               2,500     833       291
+mhfe_host  ``tx_frame_fifo``            3,500     5,024     2,199
+mhfe_host  ``rx_fifo``                  2,500     1,594     748
+mhfe_host  ``host_regs``                2,500     3,926     874
+mhfe_host  port registers               4,000     4,782     1,647
+mhfe_host  **total**                    22,000    24,287    7,655
+mhfe_top   ``host_arbiter``             2,500     6,983     3,016
+mhfe_top   ``mac_tx``                   4,500     8,582     1,966
+mhfe_top   ``mac_rx``                   3,000     5,552     1,187
+mhfe_top   ``classifier``               2,000     1,034     192
+mhfe_top   ``rx_buffer`` (x4)           7,000     12,249    4,540
+mhfe_top   ``pause_ctl``                800       1,000     157
+mhfe_top   ``cfg_regs``                 1,500     2,008     491
+mhfe_top   bus stages                   2,000     4,522     2,305
+mhfe_top   reset synchronizers, other   none      120       4
+mhfe_top   **own total**                23,300    42,050    13,858
+Block      **all levels**               111,300   139,198   44,478
+=========  ===========================  ========  ========  =========
+
+The partition's port registers include the register bus's input registers
+and its reset synchronizers. The arbiter holds the 8-beat merge buffer, 2,048
+flip-flops that the plan left out. ``mac_tx`` and ``mac_rx`` each spend about
+2,000 cells on the full-beat CRC engine. The four receive buffers hold 4,096
+tag flip-flops under 2,176 clock gates, where a 256-entry frame-length FIFO
+for each host would have taken 11,264 flip-flops (design review, row DR-20).
+The bus stages carry 2,305 flip-flops, more than the plan's count of the
+256-bit stages alone.
+
+15.2 Placed cells
+-----------------
+
+The placed figures from the layout flow's report include tap cells, the
+buffers of placement repair and the scan enable trees. They are given in the
+following table.
+
+=========  ===========  =========  =========  ==========
+Level      Synthesized  Taps       Placed     Copies
+=========  ===========  =========  =========  ==========
+mhfe_host  24,287       2,616      28,908     4
+mhfe_top   42,050       12,223     69,556     1
+Block      139,198      22,687     185,188
+=========  ===========  =========  =========  ==========
+
+Most of the rest at the top is buffers, about 15,300 in all, of which 1,084
+drive the scan enable. The partition adds about 950 buffers, 533 of them for
+the scan enable, and about 1,050 tie cells and inverters.
+
+15.3 Against the target
+-----------------------
+
+The requirements ask for about 106,000 placed cells. The design comes to
+139,198 cells synthesized and 185,188 placed, 31% and 75% above that target,
+and the target is missed. ``TX_QUEUES`` is at 4, the lowest value that the
+requirements allow. Trial syntheses put the cost of one queue at about 1,350
+cells a partition, and the first synthesis, with 8 queues on earlier RTL,
+gave 28,609 cells for the partition and 43,561 for the top, about 158,000 in
+all. No function was removed and no cell was added to reach a figure.
+
+The locked cell figure of each level, 44,000 for the partition and 36,000 for
+the top, is its planned size. The sign-off size check allows 1.5 times that
+figure in the synthesized netlist, 66,000 at the partition and 54,000 at the
+top, so both levels pass it, the top with 42,050 cells (design review, rows
+DR-11 and DR-20).
