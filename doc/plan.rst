@@ -684,12 +684,12 @@ in the partition sees the difference.
 Each partition has 8 chains and the top has 8, brought out as
 ``scan_in[39:0]`` and ``scan_out[39:0]`` with bits 7:0 for the top and bits
 8N+15:8N+8 for partition N. The chains are stitched by location after the
-first global placement. A partition chain holds about 960 flip-flops and a
-top chain about 2,240. A chain keeps to one clock domain where it can, and
+first global placement. A partition chain holds 951 or 952 flip-flops and a
+top chain 1,731 or 1,732 in the placed levels. A chain keeps to one clock domain where it can, and
 where it passes between domains it goes through a lockup latch. No chain ends
 on a synchronizer's first stage, and the reset synchronizers are left out.
 Clock gates take ``scan_en`` on their test enable. The shift at 100 MHz takes
-about 22 us for the longest chain.
+about 17 us for the longest chain.
 
 
 12 Power
@@ -719,9 +719,12 @@ Density                             2.0 W/mm2     0.52 W/mm2    1.0 W/mm2
 ==================================  ============  ============  ==============
 
 The macro figures are 2.5 + 4 x 1.5 + 4 x 1.0 mW for a partition and
-8 x 4.0 + 2 x 1.5 mW for the top. The partition counts 22,000 cells with 7,700
-flip-flops, and the top 43,800 cells with 17,900 flip-flops (section 15).
-Leakage at the typical corner is below 0.1 mW at each level.
+8 x 4.0 + 2 x 1.5 mW for the top. The estimate was made before the first
+synthesis, from 22,000 cells with 7,700 flip-flops in the partition and
+43,800 cells with 17,900 flip-flops at the top. Synthesis gives 24,287 cells
+with 7,655 flip-flops and 42,050 cells with 13,858 flip-flops (section 15),
+and the estimate has not been redone from these counts. Leakage at the
+typical corner is below 0.1 mW at each level.
 
 12.2 Power grid
 ---------------
@@ -758,20 +761,22 @@ register's clock-to-output delay covers most of it. The estimate takes one
 buffer for a quarter of the SRAM inputs, one for a tenth of the scan links
 in the shift mode at the fast corner, and one for 2% of the functional
 register paths. Domain-crossing chain links get lockup latches instead. The
+flip-flops are counted from synthesis and the standard-cell area is that of
+the placed levels, taps and repair buffers included (section 15). The
 estimate is given in the following table.
 
 ================================  ==========  ===========
 Part                              Partition   Top own
 ================================  ==========  ===========
 SRAM inputs                       770         2,276
-Flip-flops                        7,700       17,900
+Flip-flops                        7,655       13,858
 Buffers at SRAM inputs            193         569
-Buffers on scan links             770         1,790
-Buffers on functional paths       154         358
-Buffer area                       65 um2      158 um2
-Standard-cell area                4,100 um2   8,900 um2
-**Share, early tap**              **1.6%**    **1.8%**
-Share, no early tap               6.8%        8.9%
+Buffers on scan links             766         1,386
+Buffers on functional paths       153         277
+Buffer area                       65 um2      130 um2
+Standard-cell area                4,619 um2   10,017 um2
+**Share, early tap**              **1.4%**    **1.3%**
+Share, no early tap               6.0%        7.6%
 Limit                             8%          10%
 ================================  ==========  ===========
 
