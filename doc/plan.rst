@@ -685,11 +685,11 @@ Each partition has 8 chains and the top has 8, brought out as
 ``scan_in[39:0]`` and ``scan_out[39:0]`` with bits 7:0 for the top and bits
 8N+15:8N+8 for partition N. The chains are stitched by location after the
 first global placement. A partition chain holds 951 or 952 flip-flops and a
-top chain 1,731 or 1,732 in the placed levels. A chain keeps to one clock domain where it can, and
-where it passes between domains it goes through a lockup latch. No chain ends
-on a synchronizer's first stage, and the reset synchronizers are left out.
-Clock gates take ``scan_en`` on their test enable. The shift at 100 MHz takes
-about 17 us for the longest chain.
+top chain 1,731 or 1,732 in the placed levels. A chain keeps to one clock
+domain where it can, and where it passes between domains it goes through a
+lockup latch. No chain ends on a synchronizer's first stage, and the reset
+synchronizers are left out. Clock gates take ``scan_en`` on their test enable.
+The shift at 100 MHz takes about 17 us for the longest chain.
 
 
 12 Power
