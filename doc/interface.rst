@@ -206,14 +206,14 @@ Port                   Dir  Width  Meaning
 ``cfg_ack_error``      out  1      The access failed
 =====================  ===  =====  ============================================
 
-A request is taken in a cycle in which ``cfg_req_valid`` and
-``cfg_req_ready`` are both 1. One access is in flight at a time, and
-``cfg_req_ready`` is 0 from the cycle after a request is taken until its
-acknowledge has been sent. Every request taken gets exactly one acknowledge,
-at most 32 ``mgmt_clk`` cycles after it was taken, unless ``rst_mgmt_n``
-aborts it. ``cfg_ack_error`` is 1 for an unmapped address, for a partition
-that is in reset or does not answer, and for any access while the core domain
-is in reset.
+A request is taken in a cycle in which ``cfg_req_valid`` and ``cfg_req_ready``
+are both 1. While no access is in flight, ``cfg_req_ready`` is 1 in every
+other cycle. One access is in flight at a time, and ``cfg_req_ready`` is 0
+from the cycle after a request is taken until the cycle after its acknowledge.
+Every request taken gets exactly one acknowledge, at most 32 ``mgmt_clk``
+cycles after it was taken, unless ``rst_mgmt_n`` aborts it. ``cfg_ack_error``
+is 1 for an unmapped address, for a partition that is in reset or does not
+answer, and for any access while the core domain is in reset.
 
 
 3 Partition ports
@@ -267,7 +267,8 @@ Port                        Dir  Width  Meaning
 
 The partition reports each frame with one pulse of ``tx_frame_valid`` and its
 length on ``tx_frame_len``, once the frame's last beat is in the transmit
-FIFO. Frames are reported in the order in which they were written.
+FIFO. Frames are reported in the order in which they were written, at most
+one every two core cycles.
 
 The arbiter pulls the beats of the reported frames in the reported order, at
 most one beat a cycle, and exactly ceil(L/32) beats for each frame. A pull
@@ -283,11 +284,19 @@ sees and holds back further reports. No credit signal is needed.
 ------------------------------
 
 The receive buffer sends a host's committed frames on ``rx_frame_``, one beat
-for each credit it holds. It starts with 64 credits, one for each word of the
-partition's receive FIFO. The partition returns ``rx_credit_count`` credits
-in each cycle, one for each beat that its host side has freed. The sum of the
-credits held by the buffer, the beats and credits in flight between the two,
-and the words in use in the receive FIFO is always 64.
+for each credit it holds. It holds no credit after ``rst_core_n`` and takes
+64, one for each word of the partition's receive FIFO, when the start-up
+flush ends (section 3.4). The partition returns ``rx_credit_count`` credits
+in each cycle, one for each beat that its host side has freed. Outside a
+flush, the sum of the credits held by the buffer, the beats and credits in
+flight between the two, and the words in use in the receive FIFO is always
+64.
+
+The top drives ``rx_frame_data`` and ``rx_frame_bytes`` straight from the
+receive buffer's memories through their bank multiplexer, without a
+register, and the other ``rx_frame_`` signals from flip-flops. The receive
+FIFO passes each word on to the host side as soon as it is written, without
+waiting for the frame's last beat.
 
 3.4 Flush handshakes
 --------------------
@@ -329,22 +338,28 @@ once at start-up.
 The top sends a register request to a partition as a one-cycle pulse of
 ``reg_req_valid`` with its fields, and sends no second request to that
 partition before the first has its ``reg_ack_valid``. The core side of the
-partition carries the request into ``host_clk`` by a toggle handshake. It
-acknowledges at most 64 core cycles after ``reg_req_valid`` in all cases, as
-the following table shows.
+partition carries the request into ``host_clk`` by a toggle handshake. With
+``reg_req_valid`` in cycle t at the partition's pins, it acknowledges in
+cycle t+2 at the earliest and in cycle t+61 at the latest, as the following
+table shows.
 
 ==========================================  ===================================
 Condition                                   Acknowledge
 ==========================================  ===================================
-Host domain in reset                        At once, error
-Crossing busy (see below)                   At once, error
-Host domain answers within 64 cycles        The answer, error if unmapped
-No answer within 64 cycles                  At cycle 64, error, crossing busy
+Host domain in reset                        In cycle t+2, error
+Crossing busy (see below)                   In cycle t+2, error
+Host domain answers by cycle t+60           In the next cycle, the answer,
+                                            error if unmapped
+No answer by cycle t+60                     In cycle t+61, error, crossing
+                                            busy
 ==========================================  ===================================
 
 The core side learns of the host domain's reset by synchronizing the host
 side's synchronized reset. While the crossing is busy, a late answer clears
-the busy state and is discarded. A host reset also clears it.
+the busy state and is discarded. A host reset also clears it. The request's
+fields have no reset, so after ``rst_core_n`` the host side can carry out
+the last access once more, whole, and the crossing stays busy until it has
+answered. A repeated write writes the same value again.
 
 
 4 Transmit
