@@ -368,11 +368,11 @@ answered. A repeated write writes the same value again.
 4.1 Queues and doorbells
 ------------------------
 
-Each host has TX_QUEUES transmit queues, 8 in this design. TX_QUEUES is a
-design parameter between 4 and 16 that is fixed before the design is frozen,
-and the figures below that depend on it are given in its terms. A queue is a ring of 2^RING_LOG2 descriptors
-(RING_LOG2 4 to 16) at a base address that is 16-byte aligned. The queue's
-registers are given in section 6.3. The producer index and the consumer
+Each host has TX_QUEUES transmit queues, 4 in this design. TX_QUEUES is a
+design parameter between 4 and 16, and the figures below that depend on it
+are given in its terms. A queue is a ring of 2^RING_LOG2 descriptors
+(RING_LOG2 4 to 15) at a base address that is 16-byte aligned. A RING_LOG2
+below 4 acts as 4. The queue's registers are given in section 6.3. The producer index and the consumer
 index are 16-bit absolute indices, modulo 2^16, and descriptor i of a queue is
 at address base + 16 * (i mod 2^RING_LOG2).
 
@@ -400,10 +400,10 @@ Bytes     Field
 
 The engine reads descriptors between the consumer and the producer index in
 reads of 1 to 8 descriptors (16 to 128 bytes) that do not cross the end of the
-ring. Each queue has 256/TX_QUEUES descriptors of cache space (32), so a queue
-never has more than that many descriptors fetched and not yet reported
-done. A fetch reads only
-descriptors below a producer index that was set before the fetch was issued.
+ring. Each queue has 256/TX_QUEUES descriptors of cache space (64), so a
+queue never has more than that many descriptors fetched and not yet reported
+done. A fetch reads only descriptors below a producer index that was set
+before the fetch was issued.
 The size of each fetch and the order of fetches between queues are free.
 
 4.3 Selection and frame reads
@@ -764,10 +764,11 @@ Address        Name              Access  Reset        Content
 0x11C+0x20q    Q_ERRORS          RO      0            Descriptors with status 1 or 2
 =============  ================  ======  ===========  ==================================
 
-Queue registers exist for q below TX_QUEUES, and the others are unmapped. Bits 3:0 of
-Q_BASE_LO are ignored by the engine and read back as written. RING_LOG2
-values outside 4 to 16 are reserved. The consumer index advances with each
-done report.
+Queue registers exist for q below TX_QUEUES, 0x100 to 0x17C in this design,
+and the others are unmapped. Bits 3:0 of Q_BASE_LO are ignored by the engine
+and read back as written. RING_LOG2 holds 0 to 15 and reads back as written,
+and a value below 4 acts as 4. The consumer index advances with each done
+report.
 
 While a queue is enabled, writes to its Q_BASE_LO and Q_BASE_HI are ignored,
 and a write to its Q_CTRL changes only the enable bit. A write of 0 to the
