@@ -628,20 +628,24 @@ write all 512 entries before it relies on the classification.
 5.3 Receive buffer and delivery
 -------------------------------
 
-Each host has a receive buffer of 512 beats and 256 frames in the top, and a
-receive FIFO of 64 beats in its partition. The beats of a frame are written
-into the buffer of every host in its mask as they arrive. At the frame's end
-the frame is committed if it was good, and otherwise its beats are removed.
+Each host has a receive buffer of 512 beats in the top and a receive FIFO of
+64 beats in its partition. A frame that reaches the buffer is at least 60
+bytes long, two beats, so the buffer never holds more than 256 frames and
+has no frame limit of its own. The beats of a frame are written into the
+buffer of every host in its mask as they arrive. At the frame's end the frame
+is committed if it was good, and otherwise its beats are removed.
 
-A frame is dropped for one host and counted in that host's RX_FULL_DROPS when
-one of its beats would overwrite data not yet sent, or when 256 frames are
-already committed at its end. The same frame is still delivered to the other
-hosts in its mask.
+A frame is dropped for one host when one of its beats would overwrite data
+of that host's buffer not yet sent. Its beats already written are removed,
+and it is counted in that host's RX_FULL_DROPS if it is otherwise good. The
+same frame is still delivered to the other hosts in its mask.
 
 Each host receives its committed frames in the order in which they arrived, on
 ``hostN_rx_``, with first, last and bytes as in section 1.1. A frame's beats
-are sent to the partition against credits (section 3.3). Every frame
-delivered with its last beat is counted in the partition's RX_HOST_FRAMES.
+are sent to the partition against credits (section 3.3), and the receive
+FIFO passes them on to the host as they come, so ``hostN_rx_valid`` can be 0
+between two beats of one frame. Every frame delivered with its last beat is
+counted in the partition's RX_HOST_FRAMES.
 
 The host stream has no error flag, and a frame is not cut short with a last
 beat. When a flush of the receive FIFO cuts short a frame that the host has
@@ -800,9 +804,14 @@ clear reads that entry into CLS_DATA_HI and CLS_DATA_LO. In both cases the
 acknowledge waits until the table access is complete, at most 8 core cycles
 after the request reaches the core domain. Lookups have priority, and a table
 access uses a cycle in which no lookup is made, but it waits for at most 3
-lookups. First beats come in consecutive cycles only after one-beat runts or
-frames cut off by a first beat, and in that case the lookup that a table
-access displaces is treated as a miss (section 5.2).
+lookups and then takes the cycle of the next. A lookup is made for a first
+beat that is not also a last beat, carries no PCS error and does not start a
+MAC control frame, unless the frame's DA is all ones. Lookups therefore come
+in consecutive cycles only when first beats come in consecutive cycles on
+``pcs_rx_``, each ending the frame before it as a PCS error. A frame whose
+lookup a table access displaces is classified as a miss (section 5.2). It
+goes to the hosts in DEFAULT_MASK and is counted in RX_CLASS_MISS if it is
+good.
 
 A frame whose first beat is on ``pcs_rx_`` after the acknowledge of a table
 write is classified with the new entry. A frame whose first beat came earlier
