@@ -629,11 +629,11 @@ write all 512 entries before it relies on the classification.
 -------------------------------
 
 Each host has a receive buffer of 512 beats in the top and a receive FIFO of
-64 beats in its partition. A frame that reaches the buffer is at least 60
-bytes long, two beats, so the buffer never holds more than 256 frames and
-has no frame limit of its own. The beats of a frame are written into the
-buffer of every host in its mask as they arrive. At the frame's end the frame
-is committed if it was good, and otherwise its beats are removed.
+64 beats in its partition. A committed frame is at least 60 bytes long, two
+beats, so the buffer never holds more than 256 committed frames and has no
+frame limit of its own. The beats of a frame are written into the buffer of
+every host in its mask as they arrive. At the frame's end the frame is
+committed if it was good, and otherwise its beats are removed.
 
 A frame is dropped for one host when one of its beats would overwrite data
 of that host's buffer not yet sent. Its beats already written are removed,
@@ -856,11 +856,12 @@ falls, because the synchronizer asserts at once, and a transfer completed at
 that edge is discarded. From then on every inbound ready output and every
 outbound valid output of the domain is 0 until the synchronized reset ends.
 The synchronized reset ends 2 edges after the pin rises, and the ready
-outputs rise within 8 cycles after that. The one exception is
-``cfg_req_ready`` after ``rst_mgmt_n``, which rises only once the core domain
-has finished an access that the reset aborted, at most 20 ``mgmt_clk`` cycles
-after the pin rises. An access that the host offers in
+outputs rise within 8 cycles after that. An access that the host offers in
 the first cycle after the pin rises is taken as soon as ready is 1.
+``cfg_req_ready`` rises at the third edge after ``rst_mgmt_n`` rises. A
+request taken then waits in the block until the core domain has finished an
+access that the reset aborted, and it is still acknowledged within the 32
+cycles of section 2.4.
 
 Resets may be asserted together and released in any order. The block comes up
 with both FIFOs of each partition flushing, and each flush ends once both of
@@ -917,6 +918,14 @@ Configuration write during traffic            Traffic between request and
 Register access to a partition in reset or    Error acknowledge. Accesses to
 not answering                                 other partitions and the top go
                                               on.
+Partition access and ``rst_core_n``           The host side may carry out the
+                                              last access once more, whole. A
+                                              repeated write writes the same
+                                              value.
+Register request taken while the core side    The request waits, and the
+finishes an access that ``rst_mgmt_n``        aborted access ends without an
+aborted                                       acknowledge. The request is
+                                              acknowledged within 32 cycles.
 Pause request and a frame at the merge point  The pause frame waits for the
                                               frame boundary and never splits
                                               a frame.
@@ -924,11 +933,13 @@ XON after an XOFF that was not sent           One pause frame with the newer
                                               state. The XOFF is never sent.
 State change after a pause frame was formed   A further pause frame
 Frames of two or more hosts                   Round robin by whole frames
-Receive buffer write and read of the same     The write goes first, and the
-bank in one cycle                             read waits one cycle. Nothing is
-                                              lost.
-Receive frame for several hosts, one buffer   Dropped and counted for that host
-full                                          only
+Receive buffer write and read of the same     A beat for the host goes first,
+bank in one cycle                             also when it is dropped for want
+                                              of room, and the read waits one
+                                              cycle. Nothing is lost.
+Receive frame for several hosts, one buffer   Dropped for that host only, and
+full                                          counted there if it is otherwise
+                                              good
 Flush and a transmit frame being pulled       The frame leaves in full with an
                                               inverted FCS
 Flush and a receive frame being sent to the   The rest of the frame is dropped.
