@@ -659,10 +659,12 @@ a host reset also resets the host's own receiver.
 
 For each host the top keeps the beat count B (0 to 512) and the frame count F
 (0 to 256) of its receive buffer. In one cycle B adds the beat written,
-subtracts the beat sent to the partition and subtracts the beats of a frame
-that is removed, and F adds a committed frame and subtracts a frame whose
-last beat was sent. Both are compared with their thresholds in the same
-cycle.
+subtracts the beat sent to the partition or passed over in a flush and
+subtracts the beats of a frame that is removed, and F adds a committed frame
+and subtracts a frame whose last beat was sent or passed over. Both are
+compared with their thresholds in the same cycle. With the reset thresholds
+the frame condition never decides the state, because B is never below
+2F - 1 (design specification, section 7.2).
 
 A host goes to XOFF when B >= XOFF_BEATS or F >= XOFF_FRAMES, and back to XON
 when B <= XON_BEATS and F <= XON_FRAMES. In between it keeps its state. The
