@@ -664,7 +664,7 @@ subtracts the beats of a frame that is removed, and F adds a committed frame
 and subtracts a frame whose last beat was sent or passed over. Both are
 compared with their thresholds in the same cycle. With the reset thresholds
 the frame condition never decides the state, because B is never below
-2F - 1 (design specification, section 7.2).
+2F - 1 (design plan, section 7.2).
 
 A host goes to XOFF when B >= XOFF_BEATS or F >= XOFF_FRAMES, and back to XON
 when B <= XON_BEATS and F <= XON_FRAMES. In between it keeps its state. The
