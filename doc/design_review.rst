@@ -10,7 +10,8 @@ The architecture of Opaline-MHFE was reviewed by reading, against the
 requirements, before the design work began. The reviewers worked concrete
 cases through it step by step and recomputed its budgets. Rows DR-1 to DR-13
 come from the first review, and rows DR-14 to DR-19 from a second review of
-the revised plan. Rows DR-20 onward are faults found while the specification
+the revised plan. Rows DR-20 to DR-26 are faults found while the
+specification was written, and rows DR-27 onward faults found while the RTL
 was written. Each row gives the failing case, its severity, the fix or the
 reason for none, and the testbench run or check that covers it. Runs are named
 by their ``+test`` name.
@@ -59,9 +60,10 @@ The findings of the first review are listed in the following table.
      - Frame ends need a store of their own, because all 256 bits of a buffer
        word are data. A small one overflows long before the beat count reaches XOFF.
      - Medium
-     - A frame-length FIFO per host with XOFF also on its count, headroom in
-       beats and in frames. Its first size of 64 entries was too small
-       (DR-16).
+     - Each beat of the buffer carries two tag bits, last beat and short last
+       beat, in clock-gated flip-flop rows (DR-20). XOFF is also taken on the
+       frame count. A first plan of a 64-entry frame-length FIFO was too
+       small (DR-16).
      - ``headroom``, ``rx_errors``, first synthesis
    * - DR-5
      - Pulls reach the merge point a fixed latency after they are granted,
@@ -109,17 +111,20 @@ The findings of the first review are listed in the following table.
      - High
      - Each SRAM clock pin is tapped about 40 ps early, inside the skew
        budget. Recounted from the macro widths, the partition has 770 SRAM
-       inputs, and the estimate with the tap is 1.6% and 1.8% (plan, section
-       13).
+       inputs. With the measured flip-flops and placed cell area the estimate
+       with the tap is 1.4% in the partition and 1.3% at the top (plan,
+       section 13).
      - Hold-buffer script on both routed levels, flat timing
    * - DR-11
      - The locked cell counts are twice the estimates.
      - High as raised, not adopted
-     - The locked count is the size check's ceiling, set at twice each
-       level's estimate because synthesis settings alone move a count by
-       half. The 106,000-cell target stays, tracked by the project's count and
-       ``TX_QUEUES``. DR-20 shows that the top's estimate now exceeds even
-       this ceiling.
+     - The locked ``cells`` of each level, 44,000 and 36,000, twice the
+       requirements' estimates, is the level's planned size. The sign-off
+       size check allows 1.5 times it in the synthesized netlist, 66,000 at
+       the partition and 54,000 at the top, because synthesis settings alone
+       move a count by half. The 106,000-cell target stays a requirement,
+       tracked by the project's count and ``TX_QUEUES``. The top at 42,050
+       cells is inside its check, and the 106,000 target is missed (DR-20).
      - Project's cell count, README
    * - DR-12
      - With one feed point per bump the top's 2% IR share fails. The kit's
@@ -186,9 +191,10 @@ the following table.
        while 146 frames arrive in the headroom time. Frames are dropped
        about 60 cycles after the crossing despite pause.
      - High
-     - The length FIFO holds 256 frames, what 512 beats can hold, and the
-       headroom in frames is derived in the plan, section 7.2. Its cells are
-       in the sizing (DR-20).
+     - The buffer keeps no frame lengths. Frame ends are tag bits on the
+       beats (DR-20), and every stored frame has at least two beats, so 512
+       beats never hold more than 256 frames and the beat headroom covers
+       frames too (plan, section 7.2).
      - ``headroom``, with a partner that keeps sending for the assumed
        headroom time
    * - DR-17
@@ -208,7 +214,7 @@ the following table.
      - High
      - The core side of ``host_regs`` acknowledges at once with an error
        while the host domain is in reset or the crossing is busy, with an
-       error after 64 core cycles without an answer, and discards a late
+       error when 60 core cycles pass without an answer, and discards a late
        answer (interface specification, section 3.5).
      - ``registers``
    * - DR-19
@@ -245,23 +251,31 @@ following table.
        flip-flops with read multiplexers of about 1,900 cells each. With the
        merge buffer (2,048 flip-flops), which the plan's unit figures also
        left out, the top's own logic comes to about 43,800 cells against the
-       locked ceiling of 36,000, and the block to about 131,800 against its
-       106,000-cell target.
+       locked planned size of 36,000, and the block to about 131,800 against
+       its 106,000-cell target.
      - High
-     - Open until the first synthesis. The frame-length store can keep an
-       end bit for each of the 512 beats and a 5-bit last-beat count for each
-       of the 256 frames, about 1,800 flip-flops a host instead of 2,816,
-       with clock-gated rows. ``TX_QUEUES`` moves the block's total (plan,
-       section 15).
-     - First synthesis cell count by unit, the size check at sign-off
+     - No length is stored. Each beat carries two tag bits, last beat and
+       short last beat, in rows under 544 clock gates a host, 4,096
+       flip-flops for the four hosts instead of 11,264. A short last beat
+       keeps its byte count in its own byte 31, which is zeroed again as the
+       beat leaves. ``TX_QUEUES`` is set to 4, its minimum. Synthesis at
+       commit 9461b71 gives 24,287 cells a partition and 42,050 at the top,
+       139,198 in all, and the placed levels 185,188. The top is inside its
+       size check of 54,000 (DR-11). The 106,000-cell target is missed, and
+       nothing was removed or added to move the count (plan, section 15).
+     - Synthesis cell count by unit, the size check at sign-off,
+       ``headroom``, ``rx_errors``
    * - DR-21
      - XOFF_BEATS of 96 leaves 2 beats of headroom only if a ``pcs_rx_``
-       beat reaches the buffer write within 12 cycles. At 16 cycles, 96 + 417
-       beats is more than 512, and 65-byte frames are dropped despite pause.
+       beat reaches the occupancy count within 12 cycles. At 16 cycles,
+       96 + 417 beats is more than 512, and 65-byte frames are dropped
+       despite pause.
      - Medium
      - The receive pipeline bound of 12 cycles is a requirement on
-       ``mac_rx``, the classifier and the transport stages, stated with the
-       pause latency at the ports (interface specification, section 4.8).
+       ``mac_rx``, the classifier, the transport stages and the event
+       registers, and the design takes 7 (plan, section 7.2). It is stated
+       with the pause latency at the ports (interface specification, section
+       4.8).
      - ``pause`` (first pause beat within 21 cycles of the ``pcs_rx_``
        beat), ``headroom``
    * - DR-22
@@ -303,12 +317,58 @@ following table.
        pause (plan, section 7.3).
      - None needed
    * - DR-26
-     - Runts of one beat arrive in consecutive cycles while a classifier
-       table write waits. The write would wait for good and miss its 8-cycle
-       bound, so after 3 lookups it takes the next cycle, and the good frame
-       that follows the runts is classified as a miss.
+     - First beats arrive on ``pcs_rx_`` in consecutive cycles, each ending
+       the frame before it as a PCS error, while a classifier table write
+       waits. Each brings a lookup, so the write would wait for good and
+       miss its 8-cycle bound. After 3 lookups it takes the next cycle, and
+       the frame whose lookup it displaces is classified as a miss even when
+       it is good.
      - Low
      - Kept, because the bound needs it and only a frame right behind a
-       burst of bad frames is affected. The outcome is specified (interface
+       burst of cut-off frames is affected. The outcome is specified (interface
        specification, section 6.4).
      - ``registers`` (table writes against lookups)
+
+4 Faults found while writing the RTL
+====================================
+
+The faults found while the RTL was written are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-27
+     - The plan carried the register port between ``mgmt_clk`` and
+       ``core_clk`` by a toggle handshake. ``rst_mgmt_n`` alone clears the
+       management side's request toggle while the core side keeps its own.
+       If the toggle was 1, the core side sees a new request and carries out
+       the last access again from the held fields, and a request taken just
+       after the reset can be paired with that access's answer.
+     - Medium
+     - A level each way with held fields. The core side drops, without an
+       answer, an access whose request fell before it was done, and the
+       management side raises a new request only after the last answer has
+       fallen. Ready rises at the third edge after the reset, and the first
+       request is acknowledged within 32 cycles (plan, sections 4.3 and
+       5.2).
+     - ``reset_each`` (management reset with an access in flight, then one
+       offered at once), ``reset_all``
+   * - DR-28
+     - The partition's register crossing keeps its toggle, and
+       ``rst_core_n`` alone clears the core side's request toggle. If the
+       toggle was 1, the host side then carries out the last access once
+       more.
+     - Low
+     - Kept. The request's fields have no reset, so the repeated access is
+       whole, a repeated write writes the same value, and no read has a side
+       effect. The crossing refuses requests until the repeated access has
+       answered (interface specification, section 3.5).
+     - ``reset_each`` (partition registers read after a core reset in
+       mid-traffic)
