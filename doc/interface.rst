@@ -369,12 +369,12 @@ answered. A repeated write writes the same value again.
 ------------------------
 
 Each host has TX_QUEUES transmit queues, 4 in this design. TX_QUEUES is a
-design parameter between 4 and 16, and the figures below that depend on it
-are given in its terms. A queue is a ring of 2^RING_LOG2 descriptors
-(RING_LOG2 4 to 15) at a base address that is 16-byte aligned. A RING_LOG2
-below 4 acts as 4. The queue's registers are given in section 6.3. The producer index and the consumer
-index are 16-bit absolute indices, modulo 2^16, and descriptor i of a queue is
-at address base + 16 * (i mod 2^RING_LOG2).
+design parameter between 4 and 16, and the figures below that depend on it are
+given in its terms. A queue is a ring of 2^RING_LOG2 descriptors (RING_LOG2 4
+to 15) at a base address that is 16-byte aligned. RING_LOG2 values below 4 act
+as 4. The queue's registers are given in section 6.3. The producer index and
+the consumer index are 16-bit absolute indices, modulo 2^16, and descriptor i
+of a queue is at address base + 16 * (i mod 2^RING_LOG2).
 
 A doorbell (queue q, index p) sets the producer index of queue q to p. It is
 ignored and counted in DB_ERRORS when q is TX_QUEUES or more, when queue q is
