@@ -325,8 +325,8 @@ following table.
        it is good.
      - Low
      - Kept, because the bound needs it and only a frame right behind a
-       burst of cut-off frames is affected. The outcome is specified (interface
-       specification, section 6.4).
+       burst of cut-off frames is affected. The outcome is specified
+       (interface specification, section 6.4).
      - ``registers`` (table writes against lookups)
 
 4 Faults found while writing the RTL
