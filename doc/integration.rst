@@ -100,6 +100,9 @@ Each host's controller must meet the rules below, which the block relies on.
   address, and its beats carry exactly the requested bytes, 32 in every beat
   but the last.
 * The controller returns each request's tag with its completion.
+* The controller takes a received frame on ``hostN_rx_`` with cycles without
+  a beat between its beats, because the block passes received words on to
+  the host as they arrive.
 * While ``rst_hostN_n`` is low, the controller discards host N's outstanding
   reads and the completions it holds for them, and it has done so when the
   reset rises. A completion kept across the reset would be taken as the
@@ -146,6 +149,7 @@ The block relies on the following rules of the software that drives it.
 * A driver writes descriptors to host memory before it rings the doorbell
   that covers them, and it never moves a producer index backwards.
 * A queue's base and ring size are written while the queue is disabled.
+  RING_LOG2 is 4 to 15, and a smaller value acts as 4.
 * The host's receive path drops a frame that a first beat interrupts. After
   ``rst_core_n`` a frame that was being delivered ends without a last beat.
 * The management software writes all 512 classifier entries after power-up
@@ -153,7 +157,9 @@ The block relies on the following rules of the software that drives it.
 * The XON thresholds stay below the XOFF thresholds, REFRESH_CYCLES is at
   least 128, and REFRESH_CYCLES + 104 stays below 2.88 x PAUSE_QUANTA.
 * The management side waits for each register acknowledge, which comes
-  within 32 ``mgmt_clk`` cycles, before it sends the next request.
+  within 32 ``mgmt_clk`` cycles, before it sends the next request. It holds
+  a request until it is taken, because ``cfg_req_ready`` is 1 in at most
+  every other cycle.
 
 
 7 Test
@@ -163,8 +169,8 @@ The block has 40 scan chains, brought out as ``scan_in[39:0]`` and
 ``scan_out[39:0]``, with ``scan_en`` and ``test_mode``. Bits 7:0 are the top's
 chains and bits 8N+15:8N+8 partition N's. In scan shift the tester drives all
 six clock inputs at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The
-longest chain holds about 2,240 flip-flops. In functional operation
-``scan_en`` and ``test_mode`` are held at 0.
+longest chain holds 1,732 flip-flops in the placed top. In functional
+operation ``scan_en`` and ``test_mode`` are held at 0.
 
 
 8 Power
