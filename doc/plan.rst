@@ -111,9 +111,10 @@ A receive buffer stores no frame lengths. Each beat carries two tag bits, one
 for the last beat of a frame and one for a short last beat, in flip-flop rows
 with a clock gate for each row. A short last beat holds its byte count in its
 own byte 31, which ``mac_rx`` has zeroed, and the buffer zeroes that byte
-again as the beat leaves. A frame that reaches a buffer is at least 60 bytes
-long without its FCS, so it takes at least two beats, and the 512 beats never
-hold more than 256 frames. The beat limit is therefore also the frame limit.
+again as the beat leaves. A committed frame is at least 60 bytes long
+without its FCS, so it takes at least two beats, and the 512 beats never hold
+more than 256 committed frames. The beat limit is therefore also the frame
+limit.
 
 Each receive buffer sends committed frames to its partition's receive FIFO
 against credits. The beats go to the partition straight from the bank
