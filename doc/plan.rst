@@ -401,8 +401,9 @@ selects whole frames round robin. It pulls a frame's ceil(L/32) data beats at
 most one a cycle into a merge buffer of 8 beats. Every pull path has the same
 fixed latency, from the arbiter's pull register through the bus stage, the
 partition's 3 cycles and the return stage, and partition 2, which is close to
-the arbiter, has matching delay stages. The latency is a constant in
-``mhfe_top``, the sum of these stages. The arbiter issues a pull only while
+the arbiter, has the same stages beside the arbiter. The latency is a
+constant in ``mhfe_top``, the sum of these stages and the arbiter's input
+register, 6 cycles. The arbiter issues a pull only while
 the pulls issued less the beats that have left the merge buffer are below 8,
 so the buffer cannot overflow whatever the output waits for. With a pull
 latency of 7 cycles or less the buffer keeps one beat a cycle flowing.
