@@ -839,8 +839,9 @@ flip-flops that the plan left out. ``mac_tx`` and ``mac_rx`` each spend about
 2,000 cells on the full-beat CRC engine. The four receive buffers hold 4,096
 tag flip-flops under 2,176 clock gates, where a 256-entry frame-length FIFO
 for each host would have taken 11,264 flip-flops (design review, row DR-20).
-The bus stages carry 2,305 flip-flops, more than the plan's count of the
-256-bit stages alone.
+The bus stages carry 2,305 flip-flops in eight wide stages where the plan
+counted six, because partition 2's frame path and the receive path of hosts 2
+and 3 get matching stages so that each group of paths has one latency.
 
 15.2 Placed cells
 -----------------
