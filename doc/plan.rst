@@ -846,9 +846,9 @@ and 3 get matching stages so that each group of paths has one latency.
 15.2 Placed cells
 -----------------
 
-The placed figures from the layout flow's report include tap cells, the
-buffers of placement repair and the scan enable trees. They are given in the
-following table.
+The placed figures, from the layout flow's report on the same netlists,
+include tap cells, the buffers of placement repair and the scan enable trees.
+They are given in the following table.
 
 =========  ===========  =========  =========  ==========
 Level      Synthesized  Taps       Placed     Copies
@@ -876,5 +876,5 @@ all. No function was removed and no cell was added to reach a figure.
 The locked cell figure of each level, 44,000 for the partition and 36,000 for
 the top, is its planned size. The sign-off size check allows 1.5 times that
 figure in the synthesized netlist, 66,000 at the partition and 54,000 at the
-top, so both levels pass it, the top with 42,050 cells (design review, rows
-DR-11 and DR-20).
+top, so both levels are inside it, the top with 42,050 cells (design review,
+rows DR-11 and DR-20).
