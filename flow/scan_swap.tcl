@@ -34,6 +34,7 @@ proc excluded {name patterns} {
 # stitched after the first placement. Flops with an asynchronous clear have
 # no scan twin and stay as they are, as do the excluded first stages.
 set swapped 0
+set grouped 0
 set kept    {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -57,9 +58,16 @@ foreach inst [$block getInsts] {
             dict set nets [[$iterm getMTerm] getName] $net
         }
     }
+    # The scan flop takes the plain one's place in its placement group, so
+    # that a unit held to a box keeps its flip-flops there too
+    set group [$inst getGroup]
     $inst rename ${name}_plain
     set scan [odb::dbInst_create $block $scan_master $name]
     odb::dbInst_destroy $inst
+    if {$group ne "NULL"} {
+        $group addInst $scan
+        incr grouped
+    }
     dict for {pin net} $nets {
         [$scan findITerm $pin] connect $net
     }
@@ -67,7 +75,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 global_connect
-puts "scan: $swapped flip-flops swapped, [llength $kept] kept out of the chains"
+puts "scan: $swapped flip-flops swapped, $grouped of them in placement groups, [llength $kept] kept out of the chains"
 foreach name $kept {
     puts "scan: kept $name"
 }
