@@ -48,10 +48,12 @@ set class_gap            4.320
 # The classifier's bus reaches hosts 0 and 1 through the middle and west
 # stages; the west stage is held between the two hosts' buffer channels,
 # so neither span is much over 200 um. The arbiter is held to the middle of
-# the spine, where the four transmit buses meet. Each unit is named by its
-# path without escapes; boxes must not overlap.
+# the spine, where the four transmit buses meet, and pause_ctl beside it,
+# between the four receive buffers whose events it counts. Each unit is named
+# by its path without escapes; boxes must not overlap.
 set stage_regions {
     u_receive_west      {96.0 216.9 140.0 241.1}
+    u_pause_ctl         {214.0 216.9 256.0 241.1}
     u_arbiter           {258.0 216.9 350.0 241.1}
 }
 
