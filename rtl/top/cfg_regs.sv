@@ -251,6 +251,7 @@ module cfg_regs
     ACCESS_DECODE,
     ACCESS_PARTITION,
     ACCESS_TABLE,
+    ACCESS_READ,
     ACCESS_ANSWER
   } access_state_t;
 
@@ -368,47 +369,101 @@ module cfg_regs
   assign cfg_mac_addr = {mac_addr_hi, mac_addr_lo};
 
   // Read multiplexer
+  // The sources lie all over the die, so the read takes two cycles. The
+  // decode cycle registers a select bit for each source, and the read cycle
+  // ORs the selected source into the answer, which leaves the address
+  // decode and its fanout off the long wires.
+  localparam int unsigned READ_SOURCES = 32;
+
+  logic [READ_SOURCES-1:0][31:0] read_source;
+  logic [READ_SOURCES-1:0]       read_decode;
+  logic [READ_SOURCES-1:0]       read_select;
+
+  assign read_source[0]  = ID_VALUE;
+  assign read_source[1]  = mac_addr_lo;
+  assign read_source[2]  = {16'd0, mac_addr_hi};
+  assign read_source[3]  = {16'd0, cfg_pause_quanta};
+  assign read_source[4]  = {8'd0, cfg_refresh_cycles};
+  assign read_source[5]  = {16'd0,
+                            1'b0, cfg_host_prio[11:9], 1'b0, cfg_host_prio[8:6],
+                            1'b0, cfg_host_prio[5:3],  1'b0, cfg_host_prio[2:0]};
+  assign read_source[6]  = {22'd0, cfg_xoff_beats};
+  assign read_source[7]  = {22'd0, cfg_xon_beats};
+  assign read_source[8]  = {23'd0, cfg_xoff_frames};
+  assign read_source[9]  = {23'd0, cfg_xon_frames};
+  assign read_source[10] = {28'd0, cfg_default_mask};
+  assign read_source[11] = {28'd0, pause_xoff};
+  assign read_source[12] = {15'd0, cls_way, 8'd0, cls_index};
+  assign read_source[13] = cls_data_lo;
+  assign read_source[14] = cls_data_hi;
+  assign read_source[15] = stat_tx_frames;
+  assign read_source[16] = stat_tx_pause_frames;
+  assign read_source[17] = stat_rx_frames;
+  assign read_source[18] = stat_rx_fcs_errors;
+  assign read_source[19] = stat_rx_runts;
+  assign read_source[20] = stat_rx_oversize;
+  assign read_source[21] = stat_rx_pcs_errors;
+  assign read_source[22] = stat_rx_class_miss;
+  assign read_source[23] = stat_rx_mac_control;
+
+  for (genvar host = 0; host < HOSTS; host++) begin : g_host_source
+    assign read_source[24 + host] = stat_rx_full_drops[host];
+    assign read_source[28 + host] = {22'd0, rxbuf_beats[host]};
+  end
+
   always_comb begin
-    top_mapped = 1'b1;
-    top_rdata  = '0;
+    read_decode = '0;
     case (offset)
-      REG_ID:              top_rdata = ID_VALUE;
-      REG_MAC_ADDR_LO:     top_rdata = mac_addr_lo;
-      REG_MAC_ADDR_HI:     top_rdata = {16'd0, mac_addr_hi};
-      REG_PAUSE_QUANTA:    top_rdata = {16'd0, cfg_pause_quanta};
-      REG_REFRESH_CYCLES:  top_rdata = {8'd0, cfg_refresh_cycles};
-      REG_HOST_PRIO:       top_rdata = {16'd0,
-                                        1'b0, cfg_host_prio[11:9], 1'b0, cfg_host_prio[8:6],
-                                        1'b0, cfg_host_prio[5:3],  1'b0, cfg_host_prio[2:0]};
-      REG_XOFF_BEATS:      top_rdata = {22'd0, cfg_xoff_beats};
-      REG_XON_BEATS:       top_rdata = {22'd0, cfg_xon_beats};
-      REG_XOFF_FRAMES:     top_rdata = {23'd0, cfg_xoff_frames};
-      REG_XON_FRAMES:      top_rdata = {23'd0, cfg_xon_frames};
-      REG_DEFAULT_MASK:    top_rdata = {28'd0, cfg_default_mask};
-      REG_PAUSE_STATE:     top_rdata = {28'd0, pause_xoff};
-      REG_CLS_CTRL:        top_rdata = {15'd0, cls_way, 8'd0, cls_index};
-      REG_CLS_DATA_LO:     top_rdata = cls_data_lo;
-      REG_CLS_DATA_HI:     top_rdata = cls_data_hi;
-      REG_TX_FRAMES:       top_rdata = stat_tx_frames;
-      REG_TX_PAUSE_FRAMES: top_rdata = stat_tx_pause_frames;
-      REG_RX_FRAMES:       top_rdata = stat_rx_frames;
-      REG_RX_FCS_ERRORS:   top_rdata = stat_rx_fcs_errors;
-      REG_RX_RUNTS:        top_rdata = stat_rx_runts;
-      REG_RX_OVERSIZE:     top_rdata = stat_rx_oversize;
-      REG_RX_PCS_ERRORS:   top_rdata = stat_rx_pcs_errors;
-      REG_RX_CLASS_MISS:   top_rdata = stat_rx_class_miss;
-      REG_RX_MAC_CONTROL:  top_rdata = stat_rx_mac_control;
+      REG_ID:              read_decode[0]  = 1'b1;
+      REG_MAC_ADDR_LO:     read_decode[1]  = 1'b1;
+      REG_MAC_ADDR_HI:     read_decode[2]  = 1'b1;
+      REG_PAUSE_QUANTA:    read_decode[3]  = 1'b1;
+      REG_REFRESH_CYCLES:  read_decode[4]  = 1'b1;
+      REG_HOST_PRIO:       read_decode[5]  = 1'b1;
+      REG_XOFF_BEATS:      read_decode[6]  = 1'b1;
+      REG_XON_BEATS:       read_decode[7]  = 1'b1;
+      REG_XOFF_FRAMES:     read_decode[8]  = 1'b1;
+      REG_XON_FRAMES:      read_decode[9]  = 1'b1;
+      REG_DEFAULT_MASK:    read_decode[10] = 1'b1;
+      REG_PAUSE_STATE:     read_decode[11] = 1'b1;
+      REG_CLS_CTRL:        read_decode[12] = 1'b1;
+      REG_CLS_DATA_LO:     read_decode[13] = 1'b1;
+      REG_CLS_DATA_HI:     read_decode[14] = 1'b1;
+      REG_TX_FRAMES:       read_decode[15] = 1'b1;
+      REG_TX_PAUSE_FRAMES: read_decode[16] = 1'b1;
+      REG_RX_FRAMES:       read_decode[17] = 1'b1;
+      REG_RX_FCS_ERRORS:   read_decode[18] = 1'b1;
+      REG_RX_RUNTS:        read_decode[19] = 1'b1;
+      REG_RX_OVERSIZE:     read_decode[20] = 1'b1;
+      REG_RX_PCS_ERRORS:   read_decode[21] = 1'b1;
+      REG_RX_CLASS_MISS:   read_decode[22] = 1'b1;
+      REG_RX_MAC_CONTROL:  read_decode[23] = 1'b1;
       REG_RX_FULL_DROPS,
       REG_RX_FULL_DROPS + 10'd1,
       REG_RX_FULL_DROPS + 10'd2,
-      REG_RX_FULL_DROPS + 10'd3:   top_rdata = stat_rx_full_drops[offset[1:0]];
+      REG_RX_FULL_DROPS + 10'd3:   read_decode[24 + 32'(offset[1:0])] = 1'b1;
       REG_RXBUF_BEATS,
       REG_RXBUF_BEATS + 10'd1,
       REG_RXBUF_BEATS + 10'd2,
-      REG_RXBUF_BEATS + 10'd3:     top_rdata = {22'd0, rxbuf_beats[offset[1:0]]};
-      default:                     top_mapped = 1'b0;
+      REG_RXBUF_BEATS + 10'd3:     read_decode[28 + 32'(offset[1:0])] = 1'b1;
+      default:                     ;
     endcase
   end
+
+  always_ff @(posedge core_clk) begin
+    if (access_state == ACCESS_DECODE) begin
+      read_select <= read_decode;
+    end
+  end
+
+  always_comb begin
+    top_rdata = '0;
+    for (int source = 0; source < READ_SOURCES; source++) begin
+      top_rdata = top_rdata | (read_select[source] ? read_source[source] : 32'd0);
+    end
+  end
+
+  assign top_mapped = |read_select;
 
   // ==========================================================================
   // Classifier table and partitions
@@ -450,8 +505,8 @@ module cfg_regs
     finish_error = 1'b0;
     finish_rdata = '0;
     case (access_state)
-      ACCESS_DECODE: begin
-        finish       = !host_region && !table_strobe;
+      ACCESS_READ: begin
+        finish       = 1'b1;
         finish_error = !top_region || !top_mapped;
         finish_rdata = (top_region && top_mapped && !access_write) ? top_rdata : 32'd0;
       end
@@ -491,11 +546,14 @@ module cfg_regs
         end
         ACCESS_DECODE,
         ACCESS_PARTITION,
-        ACCESS_TABLE: begin
+        ACCESS_TABLE,
+        ACCESS_READ: begin
           if (access_state == ACCESS_DECODE && host_region) begin
             access_state <= ACCESS_PARTITION;
           end else if (access_state == ACCESS_DECODE && table_strobe) begin
             access_state <= ACCESS_TABLE;
+          end else if (access_state == ACCESS_DECODE) begin
+            access_state <= ACCESS_READ;
           end
 
           if (!request_seen) begin

@@ -69,6 +69,40 @@ module classifier
     return crc;
   endfunction
 
+  // Rows of a hash as key masks
+  // Both hashes are linear, so each index bit is the XOR of the key bits
+  // that its row selects. Written as reductions, the index bits become
+  // balanced XOR trees instead of the chains of 15 gates that the loops
+  // above unroll into.
+  typedef logic [7:0][KEY_BITS-1:0] rows_t;
+
+  function automatic rows_t hash_rows(input int way);
+    rows_t      rows;
+    logic [7:0] column;
+    for (int bit_index = 0; bit_index < KEY_BITS; bit_index++) begin
+      if (way == 0) begin
+        column = way0_index(KEY_BITS'(1) << bit_index);
+      end else begin
+        column = way1_index(KEY_BITS'(1) << bit_index);
+      end
+      for (int row = 0; row < 8; row++) begin
+        rows[row][bit_index] = column[row];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam rows_t WAY0_ROWS = hash_rows(0);
+  localparam rows_t WAY1_ROWS = hash_rows(1);
+
+  function automatic logic [7:0] hashed(input rows_t rows, input logic [KEY_BITS-1:0] key);
+    logic [7:0] index;
+    for (int row = 0; row < 8; row++) begin
+      index[row] = ^(key & rows[row]);
+    end
+    return index;
+  endfunction
+
   // Counter step of 0 to 2 in 8-bit segments
   // A plain 32-bit increment becomes one carry chain, far too slow for the
   // core clock. Each segment here carries from a registered flag that
@@ -144,8 +178,8 @@ module classifier
   always_ff @(posedge key_clock) begin
     key_broadcast <= &lookup_destination;
     key_value     <= key;
-    key_index[0]  <= way0_index(destination_key) ^ (vlan_tagged ? way0_index(vlan_key) : 8'd0);
-    key_index[1]  <= way1_index(destination_key) ^ (vlan_tagged ? way1_index(vlan_key) : 8'd0);
+    key_index[0]  <= hashed(WAY0_ROWS, destination_key) ^ (vlan_tagged ? hashed(WAY0_ROWS, vlan_key) : 8'd0);
+    key_index[1]  <= hashed(WAY1_ROWS, destination_key) ^ (vlan_tagged ? hashed(WAY1_ROWS, vlan_key) : 8'd0);
   end
 
   // ==========================================================================

@@ -544,10 +544,11 @@ module mhfe_top
 
   // Pause state to the arbiter
   // pause_ctl takes the occupancy events of all four receive buffers, so it
-  // sits at the middle of the buffer row (x = 267, y = 140), 108 um from the
-  // arbiter's pause register. The two stages are the pause loop's cycles 1
-  // and 2; they leave pause_ctl's update and compare a whole cycle and give
-  // the arbiter a registered request.
+  // sits on the spine beside the arbiter (x = 235, y = 229), up to 240 um
+  // from the buffers, whose events reach it through a register of its own.
+  // The two stages are the pause loop's cycles 1 and 2; they leave
+  // pause_ctl's update and compare a whole cycle and give the arbiter a
+  // registered request.
   logic [HOSTS-1:0]     pause_xoff;
   logic                 pause_request;
   logic                 pause_taken;

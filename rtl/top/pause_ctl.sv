@@ -58,6 +58,27 @@ module pause_ctl
   end
 
   // ==========================================================================
+  // Settings registers
+  // ==========================================================================
+  // The thresholds and the refresh period come from cfg_regs, which is
+  // placed apart from this unit, so they are copied here every cycle and
+  // reach the compares from local flops. A register write takes effect one
+  // cycle later than it would without the copy.
+  logic [9:0]  xoff_beats;
+  logic [9:0]  xon_beats;
+  logic [8:0]  xoff_frames;
+  logic [8:0]  xon_frames;
+  logic [23:0] refresh_cycles;
+
+  always_ff @(posedge core_clk) begin
+    xoff_beats     <= cfg_xoff_beats;
+    xon_beats      <= cfg_xon_beats;
+    xoff_frames    <= cfg_xoff_frames;
+    xon_frames     <= cfg_xon_frames;
+    refresh_cycles <= cfg_refresh_cycles;
+  end
+
+  // ==========================================================================
   // Counts and state
   // ==========================================================================
   logic [HOSTS-1:0][10:0] beats_sum;
@@ -79,9 +100,9 @@ module pause_ctl
       frames_next[host] = frames_sum[host][8:0];
 
       xoff_next[host] = pause_xoff[host];
-      if (beats_next[host] >= cfg_xoff_beats || frames_next[host] >= cfg_xoff_frames) begin
+      if (beats_next[host] >= xoff_beats || frames_next[host] >= xoff_frames) begin
         xoff_next[host] = 1'b1;
-      end else if (beats_next[host] <= cfg_xon_beats && frames_next[host] <= cfg_xon_frames) begin
+      end else if (beats_next[host] <= xon_beats && frames_next[host] <= xon_frames) begin
         xoff_next[host] = 1'b0;
       end
     end
@@ -123,7 +144,7 @@ module pause_ctl
 
   assign refresh_elapsed = {1'b0, refresh_count} + 25'd1;
   assign refresh_due     = !state_changed && (|pause_xoff)
-                        && refresh_elapsed >= {1'b0, cfg_refresh_cycles};
+                        && refresh_elapsed >= {1'b0, refresh_cycles};
   assign request_event   = state_changed || refresh_due;
 
   always_ff @(posedge core_clk) begin

@@ -237,7 +237,7 @@ module rx_buffer
   logic                   read_issue;
   logic                   read_skip;
   logic                   read_step;
-  pointer_t               read_advanced;
+  pointer_t               read_next;
   tag_t                   head_tag;
 
   // Head tag
@@ -253,8 +253,10 @@ module rx_buffer
   tag_t                    even_tag;
   tag_t                    odd_tag;
 
+  // read_next is kept as a register one ahead of read_pointer, so no
+  // increment stands before the even entries' multiplexer
   assign odd_index  = read_pointer[ADDRESS_BITS-1:1];
-  assign even_index = read_pointer[ADDRESS_BITS-1:1] + (ADDRESS_BITS-1)'(read_pointer[0]);
+  assign even_index = read_next[ADDRESS_BITS-1:1];
 
   always_ff @(posedge core_clk) begin
     even_tag <= tags[{even_index, 1'b0}];
@@ -286,7 +288,6 @@ module rx_buffer
   // read follows a cycle later, after which the two stay out of phase. The
   // read also waits for a beat that is dropped for want of room, which
   // keeps the full compare off the read decision.
-  assign read_advanced  = read_pointer + 1'b1;
   assign frames_waiting = read_pointer != commit_pointer;
   assign bank_busy      = beat_taken && write_pointer[0] == read_pointer[0];
   assign read_issue     = frames_waiting && !flush_seen && !flush_ack && credit != '0
@@ -297,13 +298,15 @@ module rx_buffer
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       read_pointer   <= '0;
+      read_next      <= pointer_t'(1);
       at_frame_start <= 1'b1;
       credit         <= '0;
       flush_ack      <= 1'b0;
       read_pending   <= 1'b0;
     end else begin
       if (read_step) begin
-        read_pointer   <= read_advanced;
+        read_pointer   <= read_next;
+        read_next      <= read_next + 1'b1;
         at_frame_start <= head_tag.last;
       end
 
@@ -437,6 +440,10 @@ module rx_buffer
   // A first beat never finds a frame still open
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
                    beat_valid && beat_first |-> !frame_open);
+
+  // The reader's next pointer stays one ahead
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                   read_next == read_pointer + 1'b1);
 
   // Credits stay within the receive FIFO
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
