@@ -86,6 +86,7 @@
       "+test=pause",
       "+test=headroom",
       "+test=stale_cpl",
+      "+test=queues",
       "+test=reset_each +seed=3",
       "+test=reset_all +seed=4 +verilator+rand+reset+2 +verilator+seed+5"
     ],

@@ -68,6 +68,11 @@ module host_controller
       fail($sformatf("host %0d descriptor read at %016h from an old ring", host, read.address));
       return 1'b1;
     end
+    if (!ring_enabled[host][queue]) begin
+      fail($sformatf("host %0d descriptor read at %016h of queue %0d after its disable", host,
+                     read.address, queue));
+      return 1'b1;
+    end
     size = 1 << ring_log2[host][queue];
     slot = int'(offset) / 16;
     count = read.length / 16;

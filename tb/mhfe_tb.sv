@@ -1466,6 +1466,214 @@ module mhfe_tb;
   endtask
 
   // ==========================================================================
+  // queues: a queue waiting behind a long turn, done reports held back, and
+  // a queue disabled while its fetch waits for the request port
+  // ==========================================================================
+
+  localparam int LONG_FRAMES     = 10;
+  localparam int WAITING_FRAMES  = 8;
+  localparam int DROPPED_FRAMES  = 12;
+
+  // Every host gives each role to its own queue, so that each queue number
+  // takes each role once. The waiting queue follows the long one, so that
+  // it gets the next turn.
+  function automatic int long_queue(input int host);
+    return host % QUEUES;
+  endfunction
+
+  function automatic int waiting_queue(input int host);
+    return (host + 1) % QUEUES;
+  endfunction
+
+  function automatic int disabled_queue(input int host);
+    return (host + 2) % QUEUES;
+  endfunction
+
+  function automatic int blocking_queue(input int host);
+    return (host + 3) % QUEUES;
+  endfunction
+
+  // A disabled queue whose descriptors were never started reports none of
+  // them, and its indices restart at 0
+  task automatic disable_unstarted(input int host, input int queue);
+    registers::write(queue_reg(host, queue, P_Q_CTRL), 32'h0000_0600);
+    ring_enabled[host][queue] = 1'b0;
+    ring_producer[host][queue] = 16'd0;
+    ring_consumer[host][queue] = 16'd0;
+    ring_fetched[host][queue] = 16'd0;
+    done_pending[host][queue].delete();
+    tx_posted[host][queue].delete();
+  endtask
+
+  task automatic expect_indices_cleared(input int host, input int queue, input string what);
+    registers::expect_read(queue_reg(host, queue, P_Q_PROD), 32'h0,
+                           $sformatf("host %0d Q_PROD of a queue disabled %s", host, what));
+    registers::expect_read(queue_reg(host, queue, P_Q_CONS), 32'h0,
+                           $sformatf("host %0d Q_CONS of a queue disabled %s", host, what));
+  endtask
+
+  // Descriptors of a queue that fills to exactly eight while another queue
+  // holds the turn must still get the next turn. More than eight frames
+  // committed ahead of their done reports must all be reported, and a queue
+  // disabled with its descriptors fetched but not started drops them.
+  task automatic test_queue_turns();
+    int requests_before [HOSTS];
+    int waited;
+    for (int host = 0; host < HOSTS; host++) begin
+      bench::queue_setup(host, long_queue(host), 6, 65535);
+      bench::queue_setup(host, waiting_queue(host), 6, 2048);
+      bench::queue_setup(host, disabled_queue(host), 6, 2048);
+      done_ready_percent[host] = 0;
+      requests_before[host] = host_requests[host];
+      for (int frame = 0; frame < LONG_FRAMES; frame++)
+        post_frame(host, long_queue(host), next_frame_address(host, 2048), 2048);
+      ring_doorbell(host, long_queue(host));
+    end
+
+    // The other two queues ring once the long turn is reading frames, and
+    // their fetches arrive while the turn goes on. The waiting queue's one
+    // fetch brings eight, every other one with a bad length, so that its
+    // done reports change status at each step and every queue counts errors.
+    for (int host = 0; host < HOSTS; host++) begin
+      waited = 0;
+      while (host_requests[host] < requests_before[host] + 4 && waited < 2000) begin
+        bench::cycles(2);
+        waited += 2;
+      end
+      for (int frame = 0; frame < WAITING_FRAMES; frame++)
+        if (frame % 2 == 0)
+          post_frame(host, waiting_queue(host), next_frame_address(host, 64),
+                     frame % 4 == 0 ? 9 : 3000);
+        else
+          post_frame(host, waiting_queue(host), next_frame_address(host, 200),
+                     $urandom_range(60, 200));
+      ring_doorbell(host, waiting_queue(host));
+      for (int frame = 0; frame < DROPPED_FRAMES; frame++)
+        post_frame(host, disabled_queue(host), next_frame_address(host, 100), 100);
+      ring_doorbell(host, disabled_queue(host));
+    end
+
+    // The third queue is disabled once all its descriptors are read
+    for (int host = 0; host < HOSTS; host++) begin
+      waited = 0;
+      while (ring_fetched[host][disabled_queue(host)] != 16'(DROPPED_FRAMES) && waited < 2000) begin
+        bench::cycles(2);
+        waited += 2;
+      end
+    end
+    for (int host = 0; host < HOSTS; host++)
+      disable_unstarted(host, disabled_queue(host));
+
+    // Every frame leaves while no done report is taken
+    waited = 0;
+    while (waited < 12000) begin
+      int left;
+      left = 0;
+      for (int host = 0; host < HOSTS; host++)
+        left += tx_outstanding(host, long_queue(host)) + tx_outstanding(host, waiting_queue(host));
+      if (left == 0)
+        break;
+      bench::cycles(10);
+      waited += 10;
+    end
+    for (int host = 0; host < HOSTS; host++) begin
+      if (tx_outstanding(host, waiting_queue(host)) > 0)
+        fail($sformatf("host %0d queue %0d sent %0d of its %0d frames after a long turn of queue %0d",
+                       host, waiting_queue(host),
+                       WAITING_FRAMES / 2 - tx_outstanding(host, waiting_queue(host)), WAITING_FRAMES / 2,
+                       long_queue(host)));
+      if (tx_outstanding(host, long_queue(host)) > 0)
+        fail($sformatf("host %0d queue %0d has %0d frames unsent with its done reports held",
+                       host, long_queue(host), tx_outstanding(host, long_queue(host))));
+
+      // The test holds only if the long turn outlasted the other fetches
+      for (int sent = 0; sent < tx_sent_order[host].size(); sent++)
+        if (int'(tx_sent_order[host][sent][27:16]) != long_queue(host)) begin
+          if (sent < LONG_FRAMES)
+            fail($sformatf("host %0d queue %0d sent a frame before the long turn of queue %0d ended",
+                           host, int'(tx_sent_order[host][sent][27:16]), long_queue(host)));
+          break;
+        end
+      $display("queues host %0d sent %0d frames with its done reports held", host,
+               tx_sent_order[host].size());
+    end
+
+    // Reports move on a busy port, so that a staged report waits beside the
+    // next one of another queue
+    for (int host = 0; host < HOSTS; host++)
+      done_ready_percent[host] = 50;
+    bench::wait_idle(6000, "queue turns");
+    for (int host = 0; host < HOSTS; host++) begin
+      done_ready_percent[host] = 100;
+      expect_indices_cleared(host, disabled_queue(host), "with descriptors fetched");
+    end
+  endtask
+
+  // A fetch offered for a queue that is disabled while the request port is
+  // full is dropped: the queue reads no descriptor after its disable
+  task automatic test_disable_waiting_fetch();
+    int requests_before [HOSTS];
+    for (int host = 0; host < HOSTS; host++) begin
+      requests_before[host] = host_requests[host];
+      bench::queue_setup(host, blocking_queue(host), 6, 2048);
+      bench::queue_setup(host, disabled_queue(host), 6, 2048);
+      req_ready_percent[host] = 0;
+    end
+
+    // Three descriptor reads fill the output slice and the engine's request
+    // register, so the next fetch waits as an offer
+    for (int read = 0; read < 3; read++) begin
+      for (int host = 0; host < HOSTS; host++) begin
+        post_frame(host, blocking_queue(host), next_frame_address(host, 100), 60 + read);
+        ring_doorbell(host, blocking_queue(host));
+      end
+      bench::cycles(40);
+    end
+    for (int host = 0; host < HOSTS; host++) begin
+      for (int frame = 0; frame < 4; frame++)
+        post_frame(host, disabled_queue(host), next_frame_address(host, 100), 100);
+      ring_doorbell(host, disabled_queue(host));
+    end
+    bench::cycles(60);
+    for (int host = 0; host < HOSTS; host++)
+      if (reads_waiting(host) != 0 || host_requests[host] != requests_before[host])
+        fail($sformatf("host %0d took read requests while its request port was held", host));
+
+    // Disable, then open the port: only the three blocking reads may follow
+    for (int host = 0; host < HOSTS; host++)
+      disable_unstarted(host, disabled_queue(host));
+    for (int host = 0; host < HOSTS; host++)
+      req_ready_percent[host] = 100;
+    bench::wait_idle(4000, "disabled queue");
+    for (int host = 0; host < HOSTS; host++)
+      expect_indices_cleared(host, disabled_queue(host), "with a fetch waiting");
+  endtask
+
+  // Short frames of mixed lengths from every host, far ahead of the line,
+  // so that later frames commit while earlier ones wait to be reported
+  task automatic test_length_backlog();
+    tx_stop = 1'b0;
+    for (int host = 0; host < HOSTS; host++) begin
+      automatic int stream_host = host;
+      fork
+        bench::tx_stream(stream_host, long_queue(stream_host), 130, 14, 100, 60);
+      join_none
+    end
+    bench::cycles(100);
+    bench::wait_tx_idle(8000, "length backlog");
+  endtask
+
+  task automatic test_queues();
+    bring_up(0, 6, 1'b0);
+    test_queue_turns();
+    test_disable_waiting_fetch();
+    test_length_backlog();
+    for (int host = 0; host < HOSTS; host++)
+      bench::check_queue_counters(host);
+    bench::check_tx_counters();
+  endtask
+
+  // ==========================================================================
   // reset_each: each reset alone in mid-traffic
   // ==========================================================================
 
@@ -1655,6 +1863,7 @@ module mhfe_tb;
       "stale_cpl":    test_stale_cpl();
       "reset_each":   test_reset_each();
       "reset_all":    test_reset_all();
+      "queues":       test_queues();
       default:        fail($sformatf("unknown run %s", name));
     endcase
   endtask
