@@ -657,10 +657,17 @@ module tx_unit_tb;
   end
 
   // Occupancy reference: counts from the events, state from the counts
-  // Both are registered on the edge of the event, as the counters are.
-  int               beats_model  [HOSTS];
-  int               frames_model [HOSTS];
-  logic [HOSTS-1:0] xoff_model;
+  // The counters register each event on arrival and count it on the next
+  // edge, so the model applies the events of the cycle before.
+  int                    beats_model  [HOSTS];
+  int                    frames_model [HOSTS];
+  logic [HOSTS-1:0]      xoff_model;
+  logic [HOSTS-1:0]      write_late;
+  logic [HOSTS-1:0]      read_late;
+  logic [HOSTS-1:0]      discard_late;
+  logic [HOSTS-1:0][9:0] discard_beats_late;
+  logic [HOSTS-1:0]      commit_late;
+  logic [HOSTS-1:0]      release_late;
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -668,7 +675,13 @@ module tx_unit_tb;
         beats_model[host]  = 0;
         frames_model[host] = 0;
       end
-      xoff_model = '0;
+      xoff_model         = '0;
+      write_late         = '0;
+      read_late          = '0;
+      discard_late       = '0;
+      discard_beats_late = '0;
+      commit_late        = '0;
+      release_late       = '0;
     end else begin
       for (int host = 0; host < HOSTS; host++) begin
         if (int'(rxbuf_beats[host]) != beats_model[host]) begin
@@ -679,15 +692,21 @@ module tx_unit_tb;
           fail($sformatf("host %0d pause state %b, expected %b", host,
                          pause_xoff[host], xoff_model[host]));
         end
-        beats_model[host]  += int'(rxbuf_write[host]) - int'(rxbuf_read[host])
-                            - (rxbuf_discard[host] ? int'(rxbuf_discard_beats[host]) : 0);
-        frames_model[host] += int'(rxbuf_commit[host]) - int'(rxbuf_release[host]);
+        beats_model[host]  += int'(write_late[host]) - int'(read_late[host])
+                            - (discard_late[host] ? int'(discard_beats_late[host]) : 0);
+        frames_model[host] += int'(commit_late[host]) - int'(release_late[host]);
         if (beats_model[host] >= 96 || frames_model[host] >= 96) begin
           xoff_model[host] = 1'b1;
         end else if (beats_model[host] <= 64 && frames_model[host] <= 64) begin
           xoff_model[host] = 1'b0;
         end
       end
+      write_late         = rxbuf_write;
+      read_late          = rxbuf_read;
+      discard_late       = rxbuf_discard;
+      discard_beats_late = rxbuf_discard_beats;
+      commit_late        = rxbuf_commit;
+      release_late       = rxbuf_release;
     end
   end
 
