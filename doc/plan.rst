@@ -605,8 +605,20 @@ mhfe_top    605 x 242        146,410      Four partitions, 8 receive buffer SRAM
 The partition's estimate takes 0.13 um2 a cell. With about 35% of its cells
 scan flip-flops of 0.36 um2, the cells take nearer 4,000 um2, and the
 partition would grow to about 137 x 103 um. The top's width would follow at
-about 640 um. These are estimates until the first synthesis gives the cell
-area.
+about 640 um.
+
+The trial layout keeps the width of 126.36 um, so that the four partitions
+and their 10.15 um channels fit the top's row, and takes the height from the
+first synthesis's cell area at 53%. The outlines of the trial layout are
+given in the following table. They are not frozen: the outline is fixed at
+RTL freeze.
+
+==========  ====================  ==================================================
+Level       Outline (um)          Measured
+==========  ====================  ==================================================
+mhfe_host   126.36 x 125.55       4,619 um2 of placed cells, 52.7% utilization
+mhfe_top    605.23 x 242.19       2.50 to 1, partitions and macros placed as planned
+==========  ====================  ==================================================
 
 9.2 Partition
 -------------
