@@ -256,12 +256,24 @@ module rx_fifo
   // Checks
   // ==========================================================================
 
+  // The checks start once the core domain's synchronized reset has been low
+  // at an edge. Before that the state is arbitrary, and a pin that is low
+  // from the start clears the synchronizer only at the first edge. The flag
+  // is two-state, so it starts at 0 in simulation from any state.
+  bit core_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // After a flush the receive buffer starts with a first beat and sends
   // whole frames, and its credits keep a word free for every beat
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    beat_valid && core_active |-> beat_first != frame_open);
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    accept |-> 7'(write_pointer - freed_synced) < 7'(WORDS));
 
   // The receive buffer zeroes the lanes past a last beat's byte count,
@@ -277,7 +289,7 @@ module rx_fifo
     return zero;
   endfunction
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    accept && beat_last |-> tail_is_zero(beat_data, beat_bytes));
 
 endmodule

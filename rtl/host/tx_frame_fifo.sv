@@ -421,15 +421,34 @@ module tx_frame_fifo
   // Checks
   // ==========================================================================
 
+  // The checks of a domain start once its synchronized reset has been low
+  // at an edge. Before that the state is arbitrary, and a pin that is low
+  // from the start clears the synchronizer only at the first edge. The
+  // flags are two-state, so they start at 0 in simulation from any state.
+  bit host_reset_seen;
+  bit core_reset_seen;
+
+  always_ff @(posedge host_clk) begin
+    if (!host_reset_n) begin
+      host_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // The DMA engine writes only into room it has reserved
-  assert property (@(posedge host_clk) disable iff (!host_reset_n)
+  assert property (@(posedge host_clk) disable iff (!host_reset_n || !host_reset_seen)
                    accept |-> 8'(write_pointer - freed_synced) < 8'd128);
 
   // The arbiter pulls only reported frames, and no more than 8 wait
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    pull_in && !core_flushing |-> frame_active || pending_count != 4'd0);
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    pending_count <= 4'(TX_REPORT_LIMIT));
 
 endmodule
