@@ -8,9 +8,8 @@ CI_DIR     := $(BUILD)/ci
 CI_CORES   ?= 4
 
 # Mutants add about 10 minutes at the partition and 21 at the top on four
-# cores. They stay off by default until the bench catches as many as the
-# limits ask.
-CI_MUTANTS ?= 0
+# cores. CI_MUTANTS=0 leaves them out of a quick local run.
+CI_MUTANTS ?= 1
 ci_comma        := ,
 CI_SIGNOFF_ONLY ?= lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(ci_comma)mutants)
 
