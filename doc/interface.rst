@@ -837,7 +837,9 @@ Reset            Minimum length            Alone it
                                            DMA engines abort frames being
                                            written (status 2) and read no frame
                                            until the FIFOs restart.
-                                           ``pcs_tx_`` is idle. Register
+                                           ``pcs_tx_`` is idle, so a frame
+                                           on it ends without its last beat,
+                                           and the PCS must drop it. Register
                                            accesses are acknowledged with an
                                            error.
 ``rst_hostN_n``  32 ``host_clkN`` cycles   Resets partition N's host side and
