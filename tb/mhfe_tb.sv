@@ -1649,6 +1649,22 @@ module mhfe_tb;
       expect_indices_cleared(host, disabled_queue(host), "with a fetch waiting");
   endtask
 
+  // Frames of 43 words, so that two fill the transmit store to one word
+  // short of a third. Each host waits for the other three between its
+  // frames, so a frame read one word early would overwrite the next frame
+  // before it leaves.
+  task automatic test_full_store();
+    tx_stop = 1'b0;
+    for (int host = 0; host < HOSTS; host++) begin
+      automatic int stream_host = host;
+      fork
+        bench::tx_stream(stream_host, long_queue(stream_host), 6, 1376, 1376, 4);
+      join_none
+    end
+    bench::cycles(100);
+    bench::wait_tx_idle(8000, "full store");
+  endtask
+
   // Short frames of mixed lengths from every host, far ahead of the line,
   // so that later frames commit while earlier ones wait to be reported
   task automatic test_length_backlog();
@@ -1667,6 +1683,7 @@ module mhfe_tb;
     bring_up(0, 6, 1'b0);
     test_queue_turns();
     test_disable_waiting_fetch();
+    test_full_store();
     test_length_backlog();
     for (int host = 0; host < HOSTS; host++)
       bench::check_queue_counters(host);
