@@ -1042,10 +1042,18 @@ module mhfe_tb;
     registers::expect_error(1'b0, 16'h0150, "address past the top counters");
     registers::expect_error(1'b0, 16'h5000, "address past the partitions");
     registers::expect_error(1'b0, 16'hFFFC, "last address");
+    for (int high = 9; high < 12; high++)
+      registers::expect_error(high % 2 == 0, 16'(1 << high), "unmapped top address of one high bit");
     for (int host = 0; host < HOSTS; host++) begin
       registers::expect_error(1'b0, host_reg(host, 12'h010), "unmapped partition address");
       registers::expect_error(1'b0, host_reg(host, 12'h080), "unmapped partition address");
       registers::expect_error(host % 2 == 1, queue_reg(host, QUEUES, 12'(4 * host)), "queue past TX_QUEUES");
+
+      // Each high address bit alone that lies past the last queue's registers
+      for (int high = 9; high < 12; high++)
+        if ((1 << high) >= 'h100 + 32 * QUEUES)
+          registers::expect_error((host + high) % 2 == 0, host_reg(host, 12'(1 << high)),
+                                  "unmapped partition address of one high bit");
     end
 
     // A host in reset with its clock stopped answers with an error at once
