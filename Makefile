@@ -14,6 +14,10 @@ include tools/tools.mk
 # The layout flow's stages, which may set EARLY_<level> and SIGNOFF_INPUTS
 -include flow.mk
 
+# Own checks and hand-off rules; each file adds its checks to MEASURE_TARGETS
+MEASURE_TARGETS :=
+-include $(wildcard mk/*.mk)
+
 # ----------------------------------------------------------------------------
 # Design description
 # ----------------------------------------------------------------------------
