@@ -128,7 +128,8 @@ BENCH_FILES := $(call json_get,$(TOP_JSON)," ".join(d["bench"]["files"]))
 BENCH_CLOCK := $(call json_get,$(TOP_JSON),d["clocks"][0]["period_ns"])
 BENCH_SIM   := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-$(BENCH_DIR)/inputs.sha256: FORCE
+# The kit's models are built first, since the stamp hashes their content
+$(BENCH_DIR)/inputs.sha256: FORCE $(KIT_MODELS)
 	$(call stamp,$(FILES_mhfe_top) $(BENCH_FILES) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS),$(BENCH_TOP))
 
 $(BENCH_SIM): $(BENCH_DIR)/inputs.sha256 $(KIT_MODELS)
