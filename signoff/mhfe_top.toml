@@ -2,7 +2,7 @@
 # mhfe_top.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/mhfe_top.limits.toml"
+include = ["signoff/mhfe_top.limits.toml", "signoff/mhfe_top.bumps.toml"]
 design  = "design.json"
 
 [files]
