@@ -168,6 +168,10 @@ def read_def(path):
         text = pathlib.Path(path).read_text()
     except OSError as error:
         raise Fault(f"DEF {path} does not read: {error.strerror}")
+    # Everything read here comes before the wires
+    end = re.search(r"^\s*END COMPONENTS\s*$", text, re.M)
+    if end:
+        text = text[:end.end()]
     text = re.sub(r"(^|\s)#[^\n]*", r"\1", text)
     units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
@@ -269,6 +273,7 @@ def check_hold(level, layout, masters, logs):
     buffers = [component for component in layout["components"] if HOLD_NAME.search(component["name"])]
     area = sum(masters[buffer["master"]]["area"] for buffer in buffers)
     share = 100.0 * area / sums["standard_area"] if sums["standard_area"] else 0.0
+    with_taps = 100.0 * area / (sums["standard_area"] + sums["tap_area"]) if sums["standard_area"] else 0.0
     by_master = collections.Counter(buffer["master"] for buffer in buffers)
     logged = logged_hold_buffers(logs)
     logged_total = sum(logged.values())
@@ -278,7 +283,8 @@ def check_hold(level, layout, masters, logs):
                 ("standard_cells", sums["standard_cells"]),
                 ("standard_area_um2", f"{sums['standard_area']:.3f}"),
                 ("tap_area_um2", f"{sums['tap_area']:.3f}"),
-                ("hold_share_pct", f"{share:.2f}"), ("hold_limit_pct", f"{limit:.1f}"),
+                ("hold_share_pct", f"{share:.2f}"), ("hold_share_with_taps_pct", f"{with_taps:.2f}"),
+                ("hold_limit_pct", f"{limit:.1f}"),
                 ("hold_buffers_logged", logged_total)]
     figures += [(f"hold_logged_{stage}", count) for stage, count in logged.items() if count]
     figures += [(f"hold_master_{master}", count) for master, count in sorted(by_master.items())]
