@@ -175,6 +175,15 @@ from   = ["u_regs.answer_rdata", "u_regs.answer_error"]
 reason = "register answer fields, held from the answer toggle until the next request"
 
 # ----------------------------------------------------------------------------
+# Cells that the layout adds
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between the scan chains' clock domains, added when the chains are stitched"
+
+# ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
 

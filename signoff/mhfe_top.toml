@@ -123,6 +123,15 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets as plain inputs"
 
 # ----------------------------------------------------------------------------
+# Cells that the layout adds
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between the scan chains' clock domains, added when the chains are stitched"
+
+# ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
 
