@@ -184,6 +184,25 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches between the scan chains' clock domains, added when the chains are stitched"
 
 # ----------------------------------------------------------------------------
+# Port bits that the logic does not read
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_cpl_bytes"]
+reason = "the DMA engine counts each frame's beats and bytes from its own request, so a completion's byte count is not needed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_req_addr[0]", "reg_req_addr[1]"]
+reason = "registers are 32-bit words, and the byte address's two low bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rx_frame_bytes[5]"]
+reason = "a beat carries 1 to 32 bytes and 32 is the only count with bit 5 set, so the receive FIFO keeps bits 4:0"
+
+# ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
 

@@ -132,6 +132,15 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches between the scan chains' clock domains, added when the chains are stitched"
 
 # ----------------------------------------------------------------------------
+# Port bits that the logic does not read
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_req_addr[0]", "cfg_req_addr[1]"]
+reason = "registers are 32-bit words, and the byte address's two low bits are ignored"
+
+# ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
 
