@@ -181,13 +181,6 @@ early: $(EARLY_mhfe_host) $(EARLY_mhfe_top)
 	signoff run signoff/mhfe_host.toml --early $(EARLY_mhfe_host)
 	signoff run signoff/mhfe_top.toml --early $(EARLY_mhfe_top)
 
-# The layout flow adds its final databases to SIGNOFF_INPUTS
-SIGNOFF_INPUTS ?=
-
-signoff: $(SIGNOFF_INPUTS)
-	signoff run signoff/mhfe_host.toml
-	signoff run signoff/mhfe_top.toml
-
 FORCE:
 
 # Checks of every landing

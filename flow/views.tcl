@@ -1,0 +1,150 @@
+# ============================================================================
+# views.tcl  Hand-off timing views and constraints of one level
+# ============================================================================
+
+set view    $::env(FLOW_VIEW)
+set views   $::env(FLOW_VIEWS)
+set spef    $::env(FLOW_SPEF)
+file mkdir $views
+
+# The routed layout has its clock trees, so the constraints' helpers and the
+# timer take the clocks as propagated
+set ::clock_tree_built 1
+if {![info exists ::env(FLOW_FROM)]} {
+    set ::env(FLOW_FROM) final
+}
+
+# ----------------------------------------------------------------------------
+# Liberty: constraints without set_driving_cell
+# ----------------------------------------------------------------------------
+
+# The model would otherwise count the port driver into every arc
+if {$view eq "liberty"} {
+    set sdc_source $::env(FLOW_SDC)
+    set copy $views/[file rootname [file tail $sdc_source]].no_driver.sdc
+    set input  [open $sdc_source]
+    set output [open $copy w]
+    foreach line [split [string trimright [read $input] "\n"] "\n"] {
+        if {![regexp {^\s*set_driving_cell\M} $line]} {
+            puts $output $line
+        }
+    }
+    close $input
+    close $output
+    set ::env(FLOW_SDC) $copy
+}
+
+source flow/load.tcl
+
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+read_spef $spef
+tee -quiet -variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "views: annotation report not read: [string range $annotation 0 200]"
+}
+if {$unannotated + $partial > 0} {
+    error "views: $spef leaves $unannotated drivers unannotated and $partial in part"
+}
+puts "views: every driver annotated from $spef"
+
+# ----------------------------------------------------------------------------
+# Liberty and abstract
+# ----------------------------------------------------------------------------
+
+if {$view eq "liberty"} {
+    set library $views/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner $library
+    set input [open $library]
+    set text [read $input]
+    close $input
+    if {![regexp "cell *\\(\"?$design\"?\\)" $text]} {
+        error "views: $library holds no cell $design"
+    }
+    puts "views: $library"
+
+    if {[info exists ::env(FLOW_ABSTRACT)]} {
+        set abstract $views/$design.lef
+        write_abstract_lef -bloat_occupied_layers $abstract
+        set input [open $abstract]
+        set text [read $input]
+        close $input
+        if {![regexp "MACRO $design\\M" $text]} {
+            error "views: $abstract holds no macro $design"
+        }
+        puts "views: $abstract"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with their reference registers written out
+# ----------------------------------------------------------------------------
+
+# The constraints take each port budget from the register nearest the mean
+# clock arrival, through the sign-off helper that they source. The copy
+# defines at_mean_arrival itself, from the registers chosen here on the
+# routed layout, so that it sources nothing.
+if {$view eq "constraints"} {
+    set reference {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        if {[$clock is_virtual]} {
+            continue
+        }
+        set words [at_mean_arrival $name]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at < 0} {
+            continue
+        }
+        set pin [get_full_name [lindex $words $at+1]]
+        if {[llength [get_pins $pin]] != 1} {
+            error "views: reference register $pin of $name is not found again by its name"
+        }
+        lappend reference $name $pin
+    }
+    if {![llength $reference]} {
+        error "views: no clock of $sdc_file reaches a register"
+    }
+
+    set source_sdc $::env(FLOW_SDC)
+    set resolved $views/[file tail $source_sdc]
+    set input  [open $source_sdc]
+    set lines  [split [string trimright [read $input] "\n"] "\n"]
+    close $input
+    set output [open $resolved w]
+    set replaced 0
+    foreach line $lines {
+        if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
+            if {[file tail $sourced] ne "sdc.tcl" || $replaced} {
+                error "views: $source_sdc sources $sourced, which the copy cannot resolve"
+            }
+            puts $output "# Registers nearest the mean clock arrival of the routed layout, at the"
+            puts $output "# $corner corner, written by flow/views.tcl in place of the helper"
+            puts $output "proc at_mean_arrival {clock} {"
+            puts $output "    set reference {"
+            foreach {name pin} $reference {
+                puts $output [format "        %-14s %s" $name [list $pin]]
+            }
+            puts $output "    }"
+            puts $output "    if {!\[dict exists \$reference \$clock\]} {"
+            puts $output "        return \[list -clock \$clock\]"
+            puts $output "    }"
+            puts $output "    list -clock \$clock -reference_pin \[get_pins \[dict get \$reference \$clock\]\]"
+            puts $output "}"
+            incr replaced
+            continue
+        }
+        puts $output $line
+    }
+    close $output
+    puts "views: $resolved with [expr {[llength $reference] / 2}] reference registers"
+}

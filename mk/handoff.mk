@@ -1,0 +1,177 @@
+# ============================================================================
+# handoff.mk  GDS merge, hand-off views and the whole sign-off
+# ============================================================================
+
+PYTHON_EXE     ?= python3
+HANDOFF_DIR    := $(BUILD)/handoff
+HANDOFF_HOST   := $(BUILD)/pnr/mhfe_host
+HANDOFF_TOP    := $(BUILD)/pnr/mhfe_top
+
+.PHONY: gds-host gds-top handoff-host handoff-top handoff signoff check-gds-cases
+
+# ----------------------------------------------------------------------------
+# GDS merge
+# ----------------------------------------------------------------------------
+
+KLAYOUT_TECH   := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS       := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_INPUTS     := flow/stream_gds.py flow/settings.tcl $(KLAYOUT_TECH) $(CELL_GDS)
+
+# The kit ships no layout of these macros; they stay empty cells of their name
+EMPTY_MACROS   := fakeram* fakeregfile*
+
+STREAM_GDS     = $(PYTHON_EXE) flow/stream_gds.py --tech $(KLAYOUT_TECH) $(EMPTY_MACROS:%=--empty '%')
+
+# stream_gds LEVEL, RESULTS, BLOCK_GDS: final.gds from the level's final.def
+define stream_gds
+	$(STREAM_GDS) --level $(1) --def $(2)/final.def $(CELL_GDS:%=--gds %) $(3) --out $(2)/final.gds \
+	  > $(2)/final_gds.log 2>&1 || { grep -v '^Warning' $(2)/final_gds.log | tail -20; exit 1; }
+	@grep '^gds:' $(2)/final_gds.log
+endef
+
+gds-host: $(HANDOFF_HOST)/final.gds
+gds-top:  $(HANDOFF_TOP)/final.gds
+
+$(HANDOFF_HOST)/final.gds: $(HANDOFF_HOST)/final.odb $(GDS_INPUTS) flow/host/settings.tcl
+	$(call stream_gds,host,$(HANDOFF_HOST),)
+
+# The partition's own GDS is merged in as its cell
+$(HANDOFF_TOP)/final.gds: $(HANDOFF_TOP)/final.odb $(HANDOFF_HOST)/final.gds $(GDS_INPUTS) flow/top/settings.tcl
+	$(call stream_gds,top,$(HANDOFF_TOP),--gds $(HANDOFF_HOST)/final.gds)
+
+# Each case must fail with its own message: a cell library left out, a
+# missing input, and a DEF whose via definitions are renamed, so that
+# every via it places is lost. The cases take the placed partition as it
+# stands, without remaking it.
+GDS_CASES      := $(HANDOFF_DIR)/cases
+GDS_CASE_DEF   := $(HANDOFF_HOST)/9_placed.def
+
+check-gds-cases:
+	@test -f $(GDS_CASE_DEF) || { echo "gds cases: no placed partition $(GDS_CASE_DEF)"; exit 1; }
+	@mkdir -p $(GDS_CASES)
+	sed -e '/^VIAS /,/^END VIAS/s/^\( *- \)/\1lost_/' $(GDS_CASE_DEF) > $(GDS_CASES)/lost_vias.def
+	! $(STREAM_GDS) --level host --def $(GDS_CASE_DEF) $(addprefix --gds ,$(filter-out %_SL_220121a.gds,$(CELL_GDS))) \
+	  --out $(GDS_CASES)/library.gds > $(GDS_CASES)/library.log 2>&1
+	grep '^gds: FAIL [0-9]* cells have no layout: .*_ASAP7_75t_SL' $(GDS_CASES)/library.log
+	! $(STREAM_GDS) --level host --def $(GDS_CASE_DEF) $(CELL_GDS:%=--gds %) --gds $(GDS_CASES)/absent.gds \
+	  --out $(GDS_CASES)/missing.gds > $(GDS_CASES)/missing.log 2>&1
+	grep '^gds: FAIL missing input .*absent.gds' $(GDS_CASES)/missing.log
+	! $(STREAM_GDS) --level host --def $(GDS_CASES)/lost_vias.def $(CELL_GDS:%=--gds %) \
+	  --out $(GDS_CASES)/lost_vias.gds > $(GDS_CASES)/lost_vias.log 2>&1
+	grep '^gds: FAIL no via cut shapes' $(GDS_CASES)/lost_vias.log
+	grep '^gds: FAIL [0-9]* via names of the DEF are defined nowhere' $(GDS_CASES)/lost_vias.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+
+# handoff_rules DESIGN, LEVEL, RESULTS, ABSTRACT: views of one level into
+# build/handoff/DESIGN; the Liberty views read the copied functional
+# constraints, so the copy is known to read on the routed layout
+define handoff_rules
+$(1)_VIEWS := $(HANDOFF_DIR)/$(1)
+$(1)_FILES := $$(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .pins $(HANDOFF_MODES:%=.%.sdc) \
+              $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(if $(4),.lef))
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(3)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(3)/final.odb
+	@mkdir -p $$(@D)
+	cp $(3)/final.v $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(3)/final.odb
+	@mkdir -p $$(@D)
+	cp $(3)/final_$$*.spef $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).pins: pins/$(1).pins
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Reference registers are chosen at the slow corner
+$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(3)/final.odb flow/views.tcl
+	@mkdir -p $$(@D)
+	$$($(1)_ENV) FLOW_VIEWS=$(HANDOFF_DIR)/$(1) FLOW_VIEW=constraints FLOW_CORNER=SS FLOW_SDC=$$< \
+	  FLOW_SPEF=$(3)/final_SS.spef $(PNR_RUN) flow/views.tcl > $$(@D)/constraints_$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/constraints_$$*.log; exit 1; }
+	@grep '^views:' $$(@D)/constraints_$$*.log
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(3)/final.odb flow/views.tcl
+	$$($(1)_ENV) FLOW_VIEWS=$(HANDOFF_DIR)/$(1) FLOW_VIEW=liberty FLOW_CORNER=$$* FLOW_SDC=$$< \
+	  FLOW_SPEF=$(3)/final_$$*.spef $(if $(4),$$(if $$(filter SS,$$*),FLOW_ABSTRACT=1)) \
+	  $(PNR_RUN) flow/views.tcl > $$(@D)/liberty_$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/liberty_$$*.log; exit 1; }
+	@grep '^views:' $$(@D)/liberty_$$*.log
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_SS.lib
+
+# Checksums of every file handed over
+$(HANDOFF_DIR)/$(1)/$(1).sha256: $$($(1)_FILES)
+	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
+	cat $$@
+endef
+
+$(eval $(call handoff_rules,mhfe_host,host,$(HANDOFF_HOST),abstract))
+$(eval $(call handoff_rules,mhfe_top,top,$(HANDOFF_TOP),))
+
+handoff-host: $(HANDOFF_DIR)/mhfe_host/mhfe_host.sha256
+handoff-top:  $(HANDOFF_DIR)/mhfe_top/mhfe_top.sha256
+handoff: handoff-host handoff-top
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels are built to GDS, each is signed off alone, since a run takes
+# tens of minutes and up to 36 GB, and every measured check follows. Every
+# step runs whatever an earlier check gave; a step whose build failed is
+# skipped and counts as failed.
+# A dry run (make -n) keeps its logs apart, so that it leaves the last
+# sign-off's table in place
+SIGNOFF_LOGS    = $(HANDOFF_DIR)/signoff$(if $(findstring n,$(firstword -$(MAKEFLAGS))),_dry_run)
+SIGNOFF_TABLE   = $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_CORES  ?= 4
+BUILD_HOST     := gds-host handoff-host
+BUILD_ALL      := gds-host handoff-host gds-top
+
+# signoff_step NAME, NEEDS, COMMAND, VERDICT: runs COMMAND once every step
+# in NEEDS has passed; it passes on exit 0 and, if given, a true VERDICT
+define signoff_step
+	@for need in $(2); do \
+	  grep -q "^$$need  *pass " $(SIGNOFF_TABLE) || { \
+	    printf '%-26s %-7s %6s  needs %s\n' $(1) skipped - $$need >> $(SIGNOFF_TABLE); exit 0; }; \
+	done; \
+	echo "signoff: $(1): $(3)"; \
+	start=$$(date +%s); \
+	{ $(3); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+	status=$$(cat $(SIGNOFF_LOGS)/$(1).status); \
+	if [ "$$status" = 0 ] $(if $(4),&& $(4)); then result=pass; else result=FAIL; fi; \
+	printf '%-26s %-7s %6d  %s\n' $(1) $$result $$(( $$(date +%s) - start )) $(SIGNOFF_LOGS)/$(1).log >> $(SIGNOFF_TABLE)
+
+endef
+
+# signoff_verdict NAME: the run's report says PASS
+signoff_verdict = python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD)/signoff/$(1)/report.json"))["verdict"] != "PASS")'
+
+# A check of the partition alone needs only its build
+measure_needs = $(if $(filter %-host,$(1)),$(BUILD_HOST),$(BUILD_ALL))
+
+signoff:
+	+@rm -rf $(SIGNOFF_LOGS)
+	+@mkdir -p $(SIGNOFF_LOGS)
+	+@printf '%-26s %-7s %6s  %s\n' step result seconds log > $(SIGNOFF_TABLE)
+	$(call signoff_step,gds-host,,$(MAKE) --no-print-directory gds-host)
+	$(call signoff_step,handoff-host,gds-host,$(MAKE) --no-print-directory handoff-host)
+	$(call signoff_step,gds-top,handoff-host,$(MAKE) --no-print-directory gds-top)
+	$(call signoff_step,signoff-host,$(BUILD_HOST),signoff run signoff/mhfe_host.toml -j $(SIGNOFF_CORES),$(call signoff_verdict,mhfe_host))
+	$(call signoff_step,signoff-top,$(BUILD_ALL),signoff run signoff/mhfe_top.toml -j $(SIGNOFF_CORES),$(call signoff_verdict,mhfe_top))
+	$(foreach target,$(MEASURE_TARGETS),$(call signoff_step,$(target),$(call measure_needs,$(target)),$(MAKE) --no-print-directory $(target)))
+	@echo
+	@cat $(SIGNOFF_TABLE)
+	@failed=$$(tail -n +2 $(SIGNOFF_TABLE) | awk '$$2 != "pass"' | wc -l); \
+	  if [ $$failed -eq 0 ]; then echo "signoff: every step passed"; \
+	  else echo "signoff: $$failed of $$(( $$(wc -l < $(SIGNOFF_TABLE)) - 1 )) steps failed or were skipped"; exit 1; fi
