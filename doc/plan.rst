@@ -728,8 +728,8 @@ Macros                              12.5 mW       35.0 mW       85.0 mW
 Clock of flip-flops and gates       8.6 mW        10.9 mW       45.3 mW
 Logic transitions                   3.3 mW        5.6 mW        18.8 mW
 **Total**                           **24.4 mW**   **51.5 mW**   **149.1 mW**
-Area                                0.012 mm2     0.099 mm2     0.146 mm2
-Density                             2.0 W/mm2     0.52 W/mm2    1.0 W/mm2
+Area                                0.0159 mm2    0.0831 mm2    0.147 mm2
+Density                             1.5 W/mm2     0.62 W/mm2    1.0 W/mm2
 ==================================  ============  ============  ==============
 
 The macro figures are 2.5 + 4 x 1.5 + 4 x 1.0 mW for a partition and
@@ -737,18 +737,58 @@ The macro figures are 2.5 + 4 x 1.5 + 4 x 1.0 mW for a partition and
 synthesis, from 22,000 cells with 7,700 flip-flops in the partition and
 43,800 cells with 17,900 flip-flops at the top. Synthesis gives 24,287 cells
 with 7,655 flip-flops and 42,050 cells with 13,858 flip-flops (section 15),
-and the estimate has not been redone from these counts. Leakage at the
-typical corner is below 0.1 mW at each level.
+and the estimate has not been redone from these counts. The areas are those
+of the trial layout's outlines (section 9.1), and the top's own area leaves
+out the four partitions. Leakage at the typical corner is below 0.1 mW at
+each level.
 
 12.2 Power grid
 ---------------
 
-The grid is M1 rails and M5 and M6 straps in the partition, M7 straps over the
-partitions to reach their M6 pins, and an M8 and M9 mesh at the top. Macros get
-straps across them at M5. The top is fed through the chip's bumps on a 50 um
-grid for each rail, the two rails offset by 25 um. Each bump is a 16 um pad
-and feeds the M9 straps beneath it at each point where a strap crosses under
-the pad.
+The grid of each level is given in the following table. Widths and pitches
+are in um, and a pitch is that of one net, with the VDD and VSS straps of a
+layer side by side. M1 and M2 run east to west, M5, M7 and M9 north to south,
+and M6 and M8 east to west.
+
+=====  ===============================  ===============================
+Layer  Partition                        Top
+=====  ===============================  ===============================
+M1     0.018 rails on every row         0.018 rails on every row
+M2     0.018 rails on every row         0.018 rails on every row
+M5     0.120 at 5.4, and 0.120 at 1.35  0.120 at 10.8, and 0.120 at 2.7
+       across each macro                across each macro
+M6     0.288 at 5.4, the supply pins    0.288 at 10.8
+M7     none                             0.544 at 10.8, over the
+                                        partitions too
+M8     none                             1.6 at 12.5
+M9     none                             1.6 at 12.5, the supply pins
+=====  ===============================  ===============================
+
+The macros' supply pins are M4 bars, which the M5 straps across each macro
+reach. The partition's M6 straps are its supply pins, and the top's M7 straps
+cross them. Sign-off feeds the partition over the whole of these pins, and so
+leaves out the drop along an M6 strap between two M7 straps of its net,
+10.8 um apart, which is about 0.2 mV.
+
+The top is fed through the chip's bumps. The bumps stand in rows 50 um apart,
+and along a row they alternate between VDD and VSS every 25 um, so each rail
+has a bump every 50 um in both directions and the two rails are offset by
+25 um. Each bump is a 16 um pad. The array is centred on the die and holds as
+many columns and rows as fit with every pad on the die, 24 columns and 5 rows,
+which gives 60 bumps a rail.
+
+A pad feeds its rail at every M9 strap of that rail that crosses under it.
+The current enters the grid at the M8 to M9 vias of the rail under the pad, so
+these vias are the feed points that sign-off is given. Because a rail's
+straps are 12.5 um apart on each layer and the pad is 16 um wide, a pad
+covers one or two M9 straps and one or two M8 straps of its rail, and a strap
+counts as under the pad when its centre line is. The points are written from
+the straps in the grid's DEF by ``flow/bump_sources.py`` into
+``signoff/mhfe_top.bumps.toml``, which the top's sign-off configuration
+includes. The script stops when a pad covers no M9 strap of its rail, or when
+a point lies on no M9 wire or no M8 to M9 via of its rail. On the trial
+layout each VDD pad covers two M9 straps and one M8 strap, and each VSS pad
+one M9 strap and two M8 straps, so each rail has 120 points.
 
 12.3 IR drop split
 ------------------
@@ -757,11 +797,11 @@ The drops of the two levels add, so the requirements' 3% is shared as 1.0% in
 the partition and 2.0% at the top. At 0.7 V these are 7 mV and 14 mV. The
 partition's current of about 35 mA enters its M6 straps at every M7 strap that
 crosses it. Its own drop builds over a few microns of M6 and M5 and the
-rails. The top carries the block's whole current of about 213 mA from 48 bumps
+rails. The top carries the block's whole current of about 213 mA from 60 bumps
 a rail through M9, M8 and M7, and over the partition row each bump feeds about
-7.3 mA at 2.0 W/mm2. The longer path and the summed current take the larger
+5.5 mA at 1.5 W/mm2. The longer path and the summed current take the larger
 share. Sign-off's IR check at each level confirms the split with the sources as
-planned.
+planned. Neither level is routed yet, so neither check has run.
 
 
 13 Hold buffers
