@@ -592,8 +592,20 @@ module cfg_regs
   // ==========================================================================
   // Checks
   // ==========================================================================
+
+  // The checks start once the synchronized reset has been low at an edge,
+  // because the state is arbitrary before that. The flag is two-state, so
+  // it starts at 0 in simulation from any state.
+  bit core_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // A partition gets no second request before its acknowledge
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    |reg_req_valid |-> access_state == ACCESS_PARTITION);
 
 endmodule

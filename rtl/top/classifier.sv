@@ -354,8 +354,20 @@ module classifier
   // ==========================================================================
   // Checks
   // ==========================================================================
+
+  // The checks start once the synchronized reset has been low at an edge,
+  // because the state is arbitrary before that. The flag is two-state, so
+  // it starts at 0 in simulation from any state.
+  bit core_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // One table access at a time
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    cls_req_valid |-> !table_pending && !table_done && !cls_ack_valid);
 
 endmodule

@@ -510,6 +510,17 @@ module host_arbiter
   // Assertions
   // ==========================================================================
 
+  // The checks start once the synchronized reset has been low at an edge,
+  // because the state is arbitrary before that. The flag is two-state, so
+  // it starts at 0 in simulation from any state.
+  bit core_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // No two frames meet at the merge output, and a pause never splits one
   // The frame state seen at the output is kept here for the checks alone.
   logic merge_open;
@@ -525,30 +536,30 @@ module host_arbiter
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    mrg_valid |-> mrg_first != merge_open);
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    mrg_valid && !mrg_first |-> mrg_pause == merge_open_pause);
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    mrg_valid && mrg_first |-> !mrg_last);
 
   // A pause request at a boundary with credit is taken in the next cycle
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    pause_wanted && boundary && credit_ok |=>
                    mrg_valid && mrg_first && mrg_pause && pause_taken);
 
   // Beats return exactly when expected, from one host at a time
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    arrival == (|tx_frame_data_valid) && $onehot0(tx_frame_data_valid));
 
   // Stores never overflow
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    arrival |-> merge_count != 4'(MERGE_BEATS));
 
   for (genvar host = 0; host < HOSTS; host++) begin : g_queue_check
-    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                      report_valid[host] |-> queue_count[host] != 4'(QUEUE_DEPTH) || queue_pop[host]);
   end
 

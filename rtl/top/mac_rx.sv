@@ -449,8 +449,20 @@ module mac_rx
   // ==========================================================================
   // Checks
   // ==========================================================================
+
+  // The checks start once the synchronized reset has been low at an edge,
+  // because the state is arbitrary before that. The flag is two-state, so
+  // it starts at 0 in simulation from any state.
+  bit core_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // The status of a frame and an abort never meet in one cycle
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    !(abort && status_valid));
 
 endmodule

@@ -171,11 +171,26 @@ module pause_ctl
     end
   end
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The checks start once the synchronized reset has been low at an edge,
+  // because the state is arbitrary before that. The flag is two-state, so
+  // it starts at 0 in simulation from any state.
+  bit core_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // Counter range
   for (genvar host = 0; host < HOSTS; host++) begin : g_range
-    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                      beats_sum[host] <= 11'(RXBUF_BEATS));
-    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                      frames_sum[host] <= 10'(RXBUF_FRAMES));
   end
 

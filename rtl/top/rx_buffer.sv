@@ -437,16 +437,28 @@ module rx_buffer
   // ==========================================================================
   // Checks
   // ==========================================================================
+
+  // The checks start once the synchronized reset has been low at an edge,
+  // because the state is arbitrary before that. The flag is two-state, so
+  // it starts at 0 in simulation from any state.
+  bit core_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // A first beat never finds a frame still open
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    beat_valid && beat_first |-> !frame_open);
 
   // The reader's next pointer stays one ahead
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    read_next == read_pointer + 1'b1);
 
   // Credits stay within the receive FIFO
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n || !core_reset_seen)
                    credit <= CREDIT_BITS'(RX_FIFO_BEATS));
 
 endmodule
