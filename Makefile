@@ -107,10 +107,22 @@ $(SYNTH_DIR)/%/units.txt: $(SYNTH_DIR)/%/synth.v scripts/unit_cells.py
 
 LINT_DIR := $(BUILD)/infra/lint
 
+# Waivers, each with its reason:
+#   scan_in              chains are stitched in layout, so the RTL ports have no load
+#   rx_frame_bytes[5]    a count of 1 to 32 has bit 5 set exactly when bits 4:0 are 0
+#   cfg_req_addr[1:0]    the register port ignores them
+#   mac_rx crc_value     the receive check reads crc_next alone
+LINT_WAIVERS := \
+  'lint_off -rule UNUSEDSIGNAL    -file "*rtl/host/mhfe_host.sv" -match "*scan_in*"' \
+  'lint_off -rule UNUSEDSIGNAL    -file "*rtl/top/mhfe_top.sv"   -match "*scan_in?[7:0]"' \
+  'lint_off -rule UNUSEDSIGNAL    -file "*rtl/host/rx_fifo.sv"   -match "*rx_frame_bytes?[5]"' \
+  'lint_off -rule UNUSEDSIGNAL    -file "*rtl/top/cfg_regs.sv"   -match "*cfg_req_addr?[1:0]"' \
+  'lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mac_rx.sv"     -match "*crc_value*"'
+
 lint: $(LINT_CELLS) $(KIT_MODELS)
 	@mkdir -p $(LINT_DIR)
 	printf '%s\n' '`verilator_config' 'lint_off -file "$(PLATFORM)/*"' 'lint_off -file "*/infra/kit/*"' \
-	  'lint_off -rule UNUSEDPARAM -file "*rtl/mhfe_pkg.sv"' > $(LINT_DIR)/kit.vlt
+	  'lint_off -rule UNUSEDPARAM -file "*rtl/mhfe_pkg.sv"' $(LINT_WAIVERS) > $(LINT_DIR)/kit.vlt
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $(LINT_DIR)/kit.vlt --top-module mhfe_host \
 	  $(FILES_mhfe_host) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS)
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $(LINT_DIR)/kit.vlt --top-module mhfe_top \
