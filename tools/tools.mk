@@ -35,3 +35,20 @@ endef
 define simulate_four_state
 poppy sim -f $(2) --top $(1) --seed $(3) $(4)
 endef
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ----------------------------------------------------------------------------
+
+SIM_THREADS ?= 3
+
+# simulate_netlist TOP, FILE_LIST, SEED: a gate-level netlist in four states
+# from unknown, with the cells' specify blocks off
+define simulate_netlist
+poppy sim -f $(2) --top $(1) --seed $(3) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+endef
+
+# simulate_rtl TOP, FILE_LIST, SEED: the RTL in four states from unknown
+define simulate_rtl
+poppy sim -f $(2) --top $(1) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+endef
