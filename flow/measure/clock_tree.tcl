@@ -92,13 +92,13 @@ foreach {pattern insertion_limit skew_limit} $limits {
         }
 
         # Memory taps
-        # The memory clock pins are tapped early on purpose, so the lead of
-        # their mean over the registers' mean is given beside the skew
+        # The memory clock pins are tapped early on purpose, so how much
+        # earlier they are than the registers, on average, is given too
         if {[llength $memories] && [llength $registers]} {
-            set lead [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] \
+            set early [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] \
                 - [tcl::mathop::+ {*}$memories] / [llength $memories]}]
             lappend lines [format "FIGURE %-44s %d" ${clock}_memory_pins [llength $memories]] \
-                [figure ${clock}_memory_lead_ps $lead]
+                [figure ${clock}_memory_early_ps $early]
         }
 
         if {$insertion > $insertion_limit} {
