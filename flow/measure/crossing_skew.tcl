@@ -171,7 +171,7 @@ dict for {name cells} $registers {
     }
 }
 if {[llength $unlisted]} {
-    lappend faults "FAIL [llength $unlisted] registers reach a synchronizer of another clock on no listed bus: [join [lrange [lsort $unlisted] 0 9] {, }]"
+    lappend faults "FAIL [llength $unlisted] registers reach a synchronizer of another clock on no listed bus: [join [lrange [lsort $unlisted] 0 19] {, }]"
 }
 
 write_results [concat $lines $faults]
