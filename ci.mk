@@ -7,11 +7,12 @@ include tools/equivalence.mk
 CI_DIR     := $(BUILD)/ci
 CI_CORES   ?= 4
 
-# Mutants add about 10 minutes at the partition and 21 at the top on four
-# cores. CI_MUTANTS=0 leaves them out of a quick local run.
+# Coverage is checked on every landing from RTL freeze on. Mutants add about
+# 10 minutes at the partition and 21 at the top on four cores. CI_MUTANTS=0
+# leaves them out of a quick local run.
 CI_MUTANTS ?= 1
 ci_comma        := ,
-CI_SIGNOFF_ONLY ?= lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(ci_comma)mutants)
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(ci_comma)mutants)
 
 .PHONY: ci ci-model ci-signoff-host ci-signoff-top
 
