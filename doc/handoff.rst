@@ -91,8 +91,11 @@ from the routed database and the extracted SPEF of that corner, because a
 session with several corners gives every view the slow clock-to-output. The
 session reads the copied functional constraints without their
 ``set_driving_cell`` lines, since the model would otherwise count the port
-driver into every arc. It fails when a driver of the design is left without
-parasitics. The abstract LEF is written in the slow corner's session.
+driver into every arc. It fails when a driver whose net reaches another pin
+is left without parasitics, and ``make check-views-cases`` shows this on a
+SPEF with one such net taken out. A driver that reaches nothing has no wire
+and is only counted. The abstract LEF is written in the slow corner's
+session.
 
 The constraints of both modes are copies of ``constraints/<design>.func.sdc``
 and ``constraints/<design>.shift.sdc``. The originals take each port budget
@@ -124,6 +127,7 @@ Target                 Result
 ``handoff-top``        ``build/handoff/mhfe_top/``
 ``handoff``            Both folders
 ``check-gds-cases``    The merge's bad cases
+``check-views-cases``  The timing views' bad case
 ``signoff``            Both levels built and signed off, then every measured
                        check
 =====================  ======================================================

@@ -47,15 +47,44 @@ foreach clock [all_clocks] {
 # ----------------------------------------------------------------------------
 
 read_spef $spef
-tee -quiet -variable annotation {report_parasitic_annotation}
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "views: annotation report not read: [string range $annotation 0 200]"
 }
-if {$unannotated + $partial > 0} {
-    error "views: $spef leaves $unannotated drivers unannotated and $partial in part"
+
+# A driver whose net reaches nothing else has no wire to extract
+set listed 0
+set open {}
+set missing {}
+foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    incr listed
+    if {[string first / $name] >= 0} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+        set net [get_nets -quiet -of_objects [get_ports $name]]
+    }
+    set reached 0
+    if {[llength $net] && $net ne "NULL"} {
+        set reached [expr {[llength [get_pins -quiet -of_objects $net]]
+                           + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    }
+    if {$reached > 0} {
+        lappend missing $name
+    } else {
+        lappend open $name
+    }
 }
-puts "views: every driver annotated from $spef"
+if {$listed != $unannotated + $partial} {
+    error "views: [expr {$unannotated + $partial}] drivers without full parasitics reported, $listed listed"
+}
+if {[llength $missing]} {
+    error "views: $spef has no parasitics for [llength $missing] drivers: [join [lrange $missing 0 9] {, }]"
+}
+puts "views: every connected driver annotated from $spef, [llength $open] drive nothing"
 
 # ----------------------------------------------------------------------------
 # Liberty and abstract

@@ -7,7 +7,7 @@ HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_HOST   := $(BUILD)/pnr/mhfe_host
 HANDOFF_TOP    := $(BUILD)/pnr/mhfe_top
 
-.PHONY: gds-host gds-top handoff-host handoff-top handoff signoff check-gds-cases
+.PHONY: gds-host gds-top handoff-host handoff-top handoff signoff check-gds-cases check-views-cases
 
 # ----------------------------------------------------------------------------
 # GDS merge
@@ -121,6 +121,23 @@ $(eval $(call handoff_rules,mhfe_top,top,$(HANDOFF_TOP),))
 handoff-host: $(HANDOFF_DIR)/mhfe_host/mhfe_host.sha256
 handoff-top:  $(HANDOFF_DIR)/mhfe_top/mhfe_top.sha256
 handoff: handoff-host handoff-top
+
+# The views must fail on a SPEF that lacks one connected net. The case
+# takes the routed partition as it stands, without remaking it.
+VIEW_CASES     := $(HANDOFF_DIR)/cases/views
+
+check-views-cases:
+	@test -f $(HANDOFF_HOST)/final.odb -a -f $(HANDOFF_HOST)/final_SS.spef \
+	  || { echo "view cases: no routed partition in $(HANDOFF_HOST)"; exit 1; }
+	@mkdir -p $(VIEW_CASES)
+	awk '/^\*D_NET/ && !done { held = $$0 "\n"; inside = 1; pins = 0; next } \
+	  inside { held = held $$0 "\n"; if ($$1 == "*I" || $$1 == "*P") pins++; \
+	    if ($$1 == "*END") { inside = 0; if (pins >= 2) done = 1; else printf "%s", held }; next } \
+	  { print }' $(HANDOFF_HOST)/final_SS.spef > $(VIEW_CASES)/lost_net.spef
+	! $(mhfe_host_ENV) FLOW_VIEWS=$(VIEW_CASES) FLOW_VIEW=constraints FLOW_CORNER=SS \
+	  FLOW_SDC=constraints/mhfe_host.func.sdc FLOW_SPEF=$(VIEW_CASES)/lost_net.spef \
+	  $(PNR_RUN) flow/views.tcl > $(VIEW_CASES)/lost_net.log 2>&1
+	grep 'views: .* has no parasitics for 1 drivers' $(VIEW_CASES)/lost_net.log
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
