@@ -10,14 +10,15 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
 IMAGE_RUN   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: floorplan-host place-host placed-host abstract-host image-host check-floorplan-host check-placed-host
-.PHONY: floorplan-top place-top placed-top image-top check-placed-top check-floorplan-cases pnr
+.PHONY: routed-host routed-top floorplan-top place-top placed-top image-top check-placed-top check-floorplan-cases pnr
 
 # ----------------------------------------------------------------------------
 # Stage template
 # ----------------------------------------------------------------------------
 
 # Stages in order; each reads the database of the one before it
-STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_global 8_stitch 9_placed
+STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_global 8_stitch 9_placed \
+          10_cts 11_shift 12_groute 13_route final
 
 script_of = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 stage_tcl_1_floorplan := floorplan
@@ -29,13 +30,18 @@ stage_tcl_6_scan      := scan_swap
 stage_tcl_7_global    := global_place
 stage_tcl_8_stitch    := scan_stitch
 stage_tcl_9_placed    := place
+stage_tcl_10_cts      := cts
+stage_tcl_11_shift    := shift_hold
+stage_tcl_12_groute   := groute
+stage_tcl_13_route    := route
+stage_tcl_final       := final
 
 # level_rules DESIGN, LEVEL, NETLIST, SDC, EXTRA_INPUTS
 define level_rules
 $(1)_RESULTS := $(PNR_DIR)/$(1)
 $(1)_ENV     := FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(2) FLOW_RESULTS=$(PNR_DIR)/$(1) \
-                FLOW_NETLIST=$(3) FLOW_SDC=$(4)
-$(1)_INPUTS  := $(FLOW_COMMON) flow/$(2)/settings.tcl pins/$(1).pins $(3) $(4) $(5)
+                FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_SHIFT_SDC=$(subst .func.,.shift.,$(4))
+$(1)_INPUTS  := $(FLOW_COMMON) flow/$(2)/settings.tcl pins/$(1).pins $(3) $(4) $(subst .func.,.shift.,$(4)) $(5)
 
 $(PNR_DIR)/$(1)/1_floorplan.sha256: $(3) $(4) $(5) FORCE
 	$$(call stamp,$$($(1)_INPUTS) $$(call script_of,$(2),floorplan),$(1) floorplan)
@@ -43,7 +49,7 @@ $(PNR_DIR)/$(1)/1_floorplan.sha256: $(3) $(4) $(5) FORCE
 $(PNR_DIR)/$(1)/%.odb: $(PNR_DIR)/$(1)/%.sha256
 	$$($(1)_ENV) $(PNR_RUN) $$(call script_of,$(2),$$(stage_tcl_$$*)) > $(PNR_DIR)/$(1)/$$*.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$(1)/$$*.log; exit 1; }
-	@grep -h '^check:\|^pins:\|^scan: [0-9e]\|^floorplan:' $(PNR_DIR)/$(1)/$$*.log || true
+	@grep -h '^check:\|^pins:\|^scan: [0-9e]\|^floorplan:\|^cts:\|^worst slack\|^SS \|^TT \|^FF ' $(PNR_DIR)/$(1)/$$*.log || true
 endef
 
 # stage_stamp DESIGN, LEVEL, STAGE, PREVIOUS
@@ -62,24 +68,26 @@ HOST_R       := $(PNR_DIR)/mhfe_host
 
 $(eval $(call level_rules,mhfe_host,host,$(HOST_NETLIST),$(HOST_SDC),))
 $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
-  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch, \
+  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_shift:10_cts \
+  12_groute:11_shift 13_route:12_groute final:13_route, \
   $(eval $(call stage_stamp,mhfe_host,host,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 floorplan-host: $(HOST_R)/5_pdn.odb
 place-host:     $(HOST_R)/8_stitch.odb
 placed-host:    $(HOST_R)/placed_summary_SS.txt
+routed-host:    $(HOST_R)/final.odb
 
 $(HOST_R)/placed_summary_SS.txt: $(HOST_R)/9_placed.odb flow/report.tcl
 	$(mhfe_host_ENV) FLOW_CORNER=SS $(PNR_RUN) flow/report.tcl > $(HOST_R)/report_SS.log 2>&1 \
 	  || { tail -20 $(HOST_R)/report_SS.log; exit 1; }
 	cat $@
 
-# Abstract: one session a corner, from the placed database
+# Abstract: one session a corner, from the routed database
 HOST_ABSTRACT := $(HOST_R)/abstract
 ABSTRACT_CORNERS := SS TT FF
 abstract-host: $(ABSTRACT_CORNERS:%=$(HOST_ABSTRACT)/mhfe_host_%.lib)
 
-$(HOST_ABSTRACT)/mhfe_host_%.lib: $(HOST_R)/9_placed.odb flow/abstract.tcl
+$(HOST_ABSTRACT)/mhfe_host_%.lib: $(HOST_R)/final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	$(mhfe_host_ENV) FLOW_CORNER=$* $(PNR_RUN) flow/abstract.tcl > $(HOST_ABSTRACT)/abstract_$*.log 2>&1 \
 	  || { tail -20 $(HOST_ABSTRACT)/abstract_$*.log; exit 1; }
@@ -96,12 +104,14 @@ TOP_R       := $(PNR_DIR)/mhfe_top
 
 $(eval $(call level_rules,mhfe_top,top,$(TOP_NETLIST),$(TOP_SDC),$(HOST_ABSTRACT)/mhfe_host.lef $(HOST_ABSTRACT)/mhfe_host_SS.lib))
 $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
-  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch, \
+  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_shift:10_cts \
+  12_groute:11_shift 13_route:12_groute final:13_route, \
   $(eval $(call stage_stamp,mhfe_top,top,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 floorplan-top: $(TOP_R)/5_pdn.odb
 place-top:     $(TOP_R)/8_stitch.odb
 placed-top:    $(TOP_R)/placed_summary_SS.txt
+routed-top:    $(TOP_R)/final.odb
 
 $(TOP_R)/placed_summary_SS.txt: $(TOP_R)/9_placed.odb flow/report.tcl
 	$(mhfe_top_ENV) FLOW_CORNER=SS $(PNR_RUN) flow/report.tcl > $(TOP_R)/report_SS.log 2>&1 \

@@ -129,6 +129,12 @@ set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
+# With scan_en held at 0 no scan input is captured, so a scan input's path
+# into a chain of the host clock is not a crossing. The shift mode times
+# these paths on the test clock.
+set_false_path -from [get_ports scan_in*] -to [get_clocks host_clk]
+set_false_path -from [get_clocks host_clk] -to [get_ports scan_out*]
+
 # The raw resets reach only the clear pins of their synchronizers, which are
 # asynchronous to every clock; the same bound holds there
 set_max_delay 700 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n}]

@@ -11,10 +11,11 @@
 set test_period 10000.0
 
 # The tester drives both clock pins. host_clk comes straight up from its
-# south pin, but core_clk reaches the partition through the top's tree, so
-# its edge arrives later by the top's insertion to the pin. The figure is a
-# first estimate, to be replaced by the top's measured arrival.
-set core_clk_arrival 600
+# south pin, but core_clk reaches the partition through the top's tree.
+# That tree is balanced to 600 ps at every sink, of which the partition's
+# own tree takes about 200 ps, so the edge reaches the pin about 400 ps
+# late. The top's flat timing in this mode checks the figure.
+set core_clk_arrival 400
 
 create_clock -name test_clk      -period $test_period [get_ports host_clk]
 create_clock -name test_clk_core -period $test_period [get_ports core_clk]

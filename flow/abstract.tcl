@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl  LEF and Liberty view of the partition at one corner
+# abstract.tcl  LEF and Liberty view of the routed partition at one corner
 # ============================================================================
 
 # The view is timed from a copy of the constraints without set_driving_cell,
@@ -18,9 +18,9 @@ foreach line [split [read $input] "\n"] {
 close $input
 close $output
 set ::env(FLOW_SDC)  $copy
-set ::env(FLOW_FROM) 9_placed
+set ::env(FLOW_FROM) final
 source flow/load.tcl
-estimate_parasitics -placement
+read_spef $results/final_$corner.spef
 
 write_timing_model -library_name ${design}_$corner $results/abstract/${design}_$corner.lib
 if {$corner eq "SS"} {

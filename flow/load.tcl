@@ -15,13 +15,35 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib [concat $cell_libs $macro_libs] {
-    read_liberty $lib
+# One corner, or every repair corner when the session asks for them. The
+# memories' typical view stands in at each corner.
+if {[info exists ::env(FLOW_CORNERS)]} {
+    define_corners {*}$repair_corners
+    foreach view_corner $repair_corners {
+        # A hardened block's view names its corner in the file name
+        set corner_macro_libs [string map [list _${corner}.lib _${view_corner}.lib] $macro_libs]
+        foreach lib [concat [corner_libs $view_corner] $corner_macro_libs] {
+            read_liberty -corner $view_corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $cell_libs $macro_libs] {
+        read_liberty $lib
+    }
 }
 
 # Design
 if {[info exists ::env(FLOW_FROM)]} {
     read_db $results/$::env(FLOW_FROM).odb
+    # Behind a built tree, the port delays count from the mean arrival at
+    # the port registers, which the constraints find once this is set
+    if {[regexp {^(1[0-9]|final)} $::env(FLOW_FROM)]} {
+        set ::clock_tree_built 1
+    }
     read_checked_sdc $sdc_file
     source $rc_script
+    if {[info exists ::clock_tree_built]} {
+        set_wire_rc -clock -layer M5
+        set_propagated_clock [all_clocks]
+    }
 }

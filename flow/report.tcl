@@ -2,12 +2,14 @@
 # report.tcl  Placed timing, area and utilization at the session's corner
 # ============================================================================
 
-set ::env(FLOW_FROM) 9_placed
+if {![info exists ::env(FLOW_FROM)]} {
+    set ::env(FLOW_FROM) 9_placed
+}
 source flow/load.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set report $results/placed_timing_$corner.rpt
+set report $results/$::env(FLOW_FROM)_timing_$corner.rpt
 estimate_parasitics -placement
 
 # Area
@@ -80,7 +82,7 @@ foreach group $groups {
     }
 }
 
-set handle [open $results/placed_summary_$corner.txt w]
+set handle [open $results/$::env(FLOW_FROM)_summary_$corner.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]

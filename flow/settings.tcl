@@ -19,12 +19,20 @@ foreach flavour {R L SL} {
 
 # Timing corner of this session: SS for placement, one corner per abstract
 set corner               [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-set cell_libs            {}
-foreach flavour {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        lappend cell_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+proc corner_libs {corner} {
+    set libs {}
+    foreach flavour {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            lappend libs {*}[glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+        }
     }
+    return $libs
 }
+set cell_libs            [corner_libs $corner]
+
+# Corners of the repair sessions after the clock tree: setup at SS, hold
+# at all three
+set repair_corners       {SS TT FF}
 
 # Cells the repair steps must not add
 set dont_use             {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DHL* DLL*}
@@ -41,3 +49,28 @@ set pin_layer(north)     M5
 set pin_layer(west)      M4
 set pin_layer(east)      M4
 set pin_depth            0.300
+
+# Clock trees
+# LVT buffers keep the insertion short without adding to the SLVT share
+set tree_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root_buffer     BUFx16f_ASAP7_75t_L
+set tree_cluster_size    24
+set tree_cluster_diameter 40
+set tree_max_skew        40
+set hold_margin          8
+
+# Hold repair
+# The delay cells give hold padding at a fraction of a buffer chain's
+# area; the general ban on the kit's xp cells would bar them
+set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Global route
+set route_adjustments    {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+
+# Fill
+set filler_masters       {}
+foreach flavour {R L SL} {
+    foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_masters ${filler}_ASAP7_75t_$flavour
+    }
+}

@@ -62,18 +62,36 @@ set tap_width    [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / doub
 set desc_channel [expr {2 * ($macro_halo + $tap_width + $site_width) + $pin_keepout}]
 set row_x0       [snap [expr {$core_x0 + $desc_width + $desc_channel}] $site_width]
 set pair_width   [expr {($core_x1 - $row_x0) / 4.0}]
-set pair_channel [expr {$pair_width - 2 * $sram_width}]
+set pair_channel [expr {$pair_width - 2 * $sram_width - $macro_back_gap}]
 if {$pair_channel < 2 * ($macro_halo + $tap_width + $site_width) + $pin_keepout} {
     error "macros: pin channels of [format %.2f $pair_channel] um are too narrow"
 }
 puts [format "macros: descriptor channel %.2f um, pin channels %.2f um" $desc_channel $pair_channel]
+# Pin access
+# The memories' pins are 24 nm squares on M4 at the macro's edge. The
+# router reached all of them only with the macro at certain offsets from
+# the M4 and M5 track grids, which repeat every 144 nm, so each macro goes
+# to the nearest place at an offset where its pins were seen to route.
+proc on_pin_grid {x orientation} {
+    set offset [dict get {R0 126 MY 72} $orientation]
+    set nm [expr {round($x * 1000)}]
+    set base [expr {$nm - ($nm % 144) + $offset}]
+    set best $base
+    foreach candidate [list [expr {$base - 144}] [expr {$base + 144}]] {
+        if {abs($candidate - $nm) < abs($best - $nm)} {
+            set best $candidate
+        }
+    }
+    expr {$best / 1000.0}
+}
+
 set pairs [list [lrange $tx 0 1] [lrange $tx 2 3] [lrange $rx 0 1] [lrange $rx 2 3]]
 set index 0
 foreach pair $pairs {
     lassign $pair west east
-    set x [snap [expr {$row_x0 + $index * $pair_width}] $site_width]
+    set x [on_pin_grid [expr {$row_x0 + $index * $pair_width + ($index > 0 ? $macro_back_gap / 2 : 0)}] MY]
     place_macro -macro_name [$west getName] -location [list $x $sram_row_bottom] -orientation MY
-    set x [snap [expr {$row_x0 + ($index + 1) * $pair_width - $sram_width}] $site_width]
+    set x [on_pin_grid [expr {$row_x0 + ($index + 1) * $pair_width - $sram_width - $macro_back_gap / 2}] R0]
     place_macro -macro_name [$east getName] -location [list $x $sram_row_bottom] -orientation R0
     incr index
 }

@@ -30,6 +30,9 @@ set desc_master          fakeram_256x128
 set tx_master            fakeregfile_128x64
 set rx_master            fakeregfile_64x64
 set sram_row_bottom      71.010
+# Macros that stand back to back keep this gap, or the obstructions of
+# their lower metals break the spacing rules
+set macro_back_gap       0.200
 
 # Keep-outs
 # No row within macro_halo of a macro. In front of each pin edge the cell

@@ -1,0 +1,40 @@
+# ============================================================================
+# groute.tcl  Global route and repair on its parasitics
+# ============================================================================
+
+set ::env(FLOW_FROM)    11_shift
+set ::env(FLOW_CORNERS) 1
+source flow/load.tcl
+
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+
+# Routing resources
+# M2 loses capacity to the rails and the cells' pins, so it is derated
+# most; the upper layers keep most of their tracks
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+global_route -congestion_iterations 100 -congestion_report_file $results/12_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on the routed estimates
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Routes of the repaired nets
+global_route -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db  $results/12_groute.odb
+write_def $results/12_groute.def

@@ -1,0 +1,19 @@
+# ============================================================================
+# route.tcl  Detailed route and fill
+# ============================================================================
+
+set ::env(FLOW_FROM)    12_groute
+set ::env(FLOW_CORNERS) 1
+source flow/load.tcl
+
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+detailed_route -output_drc $results/13_route_drc.rpt -bottom_routing_layer $min_layer \
+    -top_routing_layer $max_layer -verbose 1
+
+# Fill the rows that the cells left
+filler_placement $filler_masters
+check_placement -verbose
+global_connect
+
+write_db  $results/13_route.odb
+write_def $results/13_route.def
