@@ -21,7 +21,8 @@ if {![info exists ::env(FLOW_FROM)]} {
 # The model would otherwise count the port driver into every arc
 if {$view eq "liberty"} {
     set sdc_source $::env(FLOW_SDC)
-    set copy $views/[file rootname [file tail $sdc_source]].no_driver.sdc
+    file mkdir $views/logs
+    set copy $views/logs/[file rootname [file tail $sdc_source]].no_driver.sdc
     set input  [open $sdc_source]
     set output [open $copy w]
     foreach line [split [string trimright [read $input] "\n"] "\n"] {

@@ -69,8 +69,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 
 # handoff_rules DESIGN, LEVEL, RESULTS, ABSTRACT: views of one level into
-# build/handoff/DESIGN; the Liberty views read the copied functional
-# constraints, so the copy is known to read on the routed layout
+# build/handoff/DESIGN, with the sessions' logs in its logs folder; the
+# Liberty views read the copied functional constraints, so the copy is
+# known to read on the routed layout
 define handoff_rules
 $(1)_VIEWS := $(HANDOFF_DIR)/$(1)
 $(1)_FILES := $$(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .pins $(HANDOFF_MODES:%=.%.sdc) \
@@ -94,18 +95,19 @@ $(HANDOFF_DIR)/$(1)/$(1).pins: pins/$(1).pins
 
 # Reference registers are chosen at the slow corner
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(3)/final.odb flow/views.tcl
-	@mkdir -p $$(@D)
+	@mkdir -p $$(@D)/logs
 	$$($(1)_ENV) FLOW_VIEWS=$(HANDOFF_DIR)/$(1) FLOW_VIEW=constraints FLOW_CORNER=SS FLOW_SDC=$$< \
-	  FLOW_SPEF=$(3)/final_SS.spef $(PNR_RUN) flow/views.tcl > $$(@D)/constraints_$$*.log 2>&1 \
-	  || { tail -20 $$(@D)/constraints_$$*.log; exit 1; }
-	@grep '^views:' $$(@D)/constraints_$$*.log
+	  FLOW_SPEF=$(3)/final_SS.spef $(PNR_RUN) flow/views.tcl > $$(@D)/logs/constraints_$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/constraints_$$*.log; exit 1; }
+	@grep '^views:' $$(@D)/logs/constraints_$$*.log
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(3)/final.odb flow/views.tcl
+	@mkdir -p $$(@D)/logs
 	$$($(1)_ENV) FLOW_VIEWS=$(HANDOFF_DIR)/$(1) FLOW_VIEW=liberty FLOW_CORNER=$$* FLOW_SDC=$$< \
 	  FLOW_SPEF=$(3)/final_$$*.spef $(if $(4),$$(if $$(filter SS,$$*),FLOW_ABSTRACT=1)) \
-	  $(PNR_RUN) flow/views.tcl > $$(@D)/liberty_$$*.log 2>&1 \
-	  || { tail -20 $$(@D)/liberty_$$*.log; exit 1; }
-	@grep '^views:' $$(@D)/liberty_$$*.log
+	  $(PNR_RUN) flow/views.tcl > $$(@D)/logs/liberty_$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/liberty_$$*.log; exit 1; }
+	@grep '^views:' $$(@D)/logs/liberty_$$*.log
 
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_SS.lib
 
