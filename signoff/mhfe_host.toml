@@ -133,7 +133,7 @@ reason = "test_mode bypasses the reset synchronizers, and the tester drives the 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tx_fifo.commit_gray", "u_tx_fifo.freed_gray", "u_rx_fifo.commit_gray", "u_rx_fifo.freed_gray"]
+from   = ["u_tx_fifo.commit_gray", "u_tx_fifo.freed_gray", "u_rx_fifo.write_gray", "u_rx_fifo.freed_gray"]
 reason = "Gray pointers of committed and freed words, a two-stage synchronizer on each bit"
 
 [[crossing]]
