@@ -178,7 +178,8 @@ module mhfe_host
   );
 
   stream_slice_out #(
-    .WIDTH (RX_BITS)
+    .WIDTH   (RX_BITS),
+    .CLEARED (RX_BITS'({2'b11, 6'b0}))
   ) u_rx_port (
     .clock     (host_clk),
     .reset_n   (host_reset_n),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module stream_slice_out #(
-  parameter int unsigned WIDTH = 8
+  parameter int unsigned     WIDTH   = 8,
+  parameter logic [WIDTH-1:0] CLEARED = '0
 ) (
   input  logic             clock,
   input  logic             reset_n,
@@ -58,8 +59,12 @@ module stream_slice_out #(
     end
   end
 
+  // Delimiter bits named in CLEARED leave reset low, so that the pins show
+  // no unknown control bit before the first beat
   always_ff @(posedge clock) begin
-    if (out_ready) begin
+    if (!reset_n) begin
+      main_data <= main_data & ~CLEARED;
+    end else if (out_ready) begin
       main_data <= move_data;
     end else begin
       main_data <= keep_data;
