@@ -230,6 +230,10 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    # An earlier layout must not outlive a failed merge
+    if os.path.exists(arguments.out):
+        os.remove(arguments.out)
+
     try:
         results = os.environ.get("FLOW_RESULTS", os.path.dirname(arguments.def_file))
         lef_files = settings_lefs(arguments.level, results)

@@ -93,24 +93,26 @@ puts "views: every connected driver annotated from $spef, [llength $open] drive 
 
 if {$view eq "liberty"} {
     set library $views/${design}_$corner.lib
-    write_timing_model -library_name ${design}_$corner $library
-    set input [open $library]
+    write_timing_model -library_name ${design}_$corner $library.partial
+    set input [open $library.partial]
     set text [read $input]
     close $input
     if {![regexp "cell *\\(\"?$design\"?\\)" $text]} {
-        error "views: $library holds no cell $design"
+        error "views: $library.partial holds no cell $design"
     }
+    file rename -force $library.partial $library
     puts "views: $library"
 
     if {[info exists ::env(FLOW_ABSTRACT)]} {
         set abstract $views/$design.lef
-        write_abstract_lef -bloat_occupied_layers $abstract
-        set input [open $abstract]
+        write_abstract_lef -bloat_occupied_layers $abstract.partial
+        set input [open $abstract.partial]
         set text [read $input]
         close $input
         if {![regexp "MACRO $design\\M" $text]} {
-            error "views: $abstract holds no macro $design"
+            error "views: $abstract.partial holds no macro $design"
         }
+        file rename -force $abstract.partial $abstract
         puts "views: $abstract"
     }
 }
@@ -150,7 +152,7 @@ if {$view eq "constraints"} {
     set input  [open $source_sdc]
     set lines  [split [string trimright [read $input] "\n"] "\n"]
     close $input
-    set output [open $resolved w]
+    set output [open $resolved.partial w]
     set replaced 0
     foreach line $lines {
         if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
@@ -176,5 +178,6 @@ if {$view eq "constraints"} {
         puts $output $line
     }
     close $output
+    file rename -force $resolved.partial $resolved
     puts "views: $resolved with [expr {[llength $reference] / 2}] reference registers"
 }

@@ -73,7 +73,6 @@ HANDOFF_MODES   := func shift
 # Liberty views read the copied functional constraints, so the copy is
 # known to read on the routed layout
 define handoff_rules
-$(1)_VIEWS := $(HANDOFF_DIR)/$(1)
 $(1)_FILES := $$(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .pins $(HANDOFF_MODES:%=.%.sdc) \
               $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(if $(4),.lef))
 
@@ -95,13 +94,16 @@ $(HANDOFF_DIR)/$(1)/$(1).pins: pins/$(1).pins
 
 # Reference registers are chosen at the slow corner
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(3)/final.odb flow/views.tcl
+	@rm -f $$@
 	@mkdir -p $$(@D)/logs
 	$$($(1)_ENV) FLOW_VIEWS=$(HANDOFF_DIR)/$(1) FLOW_VIEW=constraints FLOW_CORNER=SS FLOW_SDC=$$< \
 	  FLOW_SPEF=$(3)/final_SS.spef $(PNR_RUN) flow/views.tcl > $$(@D)/logs/constraints_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/constraints_$$*.log; exit 1; }
 	@grep '^views:' $$(@D)/logs/constraints_$$*.log
 
+# A failed session leaves no view of an earlier run behind
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(3)/final.odb flow/views.tcl
+	@rm -f $$@ $(if $(4),$$(if $$(filter SS,$$*),$$(@D)/$(1).lef))
 	@mkdir -p $$(@D)/logs
 	$$($(1)_ENV) FLOW_VIEWS=$(HANDOFF_DIR)/$(1) FLOW_VIEW=liberty FLOW_CORNER=$$* FLOW_SDC=$$< \
 	  FLOW_SPEF=$(3)/final_$$*.spef $(if $(4),$$(if $$(filter SS,$$*),FLOW_ABSTRACT=1)) \
@@ -147,10 +149,9 @@ check-views-cases:
 
 # Both levels are built to GDS, each is signed off alone, since a run takes
 # tens of minutes and up to 36 GB, and every measured check follows. Every
-# step runs whatever an earlier check gave; a step whose build failed is
-# skipped and counts as failed.
-# A dry run (make -n) keeps its logs apart, so that it leaves the last
-# sign-off's table in place
+# step runs whatever an earlier check gave, and a step whose build failed
+# is skipped and counts as failed. A dry run (make -n) keeps its logs
+# apart, so that it leaves the last sign-off's table in place.
 SIGNOFF_LOGS    = $(HANDOFF_DIR)/signoff$(if $(findstring n,$(firstword -$(MAKEFLAGS))),_dry_run)
 SIGNOFF_TABLE   = $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_CORES  ?= 4
@@ -162,14 +163,14 @@ BUILD_ALL      := gds-host handoff-host gds-top
 define signoff_step
 	@for need in $(2); do \
 	  grep -q "^$$need  *pass " $(SIGNOFF_TABLE) || { \
-	    printf '%-26s %-7s %6s  needs %s\n' $(1) skipped - $$need >> $(SIGNOFF_TABLE); exit 0; }; \
+	    printf '%-30s %-7s %6s  needs %s\n' $(1) skipped - $$need >> $(SIGNOFF_TABLE); exit 0; }; \
 	done; \
 	echo "signoff: $(1): $(3)"; \
 	start=$$(date +%s); \
 	{ $(3); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
 	status=$$(cat $(SIGNOFF_LOGS)/$(1).status); \
 	if [ "$$status" = 0 ] $(if $(4),&& $(4)); then result=pass; else result=FAIL; fi; \
-	printf '%-26s %-7s %6d  %s\n' $(1) $$result $$(( $$(date +%s) - start )) $(SIGNOFF_LOGS)/$(1).log >> $(SIGNOFF_TABLE)
+	printf '%-30s %-7s %6d  %s\n' $(1) $$result $$(( $$(date +%s) - start )) $(SIGNOFF_LOGS)/$(1).log >> $(SIGNOFF_TABLE)
 
 endef
 
@@ -182,7 +183,7 @@ measure_needs = $(if $(filter %-host,$(1)),$(BUILD_HOST),$(BUILD_ALL))
 signoff:
 	+@rm -rf $(SIGNOFF_LOGS)
 	+@mkdir -p $(SIGNOFF_LOGS)
-	+@printf '%-26s %-7s %6s  %s\n' step result seconds log > $(SIGNOFF_TABLE)
+	+@printf '%-30s %-7s %6s  %s\n' step result seconds log > $(SIGNOFF_TABLE)
 	$(call signoff_step,gds-host,,$(MAKE) --no-print-directory gds-host)
 	$(call signoff_step,handoff-host,gds-host,$(MAKE) --no-print-directory handoff-host)
 	$(call signoff_step,gds-top,handoff-host,$(MAKE) --no-print-directory gds-top)
