@@ -18,11 +18,12 @@ if {![info exists ::env(FLOW_FROM)]} {
 # Liberty: constraints without set_driving_cell
 # ----------------------------------------------------------------------------
 
-# The model would otherwise count the port driver into every arc
+# The model would otherwise count the port driver into every arc. Each
+# corner's session runs alongside the others, so each has its own copy.
 if {$view eq "liberty"} {
     set sdc_source $::env(FLOW_SDC)
     file mkdir $views/logs
-    set copy $views/logs/[file rootname [file tail $sdc_source]].no_driver.sdc
+    set copy $views/logs/[file rootname [file tail $sdc_source]].no_driver_$::env(FLOW_CORNER).sdc
     set input  [open $sdc_source]
     set output [open $copy w]
     foreach line [split [string trimright [read $input] "\n"] "\n"] {
