@@ -129,6 +129,14 @@ set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
+# The register handshake's fields are read two synchronizer stages after
+# their toggle, but each bus between the domains is also held to 150 ps of
+# skew between its bits, so the fields' paths are kept near the toggles'
+set_max_delay 250 -ignore_clock_latency \
+    -from [get_cells {u_regs.request_write* u_regs.request_word* u_regs.request_wdata*}] -to [get_clocks host_clk]
+set_max_delay 250 -ignore_clock_latency \
+    -from [get_cells {u_regs.answer_rdata* u_regs.answer_error*}] -to [get_clocks core_clk]
+
 # With scan_en held at 0 no scan input is captured, so a scan input's path
 # into a chain of the host clock is not a crossing. The shift mode times
 # these paths on the test clock.

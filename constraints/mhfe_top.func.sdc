@@ -146,6 +146,15 @@ set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 
+# The register handshake's fields are read two synchronizer stages after
+# their level changes, but each bus between the domains is also held to
+# 150 ps of skew between its bits, so the fields' paths are kept near the
+# levels'
+set_max_delay 250 -ignore_clock_latency \
+    -from [get_cells {u_cfg_regs.hold_addr* u_cfg_regs.hold_wdata* u_cfg_regs.hold_write*}] -to [get_clocks core_clk]
+set_max_delay 250 -ignore_clock_latency \
+    -from [get_cells {u_cfg_regs.core_answer_rdata* u_cfg_regs.core_answer_error*}] -to [get_clocks mgmt_clk]
+
 # The raw resets reach only the clear pins of their synchronizers, here and
 # in the partitions, which are asynchronous to every clock; the same bound
 # holds there

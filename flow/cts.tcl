@@ -54,14 +54,16 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
 # Memory clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each memory clock pin joins the input net of the nearest leaf buffer
-# that clocks flip-flops below its old net, so it is clocked one buffer
-# ahead of the registers there. Gates are not passed. This meets the memories' hold need at their inputs by the clock
-# and not by hold buffers.
+# Each memory clock pin gets a buffer of its own, fed from the tree two
+# levels above the registers nearest to it: the input net of the buffer
+# that drives their leaf buffer. The memory is then clocked about one
+# buffer ahead of those registers, which meets its hold need at the inputs
+# by the clock and not by hold buffers, and the tree carries one buffer
+# input in place of the memory's pin and wire.
 proc driven_buffers {net} {
     set buffers {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
             continue
         }
         set inst [$iterm getInst]
@@ -81,6 +83,15 @@ proc output_net {inst} {
     return "NULL"
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
 proc drives_registers {net} {
     foreach iterm [$net getITerms] {
         if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
@@ -90,21 +101,20 @@ proc drives_registers {net} {
     return 0
 }
 
-proc distance {inst x y} {
+proc centre_of {inst} {
     set box [$inst getBBox]
-    expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+set tap_master [[ord::get_db] findMaster $memory_tap_buffer]
 set early_taps 0
 foreach pair $memory_pins {
     lassign $pair iterm root
-    set box [[$iterm getInst] getBBox]
-    set pin_x [$box xMin]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set box_pins [$iterm getBBox]
-    if {[$box_pins dx] > 0} {
-        set pin_x [expr {([$box_pins xMin] + [$box_pins xMax]) / 2}]
-        set pin_y [expr {([$box_pins yMin] + [$box_pins yMax]) / 2}]
+    lassign [centre_of [$iterm getInst]] pin_x pin_y
+    set box_pin [$iterm getBBox]
+    if {[$box_pin dx] > 0} {
+        set pin_x [expr {([$box_pin xMin] + [$box_pin xMax]) / 2}]
+        set pin_y [expr {([$box_pin yMin] + [$box_pin yMax]) / 2}]
     }
 
     # Leaf buffers under the old net, down through buffers alone
@@ -123,7 +133,8 @@ foreach pair $memory_pins {
                 dict set seen [$out getName] 1
                 lappend next $out
                 if {[drives_registers $out]} {
-                    set length [distance $buffer $pin_x $pin_y]
+                    lassign [centre_of $buffer] x y
+                    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
                     if {$best eq "NULL" || $length < $best_distance} {
                         set best $buffer
                         set best_distance $length
@@ -134,16 +145,32 @@ foreach pair $memory_pins {
         set front $next
     }
 
-    if {$best eq "NULL"} {
-        $iterm connect $root
-        puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on [$root getName]"
-        continue
+    # Two levels up where the tree has them, else as high as it goes
+    set feed $root
+    set anchor [$iterm getInst]
+    if {$best ne "NULL"} {
+        set feed [[$best findITerm A] getNet]
+        set anchor $best
+        set upper [net_driver $feed]
+        if {$upper ne "NULL" && [regexp {^(BUF|CKBUF)} [[$upper getMaster] getName]]} {
+            set feed [[$upper findITerm A] getNet]
+            set anchor $upper
+        }
     }
-    set tap [[$best findITerm A] getNet]
-    $iterm connect $tap
+
+    set tap [odb::dbInst_create $block $tap_master "memory_clock_tap_$early_taps"]
+    lassign [centre_of $anchor] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block "memory_clock_$early_taps"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $feed
+    [$tap findITerm Y] connect $tap_net
+    $iterm connect $tap_net
     incr early_taps
 }
-puts "cts: $early_taps memory clock pins tapped ahead of their leaf buffers"
+puts "cts: $early_taps memory clock pins on buffers of their own"
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair on the built trees
@@ -156,7 +183,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

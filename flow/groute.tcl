@@ -24,7 +24,7 @@ report_worst_slack -min -digits 1
 
 # Repair on the routed estimates
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

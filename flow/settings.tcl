@@ -57,6 +57,7 @@ set tree_root_buffer     BUFx16f_ASAP7_75t_L
 set tree_cluster_size    24
 set tree_cluster_diameter 40
 set tree_max_skew        40
+set memory_tap_buffer    BUFx8_ASAP7_75t_L
 set hold_margin          8
 
 # Hold repair

@@ -49,12 +49,15 @@ set class_gap            4.320
 # stages; the west stage is held between the two hosts' buffer channels,
 # so neither span is much over 200 um. The arbiter is held to the middle of
 # the spine, where the four transmit buses meet, and pause_ctl beside it,
-# between the four receive buffers whose events it counts. Each unit is named
-# by its path without escapes; boxes must not overlap.
+# between the four receive buffers whose events it counts. The arbiter's
+# box reaches down past the buffer memories of hosts 1 and 2 to the
+# partitions: held to the spine alone, its four buses overfilled the
+# global routes there by a fifth. Each unit is named by its path without
+# escapes; boxes must not overlap.
 set stage_regions {
     u_receive_west      {96.0 216.9 140.0 241.1}
     u_pause_ctl         {214.0 216.9 256.0 241.1}
-    u_arbiter           {258.0 216.9 350.0 241.1}
+    u_arbiter           {258.0 130.0 350.0 241.1}
 }
 
 # Keep-outs
