@@ -31,8 +31,8 @@ reads the functional constraints again, and ``flow/load.tcl`` does the same
 for every later stage. With the variable set, ``at_mean_arrival`` of the
 sign-off command's SDC procedures, which the constraints source, gives each
 port delay against the register clock pin nearest the mean arrival at the
-port registers. The port budgets of the plan
-then start where the port registers are clocked.
+port registers. The port budgets of the plan then start where the port
+registers are clocked.
 
 3 Result
 ========
