@@ -589,36 +589,55 @@ indices, so it does not stand ahead of the hash trees.
 9.1 Outlines
 ------------
 
-The outline is fixed at RTL freeze from the measured cell area, the 53%
-partition utilization and the 12 um channels. The first estimates are given
-in the following table.
+The outlines are fixed at RTL freeze. The partition's outline comes from
+the cell area of the first full synthesis, the macros and the 53%
+utilization, at the width that the macro row and the south pin field need.
+Its derivation is given in the following table.
 
-==========  ===============  ===========  =========================================
-Level       Outline (um)     Area (um2)   Contents
-==========  ===============  ===========  =========================================
-mhfe_host   126 x 95         11,970       3,464 um2 of macros and about 2,900 um2
-                                          of cells at 53%
-mhfe_top    605 x 242        146,410      Four partitions, 8 receive buffer SRAMs,
-                                          2 classifier SRAMs, the top's own cells
-==========  ===============  ===========  =========================================
+=======================================  ==================================
+Figure                                   Partition
+=======================================  ==================================
+Standard cells, first full synthesis     4,650 um2
+Macros, one 256x128 and eight two-clock  3,464.4 um2
+Core area at 53%                         15,310 um2
+Core width, macro row and south pins     124.2 um
+Core height, 457 rows of 0.27 um         123.39 um, core of 15,325 um2
+Margin on each side                      1.08 um
+**Die**                                  **126.36 x 125.55 um, 15,864 um2**
+=======================================  ==================================
 
-The partition's estimate takes 0.13 um2 a cell. With about 35% of its cells
-scan flip-flops of 0.36 um2, the cells take nearer 4,000 um2, and the
-partition would grow to about 137 x 103 um. The top's width would follow at
-about 640 um.
+The placed cells with their taps take 4,623 um2 (run 17 at ``9_placed``),
+which gives 52.8% in this core. The clock trees, the memory clock buffers
+and the hold cells bring the routed layout to 54.6% (run 17).
+The plan's first estimate of 126 x 95 um took 0.13 um2 a cell and would
+have been too small (design review, row DR-22).
 
-The trial layout keeps the width of 126.36 um, so that the four partitions
-and their 10.15 um channels fit the top's row, and takes the height from the
-first synthesis's cell area at 53%. The outlines of the trial layout are
-given in the following table. They are not frozen: the outline is fixed at
-RTL freeze.
+The top stacks the partition row, the receive buffer memories and the spine
+from south to north, and takes its width from the aspect of 2.5 to 1 that
+the requirements ask for. The east bay beside the partition row takes what
+is left of the width. The derivation is given in the following table.
 
-==========  ====================  ==================================================
-Level       Outline (um)          Measured
-==========  ====================  ==================================================
-mhfe_host   126.36 x 125.55       4,619 um2 of placed cells, 52.7% utilization
-mhfe_top    605.23 x 242.19       2.50 to 1, partitions and macros placed as planned
-==========  ====================  ==================================================
+=========================================  =====================================
+Figure                                     Top
+=========================================  =====================================
+Margin, south                              1.08 um
+Partitions                                 125.55 um
+Gap to the receive buffer memories         6.21 um
+Receive buffer memories (256x256)          84.0 um
+Spine, bus stages and arbiter              24.27 um
+Margin, north                              1.08 um
+**Height**                                 **242.19 um, 897 rows**
+**Width**, at most 2.5 times the height    **605.232 um**
+Four partitions, three 10.152 um channels  535.896 um, from x = 1.296 um
+East bay, PCS pins, MAC and classifier     68.04 um
+**Die**                                    **605.232 x 242.190 um, 146,581 um2**
+=========================================  =====================================
+
+The width is the largest multiple of 0.432 um, the step common to the sites
+and the M5 tracks, that is no more than 2.5 times the height, which gives
+2.50 to 1. The channels of 10.152 um stay under the specification's 12 um.
+Each partition stands at a multiple of 0.432 um, so that its pins fall on
+the top's tracks.
 
 9.2 Partition
 -------------
