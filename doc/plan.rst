@@ -693,22 +693,95 @@ Partition north side  644     126 um       0.20 um
 10 Clock trees
 ==============
 
-core_clk enters at the middle of the north edge and feeds an H-tree over the
-spine that reaches the four partitions' core_clk pins and the top's own sinks.
-The top's tree is balanced to each partition's internal core_clk latency, taken
-from its timing views, and flat timing across the hierarchy confirms the
-600 ps and 100 ps targets. Each host_clkN goes from its south pin straight into
-partition N and is built inside it.
+10.1 Construction
+-----------------
 
-Each SRAM clock pin is tapped about 40 ps ahead of the registers that drive
-its inputs, inside the skew budget, so that hold at its inputs is met by the
-clock and not by buffers. The setup paths into the SRAMs have the slack for
-it.
+Both levels build their trees after placement, in the stage ``10_cts``,
+with the settings in the following table. LVT buffers keep the insertion
+short without adding to the SLVT share.
 
-In the shift mode core_clk reaches partition flip-flops through the top while
-host_clk arrives locally, about 250 ps apart. The partition's shift
-constraints carry the top's core_clk arrival at its pin, so that hold repair
-in the partition sees the difference.
+============================  ====================================
+Setting                       Value
+============================  ====================================
+Tree buffers                  BUFx4, BUFx8 and BUFx12f, LVT
+Root buffer                   BUFx16f, LVT
+Skew bound of the builder     40 ps
+Sinks per leaf buffer         at most 24, within 40 um
+Routing layers of the trees   M4 and above
+Wire estimate before routing  M5
+Memory clock buffer           BUFx8, LVT, one per memory clock pin
+============================  ====================================
+
+The memories' clock pins are taken off their nets before the trees are
+built, because the builder would otherwise give every memory a tree of its
+own, clocked far from its registers. Once the register trees stand, each
+memory clock pin gets a BUFx8 of its own. The buffer is fed from the net two
+levels above the registers nearest the memory pin, the input net of the
+buffer that drives their leaf buffer, and is placed beside that buffer. The
+memory is then clocked about one buffer ahead of those registers, which
+takes part of its hold need at the inputs, and the tree carries one buffer
+input in place of the memory's pin and wire. Memory pins hung straight on
+the tree's nets loaded those nets and raised the partition's host_clk skew
+to 130 ps and more (runs 15 and 16).
+
+After the trees are built the constraints are read again, so that the port
+delays count from the mean clock arrival at the port registers (section 4).
+The setup repair that follows leaves the built trees as they are.
+
+10.2 Core clock
+---------------
+
+core_clk enters the top at the middle of the north edge. The top's tree
+reaches the four partitions' core_clk pins and the top's own sinks. It must
+bring core_clk to each partition's pin earlier than to the top's own sinks
+by the partition's own insertion, 215.2 ps on the routed partition. Flat
+timing across the hierarchy judges the 600 ps insertion and 100 ps skew
+targets over every sink, partitions included.
+
+10.3 Host clocks
+----------------
+
+Each host_clkN goes from its south pin straight into partition N, and its
+tree is built inside the partition. The top adds only the wire from the pin
+to the partition's clock pin, so the partition's figures are nearly those
+of the whole clock.
+
+10.4 Measured trees
+-------------------
+
+The partition's trees as routed and extracted (run 17), measured at SS by
+the clock tree check, are given in the following table.
+
+=========================================  ========  ========  =============================
+Figure                                     core_clk  host_clk  Target (core_clk, host_clk)
+=========================================  ========  ========  =============================
+Sinks                                      1,271     6,402     none
+Insertion (ps)                             215.2     231.5     600 across the hierarchy, 350
+Skew over every sink (ps)                  27.5      29.3      100 across the hierarchy, 80
+Skew over the registers (ps)               21.7      22.1      as above
+Memory clock pins                          8         9         none
+Memory pins ahead of registers, mean (ps)  12.2      8.4       none
+=========================================  ========  ========  =============================
+
+The memory pins are 12.2 and 8.4 ps ahead of their registers on average,
+not the 40 ps first planned. Hold at the memory inputs is met at every
+corner without more, and the hold cells take 3.37% of the partition's cell
+area (section 13), so the tap is left as built.
+
+The top's tree is not closed. In its first runs the insertion of core_clk
+at the clock tree stage ranged over 258 to 585 ps (run 18), and flat timing
+has not run on a routed top.
+
+10.5 Shift mode
+---------------
+
+In the shift mode the tester drives every clock pin. core_clk reaches the
+partition's flip-flops through the top's tree, while host_clk arrives
+locally. The partition's shift constraints therefore give core_clk a source
+latency of 400 ps at the partition's pin, the 600 ps target less the
+partition's own tree of about 200 ps, so that hold repair in the partition
+sees the difference. The top's flat timing in the shift mode checks the
+figure.
 
 
 11 Scan
