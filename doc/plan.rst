@@ -790,12 +790,31 @@ figure.
 Each partition has 8 chains and the top has 8, brought out as
 ``scan_in[39:0]`` and ``scan_out[39:0]`` with bits 7:0 for the top and bits
 8N+15:8N+8 for partition N. The chains are stitched by location after the
-first global placement. A partition chain holds 951 or 952 flip-flops and a
-top chain 1,731 or 1,732 in the placed levels. A chain keeps to one clock
-domain where it can, and where it passes between domains it goes through a
-lockup latch. No chain ends on a synchronizer's first stage, and the reset
-synchronizers are left out. Clock gates take ``scan_en`` on their test enable.
-The shift at 100 MHz takes about 17 us for the longest chain.
+first global placement. Within a chain the flip-flops are taken domain by
+domain, along bands 5 um tall that run west to east and back, and the
+ordered flip-flops are cut into 8 equal parts. Where a chain passes from one
+domain to another it goes through a lockup latch, clocked by the launching
+domain and open while that clock is low. No chain ends on a synchronizer's
+first stage, and the synchronizers' first stages are left out of the chains
+(39 flip-flops in the partition, 3 at the top). The reset synchronizers,
+whose flip-flops have an asynchronous clear, stay out as well. Clock gates
+take ``scan_en`` on their test enable.
+
+The chains as stitched are given in the following table.
+
+========================  ======  ==========  =================  ================================
+Level                     Chains  Flip-flops  Chain length       Lockup latches
+========================  ======  ==========  =================  ================================
+``mhfe_host``, each of 4  8       7,612       951 or 952         1, chain 1, core_clk to host_clk
+``mhfe_top``, own logic   8       13,985      1,748 or 1,749     1, chain 7, core_clk to mgmt_clk
+**Block**                 **40**  **44,433**  **1,749 longest**  **5**
+========================  ======  ==========  =================  ================================
+
+The scan shift simulation traces every chain from its ``scan_in`` port
+through the netlist and shifts a pattern through it. It passes on the routed
+partition (run 17) and on the placed top with the partitions' placed
+netlists, with no mismatched bit in 40 chains. The longest chain takes 1,749
+shift cycles, about 17.5 us at 100 MHz.
 
 
 12 Power
