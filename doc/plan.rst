@@ -918,38 +918,43 @@ planned. Neither level is routed yet, so neither check has run.
 13 Hold buffers
 ===============
 
-The SRAMs ask for about 50 ps of hold at every corner. A hold buffer
-(HB1xp67, 0.058 um2) adds about 10 ps at the fast corner, so an SRAM input
-with no early clock would need about 5 buffers. With the 40 ps early tap,
-about 20 ps of the need remains after the hold uncertainty, and the launching
-register's clock-to-output delay covers most of it. The estimate takes one
-buffer for a quarter of the SRAM inputs, one for a tenth of the scan links
-in the shift mode at the fast corner, and one for 2% of the functional
-register paths. Domain-crossing chain links get lockup latches instead. The
-flip-flops are counted from synthesis and the standard-cell area is that of
-the placed levels, taps and repair buffers included (section 15). The
-estimate is given in the following table.
+The hold-buffer share of a level is the area of the cells that hold repair
+inserted over the area of all standard cells, taps left out. The limits are
+8% in each partition and 10% at the top. The hold-buffer script counts the
+cells on the layout by the names that hold repair gives them. The
+partition's share at each stage of run 17 is given in the following table.
 
-================================  ==========  ===========
-Part                              Partition   Top own
-================================  ==========  ===========
-SRAM inputs                       770         2,276
-Flip-flops                        7,655       13,858
-Buffers at SRAM inputs            193         569
-Buffers on scan links             766         1,386
-Buffers on functional paths       153         277
-Buffer area                       65 um2      130 um2
-Standard-cell area                4,619 um2   10,017 um2
-**Share, early tap**              **1.4%**    **1.3%**
-Share, no early tap               6.0%        7.6%
-Limit                             8%          10%
-================================  ==========  ===========
+============  ==========  ==========  ===============  =========
+Stage         Hold cells  Area (um2)  Cell area (um2)  Share
+============  ==========  ==========  ===============  =========
+``10_cts``    1,375       105.8       4,766.9          2.22%
+``11_shift``  2,115       176.6       4,837.7          3.65%
+``final``     2,336       162.7       4,828.6          **3.37%**
+============  ==========  ==========  ===============  =========
 
-The input counts come from the macro widths in section 3, 138 + 4 x 80 +
-4 x 78 in the partition and 8 x 266 + 2 x 74 at the top. Without the early tap
-the SRAM inputs alone would take most of each limit. The tap keeps a margin
-for the shift-mode repair that the crowded strip behind the south pins needs.
-The project's hold-buffer script measures both levels on the routed layout.
+Of the 2,336 hold cells of the routed partition, 2,281 are the delay cells
+HB1xp67 to HB4xp67 and 55 are buffers. Over the run, hold repair inserted
+11 cells at placement, 1,364 after the clock tree, 740 in the shift mode and
+828 after global route, and later repair removed 607 of them again. The
+shift-mode repair serves 70 endpoints that failed by up to 382 ps, where the
+shift mode clocks both domains from one tester clock with core_clk 400 ps
+late (section 10.5). With the taps counted in the area the share is 3.32%.
+The routed partition of run 15, before the memory clock buffers of section
+10.1, held 5.24%.
+
+The top has not been routed, and its share is not yet measured.
+
+The plan estimated the shares before any layout, from the SRAMs' hold need
+of about 50 ps at every corner. A delay cell (HB1xp67, 0.058 um2) adds about
+10 ps at the fast corner, so an SRAM input with no early clock would need
+about 5 of them. The estimate took one cell for a quarter of the SRAM inputs
+(770 in the partition and 2,276 at the top, counted from the macro widths),
+one for a tenth of the scan links and one for 2% of the functional register
+paths. It came to 1.4% in the partition and 1.3% at the top with a 40 ps
+early tap, and 6.0% and 7.6% without the tap. The measured share is higher
+mainly in the functional repair, which inserts 1,364 cells where the
+estimate had 346, while the built tap is 8 to 12 ps early on average instead
+of 40 ps. The shift-mode repair's 740 cells are close to the estimate's 766.
 
 
 14 Register map and reset values
