@@ -11,8 +11,9 @@ requirements, before the design work began. The reviewers worked concrete
 cases through it step by step and recomputed its budgets. Rows DR-1 to DR-13
 come from the first review, and rows DR-14 to DR-19 from a second review of
 the revised plan. Rows DR-20 to DR-26 are faults found while the
-specification was written, and rows DR-27 onward faults found while the RTL
-was written. Each row gives the failing case, its severity, the fix or the
+specification was written, rows DR-27 and DR-28 faults found while the RTL
+was written, and rows DR-29 onward faults found in the layout and in the
+checks run on it. Each row gives the failing case, its severity, the fix or the
 reason for none, and the testbench run or check that covers it. Runs are named
 by their ``+test`` name.
 
@@ -372,3 +373,74 @@ table.
        answered (interface specification, section 3.5).
      - ``reset_each`` (partition registers read after a core reset in
        mid-traffic)
+
+5 Faults found in the layout and its checks
+===========================================
+
+The faults found while the partition was laid out, and by the checks run on
+its layout and netlist, are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-29
+     - Two two-clock memories stand back to back 0.01 um apart, and their
+       lower-metal obstructions break the M1 to M3 spacing rules (9 of the
+       router's 11 violations). With a 0.54 um gap the pin channels shrink,
+       and the router leaves 588 and then 340 violations on M4 along one
+       memory's pin edge, a different memory in each run. The pins are 24 nm
+       squares on M4 beside the memory's M4 supply bars, and the router
+       reaches them or not according to the macro's offset from the M4 and
+       M5 track grids, which repeat every 144 nm.
+     - High
+     - A gap of 0.2 um between backs, and each memory at the nearest x whose
+       offset modulo 144 nm was seen to route, 126 nm in N and 72 nm in FN.
+       The offsets were found by comparing runs, not from a rule, and must
+       be found again if the macros, the partition's width or the tracks
+       change. The routed partition has no violation.
+     - Router's violation count of every routed run, sign-off's DRC
+   * - DR-30
+     - A memory clock pin hung straight on the input net of a leaf buffer
+       loads that net with the pin and its wire. The routed partition's
+       host_clk register skew is 130.3 ps against 80 ps, and the memory pins
+       come 31.7 ps after their registers on average. Hung higher by timing,
+       each pin and its wire load a trunk net, the insertion grows to
+       450 ps, the register skew to 210 ps, and setup fails by 51.9 ps.
+     - High
+     - Each memory clock pin gets a BUFx8 of its own, fed two levels above
+       its nearest registers, and setup repair leaves the built trees as they
+       are. The routed partition has 215.2 and 231.5 ps of insertion and 27.5
+       and 29.3 ps of skew on core_clk and host_clk. The memory pins are 12.2
+       and 8.4 ps early on average, short of the planned 40 ps, and hold is
+       met at every corner without more (plan, section 10).
+     - Clock tree check on the routed levels, flat timing of the top
+   * - DR-31
+     - The partition's shift constraints took core_clk 600 ps late at its
+       pin, the whole of the top's insertion target, and the general pattern
+       that bars the kit's weak cells also barred the hold cells HB1xp67 to
+       HB4xp67. The shift-mode repair added 2,521 BUFx2 and BUFx4, and the
+       hold-buffer share reached 9.2% against 8%.
+     - High
+     - Hold repair may use the four hold cells. The shift constraints take
+       core_clk 400 ps late, the 600 ps target less the partition's own tree
+       of about 200 ps. The routed partition holds 3.37% (plan, section 13).
+     - Hold-buffer script on both routed levels, flat timing of the top in
+       the shift mode (the 400 ps)
+   * - DR-32
+     - The fields of the partition's register handshake had only the 700 ps
+       bound of every crossing path. On the routed partition the request and
+       answer buses, each a toggle with its fields, showed 190.7 and 343.6 ps
+       of skew between their bits against 150 ps.
+     - Medium
+     - The fields' paths are bounded to 250 ps in the functional
+       constraints, with the reason written there, and the top's register
+       port crossing got the same bound. The fields are read two
+       synchronizer stages after their toggle, so the bound costs no
+       function. The routed partition has 34.5 and 65.9 ps.
+     - Crossing skew check on the routed levels
