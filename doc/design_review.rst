@@ -444,3 +444,13 @@ its layout and netlist, are listed in the following table.
        synchronizer stages after their toggle, so the bound costs no
        function. The routed partition has 34.5 and 65.9 ps.
      - Crossing skew check on the routed levels
+   * - DR-33
+     - In the four-state simulation ``host_rx_first`` and ``host_rx_last``
+       are unknown after the minimum resets at both levels, because the
+       receive port's output slice gave those two bits no reset value.
+     - Medium
+     - The output slice clears its first and last bits in reset (commit
+       bf59ed7). The bench's twelve runs still pass, and no control output
+       of the partition is unknown after reset, in the RTL or in the routed
+       netlist.
+     - Four-state simulation script at both levels
