@@ -6,13 +6,14 @@
 Runs
 ====
 
-Each row below is a layout run that decided something. Timing is read at the
-slow corner (SS) with 5% OCV, the specification's uncertainty and ideal
-clocks, from the flow's placed report (``placed_summary_SS.txt``). WNS is the
-worst group's, TNS the sum over every group, hold the worst hold slack by
-ideal clocks. Overflow is global placement's final figure. No run has been
-routed, so none has a DRC count yet. The record of each run gives its paths,
-the diagnosis and the change that followed.
+Each row below is a layout run that decided something. The record of each
+run gives its paths or the check's lines, the diagnosis and the change that
+followed. Runs 1 to 8 stopped at placement. Their timing is read at the slow
+corner (SS) with 5% OCV, the specification's uncertainty and ideal clocks,
+from the flow's placed report (``placed_summary_SS.txt``). WNS is the worst
+group's, TNS the sum over every group, hold the worst hold slack by ideal
+clocks. Overflow is global placement's final figure. The placed runs are
+given in the following table.
 
 ===  =========  ======  ========  =========  =========  ========  ====  ===============  =============================
 Run  Level      Stage   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC   Cell area (um2)  Record
@@ -28,13 +29,65 @@ Run  Level      Stage   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC   Cell are
 8    mhfe_top   placed  +40.3     0.0        -9.3       0.0950    none  9,818.8          `03_top_boxes_and_trees.rst`_
 ===  =========  ======  ========  =========  =========  ========  ====  ===============  =============================
 
+Runs past placement
+===================
+
+Runs 9 onward build the clock trees and go on towards a routed layout. Their
+timing is read with the built trees at the stage reached, from the flow's
+worst slack with placement's or global route's wire estimates, and for
+``final`` from the extracted layout (``final_summary.txt``). WNS is the
+setup slack at SS and hold the worst hold slack over SS, TT and FF in the
+functional mode. Where global route failed, they are those after the clock
+tree. Overflow is here the global route's tracks over capacity at the end of
+``12_groute``, and DRC the router's violation count. Cell area is that of
+the standard cells with their taps, read from the layout by the hold-buffer
+script. Figures of runs whose logs were overwritten are marked as not kept.
+The runs past placement are given in the following table.
+
+===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
+Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Cell area (um2)  Record
+===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
+9    mhfe_host  10_cts     -105.0    not kept  -69.9      none      none      not kept         `04_port_delays_on_the_tree.rst`_
+10   mhfe_host  10_cts     -105.0    not kept  -208.9     none      none      not kept         `05_memory_clock_taps.rst`_
+11   mhfe_host  11_shift   not kept  not kept  not kept   none      none      not kept         `06_shift_mode_hold.rst`_
+12   mhfe_host  13_route   not kept  not kept  not kept   not kept  11        not kept         `07_memory_pin_access.rst`_
+13   mhfe_host  13_route   not kept  not kept  not kept   not kept  588       not kept         `07_memory_pin_access.rst`_
+14   mhfe_host  13_route   not kept  not kept  not kept   not kept  340       not kept         `07_memory_pin_access.rst`_
+15   mhfe_host  final      +31.7     0.0       +3.3       not kept  0         5,005.6          `10_routed_partition.rst`_
+16   mhfe_host  final      -51.9     not kept  +6.3       not kept  not kept  not kept         `08_memory_taps_and_skew.rst`_
+17   mhfe_host  final      +49.2     0.0       +4.2       14        0         4,904.9          `10_routed_partition.rst`_
+18   mhfe_top   12_groute  -236.1    not read  -151.3     6,708     none      not kept         `11_top_first_global_route.rst`_
+19   mhfe_top   12_groute  -133.2    -2,435.9  -141.3     11,654    none      10,651.7         `11_top_first_global_route.rst`_
+===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
+
+Runs 15 to 17 also decided the memory clock buffers
+(`08_memory_taps_and_skew.rst`_) and the bound on the register handshake's
+fields (`09_handshake_skew.rst`_).
+
+Latest routed figures
+=====================
+
+The latest routed run is run 17 of the partition. Its slack by group on the
+extracted layout is given in the following table, setup at SS and hold at
+the worst of SS, TT and FF. The crossings' paths between the clocks and the
+raw resets are not timed for hold.
+
+============  ==========  =========  ==================================================
+Group         Setup (ps)  Hold (ps)  Worst setup path
+============  ==========  =========  ==================================================
+core_clk      +49.2       +4.2       ``rx_frame_data[61]`` into ``u_rx_fifo.beat_data``
+host_clk      +78.7       +8.7       ``u_dma.turn_deficit`` to ``u_dma.cached_count``
+path delay    +60.8       none       ``u_regs.request_wdata`` to ``u_regs.write_value``
+asynchronous  +517.7      none       ``rst_host_n`` to its synchronizer
+============  ==========  =========  ==================================================
+
 Latest placed figures
 =====================
 
-The latest placed runs are run 8 of the top and run 3 of the partition. Their
-slack by group at SS is given in the following table. Hold is -9.3 ps at the
-top and -8.6 ps in the partition by ideal clocks, at the ports, and is left to
-the clock tree and its hold repair.
+The last placed reports are those of run 8 of the top and run 3 of the
+partition. Their slack by group at SS is given in the following table. Hold
+is -9.3 ps at the top and -8.6 ps in the partition by ideal clocks, at the
+ports, and is left to the clock tree and its hold repair.
 
 =========  ==============  ========  ========  =================================================
 Level      Group           WNS (ps)  TNS (ps)  Worst path
@@ -54,3 +107,11 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _01_top_scan_paths.rst: 01_top_scan_paths.rst
 .. _02_top_core_paths.rst: 02_top_core_paths.rst
 .. _03_top_boxes_and_trees.rst: 03_top_boxes_and_trees.rst
+.. _04_port_delays_on_the_tree.rst: 04_port_delays_on_the_tree.rst
+.. _05_memory_clock_taps.rst: 05_memory_clock_taps.rst
+.. _06_shift_mode_hold.rst: 06_shift_mode_hold.rst
+.. _07_memory_pin_access.rst: 07_memory_pin_access.rst
+.. _08_memory_taps_and_skew.rst: 08_memory_taps_and_skew.rst
+.. _09_handshake_skew.rst: 09_handshake_skew.rst
+.. _10_routed_partition.rst: 10_routed_partition.rst
+.. _11_top_first_global_route.rst: 11_top_first_global_route.rst
