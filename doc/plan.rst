@@ -768,9 +768,9 @@ not the 40 ps first planned. Hold at the memory inputs is met at every
 corner without more, and the hold cells take 3.37% of the partition's cell
 area (section 13), so the tap is left as built.
 
-The top's tree is not closed. In its first runs the insertion of core_clk
-at the clock tree stage ranged over 258 to 585 ps (run 18), and flat timing
-has not run on a routed top.
+The top's tree is not closed. In its first two runs the insertion of
+core_clk at the clock tree stage ranged over 258 to 585 ps and over 286 to
+686 ps (runs 18 and 19), and flat timing has not run on a routed top.
 
 10.5 Shift mode
 ---------------
