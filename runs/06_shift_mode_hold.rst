@@ -28,8 +28,8 @@ specification's 8%.
 =====
 
 The settings list the four hold cells apart, and every stage that repairs
-hold frees them after the general bar. A delay cell takes the area of a
-BUFx2 or BUFx4 and gives more delay, so far fewer cells are needed.
+hold frees them after the general bar. A delay cell takes no more area
+than a BUFx2 or BUFx4 and gives more delay.
 
 The core_clk latency of the shift constraints is 400 ps. The top's tree is
 balanced to 600 ps at every sink, and about 200 ps of that is the

@@ -58,20 +58,20 @@ The figures of the partition's other targets on the two layouts are given
 below. Each comes from the project's own check on the routed layout
 (``final.def``, or ``13_route.def`` of run 15, which holds the same cells).
 
-====================================  ============  ============  ===========
-Figure                                Run 15        Run 17        Target
-====================================  ============  ============  ===========
-Router violations                     0             0             0
-Global route overflow (tracks)        not kept      14            none
-Utilization, tree and hold cells      55.3%         54.6%         53%
-Hold-buffer share                     5.24%         3.37%         under 8%
-SLVT cells                            2.92%         4.42%         35% at most
-core_clk insertion / skew (ps)        not kept      215.2 / 27.5  see 4
-host_clk insertion / skew (ps)        not kept      231.5 / 29.3  350 / 80
-host_clk register skew (ps)           130.3         22.1          80
-Worst handshake bus skew (ps)         343.6         65.9          150
-Scan chains                           8 of 951-952  8 of 951-952  8
-====================================  ============  ============  ===========
+====================================  ==============  ==============  ===========
+Figure                                Run 15          Run 17          Target
+====================================  ==============  ==============  ===========
+Router violations                     0               0               0
+Global route overflow (tracks)        not kept        14              none
+Utilization, tree and hold cells      55.3%           54.6%           53%
+Hold-buffer share                     5.24%           3.37%           under 8%
+SLVT cells                            2.92%           4.42%           35% at most
+core_clk insertion / skew (ps)        not kept        215.2 / 27.5    section 4
+host_clk insertion / skew (ps)        not kept        231.5 / 29.3    350 / 80
+host_clk register skew (ps)           130.3           22.1            80
+Worst handshake bus skew (ps)         343.6           65.9            150
+Scan chains of 951 or 952 flops       8               8               8
+====================================  ==============  ==============  ===========
 
 Utilization counts the standard cells with their taps and the macros
 against the core. The placed cells of run 17 take 52.8%, and the tree, the
