@@ -18,7 +18,7 @@ IMAGE_RUN   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # Stages in order; each reads the database of the one before it
 STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_global 8_stitch 9_placed \
-          10_cts 11_shift 12_groute 13_route final
+          10_cts 11_groute 12_shift 13_route final
 
 script_of = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 stage_tcl_1_floorplan := floorplan
@@ -31,8 +31,8 @@ stage_tcl_7_global    := global_place
 stage_tcl_8_stitch    := scan_stitch
 stage_tcl_9_placed    := place
 stage_tcl_10_cts      := cts
-stage_tcl_11_shift    := shift_hold
-stage_tcl_12_groute   := groute
+stage_tcl_11_groute   := groute
+stage_tcl_12_shift    := shift_hold
 stage_tcl_13_route    := route
 stage_tcl_final       := final
 
@@ -68,8 +68,8 @@ HOST_R       := $(PNR_DIR)/mhfe_host
 
 $(eval $(call level_rules,mhfe_host,host,$(HOST_NETLIST),$(HOST_SDC),))
 $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
-  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_shift:10_cts \
-  12_groute:11_shift 13_route:12_groute final:13_route, \
+  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_groute:10_cts \
+  12_shift:11_groute 13_route:12_shift final:13_route, \
   $(eval $(call stage_stamp,mhfe_host,host,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 floorplan-host: $(HOST_R)/5_pdn.odb
@@ -104,8 +104,8 @@ TOP_R       := $(PNR_DIR)/mhfe_top
 
 $(eval $(call level_rules,mhfe_top,top,$(TOP_NETLIST),$(TOP_SDC),$(HOST_ABSTRACT)/mhfe_host.lef $(HOST_ABSTRACT)/mhfe_host_SS.lib))
 $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
-  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_shift:10_cts \
-  12_groute:11_shift 13_route:12_groute final:13_route, \
+  7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_groute:10_cts \
+  12_shift:11_groute 13_route:12_shift final:13_route, \
   $(eval $(call stage_stamp,mhfe_top,top,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 floorplan-top: $(TOP_R)/5_pdn.odb

@@ -137,11 +137,12 @@ set_max_delay 250 -ignore_clock_latency \
 set_max_delay 250 -ignore_clock_latency \
     -from [get_cells {u_regs.answer_rdata* u_regs.answer_error*}] -to [get_clocks core_clk]
 
-# With scan_en held at 0 no scan input is captured, so a scan input's path
-# into a chain of the host clock is not a crossing. The shift mode times
-# these paths on the test clock.
-set_false_path -from [get_ports scan_in*] -to [get_clocks host_clk]
-set_false_path -from [get_clocks host_clk] -to [get_ports scan_out*]
+# With scan_en held at 0 no register samples a scan input, so the inputs
+# are held at 0 here, which drops their paths into the chains of both
+# clocks. A chain's last register still drives its scan output, and that
+# copy carries nothing in this mode. The shift mode times these paths.
+set_case_analysis 0 [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # The raw resets reach only the clear pins of their synchronizers, which are
 # asynchronous to every clock; the same bound holds there

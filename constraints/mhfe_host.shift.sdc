@@ -104,3 +104,18 @@ set_input_delay  {*}$core_outside -max $test_budget $core_inputs
 set_input_delay  {*}$core_outside -min 0            $core_inputs
 set_output_delay {*}$core_outside -max $test_budget $core_outputs
 set_output_delay {*}$core_outside -min 0            $core_outputs
+
+# ----------------------------------------------------------------------------
+# Functional inputs
+# ----------------------------------------------------------------------------
+
+# In this mode every scan flop takes its scan input, and the flops left out
+# of the chains (synchronizer first stages and reset synchronizers) hold
+# nothing that the shift reads. Only the chains cross between the two
+# copies of the test clock, through their lockup latch, so the functional
+# inputs of the flops are not timed from the other copy. Padding them for
+# hold here would break the functional mode's crossing bounds.
+set functional_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF*" *] \
+    -filter "name == D"]
+set_false_path -from [get_clocks test_clk]      -to [get_clocks test_clk_core] -through $functional_inputs
+set_false_path -from [get_clocks test_clk_core] -to [get_clocks test_clk]      -through $functional_inputs

@@ -10,12 +10,15 @@
 
 set test_period 10000.0
 
-# The tester drives all six clock pins with one clock
+# The tester drives all six clock pins from one clock. The management pin
+# takes its own copy, because its short tree clocks the register port far
+# ahead of the core's registers, and only the chains may cross between them.
 create_clock -name test_clk -period $test_period \
-  [get_ports {core_clk host_clk0 host_clk1 host_clk2 host_clk3 mgmt_clk}]
+  [get_ports {core_clk host_clk0 host_clk1 host_clk2 host_clk3}]
+create_clock -name test_clk_mgmt -period $test_period [get_ports mgmt_clk]
 
-set_clock_uncertainty -setup 100 [get_clocks test_clk]
-set_clock_uncertainty -hold  10  [get_clocks test_clk]
+set_clock_uncertainty -setup 100 [get_clocks {test_clk test_clk_mgmt}]
+set_clock_uncertainty -hold  10  [get_clocks {test_clk test_clk_mgmt}]
 
 # The SRAM clock pins are tapped about 40 ps ahead of the registers that
 # drive them, inside the skew budget, so that the macros' 50 ps hold is met
@@ -59,11 +62,10 @@ source /opt/signoff/sdc.tcl
 set test_budget 2000
 
 set test_inputs [get_ports {
-  rst_core_n rst_host*_n rst_mgmt_n
+  rst_core_n rst_host*_n
   host*_req_ready host*_cpl_valid host*_cpl_data* host*_cpl_first host*_cpl_last host*_cpl_bytes* host*_cpl_tag*
   host*_rx_ready host*_db_valid host*_db_queue* host*_db_index* host*_done_ready
   pcs_rx_*
-  cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*
   scan_in*
 }]
 set test_outputs [get_ports {
@@ -71,12 +73,34 @@ set test_outputs [get_ports {
   host*_rx_valid host*_rx_data* host*_rx_first host*_rx_last host*_rx_bytes*
   host*_db_ready host*_done_valid host*_done_queue* host*_done_index* host*_done_status*
   pcs_tx_*
-  cfg_req_ready cfg_ack_*
   scan_out*
 }]
+set mgmt_inputs  [get_ports {rst_mgmt_n cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}]
+set mgmt_outputs [get_ports {cfg_req_ready cfg_ack_*}]
 
 set test_outside [at_mean_arrival test_clk]
 set_input_delay  {*}$test_outside -max $test_budget $test_inputs
 set_input_delay  {*}$test_outside -min 0            $test_inputs
 set_output_delay {*}$test_outside -max $test_budget $test_outputs
 set_output_delay {*}$test_outside -min 0            $test_outputs
+
+set mgmt_outside [at_mean_arrival test_clk_mgmt]
+set_input_delay  {*}$mgmt_outside -max $test_budget $mgmt_inputs
+set_input_delay  {*}$mgmt_outside -min 0            $mgmt_inputs
+set_output_delay {*}$mgmt_outside -max $test_budget $mgmt_outputs
+set_output_delay {*}$mgmt_outside -min 0            $mgmt_outputs
+
+# ----------------------------------------------------------------------------
+# Functional inputs
+# ----------------------------------------------------------------------------
+
+# In this mode every scan flop takes its scan input, and the flops left out
+# of the chains (synchronizer first stages and reset synchronizers) hold
+# nothing that the shift reads. Only the chains cross between the two
+# copies of the test clock, through their lockup latch, so the functional
+# inputs of the flops are not timed from the other copy. Padding them for
+# hold here would break the functional mode's crossing bounds.
+set functional_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF*" *] \
+    -filter "name == D"]
+set_false_path -from [get_clocks test_clk]      -to [get_clocks test_clk_mgmt] -through $functional_inputs
+set_false_path -from [get_clocks test_clk_mgmt] -to [get_clocks test_clk]      -through $functional_inputs

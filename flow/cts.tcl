@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl  Clock trees, early memory clock taps and repair
+# cts.tcl  Clock trees, macro clock taps and repair
 # ============================================================================
 
 set ::env(FLOW_FROM)    9_placed
@@ -10,65 +10,70 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 unset_dont_use $hold_cells
 
+# Clock gates may be sized up, since a gate that drives its registers
+# straight gives them the slowest edges of the tree
+unset_dont_use [get_lib_cells ICGx*]
+
 # Clock wires
 # The trees route on M4 and above, so their estimates take M5's values
 # in place of the platform's pessimistic clock wire
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# Memory clock pins off the tree
+# Macro clock pins off the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder would put every memory on a macro tree of its own,
-# clocked far from its registers. Their clock pins are taken off the nets
-# here and hung back on the register tree once it is built.
-set memory_pins {}
+# The tree builder would put every memory and hardened block on a macro
+# tree of its own, clocked far from the registers. Their clock pins are
+# taken off the nets here and hung back on the register tree once it is
+# built, each at the arrival that it needs.
+set macro_pins {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "CLOCK" && ![string match *clk* [$mterm getName]]} {
             continue
         }
         set net [$iterm getNet]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || [$mterm getIoType] ne "INPUT" || [$net isDoNotTouch]} {
             continue
         }
-        lappend memory_pins [list $iterm $net]
+        lappend macro_pins [list $iterm $net]
         $iterm disconnect
     }
 }
-puts "cts: [llength $memory_pins] memory clock pins taken off their nets"
+puts "cts: [llength $macro_pins] macro clock pins taken off their nets"
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
-    -max_skew $tree_max_skew -sink_clustering_size $tree_cluster_size \
-    -sink_clustering_max_diameter $tree_cluster_diameter
+    -max_skew $tree_max_skew -max_slew $tree_max_slew \
+    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter
+
+# The constraints are read again, so that the port delays follow the tree
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Memory clock pins on the register tree
+# Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each memory clock pin gets a buffer of its own, fed from the tree two
-# levels above the registers nearest to it: the input net of the buffer
-# that drives their leaf buffer. The memory is then clocked about one
-# buffer ahead of those registers, which meets its hold need at the inputs
-# by the clock and not by hold buffers, and the tree carries one buffer
-# input in place of the memory's pin and wire.
+proc is_buffer {inst} {
+    regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]
+}
+
 proc driven_buffers {net} {
     set buffers {}
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
-            lappend buffers $inst
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [is_buffer [$iterm getInst]]} {
+            lappend buffers [$iterm getInst]
         }
     }
     return $buffers
@@ -106,18 +111,60 @@ proc centre_of {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set tap_master [[ord::get_db] findMaster $memory_tap_buffer]
-set early_taps 0
-foreach pair $memory_pins {
-    lassign $pair iterm root
-    lassign [centre_of [$iterm getInst]] pin_x pin_y
-    set box_pin [$iterm getBBox]
-    if {[$box_pin dx] > 0} {
-        set pin_x [expr {([$box_pin xMin] + [$box_pin xMax]) / 2}]
-        set pin_y [expr {([$box_pin yMin] + [$box_pin yMax]) / 2}]
-    }
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
 
-    # Leaf buffers under the old net, down through buffers alone
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "cts: no register arrivals of [get_name $clock]"
+    }
+    expr {$total / $count}
+}
+
+# A hardened block's own latency from its clock pin to its registers, the
+# middle of the Liberty view's shortest and longest clock tree paths at the
+# typical input slew
+proc block_latency {master pin} {
+    foreach lib $::macro_libs {
+        if {![string match *$master* [file tail $lib]]} {
+            continue
+        }
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        if {[string first clock_tree_path $text] < 0} {
+            return ""
+        }
+        set start [string first "pin(\"$pin\")" $text]
+        if {$start < 0} {
+            error "cts: $lib has no pin $pin"
+        }
+        set values {}
+        foreach kind {min_clock_tree_path max_clock_tree_path} {
+            set at [string first "timing_type : $kind" $text $start]
+            if {$at < 0 || ![regexp -start $at {values\("([^"]+)"\)} $text -> row]} {
+                error "cts: $lib gives no $kind for $pin"
+            }
+            lappend values [lindex [split $row ,] 2]
+        }
+        return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    }
+    return ""
+}
+
+# Tree nets above a macro pin, nearest first: the input net of the leaf
+# buffer nearest to the pin, then each net above it up to the root
+proc tap_candidates {root x y} {
     set best "NULL"
     set best_distance 0
     set front [list $root]
@@ -133,8 +180,8 @@ foreach pair $memory_pins {
                 dict set seen [$out getName] 1
                 lappend next $out
                 if {[drives_registers $out]} {
-                    lassign [centre_of $buffer] x y
-                    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                    lassign [centre_of $buffer] bx by
+                    set length [expr {abs($bx - $x) + abs($by - $y)}]
                     if {$best eq "NULL" || $length < $best_distance} {
                         set best $buffer
                         set best_distance $length
@@ -144,44 +191,121 @@ foreach pair $memory_pins {
         }
         set front $next
     }
-
-    # Two levels up where the tree has them, else as high as it goes
-    set feed $root
-    set anchor [$iterm getInst]
-    if {$best ne "NULL"} {
-        set feed [[$best findITerm A] getNet]
-        set anchor $best
-        set upper [net_driver $feed]
-        if {$upper ne "NULL" && [regexp {^(BUF|CKBUF)} [[$upper getMaster] getName]]} {
-            set feed [[$upper findITerm A] getNet]
-            set anchor $upper
+    set candidates {}
+    set anchor $best
+    while {$anchor ne "NULL"} {
+        set net [[$anchor findITerm A] getNet]
+        lappend candidates [list $net $anchor]
+        set anchor [net_driver $net]
+        if {$anchor ne "NULL" && ![is_buffer $anchor]} {
+            break
         }
     }
-
-    set tap [odb::dbInst_create $block $tap_master "memory_clock_tap_$early_taps"]
-    lassign [centre_of $anchor] x y
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block "memory_clock_$early_taps"]
-    $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $feed
-    [$tap findITerm Y] connect $tap_net
-    $iterm connect $tap_net
-    incr early_taps
+    return $candidates
 }
-puts "cts: $early_taps memory clock pins on buffers of their own"
+
+set dbu       [$block getDbUnitsPerMicron]
+set taps      0
+set tap_nets  {}
+set register_mean {}
+foreach clock [all_clocks] {
+    if {[llength [all_registers -clock $clock -edge_triggered]]} {
+        dict set register_mean [get_name $clock] [mean_register_arrival $clock]
+    }
+}
+
+foreach pair $macro_pins {
+    lassign $pair iterm root
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set name   [[$iterm getMTerm] getName]
+    set box    [$iterm getBBox]
+    set pin_x  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # A pin without registers on its tree, such as a block's clock that
+    # arrives straight from its port, goes back where it was
+    set candidates [tap_candidates $root $pin_x $pin_y]
+    if {![llength $candidates]} {
+        $iterm connect $root
+        puts "cts: [$inst getName]/$name stays on [$root getName]"
+        continue
+    }
+    set clock [get_name [lindex [get_property [get_pins "[[lindex $candidates 0 1] getName]/A"] clocks] 0]]
+    set latency [block_latency $master $name]
+    if {$latency eq ""} {
+        set advance $memory_advance
+        set tap_master $memory_tap_buffer
+    } else {
+        set advance $latency
+        set tap_master $block_tap_buffer
+    }
+    set target [expr {[dict get $register_mean $clock] - $advance}]
+
+    # Its own buffer, next to the chosen net's anchor, and a second one
+    # next to the pin when the pin lies far off
+    set chain {}
+    set previous "NULL"
+    lassign [centre_of [lindex $candidates 0 1]] anchor_x anchor_y
+    set far [expr {(abs($anchor_x - $pin_x) + abs($anchor_y - $pin_y)) > $tap_reach * $dbu}]
+    foreach where [expr {$far ? "anchor pin" : "anchor"}] {
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] "macro_clock_tap_$taps"]
+        set net [odb::dbNet_create $block "macro_clock_$taps"]
+        $net setSigType CLOCK
+        if {$where eq "anchor"} {
+            $tap setLocation $anchor_x $anchor_y
+        } else {
+            $tap setLocation $pin_x [expr {max($pin_y - 2 * $dbu, 0)}]
+        }
+        $tap setPlacementStatus PLACED
+        [$tap findITerm Y] connect $net
+        if {$previous ne "NULL"} {
+            [$tap findITerm A] connect $previous
+        }
+        lappend chain $tap
+        set previous $net
+        incr taps
+    }
+    $iterm connect $previous
+    set head [lindex $chain 0]
+
+    # Move the chain's input up or down the tree until the pin's arrival
+    # is nearest the target
+    set level 0
+    [$head findITerm A] connect [lindex $candidates $level 0]
+    estimate_parasitics -placement
+    set error [expr {[get_property [pin_of $iterm] arrival_max_rise] - $target}]
+    while {1} {
+        set step [expr {$error > 0 ? 1 : -1}]
+        set next [expr {$level + $step}]
+        if {$next < 0 || $next >= [llength $candidates]} {
+            break
+        }
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect [lindex $candidates $next 0]
+        estimate_parasitics -placement
+        set trial [expr {[get_property [pin_of $iterm] arrival_max_rise] - $target}]
+        if {abs($trial) >= abs($error)} {
+            [$head findITerm A] disconnect
+            [$head findITerm A] connect [lindex $candidates $level 0]
+            break
+        }
+        set level $next
+        set error $trial
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %s/%s %.1f ps ahead of the %s registers (asked %.1f), %d levels above its leaf, %d buffers" \
+        [$inst getName] $name [expr {[dict get $register_mean $clock] - [get_property [pin_of $iterm] arrival_max_rise]}] \
+        $clock $advance $level [llength $chain]]
+}
 detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
 
 # ----------------------------------------------------------------------------
 # Repair on the built trees
 # ----------------------------------------------------------------------------
 
-# The constraints are read again, so that the port delays follow the tree
-set ::clock_tree_built 1
-read_checked_sdc $sdc_file
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew -digits 1
 repair_design
 repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

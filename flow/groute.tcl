@@ -2,7 +2,7 @@
 # groute.tcl  Global route and repair on its parasitics
 # ============================================================================
 
-set ::env(FLOW_FROM)    11_shift
+set ::env(FLOW_FROM)    10_cts
 set ::env(FLOW_CORNERS) 1
 source flow/load.tcl
 
@@ -17,7 +17,7 @@ foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
-global_route -congestion_iterations 100 -congestion_report_file $results/12_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $results/11_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -36,5 +36,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db  $results/12_groute.odb
-write_def $results/12_groute.def
+write_db  $results/11_groute.odb
+write_def $results/11_groute.def

@@ -10,6 +10,47 @@ source flow/load.tcl
 check_endpoints [concat $open_endpoints {scan_out*}]
 set_dont_use $dont_use
 
+# Input buffers
+# An input that reaches logic other than registers and buffers gets a
+# buffer of its own next to its pin, so that no port drives gates straight
+set block  [ord::get_db_block]
+set buffer [[ord::get_db] findMaster $port_buffer]
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial]
+        || [$bterm getSigType] eq "CLOCK" || [string match *clk* [$bterm getName]]} {
+        continue
+    }
+    set gates {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(SDF|DFF|DLL|BUF|ICG)} [$master getName]]} {
+            lappend gates $iterm
+        }
+    }
+    if {![llength $gates]} {
+        continue
+    }
+    set inst [odb::dbInst_create $block $buffer "port_buffer_$added"]
+    set feed [odb::dbNet_create $block "port_buffered_$added"]
+    set location [$bterm getFirstPinLocation]
+    if {[llength $location] != 3 || ![lindex $location 0]} {
+        error "place: port [$bterm getName] has no placed pin"
+    }
+    lassign $location found x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $feed
+    foreach iterm $gates {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    incr added
+}
+puts "place: $added input ports buffered"
+
 # Placement
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement

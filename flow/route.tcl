@@ -2,7 +2,7 @@
 # route.tcl  Detailed route and fill
 # ============================================================================
 
-set ::env(FLOW_FROM)    12_groute
+set ::env(FLOW_FROM)    12_shift
 set ::env(FLOW_CORNERS) 1
 source flow/load.tcl
 
@@ -11,6 +11,11 @@ detailed_route -output_drc $results/13_route_drc.rpt -bottom_routing_layer $min_
     -top_routing_layer $max_layer -verbose 1
 
 # Fill the rows that the cells left
+# The placement keep-outs have served their turn, and fill skips the sites
+# under them, which would leave wells without a tap
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $filler_masters
 check_placement -verbose
 global_connect

@@ -42,6 +42,7 @@ set tap_master           TAPCELL_ASAP7_75t_R
 set tap_distance         25
 set lockup_master        DLLx1_ASAP7_75t_R
 set tree_buffer          BUFx4_ASAP7_75t_R
+set port_buffer          BUFx4_ASAP7_75t_R
 
 # Signal pins
 set pin_layer(south)     M5
@@ -57,8 +58,14 @@ set tree_root_buffer     BUFx16f_ASAP7_75t_L
 set tree_cluster_size    24
 set tree_cluster_diameter 40
 set tree_max_skew        40
+set tree_max_slew        35
+# Macro clock taps: memories are clocked memory_advance ahead of their
+# registers, hardened blocks ahead by their own tree's latency
+set memory_advance       30
 set memory_tap_buffer    BUFx8_ASAP7_75t_L
-set hold_margin          8
+set block_tap_buffer     BUFx16f_ASAP7_75t_L
+set tap_reach            80
+set hold_margin          12
 
 # Hold repair
 # The delay cells give hold padding at a fraction of a buffer chain's

@@ -5,6 +5,10 @@
 include = ["signoff/mhfe_top.limits.toml", "signoff/mhfe_top.bumps.toml"]
 design  = "design.json"
 
+# The management pin's shift clock is the tester's one clock, apart by the
+# trees' difference
+related_clocks = [["test_clk", "test_clk_mgmt"]]
+
 [files]
 synth = "build/synth/mhfe_top/synth.v"
 def   = "build/pnr/mhfe_top/final.def"
@@ -52,6 +56,14 @@ sdc  = ["constraints/mhfe_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mhfe_top.shift.sdc"]
+
+# The shift mode's management pin carries its own copy of the test clock,
+# with the test clock's limits
+[[timing.clock]]
+name           = "test_clk_mgmt"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.100]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's

@@ -48,6 +48,23 @@ foreach inst $partitions {
     dict set partition_x $host $x
 }
 
+# Pin access
+# The memories' pins are 24 nm squares on M4 at the macro's edge, and the
+# router reached all of them only with that edge at certain offsets from
+# the M4 and M5 track grids, which repeat every 144 nm: 126 nm for a west
+# pin edge (N) and 80 nm for an east one (FN). Each memory goes to the
+# nearest such place, inward where it stands against the core's edge.
+proc on_pin_grid {x width orientation {inward 0}} {
+    set nm [expr {round($x * 1000)}]
+    set edge [expr {$orientation eq "MY" ? $nm + round($width * 1000) : $nm}]
+    set want [expr {$orientation eq "MY" ? 80 : 126}]
+    set shift [expr {(($want - $edge) % 144 + 144) % 144}]
+    if {$shift > 72 || $inward < 0} {
+        set shift [expr {$shift - 144}]
+    }
+    expr {($nm + $shift) / 1000.0}
+}
+
 # Receive buffers
 # Above each partition its two banks face each other across the channel that
 # holds that host's buffer logic: bank 0 against the partition's west edge
@@ -71,8 +88,8 @@ dict for {host pair} $banks {
     }
     set x [dict get $partition_x $host]
     lassign $pair west east
-    place_macro -macro_name [$west getName] -location [list $x $buffer_y] -orientation MY
-    set x [snap [expr {$x + $partition_width - $buffer_width}] $site_width]
+    place_macro -macro_name [$west getName] -location [list [on_pin_grid $x $buffer_width MY] $buffer_y] -orientation MY
+    set x [on_pin_grid [expr {$x + $partition_width - $buffer_width}] $buffer_width R0 -1]
     place_macro -macro_name [$east getName] -location [list $x $buffer_y] -orientation R0
 }
 
@@ -133,7 +150,7 @@ if {[llength $ways] != 2} {
     error "macros: [llength $ways] instances of $class_master, two expected"
 }
 lassign [size_of [lindex $ways 0]] way_width way_height
-set x [snap [expr {$core_x1 - $way_width}] $site_width]
+set x [on_pin_grid [expr {$core_x1 - $way_width}] $way_width R0 -1]
 set y $class_bottom
 foreach inst $ways {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0

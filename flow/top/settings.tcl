@@ -9,9 +9,11 @@ set pin_file             pins/mhfe_top.pins
 # Four partitions of 126.36 um with 10.15 um channels make a 535.9 um row
 # along the south edge; the east bay beside it holds the PCS side and the
 # classifier. The height takes a partition, the receive buffers above it
-# and the spine, about 2.5 times less than the width.
-set die_width            605.232
-set die_height           242.190
+# and a 43 um spine. East-west routes pass only above the partitions, and
+# a 24 um spine left 2,518 of them to cross 2,043 tracks beside the
+# arbiter, so the spine takes 19 um more and the width follows at 2.5:1.
+set die_width            652.752
+set die_height           261.090
 set core_margin_x        1.080
 set core_margin_y        1.080
 
@@ -23,7 +25,7 @@ set min_clock_layer      M4
 # Pin fields along each edge, from and to in um; the host fields lie under
 # the partition pins that they feed
 set pin_align_fields     {host0 host1 host2 host3}
-set pin_field(pcs)       {538.500 604.000}
+set pin_field(pcs)       {540.000 651.000}
 set pin_field(register)  {110.000 232.000}
 set pin_field(test)      {262.616 342.616}
 
@@ -49,15 +51,12 @@ set class_gap            4.320
 # stages; the west stage is held between the two hosts' buffer channels,
 # so neither span is much over 200 um. The arbiter is held to the middle of
 # the spine, where the four transmit buses meet, and pause_ctl beside it,
-# between the four receive buffers whose events it counts. The arbiter's
-# box reaches down past the buffer memories of hosts 1 and 2 to the
-# partitions: held to the spine alone, its four buses overfilled the
-# global routes there by a fifth. Each unit is named by its path without
-# escapes; boxes must not overlap.
+# between the four receive buffers whose events it counts. Each unit is
+# named by its path without escapes; boxes must not overlap.
 set stage_regions {
-    u_receive_west      {96.0 216.9 140.0 241.1}
-    u_pause_ctl         {214.0 216.9 256.0 241.1}
-    u_arbiter           {258.0 130.0 350.0 241.1}
+    u_receive_west      {96.0 216.9 140.0 260.0}
+    u_pause_ctl         {214.0 216.9 256.0 260.0}
+    u_arbiter           {258.0 216.9 350.0 260.0}
 }
 
 # Keep-outs
