@@ -32,17 +32,21 @@ Run  Level      Stage   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC   Cell are
 Runs past placement
 ===================
 
-Runs 9 onward build the clock trees and go on towards a routed layout. Their
+Runs 9 onward build the clock trees and go on towards a routed layout. Up
+to run 19 the stages after the tree ran in the order ``10_cts``,
+``11_shift``, ``12_groute`` and ``13_route``, and from run 20 in the order
+``10_cts``, ``11_groute``, ``12_shift`` and ``13_route`` (record 12). The
 timing is read with the built trees at the stage reached, from the flow's
 worst slack with placement's or global route's wire estimates, and for
 ``final`` from the extracted layout (``final_summary.txt``). WNS is the
 setup slack at SS and hold the worst hold slack over SS, TT and FF in the
-functional mode. Where global route failed, they are those after the clock
-tree. Overflow is here the global route's tracks over capacity at the end of
-``12_groute``, and DRC the router's violation count. Cell area is that of
-the standard cells with their taps, read from the layout by the hold-buffer
-script. Figures of runs whose logs were overwritten are marked as not kept.
-The runs past placement are given in the following table.
+functional mode. Where global route failed or was stopped, they are those
+after the clock tree. Overflow is the tracks over capacity at the end of
+the last global route that the run finished, and DRC the router's
+violation count. Cell area is that of the standard cells with their taps,
+read from the layout by the hold-buffer script. Figures of runs whose logs
+were overwritten are marked as not kept. The runs past placement are given
+in the following table.
 
 ===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
 Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Cell area (um2)  Record
@@ -58,28 +62,45 @@ Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Ce
 17   mhfe_host  final      +49.2     0.0       +4.2       14        0         4,904.9          `10_routed_partition.rst`_
 18   mhfe_top   12_groute  -236.1    not read  -151.3     6,708     none      not kept         `11_top_first_global_route.rst`_
 19   mhfe_top   12_groute  -133.2    -2,435.9  -141.3     11,654    none      10,651.7         `11_top_first_global_route.rst`_
+20   mhfe_host  final      +36.8     0.0       +6.8       not kept  0         not kept         `12_shift_repair_after_global_route.rst`_
+21   mhfe_host  final      +39.6     0.0       +8.1       1         0         4,858.4          `15_partition_grid_and_fill.rst`_
+22   mhfe_top   12_groute  -57.1     not read  -141.3     not kept  none      not kept         `14_top_spine_and_routed_repair.rst`_
+23   mhfe_top   11_groute  -24.6     not read  -141.3     1,033     none      not kept         `14_top_spine_and_routed_repair.rst`_
+24   mhfe_top   10_cts     -71.6     not read  -141.3     none      none      not kept         `13_macro_clock_taps_by_arrival.rst`_
+25   mhfe_top   10_cts     not kept  not read  -141.3     none      none      not kept         `13_macro_clock_taps_by_arrival.rst`_
 ===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
 
 Runs 15 to 17 also decided the memory clock buffers
 (`08_memory_taps_and_skew.rst`_) and the bound on the register handshake's
-fields (`09_handshake_skew.rst`_).
+fields (`09_handshake_skew.rst`_). Runs 20, 21 and 23 also decided the
+macro clock taps by arrival (`13_macro_clock_taps_by_arrival.rst`_), and
+runs 24 and 25 were tried on the top's clock tree and dropped there. Run 22
+is the first on the top's outline of 652.752 x 261.090 um, and run 23
+stopped in the repair on global routes, which the top now skips
+(`14_top_spine_and_routed_repair.rst`_). The sign-off of run 17's layout
+led to run 21's grid, fill and port buffers
+(`15_partition_grid_and_fill.rst`_).
 
 Latest routed figures
 =====================
 
-The latest routed run is run 17 of the partition. Its slack by group on the
+The latest routed run is run 21 of the partition. Its slack by group on the
 extracted layout is given in the following table, setup at SS and hold at
-the worst of SS, TT and FF. The crossings' paths between the clocks and the
-raw resets are not timed for hold.
+FF, the worst of the three corners. The crossings' paths between the clocks
+and the raw resets are not timed for hold.
 
 ============  ==========  =========  ==================================================
 Group         Setup (ps)  Hold (ps)  Worst setup path
 ============  ==========  =========  ==================================================
-core_clk      +49.2       +4.2       ``rx_frame_data[61]`` into ``u_rx_fifo.beat_data``
-host_clk      +78.7       +8.7       ``u_dma.turn_deficit`` to ``u_dma.cached_count``
-path delay    +60.8       none       ``u_regs.request_wdata`` to ``u_regs.write_value``
-asynchronous  +517.7      none       ``rst_host_n`` to its synchronizer
+path delay    +39.6       none       ``u_regs.request_word`` to ``u_regs.access_word``
+host_clk      +43.5       +8.1       ``u_dma.span_base`` to ``u_dma.fetch_offer_address``
+core_clk      +48.6       +10.3      ``reg_req_wdata[16]`` into ``bus_req_wdata``
+asynchronous  +537.1      none       ``rst_host_n`` to its synchronizer
 ============  ==========  =========  ==================================================
+
+The worst hold paths at FF are ``host_cpl_data[1]`` into
+``u_cpl_port.capture_data`` (host_clk) and ``reg_req_addr[8]`` into
+``bus_req_addr`` (core_clk).
 
 Latest placed figures
 =====================
@@ -115,3 +136,7 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _09_handshake_skew.rst: 09_handshake_skew.rst
 .. _10_routed_partition.rst: 10_routed_partition.rst
 .. _11_top_first_global_route.rst: 11_top_first_global_route.rst
+.. _12_shift_repair_after_global_route.rst: 12_shift_repair_after_global_route.rst
+.. _13_macro_clock_taps_by_arrival.rst: 13_macro_clock_taps_by_arrival.rst
+.. _14_top_spine_and_routed_repair.rst: 14_top_spine_and_routed_repair.rst
+.. _15_partition_grid_and_fill.rst: 15_partition_grid_and_fill.rst
