@@ -606,9 +606,9 @@ Margin on each side                      1.08 um
 **Die**                                  **126.36 x 125.55 um, 15,864 um2**
 =======================================  ==================================
 
-The placed cells with their taps take 4,623 um2 (run 17 at ``9_placed``),
-which gives 52.8% in this core. The clock trees, the memory clock buffers
-and the hold cells bring the routed layout to 54.6% (run 17).
+The placed cells with their taps take 4,627 um2 (run 21 at ``9_placed``),
+which gives 52.8% in this core. The clock trees, the macro clock buffers
+and the hold cells bring the routed layout to 54.3% (run 21).
 The plan's first estimate of 126 x 95 um took 0.13 um2 a cell and would
 have been too small (design review, row DR-22).
 
@@ -624,20 +624,32 @@ Margin, south                              1.08 um
 Partitions                                 125.55 um
 Gap to the receive buffer memories         6.21 um
 Receive buffer memories (256x256)          84.0 um
-Spine, bus stages and arbiter              24.27 um
+Spine, bus stages and arbiter              43.17 um
 Margin, north                              1.08 um
-**Height**                                 **242.19 um, 897 rows**
-**Width**, at most 2.5 times the height    **605.232 um**
+**Height**                                 **261.09 um, 967 rows**
+**Width**, 2.5 times the height            **652.752 um**
 Four partitions, three 10.152 um channels  535.896 um, from x = 1.296 um
-East bay, PCS pins, MAC and classifier     68.04 um
-**Die**                                    **605.232 x 242.190 um, 146,581 um2**
+East bay, PCS pins, MAC and classifier     115.56 um
+**Die**                                    **652.752 x 261.090 um, 170,427 um2**
 =========================================  =====================================
 
-The width is the largest multiple of 0.432 um, the step common to the sites
-and the M5 tracks, that is no more than 2.5 times the height, which gives
-2.50 to 1. The channels of 10.152 um stay under the specification's 12 um.
-Each partition stands at a multiple of 0.432 um, so that its pins fall on
-the top's tracks.
+The spine's height is set by the east-west wires, not by its cells. The
+partitions take M1 to M6 under them, so the top's east-west layers, M2, M4
+and M6, pass only above the partition row, over the receive buffer memories
+and through the spine. With the spine at 24.27 um, the first outline of
+605.232 x 242.190 um, 2,518 nets had to cross the line x = 368.8 um beside
+the arbiter, where the router counted 2,043 tracks (runs 18 and 19). At the
+router's derated capacity of M2, M4 and M6, about 43 tracks for each micron
+of height, the 475 missing tracks need about 11 um more. The spine was given
+18.9 um more, about 800 tracks. On this outline the first global route had
+0.7% of the die above capacity, at most 117% by host 3's north pins
+(run 22).
+
+The width is the multiple of 0.432 um, the step common to the sites and the
+M5 tracks, nearest 2.5 times the height (652.725 um), which gives 2.50 to 1.
+The extra width of the taller outline goes to the east bay. The channels of
+10.152 um stay under the specification's 12 um. Each partition stands at a
+multiple of 0.432 um, so that its pins fall on the top's tracks.
 
 9.2 Partition
 -------------
@@ -659,9 +671,9 @@ a row along the south edge from the west, 10 um apart, with host 0 to the west.
 East of host 3, the PCS pin field and an east bay hold the PCS port registers,
 ``mac_tx``, ``mac_rx`` and the classifier with its two SRAMs. Above each
 partition its two receive buffer SRAMs face each other across a channel that
-holds that host's ``rx_buffer`` logic. Above the SRAMs an east-west spine holds
-the bus stages, ``pause_ctl`` and the arbiter at the middle, and ``cfg_regs``
-at the west end. The top routes on M1 to M7, and M8 and M9 carry power only.
+holds that host's ``rx_buffer`` logic. Above the SRAMs an east-west spine 43 um
+tall holds the bus stages, ``pause_ctl`` and the arbiter at the middle, and
+``cfg_regs`` at the west end, and carries the top's east-west wires. The top routes on M1 to M7, and M8 and M9 carry power only.
 
 The long 256-bit buses carry valid only, and no ready crosses more than one
 register stage. One register stage is allowed for each 200 um of bus, which on
@@ -684,7 +696,7 @@ are given in the following table.
 Field                 Pins    Edge length  Pitch
 ====================  ======  ===========  ==================================
 Host N field          668     126 um       0.19 um, 4 M5 tracks a pin
-PCS field             531     about 60 um  0.11 um, two layers needed
+PCS field             531     111 um       0.21 um, on M5
 Register port         87      west edge    Ample
 Partition north side  644     126 um       0.20 um
 ====================  ======  ===========  ==================================
