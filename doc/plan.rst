@@ -712,29 +712,52 @@ Both levels build their trees after placement, in the stage ``10_cts``,
 with the settings in the following table. LVT buffers keep the insertion
 short without adding to the SLVT share.
 
-============================  ====================================
+============================  ====================================================
 Setting                       Value
-============================  ====================================
+============================  ====================================================
 Tree buffers                  BUFx4, BUFx8 and BUFx12f, LVT
 Root buffer                   BUFx16f, LVT
 Skew bound of the builder     40 ps
+Slew bound of the builder     35 ps
 Sinks per leaf buffer         at most 24, within 40 um
+Clock gates                   sized by the tree (ICGx cells freed in ``10_cts``)
 Routing layers of the trees   M4 and above
 Wire estimate before routing  M5
 Memory clock buffer           BUFx8, LVT, one per memory clock pin
-============================  ====================================
+Partition clock buffer        BUFx16f, LVT, one per partition ``core_clk`` pin
+Memory advance                30 ps ahead of the clock's mean register arrival
+Partition advance             the partition's own latency, from its Liberty view
+Second buffer by the pin      when the pin is more than 80 um from its tap
+============================  ====================================================
 
-The memories' clock pins are taken off their nets before the trees are
-built, because the builder would otherwise give every memory a tree of its
-own, clocked far from its registers. Once the register trees stand, each
-memory clock pin gets a BUFx8 of its own. The buffer is fed from the net two
-levels above the registers nearest the memory pin, the input net of the
-buffer that drives their leaf buffer, and is placed beside that buffer. The
-memory is then clocked about one buffer ahead of those registers, which
-takes part of its hold need at the inputs, and the tree carries one buffer
-input in place of the memory's pin and wire. Memory pins hung straight on
-the tree's nets loaded those nets and raised the partition's host_clk skew
-to 130 ps and more (runs 15 and 16).
+The macro clock pins, those of the memories and at the top each
+partition's ``core_clk`` pin, are taken off their nets before the trees are
+built, because the builder would otherwise give every macro a tree of its
+own, clocked far from its registers. Once the register trees stand, each macro clock pin is
+hung back through a buffer of its own. The buffer's input goes on one of the
+tree nets above the leaf buffer nearest the pin, from that leaf's input net
+up to the root, and is moved up or down that chain of nets to the one at
+which the pin's arrival comes nearest its target. The target is the mean
+arrival at the registers of the pin's clock, less the advance. A memory is
+clocked 30 ps ahead, which takes part of the hold need at its inputs. A
+partition is clocked ahead by its own latency, the middle of the shortest
+and longest clock tree paths of its Liberty view, so that its registers
+and the top's see core_clk together. When the pin lies more than 80 um
+from the tap, a second buffer goes beside the pin. Arrivals are read with
+placement's wire estimates.
+
+The tree carries one buffer input in place of each macro pin and its wire.
+Memory pins hung straight on the tree's nets loaded those nets and raised
+the partition's host_clk skew to 130 ps and more (runs 15 and 16), and
+buffers fed a fixed two levels above the registers came only 8 to 12 ps
+ahead (run 17).
+
+The tree may size the clock gates, which the other repairs must not add. A
+gate drives its registers directly, and a small one gave them the slowest
+edges of the tree. At the top this narrowed the register tree from 363 to
+528 ps of latency to 322 to 412 ps (run 23). Moving late gates up the tree
+(run 24) and the tree repair judged by skew (run 25) were tried and made
+the top's tree worse.
 
 After the trees are built the constraints are read again, so that the port
 delays count from the mean clock arrival at the port registers (section 4).
@@ -744,11 +767,15 @@ The setup repair that follows leaves the built trees as they are.
 ---------------
 
 core_clk enters the top at the middle of the north edge. The top's tree
-reaches the four partitions' core_clk pins and the top's own sinks. It must
-bring core_clk to each partition's pin earlier than to the top's own sinks
-by the partition's own insertion, 215.2 ps on the routed partition. Flat
-timing across the hierarchy judges the 600 ps insertion and 100 ps skew
-targets over every sink, partitions included.
+reaches the four partitions' core_clk pins and the top's own sinks. Each
+partition's pin is clocked earlier than the top's registers by the
+partition's own latency from its Liberty view (section 10.1). At SS this
+was 177.7 ps in the view of the top's trial runs, and is 125.0 ps in the
+view of run 21, whose extracted core_clk tree measures 162.2 ps of
+insertion. In the trial of run 23 the four pins came 152.5 to 176.2 ps
+ahead of the top's registers. The top must be built again with each new
+view of the partition. Flat timing across the hierarchy judges the 600 ps
+insertion and 100 ps skew targets over every sink, partitions included.
 
 10.3 Host clocks
 ----------------
@@ -761,39 +788,48 @@ of the whole clock.
 10.4 Measured trees
 -------------------
 
-The partition's trees as routed and extracted (run 17), measured at SS by
+The partition's trees as routed and extracted (run 21), measured at SS by
 the clock tree check, are given in the following table.
 
 =========================================  ========  ========  =============================
 Figure                                     core_clk  host_clk  Target (core_clk, host_clk)
 =========================================  ========  ========  =============================
 Sinks                                      1,271     6,402     none
-Insertion (ps)                             215.2     231.5     600 across the hierarchy, 350
-Skew over every sink (ps)                  27.5      29.3      100 across the hierarchy, 80
-Skew over the registers (ps)               21.7      22.1      as above
+Insertion (ps)                             162.2     220.9     600 across the hierarchy, 350
+Skew over every sink (ps)                  52.6      71.3      100 across the hierarchy, 80
+Skew over the registers (ps)               12.7      47.6      as above
 Memory clock pins                          8         9         none
-Memory pins ahead of registers, mean (ps)  12.2      8.4       none
+Memory pins ahead of registers, mean (ps)  28.6      38.1      30 asked
 =========================================  ========  ========  =============================
 
-The memory pins are 12.2 and 8.4 ps ahead of their registers on average,
-not the 40 ps first planned. Hold at the memory inputs is met at every
-corner without more, and the hold cells take 3.37% of the partition's cell
-area (section 13), so the tap is left as built.
+The skew over every sink includes the memory pins' advance, which is asked
+for. Hold at the memory inputs is met at every corner, and the hold cells
+take 3.55% of the partition's cell area (section 13).
 
 The top's tree is not closed. In its first two runs the insertion of
 core_clk at the clock tree stage ranged over 258 to 585 ps and over 286 to
-686 ps (runs 18 and 19), and flat timing has not run on a routed top.
+686 ps (runs 18 and 19). With the taps by arrival and the sized gates, the
+top's registers spread over 322.0 to 412.2 ps, and its memory pins came 4.6
+to 36.3 ps ahead against 30 ps (run 23, at the clock tree stage). Flat
+timing has not run on a routed top.
 
 10.5 Shift mode
 ---------------
 
 In the shift mode the tester drives every clock pin. core_clk reaches the
 partition's flip-flops through the top's tree, while host_clk arrives
-locally. The partition's shift constraints therefore give core_clk a source
-latency of 400 ps at the partition's pin, the 600 ps target less the
-partition's own tree of about 200 ps, so that hold repair in the partition
-sees the difference. The top's flat timing in the shift mode checks the
-figure.
+locally. The partition's shift constraints therefore put ``core_clk`` on a
+clock of its own, ``test_clk_core``, with a source latency of 400 ps at the
+partition's pin, the 600 ps target less the partition's own tree of about
+200 ps, so that hold repair in the partition sees the difference. The top's
+flat timing in the shift mode checks the figure. At the top, ``mgmt_clk``
+gets its own copy of the test clock, ``test_clk_mgmt``, because its short
+tree clocks the register port far ahead of the core's registers.
+
+In this mode only the scan chains cross between the two copies of the test
+clock, through their lockup latch, so the functional D inputs of the
+flip-flops are not timed between the copies at either level. Padding those
+paths for shift-mode hold would break the functional crossing bounds.
 
 
 11 Scan
