@@ -860,7 +860,7 @@ Level                     Chains  Flip-flops  Chain length       Lockup latches
 
 The scan shift simulation traces every chain from its ``scan_in`` port
 through the netlist and shifts a pattern through it. It passes on the routed
-partition (run 17) and on the placed top with the partitions' placed
+partition (run 21) and on the placed top with the partitions' placed
 netlists, with no mismatched bit in 40 chains. The longest chain takes 1,749
 shift cycles, about 17.5 us at 100 MHz.
 
@@ -887,8 +887,8 @@ Macros                              12.5 mW       35.0 mW       85.0 mW
 Clock of flip-flops and gates       8.6 mW        10.9 mW       45.3 mW
 Logic transitions                   3.3 mW        5.6 mW        18.8 mW
 **Total**                           **24.4 mW**   **51.5 mW**   **149.1 mW**
-Area                                0.0159 mm2    0.0831 mm2    0.147 mm2
-Density                             1.5 W/mm2     0.62 W/mm2    1.0 W/mm2
+Area                                0.0159 mm2    0.1070 mm2    0.170 mm2
+Density                             1.5 W/mm2     0.48 W/mm2    0.87 W/mm2
 ==================================  ============  ============  ==============
 
 The macro figures are 2.5 + 4 x 1.5 + 4 x 1.0 mW for a partition and
@@ -897,9 +897,8 @@ synthesis, from 22,000 cells with 7,700 flip-flops in the partition and
 43,800 cells with 17,900 flip-flops at the top. Synthesis gives 24,287 cells
 with 7,655 flip-flops and 42,050 cells with 13,858 flip-flops (section 15),
 and the estimate has not been redone from these counts. The areas are those
-of the trial layout's outlines (section 9.1), and the top's own area leaves
-out the four partitions. Leakage at the typical corner is below 0.1 mW at
-each level.
+of the outlines in section 9.1, and the top's own area leaves out the four
+partitions. Leakage at the typical corner is below 0.1 mW at each level.
 
 12.2 Power grid
 ---------------
@@ -914,7 +913,7 @@ Layer  Partition                        Top
 =====  ===============================  ===============================
 M1     0.018 rails on every row         0.018 rails on every row
 M2     0.018 rails on every row         0.018 rails on every row
-M5     0.120 at 5.4, and 0.120 at 1.35  0.120 at 10.8, and 0.120 at 2.7
+M5     0.120 at 2.7, and 0.120 at 1.35  0.120 at 10.8, and 0.120 at 2.7
        across each macro                across each macro
 M6     0.288 at 5.4, the supply pins    0.288 at 10.8
 M7     none                             0.544 at 10.8, over the
@@ -933,8 +932,8 @@ The top is fed through the chip's bumps. The bumps stand in rows 50 um apart,
 and along a row they alternate between VDD and VSS every 25 um, so each rail
 has a bump every 50 um in both directions and the two rails are offset by
 25 um. Each bump is a 16 um pad. The array is centred on the die and holds as
-many columns and rows as fit with every pad on the die, 24 columns and 5 rows,
-which gives 60 bumps a rail.
+many columns and rows as fit with every pad on the die, 26 columns and 5 rows
+on the outline of 652.752 x 261.090 um, which gives 65 bumps a rail.
 
 A pad feeds its rail at every M9 strap of that rail that crosses under it.
 The current enters the grid at the M8 to M9 vias of the rail under the pad, so
@@ -945,9 +944,11 @@ counts as under the pad when its centre line is. The points are written from
 the straps in the grid's DEF by ``flow/bump_sources.py`` into
 ``signoff/mhfe_top.bumps.toml``, which the top's sign-off configuration
 includes. The script stops when a pad covers no M9 strap of its rail, or when
-a point lies on no M9 wire or no M8 to M9 via of its rail. On the trial
-layout each VDD pad covers two M9 straps and one M8 strap, and each VSS pad
-one M9 strap and two M8 straps, so each rail has 120 points.
+a point lies on no M9 wire or no M8 to M9 via of its rail. On the first
+outline of 605.232 x 242.190 um the array had 24 columns, 60 bumps a rail,
+and each rail had 120 points. On the present outline each VDD pad covers two
+M9 straps and one M8 strap, and each VSS pad one of each, so VDD has 130
+points and VSS 65.
 
 12.3 IR drop split
 ------------------
@@ -956,11 +957,19 @@ The drops of the two levels add, so the requirements' 3% is shared as 1.0% in
 the partition and 2.0% at the top. At 0.7 V these are 7 mV and 14 mV. The
 partition's current of about 35 mA enters its M6 straps at every M7 strap that
 crosses it. Its own drop builds over a few microns of M6 and M5 and the
-rails. The top carries the block's whole current of about 213 mA from 60 bumps
+rails. The top carries the block's whole current of about 213 mA from 65 bumps
 a rail through M9, M8 and M7, and over the partition row each bump feeds about
 5.5 mA at 1.5 W/mm2. The longer path and the summed current take the larger
 share. Sign-off's IR check at each level confirms the split with the sources as
-planned. Neither level is routed yet, so neither check has run.
+planned.
+
+The partition's first check, on run 17's layout, read 1.18% (8.26 mV) on VDD
+against its 1.0%, worst at a memory clock buffer at (38.7, 105.0) um. Its M5
+straps then stood 5.4 um apart, so a cell could draw its current along up to
+2.7 um of the M1 and M2 rails. The M5 pairs now stand 2.7 um apart, which
+halves that length, and the M6 straps and supply pins keep their 5.4 um
+pitch (run 21). The check has not yet been read on run 21's layout, and the
+top's has not run on a routed top.
 
 
 13 Hold buffers
