@@ -831,6 +831,13 @@ clock, through their lockup latch, so the functional D inputs of the
 flip-flops are not timed between the copies at either level. Padding those
 paths for shift-mode hold would break the functional crossing bounds.
 
+The layout stages after the tree run in the order ``10_cts``,
+``11_groute``, ``12_shift``, ``13_route`` and ``final``. Shift-mode hold is
+repaired in ``12_shift``, after the global route and its functional repair,
+because that repair sees the functional mode only and took the shift
+padding out again when it came later (run 17). The shift stage routes its
+padded nets globally before detailed route.
+
 
 11 Scan
 =======
@@ -979,25 +986,28 @@ The hold-buffer share of a level is the area of the cells that hold repair
 inserted over the area of all standard cells, taps left out. The limits are
 8% in each partition and 10% at the top. The hold-buffer script counts the
 cells on the layout by the names that hold repair gives them. The
-partition's share at each stage of run 17 is given in the following table.
+partition's share at each stage of run 21 is given in the following table.
 
-============  ==========  ==========  ===============  =========
-Stage         Hold cells  Area (um2)  Cell area (um2)  Share
-============  ==========  ==========  ===============  =========
-``10_cts``    1,375       105.8       4,766.9          2.22%
-``11_shift``  2,115       176.6       4,837.7          3.65%
-``final``     2,336       162.7       4,828.6          **3.37%**
-============  ==========  ==========  ===============  =========
+=============  ==========  ==========  ===============  =========
+Stage          Hold cells  Area (um2)  Cell area (um2)  Share
+=============  ==========  ==========  ===============  =========
+``10_cts``     1,889       121.6       4,733.7          2.57%
+``11_groute``  2,588       162.4       4,774.9          3.40%
+``12_shift``   2,694       169.6       4,782.1          3.55%
+``final``      2,694       169.6       4,782.1          **3.55%**
+=============  ==========  ==========  ===============  =========
 
-Of the 2,336 hold cells of the routed partition, 2,281 are the delay cells
-HB1xp67 to HB4xp67 and 55 are buffers. Over the run, hold repair inserted
-11 cells at placement, 1,364 after the clock tree, 740 in the shift mode and
-828 after global route, and later repair removed 607 of them again. The
-shift-mode repair serves 70 endpoints that failed by up to 382 ps, where the
-shift mode clocks both domains from one tester clock with core_clk 400 ps
-late (section 10.5). With the taps counted in the area the share is 3.32%.
-The routed partition of run 15, before the memory clock buffers of section
-10.1, held 5.24%.
+All 2,694 hold cells of the routed partition are the delay cells HB1xp67 to
+HB4xp67 (2,044, 480, 137 and 33 of them). Over the run, hold repair
+inserted 11 cells at placement, 1,878 after the clock tree, 802 after
+global route and 106 in the shift mode, and later repair removed 103 of
+them again. Every repair works to a hold margin of 12 ps. The shift-mode
+repair comes last before detailed route (section 10.5) and served 30
+endpoints that failed by up to 397 ps, where the shift mode clocks both
+domains from the tester with core_clk 400 ps late. With the taps counted
+in the area the share is 3.49%. The routed partition held 3.37% in run 17,
+with a margin of 8 ps and the shift repair ahead of global route, and 5.24%
+in run 15, before the memory clock buffers of section 10.1.
 
 The top has not been routed, and its share is not yet measured.
 
@@ -1009,9 +1019,12 @@ about 5 of them. The estimate took one cell for a quarter of the SRAM inputs
 one for a tenth of the scan links and one for 2% of the functional register
 paths. It came to 1.4% in the partition and 1.3% at the top with a 40 ps
 early tap, and 6.0% and 7.6% without the tap. The measured share is higher
-mainly in the functional repair, which inserts 1,364 cells where the
-estimate had 346, while the built tap is 8 to 12 ps early on average instead
-of 40 ps. The shift-mode repair's 740 cells are close to the estimate's 766.
+mainly in the functional repair, which inserts 1,878 cells after the tree
+and 802 after global route where the estimate had 346, with a 12 ps margin
+and the memory taps about 30 ps early instead of 40 ps. The shift-mode
+repair adds 106 cells against the estimate's 766, because the shift
+constraints no longer time the functional inputs between the copies of the
+test clock (section 10.5).
 
 
 14 Register map and reset values
