@@ -377,8 +377,8 @@ table.
 5 Faults found in the layout and its checks
 ===========================================
 
-The faults found while the partition was laid out, and by the checks run on
-its layout and netlist, are listed in the following table.
+The faults found while the levels were laid out, and by the checks run on
+their layouts and netlists, are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -454,3 +454,55 @@ its layout and netlist, are listed in the following table.
        of the partition is unknown after reset, in the RTL or in the routed
        netlist.
      - Four-state simulation script at both levels
+   * - DR-34
+     - Shift-mode hold was repaired before global route, and the repair on
+       global routes, which sees the functional mode only, took part of the
+       padding out again. The sign-off of the routed partition (run 17) read
+       shift-mode hold of -371, -379 and -392 ps at SS, TT and FF, at 66 to
+       68 endpoints, from host_clk registers and scan inputs into core_clk
+       registers and synchronizers.
+     - High
+     - The stages run in the order ``10_cts``, ``11_groute``,
+       ``12_shift``, ``13_route``, so shift-mode repair follows the
+       functional repair and routes its padded nets globally. The shift
+       constraints no longer time the functional D inputs between the copies
+       of the test clock, so only the chains are padded. The shift stage of
+       run 21 pads 30 endpoints with 106 delay cells and ends at +11.1 ps
+       (plan, section 10.5).
+     - Sign-off's shift-mode hold at SS, TT and FF on the routed levels,
+       hold-buffer script
+   * - DR-35
+     - The partitions take M1 to M6, so the top's east-west wires pass only
+       above the partition row, and its 24.27 um spine was too short for
+       them. 2,518 nets had to cross x = 368.8 um beside the arbiter on
+       2,043 tracks, 3.0% of the die was above route capacity with the
+       tightest area at 121%, and a wider box for the arbiter made it 5.8%
+       and 151%.
+     - High
+     - The spine is 43.17 um tall and the outline 652.752 x 261.090 um, at
+       2.50 to 1, with the extra width in the east bay and the channels
+       still 10.152 um. The first global route on it had 0.7% of the die
+       above capacity, at most 117% by host 3's north pins (plan, section
+       9.1).
+     - Global route of every top run, outline and channel check, sign-off's
+       routing check on the routed top
+   * - DR-36
+     - The design repair on the top's global routes took the long 256-bit
+       buses for long wires. It found 78,446 of them, inserted 362,353
+       buffers in 164,879 nets and added 62.6% to the cell area in 29
+       minutes, after which setup stood at -66.6 ns.
+     - High
+     - The top skips the design repair on global routes and repairs slew,
+       capacitance and fanout at placement and after the clock tree. The
+       partition keeps the repair (run record 14).
+     - Sign-off's slew, capacitance and fanout checks on the routed top
+   * - DR-37
+     - The partition's M5 strap pairs stood 5.4 um apart, so a cell drew its
+       current along up to 2.7 um of M1 and M2 rail. Sign-off's static IR
+       check on the routed partition (run 17) read 1.18% (8.26 mV) on VDD
+       against the partition's 1.0% share, worst at a memory clock buffer.
+     - High
+     - The M5 pairs stand 2.7 um apart, and the M6 straps and supply pins
+       keep their 5.4 um pitch (plan, section 12). The check has not yet
+       been read on the new grid.
+     - Sign-off's IR check on the routed partition
