@@ -589,10 +589,11 @@ indices, so it does not stand ahead of the hash trees.
 9.1 Outlines
 ------------
 
-The outlines are fixed at RTL freeze. The partition's outline comes from
-the cell area of the first full synthesis, the macros and the 53%
-utilization, at the width that the macro row and the south pin field need.
-Its derivation is given in the following table.
+The outlines were fixed at RTL freeze, and the top's was made taller once,
+after its first global routes (design review, row DR-35). The partition's
+outline comes from the cell area of the first full synthesis, the macros
+and the 53% utilization, at the width that the macro row and the south pin
+field need. Its derivation is given in the following table.
 
 =======================================  ==================================
 Figure                                   Partition
@@ -608,9 +609,9 @@ Margin on each side                      1.08 um
 
 The placed cells with their taps take 4,627 um2 (run 21 at ``9_placed``),
 which gives 52.8% in this core. The clock trees, the macro clock buffers
-and the hold cells bring the routed layout to 54.3% (run 21).
-The plan's first estimate of 126 x 95 um took 0.13 um2 a cell and would
-have been too small (design review, row DR-22).
+and the hold cells bring the routed layout to 54.3% (run 21). The plan's
+first estimate of 126 x 95 um took 0.13 um2 a cell and would have been too
+small (design review, row DR-22).
 
 The top stacks the partition row, the receive buffer memories and the spine
 from south to north, and takes its width from the aspect of 2.5 to 1 that
