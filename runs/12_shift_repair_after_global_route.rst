@@ -79,7 +79,7 @@ it had inserted 1,364 in run 17.
 4 Not checked
 =============
 
-The final stage times the functional mode only. Sign-off has not yet run
-on the layout of run 20 or 21, so the shift-mode hold of the extracted
-layout is not known. The 400 ps core_clk arrival of the shift constraints
+The final stage times the functional mode only. The sign-off run on run
+21's layout did not finish its shift-mode timing at SS within its 60
+minutes, so the shift-mode hold of the extracted layout is not known. The 400 ps core_clk arrival of the shift constraints
 still awaits the top's flat timing on a routed top.

@@ -55,10 +55,21 @@ Run 21 added 6 such buffers.
 Run 21 is the partition with all three changes, and its routed layout has
 no router violation. Setup is met by 39.6 ps at SS and hold by 23.9, 17.3
 and 8.1 ps at SS, TT and FF, where run 20, with the 5.4 um straps, had
-36.8, 24.0, 14.4 and 6.8 ps.
+36.8, 24.0, 14.4 and 6.8 ps. Sign-off on run 21's layout gives the figures
+in the following table.
+
+=====================  ================  ================  =====
+Check                  Run 17            Run 21            Limit
+=====================  ================  ================  =====
+IR drop, VDD           1.18% (8.26 mV)   0.51% (3.59 mV)   1.0%
+IR drop, VSS           not kept          0.42% (2.92 mV)   1.0%
+N-wells without a tap  223               0                 0
+=====================  ================  ================  =====
 
 4 Not checked
 =============
 
-Sign-off has not yet run to its end on run 21's layout, so the IR drop, the
-wells and the port check are not confirmed on it.
+On run 21's layout the sign-off's timing session of the shift mode at SS
+did not finish within its 60 minutes, so the timing, electrical and
+constraint checks that read it, the port buffer check among them, gave no
+result.
