@@ -503,6 +503,6 @@ their layouts and netlists, are listed in the following table.
        against the partition's 1.0% share, worst at a memory clock buffer.
      - High
      - The M5 pairs stand 2.7 um apart, and the M6 straps and supply pins
-       keep their 5.4 um pitch (plan, section 12). The check has not yet
-       been read on the new grid.
+       keep their 5.4 um pitch (plan, section 12). On the routed partition
+       of run 21 the check reads 0.51% on VDD and 0.42% on VSS.
      - Sign-off's IR check on the routed partition

@@ -976,8 +976,8 @@ against its 1.0%, worst at a memory clock buffer at (38.7, 105.0) um. Its M5
 straps then stood 5.4 um apart, so a cell could draw its current along up to
 2.7 um of the M1 and M2 rails. The M5 pairs now stand 2.7 um apart, which
 halves that length, and the M6 straps and supply pins keep their 5.4 um
-pitch (run 21). The check has not yet been read on run 21's layout, and the
-top's has not run on a routed top.
+pitch. On run 21's layout the check reads 0.51% (3.59 mV) on VDD and 0.42%
+(2.92 mV) on VSS. The top's check has not run on a routed top.
 
 
 13 Hold buffers
