@@ -114,8 +114,11 @@ set_output_delay {*}$core_outside -min 0            $core_outputs
 # nothing that the shift reads. Only the chains cross between the two
 # copies of the test clock, through their lockup latch, so the functional
 # inputs of the flops are not timed from the other copy. Padding them for
-# hold here would break the functional mode's crossing bounds.
-set functional_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF*" *] \
-    -filter "name == D"]
-set_false_path -from [get_clocks test_clk]      -to [get_clocks test_clk_core] -through $functional_inputs
-set_false_path -from [get_clocks test_clk_core] -to [get_clocks test_clk]      -through $functional_inputs
+# hold here would break the functional mode's crossing bounds. The pins
+# are named as endpoints, since the same list as -through points kept the
+# timer busy for over an hour.
+proc functional_inputs {clock} {
+    get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered -cells] -filter "name == D"
+}
+set_false_path -from [get_clocks test_clk] -to [functional_inputs test_clk_core]
+set_false_path -from [get_clocks test_clk_core] -to [functional_inputs test_clk]

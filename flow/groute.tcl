@@ -23,7 +23,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on the routed estimates
-repair_design
+if {![info exists routed_design_repair] || $routed_design_repair} {
+    repair_design
+}
 repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -13,11 +13,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell grid
 # M1 and M2 rails on every row, M5 and M6 straps in pairs. The M6 straps
-# are the partition's supply pins, where the top's M7 straps land.
+# are the partition's supply pins, where the top's M7 straps land. The M5
+# pairs stand 2.7 um apart: at 5.4 um the thin rails between them dropped
+# 1.18% at a clock buffer, over the partition's 1.0% share.
 define_pdn_grid -name cells -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid cells -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cells -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid cells -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid cells -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
 add_pdn_stripe -grid cells -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_connect -grid cells -layers {M1 M2}
 add_pdn_connect -grid cells -layers {M2 M5}

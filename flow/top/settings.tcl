@@ -71,6 +71,12 @@ set keepout_masters      [list $buffer_master $class_master]
 # timer lists them as open endpoints
 set open_endpoints       {u_host*/rst_core_n u_host*/rst_host_n}
 
+# Global route
+# On the top's global routes, repair_design took the long buses for long
+# wires and buffered 78,446 nets with 362,353 buffers. The top repairs its
+# limits at placement and behind the tree only.
+set routed_design_repair 0
+
 # Placement
 set place_density        0.40
 
