@@ -9,7 +9,9 @@ source flow/load.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set report $results/$::env(FLOW_FROM)_timing_$corner.rpt
+# The placed stage keeps its report's old name, which the flow's targets use
+set report_name [expr {$::env(FLOW_FROM) eq "9_placed" ? "placed" : $::env(FLOW_FROM)}]
+set report $results/${report_name}_timing_$corner.rpt
 estimate_parasitics -placement
 
 # Area
@@ -82,7 +84,7 @@ foreach group $groups {
     }
 }
 
-set handle [open $results/$::env(FLOW_FROM)_summary_$corner.txt w]
+set handle [open $results/${report_name}_summary_$corner.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
