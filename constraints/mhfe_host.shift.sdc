@@ -113,12 +113,15 @@ set_output_delay {*}$core_outside -min 0            $core_outputs
 # of the chains (synchronizer first stages and reset synchronizers) hold
 # nothing that the shift reads. Only the chains cross between the two
 # copies of the test clock, through their lockup latch, so the functional
-# inputs of the flops are not timed from the other copy. Padding them for
-# hold here would break the functional mode's crossing bounds. The pins
-# are named as endpoints, since the same list as -through points kept the
-# timer busy for over an hour.
+# inputs of the flops take the functional crossing bound and no hold check
+# from the other copy. Padding them for hold here would break the
+# functional mode's crossing bounds. The pins are named as endpoints,
+# since the same list as -through points kept the timer busy for over an
+# hour.
 proc functional_inputs {clock} {
     get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered -cells] -filter "name == D"
 }
-set_false_path -from [get_clocks test_clk] -to [functional_inputs test_clk_core]
-set_false_path -from [get_clocks test_clk_core] -to [functional_inputs test_clk]
+set_max_delay 700 -ignore_clock_latency -from [get_clocks test_clk] -to [functional_inputs test_clk_core]
+set_false_path -hold -from [get_clocks test_clk] -to [functional_inputs test_clk_core]
+set_max_delay 700 -ignore_clock_latency -from [get_clocks test_clk_core] -to [functional_inputs test_clk]
+set_false_path -hold -from [get_clocks test_clk_core] -to [functional_inputs test_clk]
