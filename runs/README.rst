@@ -68,6 +68,7 @@ Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Ce
 23   mhfe_top   11_groute  -24.6     not read  -141.3     1,033     none      not kept         `14_top_spine_and_routed_repair.rst`_
 24   mhfe_top   10_cts     -71.6     not read  -141.3     none      none      not kept         `13_macro_clock_taps_by_arrival.rst`_
 25   mhfe_top   10_cts     not kept  not read  -141.3     none      none      not kept         `13_macro_clock_taps_by_arrival.rst`_
+26   mhfe_top   final      -59.0     -1,027.8  -124.6     not kept  0         12,204.1         `16_first_routed_top.rst`_
 ===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
 
 Runs 15 to 17 also decided the memory clock buffers
@@ -140,3 +141,4 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _13_macro_clock_taps_by_arrival.rst: 13_macro_clock_taps_by_arrival.rst
 .. _14_top_spine_and_routed_repair.rst: 14_top_spine_and_routed_repair.rst
 .. _15_partition_grid_and_fill.rst: 15_partition_grid_and_fill.rst
+.. _16_first_routed_top.rst: 16_first_routed_top.rst
