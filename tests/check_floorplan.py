@@ -536,7 +536,7 @@ def check_chains(level, settings, design, masters, faults):
                     break
                 current = pending.pop()
                 for instance, pin in loads.get(current, []):
-                    if instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", components[instance]["master"]):
+                    if instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", components[instance]["master"]):
                         pending.append(net_of.get((instance, "Y")))
                     else:
                         sinks.append((instance, pin))
