@@ -11,11 +11,13 @@
 set test_period 10000.0
 
 # The tester drives both clock pins. host_clk comes straight up from its
-# south pin, but core_clk reaches the partition through the top's tree.
-# That tree is balanced to 600 ps at every sink, of which the partition's
-# own tree takes about 200 ps, so the edge reaches the pin about 400 ps
-# late. The top's flat timing in this mode checks the figure.
-set core_clk_arrival 400
+# south pin, but core_clk reaches the partition through the top's tree,
+# which hangs the pin ahead of the top's registers by the partition's own
+# tree. In the routed top of run 26 the partition's core_clk registers
+# were clocked at 408 ps at SS and its own tree takes about 160 ps, so the
+# edge reaches the pin about 250 ps late. The top's flat timing in this
+# mode checks the figure.
+set core_clk_arrival 250
 
 create_clock -name test_clk      -period $test_period [get_ports host_clk]
 create_clock -name test_clk_core -period $test_period [get_ports core_clk]

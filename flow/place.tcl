@@ -47,6 +47,8 @@ foreach bterm [$block getBTerms] {
         $iterm disconnect
         $iterm connect $feed
     }
+    # Later setup repair takes a lone buffer for a wire and removes it
+    set_dont_touch [$inst getName]
     incr added
 }
 puts "place: $added input ports buffered"
