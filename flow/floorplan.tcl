@@ -23,10 +23,12 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 # Pass-through nets
 # A port wired straight to a pin of a hardened block keeps its bare wire,
 # since the pin order puts the two on one track a micron apart. The scan
-# enable is left free, because the top's own scan flops join it later.
+# ports are left free: their pins lie on the north edge, up to 250 um from
+# the partitions, and a bare wire there broke the partition pins' slew and
+# load limits. The scan enable also gains the top's own scan flops later.
 set kept 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[llength [$net getBTerms]] != 1 || ![llength [$net getITerms]] || [$net getName] eq "scan_en"} {
+    if {[llength [$net getBTerms]] != 1 || ![llength [$net getITerms]] || [string match scan_* [$net getName]]} {
         continue
     }
     set bare 1

@@ -229,7 +229,13 @@ foreach flops $chains {
 }
 
 # The enable pins of the clock gates, and any other load the netlist gives
-# the port, get a tree of their own, in band order
+# the port, get a tree of their own, in band order. Where a level asks
+# otherwise, they stay on the port's net for the placement's repair: at the
+# top they lie across the whole die, and buffers of 16 of them in band order
+# drove wires of several hundred microns, with 2.9 ns of slew.
+if {![info exists scan_enable_other_tree]} {
+    set scan_enable_other_tree 1
+}
 set keyed {}
 foreach iterm [$enable getITerms] {
     if {$iterm in $roots} {
@@ -240,12 +246,16 @@ foreach iterm [$enable getITerms] {
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $iterm]
 }
 set sinks [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-set level 0
-while {[llength $sinks] > 1} {
-    set sinks [tree_level $sinks $tree_fanout scan_en_tree_other_$level]
-    incr level
+if {$scan_enable_other_tree} {
+    set level 0
+    while {[llength $sinks] > 1} {
+        set sinks [tree_level $sinks $tree_fanout scan_en_tree_other_$level]
+        incr level
+    }
+    lappend roots {*}$sinks
+} else {
+    puts "scan: [llength $sinks] other enable pins left to the repair"
 }
-lappend roots {*}$sinks
 
 # The port drives the roots, through one more level where they are many
 set level 0

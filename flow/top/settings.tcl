@@ -83,6 +83,7 @@ set place_density        0.40
 # Scan
 set scan_chains          8
 set scan_exclude         {*first_stage*}
+set scan_enable_other_tree 0
 
 # Views
 set host_abstract        $::env(FLOW_RESULTS)/../mhfe_host/abstract
