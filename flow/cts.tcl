@@ -51,9 +51,16 @@ puts "cts: [llength $macro_pins] macro clock pins taken off their nets"
 # Trees
 # ----------------------------------------------------------------------------
 
+# A level may bound the slew at the register pins too, where its leaves
+# stand in crowded rows
+set tree_options {}
+if {[info exists tree_max_sink_slew]} {
+    lappend tree_options -max_sink_slew $tree_max_sink_slew
+}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -max_skew $tree_max_skew -max_slew $tree_max_slew \
-    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter
+    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
+    {*}$tree_options
 
 # The constraints are read again, so that the port delays follow the tree
 set ::clock_tree_built 1
