@@ -67,6 +67,12 @@ set block_tap_buffer     BUFx16f_ASAP7_75t_L
 set tap_reach            80
 set hold_margin          12
 
+# Repair on the extracted wires
+# Hold inside a partition reads a few ps worse in the top's flat timing
+# than in the partition's own, so the routed repair keeps 5 ps in hand
+set routed_setup_margin  5
+set routed_hold_margin   5
+
 # Hold repair
 # The delay cells give hold padding at a fraction of a buffer chain's
 # area; the general ban on the kit's xp cells would bar them
