@@ -119,11 +119,13 @@ set_output_delay {*}$core_outside -min 0            $core_outputs
 # from the other copy. Padding them for hold here would break the
 # functional mode's crossing bounds. The pins are named as endpoints,
 # since the same list as -through points kept the timer busy for over an
-# hour.
+# hour. The bound starts at registers only: a reset port with the test
+# budget of 2 ns reaches a synchronizer's first stage in the other copy,
+# and keeps its own setup check against its input delay.
 proc functional_inputs {clock} {
     get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered -cells] -filter "name == D"
 }
-set_max_delay 700 -ignore_clock_latency -from [get_clocks test_clk] -to [functional_inputs test_clk_core]
+set_max_delay 700 -ignore_clock_latency -from [all_registers -clock [get_clocks test_clk]] -to [functional_inputs test_clk_core]
 set_false_path -hold -from [get_clocks test_clk] -to [functional_inputs test_clk_core]
-set_max_delay 700 -ignore_clock_latency -from [get_clocks test_clk_core] -to [functional_inputs test_clk]
+set_max_delay 700 -ignore_clock_latency -from [all_registers -clock [get_clocks test_clk_core]] -to [functional_inputs test_clk]
 set_false_path -hold -from [get_clocks test_clk_core] -to [functional_inputs test_clk]
