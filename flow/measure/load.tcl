@@ -124,6 +124,58 @@ if {$measure_design eq "mhfe_top" && $measure_mode eq "func"} {
     }
 }
 
+# In the shift mode one test clock feeds every clock pin of the top, so
+# the partition's functional crossings become paths of one clock. Each
+# copy's two clock pins take a generated copy of it, which keeps the
+# tree's latency, and the partition's own shift exceptions are renamed to
+# those copies: its flops' functional inputs take the crossing bound and no
+# hold check from the other pin's registers.
+if {$measure_design eq "mhfe_top" && $measure_mode eq "shift"} {
+    set source [open constraints/mhfe_host.shift.sdc]
+    set text [read $source]
+    close $source
+    set exceptions [lsearch -all -inline -regexp [split $text "\n"] \
+        {^set_(max_delay|false_path)\s.*functional_inputs}]
+    if {![llength $exceptions] || ![regexp {proc functional_inputs \{clock\} \{\n([^\n]*)\n\}} $text -> body]} {
+        error "measure: the partition's shift constraints hold no functional crossing exception"
+    }
+    proc functional_inputs {clock} [string trim $body]
+    foreach instance $partitions {
+        if {![regexp {(\d+)$} $instance -> index]} {
+            error "measure: partition $instance has no host number"
+        }
+        set copies {}
+        foreach {pin suffix port} [list host_clk host host_clk$index core_clk core core_clk] {
+            set feeding [get_property [get_pins $instance/$pin] clocks]
+            if {[llength $feeding] != 1} {
+                error "measure: $instance/$pin is fed by [llength $feeding] clocks"
+            }
+            set master [lindex $feeding 0]
+            set loads {}
+            foreach load [get_pins -of_objects [get_nets $instance/$pin] -filter "direction == input"] {
+                if {![get_property $load is_hierarchical]} {
+                    lappend loads $load
+                }
+            }
+            if {![llength $loads]} {
+                error "measure: $instance/$pin drives no cell"
+            }
+            set name test_clk_${suffix}_[string map {/ _ . _} $instance]
+            create_generated_clock -name $name -source [get_ports $port] \
+                -master_clock [get_name $master] -divide_by 1 -add $loads
+            set_propagated_clock [get_clocks $name]
+            dict set copies $suffix $name
+        }
+        set renames [list "get_clocks test_clk_core\]" "get_clocks [dict get $copies core]\]" \
+            "get_clocks test_clk\]" "get_clocks [dict get $copies host]\]" \
+            "functional_inputs test_clk_core\]" "functional_inputs [dict get $copies core]\]" \
+            "functional_inputs test_clk\]" "functional_inputs [dict get $copies host]\]"]
+        foreach line $exceptions {
+            eval [string map $renames $line]
+        }
+    }
+}
+
 # Results
 # The figures go to a new file that replaces the old one only when the
 # session ends well, so a session that stops leaves no result behind
