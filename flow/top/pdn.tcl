@@ -36,18 +36,33 @@ add_pdn_connect -grid cells -layers {M7 M8}
 add_pdn_connect -grid cells -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
-# Their supply pins are M6 straps, reached by the M7 straps above them
+# Their supply pins are M6 straps, 5.4 um apart in each net, reached by M7
+# straps of their own over each partition, at half the cells' pitch. The
+# drop analysis feeds a block's current into the middle of each supply pin,
+# and one pair of straps stands there; at 10.8 um, with the middle between
+# two pairs, 36.7 mV fell along the M6 pins alone.
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 5.400 -offset 3.460
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Memories
-# M4 supply bars across each macro, crossed by M5 straps as in the partition
+# M4 supply bars across each macro, crossed by M5 straps. The receive
+# buffers take them 2.7 um apart, leaving M5 tracks for the buses that pass
+# over them to the spine. The classifier's memories take them 1.35 um apart
+# as in the partition: at 2.7 um they dropped 15.0 mV, the most of any
+# instance of the top's own.
 set grid_halo [expr {$macro_halo / 2}]
-define_pdn_grid -name memories -macro -cells [list $buffer_master $class_master] \
+define_pdn_grid -name buffers -macro -cells [list $buffer_master] \
     -voltage_domains CORE -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.600
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_stripe -grid buffers -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.600
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+define_pdn_grid -name classifier -macro -cells [list $class_master] \
+    -voltage_domains CORE -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid classifier -layer M5 -width 0.120 -spacing 0.072 -pitch 1.350 -offset 0.600
+add_pdn_connect -grid classifier -layers {M4 M5}
+add_pdn_connect -grid classifier -layers {M5 M6}
 
 pdngen
 check_supplies

@@ -80,6 +80,14 @@ set routed_design_repair 0
 # Placement
 set place_density        0.40
 
+# Clock tree
+# The arbiter's merge registers sit in the spine's crowded rows, where the
+# leaves lacked room for their aim and reached 113.5 ps of slew at a
+# register (76 ps at TT against the specification's 60). Their clusters are
+# kept smaller, and the pins' slew is bounded.
+set tree_cluster_diameter 25
+set tree_max_sink_slew   50
+
 # Scan
 set scan_chains          8
 set scan_exclude         {*first_stage*}
