@@ -13,12 +13,19 @@ set test_period 10000.0
 # The tester drives all six clock pins from one clock. The management pin
 # takes its own copy, because its short tree clocks the register port far
 # ahead of the core's registers, and only the chains may cross between them.
-create_clock -name test_clk -period $test_period \
-  [get_ports {core_clk host_clk0 host_clk1 host_clk2 host_clk3}]
+# Each host clock pin takes one too: its partition's host ports, reset and
+# scan ports count from that pin's registers, about 200 ps ahead of the
+# core's, as in the partition's own shift constraints. On the one clock
+# they counted from the core's registers and missed output hold by 70 ps.
+create_clock -name test_clk      -period $test_period [get_ports core_clk]
 create_clock -name test_clk_mgmt -period $test_period [get_ports mgmt_clk]
+foreach host {0 1 2 3} {
+  create_clock -name test_clk_host$host -period $test_period [get_ports host_clk$host]
+}
+set test_clocks [get_clocks {test_clk test_clk_mgmt test_clk_host*}]
 
-set_clock_uncertainty -setup 100 [get_clocks {test_clk test_clk_mgmt}]
-set_clock_uncertainty -hold  10  [get_clocks {test_clk test_clk_mgmt}]
+set_clock_uncertainty -setup 100 $test_clocks
+set_clock_uncertainty -hold  10  $test_clocks
 
 # The SRAM clock pins are tapped about 40 ps ahead of the registers that
 # drive them, inside the skew budget, so that the macros' 50 ps hold is met
@@ -61,20 +68,11 @@ source /opt/signoff/sdc.tcl
 # since the reset bypass makes them plain inputs here
 set test_budget 2000
 
-set test_inputs [get_ports {
-  rst_core_n rst_host*_n
-  host*_req_ready host*_cpl_valid host*_cpl_data* host*_cpl_first host*_cpl_last host*_cpl_bytes* host*_cpl_tag*
-  host*_rx_ready host*_db_valid host*_db_queue* host*_db_index* host*_done_ready
-  pcs_rx_*
-  scan_in*
-}]
-set test_outputs [get_ports {
-  host*_req_valid host*_req_addr* host*_req_len* host*_req_tag* host*_cpl_ready
-  host*_rx_valid host*_rx_data* host*_rx_first host*_rx_last host*_rx_bytes*
-  host*_db_ready host*_done_valid host*_done_queue* host*_done_index* host*_done_status*
-  pcs_tx_*
-  scan_out*
-}]
+# The top's own chains are the first eight; each partition's eight follow
+set test_inputs  [get_ports {rst_core_n pcs_rx_* scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+  scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set test_outputs [get_ports {pcs_tx_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+  scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set mgmt_inputs  [get_ports {rst_mgmt_n cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}]
 set mgmt_outputs [get_ports {cfg_req_ready cfg_ack_*}]
 
@@ -83,6 +81,29 @@ set_input_delay  {*}$test_outside -max $test_budget $test_inputs
 set_input_delay  {*}$test_outside -min 0            $test_inputs
 set_output_delay {*}$test_outside -max $test_budget $test_outputs
 set_output_delay {*}$test_outside -min 0            $test_outputs
+
+foreach host {0 1 2 3} {
+  set chains {}
+  for {set chain [expr {8 * ($host + 1)}]} {$chain < 8 * ($host + 2)} {incr chain} {
+    lappend chains $chain
+  }
+  set inputs [get_ports [concat [list rst_host${host}_n \
+    host${host}_req_ready host${host}_cpl_valid host${host}_cpl_data* host${host}_cpl_first \
+    host${host}_cpl_last host${host}_cpl_bytes* host${host}_cpl_tag* host${host}_rx_ready \
+    host${host}_db_valid host${host}_db_queue* host${host}_db_index* host${host}_done_ready] \
+    [lmap chain $chains {string cat "scan_in\[" $chain "\]"}]]]
+  set outputs [get_ports [concat [list \
+    host${host}_req_valid host${host}_req_addr* host${host}_req_len* host${host}_req_tag* \
+    host${host}_cpl_ready host${host}_rx_valid host${host}_rx_data* host${host}_rx_first \
+    host${host}_rx_last host${host}_rx_bytes* host${host}_db_ready host${host}_done_valid \
+    host${host}_done_queue* host${host}_done_index* host${host}_done_status*] \
+    [lmap chain $chains {string cat "scan_out\[" $chain "\]"}]]]
+  set outside [at_mean_arrival test_clk_host$host]
+  set_input_delay  {*}$outside -max $test_budget $inputs
+  set_input_delay  {*}$outside -min 0            $inputs
+  set_output_delay {*}$outside -max $test_budget $outputs
+  set_output_delay {*}$outside -min 0            $outputs
+}
 
 set mgmt_outside [at_mean_arrival test_clk_mgmt]
 set_input_delay  {*}$mgmt_outside -max $test_budget $mgmt_inputs

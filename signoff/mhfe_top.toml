@@ -5,9 +5,9 @@
 include = ["signoff/mhfe_top.limits.toml", "signoff/mhfe_top.bumps.toml"]
 design  = "design.json"
 
-# The management pin's shift clock is the tester's one clock, apart by the
-# trees' difference
-related_clocks = [["test_clk", "test_clk_mgmt"]]
+# The management and host pins' shift clocks are the tester's one clock,
+# apart by the trees' difference
+related_clocks = [["test_clk", "test_clk_mgmt", "test_clk_host0", "test_clk_host1", "test_clk_host2", "test_clk_host3"]]
 
 [files]
 synth = "build/synth/mhfe_top/synth.v"
@@ -57,10 +57,16 @@ sdc  = ["constraints/mhfe_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mhfe_top.shift.sdc"]
 
-# The shift mode's management pin carries its own copy of the test clock,
-# with the test clock's limits
+# The shift mode's management and host pins carry their own copies of the
+# test clock, with the test clock's limits
 [[timing.clock]]
 name           = "test_clk_mgmt"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.100]
+
+[[timing.clock]]
+name           = "test_clk_host*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.100]
@@ -90,7 +96,7 @@ output_ns = [0.0, 2.0]
 [[crossing]]
 scheme = "other"
 from   = ["*"]
-to     = ["u_host*.scan_in", "scan_out*"]
+to     = ["scan_out*"]
 modes  = ["func"]
 reason = "the scan chains carry nothing in the functional mode; the shift mode times them against the test clock"
 
