@@ -11,8 +11,10 @@ check_endpoints [concat $open_endpoints {scan_out*}]
 set_dont_use $dont_use
 
 # Input buffers
-# An input that reaches logic other than registers and buffers gets a
-# buffer of its own next to its pin, so that no port drives gates straight
+# Every input that reaches cells gets a buffer of its own next to its pin,
+# so that no port drives logic straight. Inputs that reached registers
+# alone went without one at first, until hold repair padded scan_in[5]
+# with a delay cell at the port.
 set block  [ord::get_db_block]
 set buffer [[ord::get_db] findMaster $port_buffer]
 set added 0
@@ -24,8 +26,7 @@ foreach bterm [$block getBTerms] {
     }
     set gates {}
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$master isBlock] && ![regexp {^(SDF|DFF|DLL|BUF|ICG)} [$master getName]]} {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
             lappend gates $iterm
         }
     }
