@@ -70,6 +70,7 @@ module host_rx_sink
     end
     current = rx_expected[host].pop_front();
     current_bad = 1'b0;
+    rx_open_serial[host] = tolerating(host) || current.optional ? -1 : current.serial;
   endfunction
 
   function automatic void take_beat();
@@ -100,6 +101,7 @@ module host_rx_sink
     rx_last_beat_cycle[host] = core_cycle;
     if (rx_last) begin
       open = 1'b0;
+      rx_open_serial[host] = -1;
       frames++;
       rx_delivered[host]++;
       if (!current_bad && offset < current.wire_length - 4)
@@ -117,6 +119,7 @@ module host_rx_sink
     if (!rst_host_n) begin
       rx_ready <= 1'b0;
       open = 1'b0;
+      rx_open_serial[host] = -1;
     end
     else begin
       if (rx_valid && rx_ready)

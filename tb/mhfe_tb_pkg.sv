@@ -493,6 +493,11 @@ package mhfe_tb_pkg;
   bit        rx_drops_allowed [HOSTS];
   int        rx_dropped [HOSTS];
   int        rx_delivered [HOSTS];
+
+  // Frame a host has begun and must finish; -1 for none, or for one begun
+  // while the host may lose frames
+  int        rx_open_serial [HOSTS] = '{default: -1};
+
   int        rx_sent_frames;
   int        rx_planned_deliveries;
   int        tx_posted_frames;
@@ -594,6 +599,7 @@ package mhfe_tb_pkg;
   function automatic void rx_tolerate_host(int host);
     for (int entry = 0; entry < rx_expected[host].size(); entry++)
       rx_expected[host][entry].optional = 1'b1;
+    rx_open_serial[host] = -1;
   endfunction
 
   bit        rx_generator_busy;
@@ -1021,10 +1027,16 @@ package mhfe_tb_pkg;
     static function automatic int rx_left();
       int count;
       count = rx_plan.size() + (rx_generator_busy ? 1 : 0);
-      for (int host = 0; host < HOSTS; host++)
+      for (int host = 0; host < HOSTS; host++) begin
         for (int entry = 0; entry < rx_expected[host].size(); entry++)
           if (!rx_expected[host][entry].optional && !rx_drops_allowed[host])
             count++;
+
+        // A frame leaves the expected list at its first beat, so one still
+        // arriving counts until its last
+        if (rx_open_serial[host] >= 0 && !rx_drops_allowed[host])
+          count++;
+      end
       return count;
     endfunction
 
@@ -1126,6 +1138,8 @@ package mhfe_tb_pkg;
           if (!rx_expected[host][entry].optional && !rx_drops_allowed[host])
             fail($sformatf("host %0d never received frame %0d", host,
                            rx_expected[host][entry].serial));
+        if (rx_open_serial[host] >= 0 && !rx_drops_allowed[host])
+          fail($sformatf("host %0d never received the end of frame %0d", host, rx_open_serial[host]));
       end
     endfunction
 
