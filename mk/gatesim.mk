@@ -82,6 +82,26 @@ $(GATESIM_MODELS): $(GATESIM_KIT_CELLS) mk/gatesim.mk
 	printf '%s\n' $(REGFILE_MODELS) $(KIT_MODELS) >> $@.new
 	mv $@.new $@
 
+# The scan check takes copies of the memories without their warning on an
+# unknown address. That system task in the clocked process, even where it is
+# never reached, slows the simulator about forty times: the routed top's
+# shift took 666 s with it and 15 s without. The copies still corrupt the
+# array on an unknown address or write enable.
+GATESIM_SCAN_MODELS := $(GATESIM_DIR)/memories/models.f
+
+$(GATESIM_SCAN_MODELS): $(GATESIM_MODELS) $(KIT_MODELS) mk/gatesim.mk
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	grep -v -x -F $(addprefix -e ,$(KIT_MODELS)) $(GATESIM_MODELS) > $@.new
+	for source in $(KIT_MODELS); do \
+	  copy=$(@D)/$$(basename $$source); \
+	  sed -e '/^\s*\$$display("warning: ce_in=/d' $$source > $$copy; \
+	  ! grep -q '\$$display' $$copy || exit 1; \
+	  grep -q "mem\[j\] <= 'x;" $$copy || exit 1; \
+	  echo $$copy >> $@.new; \
+	done
+	mv $@.new $@
+
 # RTL with the memories' models and the clock gate's cell
 $(GATESIM_DIR)/%/rtl_sources.f: FORCE
 	@mkdir -p $(@D)
@@ -101,7 +121,7 @@ GATESIM_TEST_PERIOD := 10.0
 GATESIM_WINDOW      := 400
 
 # gatesim_scan DESIGN, NETLIST, PARTITIONS, WORK, RESULT
-gatesim_scan = $(GATESIM_RUN) scan --design $(1) --netlist $(2) $(3) --models $(GATESIM_MODELS) \
+gatesim_scan = $(GATESIM_RUN) scan --design $(1) --netlist $(2) $(3) --models $(GATESIM_SCAN_MODELS) \
   --period $(GATESIM_TEST_PERIOD) --work $(4) --measure $(5) \
   --simulate '$(call simulate_netlist,scan_tb,{files},$(GATESIM_SEED))'
 
@@ -112,18 +132,18 @@ gatesim_four_state = $(GATESIM_RUN) four_state --design $(1) --description $(JSO
   --simulate-rtl '$(call simulate_rtl,reset_tb,{files},$(GATESIM_SEED))' \
   --simulate-netlist '$(call simulate_netlist,reset_tb,{files},$(GATESIM_SEED))'
 
-# gatesim_inputs RESULT: models, memory copies and netlists, made first in
-# the recipe, so that a failure there is written as the check's result and
-# no earlier PASS is left behind
+# gatesim_inputs RESULT, MORE: models, memory copies, netlists and MORE,
+# made first in the recipe, so that a failure there is written as the
+# check's result and no earlier PASS is left behind
 define gatesim_inputs
 	@rm -f $(1)
 	@mkdir -p $(dir $(1))
-	@$(MAKE) -s --no-print-directory $(GATESIM_MODELS) $(KIT_MODELS) $(GATESIM_NETLISTS) \
+	@$(MAKE) -s --no-print-directory $(GATESIM_MODELS) $(KIT_MODELS) $(GATESIM_NETLISTS) $(2) \
 	  || { echo "FAIL models or netlists could not be made" | tee $(1); exit 1; }
 endef
 
 measure-scan-host measure-scan-top: measure-scan-%:
-	$(call gatesim_inputs,$(MEASURE_DIR)/scan_mhfe_$*.txt)
+	$(call gatesim_inputs,$(MEASURE_DIR)/scan_mhfe_$*.txt,$(GATESIM_SCAN_MODELS))
 	$(call gatesim_scan,mhfe_$*,$(GATESIM_NETLIST_mhfe_$*),$(GATESIM_PARTITIONS_mhfe_$*),$(GATESIM_DIR)/mhfe_$*/scan,$(MEASURE_DIR)/scan_mhfe_$*.txt)
 
 measure-four-state-host measure-four-state-top: measure-four-state-%: $(GATESIM_DIR)/mhfe_%/rtl_sources.f
@@ -155,10 +175,11 @@ case_result = $(GATESIM_CASES)/$(1)/result.txt
 case_work   = $(GATESIM_CASES)/$(1)/work
 
 gatesim-cases: $(GATESIM_DIR)/mhfe_host/rtl_sources.f
-	@$(MAKE) -s --no-print-directory $(GATESIM_MODELS) $(KIT_MODELS) $(GATESIM_NETLISTS)
+	@$(MAKE) -s --no-print-directory $(GATESIM_MODELS) $(GATESIM_SCAN_MODELS) $(KIT_MODELS) $(GATESIM_NETLISTS)
 	@mkdir -p $(CASE_HOST) $(CASE_TOP)
 
-# Scan: a chain cut, two flip-flops swapped, a scan enable tied off
+# Scan: a chain cut, two flip-flops swapped, a scan enable tied off, a
+# missing netlist and a run stopped by its time limit
 	$(GATESIM_BREAK) cut --source $(GATESIM_NETLIST_mhfe_host) --top mhfe_host --chain 3 --out $(CASE_HOST)/cut.v
 	$(call gatesim_case,scan_cut,^FAIL trace: chain 3 ends at,\
 	  $(call gatesim_scan,mhfe_host,$(CASE_HOST)/cut.v,,$(call case_work,scan_cut),$(call case_result,scan_cut)))
@@ -174,6 +195,8 @@ gatesim-cases: $(GATESIM_DIR)/mhfe_host/rtl_sources.f
 	  $(call gatesim_scan,mhfe_top,$(CASE_TOP)/enable.v,$(GATESIM_PARTITIONS_mhfe_top),$(call case_work,scan_enable_top),$(call case_result,scan_enable_top)))
 	$(call gatesim_case,scan_missing,^FAIL missing input,\
 	  $(call gatesim_scan,mhfe_host,$(CASE_HOST)/absent.v,,$(call case_work,scan_missing),$(call case_result,scan_missing)))
+	$(call gatesim_case,scan_timeout,^FAIL simulation timed out,\
+	  $(call gatesim_scan,mhfe_top,$(GATESIM_NETLIST_mhfe_top),$(GATESIM_PARTITIONS_mhfe_top),$(call case_work,scan_timeout),$(call case_result,scan_timeout)) --timeout 5)
 
 # Four states: a control output driven unknown in the RTL and in the
 # netlists, and a netlist cut short
