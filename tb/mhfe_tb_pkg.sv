@@ -1134,12 +1134,12 @@ package mhfe_tb_pkg;
             fail($sformatf("host %0d queue %0d has %0d done reports missing", host, queue,
                            done_pending[host][queue].size()));
         end
+        if (rx_open_serial[host] >= 0 && !rx_drops_allowed[host])
+          fail($sformatf("host %0d never received the end of frame %0d", host, rx_open_serial[host]));
         for (int entry = 0; entry < rx_expected[host].size(); entry++)
           if (!rx_expected[host][entry].optional && !rx_drops_allowed[host])
             fail($sformatf("host %0d never received frame %0d", host,
                            rx_expected[host][entry].serial));
-        if (rx_open_serial[host] >= 0 && !rx_drops_allowed[host])
-          fail($sformatf("host %0d never received the end of frame %0d", host, rx_open_serial[host]));
       end
     endfunction
 
