@@ -138,3 +138,19 @@ proc check_supplies {} {
     }
     puts "check: every supply pin reaches the grid"
 }
+
+# Limits on every net
+# repair_design passes by the constant nets behind ports under case
+# analysis: at the top the scan enable, the test mode and the scan inputs
+# kept edges of 0.4 to 2.9 ns on wires across the die. Their case analysis
+# is lifted for the repair, and the constraints are read again after it.
+proc repair_limits {} {
+    foreach port [get_ports -quiet {scan_en test_mode scan_in*}] {
+        unset_case_analysis $port
+    }
+    repair_design
+    read_checked_sdc $::sdc_file
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
+}

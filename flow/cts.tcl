@@ -313,7 +313,7 @@ report_clock_skew -digits 1
 # Repair on the built trees
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_limits
 repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

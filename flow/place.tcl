@@ -57,7 +57,7 @@ puts "place: $added input ports buffered"
 # Placement
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
-repair_design
+repair_limits
 detailed_placement
 
 # Setup repair on the placed wires

@@ -188,13 +188,50 @@ puts "scan: $total flops in $scan_chains chains, $latches lockup latches"
 set buffer [$db findMaster $tree_buffer]
 set enable [port_net scan_en]
 set tree   0
+# A group also closes before its pins would span more than
+# scan_enable_span um: at the top a band of chain order runs across the
+# partitions, and 16 pins over 270 um took 480 ps edges.
+if {![info exists scan_enable_span]} {
+    set scan_enable_span 1e9
+}
+proc span_groups {sinks fanout} {
+    set limit  [expr {$::scan_enable_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set groups {}
+    set group  {}
+    foreach sink $sinks {
+        lassign [centre [$sink getInst]] x y
+        if {[llength $group]} {
+            set wide [expr {(max($right, $x) - min($left, $x)) + (max($top, $y) - min($bottom, $y))}]
+        }
+        if {![llength $group] || [llength $group] >= $fanout || $wide > $limit} {
+            if {[llength $group]} {
+                lappend groups $group
+            }
+            set group {}
+            set left $x
+            set right $x
+            set bottom $y
+            set top $y
+        }
+        lappend group $sink
+        set left   [expr {min($left, $x)}]
+        set right  [expr {max($right, $x)}]
+        set bottom [expr {min($bottom, $y)}]
+        set top    [expr {max($top, $y)}]
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    return $groups
+}
 proc tree_level {sinks fanout prefix} {
     upvar buffer buffer tree tree
     set block [ord::get_db_block]
     set inputs {}
-    for {set index 0} {$index < [llength $sinks]} {incr index $fanout} {
-        set group [lrange $sinks $index [expr {$index + $fanout - 1}]]
+    set index 0
+    foreach group [span_groups $sinks $fanout] {
         set name ${prefix}_$index
+        incr index [llength $group]
         set inst [odb::dbInst_create $block $buffer $name]
         set net  [odb::dbNet_create $block ${name}_out]
         [$inst findITerm Y] connect $net

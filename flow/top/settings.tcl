@@ -92,6 +92,7 @@ set tree_max_sink_slew   50
 set scan_chains          8
 set scan_exclude         {*first_stage*}
 set scan_enable_other_tree 0
+set scan_enable_span     40
 
 # Views
 set host_abstract        $::env(FLOW_RESULTS)/../mhfe_host/abstract
