@@ -45,8 +45,13 @@ foreach bterm [$block getBTerms] {
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $feed
     foreach iterm $gates {
+        # The scan enable tree's roots are kept from repair: freed for the move
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $feed
+        $load setDoNotTouch $kept
     }
     # Later setup repair takes a lone buffer for a wire and removes it
     set_dont_touch [$inst getName]
