@@ -188,14 +188,15 @@ puts "scan: $total flops in $scan_chains chains, $latches lockup latches"
 set buffer [$db findMaster $tree_buffer]
 set enable [port_net scan_en]
 set tree   0
-# A group also closes before its pins would span more than
-# scan_enable_span um: at the top a band of chain order runs across the
-# partitions, and 16 pins over 270 um took 480 ps edges.
+# At the enable pins a group also closes before its pins would span more
+# than scan_enable_span um: at the top a band of chain order runs across
+# the partitions, and 16 pins over 270 um took 480 ps edges. The levels
+# above group by count alone, since their buffers stand further apart.
 if {![info exists scan_enable_span]} {
     set scan_enable_span 1e9
 }
-proc span_groups {sinks fanout} {
-    set limit  [expr {$::scan_enable_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+proc span_groups {sinks fanout span} {
+    set limit  [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set groups {}
     set group  {}
     foreach sink $sinks {
@@ -224,12 +225,12 @@ proc span_groups {sinks fanout} {
     }
     return $groups
 }
-proc tree_level {sinks fanout prefix} {
+proc tree_level {sinks fanout prefix {span 1e9}} {
     upvar buffer buffer tree tree
     set block [ord::get_db_block]
     set inputs {}
     set index 0
-    foreach group [span_groups $sinks $fanout] {
+    foreach group [span_groups $sinks $fanout $span] {
         set name ${prefix}_$index
         incr index [llength $group]
         set inst [odb::dbInst_create $block $buffer $name]
@@ -258,7 +259,12 @@ foreach flops $chains {
     set sinks [lmap inst $flops {$inst findITerm SE}]
     set level 0
     while {[llength $sinks] > 1} {
-        set sinks [tree_level $sinks $tree_fanout scan_en_tree_${index}_$level]
+        set span [expr {$level ? 1e9 : $scan_enable_span}]
+        set count [llength $sinks]
+        set sinks [tree_level $sinks $tree_fanout scan_en_tree_${index}_$level $span]
+        if {$level && [llength $sinks] >= $count} {
+            error "scan: the enable tree of chain $index does not narrow at level $level"
+        }
         incr level
     }
     lappend roots {*}$sinks
