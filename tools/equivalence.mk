@@ -8,9 +8,9 @@ EQUIV_DIR     := $(BUILD)/eqcheck/mhfe_host
 EQUIV_INPUTS  := $(EQUIV_DIR)/in
 
 # The targets that CI runs
-EQUIVALENCE_TARGETS := eqcheck-host
+EQUIVALENCE_TARGETS := equivalence-host
 
-.PHONY: eqcheck-host
+.PHONY: equivalence-host
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -70,7 +70,7 @@ $(EQUIV_INPUTS)/net.v: $(HOST_R)/9_placed.v scripts/strip_ports.py
 # glitch on clocks and resets and leaves the crossings to sign-off. Scan
 # shift and test mode are held off. eqcheck drops the tap cells, which have
 # no function.
-eqcheck-host: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/net.v $(EQUIV_INPUTS)/stages/hints.lec
+equivalence-host: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/net.v $(EQUIV_INPUTS)/stages/hints.lec
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
