@@ -154,3 +154,58 @@ proc repair_limits {} {
         set_propagated_clock [all_clocks]
     }
 }
+
+# Test nets
+# The nets behind the test ports through buffers and inverters alone: the
+# scan enable and test mode trees and the scan inputs' wires
+proc test_nets {} {
+    set found {}
+    set front {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {$name in {scan_en test_mode} || [string match scan_in* $name]} {
+            if {[$bterm getNet] ne "NULL"} {
+                lappend front [$bterm getNet]
+            }
+        }
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $found [$net getName]]} {
+                continue
+            }
+            dict set found [$net getName] $net
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# Where a level repairs no limits on its global routes, its test nets are
+# repaired alone: every other net is held for the call
+proc repair_test_nets {} {
+    set nets [test_nets]
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "repair: [dict size $nets] test nets, [llength $held] nets held"
+    repair_limits
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}

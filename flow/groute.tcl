@@ -25,6 +25,8 @@ report_worst_slack -min -digits 1
 # Repair on the routed estimates
 if {![info exists routed_design_repair] || $routed_design_repair} {
     repair_limits
+} else {
+    repair_test_nets
 }
 repair_timing -setup -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

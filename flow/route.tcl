@@ -18,20 +18,11 @@ detailed_route -output_drc $results/13_route_drc.rpt {*}$route_options -verbose 
 # on the top's long buses, where hold buffers that the estimates asked for
 # sat on paths that then missed setup. Each round repairs on extracted
 # parasitics, routes the changed nets again and is undone if it loses.
-# The test ports' case analysis is lifted for it, so that their constant
-# nets get the slew repair too: at the top the scan enable tree's upper
-# nets and the partitions' test_mode pins reached 0.6 to 0.95 ns on their
-# routed wires
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-foreach port [get_ports -quiet {scan_en test_mode scan_in*}] {
-    unset_case_analysis $port
-}
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args $route_options
-read_checked_sdc $sdc_file
-set_propagated_clock [all_clocks]
 
 # Fill the rows that the cells left
 # The placement keep-outs have served their turn, and fill skips the sites
