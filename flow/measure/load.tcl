@@ -124,12 +124,14 @@ if {$measure_design eq "mhfe_top" && $measure_mode eq "func"} {
     }
 }
 
-# In the shift mode one test clock feeds every clock pin of the top, so
-# the partition's functional crossings become paths of one clock. Each
-# copy's two clock pins take a generated copy of it, which keeps the
-# tree's latency, and the partition's own shift exceptions are renamed to
-# those copies: its flops' functional inputs take the crossing bound and no
-# hold check from the other pin's registers.
+# In the shift mode the tester's clock copies reach each partition's two
+# clock pins, and the partition's functional crossings become paths of the
+# top's clocks. Each copy's registers and functional inputs are found
+# through generated clocks on its two pins, which are then deleted, so that
+# the port delays keep their reference registers; the partition's own shift
+# exceptions are applied to those registers and pins, and to the top clock
+# that feeds each pin: its flops' functional inputs take the crossing bound
+# and no hold check from the other pin's registers and ports.
 if {$measure_design eq "mhfe_top" && $measure_mode eq "shift"} {
     set source [open constraints/mhfe_host.shift.sdc]
     set text [read $source]
@@ -144,13 +146,13 @@ if {$measure_design eq "mhfe_top" && $measure_mode eq "shift"} {
         if {![regexp {(\d+)$} $instance -> index]} {
             error "measure: partition $instance has no host number"
         }
-        set copies {}
-        foreach {pin suffix port} [list host_clk host host_clk$index core_clk core core_clk] {
+        set renames {}
+        foreach {pin sdc_clock port} [list host_clk test_clk host_clk$index core_clk test_clk_core core_clk] {
             set feeding [get_property [get_pins $instance/$pin] clocks]
             if {[llength $feeding] != 1} {
                 error "measure: $instance/$pin is fed by [llength $feeding] clocks"
             }
-            set master [lindex $feeding 0]
+            set master [get_name [lindex $feeding 0]]
             set loads {}
             foreach load [get_pins -of_objects [get_nets $instance/$pin] -filter "direction == input"] {
                 if {![get_property $load is_hierarchical]} {
@@ -160,18 +162,24 @@ if {$measure_design eq "mhfe_top" && $measure_mode eq "shift"} {
             if {![llength $loads]} {
                 error "measure: $instance/$pin drives no cell"
             }
-            set name test_clk_${suffix}_[string map {/ _ . _} $instance]
-            create_generated_clock -name $name -source [get_ports $port] \
-                -master_clock [get_name $master] -divide_by 1 -add $loads
-            set_propagated_clock [get_clocks $name]
-            dict set copies $suffix $name
+            set copy measure_copy
+            create_generated_clock -name $copy -source [get_ports $port] \
+                -master_clock $master -divide_by 1 -add $loads
+            set ::measure_registers($sdc_clock) [all_registers -clock [get_clocks $copy]]
+            set ::measure_inputs($sdc_clock)    [functional_inputs $copy]
+            delete_generated_clock [get_clocks $copy]
+            if {![llength $::measure_registers($sdc_clock)] || ![llength $::measure_inputs($sdc_clock)]} {
+                error "measure: $instance/$pin clocks no register with a functional input"
+            }
+            lappend renames "\[all_registers -clock \[get_clocks $sdc_clock\]\]" "\$::measure_registers($sdc_clock)" \
+                "\[functional_inputs $sdc_clock\]" "\$::measure_inputs($sdc_clock)" \
+                "\[get_clocks $sdc_clock\]" "\[get_clocks $master\]"
         }
-        set renames [list "get_clocks test_clk_core\]" "get_clocks [dict get $copies core]\]" \
-            "get_clocks test_clk\]" "get_clocks [dict get $copies host]\]" \
-            "functional_inputs test_clk_core\]" "functional_inputs [dict get $copies core]\]" \
-            "functional_inputs test_clk\]" "functional_inputs [dict get $copies host]\]"]
+        # The longer clock name first, so that test_clk does not take
+        # test_clk_core's places
+        set ordered [concat [lrange $renames 6 end] [lrange $renames 0 5]]
         foreach line $exceptions {
-            eval [string map $renames $line]
+            eval [string map $ordered $line]
         }
     }
 }
