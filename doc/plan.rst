@@ -720,7 +720,9 @@ Tree buffers                  BUFx4, BUFx8 and BUFx12f, LVT
 Root buffer                   BUFx16f, LVT
 Skew bound of the builder     40 ps
 Slew bound of the builder     35 ps
-Sinks per leaf buffer         at most 24, within 40 um
+Sinks per leaf buffer         at most 24, within 40 um (25 um at the top)
+Slew at register pins         at most 50 ps at the top, where the spine's
+                              crowded rows held the leaves back
 Clock gates                   sized by the tree (ICGx cells freed in ``10_cts``)
 Routing layers of the trees   M4 and above
 Wire estimate before routing  M5
@@ -820,12 +822,28 @@ timing has not run on a routed top.
 In the shift mode the tester drives every clock pin. core_clk reaches the
 partition's flip-flops through the top's tree, while host_clk arrives
 locally. The partition's shift constraints therefore put ``core_clk`` on a
-clock of its own, ``test_clk_core``, with a source latency of 400 ps at the
-partition's pin, the 600 ps target less the partition's own tree of about
-200 ps, so that hold repair in the partition sees the difference. The top's
-flat timing in the shift mode checks the figure. At the top, ``mgmt_clk``
-gets its own copy of the test clock, ``test_clk_mgmt``, because its short
-tree clocks the register port far ahead of the core's registers.
+clock of its own, ``test_clk_core``, with a source latency of 250 ps at the
+partition's pin, so that hold repair in the partition sees the difference.
+The figure is the routed top's: in run 26 its tree clocked the partition's
+core_clk registers at 408 ps at SS, of which the partition's own tree takes
+about 160 ps. The plan's first figure, 400 ps, was the 600 ps target less a
+200 ps tree. The top's flat timing in the shift mode checks the figure, with
+each partition copy's two clock pins on generated copies of the test clock
+and the partition's own shift exceptions applied to them.
+
+At the top, ``mgmt_clk`` gets its own copy of the test clock,
+``test_clk_mgmt``, because its short tree clocks the register port far
+ahead of the core's registers, and each host clock pin gets one,
+``test_clk_host0`` to ``test_clk_host3``, so that a partition's host, reset
+and scan ports count from that partition's host_clk registers, as in the
+partition's own shift constraints. On one test clock for all five pins they
+counted from the core's registers, about 200 ps later, and missed output
+hold by 70 ps.
+
+The crossing bound of the shift mode starts at registers only. A reset port
+carries the tester's budget of 2 ns and reaches a synchronizer's first stage
+in the other copy of the clock, and keeps its own setup check against its
+input delay instead.
 
 In this mode only the scan chains cross between the two copies of the test
 clock, through their lockup latch, so the functional D inputs of the
@@ -921,11 +939,14 @@ Layer  Partition                        Top
 =====  ===============================  ===============================
 M1     0.018 rails on every row         0.018 rails on every row
 M2     0.018 rails on every row         0.018 rails on every row
-M5     0.120 at 2.7, and 0.120 at 1.35  0.120 at 10.8, and 0.120 at 2.7
-       across each macro                across each macro
+M5     0.120 at 2.7, and 0.120 at 1.35  0.120 at 10.8; 0.120 at 2.7
+       across each macro                across each receive buffer and
+                                        at 1.35 across each classifier
+                                        memory
 M6     0.288 at 5.4, the supply pins    0.288 at 10.8
-M7     none                             0.544 at 10.8, over the
-                                        partitions too
+M7     none                             0.544 at 10.8, and at 5.4 over
+                                        each partition with a pair over
+                                        its middle
 M8     none                             1.6 at 12.5
 M9     none                             1.6 at 12.5, the supply pins
 =====  ===============================  ===============================
@@ -934,7 +955,18 @@ The macros' supply pins are M4 bars, which the M5 straps across each macro
 reach. The partition's M6 straps are its supply pins, and the top's M7 straps
 cross them. Sign-off feeds the partition over the whole of these pins, and so
 leaves out the drop along an M6 strap between two M7 straps of its net,
-10.8 um apart, which is about 0.2 mV.
+which is about 0.2 mV at 10.8 um.
+
+At the top the drop analysis takes a hardened block's current into the
+middle of each of its supply pins, about 4.6 mA a pin for a partition. With
+the cells' M7 straps 10.8 um apart over the partitions, the middle fell
+between two pairs and the M6 pins alone dropped 36.7 mV there (run 26). Each
+partition therefore takes M7 straps of its own, a macro grid at 5.4 um
+whose pattern puts one VDD and VSS pair over the partition's middle. The
+classifier's memories at the east edge took 15.0 mV, the most of any of the
+top's own instances, at M5 straps 2.7 um apart, and take them 1.35 um apart
+as in the partition; the receive buffers keep 2.7 um, for the buses that
+pass over them on M5.
 
 The top is fed through the chip's bumps. The bumps stand in rows 50 um apart,
 and along a row they alternate between VDD and VSS every 25 um, so each rail
@@ -1005,7 +1037,8 @@ global route and 106 in the shift mode, and later repair removed 103 of
 them again. Every repair works to a hold margin of 12 ps. The shift-mode
 repair comes last before detailed route (section 10.5) and served 30
 endpoints that failed by up to 397 ps, where the shift mode clocks both
-domains from the tester with core_clk 400 ps late. With the taps counted
+domains from the tester with core_clk 400 ps late, the figure of that run
+(section 10.5 gives the present one). With the taps counted
 in the area the share is 3.49%. The routed partition held 3.37% in run 17,
 with a margin of 8 ps and the shift repair ahead of global route, and 5.24%
 in run 15, before the memory clock buffers of section 10.1.
