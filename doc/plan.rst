@@ -791,30 +791,32 @@ of the whole clock.
 10.4 Measured trees
 -------------------
 
-The partition's trees as routed and extracted (run 21), measured at SS by
-the clock tree check, are given in the following table.
+The trees as routed and extracted (partition run 30, top run 31), measured
+at SS by the clock tree check, are given in the following table. The top's
+figures are over every sink across the hierarchy, the partitions'
+registers and memories included.
 
-=========================================  ========  ========  =============================
-Figure                                     core_clk  host_clk  Target (core_clk, host_clk)
-=========================================  ========  ========  =============================
-Sinks                                      1,271     6,402     none
-Insertion (ps)                             162.2     220.9     600 across the hierarchy, 350
-Skew over every sink (ps)                  52.6      71.3      100 across the hierarchy, 80
-Skew over the registers (ps)               12.7      47.6      as above
-Memory clock pins                          8         9         none
-Memory pins ahead of registers, mean (ps)  28.6      38.1      30 asked
-=========================================  ========  ========  =============================
+=========================================  ==================  ==================  =====================
+Figure                                     Partition core_clk  Partition host_clk  Top core_clk
+=========================================  ==================  ==================  =====================
+Sinks                                      1,271               6,402               every sink
+Insertion (ps)                             165.6               207.1               484.1
+Skew over every sink (ps)                  51.6                74.2                168.1
+Skew over the registers (ps)               10.0                20.9                132.5
+Memory pins ahead of registers, mean (ps)  22.4                26.4                30 asked
+=========================================  ==================  ==================  =====================
 
-The skew over every sink includes the memory pins' advance, which is asked
-for. Hold at the memory inputs is met at every corner, and the hold cells
-take 3.55% of the partition's cell area (section 13).
+The targets are 600 ps and 100 ps for core_clk across the hierarchy and
+350 ps and 80 ps for host_clk. The skew over every sink includes the memory
+pins' advance, which is asked for. The partition meets its targets, and
+host_clk across the hierarchy reads 207.5 ps and 74.2 ps, since the top adds
+only the wire to the partition's pin.
 
-The top's tree is not closed. In its first two runs the insertion of
-core_clk at the clock tree stage ranged over 258 to 585 ps and over 286 to
-686 ps (runs 18 and 19). With the taps by arrival and the sized gates, the
-top's registers spread over 322.0 to 412.2 ps, and its memory pins came 4.6
-to 36.3 ps ahead against 30 ps (run 23, at the clock tree stage). Flat
-timing has not run on a routed top.
+The top's core_clk skew is not closed. Its own registers spread over
+132.5 ps, most of it behind clock gates whose branches are deeper than the
+registers beside them (run 26). Leaf clusters of 25 um and a bound of 50 ps
+on the register pins' slew (run 27 on) took the builder's own skew from
+79.6 to 69.8 ps at the clock tree stage, but not the timer's spread.
 
 10.5 Shift mode
 ---------------

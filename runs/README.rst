@@ -69,6 +69,11 @@ Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Ce
 24   mhfe_top   10_cts     -71.6     not read  -141.3     none      none      not kept         `13_macro_clock_taps_by_arrival.rst`_
 25   mhfe_top   10_cts     not kept  not read  -141.3     none      none      not kept         `13_macro_clock_taps_by_arrival.rst`_
 26   mhfe_top   final      -59.0     -1,027.8  -124.6     not kept  0         12,204.1         `16_first_routed_top.rst`_
+27   mhfe_top   final      +8.6      not read  -113.5     1,574     0         not kept         `17_routed_repair_and_test_nets.rst`_
+28   mhfe_top   final      +5.4      not read  -125.8     not kept  0         not kept         `17_routed_repair_and_test_nets.rst`_
+29   mhfe_top   13_route   -364.0    -198,449  -118.9     not kept  stopped   not kept         `17_routed_repair_and_test_nets.rst`_
+30   mhfe_host  final      +28.1     0.0       +9.3       not kept  0         4,809.5          `17_routed_repair_and_test_nets.rst`_
+31   mhfe_top   final      -12.7     -50.0     -125.8     2,360     0         12,293.8         `17_routed_repair_and_test_nets.rst`_
 ===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
 
 Runs 15 to 17 also decided the memory clock buffers
@@ -85,23 +90,11 @@ led to run 21's grid, fill and port buffers
 Latest routed figures
 =====================
 
-The latest routed run is run 21 of the partition. Its slack by group on the
-extracted layout is given in the following table, setup at SS and hold at
-FF, the worst of the three corners. The crossings' paths between the clocks
-and the raw resets are not timed for hold.
-
-============  ==========  =========  ==================================================
-Group         Setup (ps)  Hold (ps)  Worst setup path
-============  ==========  =========  ==================================================
-path delay    +39.6       none       ``u_regs.request_word`` to ``u_regs.access_word``
-host_clk      +43.5       +8.1       ``u_dma.span_base`` to ``u_dma.fetch_offer_address``
-core_clk      +48.6       +10.3      ``reg_req_wdata[16]`` into ``bus_req_wdata``
-asynchronous  +537.1      none       ``rst_host_n`` to its synchronizer
-============  ==========  =========  ==================================================
-
-The worst hold paths at FF are ``host_cpl_data[1]`` into
-``u_cpl_port.capture_data`` (host_clk) and ``reg_req_addr[8]`` into
-``bus_req_addr`` (core_clk).
+The latest routed runs are run 30 of the partition and run 31 of the top,
+both laid out at commit ``8168a03``. Their figures, by the flow, the
+project's own checks and the sign-off command, are given in
+`17_routed_repair_and_test_nets.rst`_. The top's flat timing gives every
+group's slack at each corner and mode in ``build/measure/flat_timing_mhfe_top.txt``.
 
 Latest placed figures
 =====================
@@ -142,3 +135,4 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _14_top_spine_and_routed_repair.rst: 14_top_spine_and_routed_repair.rst
 .. _15_partition_grid_and_fill.rst: 15_partition_grid_and_fill.rst
 .. _16_first_routed_top.rst: 16_first_routed_top.rst
+.. _17_routed_repair_and_test_nets.rst: 17_routed_repair_and_test_nets.rst
