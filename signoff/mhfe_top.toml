@@ -5,9 +5,11 @@
 include = ["signoff/mhfe_top.limits.toml", "signoff/mhfe_top.bumps.toml"]
 design  = "design.json"
 
-# The management and host pins' shift clocks are the tester's one clock,
-# apart by the trees' difference
-related_clocks = [["test_clk", "test_clk_mgmt", "test_clk_host0", "test_clk_host1", "test_clk_host2", "test_clk_host3"]]
+# The management pin's shift clock is the tester's one clock, apart by the
+# trees' difference. The host pins' copies time their own partition's ports
+# alone, so they are left apart, and their port budgets count from their
+# own registers.
+related_clocks = [["test_clk", "test_clk_mgmt"]]
 
 [files]
 synth = "build/synth/mhfe_top/synth.v"
