@@ -98,7 +98,7 @@ violation. The figures of both runs are given in the following table.
 Figure                             Partition, run 30    Top, run 31          Source
 =================================  ===================  ===================  ======================
 Setup, SS, func                    +28.1 ps             -12.7 ps, 9 ends     flow, extracted
-Setup, SS, func                    +32.4 ps             met                  sign-off
+Setup, SS, func                    +32.4 ps             +4.1 ps              sign-off
 Hold, SS, TT, FF, func             +31.4, +17.8, +9.1   +22.7, +15.2, +8.2   sign-off; top: flat
 Hold at host inputs, SS, top view  none                 -125.8 ps            sign-off
 Hold, shift, FF                    +9.1 ps              +8.2 ps              sign-off; top: flat
@@ -124,5 +124,43 @@ well; the run did not separate the two.
 The top's own cells drop up to 17.3 mV on VSS in the spine, where each VSS
 pad feeds one M9 strap against VDD's two. The core_clk skew stays at
 168.1 ps over every sink and 132.5 ps over the top's registers.
+
+Sign-off excerpts
+=================
+
+The partition's whole run (run 30), group by group; the run wrote its
+figures to ``runs/signoff.csv``, and its one failing item was the pending
+row of that record::
+
+    PASS  placement, grid, size, structure, design, lvs, crossings, equiv,
+          rtl, bench, parasitics, electrical (13 of 13), slack (45 of 45),
+          corners, routing, coverage, macros, power, ir (0.45%), clocks,
+          constrained, exceptions, sdc, drc, gatesim (24 of 24), mutants
+    FAIL  record  nothing fails under the pending row mhfe_host:record
+    SIGNOFF FAIL mhfe_host (not signed off): 27 passed; failed: record
+
+The top's whole run (run 31)::
+
+    PASS  size, structure, placement, design, equiv, coverage, grid,
+          parasitics, corners, lvs, rtl, power, macros, bench, routing,
+          gatesim, exceptions, constrained, mutants, drc, goals
+    FAIL  crossings  nothing fails under the pending row mhfe_top:crossings
+    FAIL  sdc        input_delay/shift, output_delay/shift: host ports
+                     [-0.3703, 1.63] ns against the mean clock arrival
+    OPEN  electrical port_buffers: 2668 ports meet logic with no buffer
+    OPEN  slack      hold/func and hold/shift at SS: -0.1258 ns,
+                     host0_cpl_data[207] to u_host0/host_cpl_data[207]
+    OPEN  ir         drop/VDD 3.8481 %, drop/VSS 4.6777 % (at most 2)
+    OPEN  clocks     slew/func/TT: 71.709 ps (at most 60), 50 pins
+    OPEN  levels, record
+    SIGNOFF FAIL mhfe_top (not signed off): 22 passed
+
+The top's sdc item counted the host ports' shift budgets from the mean of
+the test clocks declared related, the core's registers at 370 ps, while the
+constraints count them from the host pins' own clock copies. The host
+copies were then taken out of the related clocks; a run of the crossings
+and slack groups alone (``--only``) on that configuration passed crossings
+and gave the same slack items. Its sdc group's result is given in the
+README.
 
 .. _16_first_routed_top.rst: 16_first_routed_top.rst
