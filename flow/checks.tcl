@@ -209,3 +209,25 @@ proc repair_test_nets {} {
         $net setDoNotTouch 0
     }
 }
+
+# Regions
+# The units' regions hold their cells during global placement only. The
+# legalizer keeps every cell outside a region's group out of the region,
+# and the tree builder and the repairs add cells that join no group: at the
+# top the leaves for the receive buffers' registers stood in the row above
+# their channels, 20 to 35 um from their registers (run 31), and repair
+# buffers were pushed out of the units they served. Once the cells are
+# placed the regions are removed, and the cells stay where they were put.
+proc drop_regions {} {
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+        incr dropped
+    }
+    puts "regions: $dropped removed after global placement"
+    return $dropped
+}

@@ -61,6 +61,7 @@ puts "place: $added input ports buffered"
 
 # Placement
 global_placement -timing_driven -incremental -density $place_density
+drop_regions
 estimate_parasitics -placement
 repair_limits
 detailed_placement
