@@ -15,16 +15,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5 and M6 straps serve the top's own cells. M7 straps run over
 # the whole die, the partitions included, and M8 and M9 form the mesh under
 # the bumps, whose M9 straps are the supply pins. Each rail has a bump every
-# 50 um, 16 um wide, so one M9 strap of each net every 12.5 um lies under
-# every bump of that net.
+# 50 um, 16 um wide. M8 and M9 straps are 1.9 um wide, under the deck's 2 um,
+# every 6.25 um in each net, a divisor of the bump pitch, so that every
+# bump sees its straps in the same place; the offsets put three straps of
+# its own net under each bump on both layers. At 1.6 um every 12.5 um
+# a VSS bump covered one strap on each layer, and the mesh and the straps
+# leading out from the bumps dropped up to 17.3 mV in the spine (run 31).
 define_pdn_grid -name cells -voltage_domains CORE -pins M9
 add_pdn_stripe -grid cells -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cells -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cells -layer M5 -width 0.120 -spacing 0.072 -pitch 10.800 -offset 0.300
 add_pdn_stripe -grid cells -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 0.513
 add_pdn_stripe -grid cells -layer M7 -width 0.544 -spacing 0.096 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid cells -layer M8 -width 1.600 -spacing 4.650 -pitch 12.500 -offset 3.000
-add_pdn_stripe -grid cells -layer M9 -width 1.600 -spacing 4.650 -pitch 12.500 -offset 3.000
+add_pdn_stripe -grid cells -layer M8 -width 1.900 -spacing 1.225 -pitch 6.250 -offset 2.900
+add_pdn_stripe -grid cells -layer M9 -width 1.900 -spacing 1.225 -pitch 6.250 -offset 1.850
 add_pdn_connect -grid cells -layers {M1 M2}
 add_pdn_connect -grid cells -layers {M2 M5}
 add_pdn_connect -grid cells -layers {M5 M6}
