@@ -676,6 +676,14 @@ holds that host's ``rx_buffer`` logic. Above the SRAMs an east-west spine 43 um
 tall holds the bus stages, ``pause_ctl`` and the arbiter at the middle, and
 ``cfg_regs`` at the west end, and carries the top's east-west wires. The top routes on M1 to M7, and M8 and M9 carry power only.
 
+Placement regions hold each host's ``rx_buffer`` logic to its channel, and
+the west bus stage, ``pause_ctl`` and the arbiter to their parts of the
+spine (``flow/top/macros.tcl``). They hold the cells through global
+placement only, and the placement stage removes them afterwards, because
+the legalizer keeps every cell outside a region's group out of the region
+and the tree builder and the repairs add cells that join no group (section
+10.1).
+
 The long 256-bit buses carry valid only, and no ready crosses more than one
 register stage. One register stage is allowed for each 200 um of bus, which on
 the first floorplan gives one stage on the buses from partitions 0, 1 and 3 to
@@ -721,8 +729,7 @@ Root buffer                   BUFx16f, LVT
 Skew bound of the builder     40 ps
 Slew bound of the builder     35 ps
 Sinks per leaf buffer         at most 24, within 40 um (25 um at the top)
-Slew at register pins         at most 50 ps at the top, where the spine's
-                              crowded rows held the leaves back
+Slew at register pins         at most 50 ps at the top
 Clock gates                   sized by the tree (ICGx cells freed in ``10_cts``)
 Routing layers of the trees   M4 and above
 Wire estimate before routing  M5
@@ -762,6 +769,15 @@ edges of the tree. At the top this narrowed the register tree from 363 to
 (run 24) and the tree repair judged by skew (run 25) were tried and made
 the top's tree worse.
 
+The top's placement regions (section 9.3) are removed once the cells are
+placed, before the trees are built. The tree builder legalizes its own
+buffers and keeps them out of any region, since they join no region's
+group: with the regions in place, the leaves for the receive buffers'
+registers stood in the row above the memories, 20 to 35 um from their
+registers, whose pins then saw 71.7 ps of slew at TT, and the top's tree
+had 1,328 leaves and 67.1 ps of the builder's own skew (run 31). Without
+them it has 818 leaves and 32.7 ps (run 32).
+
 After the trees are built the constraints are read again, so that the port
 delays count from the mean clock arrival at the port registers (section 4).
 The setup repair that follows leaves the built trees as they are.
@@ -791,7 +807,7 @@ of the whole clock.
 10.4 Measured trees
 -------------------
 
-The trees as routed and extracted (partition run 30, top run 31), measured
+The trees as routed and extracted (partition run 30, top run 32), measured
 at SS by the clock tree check, are given in the following table. The top's
 figures are over every sink across the hierarchy, the partitions'
 registers and memories included.
@@ -800,23 +816,23 @@ registers and memories included.
 Figure                                     Partition core_clk  Partition host_clk  Top core_clk
 =========================================  ==================  ==================  =====================
 Sinks                                      1,271               6,402               every sink
-Insertion (ps)                             165.6               207.1               484.1
-Skew over every sink (ps)                  51.6                74.2                168.1
-Skew over the registers (ps)               10.0                20.9                132.5
-Memory pins ahead of registers, mean (ps)  22.4                26.4                30 asked
+Insertion (ps)                             165.6               207.1               388.0
+Skew over every sink (ps)                  51.6                74.2                98.2
+Skew over the registers (ps)               10.0                20.9                58.4
+Memory pins ahead of registers, mean (ps)  22.4                26.4                24.1
 =========================================  ==================  ==================  =====================
 
 The targets are 600 ps and 100 ps for core_clk across the hierarchy and
 350 ps and 80 ps for host_clk. The skew over every sink includes the memory
-pins' advance, which is asked for. The partition meets its targets, and
+pins' advance, which is asked for. Both levels meet their targets, and
 host_clk across the hierarchy reads 207.5 ps and 74.2 ps, since the top adds
 only the wire to the partition's pin.
 
-The top's core_clk skew is not closed. Its own registers spread over
-132.5 ps, most of it behind clock gates whose branches are deeper than the
-registers beside them (run 26). Leaf clusters of 25 um and a bound of 50 ps
-on the register pins' slew (run 27 on) took the builder's own skew from
-79.6 to 69.8 ps at the clock tree stage, but not the timer's spread.
+Up to run 31 the top's core_clk skew was 168.1 ps over every sink and
+132.5 ps over its own registers, which leaf clusters of 25 um and a bound
+of 50 ps on the register pins' slew did not close. The leaves that the
+regions kept from their registers were the cause (section 10.1); run 32
+reads 98.2 ps and 58.4 ps.
 
 10.5 Shift mode
 ---------------
@@ -949,8 +965,8 @@ M6     0.288 at 5.4, the supply pins    0.288 at 10.8
 M7     none                             0.544 at 10.8, and at 5.4 over
                                         each partition with a pair over
                                         its middle
-M8     none                             1.6 at 12.5
-M9     none                             1.6 at 12.5, the supply pins
+M8     none                             1.9 at 6.25
+M9     none                             1.9 at 6.25, the supply pins
 =====  ===============================  ===============================
 
 The macros' supply pins are M4 bars, which the M5 straps across each macro
@@ -977,20 +993,23 @@ has a bump every 50 um in both directions and the two rails are offset by
 many columns and rows as fit with every pad on the die, 26 columns and 5 rows
 on the outline of 652.752 x 261.090 um, which gives 65 bumps a rail.
 
-A pad feeds its rail at every M9 strap of that rail that crosses under it.
-The current enters the grid at the M8 to M9 vias of the rail under the pad, so
-these vias are the feed points that sign-off is given. Because a rail's
-straps are 12.5 um apart on each layer and the pad is 16 um wide, a pad
-covers one or two M9 straps and one or two M8 straps of its rail, and a strap
-counts as under the pad when its centre line is. The points are written from
+A pad feeds its rail wherever an M9 strap of that rail passes under it,
+along the whole 16 um of the strap under the pad. The feed points that
+sign-off is given stand along each such strap, a strap width apart from one
+edge of the pad to the other, eight points a strap. A strap counts as under
+the pad when its centre line is. The M8 and M9 straps are 1.9 um wide,
+under the deck's 2 um, every 6.25 um in each net, a divisor of the bump
+pitch, so every bump sees its straps in the same place; the offsets, 2.900
+um on M8 and 1.850 um on M9, put three straps of each net under every bump
+on both layers, and each rail has 1,560 points. The points are written from
 the straps in the grid's DEF by ``flow/bump_sources.py`` into
 ``signoff/mhfe_top.bumps.toml``, which the top's sign-off configuration
 includes. The script stops when a pad covers no M9 strap of its rail, or when
-a point lies on no M9 wire or no M8 to M9 via of its rail. On the first
-outline of 605.232 x 242.190 um the array had 24 columns, 60 bumps a rail,
-and each rail had 120 points. On the present outline each VDD pad covers two
-M9 straps and one M8 strap, and each VSS pad one of each, so VDD has 130
-points and VSS 65.
+a point lies on no M9 wire of its rail.
+
+Up to run 31 the straps were 1.6 um every 12.5 um and the points stood at
+the M8 to M9 vias under each pad, two for a VDD bump and one for a VSS bump
+on that outline; section 12.3 gives the drop that followed.
 
 12.3 IR drop split
 ------------------
@@ -1011,7 +1030,18 @@ straps then stood 5.4 um apart, so a cell could draw its current along up to
 2.7 um of the M1 and M2 rails. The M5 pairs now stand 2.7 um apart, which
 halves that length, and the M6 straps and supply pins keep their 5.4 um
 pitch. On run 21's layout the check reads 0.51% (3.59 mV) on VDD and 0.42%
-(2.92 mV) on VSS. The top's check has not run on a routed top.
+(2.92 mV) on VSS, and on run 30's 0.45%.
+
+At the top the drop analysis feeds each of a partition's 23 supply pins of
+a net at the pin's middle, so all of a partition's current, 75.2 mW at the
+sign-off workload, enters one line of M7 straps over its middle, which
+carry it to the nearest M8 strap of its net. With M8 and M9 straps every
+12.5 um in each net and a feed point at each M8 to M9 via under a pad, the
+top's check read 3.85% on VDD and 4.68% on VSS at the partitions' middles
+(run 31). Points along the straps under each pad alone left 3.78% and
+4.27% on that layout. With the mesh of section 12.2 the check reads 1.68%
+(11.7 mV) on VDD and 1.59% (11.1 mV) on VSS, both at a partition's middle,
+with each partition at the 75.24 mW of its own run (run 32).
 
 
 13 Hold buffers

@@ -74,6 +74,7 @@ Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Ce
 29   mhfe_top   13_route   -364.0    -198,449  -118.9     not kept  stopped   not kept         `17_routed_repair_and_test_nets.rst`_
 30   mhfe_host  final      +28.1     0.0       +9.3       not kept  0         4,809.5          `17_routed_repair_and_test_nets.rst`_
 31   mhfe_top   final      -12.7     -50.0     -125.8     2,360     0         12,293.8         `17_routed_repair_and_test_nets.rst`_
+32   mhfe_top   final      +1.0      0.0       -125.8     171       0         10,624.7         `18_regions_and_bump_mesh.rst`_
 ===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
 
 Runs 15 to 17 also decided the memory clock buffers
@@ -85,15 +86,21 @@ is the first on the top's outline of 652.752 x 261.090 um, and run 23
 stopped in the repair on global routes, which the top now skips
 (`14_top_spine_and_routed_repair.rst`_). The sign-off of run 17's layout
 led to run 21's grid, fill and port buffers
-(`15_partition_grid_and_fill.rst`_).
+(`15_partition_grid_and_fill.rst`_). Run 32 removed the top's placement
+regions once the cells are placed and widened its bump mesh, which closed
+its clock slew, core_clk skew, IR drop and flat setup
+(`18_regions_and_bump_mesh.rst`_).
 
 Latest routed figures
 =====================
 
-The latest routed runs are run 30 of the partition and run 31 of the top,
-both laid out at commit ``8168a03``. Their figures, by the flow, the
-project's own checks and the sign-off command, are given in
-`17_routed_repair_and_test_nets.rst`_. The top's flat timing gives every
+The latest routed runs are run 30 of the partition, laid out at commit
+``8168a03``, and run 32 of the top, laid out at commit ``6078370`` on that
+partition, whose layout the later commit leaves unchanged. The partition's
+figures are given in `17_routed_repair_and_test_nets.rst`_ and the top's
+in `18_regions_and_bump_mesh.rst`_, by the flow, the project's own checks
+and the sign-off command; the partition's whole sign-off run on commit
+``8d4fb7b`` read SIGNOFF PASS. The top's flat timing gives every
 group's slack at each corner and mode in ``build/measure/flat_timing_mhfe_top.txt``.
 
 Latest placed figures
@@ -136,3 +143,4 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _15_partition_grid_and_fill.rst: 15_partition_grid_and_fill.rst
 .. _16_first_routed_top.rst: 16_first_routed_top.rst
 .. _17_routed_repair_and_test_nets.rst: 17_routed_repair_and_test_nets.rst
+.. _18_regions_and_bump_mesh.rst: 18_regions_and_bump_mesh.rst
