@@ -34,3 +34,9 @@ uncertainty_ns = [0.010, 0.100]
 fakeram_256x128 = 2.5
 fakeregfile_128x64 = 1.5
 fakeregfile_64x64 = 1.0
+
+# Outline fixed at RTL freeze: 126.360 x 125.550 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 15860.0
+max = 15865.0

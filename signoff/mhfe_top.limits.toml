@@ -106,3 +106,9 @@ min = 199.0
 [[goal]]
 figure = "bench_rx_line_gbps"
 min = 199.0
+
+# Outline fixed at RTL freeze: 652.752 x 261.090 um, 2.5:1, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+min = 170420.0
+max = 170428.0
