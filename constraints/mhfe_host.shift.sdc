@@ -73,7 +73,7 @@ set host_inputs [get_ports {
   host_db_valid host_db_queue* host_db_index*
   host_done_ready
   rst_host_n
-  scan_in*
+  scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
 }]
 set host_outputs [get_ports {
   host_req_valid host_req_addr* host_req_len* host_req_tag*
@@ -81,18 +81,21 @@ set host_outputs [get_ports {
   host_rx_valid host_rx_data* host_rx_first host_rx_last host_rx_bytes*
   host_db_ready
   host_done_valid host_done_queue* host_done_index* host_done_status*
-  scan_out*
+  scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
 }]
+# The first chain and the head of the second run on the core clock
 set core_inputs [get_ports {
   tx_pull_valid tx_pull_flush_ack
   rx_frame_valid rx_frame_data* rx_frame_first rx_frame_last rx_frame_bytes* rx_frame_flush_ack
   reg_req_valid reg_req_write reg_req_addr* reg_req_wdata*
   rst_core_n
+  scan_in[0] scan_in[1]
 }]
 set core_outputs [get_ports {
   tx_frame_valid tx_frame_len* tx_frame_flush tx_frame_data_valid tx_frame_data* tx_frame_data_error
   rx_credit_count* rx_credit_flush
   reg_ack_valid reg_ack_rdata* reg_ack_error
+  scan_out[0]
 }]
 
 set host_outside [at_mean_arrival test_clk]

@@ -14,9 +14,10 @@ set test_period 10000.0
 # takes its own copy, because its short tree clocks the register port far
 # ahead of the core's registers, and only the chains may cross between them.
 # Each host clock pin takes one too: its partition's host ports, reset and
-# scan ports count from that pin's registers, about 200 ps ahead of the
-# core's, as in the partition's own shift constraints. On the one clock
-# they counted from the core's registers and missed output hold by 70 ps.
+# host-clock scan ports count from that pin's registers, about 200 ps ahead
+# of the core's, as in the partition's own shift constraints. On the one
+# clock they counted from the core's registers and missed output hold by
+# 70 ps.
 create_clock -name test_clk      -period $test_period [get_ports core_clk]
 create_clock -name test_clk_mgmt -period $test_period [get_ports mgmt_clk]
 foreach host {0 1 2 3} {
@@ -82,22 +83,37 @@ set_input_delay  {*}$test_outside -min 0            $test_inputs
 set_output_delay {*}$test_outside -max $test_budget $test_outputs
 set_output_delay {*}$test_outside -min 0            $test_outputs
 
+# A partition's first chain runs on its core clock from end to end, and its
+# second starts there, so those three ports count from the core's registers
+# like the top's own chains. The partition's stitch log gives the order.
 foreach host {0 1 2 3} {
-  set chains {}
-  for {set chain [expr {8 * ($host + 1)}]} {$chain < 8 * ($host + 2)} {incr chain} {
-    lappend chains $chain
+  set first [expr {8 * ($host + 1)}]
+  set core_inputs  [get_ports [list "scan_in\[$first\]" "scan_in\[[expr {$first + 1}]\]"]]
+  set core_outputs [get_ports "scan_out\[$first\]"]
+  set_input_delay  {*}$test_outside -max $test_budget $core_inputs
+  set_input_delay  {*}$test_outside -min 0            $core_inputs
+  set_output_delay {*}$test_outside -max $test_budget $core_outputs
+  set_output_delay {*}$test_outside -min 0            $core_outputs
+
+  set input_chains  {}
+  set output_chains {}
+  for {set chain [expr {$first + 1}]} {$chain < $first + 8} {incr chain} {
+    if {$chain > $first + 1} {
+      lappend input_chains $chain
+    }
+    lappend output_chains $chain
   }
   set inputs [get_ports [concat [list rst_host${host}_n \
     host${host}_req_ready host${host}_cpl_valid host${host}_cpl_data* host${host}_cpl_first \
     host${host}_cpl_last host${host}_cpl_bytes* host${host}_cpl_tag* host${host}_rx_ready \
     host${host}_db_valid host${host}_db_queue* host${host}_db_index* host${host}_done_ready] \
-    [lmap chain $chains {string cat "scan_in\[" $chain "\]"}]]]
+    [lmap chain $input_chains {string cat "scan_in\[" $chain "\]"}]]]
   set outputs [get_ports [concat [list \
     host${host}_req_valid host${host}_req_addr* host${host}_req_len* host${host}_req_tag* \
     host${host}_cpl_ready host${host}_rx_valid host${host}_rx_data* host${host}_rx_first \
     host${host}_rx_last host${host}_rx_bytes* host${host}_db_ready host${host}_done_valid \
     host${host}_done_queue* host${host}_done_index* host${host}_done_status*] \
-    [lmap chain $chains {string cat "scan_out\[" $chain "\]"}]]]
+    [lmap chain $output_chains {string cat "scan_out\[" $chain "\]"}]]]
   set outside [at_mean_arrival test_clk_host$host]
   set_input_delay  {*}$outside -max $test_budget $inputs
   set_input_delay  {*}$outside -min 0            $inputs
