@@ -7,3 +7,6 @@ PNR_THREADS ?= 8
 
 # Layout stage: SCRIPT
 PNR_RUN = laypnr -no_splash -threads $(PNR_THREADS) -exit
+
+# Procedures of the stages that use the router's own commands
+PNR_HOOKS := tools/pnr_hooks.tcl
