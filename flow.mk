@@ -107,7 +107,7 @@ TOP_NETLIST ?= $(BUILD)/synth/mhfe_top/synth.v
 TOP_SDC     ?= constraints/mhfe_top.func.sdc
 TOP_R       := $(PNR_DIR)/mhfe_top
 
-$(eval $(call level_rules,mhfe_top,top,$(TOP_NETLIST),$(TOP_SDC),$(HOST_ABSTRACT)/mhfe_host.lef $(HOST_ABSTRACT)/mhfe_host_SS.lib))
+$(eval $(call level_rules,mhfe_top,top,$(TOP_NETLIST),$(TOP_SDC),$(HOST_ABSTRACT)/mhfe_host.lef $(ABSTRACT_CORNERS:%=$(HOST_ABSTRACT)/mhfe_host_%.lib)))
 $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
   7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_groute:10_cts \
   12_shift:11_groute 13_route:12_shift 14_eco:13_route final:14_eco, \
