@@ -38,7 +38,7 @@ ci:
 	$(call ci_step,layout,placed-host)
 	$(call ci_step,equivalence,$(EQUIVALENCE_TARGETS))
 	$(call ci_step,early,early)
-	$(call ci_step,floorplan,check-placed-host check-floorplan-cases)
+	$(call ci_step,floorplan,check-placed-host check-floorplan-cases check-verdict-cases)
 	@awk '{ printf "%-14s %6d s\n", $$1, $$2; total += $$2 } END { printf "%-14s %6d s\n", "total", total }' \
 	  $(CI_DIR)/times.txt
 

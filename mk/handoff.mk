@@ -148,18 +148,24 @@ check-views-cases:
 # ----------------------------------------------------------------------------
 
 # Both levels are built to GDS, each is signed off alone, since a run takes
-# tens of minutes and up to 36 GB, and every measured check follows. Every
-# step runs whatever an earlier check gave, and a step whose build failed
-# is skipped and counts as failed. A dry run (make -n) keeps its logs
-# apart, so that it leaves the last sign-off's table in place.
-SIGNOFF_LOGS    = $(HANDOFF_DIR)/signoff$(if $(findstring n,$(firstword -$(MAKEFLAGS))),_dry_run)
-SIGNOFF_TABLE   = $(SIGNOFF_LOGS)/summary.txt
-SIGNOFF_CORES  ?= 4
-BUILD_HOST     := gds-host handoff-host
-BUILD_ALL      := gds-host handoff-host gds-top
+# tens of minutes and up to 36 GB, and every measured check follows. The
+# partition's sign-off runs beside the top's layout, and the measured checks
+# beside the top's sign-off. Every step runs whatever an earlier check gave,
+# and a step whose build failed is skipped and counts as failed. Both runs
+# write their figures to runs/signoff.csv. A dry run (make -n) keeps its
+# logs apart, so that it leaves the last sign-off's table in place.
+SIGNOFF_LOGS       = $(HANDOFF_DIR)/signoff$(if $(findstring n,$(firstword -$(MAKEFLAGS))),_dry_run)
+SIGNOFF_TABLE      = $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_CORES     ?= 4
+SIGNOFF_TOP_CORES ?= 6
+BUILD_HOST        := gds-host handoff-host
+BUILD_ALL         := gds-host handoff-host gds-top
+
+.PHONY: signoff-step-host signoff-step-gds-top signoff-step-top signoff-step-measures check-verdict-cases
 
 # signoff_step NAME, NEEDS, COMMAND, VERDICT: runs COMMAND once every step
-# in NEEDS has passed; it passes on exit 0 and, if given, a true VERDICT
+# in NEEDS has passed. It passes on exit 0 and, if given, a VERDICT that
+# exits 0; a VERDICT that exits 3 leaves the step open.
 define signoff_step
 	@for need in $(2); do \
 	  grep -q "^$$need  *pass " $(SIGNOFF_TABLE) || { \
@@ -169,13 +175,17 @@ define signoff_step
 	start=$$(date +%s); \
 	{ $(3); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
 	status=$$(cat $(SIGNOFF_LOGS)/$(1).status); \
-	if [ "$$status" = 0 ] $(if $(4),&& $(4)); then result=pass; else result=FAIL; fi; \
+	result=FAIL; \
+	if [ "$$status" = 0 ]; then \
+	  verdict=0; $(if $(4),$(4) > $(SIGNOFF_LOGS)/$(1).verdict; verdict=$$?; cat $(SIGNOFF_LOGS)/$(1).verdict | tee -a $(SIGNOFF_LOGS)/$(1).log;) \
+	  case $$verdict in 0) result=pass ;; 3) result=open ;; esac; \
+	fi; \
 	printf '%-30s %-7s %6d  %s\n' $(1) $$result $$(( $$(date +%s) - start )) $(SIGNOFF_LOGS)/$(1).log >> $(SIGNOFF_TABLE)
 
 endef
 
-# signoff_verdict NAME: the run's report says PASS
-signoff_verdict = python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD)/signoff/$(1)/report.json"))["verdict"] != "PASS")'
+# signoff_verdict NAME: PASS, or OPEN only on the command's own items
+signoff_verdict = python3 scripts/signoff_verdict.py $(BUILD)/signoff/$(1)/report.json
 
 # A check of the partition alone needs only its build
 measure_needs = $(if $(filter %-host,$(1)),$(BUILD_HOST),$(BUILD_ALL))
@@ -186,12 +196,34 @@ signoff:
 	+@printf '%-30s %-7s %6s  %s\n' step result seconds log > $(SIGNOFF_TABLE)
 	$(call signoff_step,gds-host,,$(MAKE) --no-print-directory gds-host)
 	$(call signoff_step,handoff-host,gds-host,$(MAKE) --no-print-directory handoff-host)
-	$(call signoff_step,gds-top,handoff-host,$(MAKE) --no-print-directory gds-top)
-	$(call signoff_step,signoff-host,$(BUILD_HOST),signoff run signoff/mhfe_host.toml -j $(SIGNOFF_CORES),$(call signoff_verdict,mhfe_host))
-	$(call signoff_step,signoff-top,$(BUILD_ALL),signoff run signoff/mhfe_top.toml -j $(SIGNOFF_CORES),$(call signoff_verdict,mhfe_top))
-	$(foreach target,$(MEASURE_TARGETS),$(call signoff_step,$(target),$(call measure_needs,$(target)),$(MAKE) --no-print-directory $(target)))
+	+@$(MAKE) --no-print-directory -j 2 signoff-step-host signoff-step-gds-top
+	+@$(MAKE) --no-print-directory -j 2 signoff-step-top signoff-step-measures
+	$(call signoff_step,handoff-top,$(BUILD_ALL),$(MAKE) --no-print-directory handoff-top)
 	@echo
 	@cat $(SIGNOFF_TABLE)
-	@failed=$$(tail -n +2 $(SIGNOFF_TABLE) | awk '$$2 != "pass"' | wc -l); \
-	  if [ $$failed -eq 0 ]; then echo "signoff: every step passed"; \
-	  else echo "signoff: $$failed of $$(( $$(wc -l < $(SIGNOFF_TABLE)) - 1 )) steps failed or were skipped"; exit 1; fi
+	@failed=$$(tail -n +2 $(SIGNOFF_TABLE) | awk '$$2 != "pass" && $$2 != "open"' | wc -l); \
+	  opened=$$(tail -n +2 $(SIGNOFF_TABLE) | awk '$$2 == "open" { print $$1 }' | tr '\n' ' '); \
+	  if [ $$failed -gt 0 ]; then \
+	    echo "signoff: $$failed of $$(( $$(wc -l < $(SIGNOFF_TABLE)) - 1 )) steps failed or were skipped"; exit 1; \
+	  elif [ -n "$$opened" ]; then echo "signoff: every step passed but $$opened, open only on the command's own items"; \
+	  else echo "signoff: every step passed"; fi
+
+signoff-step-host:
+	$(call signoff_step,signoff-host,$(BUILD_HOST),signoff run signoff/mhfe_host.toml -j $(SIGNOFF_CORES) --record,$(call signoff_verdict,mhfe_host))
+
+signoff-step-gds-top:
+	$(call signoff_step,gds-top,handoff-host,$(MAKE) --no-print-directory gds-top)
+
+signoff-step-top:
+	$(call signoff_step,signoff-top,$(BUILD_ALL),signoff run signoff/mhfe_top.toml -j $(SIGNOFF_TOP_CORES) --record,$(call signoff_verdict,mhfe_top))
+
+signoff-step-measures:
+	$(foreach target,$(MEASURE_TARGETS),$(call signoff_step,$(target),$(call measure_needs,$(target)),$(MAKE) --no-print-directory $(target)))
+
+# The verdict must read an open item on a row of the project's own, and a
+# cut report, as failures
+check-verdict-cases:
+	python3 scripts/signoff_verdict.py tests/cases/verdict_open_tool.json; test $$? -eq 3
+	! python3 scripts/signoff_verdict.py tests/cases/verdict_open_project.json
+	! python3 scripts/signoff_verdict.py tests/cases/verdict_cut.json
+	! python3 scripts/signoff_verdict.py tests/cases/verdict_absent.json
