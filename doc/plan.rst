@@ -1104,81 +1104,156 @@ those derived in section 7.
 15 Sizing
 =========
 
-15.1 Cells by unit and level
+15.1 Planned size and its causes
+--------------------------------
+
+The requirements estimate the block at about 106,000 placed cells, 22,000 in
+each partition and 18,000 in the top's own logic. The architecture raised
+the top to 23,300 for the receive buffers and the bus stages, 111,300 in all.
+Both figures count the logic of each unit's function and nothing that the
+kit, the scan flow and the layout add to it. The corrected planned size adds
+the costs in the following table to the plan's unit figures, each at the
+figure measured on the netlists of the frozen RTL and on the layouts of runs
+30 and 32. The counts are standard cells, with macros and partition
+instances left out.
+
+==========================================  =====  =======  =================================
+Cost                                        Level  Cells    Measured on
+==========================================  =====  =======  =================================
+Merge buffer of 8 beats in the arbiter      top    2,064    synthesis, ``u_arbiter.g_merge``
+(2,048 flip-flops, 8 clock gates)
+Two tag bits a beat in the receive buffers  top    6,272    synthesis, ``u_buffer.g_group``
+(4,096 flip-flops, 2,176 clock gates)
+Full-beat CRC engines of ``mac_tx`` and     top    4,130    synthesis, ``u_crc`` (1,972 and
+``mac_rx``                                                  2,158)
+Bus stages beyond the plan's 2,000 cells    top    2,522    synthesis, 4,522 cells
+An inverter behind a flip-flop's output     both   22,377   synthesis, 4 x 4,448 + 4,585
+Tap cells                                   both   24,635   layouts, 4 x 2,616 + 14,171
+Buffers and ties added by the layout        both   44,914   layouts, 4 x 4,816 + 25,650
+**Total**                                          106,914
+==========================================  =====  =======  =================================
+
+The merge buffer holds the beats of pulled frames until their merge cycle
+(section 6.1), and the plan's unit figures left it out. The tag bits mark
+each beat of a receive buffer as a frame's last beat and short last beat,
+in place of the 64-entry frame-length FIFO that the plan counted in its
+7,000 cells (design review, row DR-20). That FIFO's share of the 7,000 was
+never stated, so it is left in the corrected figure. Each CRC engine folds a
+whole 256-bit beat into the checksum in one cycle.
+
+The bus stages are eight 256-bit stages with 2,305 flip-flops and 2,217
+inverters, where the plan counted six stages with their repeaters. Partition
+2's frame path and the receive paths of hosts 2 and 3 take stages of their
+own, so that each group of paths has one latency (section 9.3). The
+stages' repeaters are among the layout's buffers.
+
+The kit's scan flip-flop has an inverted output only, and synthesis keeps
+each register in the polarity that the RTL gives it, so a flip-flop that
+feeds no logic able to take the inversion is followed by an inverter. The
+synthesized partition has 4,448 of them on its 7,653 flip-flops and the top
+6,871 on 13,992, counted as inverters whose input is a flip-flop's output.
+Those of the bus stages (2,217) and of the CRC engines (69) are counted in
+their rows above, which leaves 4,585 at the top. A trial synthesis of the
+partition that let registers hold their complement gave 24,239 cells with
+5,229 such inverters, so the inverters come with the flip-flop and not with
+the polarity rule. The trial was made on the frozen RTL and is not part of
+the flow.
+
+Each partition has 2,616 tap cells and the top 14,171, as the kit's tap
+rule asks on their rows. The layout adds buffers and ties in the amounts
+below (runs 30 and 32).
+
+=========================  ==========  ==========
+Added by the layout        Partition   Top
+=========================  ==========  ==========
+Hold buffers               1,992       6,430
+Repair buffers             976         16,460
+Port buffers               611         326
+Scan enable trees          533         1,058
+Clock tree buffers         321         1,374
+Tie cells, lockup latches  564         13
+Removed by repair          -181        -11
+**Net**                    **4,816**   **25,650**
+=========================  ==========  ==========
+
+The partition's repair removed 181 inverters of the netlist, and the top's
+11 buffers.
+
+15.2 Cells by unit and level
 ----------------------------
 
-The cells of each unit and level are given in the following table beside the
-plan's estimates. The measured figures come from synthesis at the slow
-corner with ``TX_QUEUES`` at 4, on the RTL of commit 9461b71, counted by unit
-with ``scripts/unit_cells.py`` on the two netlists. The partition is
-synthesized alone and the top with the partitions as black boxes. Every
-register is kept by name for the checks against the RTL.
+The planned, corrected and measured cells of each unit and level are given
+in the following table. The corrected figure is the planned one with the
+costs of section 15.1 that fall in the unit. The measured units come from
+synthesis at the slow corner with ``TX_QUEUES`` at 4 on the RTL frozen at
+commit ``bf59ed7``, counted by ``scripts/unit_cells.py`` in
+``build/synth/<design>/units.txt`` less the macros. These are the netlists
+of runs 30 and 32, and the sign-off command counts the same 24,251 and
+42,294 cells. The partition is synthesized alone and the top with the
+partitions as black boxes. The taps and the layout's cells come from the
+routed layouts of run 30 (partition) and run 32 (top).
 
-=========  ===========================  ========  ========  =========
-Level      Unit                         Planned   Measured  Registers
-=========  ===========================  ========  ========  =========
-mhfe_host  ``dma_engine``               7,000     8,128     1,896
-mhfe_host  ``desc_cache``               2,500     833       291
-mhfe_host  ``tx_frame_fifo``            3,500     5,024     2,199
-mhfe_host  ``rx_fifo``                  2,500     1,594     748
-mhfe_host  ``host_regs``                2,500     3,926     874
-mhfe_host  port registers               4,000     4,782     1,647
-mhfe_host  **total**                    22,000    24,287    7,655
-mhfe_top   ``host_arbiter``             2,500     6,983     3,016
-mhfe_top   ``mac_tx``                   4,500     8,582     1,966
-mhfe_top   ``mac_rx``                   3,000     5,552     1,187
-mhfe_top   ``classifier``               2,000     1,034     192
-mhfe_top   ``rx_buffer`` (x4)           7,000     12,249    4,540
-mhfe_top   ``pause_ctl``                800       1,000     157
-mhfe_top   ``cfg_regs``                 1,500     2,008     491
-mhfe_top   bus stages                   2,000     4,522     2,305
-mhfe_top   reset synchronizers, other   none      120       4
-mhfe_top   **own total**                23,300    42,050    13,858
-Block      **all levels**               111,300   139,198   44,478
-=========  ===========================  ========  ========  =========
+=========  ==========================  =======  =========  ========  =========
+Level      Unit                        Planned  Corrected  Measured  Registers
+=========  ==========================  =======  =========  ========  =========
+mhfe_host  ``dma_engine``              7,000    8,513      8,137     1,896
+mhfe_host  ``desc_cache``              2,500    2,768      838       291
+mhfe_host  ``tx_frame_fifo``           3,500    4,252      5,008     2,199
+mhfe_host  ``rx_fifo``                 2,500    2,833      1,590     748
+mhfe_host  ``host_regs``               2,500    3,292      3,893     874
+mhfe_host  port registers              4,000    4,790      4,785     1,647
+mhfe_host  **synthesized**             22,000   26,448     24,251    7,655
+mhfe_host  taps                        none     2,616      2,616
+mhfe_host  layout's cells              none     4,816      4,816
+mhfe_host  **routed**                  22,000   33,880     31,683
+mhfe_top   ``host_arbiter``            2,500    5,448      6,998     3,016
+mhfe_top   ``mac_tx``                  4,500    8,130      8,657     1,966
+mhfe_top   ``mac_rx``                  3,000    5,913      5,527     1,187
+mhfe_top   ``classifier``              2,000    2,125      952       192
+mhfe_top   ``rx_buffer`` (x4)          7,000    13,720     12,405    4,580
+mhfe_top   ``pause_ctl``               800      908        1,064     219
+mhfe_top   ``cfg_regs``                1,500    2,017      2,053     523
+mhfe_top   bus stages                  2,000    4,522      4,522     2,305
+mhfe_top   reset synchronizers, other  none     90         116       4
+mhfe_top   **synthesized**             23,300   42,873     42,294    13,992
+mhfe_top   taps                        none     14,171     14,171
+mhfe_top   layout's cells              none     25,650     25,650
+mhfe_top   **routed**                  23,300   82,694     82,115
+Block      **synthesized**             111,300  148,665    139,298   44,612
+Block      **routed**                  111,300  218,214    208,847
+=========  ==========================  =======  =========  ========  =========
 
 The partition's port registers include the register bus's input registers
-and its reset synchronizers. The arbiter holds the 8-beat merge buffer, 2,048
-flip-flops that the plan left out. ``mac_tx`` and ``mac_rx`` each spend about
-2,000 cells on the full-beat CRC engine. The four receive buffers hold 4,096
-tag flip-flops under 2,176 clock gates, where a 256-entry frame-length FIFO
-for each host would have taken 11,264 flip-flops (design review, row DR-20).
-The bus stages carry 2,305 flip-flops in eight wide stages where the plan
-counted six, because partition 2's frame path and the receive path of hosts 2
-and 3 get matching stages so that each group of paths has one latency.
+and its reset synchronizers. The measured units differ from the corrected
+ones where the plan's own estimate was off. The descriptor cache, the
+receive FIFO and the classifier came out well below it, and the receive
+buffers by about the frame-length FIFO that the tags replaced. The
+arbiter's scheduling and pull logic, the host registers and the transmit
+FIFO's length store came out above it.
 
-15.2 Placed cells
------------------
-
-The placed figures, from the layout flow's report on the same netlists,
-include tap cells, the buffers of placement repair and the scan enable trees.
-They are given in the following table.
-
-=========  ===========  =========  =========  ==========
-Level      Synthesized  Taps       Placed     Copies
-=========  ===========  =========  =========  ==========
-mhfe_host  24,287       2,616      28,908     4
-mhfe_top   42,050       12,223     69,556     1
-Block      139,198      22,687     185,188
-=========  ===========  =========  =========  ==========
-
-Most of the rest at the top is buffers, about 15,300 in all, of which 1,084
-drive the scan enable. The partition adds about 950 buffers, 533 of them for
-the scan enable, and about 1,050 tie cells and inverters.
+The placed layouts of the same runs, before their clock trees, hold 26,810
+standard cells and 2,616 taps in the partition and 54,196 and 14,171 at the
+top, 186,071 cells in all. The figures of 139,198 synthesized and 185,188
+placed that this section gave before came from the netlists of commit
+``9461b71`` and the placed runs 3 and 8, and counted macros and partition
+instances as cells.
 
 15.3 Against the target
 -----------------------
 
-The requirements ask for about 106,000 placed cells. The design comes to
-139,198 cells synthesized and 185,188 placed, 31% and 75% above that target,
-and the target is missed. ``TX_QUEUES`` is at 4, the lowest value that the
-requirements allow. Trial syntheses put the cost of one queue at about 1,350
-cells a partition, and the first synthesis, with 8 queues on earlier RTL,
-gave 28,609 cells for the partition and 43,561 for the top, about 158,000 in
-all. No function was removed and no cell was added to reach a figure.
+The requirements ask for about 106,000 placed cells, and the target is
+missed. The design comes to 139,298 cells synthesized, 186,071 placed and
+208,847 routed with taps, 31%, 76% and 97% above it. The corrected planned
+size is 148,665 cells synthesized and 218,214 routed. ``TX_QUEUES`` is at
+4, the lowest value that the requirements allow. Trial syntheses put the
+cost of one queue at about 1,350 cells a partition, and the first synthesis,
+with 8 queues on earlier RTL, gave 28,609 cells for the partition and 43,561
+for the top, about 158,000 in all (run 00). No function was removed and no
+cell was added to reach a figure. The miss is listed in ``signoff/pending``
+under the project's key ``unit_cells``.
 
 The locked cell figure of each level, 44,000 for the partition and 36,000 for
-the top, is its planned size. The sign-off size check allows 1.5 times that
-figure in the synthesized netlist, 66,000 at the partition and 54,000 at the
-top, so both levels are inside it, the top with 42,050 cells (design review,
-rows DR-11 and DR-20).
+the top, is its planned size for the sign-off command. Its size check allows
+1.5 times that figure in the synthesized netlist, 66,000 at the partition and
+54,000 at the top, so both levels are inside it, the top with 42,294 cells
+(design review, rows DR-11 and DR-20).
