@@ -837,11 +837,10 @@ Reset            Minimum length            Alone it
                                            DMA engines abort frames being
                                            written (status 2) and read no frame
                                            until the FIFOs restart.
-                                           ``pcs_tx_`` is idle, so a frame
-                                           on it ends without its last beat,
-                                           and the PCS must drop it. Register
-                                           accesses are acknowledged with an
-                                           error.
+                                           ``pcs_tx_`` is idle, and a frame
+                                           on it ends without its last beat
+                                           (section 7.3). Register accesses
+                                           are acknowledged with an error.
 ``rst_hostN_n``  32 ``host_clkN`` cycles   Resets partition N's host side and
                                            its registers. Its FIFOs flush
                                            (section 3.4). A frame of host N
@@ -880,6 +879,28 @@ While ``rst_hostN_n`` is low, the PCIe controller of host N must discard
 host N's outstanding reads and the completions it holds for them, and it must
 have done so when the reset rises. Completions for reads issued before the
 reset never reach the block after it.
+
+7.3 Core reset during a transmit frame
+--------------------------------------
+
+When ``rst_core_n`` falls while a frame is leaving on ``pcs_tx_``, the frame
+ends without its last beat. The beat that the port shows at the edge where
+the reset takes effect (section 7.1) is taken by the PCS as usual and is the
+last beat of that frame. From that edge ``pcs_tx_valid``, ``pcs_tx_first``,
+``pcs_tx_last`` and ``pcs_tx_bytes`` are 0, and they stay 0 while the core
+domain is in reset. ``pcs_tx_data`` is not cleared and carries no meaning
+while valid is 0. No beat with ``pcs_tx_last`` at 1 and no FCS follow for the
+cut frame, and the block never sends it again. The next beat on the port
+comes after the reset has ended and is the first beat of a new frame, with
+``pcs_tx_first`` at 1. A pause frame on the port is cut in the same way.
+
+The PCS must end the cut frame towards the line as a frame in error, so that
+the link partner drops it, and must take the next first beat as the start of
+a new frame. Valid can be 0 between beats of one frame (section 1.2), so the
+PCS can tell a cut frame only by ``rst_core_n`` itself or by a first beat
+that arrives while the frame is still open. The bound of section 4.6 holds across the
+reset, because the port is idle for at least the 32 ns of the reset, and Q
+falls from its largest value to 0 in 4 cycles.
 
 
 8 Requests that meet
