@@ -23,6 +23,17 @@ measure-area-host:
 measure-area-top:
 	$(AREA_CHECK) --level top --def $(AREA_DEF_TOP) --out $(MEASURE_DIR)
 
+# Hold-buffer figures for the hand-off report
+# A figure over its limit still leaves the file, which the report shows as
+# missed; a check that writes no file stops the hand-off.
+$(MEASURE_DIR)/hold_buffers_mhfe_host.txt: $(AREA_DEF_HOST) scripts/measure_area.py
+	@rm -f $@
+	$(AREA_CHECK) --level host --check hold_buffers --def $(AREA_DEF_HOST) --out $(MEASURE_DIR) || test -f $@
+
+$(MEASURE_DIR)/hold_buffers_mhfe_top.txt: $(AREA_DEF_TOP) scripts/measure_area.py
+	@rm -f $@
+	$(AREA_CHECK) --level top --check hold_buffers --def $(AREA_DEF_TOP) --out $(MEASURE_DIR) || test -f $@
+
 # Every case must fail, and its figures file must hold the expected line
 AREA_CASES := tests/cases/area_cases.txt
 

@@ -67,6 +67,12 @@ check-gds-cases:
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
+HANDOFF_REPORT  := scripts/handoff_report.py
+
+# handoff_report DESIGN, HOLD_FIGURES, CROSSING_FIGURES, REPORT
+handoff_report = python3 $(HANDOFF_REPORT) --design $(1) --hold $(2) --crossing $(3) \
+  --mode $(TIMING_CROSSING_MODE) --corner $(TIMING_CROSSING_CORNER) \
+  --delay-limit $(TIMING_DELAY_LIMIT_PS) --skew-limit $(TIMING_SKEW_LIMIT_PS) --out $(4)
 
 # handoff_rules DESIGN, LEVEL, RESULTS, ABSTRACT: views of one level into
 # build/handoff/DESIGN, with the sessions' logs in its logs folder; the
@@ -74,7 +80,7 @@ HANDOFF_MODES   := func shift
 # known to read on the routed layout
 define handoff_rules
 $(1)_FILES := $$(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .pins $(HANDOFF_MODES:%=.%.sdc) \
-              $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(if $(4),.lef))
+              $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(if $(4),.lef) .hold_skew_report.rst)
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
@@ -113,6 +119,11 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(3)/final.odb
 
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_SS.lib
 
+# Hold buffers and crossing skew, from the figures of the level's own checks
+$(HANDOFF_DIR)/$(1)/$(1).hold_skew_report.rst: $(MEASURE_DIR)/hold_buffers_$(1).txt \
+  $(MEASURE_DIR)/crossing_skew_$(1).txt $(HANDOFF_REPORT)
+	$$(call handoff_report,$(1),$$(word 1,$$^),$$(word 2,$$^),$$@)
+
 # Checksums of every file handed over
 $(HANDOFF_DIR)/$(1)/$(1).sha256: $$($(1)_FILES)
 	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
@@ -127,10 +138,13 @@ handoff-top:  $(HANDOFF_DIR)/mhfe_top/mhfe_top.sha256
 handoff: handoff-host handoff-top
 
 # The views must fail on a SPEF that lacks one connected net. The case
-# takes the routed partition as it stands, without remaking it.
+# takes the routed partition as it stands, without remaking it. The report
+# must fail, and leave no report, on a crossing figure that it cannot read
+# and on a missing figures file.
 VIEW_CASES     := $(HANDOFF_DIR)/cases/views
+REPORT_CASE    := $(VIEW_CASES)/report.rst
 
-check-views-cases:
+check-views-cases: $(MEASURE_DIR)/hold_buffers_mhfe_host.txt $(MEASURE_DIR)/crossing_skew_mhfe_host.txt
 	@test -f $(HANDOFF_HOST)/final.odb -a -f $(HANDOFF_HOST)/final_SS.spef \
 	  || { echo "view cases: no routed partition in $(HANDOFF_HOST)"; exit 1; }
 	@mkdir -p $(VIEW_CASES)
@@ -142,6 +156,17 @@ check-views-cases:
 	  FLOW_SDC=constraints/mhfe_host.func.sdc FLOW_SPEF=$(VIEW_CASES)/lost_net.spef \
 	  $(PNR_RUN) flow/views.tcl > $(VIEW_CASES)/lost_net.log 2>&1
 	grep 'views: .* has no parasitics for 1 drivers' $(VIEW_CASES)/lost_net.log
+	sed -f tests/cases/handoff_unit_suffix.sed $(word 2,$^) > $(VIEW_CASES)/unit_suffix.txt
+	echo stale > $(REPORT_CASE)
+	! $(call handoff_report,mhfe_host,$(word 1,$^),$(VIEW_CASES)/unit_suffix.txt,$(REPORT_CASE)) \
+	  2> $(VIEW_CASES)/unit_suffix.log
+	grep 'report: FAIL .*unit_suffix.txt:[0-9]*: line not read: FIGURE u_tx_fifo.commit_gray_skew_ps' \
+	  $(VIEW_CASES)/unit_suffix.log
+	test ! -e $(REPORT_CASE)
+	echo stale > $(REPORT_CASE)
+	! $(call handoff_report,mhfe_host,$(VIEW_CASES)/absent.txt,$(word 2,$^),$(REPORT_CASE)) 2> $(VIEW_CASES)/absent.log
+	grep 'report: FAIL missing input .*absent.txt' $(VIEW_CASES)/absent.log
+	test ! -e $(REPORT_CASE)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

@@ -159,6 +159,10 @@ TIMING_CROSSING_ENV_mhfe_host = MEASURE_BUSES=$(TIMING_WORK)/crossing_skew/mhfe_
 TIMING_CROSSING_ENV_mhfe_top  = MEASURE_BUSES=$(TIMING_WORK)/crossing_skew/mhfe_top_buses.tcl \
   MEASURE_DELAY_LIMIT_PS=$(TIMING_DELAY_LIMIT_PS) MEASURE_SKEW_LIMIT_PS=$(TIMING_SKEW_LIMIT_PS)
 
+# The bus list holds the functional crossings, timed at the slow corner
+TIMING_CROSSING_MODE   := func
+TIMING_CROSSING_CORNER := SS
+
 # timing_crossing_check DESIGN, SHORT
 define timing_crossing_check
 measure-crossing-skew-$(2): PNR_THREADS = $(TIMING_THREADS)
@@ -167,11 +171,27 @@ measure-crossing-skew-$(2):
 	@mkdir -p $(TIMING_WORK)/crossing_skew
 	@python3 scripts/crossing_buses.py $$(TIMING_BUS_CONFIG_$(1)) --out $(TIMING_WORK)/crossing_skew/$(1)_buses.tcl \
 	  || { echo "FAIL bus list not written" > $(TIMING_MEASURE_DIR)/crossing_skew_$(1).txt; exit 1; }
-	$$(call timing_session,$(1),flow/measure/crossing_skew.tcl,func,SS,$(TIMING_WORK)/crossing_skew/$(1).txt,$$(TIMING_CROSSING_ENV_$(1)))
+	$$(call timing_session,$(1),flow/measure/crossing_skew.tcl,$(TIMING_CROSSING_MODE),$(TIMING_CROSSING_CORNER),$(TIMING_WORK)/crossing_skew/$(1).txt,$$(TIMING_CROSSING_ENV_$(1)))
 	@python3 scripts/measure_summary.py --out $(TIMING_MEASURE_DIR)/crossing_skew_$(1).txt $(TIMING_WORK)/crossing_skew/$(1).txt
 endef
 $(eval $(call timing_crossing_check,mhfe_host,host))
 $(eval $(call timing_crossing_check,mhfe_top,top))
+
+# Crossing figures for the hand-off report
+# They are measured again into the area checks' folder when a level's
+# netlist or parasitics change. A figure over its limit still leaves the
+# file, which the report shows as missed; a check that writes no file stops
+# the hand-off.
+TIMING_CROSSING_INPUTS = flow/measure/load.tcl flow/measure/crossing_skew.tcl scripts/crossing_buses.py \
+  constraints/mhfe_host.$(TIMING_CROSSING_MODE).sdc signoff/mhfe_host.toml \
+  $(TIMING_NETLIST_mhfe_host) $(TIMING_SPEF_mhfe_host_$(TIMING_CROSSING_CORNER))
+
+$(MEASURE_DIR)/crossing_skew_mhfe_host.txt: $(TIMING_CROSSING_INPUTS)
+	$(MAKE) --no-print-directory measure-crossing-skew-host TIMING_MEASURE_DIR=$(MEASURE_DIR) || test -f $@
+
+$(MEASURE_DIR)/crossing_skew_mhfe_top.txt: $(TIMING_CROSSING_INPUTS) constraints/mhfe_top.$(TIMING_CROSSING_MODE).sdc \
+  signoff/mhfe_top.toml $(TIMING_NETLIST_mhfe_top) $(TIMING_SPEF_mhfe_top_$(TIMING_CROSSING_CORNER))
+	$(MAKE) --no-print-directory measure-crossing-skew-top TIMING_MEASURE_DIR=$(MEASURE_DIR) || test -f $@
 
 # ----------------------------------------------------------------------------
 # Failing cases
