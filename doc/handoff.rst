@@ -2,6 +2,13 @@
 .. handoff.rst  Hand-off files of both levels and how they are made
 .. ============================================================================
 
+.. Layout runs and commits of the folders now built
+.. |host_run|     replace:: run 30
+.. |host_commit|  replace:: ``8168a03``
+.. |top_run|      replace:: run 32
+.. |top_commit|   replace:: ``6078370``
+.. |views_commit| replace:: ``20c9d28``
+
 ######################################
 Opaline-MHFE hand-off views
 ######################################
@@ -17,32 +24,47 @@ come from ``build/pnr/<design>/``, and the views are written into
 1 Files
 =======
 
-Each folder holds the files in the following table, all named after the
+The two folders hold the files in the following table, each named after its
 design. The LEF is written for the partition alone, which the top places as
-a block.
+a block. Every file but the checksum file and the logs is listed in the
+checksum file, which ``sha256sum -c`` checks from inside the folder.
 
-========================  ===================================================
-File                      Content
-========================  ===================================================
-``<design>.gds``          Layout, with every cell, wire and via
-``<design>.lef``          Abstract of the partition: outline, pins and
-                          blocked layers
-``<design>_SS.lib``       Timing model at the slow corner
-``<design>_TT.lib``       Timing model at the typical corner
-``<design>_FF.lib``       Timing model at the fast corner
-``<design>.v``            Routed netlist, without supply pins
-``<design>_SS.spef``      Extracted parasitics at the slow corner
-``<design>_TT.spef``      Extracted parasitics at the typical corner
-``<design>_FF.spef``      Extracted parasitics at the fast corner
-``<design>.func.sdc``     Constraints of the functional mode
-``<design>.shift.sdc``    Constraints of the scan shift mode
-``<design>.pins``         Pin order, as the layout placed the pins
-``<design>.sha256``       Checksums of every file above
-========================  ===================================================
+==================================  =================================  ==========================================
+``build/handoff/mhfe_host/``        ``build/handoff/mhfe_top/``        Content
+==================================  =================================  ==========================================
+``mhfe_host.gds``                   ``mhfe_top.gds``                   Layout, with every cell, wire and via
+``mhfe_host.lef``                   none                               Abstract of the partition: outline, pins
+                                                                       and blocked layers
+``mhfe_host_SS.lib``                ``mhfe_top_SS.lib``                Timing model at the slow corner
+``mhfe_host_TT.lib``                ``mhfe_top_TT.lib``                Timing model at the typical corner
+``mhfe_host_FF.lib``                ``mhfe_top_FF.lib``                Timing model at the fast corner
+``mhfe_host.v``                     ``mhfe_top.v``                     Routed netlist, without supply pins
+``mhfe_host_SS.spef``               ``mhfe_top_SS.spef``               Extracted parasitics at the slow corner
+``mhfe_host_TT.spef``               ``mhfe_top_TT.spef``               Extracted parasitics at the typical corner
+``mhfe_host_FF.spef``               ``mhfe_top_FF.spef``               Extracted parasitics at the fast corner
+``mhfe_host.func.sdc``              ``mhfe_top.func.sdc``              Constraints of the functional mode
+``mhfe_host.shift.sdc``             ``mhfe_top.shift.sdc``             Constraints of the scan shift mode
+``mhfe_host.pins``                  ``mhfe_top.pins``                  Pin order, as the layout placed the pins
+``mhfe_host.hold_skew_report.rst``  ``mhfe_top.hold_skew_report.rst``  Hold-buffer area and crossing skew
+                                                                       (section 4)
+``mhfe_host.sha256``                ``mhfe_top.sha256``                Checksums of every file above
+``logs/``                           ``logs/``                          Logs of the view sessions and the Liberty
+                                                                       sessions' constraint copies, not handed
+                                                                       over
+==================================  =================================  ==========================================
 
-The partition folder has every file. The top folder has every file but the
-LEF, and its Liberty views are optional for integration, which times the
-top flat or by the partition's views.
+The top's Liberty views are optional for integration, which times the top
+flat or by the partition's views. The kit has one set of extraction rules,
+so the three SPEF files of a level hold the same parasitics.
+
+The folders now built were made from the partition's layout of |host_run|,
+laid out at commit |host_commit|, and the top's layout of |top_run|, laid out
+at commit |top_commit| on that partition, as ``runs/README.rst`` lists them.
+Their constraint copies, timing views and reports were written with the
+constraints and scripts of commit |views_commit|. The shift-mode constraints
+handed over are newer than those with which both layouts were repaired,
+since commit ``94ea2a0`` changed how each partition's core-clock scan ports
+are budgeted in that mode.
 
 
 2 Layout
@@ -112,7 +134,44 @@ The netlist, the SPEF files and the pin order are copies of
 ``pins/<design>.pins``.
 
 
-4 Make targets
+4 Hold-buffer and crossing-skew report
+======================================
+
+The report ``<design>.hold_skew_report.rst`` gives the two figures that the
+acceptance of each level asks for beside its views. It is written by
+``scripts/handoff_report.py`` from the figures files of two of the project's
+own checks, which are its make prerequisites:
+
+- ``build/measure/hold_buffers_<design>.txt``, which
+  ``scripts/measure_area.py`` counts on the routed ``final.def``
+- ``build/measure/crossing_skew_<design>.txt``, which
+  ``flow/measure/crossing_skew.tcl`` times on the routed netlists and their
+  parasitics
+
+A figures file is measured again whenever the layout, netlist or parasitics
+that it reads are newer, so the report describes the layout in its folder.
+The report names the corner and mode of every figure. It holds the
+following:
+
+- the hold buffers by cell, their area and their share of the standard-cell
+  area, against the specification's limit for the level; a cell's area is
+  the same at every corner and in both modes
+- every crossing bus that the sign-off configuration lists (Gray pointers,
+  handshake bits with the fields that they announce, and single synchronized
+  levels), with its bits, shortest and longest datapath delay and bit-to-bit
+  skew at SS in the functional mode, against the specification's limits;
+  at the top the partition's buses are timed in each of its four copies
+- every fault that either check reported
+
+A figure over its limit is marked as missed and the folder is still built,
+so the miss is handed over with it. The report fails, and leaves no report
+behind, when a figures file is missing, holds a line that it cannot read, or
+lacks a figure or the check's verdict. ``make check-views-cases`` shows this
+with a crossing figure written with its unit
+(``tests/cases/handoff_unit_suffix.sed``) and with a missing figures file.
+
+
+5 Make targets
 ==============
 
 The targets in the following table build the views. Each one makes what it
@@ -127,13 +186,13 @@ Target                 Result
 ``handoff-top``        ``build/handoff/mhfe_top/``
 ``handoff``            Both folders
 ``check-gds-cases``    The merge's bad cases
-``check-views-cases``  The timing views' bad case
+``check-views-cases``  The bad cases of the timing views and the report
 ``signoff``            Both levels built and signed off, then every measured
                        check
 =====================  ======================================================
 
 
-5 Sign-off run
+6 Sign-off run
 ==============
 
 ``make signoff`` runs the steps below one after another, since one sign-off
