@@ -1110,8 +1110,8 @@ those derived in section 7.
 The requirements estimate the block at about 106,000 placed cells, 22,000 in
 each partition and 18,000 in the top's own logic. The architecture raised
 the top to 23,300 for the receive buffers and the bus stages, 111,300 in all.
-Both figures count the logic of each unit's function and nothing that the
-kit, the scan flow and the layout add to it. The corrected planned size adds
+Neither figure has a share for the taps, the layout's buffers or the
+inverters that the kit's flip-flop needs. The corrected planned size adds
 the costs in the following table to the plan's unit figures, each at the
 figure measured on the netlists of the frozen RTL and on the layouts of runs
 30 and 32. The counts are standard cells, with macros and partition
