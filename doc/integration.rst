@@ -249,6 +249,8 @@ Ports                                                Clock
 ``scan_en`` and ``test_mode`` are 1 by case analysis in this mode. Scan
 ports 8N+8 and 8N+9 count from ``test_clk`` because partition N's first
 chain runs on its ``core_clk`` and its second starts there (section 11).
+Runs 30 and 32 were repaired with the shift constraints before commit
+``94ea2a0``, which counted those three ports from ``test_clk_hostN``.
 
 
 5 Resets
