@@ -87,7 +87,7 @@
       "+test=headroom",
       "+test=stale_cpl",
       "+test=queues",
-      "+test=reset_each +seed=3",
+      "+test=reset_each +seed=3 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_all +seed=4 +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"

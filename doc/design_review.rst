@@ -506,3 +506,40 @@ their layouts and netlists, are listed in the following table.
        keep their 5.4 um pitch (plan, section 12). On the routed partition
        of run 21 the check reads 0.51% on VDD and 0.42% on VSS.
      - Sign-off's IR check on the routed partition
+
+6 Gaps found in the testbench
+=============================
+
+The cases that the testbench did not reach, and the runs added for them, are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-38
+     - The resets were tested at their minimum lengths only after a normal
+       start of 40 ns, and only one run began from random register
+       contents. A register that a minimum-length reset leaves at its
+       power-up value would not be seen. A domain whose clock has not yet
+       run keeps every register but its reset synchronizer at that value,
+       and the other domains read it across the crossings.
+     - Medium
+     - ``reset_each`` and ``reset_all`` start every register and memory of
+       the design from random values. In ``reset_each`` the management
+       port, the core and hosts 1 and 3 come up late, one at a time, each
+       with its clock stopped and its pin low until the others have
+       started, and each then gets its first reset at exactly its minimum
+       length (8 ``mgmt_clk`` edges, 32 ns of ``core_clk``, 32 ``host_clk``
+       edges), followed by a register access. In ``reset_all`` all six
+       resets fall together at the start and each rises at its minimum
+       length. Both runs then carry traffic both ways with every check on,
+       reset each domain alone and all together at the minimum lengths in
+       mid-traffic, and compare the counters. Both pass from random seeds 1
+       to 7 and from all ones, and no assertion of the RTL fires.
+     - ``reset_each``, ``reset_all``

@@ -355,6 +355,8 @@ module mhfe_tb;
   real host_period [HOSTS] = '{1.0, 1.0, 1.0, 1.0};
   real host_phase  [HOSTS] = '{0.13, 0.13, 0.13, 0.13};
   real mgmt_period = 4.0;
+  bit  core_clock_running = 1'b1;
+  bit  mgmt_clock_running = 1'b1;
 
   initial begin
     real edge_time;
@@ -364,7 +366,8 @@ module mhfe_tb;
     forever begin
       edge_time += core_period / 2.0;
       #(edge_time - $realtime);
-      core_clk = ~core_clk;
+      if (core_clock_running || core_clk)
+        core_clk = ~core_clk;
     end
   end
 
@@ -389,7 +392,8 @@ module mhfe_tb;
     forever begin
       edge_time += mgmt_period / 2.0;
       #(edge_time - $realtime);
-      mgmt_clk = ~mgmt_clk;
+      if (mgmt_clock_running || mgmt_clk)
+        mgmt_clk = ~mgmt_clk;
     end
   end
 
@@ -419,7 +423,9 @@ module mhfe_tb;
   // Resets
   // ==========================================================================
 
-  localparam real RESET_NS = 32.0;
+  localparam real RESET_NS          = 32.0;
+  localparam int  HOST_RESET_CYCLES = 32;
+  localparam int  MGMT_RESET_CYCLES = 8;
 
   // The pins start high and fall together, so that the synchronizers assert
   // at once whatever state the flip-flops start in
@@ -438,6 +444,128 @@ module mhfe_tb;
     #(1.3);
     off_edge();
     rst_host_n = 4'hF;
+    bench::cycles(40);
+  endtask
+
+  // Domains 0 to 3 are the hosts, then the core and the management port.
+  // A host or management pin rises once its clock has had the minimum
+  // number of rising edges since the pin fell or the clock started. The
+  // core pin rises 32 ns after it fell, or after the first edge of a clock
+  // that was started late.
+  localparam int CORE_DOMAIN = HOSTS;
+  localparam int MGMT_DOMAIN = HOSTS + 1;
+
+  task automatic release_at_minimum(input int domain, input bit clock_started);
+    case (domain)
+      0:           repeat (HOST_RESET_CYCLES) @(posedge host_clk[0]);
+      1:           repeat (HOST_RESET_CYCLES) @(posedge host_clk[1]);
+      2:           repeat (HOST_RESET_CYCLES) @(posedge host_clk[2]);
+      3:           repeat (HOST_RESET_CYCLES) @(posedge host_clk[3]);
+      CORE_DOMAIN: begin
+        if (clock_started)
+          @(posedge core_clk);
+        #(RESET_NS);
+      end
+      default:     repeat (MGMT_RESET_CYCLES) @(posedge mgmt_clk);
+    endcase
+    off_edge();
+    case (domain)
+      CORE_DOMAIN: begin
+        rst_core_n = 1'b1;
+        core_reset_end = core_cycle;
+      end
+      MGMT_DOMAIN: rst_mgmt_n = 1'b1;
+      default:     rst_host_n[domain] = 1'b1;
+    endcase
+  endtask
+
+  // Every reset together from the random start, each at its minimum length
+  task automatic start_minimum();
+    #(0.05);
+    off_edge();
+    rst_core_n = 1'b0;
+    rst_host_n = 4'h0;
+    rst_mgmt_n = 1'b0;
+    fork
+      release_at_minimum(0, 1'b0);
+      release_at_minimum(1, 1'b0);
+      release_at_minimum(2, 1'b0);
+      release_at_minimum(3, 1'b0);
+      release_at_minimum(CORE_DOMAIN, 1'b0);
+      release_at_minimum(MGMT_DOMAIN, 1'b0);
+    join
+    $display("start: every reset at its minimum length from the random start, released at %0.3f ns",
+             $realtime);
+    bench::cycles(40);
+  endtask
+
+  // A late domain keeps its clock stopped and its pin low while the others
+  // start normally, so that its first reset, at the minimum length, begins
+  // from the random state of the run's start. Late domains come up one at a
+  // time in the order management, core, hosts. A host still waiting is in
+  // reset with its clock stopped, which the integration rules allow.
+  task automatic start_late(input bit late_mgmt, input bit late_core, input bit [3:0] late_hosts);
+    bit [31:0] data;
+    bit        error;
+    longint    release_cycle;
+    mgmt_clock_running = !late_mgmt;
+    core_clock_running = !late_core;
+    for (int host = 0; host < HOSTS; host++)
+      host_clock_running[host] = !late_hosts[host];
+    #(0.05);
+    off_edge();
+    rst_core_n = 1'b0;
+    rst_host_n = 4'h0;
+    rst_mgmt_n = 1'b0;
+    #(40.0);
+    off_edge();
+    rst_mgmt_n = late_mgmt ? 1'b0 : 1'b1;
+    #(0.7);
+    off_edge();
+    rst_core_n = late_core ? 1'b0 : 1'b1;
+    #(1.3);
+    off_edge();
+    rst_host_n = ~late_hosts;
+    #(40.0);
+
+    // Management port, with a read offered through its reset
+    if (late_mgmt) begin
+      registers::offer(1'b0, R_ID, 32'h0);
+      mgmt_clock_running = 1'b1;
+      release_at_minimum(MGMT_DOMAIN, 1'b1);
+      release_cycle = u_regs.mgmt_cycle;
+      registers::collect(data, error);
+      $display("start: management port from the random start, first read taken %0d cycles after its reset, error %0d",
+               u_regs.taken_cycle - release_cycle, error);
+      if (u_regs.taken_cycle - release_cycle > 20)
+        fail($sformatf("first register request taken %0d cycles after the management reset",
+                       u_regs.taken_cycle - release_cycle));
+      if (late_core && (!error || data != 0))
+        fail($sformatf("read of ID with the core in reset answers %08h error %0d", data, error));
+      if (!late_core && (error || data != 32'h4D48_4645))
+        fail($sformatf("first read of ID answers %08h error %0d", data, error));
+    end
+
+    // Core, with an access in the first management cycle after it
+    if (late_core) begin
+      core_clock_running = 1'b1;
+      release_at_minimum(CORE_DOMAIN, 1'b1);
+      registers::access(1'b0, R_ID, 32'h0, data, error);
+      if (!error && data != 32'h4D48_4645)
+        fail($sformatf("first read after the core's first reset gives %08h", data));
+      $display("start: core from the random start, first access error %0d data %08h", error, data);
+      bench::wait_core_registers();
+    end
+
+    // Hosts, each with a register read once it answers
+    for (int host = 0; host < HOSTS; host++)
+      if (late_hosts[host]) begin
+        host_clock_running[host] = 1'b1;
+        release_at_minimum(host, 1'b1);
+        bench::wait_host_registers(host);
+        $display("start: host %0d from the random start, HOST_ID read at core cycle %0d", host,
+                 core_cycle);
+      end
     bench::cycles(40);
   endtask
 
@@ -517,6 +645,10 @@ module mhfe_tb;
 
   task automatic bring_up(input int queues, input int log2, input bit full);
     start_up();
+    configure_all(queues, log2, full);
+  endtask
+
+  task automatic configure_all(input int queues, input int log2, input bit full);
     bench::configure_top(full);
     for (int host = 0; host < HOSTS; host++) begin
       host_restart(host);
@@ -1699,7 +1831,8 @@ module mhfe_tb;
   endtask
 
   // ==========================================================================
-  // reset_each: each reset alone in mid-traffic
+  // reset_each: each domain's first reset alone from the random start, then
+  // each reset alone in mid-traffic
   // ==========================================================================
 
   task automatic restart_host_traffic(input int host);
@@ -1716,7 +1849,8 @@ module mhfe_tb;
     bit        error;
     longint    mgmt_release;
     int        sent_before;
-    bring_up(1, 6, 1'b1);
+    start_late(1'b1, 1'b1, 4'b1010);
+    configure_all(1, 6, 1'b1);
     bench::set_station(48'h02_4D_48_46_45_01);
     tx_stop = 1'b0;
     rx_stop = 1'b0;
@@ -1787,8 +1921,8 @@ module mhfe_tb;
   endtask
 
   // ==========================================================================
-  // reset_all: resets together, and each at its minimum length swept over
-  // the cycles of a crossing
+  // reset_all: resets together from the random start and in mid-traffic,
+  // and each at its minimum length swept over the cycles of a crossing
   // ==========================================================================
 
   // The cycle in which a done report of the host arrives, so a frame has
@@ -1801,7 +1935,8 @@ module mhfe_tb;
   endtask
 
   task automatic test_reset_all();
-    bring_up(1, 6, 1'b0);
+    start_minimum();
+    configure_all(1, 6, 1'b0);
     tx_stop = 1'b0;
     rx_stop = 1'b0;
     start_tx_all(100000, 14, 600, 6);
