@@ -506,6 +506,29 @@ their layouts and netlists, are listed in the following table.
        keep their 5.4 um pitch (plan, section 12). On the routed partition
        of run 21 the check reads 0.51% on VDD and 0.42% on VSS.
      - Sign-off's IR check on the routed partition
+   * - DR-39
+     - The top's flat timing reported 1,504 drivers without parasitics and
+       passed, so it would have passed a loaded net without parasitics as
+       well. The timer also counts a driver annotated when the part of its
+       net on one side of a partition's edge is missing. On the layouts of
+       runs 30 and 32, with the partition's parts of ``rst_host_n`` and
+       ``tx_frame_valid`` left out of its parasitics, the count stayed at
+       1,504 with no partly annotated driver, and the path through
+       ``tx_frame_valid`` gained 4.2 ps of slack.
+     - Medium
+     - The flat timing sorts each unannotated driver by its loads, lists
+       those that reach no pin and tie cell outputs beside each session's
+       result, and fails before any path is timed on a driver with a load.
+       Each part of a net that crosses a partition's edge must also be
+       named among the connections of its own parasitics file. At commit
+       ``cc5e255`` on the layouts of runs 30 and 32, every one of the 1,504
+       reaches no pin. They are 1,228 unused carry outputs of full adders
+       and 8 buffers without an output net at the top, and in each
+       partition copy 48 unused read bits of the descriptor memory, 11
+       carry outputs and 8 such buffers. No edge net is missing, and every
+       slack is unchanged.
+     - Flat timing of the top, its cases ``unannotated_net`` and
+       ``unannotated_port``
 
 6 Gaps found in the testbench
 =============================
