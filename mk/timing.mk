@@ -134,13 +134,24 @@ measure-flat-timing-top:
 
 # The top's figures come from the flat run, partitions included; the
 # partition's from its own netlist, where its host_clk tree is built
+# The limits hold in the functional mode at SS; the other corners and the
+# shift mode give figures alone, for the integration notes
+TIMING_TREE_FIGURES_mhfe_host  := func:TT:core_clk func:FF:core_clk func:TT:host_clk func:FF:host_clk \
+                                  shift:SS:test_clk shift:TT:test_clk shift:FF:test_clk
+TIMING_TREE_FIGURES_mhfe_top   := func:SS:mgmt_clk func:TT:* func:FF:* shift:SS:test_clk* shift:TT:test_clk* shift:FF:test_clk*
+
+# timing_tree_figures DESIGN, MODE:CORNER:PATTERN
+timing_tree_figures = $(call timing_session,$(1),flow/measure/clock_tree.tcl,$(word 1,$(subst :, ,$(2))),$(word 2,$(subst :, ,$(2))),$(TIMING_WORK)/clock_tree/$(1)_$(word 1,$(subst :, ,$(2)))_$(word 2,$(subst :, ,$(2)))_$(subst *,all,$(word 3,$(subst :, ,$(2)))).txt,MEASURE_TREE_LIMITS="$(word 3,$(subst :, ,$(2))) - -")
+
 # timing_tree_check DESIGN, SHORT
 define timing_tree_check
 measure-clock-tree-$(2): PNR_THREADS = $(TIMING_THREADS)
 measure-clock-tree-$(2):
 	$$(call timing_views_or_fail,clock_tree,$(1))
 	$$(call timing_session,$(1),flow/measure/clock_tree.tcl,func,SS,$(TIMING_WORK)/clock_tree/$(1).txt,MEASURE_TREE_LIMITS="$$(TIMING_TREE_LIMITS)")
-	@python3 scripts/measure_summary.py --out $(TIMING_MEASURE_DIR)/clock_tree_$(1).txt $(TIMING_WORK)/clock_tree/$(1).txt
+	$$(foreach session,$$(TIMING_TREE_FIGURES_$(1)),$$(call timing_tree_figures,$(1),$$(session))$$(timing_newline))
+	@python3 scripts/measure_summary.py --out $(TIMING_MEASURE_DIR)/clock_tree_$(1).txt $(TIMING_WORK)/clock_tree/$(1).txt \
+	  $$(foreach session,$$(TIMING_TREE_FIGURES_$(1)),$(TIMING_WORK)/clock_tree/$(1)_$$(subst :,_,$$(subst *,all,$$(session))).txt)
 endef
 $(eval $(call timing_tree_check,mhfe_host,host))
 $(eval $(call timing_tree_check,mhfe_top,top))

@@ -8,8 +8,11 @@ if {$measure_clocks ne "propagated"} {
     error "measure: tree figures need propagated clocks, not $measure_clocks"
 }
 
-# Limits: clock pattern, insertion and skew in ps
+# Limits: clock pattern, insertion and skew in ps, or - for figures alone
+# The functional mode at the slow corner gives the figures their plain
+# names; every other session's names start with its mode and corner.
 set limits $::env(MEASURE_TREE_LIMITS)
+set prefix [expr {$measure_mode eq "func" && $corner eq "SS" ? "" : "${measure_mode}_${corner}_"}]
 set lines {}
 set faults {}
 
@@ -84,11 +87,12 @@ foreach {pattern insertion_limit skew_limit} $limits {
         set skew [expr {$latest - $earliest}]
         puts [format "%s: earliest %.1f ps at %s, latest %.1f ps at %s" $clock $earliest $earliest_pin $latest $latest_pin]
 
-        lappend lines [format "FIGURE %-44s %d" ${clock}_sinks [llength $pins]] \
-            [figure ${clock}_insertion_ps $insertion] [figure ${clock}_skew_ps $skew]
+        set name $prefix$clock
+        lappend lines [format "FIGURE %-44s %d" ${name}_sinks [llength $pins]] \
+            [figure ${name}_insertion_ps $insertion] [figure ${name}_skew_ps $skew]
         if {[llength $registers]} {
             set register_skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
-            lappend lines [figure ${clock}_register_skew_ps $register_skew]
+            lappend lines [figure ${name}_register_skew_ps $register_skew]
         }
 
         # Memory taps
@@ -97,10 +101,13 @@ foreach {pattern insertion_limit skew_limit} $limits {
         if {[llength $memories] && [llength $registers]} {
             set early [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] \
                 - [tcl::mathop::+ {*}$memories] / [llength $memories]}]
-            lappend lines [format "FIGURE %-44s %d" ${clock}_memory_pins [llength $memories]] \
-                [figure ${clock}_memory_early_ps $early]
+            lappend lines [format "FIGURE %-44s %d" ${name}_memory_pins [llength $memories]] \
+                [figure ${name}_memory_early_ps $early]
         }
 
+        if {$insertion_limit eq "-"} {
+            continue
+        }
         if {$insertion > $insertion_limit} {
             lappend faults [format "FAIL %s insertion %.1f ps over %.1f ps, at %s" $clock $insertion $insertion_limit $latest_pin]
         }
