@@ -36,6 +36,12 @@ define simulate_four_state
 poppy sim -f $(2) --top $(1) --seed $(3) $(4)
 endef
 
+# simulate_random_start TOP, FILE_LIST, SEED, MODULE, PLUSARGS: the same, with
+# every instance of MODULE started from random two-state values drawn from SEED
+define simulate_random_start
+poppy sim -f $(2) --top $(1) --seed $(3) --two-state=random:$(3) --two-state-module $(4) $(5)
+endef
+
 # ----------------------------------------------------------------------------
 # Scan shift and reset simulations
 # ----------------------------------------------------------------------------
