@@ -139,6 +139,7 @@ BENCH_TOP   := $(call json_get,$(TOP_JSON),d["bench"]["top"])
 BENCH_FILES := $(call json_get,$(TOP_JSON)," ".join(d["bench"]["files"]))
 BENCH_CLOCK := $(call json_get,$(TOP_JSON),d["clocks"][0]["period_ns"])
 BENCH_SIM   := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+BENCH_DUT   := $(call json_get,$(TOP_JSON),d["top"])
 
 # The kit's models are built first, since the stamp hashes their content
 $(BENCH_DIR)/inputs.sha256: FORCE $(KIT_MODELS)
@@ -163,17 +164,50 @@ bench: $(BENCH_SIM)
 	  else echo "FAIL  $$run ($$log)"; failed=1; fi; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
-# The first run again in four states, from unknown registers and memories
-FOUR_STATE_LIST := $(BENCH_DIR)/four_state.f
+# The first run again in four states, from unknown registers and memories.
+# Every stimulus stream is seeded from the run's seed alone, so its digest
+# must equal the two-state run's. The reset runs then start the design from
+# random two-state values, once for each seed.
+FOUR_STATE_LIST  := $(BENCH_DIR)/four_state.f
+FOUR_STATE_SEEDS := 1 2 3
 
-bench-four-state: $(KIT_MODELS)
+# same_stimulus LOG, LOG: both logs print one and the same stimulus digest
+same_stimulus = first=$$(grep '^stimulus digest' $(1)); second=$$(grep '^stimulus digest' $(2)); \
+  if [ -z "$$first" ] || [ "$$first" != "$$second" ]; then \
+    echo "stimulus differs: $(1) '$$first', $(2) '$$second'"; exit 1; fi
+
+# run_passed LOG: the last line of the bench is BENCH PASS and no line fails
+run_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+# The comparison must pass on one log and fail on another seed's or on none
+.PHONY: bench-digest-cases
+bench-digest-cases:
+	$(call same_stimulus,tests/cases/bench_digest_seed1.log,tests/cases/bench_digest_seed1.log)
+	! ( $(call same_stimulus,tests/cases/bench_digest_seed1.log,tests/cases/bench_digest_seed2.log) )
+	! ( $(call same_stimulus,tests/cases/bench_digest_seed1.log,/dev/null) )
+
+bench-four-state: bench-digest-cases $(BENCH_SIM) $(KIT_MODELS)
 	@mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(FILES_mhfe_top) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS) $(BENCH_FILES) > $(FOUR_STATE_LIST)
-	run=$$(python3 -c 'import json; print(json.load(open("$(TOP_JSON)"))["bench"]["plusargs"][0])'); \
+	python3 -c 'import json; [print(run) for run in json.load(open("$(TOP_JSON)"))["bench"]["plusargs"]]' > $(BENCH_DIR)/four_state_runs.txt
+	run=$$(head -n 1 $(BENCH_DIR)/four_state_runs.txt); \
+	  timeout 120 $(BENCH_SIM) $$run +period_ns=$(BENCH_CLOCK) +verilator+quiet > $(BENCH_DIR)/two_state.log 2>&1; \
 	  timeout 600 $(call simulate_four_state,$(BENCH_TOP),$(FOUR_STATE_LIST),1,$$run +period_ns=$(BENCH_CLOCK)) \
 	  > $(BENCH_DIR)/four_state.log 2>&1; status=$$?; \
-	  tail -n 3 $(BENCH_DIR)/four_state.log; \
-	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/four_state.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/four_state.log
+	  tail -n 4 $(BENCH_DIR)/four_state.log; \
+	  [ $$status -eq 0 ] && $(call run_passed,$(BENCH_DIR)/four_state.log) && $(call run_passed,$(BENCH_DIR)/two_state.log) \
+	  || { echo "FAIL  $$run in four states"; exit 1; }; \
+	  $(call same_stimulus,$(BENCH_DIR)/two_state.log,$(BENCH_DIR)/four_state.log); \
+	  echo "pass  $$run in four states, with the two-state run's $$(grep '^stimulus digest' $(BENCH_DIR)/two_state.log)"
+	@grep '+test=reset_' $(BENCH_DIR)/four_state_runs.txt > $(BENCH_DIR)/random_start_runs.txt \
+	  || { echo "no reset runs in $(TOP_JSON)"; exit 1; }; \
+	failed=0; while read -r run; do for seed in $(FOUR_STATE_SEEDS); do \
+	  log=$(BENCH_DIR)/random_start_$$(echo "$$run" | tr -c 'A-Za-z0-9=\n' '_')_$$seed.log; \
+	  timeout 600 $(call simulate_random_start,$(BENCH_TOP),$(FOUR_STATE_LIST),$$seed,$(BENCH_DUT),$$run +period_ns=$(BENCH_CLOCK)) \
+	    > $$log 2>&1 < /dev/null; status=$$?; \
+	  if [ $$status -eq 0 ] && $(call run_passed,$$log); then echo "pass  $$run from random start $$seed"; \
+	  else echo "FAIL  $$run from random start $$seed ($$log)"; failed=1; fi; \
+	done; done < $(BENCH_DIR)/random_start_runs.txt; exit $$failed
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -564,5 +564,29 @@ listed in the following table.
        length. Both runs then carry traffic both ways with every check on,
        reset each domain alone and all together at the minimum lengths in
        mid-traffic, and compare the counters. Both pass from random seeds 1
-       to 7 and from all ones, and no assertion of the RTL fires.
-     - ``reset_each``, ``reset_all``
+       to 12 and from all ones, and no assertion of the RTL fires. The
+       four-state simulator runs both from random starts 1 to 3 of the
+       design.
+     - ``reset_each``, ``reset_all``, ``make bench-four-state``
+   * - DR-39
+     - ``stale_cpl`` failed in the coverage build of the sign-off command
+       alone, once with only one read of host 1 outstanding at its reset.
+       All random stimulus came from the simulator's one generator, which
+       the processes that wake on an edge draw from in an order that the
+       simulator picks. The four hosts' clocks share one phase, so their
+       controllers draw at the same edges. At the first of them (42.630 ns)
+       the plain build ran the controllers of hosts 0, 1, 2 and 3 in that
+       order and the coverage build those of hosts 2, 3, 0 and 1, and each
+       host took another host's latencies and stalls. Built both ways from
+       commit 72a06a8, ``stale_cpl`` reset host 1 with 2 and with 4 reads
+       outstanding and ended at cycles 5,609 and 5,429.
+     - Medium
+     - Every source of stimulus draws from a stream of its own, seeded from
+       the run's seed and the stream's number, and each run prints a digest
+       of its streams. A frame length that was drawn in the same call as its
+       address, whose order of evaluation is the simulator's choice, is now
+       drawn first. The wait for a register access in flight waits on the
+       driver's flag, not on the edge at which the driver sets it. Every run
+       now prints the same log in the plain build, in the coverage build and
+       in the four-state simulator, random starts aside.
+     - Stimulus digest of every run, ``make bench-four-state``

@@ -178,7 +178,8 @@ module host_controller
         read.address = req_addr;
         read.length = req_len == 0 ? 4096 : int'(req_len);
         read.tag = req_tag;
-        read.due = host_cycle + longint'($urandom_range(cpl_latency_min[host], cpl_latency_max[host]));
+        read.due = host_cycle
+                   + longint'(draw(STREAM_CONTROLLER + host, cpl_latency_min[host], cpl_latency_max[host]));
         read.descriptor = 1'b0;
         read.contents = '0;
         if (tag_outstanding(req_tag))
@@ -191,7 +192,7 @@ module host_controller
         requests++;
         host_requests[host]++;
       end
-      req_ready <= $urandom_range(0, 99) < req_ready_percent[host];
+      req_ready <= draw(STREAM_CONTROLLER + host, 0, 99) < req_ready_percent[host];
 
       // Completions in request order
       if (cpl_valid && cpl_ready) begin
@@ -210,7 +211,7 @@ module host_controller
           sending = 1'b1;
           sent_bytes = 0;
         end
-        if (sending && $urandom_range(0, 99) >= cpl_gap_percent[host]) begin
+        if (sending && draw(STREAM_CONTROLLER + host, 0, 99) >= cpl_gap_percent[host]) begin
           if ((cpl_inject_bad_tag[host] || stray_left > 0) && sent_bytes == 0) begin
             // A stray completion of two beats ahead of the real one, its tag
             // not the oldest

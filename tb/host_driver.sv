@@ -91,7 +91,7 @@ module host_driver
       host_doorbells[host]++;
     end
     if ((!db_valid || db_ready) && doorbell_queue[host].size() > 0
-        && $urandom_range(0, 99) >= db_gap_percent[host]) begin
+        && draw(STREAM_DRIVER + host, 0, 99) >= db_gap_percent[host]) begin
       doorbell = doorbell_queue[host].pop_front();
       db_valid <= 1'b1;
       db_queue <= doorbell[19:16];
@@ -103,7 +103,7 @@ module host_driver
     else begin
       if (done_valid && done_ready)
         take_report(int'(done_queue), done_index, int'(done_status));
-      done_ready <= $urandom_range(0, 99) < done_ready_percent[host];
+      done_ready <= draw(STREAM_DRIVER + host, 0, 99) < done_ready_percent[host];
     end
   end
 

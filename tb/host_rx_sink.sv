@@ -124,7 +124,7 @@ module host_rx_sink
     else begin
       if (rx_valid && rx_ready)
         take_beat();
-      rx_ready <= !rx_stalled[host] && $urandom_range(0, 99) < rx_ready_percent[host];
+      rx_ready <= !rx_stalled[host] && draw(STREAM_SINK + host, 0, 99) < rx_ready_percent[host];
     end
   end
 

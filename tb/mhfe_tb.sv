@@ -622,6 +622,8 @@ module mhfe_tb;
   endtask
 
   task automatic finish_run();
+    bit [63:0] digest;
+    longint    draws;
     bench::check_leftovers();
     $display("tally transmit frames %0d, bad FCS %0d, pause %0d, receive frames sent %0d",
              tx_sent_frames, tx_bad_frames, tx_pause_frames, rx_sent_frames);
@@ -631,6 +633,8 @@ module mhfe_tb;
                rx_delivered[host], rx_dropped[host], host_discarded[host]);
     $display("tally worst transmit lead %0d ninths of a byte, bound %0d", u_pcs_tx.worst_ahead(),
              BACKLOG_BOUND);
+    digest = stimulus_digest(draws);
+    $display("stimulus digest %016h over %0d draws", digest, draws);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -894,7 +898,7 @@ module mhfe_tb;
             bad_frames[queue]++;
           end
           else begin
-            length = $urandom_range(14, 200);
+            length = draw(STREAM_TEST, 14, 200);
             good_frames[queue]++;
           end
           post_frame(0, queue, next_frame_address(0, length > 2048 ? 64 : length), length);
@@ -982,11 +986,11 @@ module mhfe_tb;
 
     // One fault of each kind between good frames
     void'(plan_rx(RX_GOOD, 64, host_station(0), 12'h0, 1'b0));
-    void'(plan_rx(RX_FCS, $urandom_range(64, 1518), host_station(1), 12'h0, 1'b0));
+    void'(plan_rx(RX_FCS, draw(STREAM_TEST, 64, 1518), host_station(1), 12'h0, 1'b0));
     void'(plan_rx(RX_GOOD, 2052, host_station(1), 12'h0, 1'b0));
-    void'(plan_rx(RX_RUNT, $urandom_range(20, 63), host_station(2), 12'h0, 1'b0));
-    void'(plan_rx(RX_OVERSIZE, $urandom_range(2053, 2300), host_station(3), 12'h0, 1'b0));
-    void'(plan_rx(RX_PCS, $urandom_range(64, 700), host_station(0), 12'h0, 1'b0));
+    void'(plan_rx(RX_RUNT, draw(STREAM_TEST, 20, 63), host_station(2), 12'h0, 1'b0));
+    void'(plan_rx(RX_OVERSIZE, draw(STREAM_TEST, 2053, 2300), host_station(3), 12'h0, 1'b0));
+    void'(plan_rx(RX_PCS, draw(STREAM_TEST, 64, 700), host_station(0), 12'h0, 1'b0));
     void'(plan_rx(RX_CONTROL, 64, host_station(1), 12'h0, 1'b0));
     void'(plan_rx(RX_GOOD, 100, OTHER_STATION, 12'h0, 1'b0));
     void'(plan_rx(RX_GOOD, 90, host_station(2), 12'd102, 1'b1));
@@ -1659,6 +1663,7 @@ module mhfe_tb;
   task automatic test_queue_turns();
     int requests_before [HOSTS];
     int waited;
+    int length;
     for (int host = 0; host < HOSTS; host++) begin
       bench::queue_setup(host, long_queue(host), 6, 65535);
       bench::queue_setup(host, waiting_queue(host), 6, 2048);
@@ -1680,13 +1685,16 @@ module mhfe_tb;
         bench::cycles(2);
         waited += 2;
       end
+      // The length is drawn ahead of the address, because the order in which
+      // a call's arguments are evaluated is the simulator's choice
       for (int frame = 0; frame < WAITING_FRAMES; frame++)
         if (frame % 2 == 0)
           post_frame(host, waiting_queue(host), next_frame_address(host, 64),
                      frame % 4 == 0 ? 9 : 3000);
-        else
-          post_frame(host, waiting_queue(host), next_frame_address(host, 200),
-                     $urandom_range(60, 200));
+        else begin
+          length = draw(STREAM_TEST, 60, 200);
+          post_frame(host, waiting_queue(host), next_frame_address(host, 200), length);
+        end
       ring_doorbell(host, waiting_queue(host));
       for (int frame = 0; frame < DROPPED_FRAMES; frame++)
         post_frame(host, disabled_queue(host), next_frame_address(host, 100), 100);
@@ -1891,8 +1899,9 @@ module mhfe_tb;
     fork
       registers::access(1'b0, host_reg(2, P_HOST_ID), 32'h0, data, error);
       begin
-        while (!u_regs.in_flight)
-          @(posedge mgmt_clk);
+        // The driver sets in_flight at the edge that takes the request, so
+        // the wait is on the flag itself and not on that edge
+        wait (u_regs.in_flight);
         #(1.0);
         off_edge();
         rst_mgmt_n = 1'b0;
@@ -2042,7 +2051,7 @@ module mhfe_tb;
     if (!$value$plusargs("period_ns=%f", period))
       period = 0.8889;
     verbose = $test$plusargs("verbose");
-    void'($urandom(seed));
+    seed_streams(seed);
     crc_init();
     check_vectors();
     host_settings_default();

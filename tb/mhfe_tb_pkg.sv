@@ -90,6 +90,66 @@ package mhfe_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Random streams
+  // ==========================================================================
+
+  // Every source of random stimulus draws from a stream of its own, seeded
+  // from the run's seed and the stream's number. The simulator's own
+  // generator is shared by the processes that wake on one edge, so what each
+  // drew from it depended on the order in which the simulator ran them.
+  localparam int STREAM_TEST       = 0;
+  localparam int STREAM_PCS_RX     = 1;
+  localparam int STREAM_RX_PLAN    = 2;
+  localparam int STREAM_TX_FRAMES  = 4;
+  localparam int STREAM_CONTROLLER = 8;
+  localparam int STREAM_DRIVER     = 12;
+  localparam int STREAM_SINK       = 16;
+  localparam int STREAMS           = 20;
+
+  bit [63:0] stream_state  [STREAMS];
+  bit [63:0] stream_digest [STREAMS];
+  longint    stream_draws  [STREAMS];
+
+  // A 64-bit finalizer of the splitmix64 generator
+  function automatic bit [63:0] mix64(bit [63:0] value);
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic void seed_streams(int run_seed);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      stream_state[stream] = mix64({32'(run_seed), 32'(stream)});
+      stream_digest[stream] = 64'(stream);
+      stream_draws[stream] = 0;
+    end
+  endfunction
+
+  // A value from low to high, both included. The stream's digest takes the
+  // value and the core cycle of the draw.
+  function automatic int draw(int stream, int low, int high);
+    bit [63:0] value;
+    stream_state[stream] += 64'h9E37_79B9_7F4A_7C15;
+    value = mix64(stream_state[stream]);
+    value = 64'(low) + value % 64'(high - low + 1);
+    stream_digest[stream] = mix64(stream_digest[stream] ^ value ^ (64'(core_cycle) << 32));
+    stream_draws[stream]++;
+    return int'(value);
+  endfunction
+
+  // Digest of every stream, folded in stream order
+  function automatic bit [63:0] stimulus_digest(output longint total);
+    bit [63:0] digest;
+    digest = 64'h0;
+    total = 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      digest = mix64(digest ^ stream_digest[stream]);
+      total += stream_draws[stream];
+    end
+    return digest;
+  endfunction
+
+  // ==========================================================================
   // Register accesses, served by the register port driver
   // ==========================================================================
 
@@ -329,7 +389,7 @@ package mhfe_tb_pkg;
   bit [63:0] ring_address   [HOSTS][QUEUES][RING_MAX];
   bit [15:0] ring_length    [HOSTS][QUEUES][RING_MAX];
   int        host_epoch     [HOSTS];
-  int        frame_serial   [HOSTS];
+  int        frame_serial   [HOSTS][2];
 
   // Queues in use: each run starts at its own offset, so that over the runs
   // every host uses every queue
@@ -416,11 +476,16 @@ package mhfe_tb_pkg;
     ring_producer[host][queue] = ring_producer[host][queue] + 16'd1;
   endfunction
 
-  function automatic bit [63:0] next_frame_address(int host, int length);
+  // The run's own frames and a stream's take even and odd slots, so that the
+  // two never take each other's when they post on one edge
+  function automatic bit [63:0] next_frame_address(int host, int length, int stream = STREAM_TEST);
     bit [63:0] address;
-    address = frame_region(host, host_epoch[host]) + 64'(frame_serial[host]) * 64'h1000
-              + 64'($urandom_range(0, 4095 - (length > 2048 ? 2048 : length)));
-    frame_serial[host]++;
+    int        side;
+    side = stream == STREAM_TEST ? 0 : 1;
+    address = frame_region(host, host_epoch[host])
+              + 64'(2 * frame_serial[host][side] + side) * 64'h1000
+              + 64'(draw(stream, 0, 4095 - (length > 2048 ? 2048 : length)));
+    frame_serial[host][side]++;
     return address;
   endfunction
 
@@ -453,7 +518,8 @@ package mhfe_tb_pkg;
   function automatic void host_restart(int host);
     tx_tolerate_host(host);
     host_epoch[host]++;
-    frame_serial[host] = 0;
+    frame_serial[host][0] = 0;
+    frame_serial[host][1] = 0;
     doorbell_queue[host].delete();
     for (int queue = 0; queue < QUEUES; queue++) begin
       done_pending[host][queue].delete();
@@ -557,7 +623,7 @@ package mhfe_tb_pkg;
     frame.mask = 4'h0;
     frame.optional = 1'b0;
     if (kind == RX_PCS)
-      frame.error_beat = $urandom_range(0, (wire_length - 1) / BEAT);
+      frame.error_beat = draw(STREAM_TEST, 0, (wire_length - 1) / BEAT);
     if (kind == RX_ORPHAN)
       frame.error_beat = -1;
     case (kind)
@@ -922,8 +988,8 @@ package mhfe_tb_pkg;
         if (min_length < 0)
           length = 14 + (37 * frame) % 242;
         else
-          length = $urandom_range(min_length, max_length);
-        post_frame(host, queue, next_frame_address(host, length), length);
+          length = draw(STREAM_TX_FRAMES + host, min_length, max_length);
+        post_frame(host, queue, next_frame_address(host, length, STREAM_TX_FRAMES + host), length);
         ring_doorbell(host, queue);
       end
     endtask
@@ -943,12 +1009,12 @@ package mhfe_tb_pkg;
           cycles(1);
         while (!hosts[host])
           host = (host + 1) % HOSTS;
-        wire_length = $urandom_range(min_wire, max_wire);
+        wire_length = draw(STREAM_RX_PLAN, min_wire, max_wire);
         destination = host_station(host);
         vlan = 12'h000;
         vlan_tagged = 1'b0;
         if (mixed) begin
-          choice = $urandom_range(0, 9);
+          choice = draw(STREAM_RX_PLAN, 0, 9);
           if (choice == 0)
             destination = BROADCAST;
           else if (choice == 1)

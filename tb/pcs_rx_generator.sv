@@ -74,7 +74,7 @@ module pcs_rx_generator
       beat_number = 0;
     end
 
-    if (sending && credit >= 0 && $urandom_range(0, 99) >= gap_percent) begin
+    if (sending && credit >= 0 && draw(STREAM_PCS_RX, 0, 99) >= gap_percent) begin
       count = current.wire_length - offset;
       if (count > BEAT)
         count = BEAT;
