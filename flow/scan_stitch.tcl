@@ -110,29 +110,46 @@ proc port_net {name} {
     return $net
 }
 
-# Output port taken from its tie cell
+# Output port taken from its constant
+# Synthesis drives a constant port from a tie cell, or from a buffer after
+# one. Both go with the port's old net, and a tie cell that then drives
+# nothing goes too.
+proc unloaded {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+            return 0
+        }
+    }
+    expr {![llength [$net getBTerms]]}
+}
+
+proc remove_constant_driver {net} {
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            odb::dbInst_destroy $driver
+        } elseif {[string match BUF* $master]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            if {$input ne "NULL" && [unloaded $input]} {
+                remove_constant_driver $input
+            }
+        } else {
+            error "scan: [$net getName] is driven by [$driver getName] ($master), not by a constant"
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
 proc drive_port {name net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        set loads 0
-        set ties {}
-        foreach iterm [$old getITerms] {
-            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-                lappend ties [$iterm getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {!$loads && ![llength [$old getBTerms]]} {
-            foreach tie $ties {
-                if {[string match TIE* [[$tie getMaster] getName]]} {
-                    odb::dbInst_destroy $tie
-                }
-            }
-            odb::dbNet_destroy $old
+        if {[unloaded $old]} {
+            remove_constant_driver $old
         }
     }
     $bterm connect $net
