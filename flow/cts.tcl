@@ -8,7 +8,6 @@ source flow/load.tcl
 
 set block [ord::get_db_block]
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 
 # Clock gates may be sized up, since a gate that drives its registers
 # straight gives them the slowest edges of the tree
@@ -277,7 +276,11 @@ foreach pair $macro_pins {
     set head [lindex $chain 0]
 
     # Move the chain's input up or down the tree until the pin's arrival
-    # is nearest the target
+    # is nearest the target. A memory climbs at most memory_tap_levels:
+    # the routed leaf nets add 35 to 55 ps to the registers and little to
+    # a tap hung higher, which then reached its memory 85 ps ahead of
+    # them, where the estimates had given 32 ps.
+    set highest [expr {$latency eq "" ? min($memory_tap_levels, [llength $candidates] - 1) : [llength $candidates] - 1}]
     set level 0
     [$head findITerm A] connect [lindex $candidates $level 0]
     estimate_parasitics -placement
@@ -285,7 +288,7 @@ foreach pair $macro_pins {
     while {1} {
         set step [expr {$error > 0 ? 1 : -1}]
         set next [expr {$level + $step}]
-        if {$next < 0 || $next >= [llength $candidates]} {
+        if {$next < 0 || $next > $highest} {
             break
         }
         [$head findITerm A] disconnect
@@ -315,7 +318,9 @@ report_clock_skew -digits 1
 
 repair_limits
 repair_timing -setup -skip_pin_swap -skip_last_gasp
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

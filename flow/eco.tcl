@@ -7,8 +7,9 @@ set ::env(FLOW_CORNERS) 1
 source flow/load.tcl
 source $::env(FLOW_PNR_HOOKS)
 
+# The rounds repair setup, limits and hold together, so the delay cells
+# stay barred and hold takes plain buffers here
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set route_options [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]

@@ -7,7 +7,6 @@ set ::env(FLOW_CORNERS) 1
 source flow/load.tcl
 
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 
 # Routing resources
 # M2 loses capacity to the rails and the cells' pins, so it is derated
@@ -29,7 +28,9 @@ if {![info exists routed_design_repair] || $routed_design_repair} {
     repair_test_nets
 }
 repair_timing -setup -skip_pin_swap -skip_last_gasp
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -63,6 +63,7 @@ set tree_max_slew        35
 # registers, hardened blocks ahead by their own tree's latency
 set memory_advance       30
 set memory_tap_buffer    BUFx8_ASAP7_75t_L
+set memory_tap_levels    2
 set block_tap_buffer     BUFx16f_ASAP7_75t_L
 set tap_reach            80
 set hold_margin          12
@@ -75,7 +76,9 @@ set routed_hold_margin   5
 
 # Hold repair
 # The delay cells give hold padding at a fraction of a buffer chain's
-# area; the general ban on the kit's xp cells would bar them
+# area; the general ban on the kit's xp cells would bar them. They are
+# freed for hold repair alone, since setup and limit repair took them as
+# slow buffers (1,376 at the top in run 32, on 11 of its 20 worst paths).
 set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global route
