@@ -195,20 +195,25 @@ Target                 Result
 6 Sign-off run
 ==============
 
-``make signoff`` runs the steps below one after another, since one sign-off
-run takes tens of minutes and up to 36 GB.
+``make signoff`` runs the steps below. Two pairs of them run side by side,
+and otherwise they follow one another, since one sign-off run takes tens of
+minutes and up to 36 GB.
 
-#. ``gds-host``, then ``handoff-host``, then ``gds-top``
-#. ``signoff run signoff/mhfe_host.toml``, then
-   ``signoff run signoff/mhfe_top.toml``
-#. every target in ``MEASURE_TARGETS``, which the make files under ``mk/``
-   extend
+#. ``gds-host``, then ``handoff-host``
+#. ``signoff run signoff/mhfe_host.toml --record`` beside ``gds-top``
+#. ``signoff run signoff/mhfe_top.toml --record`` beside every target in
+   ``MEASURE_TARGETS``, which the make files under ``mk/`` extend
+#. ``handoff-top``
 
 A step passes when its command exits with 0, and a sign-off run also needs
-the verdict PASS in its report. A failed step does not stop the run. A step
-whose build failed is skipped and counts as failed. The partition's sign-off
-and its checks (targets ending in ``-host``) need the partition's build, and
-every other step needs both builds. At the end the run prints a table of
-every step with its result, time and log, from
-``build/handoff/signoff/summary.txt``, and it fails if any step failed or was
-skipped.
+the verdict PASS in its report. A sign-off run whose verdict is OPEN, and
+whose every open item stands on a pending row that starts with ``tool:``, is
+counted open: it is not signed off, and it does not fail the run
+(``scripts/signoff_verdict.py``). A failed step does not stop the run. A
+step whose build failed is skipped and counts as failed. The partition's
+sign-off and its checks (targets ending in ``-host``) need the partition's
+build, and every other step needs both builds. Both sign-off runs write
+their figures to ``runs/signoff.csv``, which is then committed. At the end
+the run prints a table of every step with its result, time and log, from
+``build/handoff/signoff/summary.txt``, and it fails if any step failed or
+was skipped.
