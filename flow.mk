@@ -18,27 +18,29 @@ IMAGE_RUN   := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # Stages in order; each reads the database of the one before it
 STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_global 8_stitch 9_placed \
-          10_cts 11_groute 12_shift 13_route 14_eco final
+          10_cts 11_groute 12_shift 13_route 14_eco 15_eco_shift final
 
 script_of = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
-stage_tcl_1_floorplan := floorplan
-stage_tcl_2_macros    := macros
-stage_tcl_3_pins      := pins
-stage_tcl_4_taps      := taps
-stage_tcl_5_pdn       := pdn
-stage_tcl_6_scan      := scan_swap
-stage_tcl_7_global    := global_place
-stage_tcl_8_stitch    := scan_stitch
-stage_tcl_9_placed    := place
-stage_tcl_10_cts      := cts
-stage_tcl_11_groute   := groute
-stage_tcl_12_shift    := shift_hold
-stage_tcl_13_route    := route
-stage_tcl_14_eco      := eco
-stage_tcl_final       := final
+stage_tcl_1_floorplan    := floorplan
+stage_tcl_2_macros       := macros
+stage_tcl_3_pins         := pins
+stage_tcl_4_taps         := taps
+stage_tcl_5_pdn          := pdn
+stage_tcl_6_scan         := scan_swap
+stage_tcl_7_global       := global_place
+stage_tcl_8_stitch       := scan_stitch
+stage_tcl_9_placed       := place
+stage_tcl_10_cts         := cts
+stage_tcl_11_groute      := groute
+stage_tcl_12_shift       := shift_hold
+stage_tcl_13_route       := route
+stage_tcl_14_eco         := eco
+stage_tcl_15_eco_shift   := eco
+stage_tcl_final          := final
 
 # Stages that call the router's own commands read them from its hooks
-stage_hooks_14_eco    := $(PNR_HOOKS)
+stage_hooks_14_eco       := $(PNR_HOOKS)
+stage_hooks_15_eco_shift := $(PNR_HOOKS)
 
 # level_rules DESIGN, LEVEL, NETLIST, SDC, EXTRA_INPUTS
 define level_rules
@@ -52,7 +54,7 @@ $(PNR_DIR)/$(1)/1_floorplan.sha256: $(3) $(4) $(5) FORCE
 	$$(call stamp,$$($(1)_INPUTS) $$(call script_of,$(2),floorplan),$(1) floorplan)
 
 $(PNR_DIR)/$(1)/%.odb: $(PNR_DIR)/$(1)/%.sha256
-	$$($(1)_ENV) $(PNR_RUN) $$(call script_of,$(2),$$(stage_tcl_$$*)) > $(PNR_DIR)/$(1)/$$*.log 2>&1 \
+	$$($(1)_ENV) FLOW_STAGE=$$* $(PNR_RUN) $$(call script_of,$(2),$$(stage_tcl_$$*)) > $(PNR_DIR)/$(1)/$$*.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$(1)/$$*.log; exit 1; }
 	@grep -h '^check:\|^pins:\|^scan: [0-9e]\|^floorplan:\|^cts:\|^eco:\|^worst slack\|^SS \|^TT \|^FF ' $(PNR_DIR)/$(1)/$$*.log || true
 endef
@@ -74,7 +76,7 @@ HOST_R       := $(PNR_DIR)/mhfe_host
 $(eval $(call level_rules,mhfe_host,host,$(HOST_NETLIST),$(HOST_SDC),))
 $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
   7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_groute:10_cts \
-  12_shift:11_groute 13_route:12_shift 14_eco:13_route final:14_eco, \
+  12_shift:11_groute 13_route:12_shift 14_eco:13_route 15_eco_shift:14_eco final:15_eco_shift, \
   $(eval $(call stage_stamp,mhfe_host,host,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 floorplan-host: $(HOST_R)/5_pdn.odb
@@ -110,7 +112,7 @@ TOP_R       := $(PNR_DIR)/mhfe_top
 $(eval $(call level_rules,mhfe_top,top,$(TOP_NETLIST),$(TOP_SDC),$(HOST_ABSTRACT)/mhfe_host.lef $(ABSTRACT_CORNERS:%=$(HOST_ABSTRACT)/mhfe_host_%.lib)))
 $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
   7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_groute:10_cts \
-  12_shift:11_groute 13_route:12_shift 14_eco:13_route final:14_eco, \
+  12_shift:11_groute 13_route:12_shift 14_eco:13_route 15_eco_shift:14_eco final:15_eco_shift, \
   $(eval $(call stage_stamp,mhfe_top,top,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 floorplan-top: $(TOP_R)/5_pdn.odb

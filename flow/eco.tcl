@@ -2,8 +2,24 @@
 # eco.tcl  Repair of the routed level on extracted wires
 # ============================================================================
 
-set ::env(FLOW_FROM)    13_route
-set ::env(FLOW_CORNERS) 1
+# The functional pass reads the routed database at every repair corner.
+# The shift pass reads its result under the shift constraints, since the
+# functional rounds leave the scan paths' hold as the global routes had
+# it, and then fills. Hold binds at FF there, and it runs at that corner
+# alone: with one corner loaded, each port budget counts from the register
+# nearest that corner's mean arrival, as in the sign-off timer's session
+# of the corner. With all three, the partition's host test clock counted
+# from a register 19 ps later at FF, and scan_in[7] missed hold by 5.4 ps
+# in the sign-off run after passing here.
+set eco_stage $::env(FLOW_STAGE)
+set eco_shift [expr {$eco_stage eq "15_eco_shift"}]
+set ::env(FLOW_FROM) [expr {$eco_shift ? "14_eco" : "13_route"}]
+if {$eco_shift} {
+    set ::env(FLOW_SDC)    $::env(FLOW_SHIFT_SDC)
+    set ::env(FLOW_CORNER) FF
+} else {
+    set ::env(FLOW_CORNERS) 1
+}
 source flow/load.tcl
 source $::env(FLOW_PNR_HOOKS)
 
@@ -25,17 +41,19 @@ repair_extracted_timing $routed_setup_margin $routed_hold_margin \
     [list -ext_model_file $platform_dir/rcx_patterns.rules] $route_options
 
 set cells_after [llength [[ord::get_db_block] getInsts]]
-puts [format "eco: %d cells added" [expr {$cells_after - $cells_before}]]
+puts [format "eco: %s %d cells added" [expr {$eco_shift ? "shift" : "func"}] [expr {$cells_after - $cells_before}]]
 
 # Fill the rows that the cells left
 # The placement keep-outs have served their turn, and fill skips the sites
 # under them, which would leave wells without a tap
-foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
+if {$eco_shift} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+    filler_placement $filler_masters
+    check_placement -verbose
+    global_connect
 }
-filler_placement $filler_masters
-check_placement -verbose
-global_connect
 
-write_db  $results/14_eco.odb
-write_def $results/14_eco.def
+write_db  $results/$eco_stage.odb
+write_def $results/$eco_stage.def

@@ -25,7 +25,7 @@ ASPECT_TOLERANCE      = 0.25
 DESIGNS = {"host": "mhfe_host", "top": "mhfe_top"}
 CHECKS  = {"host": ("hold_buffers", "slvt", "utilization"), "top": ("hold_buffers", "slvt", "channels")}
 STAGES  = ("1_floorplan", "2_macros", "3_pins", "4_taps", "5_pdn", "6_scan", "7_global", "8_stitch",
-           "9_placed", "10_cts", "11_groute", "12_shift", "13_route", "14_eco", "final")
+           "9_placed", "10_cts", "11_groute", "12_shift", "13_route", "14_eco", "15_eco_shift", "final")
 
 # Repair names each hold buffer hold<N> and reports each pass's count
 HOLD_NAME   = re.compile(r"(?:^|/)hold\d+$")
