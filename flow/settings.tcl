@@ -19,11 +19,15 @@ foreach flavour {R L SL} {
 
 # Timing corner of this session: SS for placement, one corner per abstract
 set corner               [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+# The kit holds a second, later issue of one group at FF, whose delays
+# would replace the first one's. The sign-off timer reads the first issue
+# of each group, so the flow does too.
 proc corner_libs {corner} {
     set libs {}
     foreach flavour {RVT LVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            lappend libs {*}[glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+            set issues [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]]
+            lappend libs [lindex $issues 0]
         }
     }
     return $libs
