@@ -6,7 +6,7 @@ BUILD     := build
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 THREADS   := 4
 
-.PHONY: all synth synth-host synth-top lint bench bench-four-state check-design early signoff FORCE
+.PHONY: all synth synth-host synth-top lint bench bench-four-state check-design early early-host early-top signoff FORCE
 all: synth
 
 include tools/tools.mk
@@ -223,9 +223,16 @@ check-design:
 EARLY_mhfe_host ?= $(SYNTH_DIR)/mhfe_host/synth.v
 EARLY_mhfe_top  ?= $(SYNTH_DIR)/mhfe_top/synth.v
 
-early: $(EARLY_mhfe_host) $(EARLY_mhfe_top)
-	signoff run signoff/mhfe_host.toml --early $(EARLY_mhfe_host)
-	signoff run signoff/mhfe_top.toml --early $(EARLY_mhfe_top)
+# The two levels' runs are independent, so make -j runs them side by side
+EARLY_CORES ?= $(THREADS)
+
+early: early-host early-top
+
+early-host: $(EARLY_mhfe_host)
+	signoff run signoff/mhfe_host.toml -j $(EARLY_CORES) --early $(EARLY_mhfe_host)
+
+early-top: $(EARLY_mhfe_top)
+	signoff run signoff/mhfe_top.toml -j $(EARLY_CORES) --early $(EARLY_mhfe_top)
 
 FORCE:
 

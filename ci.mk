@@ -1,5 +1,5 @@
 # ============================================================================
-# ci.mk  Checks of every landing, stopping at the first failure
+# ci.mk  Checks of every landing, independent ones side by side
 # ============================================================================
 
 include tools/equivalence.mk
@@ -7,40 +7,86 @@ include tools/equivalence.mk
 CI_DIR     := $(BUILD)/ci
 CI_CORES   ?= 4
 
-# Coverage is checked on every landing from RTL freeze on. Mutants add about
-# 10 minutes at the partition and 21 at the top on four cores. CI_MUTANTS=0
-# leaves them out of a quick local run.
+# Coverage is checked on every landing from RTL freeze on. Mutants take
+# about 9 minutes at the partition and 18 at the top on four cores, and the
+# top's sign-off step sets the length of the whole run. CI_MUTANTS=0 leaves
+# them out of a quick local run.
 CI_MUTANTS ?= 1
 ci_comma        := ,
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(ci_comma)mutants)
 
-.PHONY: ci ci-model ci-signoff-host ci-signoff-top
+.PHONY: ci ci-steps ci-model ci-signoff-host ci-signoff-top
 
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
 
-# ci_step NAME, TARGETS: one make run, timed, with layout on the CI cores
-define ci_step
-	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory PNR_THREADS=$(CI_CORES) $(2) || { echo "ci: $(1) failed"; exit 1; }; \
-	  echo "$(1) $$(( $$(date +%s) - start ))" >> $(CI_DIR)/times.txt
-endef
+# Each step is one make run of its targets, on the CI cores. The longest
+# steps come first, since make starts them in this order.
+CI_STEPS := signoff-top signoff-host synthesis-host synthesis-top model \
+            layout equivalence floorplan early-host early-top
 
+ci_targets_signoff-top    := ci-signoff-top
+ci_targets_signoff-host   := ci-signoff-host
+ci_targets_synthesis-host := synth-host
+ci_targets_synthesis-top  := synth-top
+ci_targets_model          := ci-model
+ci_targets_layout         := placed-host
+ci_targets_equivalence    := $(EQUIVALENCE_TARGETS)
+ci_targets_floorplan      := check-placed-host check-floorplan-cases check-verdict-cases
+ci_targets_early-host     := early-host
+ci_targets_early-top      := early-top
+
+# At most five steps can run at once, so five jobs start each step as soon
+# as the steps before it pass. For the first five minutes both sign-off
+# steps, the layout's steps and the two early runs overlap, each on the CI
+# cores.
+CI_JOBS ?= 5
+
+# Order of the steps. Every make run that reaches the placed partition
+# checks its stages' stamps, each through one temporary file, so the steps
+# that reach it through make run one after another.
+ci-step-layout:      ci-step-synthesis-host
+ci-step-equivalence: ci-step-layout
+ci-step-floorplan:   ci-step-equivalence
+ci-step-early-host:  ci-step-layout
+ci-step-early-top:   ci-step-synthesis-top
+
+.PHONY: $(CI_STEPS:%=ci-step-%)
+
+# Each step writes its log, which is printed whole when the step ends, and
+# then its start, length and result into the times table. A step whose
+# earlier step failed does not run, and the others run to their end.
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@: > $(CI_DIR)/times.txt
-	$(call ci_step,model,ci-model)
-	$(call ci_step,signoff-host,ci-signoff-host)
-	$(call ci_step,signoff-top,ci-signoff-top)
-	$(call ci_step,synthesis,synth-host synth-top)
-	$(call ci_step,layout,placed-host)
-	$(call ci_step,equivalence,$(EQUIVALENCE_TARGETS))
-	$(call ci_step,early,early)
-	$(call ci_step,floorplan,check-placed-host check-floorplan-cases check-verdict-cases)
-	@awk '{ printf "%-14s %6d s\n", $$1, $$2; total += $$2 } END { printf "%-14s %6d s\n", "total", total }' \
-	  $(CI_DIR)/times.txt
+	@date +%s > $(CI_DIR)/start
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-steps; status=$$?; \
+	  wall=$$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )); \
+	  printf '%-16s %6s %8s  %s\n' step start seconds result; \
+	  sort -n -k2 $(CI_DIR)/times.txt | awk '{ printf "%-16s %6d %8d  %s\n", $$1, $$2, $$3, $$4 }'; \
+	  for step in $(CI_STEPS); do \
+	    grep -q "^$$step " $(CI_DIR)/times.txt || printf '%-16s %6s %8s  %s\n' $$step - - "not run"; \
+	  done; \
+	  printf '%-16s %6s %8d\n' wall - $$wall; \
+	  echo "wall 0 $$wall" >> $(CI_DIR)/times.txt; \
+	  [ $$status -eq 0 ] || echo "ci: failed"; \
+	  exit $$status
+
+ci-steps: $(CI_STEPS:%=ci-step-%)
+
+$(CI_STEPS:%=ci-step-%): ci-step-%:
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory PNR_THREADS=$(CI_CORES) EARLY_CORES=$(CI_CORES) $(ci_targets_$*) \
+	  > $(CI_DIR)/$*.log 2>&1; status=$$?; \
+	  echo "$$start $$(date +%s) $$status" > $(CI_DIR)/$*.status
+	@read start end status < $(CI_DIR)/$*.status; \
+	  result=pass; [ $$status -eq 0 ] || result=FAIL; \
+	  echo "$* $$(( start - $$(cat $(CI_DIR)/start) )) $$(( end - start )) $$result" >> $(CI_DIR)/times.txt; \
+	  echo "---- $*: $(ci_targets_$*), $$result in $$(( end - start )) s"; \
+	  cat $(CI_DIR)/$*.log; \
+	  [ $$result = pass ] || { echo "ci: $* failed, log $(CI_DIR)/$*.log"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Model
