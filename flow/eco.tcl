@@ -37,8 +37,28 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # sat on paths that then missed setup. Each round repairs on extracted
 # parasitics, routes only the changed nets again and is undone if it
 # loses. A later netlist or metal-only change is made here, ahead of it.
-repair_extracted_timing $routed_setup_margin $routed_hold_margin \
-    [list -ext_model_file $platform_dir/rcx_patterns.rules] $route_options
+set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options
+
+# Scan inputs
+# The flow's timer counts an input's reference register at its late
+# arrival in hold checks, and the sign-off timer at its early one, which
+# at FF is about 19 ps sooner: the partition's scan_in[7] read +16.0 ps
+# here and -5.4 ps there. The scan inputs reach only scan paths, so they
+# are padded by that much more, with every other hold check set aside for
+# this round.
+if {$eco_shift} {
+    set other_inputs {}
+    foreach port [all_inputs] {
+        if {![string match scan_in* [get_full_name $port]]} {
+            lappend other_inputs $port
+        }
+    }
+    set_false_path -hold -from [all_registers]
+    set_false_path -hold -from $other_inputs
+    repair_extracted_timing $routed_setup_margin [expr {$routed_hold_margin + $scan_hold_allowance}] \
+        $extract_options $route_options
+}
 
 set cells_after [llength [[ord::get_db_block] getInsts]]
 puts [format "eco: %s %d cells added" [expr {$eco_shift ? "shift" : "func"}] [expr {$cells_after - $cells_before}]]

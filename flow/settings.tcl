@@ -77,6 +77,7 @@ set hold_margin          12
 # than in the partition's own, so the routed repair keeps 5 ps in hand
 set routed_setup_margin  5
 set routed_hold_margin   5
+set scan_hold_allowance  20
 
 # Hold repair
 # The delay cells give hold padding at a fraction of a buffer chain's
