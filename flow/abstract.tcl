@@ -2,6 +2,7 @@
 # abstract.tcl  LEF and Liberty view of the routed partition at one corner
 # ============================================================================
 
+# Constraints without drivers
 # The view is timed from a copy of the constraints without set_driving_cell,
 # because the model would otherwise count the port driver into every arc.
 set results $::env(FLOW_RESULTS)
@@ -22,6 +23,7 @@ set ::env(FLOW_FROM) final
 source flow/load.tcl
 read_spef $results/final_$corner.spef
 
+# Timing model and abstract
 write_timing_model -library_name ${design}_$corner $results/abstract/${design}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $results/abstract/$design.lef

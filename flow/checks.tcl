@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Constraints
-# Every object query of the SDC must find something, unless it says -quiet.
-# The queries are wrapped while the file is read, so a renamed port or
-# register fails the stage instead of leaving a path untimed.
+# The object queries are wrapped while the SDC is read, so that a query
+# without -quiet that finds nothing fails the stage instead of leaving a
+# path untimed
 proc read_checked_sdc {path} {
     set ::sdc_misses {}
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
@@ -32,8 +32,8 @@ proc read_checked_sdc {path} {
     }
 }
 
-# Every timing endpoint must have a required time. Pins that match one of
-# the open patterns (scan inputs before the chains are stitched) are let be.
+# Unconstrained endpoints
+# Pins that match an open pattern (scan inputs before stitching) are allowed
 proc check_endpoints {{open {}}} {
     tee -quiet -variable text {check_setup -verbose -unconstrained_endpoints}
     if {![string match -nocase "*unconstrained*" $text]} {
@@ -69,9 +69,7 @@ proc check_endpoints {{open {}}} {
     puts "check: every endpoint is constrained but $count open pins of the stage"
 }
 
-# Macros
-# Each macro is fixed, in N or FN, on the manufacturing grid, inside the
-# core and clear of every other macro.
+# Macro legality
 proc check_macros {} {
     set block [ord::get_db_block]
     set grid  [[ord::get_db_tech] getManufacturingGrid]
@@ -111,9 +109,7 @@ proc check_macros {} {
     puts "check: [llength $boxes] macros legal"
 }
 
-# Supplies
-# Every supply pin of every instance is on a supply net, and each supply
-# net passes the grid's connectivity check.
+# Supply connections
 proc check_supplies {} {
     set block [ord::get_db_block]
     set open {}
@@ -140,10 +136,9 @@ proc check_supplies {} {
 }
 
 # Limits on every net
-# repair_design passes by the constant nets behind ports under case
-# analysis: at the top the scan enable, the test mode and the scan inputs
-# kept edges of 0.4 to 2.9 ns on wires across the die. Their case analysis
-# is lifted for the repair, and the constraints are read again after it.
+# The test ports' case analysis is lifted for the repair, and the
+# constraints are read again after it. repair_design skips nets held
+# constant, and at the top the test nets kept edges of up to 2.9 ns.
 proc repair_limits {} {
     foreach port [get_ports -quiet {scan_en test_mode scan_in*}] {
         unset_case_analysis $port
@@ -155,9 +150,7 @@ proc repair_limits {} {
     }
 }
 
-# Test nets
-# The nets behind the test ports through buffers and inverters alone: the
-# scan enable and test mode trees and the scan inputs' wires
+# Nets behind the test ports
 proc test_nets {} {
     set found {}
     set front {}
@@ -192,8 +185,7 @@ proc test_nets {} {
     return $found
 }
 
-# Where a level repairs no limits on its global routes, its test nets are
-# repaired alone: every other net is held for the call
+# Test nets repaired alone
 proc repair_test_nets {} {
     set nets [test_nets]
     set held {}
@@ -211,13 +203,9 @@ proc repair_test_nets {} {
 }
 
 # Regions
-# The units' regions hold their cells during global placement only. The
-# legalizer keeps every cell outside a region's group out of the region,
-# and the tree builder and the repairs add cells that join no group: at the
-# top the leaves for the receive buffers' registers stood in the row above
-# their channels, 20 to 35 um from their registers (run 31), and repair
-# buffers were pushed out of the units they served. Once the cells are
-# placed the regions are removed, and the cells stay where they were put.
+# The unit regions are removed after global placement. The legalizer keeps
+# cells of no group out of a region, and the tree and repair cells join no
+# group, so they were pushed 20 to 35 um away from the units they serve.
 proc drop_regions {} {
     set block [ord::get_db_block]
     set dropped 0

@@ -9,23 +9,22 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set_dont_use $dont_use
 
-# Clock gates may be sized up, since a gate that drives its registers
+# Clock gates may be sized up, because a gate that drives its registers
 # straight gives them the slowest edges of the tree
 unset_dont_use [get_lib_cells ICGx*]
 
 # Clock wires
-# The trees route on M4 and above, so their estimates take M5's values
-# in place of the platform's pessimistic clock wire
+# The estimates take M5's values in place of the platform's pessimistic
+# clock wire, since the trees route on M4 and above
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder would put every memory and hardened block on a macro
-# tree of its own, clocked far from the registers. Their clock pins are
-# taken off the nets here and hung back on the register tree once it is
-# built, each at the arrival that it needs.
+# Macro clock pins are taken off their nets here and hung back on the
+# register tree once it is built, each at the arrival that it needs. Left
+# on, every macro would get a tree of its own, clocked far from the registers.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -50,8 +49,7 @@ puts "cts: [llength $macro_pins] macro clock pins taken off their nets"
 # Trees
 # ----------------------------------------------------------------------------
 
-# A level may bound the slew at the register pins too, where its leaves
-# stand in crowded rows
+# Sink slew bound
 set tree_options {}
 if {[info exists tree_max_sink_slew]} {
     lappend tree_options -max_sink_slew $tree_max_sink_slew
@@ -61,7 +59,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
     {*}$tree_options
 
-# The constraints are read again, so that the port delays follow the tree
+# Constraints behind the tree
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -71,6 +69,7 @@ estimate_parasitics -placement
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 
+# Tree walking
 proc is_buffer {inst} {
     regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]
 }
@@ -137,9 +136,9 @@ proc mean_register_arrival {clock} {
     expr {$total / $count}
 }
 
-# A hardened block's own latency from its clock pin to its registers, the
-# middle of the Liberty view's shortest and longest clock tree paths at the
-# typical input slew
+# Hardened block latency
+# Taken as the middle of the view's shortest and longest clock tree paths,
+# at the typical input slew
 proc block_latency {master pin} {
     foreach lib $::macro_libs {
         if {![string match *$master* [file tail $lib]]} {
@@ -168,8 +167,7 @@ proc block_latency {master pin} {
     return ""
 }
 
-# Tree nets above a macro pin, nearest first: the input net of the leaf
-# buffer nearest to the pin, then each net above it up to the root
+# Tap nets, nearest first
 proc tap_candidates {root x y} {
     set best "NULL"
     set best_distance 0
@@ -210,6 +208,7 @@ proc tap_candidates {root x y} {
     return $candidates
 }
 
+# Mean register arrival by clock
 set dbu       [$block getDbUnitsPerMicron]
 set taps      0
 set tap_nets  {}
@@ -237,6 +236,8 @@ foreach pair $macro_pins {
         puts "cts: [$inst getName]/$name stays on [$root getName]"
         continue
     }
+
+    # Target arrival
     set clock [get_name [lindex [get_property [get_pins "[[lindex $candidates 0 1] getName]/A"] clocks] 0]]
     set latency [block_latency $master $name]
     if {$latency eq ""} {
@@ -248,8 +249,7 @@ foreach pair $macro_pins {
     }
     set target [expr {[dict get $register_mean $clock] - $advance}]
 
-    # Its own buffer, next to the chosen net's anchor, and a second one
-    # next to the pin when the pin lies far off
+    # Tap buffers
     set chain {}
     set previous "NULL"
     lassign [centre_of [lindex $candidates 0 1]] anchor_x anchor_y
@@ -275,11 +275,10 @@ foreach pair $macro_pins {
     $iterm connect $previous
     set head [lindex $chain 0]
 
-    # Move the chain's input up or down the tree until the pin's arrival
-    # is nearest the target. A memory climbs at most memory_tap_levels:
-    # the routed leaf nets add 35 to 55 ps to the registers and little to
-    # a tap hung higher, which then reached its memory 85 ps ahead of
-    # them, where the estimates had given 32 ps.
+    # Tap level
+    # A memory's tap climbs at most memory_tap_levels above its leaf. The
+    # routed leaf nets add 35 to 55 ps to the registers and little to a tap
+    # hung higher, which then led them by 85 ps where 32 ps was estimated.
     set highest [expr {$latency eq "" ? min($memory_tap_levels, [llength $candidates] - 1) : [llength $candidates] - 1}]
     set level 0
     [$head findITerm A] connect [lindex $candidates $level 0]
@@ -324,10 +323,12 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
+# Skew and slack
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Stage results
 write_db  $results/10_cts.odb
 write_def $results/10_cts.def

@@ -2,15 +2,11 @@
 # eco.tcl  Repair of the routed level on extracted wires
 # ============================================================================
 
-# The functional pass reads the routed database at every repair corner.
-# The shift pass reads its result under the shift constraints, since the
-# functional rounds leave the scan paths' hold as the global routes had
-# it, and then fills. Hold binds at FF there, and it runs at that corner
-# alone: with one corner loaded, each port budget counts from the register
-# nearest that corner's mean arrival, as in the sign-off timer's session
-# of the corner. With all three, the partition's host test clock counted
-# from a register 19 ps later at FF, and scan_in[7] missed hold by 5.4 ps
-# in the sign-off run after passing here.
+# Pass and corners
+# The shift pass runs at FF alone, so that each port budget counts from the
+# register nearest that corner's mean arrival, as in the sign-off timer.
+# With all three corners loaded, scan_in[7] passed here and missed hold by
+# 5.4 ps in sign-off.
 set eco_stage $::env(FLOW_STAGE)
 set eco_shift [expr {$eco_stage eq "15_eco_shift"}]
 set ::env(FLOW_FROM) [expr {$eco_shift ? "14_eco" : "13_route"}]
@@ -23,30 +19,28 @@ if {$eco_shift} {
 source flow/load.tcl
 source $::env(FLOW_PNR_HOOKS)
 
-# The rounds repair setup, limits and hold together, so the delay cells
-# stay barred and hold takes plain buffers here
+# The delay cells stay barred and hold takes plain buffers here, because
+# the rounds repair setup, limits and hold together
 set_dont_use $dont_use
 
+# Routing layers and cell count
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set route_options [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
 # Repair on the extracted wires
-# The global route's estimates and the extracted wires part by up to 50 ps
-# on the top's long buses, where hold buffers that the estimates asked for
-# sat on paths that then missed setup. Each round repairs on extracted
-# parasitics, routes only the changed nets again and is undone if it
-# loses. A later netlist or metal-only change is made here, ahead of it.
+# Each round repairs on extracted parasitics, routes the changed nets again
+# and is undone if it loses. On the top's long buses the global routes were
+# up to 50 ps off, and hold buffers that they asked for broke setup. A later
+# netlist or metal-only change goes ahead of this call.
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
 repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options
 
 # Scan inputs
-# The flow's timer counts an input's reference register at its late
-# arrival in hold checks, and the sign-off timer at its early one, which
-# at FF is about 19 ps sooner: the partition's scan_in[7] read +16.0 ps
-# here and -5.4 ps there. The scan inputs reach only scan paths, so they
-# are padded by that much more, with every other hold check set aside for
-# this round.
+# The scan inputs get scan_hold_allowance more hold, with every other hold
+# check set aside for the round. The flow's timer takes an input's reference
+# register at its late arrival in hold checks and the sign-off timer at its
+# early one, about 19 ps sooner at FF.
 if {$eco_shift} {
     set other_inputs {}
     foreach port [all_inputs] {
@@ -60,12 +54,13 @@ if {$eco_shift} {
         $extract_options $route_options
 }
 
+# Cells added
 set cells_after [llength [[ord::get_db_block] getInsts]]
 puts [format "eco: %s %d cells added" [expr {$eco_shift ? "shift" : "func"}] [expr {$cells_after - $cells_before}]]
 
-# Fill the rows that the cells left
-# The placement keep-outs have served their turn, and fill skips the sites
-# under them, which would leave wells without a tap
+# Filler cells
+# The placement keep-outs are removed first, because fill skips the sites
+# under them and would leave wells without a tap
 if {$eco_shift} {
     foreach blockage [[ord::get_db_block] getBlockages] {
         odb::dbBlockage_destroy $blockage
@@ -75,5 +70,6 @@ if {$eco_shift} {
     global_connect
 }
 
+# Stage results
 write_db  $results/$eco_stage.odb
 write_def $results/$eco_stage.def

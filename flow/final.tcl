@@ -6,8 +6,9 @@ set ::env(FLOW_FROM)    15_eco_shift
 set ::env(FLOW_CORNERS) 1
 source flow/load.tcl
 
-# The kit has one set of extraction rules, so every corner takes the same
-# parasitics
+# Extraction
+# Every corner takes the same parasitics, since the kit has one set of
+# extraction rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final_SS.spef
 foreach view_corner $repair_corners {
@@ -17,6 +18,7 @@ foreach view_corner $repair_corners {
     read_spef -corner $view_corner $results/final_$view_corner.spef
 }
 
+# Routed views
 write_db      $results/final.odb
 write_def     $results/final.def
 write_verilog $results/final.v
@@ -33,6 +35,8 @@ set handle [open $results/final_summary.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
+
+# Timing reports
 report_checks -path_delay max -group_path_count 5 -digits 1 > $results/final_timing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $results/final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/final_timing.rpt

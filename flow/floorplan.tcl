@@ -4,6 +4,7 @@
 
 source flow/load.tcl
 
+# Netlist and constraints
 read_verilog $netlist
 link_design $design
 read_checked_sdc $sdc_file
@@ -17,15 +18,14 @@ initialize_floorplan -site $site \
     -core_area $core_box
 source $track_script
 
-# Layers
+# Routing layers
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # Pass-through nets
-# A port wired straight to a pin of a hardened block keeps its bare wire,
+# A port wired straight to a hardened block's pin keeps its bare wire,
 # since the pin order puts the two on one track a micron apart. The scan
-# ports are left free: their pins lie on the north edge, up to 250 um from
-# the partitions, and a bare wire there broke the partition pins' slew and
-# load limits. The scan enable also gains the top's own scan flops later.
+# ports are left to repair, because their north pins lie up to 250 um from
+# the partitions and bare wires broke the partition pins' limits.
 set kept 0
 foreach net [[ord::get_db_block] getNets] {
     if {[llength [$net getBTerms]] != 1 || ![llength [$net getITerms]] || [string match scan_* [$net getName]]} {
@@ -61,5 +61,6 @@ set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $cor
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
     $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
+# Stage results
 write_db  $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -9,13 +9,14 @@ source flow/load.tcl
 set_dont_use $dont_use
 
 # Routing resources
-# M2 loses capacity to the rails and the cells' pins, so it is derated
-# most; the upper layers keep most of their tracks
+# M2 is derated most, because it loses capacity to the rails and the
+# cells' pins
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# First global route
 global_route -congestion_iterations 100 -congestion_report_file $results/11_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -41,5 +42,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Stage results
 write_db  $results/11_groute.odb
 write_def $results/11_groute.def

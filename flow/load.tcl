@@ -10,17 +10,17 @@ set results   $::env(FLOW_RESULTS)
 set netlist   $::env(FLOW_NETLIST)
 set sdc_file  $::env(FLOW_SDC)
 
-# Libraries
+# LEF views
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-# One corner, or every repair corner when the session asks for them. The
-# memories' typical view stands in at each corner.
+# Liberty views by corner
+# The memories' typical view stands in at every corner
 if {[info exists ::env(FLOW_CORNERS)]} {
     define_corners {*}$repair_corners
     foreach view_corner $repair_corners {
-        # A hardened block's view names its corner in the file name
+        # Block view of this corner
         set corner_macro_libs [string map [list _${corner}.lib _${view_corner}.lib] $macro_libs]
         foreach lib [concat [corner_libs $view_corner] $corner_macro_libs] {
             read_liberty -corner $view_corner $lib
@@ -32,14 +32,16 @@ if {[info exists ::env(FLOW_CORNERS)]} {
     }
 }
 
-# Design
+# Stage database
 if {[info exists ::env(FLOW_FROM)]} {
     read_db $results/$::env(FLOW_FROM).odb
-    # Behind a built tree, the port delays count from the mean arrival at
-    # the port registers, which the constraints find once this is set
+    # Stages behind the tree set clock_tree_built, so that the constraints
+    # count the port delays from the mean arrival at the port registers
     if {[regexp {^(1[0-9]|final)} $::env(FLOW_FROM)]} {
         set ::clock_tree_built 1
     }
+
+    # Constraints and wire RC
     read_checked_sdc $sdc_file
     source $rc_script
     if {[info exists ::clock_tree_built]} {

@@ -36,7 +36,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-# Every port is listed once, and every listed pin is a port
+# Listed pins against ports
 set listed {}
 dict for {field entry} $fields {
     foreach pin [dict get $entry pins] {
@@ -58,14 +58,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Track positions across an edge, in um
+# Track grid of a layer
 proc track_positions {layer across} {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
     set pattern [expr {$across eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}]
     return $pattern
 }
 
-# Block pin under which an aligned port goes, as its x in um
+# Block pin under a port
 proc block_pin_x {bterm} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach iterm [[$bterm getNet] getITerms] {
@@ -78,7 +78,7 @@ proc block_pin_x {bterm} {
     error "pins: [$bterm getName] is aligned but reaches no block pin"
 }
 
-# Placement
+# Pin placement
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set placed 0
@@ -127,5 +127,6 @@ dict for {field entry} $fields {
 }
 puts "pins: $placed placed"
 
+# Stage results
 write_db  $results/3_pins.odb
 write_def $results/3_pins.def

@@ -5,16 +5,15 @@
 set ::env(FLOW_FROM) 8_stitch
 source flow/load.tcl
 
-# The stitched scan outputs are cut in the functional constraints and timed
-# in the shift mode's, so they are the only open endpoints here
+# Open endpoints
+# The stitched scan outputs are left open here, because the functional
+# constraints cut them and the shift mode times them
 check_endpoints [concat $open_endpoints {scan_out*}]
 set_dont_use $dont_use
 
 # Input buffers
-# Every input that reaches cells gets a buffer of its own next to its pin,
-# so that no port drives logic straight. Inputs that reached registers
-# alone went without one at first, until hold repair padded scan_in[5]
-# with a delay cell at the port.
+# Every input that reaches cells gets its own buffer next to its pin.
+# Without one, hold repair padded an input with a delay cell at the port.
 set block  [ord::get_db_block]
 set buffer [[ord::get_db] findMaster $port_buffer]
 set added 0
@@ -45,7 +44,7 @@ foreach bterm [$block getBTerms] {
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $feed
     foreach iterm $gates {
-        # The scan enable tree's roots are kept from repair: freed for the move
+        # A load kept from repair, such as a scan enable root, is freed for the move
         set load [$iterm getInst]
         set kept [$load isDoNotTouch]
         $load setDoNotTouch 0
@@ -53,24 +52,25 @@ foreach bterm [$block getBTerms] {
         $iterm connect $feed
         $load setDoNotTouch $kept
     }
-    # Later setup repair takes a lone buffer for a wire and removes it
+    # Kept from setup repair, which takes a lone buffer for a wire and removes it
     set_dont_touch [$inst getName]
     incr added
 }
 puts "place: $added input ports buffered"
 
-# Placement
+# Timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 drop_regions
 estimate_parasitics -placement
 repair_limits
 detailed_placement
 
-# Setup repair on the placed wires
+# Setup repair after placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
+# Stage results
 write_db  $results/9_placed.odb
 write_def $results/9_placed.def

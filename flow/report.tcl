@@ -14,7 +14,7 @@ set report_name [expr {$::env(FLOW_FROM) eq "9_placed" ? "placed" : $::env(FLOW_
 set report $results/${report_name}_timing_$corner.rpt
 estimate_parasitics -placement
 
-# Area
+# Cell and macro area
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -53,14 +53,14 @@ foreach group $groups {
     lappend lines [format "%-12s WNS %s ps  TNS %.1f ps  failing %d" $group $wns $tns [llength $paths]]
 }
 
-# Hold, by ideal clocks until the tree is built
+# Worst hold
 set holds [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]
 set worst [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
 set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
 lappend lines [format "%-12s WNS %s ps  failing %d" hold $wns [llength $holds]]
 
-# Failing endpoints by the units at their two ends
+# Failing paths by unit pair
 lappend lines "" [format "%-10s %-44s %6s %9s" group "from unit -> to unit" paths worst]
 foreach group $groups {
     set units {}
@@ -84,6 +84,7 @@ foreach group $groups {
     }
 }
 
+# Summary file
 set handle [open $results/${report_name}_summary_$corner.txt w]
 puts $handle [join $lines "\n"]
 close $handle

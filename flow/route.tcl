@@ -13,5 +13,6 @@ detailed_route -output_drc $results/13_route_drc.rpt \
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Stage results
 write_db  $results/13_route.odb
 write_def $results/13_route.def

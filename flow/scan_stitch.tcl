@@ -9,8 +9,7 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Clock source of a clock pin, as port and active edge. Buffers, inverters
-# and clock gates are followed back to the port.
+# Clock port of a flop
 proc clock_source {iterm} {
     set rising [expr {![string match SDFL* [[[$iterm getInst] getMaster] getName]]}]
     set net [$iterm getNet]
@@ -88,6 +87,7 @@ foreach source [lsort [dict keys $domains]] {
     }
 }
 
+# Nets of pins and ports
 proc net_of {iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -110,10 +110,9 @@ proc port_net {name} {
     return $net
 }
 
-# Output port taken from its constant
-# Synthesis drives a constant port from a tie cell, or from a buffer after
-# one. Both go with the port's old net, and a tie cell that then drives
-# nothing goes too.
+# Constant scan output drivers
+# Synthesis drives a constant port from a tie cell, or a buffer after one.
+# Both are removed with the port's old net, as is a tie cell left unloaded.
 proc unloaded {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
@@ -156,9 +155,9 @@ proc drive_port {name net} {
 }
 
 # Chains
-# The ordered flops are cut into scan_chains equal parts. Where a chain
-# passes from one domain to another, a latch open while the launching
-# clock is low holds the bit for the half period that covers the skew.
+# Where a chain passes from one domain to another, a latch open while the
+# launching clock is low holds the bit for the half period that covers the
+# skew.
 set lockup [$db findMaster $lockup_master]
 set total  [llength $ordered]
 set chains {}
@@ -199,19 +198,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 puts "scan: $total flops in $scan_chains chains, $latches lockup latches"
 
 # Scan enable tree
-# Buffers take tree_fanout enable pins each, in chain order, so that each
-# buffer serves flops that lie together; the levels above take the same
-# number of buffers each, up to one buffer a chain on the port's net.
+# Each buffer takes tree_fanout enable pins in chain order, so that it
+# serves flops that lie together
 set buffer [$db findMaster $tree_buffer]
 set enable [port_net scan_en]
 set tree   0
-# At the enable pins a group also closes before its pins would span more
-# than scan_enable_span um: at the top a band of chain order runs across
-# the partitions, and 16 pins over 270 um took 480 ps edges. The levels
-# above group by count alone, since their buffers stand further apart.
+
+# Span of an enable group
+# A group of enable pins also closes before it spans scan_enable_span um,
+# because at the top a band of chain order runs across the partitions (16
+# pins over 270 um took 480 ps edges). The levels above group by count alone.
 if {![info exists scan_enable_span]} {
     set scan_enable_span 1e9
 }
+
+# Groups by count and span
 proc span_groups {sinks fanout span} {
     set limit  [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set groups {}
@@ -242,6 +243,8 @@ proc span_groups {sinks fanout span} {
     }
     return $groups
 }
+
+# One level of buffers
 proc tree_level {sinks fanout prefix {span 1e9}} {
     upvar buffer buffer tree tree
     set block [ord::get_db_block]
@@ -269,6 +272,8 @@ proc tree_level {sinks fanout prefix {span 1e9}} {
     }
     return $inputs
 }
+
+# Trees of the chains
 set tree_fanout 16
 set roots {}
 set index 0
@@ -288,11 +293,10 @@ foreach flops $chains {
     incr index
 }
 
-# The enable pins of the clock gates, and any other load the netlist gives
-# the port, get a tree of their own, in band order. Where a level asks
-# otherwise, they stay on the port's net for the placement's repair: at the
-# top they lie across the whole die, and buffers of 16 of them in band order
-# drove wires of several hundred microns, with 2.9 ns of slew.
+# Other enable loads
+# The clock gates' enable pins and any other load of the port get a tree of
+# their own in band order. The top leaves them to the placement's repair,
+# because they lie across the whole die and such buffers drove 2.9 ns edges.
 if {![info exists scan_enable_other_tree]} {
     set scan_enable_other_tree 1
 }
@@ -317,7 +321,7 @@ if {$scan_enable_other_tree} {
     puts "scan: [llength $sinks] other enable pins left to the repair"
 }
 
-# The port drives the roots, through one more level where they are many
+# Roots on the port
 set level 0
 while {[llength $roots] > $tree_fanout} {
     set roots [tree_level $roots $tree_fanout scan_en_tree_root_$level]
@@ -328,6 +332,7 @@ foreach root $roots {
         $root connect $enable
     }
 }
+# Tree kept from repair
 foreach inst [$block getInsts] {
     if {[string match scan_en_tree_* [$inst getName]]} {
         set_dont_touch [$inst getName]
@@ -336,5 +341,7 @@ foreach inst [$block getInsts] {
 puts "scan: enable tree of $tree buffers"
 
 global_connect
+
+# Stage results
 write_db  $results/8_stitch.odb
 write_def $results/8_stitch.def

@@ -19,6 +19,7 @@ if {$enable_net eq "NULL"} {
     $enable_port connect $enable_net
 }
 
+# Exclusion patterns
 proc excluded {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
@@ -29,10 +30,9 @@ proc excluded {name patterns} {
 }
 
 # Swap
-# DFFHQN and SDFH have the same D, CLK and QN, and the same polarity from D
-# to QN. The scan flop adds SE and SI; SI stays open until the chains are
-# stitched after the first placement. Flops with an asynchronous clear have
-# no scan twin and stay as they are, as do the excluded first stages.
+# Each DFFHQN and DFFLQN becomes its scan twin, which keeps D, CLK, QN and
+# their polarity and adds SE and SI. SI stays open until the chains are
+# stitched, and flops with an asynchronous clear have no twin.
 set swapped 0
 set grouped 0
 set kept    {}
@@ -74,11 +74,14 @@ foreach inst [$block getInsts] {
     [$scan findITerm SE] connect $enable_net
     incr swapped
 }
+
+# Supplies and summary
 global_connect
 puts "scan: $swapped flip-flops swapped, $grouped of them in placement groups, [llength $kept] kept out of the chains"
 foreach name $kept {
     puts "scan: kept $name"
 }
 
+# Stage results
 write_db  $results/6_scan.odb
 write_def $results/6_scan.def

@@ -2,7 +2,7 @@
 # settings.tcl  Kit and library settings shared by both levels
 # ============================================================================
 
-# Kit
+# Kit files
 set platform_dir         $::env(FLOW_HOME)/platforms/asap7
 set tech_lef             $platform_dir/lef/asap7_tech_1x_201209.lef
 set rc_script            $platform_dir/setRC.tcl
@@ -11,17 +11,19 @@ set site                 asap7sc7p5t
 set row_height           0.270
 set site_width           0.054
 
-# Standard cells in every threshold flavour that synthesis may pick
+# Standard cell views
 set cell_lefs            {}
 foreach flavour {R L SL} {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 
-# Timing corner of this session: SS for placement, one corner per abstract
+# Session corner
 set corner               [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-# The kit holds a second, later issue of one group at FF, whose delays
-# would replace the first one's. The sign-off timer reads the first issue
-# of each group, so the flow does too.
+
+# Cell libraries of a corner
+# Only the first issue of each group is read, as in the sign-off timer. At
+# FF the kit holds a second issue of one group, whose delays would replace
+# the first one's.
 proc corner_libs {corner} {
     set libs {}
     foreach flavour {RVT LVT SLVT} {
@@ -34,11 +36,10 @@ proc corner_libs {corner} {
 }
 set cell_libs            [corner_libs $corner]
 
-# Corners of the repair sessions after the clock tree: setup at SS, hold
-# at all three
+# Repair corners after the tree
 set repair_corners       {SS TT FF}
 
-# Cells the repair steps must not add
+# Cells barred from repair
 set dont_use             {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DHL* DLL*}
 
 # Physical cells
@@ -56,40 +57,43 @@ set pin_layer(east)      M4
 set pin_depth            0.300
 
 # Clock trees
-# LVT buffers keep the insertion short without adding to the SLVT share
+# The trees take LVT buffers, to keep the insertion short without adding
+# to the SLVT share
 set tree_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root_buffer     BUFx16f_ASAP7_75t_L
 set tree_cluster_size    24
 set tree_cluster_diameter 40
 set tree_max_skew        40
 set tree_max_slew        35
-# Macro clock taps: memories are clocked memory_advance ahead of their
-# registers, hardened blocks ahead by their own tree's latency
+# Macro clock taps
+# A memory is clocked memory_advance ahead of its registers, and a hardened
+# block ahead by its own tree's latency
 set memory_advance       30
 set memory_tap_buffer    BUFx8_ASAP7_75t_L
 set memory_tap_levels    2
 set block_tap_buffer     BUFx16f_ASAP7_75t_L
 set tap_reach            80
+
+# Hold margin before routing
 set hold_margin          12
 
 # Repair on the extracted wires
-# Hold inside a partition reads a few ps worse in the top's flat timing
-# than in the partition's own, so the routed repair keeps 5 ps in hand
+# The routed repair keeps 5 ps in hand, because hold inside a partition
+# reads a few ps worse in the top's flat timing than in its own
 set routed_setup_margin  5
 set routed_hold_margin   5
 set scan_hold_allowance  20
 
-# Hold repair
-# The delay cells give hold padding at a fraction of a buffer chain's
-# area; the general ban on the kit's xp cells would bar them. They are
-# freed for hold repair alone, since setup and limit repair took them as
-# slow buffers (1,376 at the top in run 32, on 11 of its 20 worst paths).
+# Hold repair cells
+# The xp delay cells pad hold at a fraction of a buffer chain's area, and
+# are freed for hold repair alone. Setup and limit repair took them as slow
+# buffers, 1,376 of them at the top in run 32.
 set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global route
 set route_adjustments    {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 
-# Fill
+# Fill cells
 set filler_masters       {}
 foreach flavour {R L SL} {
     foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

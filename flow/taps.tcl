@@ -8,14 +8,14 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Rows stop macro_halo short of every macro, and taps go into what is left
+# Cut rows and taps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master \
     -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pin-edge keep-outs
 # An N macro has its pins on the west edge and an FN one on the east edge.
-# Each keep-out starts behind the end cap of the rows beside the macro,
-# one site further out for the snapping of the cut rows.
+# Each keep-out starts behind the end cap of the rows beside the macro, one
+# site further out to allow for the snapping of the cut rows.
 set tap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
 set gap [expr {$macro_halo + $tap_width + $site_width}]
 set keepouts 0
@@ -41,5 +41,6 @@ foreach inst [$block getInsts] {
 }
 puts "taps: $keepouts pin-edge keep-outs at $pin_density% density"
 
+# Stage results
 write_db  $results/4_taps.odb
 write_def $results/4_taps.def

@@ -2,13 +2,13 @@
 # views.tcl  Hand-off timing views and constraints of one level
 # ============================================================================
 
+# View and folder
 set view    $::env(FLOW_VIEW)
 set views   $::env(FLOW_VIEWS)
 set spef    $::env(FLOW_SPEF)
 file mkdir $views
 
-# The routed layout has its clock trees, so the constraints' helpers and the
-# timer take the clocks as propagated
+# Routed layout with its trees
 set ::clock_tree_built 1
 if {![info exists ::env(FLOW_FROM)]} {
     set ::env(FLOW_FROM) final
@@ -19,7 +19,7 @@ if {![info exists ::env(FLOW_FROM)]} {
 # ----------------------------------------------------------------------------
 
 # The model would otherwise count the port driver into every arc. Each
-# corner's session runs alongside the others, so each has its own copy.
+# corner's session has its own copy, because the sessions run side by side.
 if {$view eq "liberty"} {
     set sdc_source $::env(FLOW_SDC)
     file mkdir $views/logs
@@ -38,6 +38,7 @@ if {$view eq "liberty"} {
 
 source flow/load.tcl
 
+# Propagated clocks
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
         set_propagated_clock $clock
@@ -148,6 +149,7 @@ if {$view eq "constraints"} {
         error "views: no clock of $sdc_file reaches a register"
     }
 
+    # Copy with the helper replaced
     set source_sdc $::env(FLOW_SDC)
     set resolved $views/[file tail $source_sdc]
     set input  [open $source_sdc]

@@ -13,6 +13,7 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
+# Macro lookup and sizes
 proc macros_of {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -44,20 +45,22 @@ set desc_y [snap [expr {($core_y0 + $core_y1 - $desc_height) / 2}] $row_height]
 place_macro -macro_name [$desc getName] -location [list $core_x0 $desc_y] -orientation MY
 
 # Two-clock memories
-# One row across the middle: transmit store to the west, near the DMA
-# engine, receive store to the east. In each pair the west macro is
-# flipped, so the two pin edges face each other across a pin channel, and
-# the pairs stand back to back. Host-side logic lies south of the row and
-# core-side logic north of it.
-# The channel between the descriptor cache and the first macro is no wider
-# than the pin keep-out with a halo and an end cap on either side, so
-# no free row lies behind the first macro and its logic goes to its pins.
+# One row across the middle, transmit store to the west near the DMA engine
+# and receive store to the east, with host-side logic south of the row and
+# core-side logic north. In each pair the west macro is flipped, so that the
+# pin edges face each other across a pin channel, and the pairs stand back
+# to back.
 set tx [macros_of $tx_master]
 set rx [macros_of $rx_master]
 if {[llength $tx] != 4 || [llength $rx] != 4} {
     error "macros: [llength $tx] x $tx_master and [llength $rx] x $rx_master, four of each expected"
 }
 lassign [size_of [lindex $tx 0]] sram_width
+
+# Channels
+# The channel beside the descriptor cache is only as wide as the pin
+# keep-out with a halo and an end cap on either side, so that no free row
+# lies behind the first macro and its logic goes to its pins.
 set tap_width    [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
 set desc_channel [expr {2 * ($macro_halo + $tap_width + $site_width) + $pin_keepout}]
 set row_x0       [snap [expr {$core_x0 + $desc_width + $desc_channel}] $site_width]
@@ -67,11 +70,10 @@ if {$pair_channel < 2 * ($macro_halo + $tap_width + $site_width) + $pin_keepout}
     error "macros: pin channels of [format %.2f $pair_channel] um are too narrow"
 }
 puts [format "macros: descriptor channel %.2f um, pin channels %.2f um" $desc_channel $pair_channel]
+
 # Pin access
-# The memories' pins are 24 nm squares on M4 at the macro's edge. The
-# router reached all of them only with the macro at certain offsets from
-# the M4 and M5 track grids, which repeat every 144 nm, so each macro goes
-# to the nearest place at an offset where its pins were seen to route.
+# Each macro goes to the nearest offset from the M4 and M5 track grids, which
+# repeat every 144 nm, at which the router reached all of its 24 nm M4 pins
 proc on_pin_grid {x orientation} {
     set offset [dict get {R0 126 MY 72} $orientation]
     set nm [expr {round($x * 1000)}]
@@ -85,6 +87,7 @@ proc on_pin_grid {x orientation} {
     expr {$best / 1000.0}
 }
 
+# Pairs along the row
 set pairs [list [lrange $tx 0 1] [lrange $tx 2 3] [lrange $rx 0 1] [lrange $rx 2 3]]
 set index 0
 foreach pair $pairs {
@@ -96,10 +99,12 @@ foreach pair $pairs {
     incr index
 }
 
+# Fixed and checked
 foreach inst [concat $desc $tx $rx] {
     $inst setPlacementStatus FIRM
 }
 check_macros
 
+# Stage results
 write_db  $results/2_macros.odb
 write_def $results/2_macros.def

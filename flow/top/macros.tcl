@@ -11,6 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 
+# Macro lookup and sizes
 proc macros_of {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -49,11 +50,10 @@ foreach inst $partitions {
 }
 
 # Pin access
-# The memories' pins are 24 nm squares on M4 at the macro's edge, and the
-# router reached all of them only with that edge at certain offsets from
-# the M4 and M5 track grids, which repeat every 144 nm: 126 nm for a west
-# pin edge (N) and 80 nm for an east one (FN). Each memory goes to the
-# nearest such place, inward where it stands against the core's edge.
+# Each memory goes to the nearest place where the router reached all of its
+# 24 nm M4 pins, with the pin edge 126 nm (N, west edge) or 80 nm (FN, east
+# edge) past a 144 nm step of the M4 and M5 tracks. A memory against the
+# core's edge moves inward.
 proc on_pin_grid {x width orientation {inward 0}} {
     set nm [expr {round($x * 1000)}]
     set edge [expr {$orientation eq "MY" ? $nm + round($width * 1000) : $nm}]
@@ -66,9 +66,9 @@ proc on_pin_grid {x width orientation {inward 0}} {
 }
 
 # Receive buffers
-# Above each partition its two banks face each other across the channel that
-# holds that host's buffer logic: bank 0 against the partition's west edge
-# in FN, bank 1 against its east edge in N.
+# Above each partition the two banks face each other across the channel of
+# that host's buffer logic, bank 0 in FN at the partition's west edge and
+# bank 1 in N at its east edge.
 set buffers [macros_of $buffer_master]
 if {[llength $buffers] != 8} {
     error "macros: [llength $buffers] instances of $buffer_master, eight expected"
@@ -95,8 +95,8 @@ dict for {host pair} $banks {
 
 # Receive buffer logic
 # Each host's buffer logic is held to the channel between its two banks,
-# from the partition's north edge to the banks' top, where the banks' pins
-# and the partition's rx_frame_ pins both lie
+# from the partition's north edge, where its rx_frame_ pins lie, to the
+# banks' top
 set regions 0
 set members {}
 foreach inst [$block getInsts] {
@@ -157,10 +157,12 @@ foreach inst $ways {
     set y [snap [expr {$y + $way_height + $class_gap}] $row_height]
 }
 
+# Fixed and checked
 foreach inst [concat $partitions $buffers $ways] {
     $inst setPlacementStatus FIRM
 }
 check_macros
 
+# Stage results
 write_db  $results/2_macros.odb
 write_def $results/2_macros.def

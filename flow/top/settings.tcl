@@ -5,40 +5,38 @@
 set design               mhfe_top
 set pin_file             pins/mhfe_top.pins
 
-# Outline
-# Four partitions of 126.36 um with 10.15 um channels make a 535.9 um row
-# along the south edge; the east bay beside it holds the PCS side and the
-# classifier. The height takes a partition, the receive buffers above it
-# and a 43 um spine. East-west routes pass only above the partitions, and
-# a 24 um spine left 2,518 of them to cross 2,043 tracks beside the
-# arbiter, so the spine takes 19 um more and the width follows at 2.5:1.
+# Die outline
+# Four 126.36 um partitions and their 10.15 um channels make a 535.9 um row,
+# with the PCS side and the classifier in the east bay beside it. The height
+# holds a partition, the receive buffers and a 43 um spine, because a 24 um
+# spine left 2,518 east-west routes for 2,043 tracks beside the arbiter.
 set die_width            652.752
 set die_height           261.090
 set core_margin_x        1.080
 set core_margin_y        1.080
 
-# Routing; M8 and M9 carry power only
+# Signal routing layers
 set min_layer            M2
 set max_layer            M7
 set min_clock_layer      M4
 
-# Pin fields along each edge, from and to in um; the host fields lie under
-# the partition pins that they feed
+# Pin fields in um
+# The host fields are aligned under the partition pins that they feed
 set pin_align_fields     {host0 host1 host2 host3}
 set pin_field(pcs)       {540.000 651.000}
 set pin_field(register)  {110.000 232.000}
 set pin_field(test)      {262.616 342.616}
 
-# Partitions
+# Partition row
 # Partition x positions are multiples of 0.432 um, the step common to the
 # sites and the M5 tracks, so that the partition's pins stay on the top's
-# tracks.
+# tracks
 set partition_master     mhfe_host
 set partition_step       136.512
 set partition_x0         1.296
 set partition_grid       0.432
 
-# Memories
+# Memory masters
 set buffer_master        fakeram7_256x256
 set buffer_host_regexp   {g_rx_buffer\D*(\d+)}
 set buffer_gap           6.210
@@ -47,54 +45,50 @@ set class_bottom         110.160
 set class_gap            4.320
 
 # Spine boxes
-# The classifier's bus reaches hosts 0 and 1 through the middle and west
-# stages; the west stage is held between the two hosts' buffer channels,
-# so neither span is much over 200 um. The arbiter is held to the middle of
-# the spine, where the four transmit buses meet, and pause_ctl beside it,
-# between the four receive buffers whose events it counts. Each unit is
-# named by its path without escapes; boxes must not overlap.
+# The west stage of the classifier's bus is held between the buffer channels
+# of hosts 0 and 1, so that no span is much over 200 um. The arbiter sits
+# mid-spine where the four transmit buses meet, with pause_ctl beside it.
+# Units are named by their paths without escapes, and boxes must not overlap.
 set stage_regions {
     u_receive_west      {96.0 216.9 140.0 260.0}
     u_pause_ctl         {214.0 216.9 256.0 260.0}
     u_arbiter           {258.0 216.9 350.0 260.0}
 }
 
-# Keep-outs
+# Macro keep-outs
 set macro_halo           1.000
 set pin_keepout          3.000
 set pin_density          50
 set keepout_masters      [list $buffer_master $class_master]
 
-# Constraints
+# Open endpoints
 # The partitions' raw reset pins are reached only from the reset ports,
-# whose hold is cut and whose setup is bounded by the crossing limit, so the
-# timer lists them as open endpoints
+# whose hold is cut and whose setup takes the crossing bound
 set open_endpoints       {u_host*/rst_core_n u_host*/rst_host_n}
 
 # Global route
-# On the top's global routes, repair_design took the long buses for long
-# wires and buffered 78,446 nets with 362,353 buffers. The top repairs its
-# limits at placement and behind the tree only.
+# The top repairs its limits at placement and behind the tree only. On its
+# global routes repair_design took the long buses for long wires and added
+# 362,353 buffers.
 set routed_design_repair 0
 
-# Placement
+# Placement density
 set place_density        0.40
 
 # Clock tree
-# The arbiter's merge registers sit in the spine's crowded rows, where the
-# leaves lacked room for their aim and reached 113.5 ps of slew at a
-# register (76 ps at TT against the specification's 60). Their clusters are
-# kept smaller, and the pins' slew is bounded.
+# Clusters are kept small and the sink slew is bounded, because leaves in the
+# spine's crowded rows gave the arbiter's merge registers 113.5 ps of slew
+# (76 ps at TT, against the specification's 60).
 set tree_cluster_diameter 25
 set tree_max_sink_slew   50
 
-# Scan
+# Scan chains
 set scan_chains          8
 set scan_exclude         {*first_stage*}
 set scan_enable_other_tree 0
 set scan_enable_span     40
 
-# Views
+# Macro views
 set host_abstract        $::env(FLOW_RESULTS)/../mhfe_host/abstract
 set macro_lefs           [list $platform_dir/lef/$buffer_master.lef $platform_dir/lef/$class_master.lef \
     $host_abstract/mhfe_host.lef]
