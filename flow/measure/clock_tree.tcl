@@ -10,17 +10,16 @@ if {$measure_clocks ne "propagated"} {
 
 # Limits: clock pattern, insertion and skew in ps, or - for figures alone
 # The functional mode at the slow corner gives the figures their plain
-# names; every other session's names start with its mode and corner.
+# names, and every other session's names start with its mode and corner.
 set limits $::env(MEASURE_TREE_LIMITS)
 set prefix [expr {$measure_mode eq "func" && $corner eq "SS" ? "" : "${measure_mode}_${corner}_"}]
 set lines {}
 set faults {}
 
-# Sinks
-# Flip-flop and latch clock pins and every clock pin of a memory are sinks.
-# A memory's write clock has checks but no arc to an output, so the pins of
-# memories are taken by their clocks rather than as register clocks. Clock
-# gates drive the clock on, so they are nodes of the tree and are left out.
+# Clock sinks
+# Memory pins are taken by their clocks rather than as register clocks,
+# because a memory's write clock has checks but no arc to an output. Clock
+# gates are nodes of the tree and are left out.
 set sinks {}
 foreach cell [all_registers -cells] {
     if {[get_property $cell is_clock_gate]} {
@@ -54,9 +53,8 @@ foreach {pattern insertion_limit skew_limit} $limits {
         set pins [dict get $sinks $clock]
 
         # Tree cells
-        # The figures take each sink's rising arrival as its insertion from
-        # the clock's rising edge, which holds only where no cell of the
-        # tree inverts the clock
+        # An inverter in the tree fails the clock, because the figures take
+        # each sink's rising arrival as its insertion from the rising edge
         set inverters {}
         foreach cell [get_fanin -to $pins -flat -only_cells] {
             if {[get_full_name $cell] ne "" && [get_property $cell is_inverter]} {
@@ -96,8 +94,8 @@ foreach {pattern insertion_limit skew_limit} $limits {
         }
 
         # Memory taps
-        # The memory clock pins are tapped early on purpose, so how much
-        # earlier they are than the registers, on average, is given too
+        # Memory pins are tapped early on purpose, so their mean lead on the
+        # registers is given too
         if {[llength $memories] && [llength $registers]} {
             set early [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] \
                 - [tcl::mathop::+ {*}$memories] / [llength $memories]}]
@@ -105,6 +103,7 @@ foreach {pattern insertion_limit skew_limit} $limits {
                 [figure ${name}_memory_early_ps $early]
         }
 
+        # Against the limits
         if {$insertion_limit eq "-"} {
             continue
         }

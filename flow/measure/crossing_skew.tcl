@@ -11,8 +11,8 @@ set lines {}
 set faults {}
 
 # Registers by name
-# A register's name is its RTL name with the bit index and the suffix that
-# synthesis gives, so both are taken off to find the bus it belongs to
+# The bit index and the suffix that synthesis adds are taken off a
+# register's name to find its bus
 set registers {}
 foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
@@ -21,7 +21,7 @@ foreach cell [all_registers -cells] {
     dict lappend registers $name $cell
 }
 
-# Launch clock pin of a register
+# Register clock pin
 proc clock_pin_of {cell} {
     set found [get_pins -of_objects $cell -filter "is_register_clock"]
     if {[llength $found] != 1} {
@@ -65,7 +65,7 @@ foreach bus $instances {
         continue
     }
 
-    # Each bit to the first register of the other clock
+    # Crossing path of each bit
     # The crossings are bounded by set_max_delay -ignore_clock_latency, so a
     # path's arrival counts from its launch clock pin and is the datapath
     # delay. The synchronizer wrapper names its capture register first_stage.
@@ -116,7 +116,7 @@ foreach bus $instances {
         continue
     }
 
-    # Figures
+    # Bus figures
     # Skew is the spread of launch clock arrival plus datapath delay
     set longest  [tcl::mathfunc::max {*}$delays]
     set shortest [tcl::mathfunc::min {*}$delays]

@@ -15,10 +15,9 @@ proc count_figure {name value} {
 # Annotation
 # ----------------------------------------------------------------------------
 
-# A driver without parasitics would be timed as a bare pin load, so one
-# that has a load fails the run before any path is timed. Outputs that
-# reach no pin have no wire to extract, and tie cell outputs never switch.
-# Both are counted and listed beside the result.
+# A loaded driver without parasitics fails the run before any path is
+# timed, because it would be timed as a bare pin load. Unloaded and tie cell
+# outputs have no wire to extract, and are counted and listed beside the result.
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} \
         $annotation -> unannotated unannotated_list partial partial_list]} {
@@ -31,7 +30,7 @@ if {[llength $drivers] != $unannotated || [llength $partial_drivers] != $partial
         [llength $drivers] and [llength $partial_drivers] listed"
 }
 
-# Loads are leaf inputs and top-level outputs, found across the hierarchy
+# Drivers by kind
 set unloaded {}
 set constant {}
 set loaded {}
@@ -78,11 +77,10 @@ foreach name $partial_drivers {
 }
 
 # Partition edges
-# The timer joins a net that crosses a partition's edge from both files,
-# and counts its driver annotated when either part is missing. Each part
-# that reaches a cell or port must therefore name the partition's port or
-# pin among its own file's connections, which also finds a port that an
-# assignment ties to an inner net.
+# The timer joins a net across a partition's edge from both files, and
+# counts its driver annotated when either part is missing. Each part that
+# reaches a cell or port must therefore name the partition's port or pin
+# among its own file's connections.
 proc spef_connections {file pattern} {
     set map {}
     set names {}
@@ -147,6 +145,7 @@ foreach {kind number} [lsort -stride 2 -index 0 $kinds] {
 }
 puts "measure: unannotated drivers and edge nets listed in $listing"
 
+# Annotation figures
 set prefix ${measure_mode}_${corner}
 lappend lines [count_figure ${prefix}_unannotated_drivers $unannotated] \
     [count_figure ${prefix}_unannotated_unloaded [llength $unloaded]] \
@@ -172,9 +171,9 @@ if {[llength $loaded] || [llength $edges]} {
 # Slack of every path group
 # ----------------------------------------------------------------------------
 
-# Setup at the slow corner only, hold at every corner. Paths under
-# set_max_delay and to asynchronous pins form groups of their own beside
-# the clocks.
+# Setup and hold by corner
+# Paths under set_max_delay and to asynchronous pins form groups of their
+# own beside the clocks
 set checks [expr {$corner eq "SS" ? {setup hold} : {hold}}]
 set floor  $::env(MEASURE_SLACK_FLOOR_PS)
 set groups [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] {{path delay} asynchronous}]

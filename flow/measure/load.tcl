@@ -9,8 +9,8 @@ set measure_design $::env(MEASURE_DESIGN)
 set measure_mode   $::env(MEASURE_MODE)
 set measure_clocks $::env(MEASURE_CLOCKS)
 
-# Memories of both levels; the partition itself comes from its netlist, so
-# its abstract view is left out
+# Memories of both levels
+# The partition's abstract view is left out, since its netlist is read
 set memory_lefs {}
 set memory_libs {}
 foreach level {host top} {
@@ -23,7 +23,7 @@ foreach level {host top} {
     }
 }
 
-# Libraries
+# Cell and memory libraries
 # A cell library comes first, since the first one read sets the time unit
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $memory_lefs] {
@@ -33,7 +33,7 @@ foreach lib [concat $cell_libs $memory_libs] {
     read_liberty $lib
 }
 
-# Netlists
+# Level netlists
 foreach {level netlist} [list mhfe_host $::env(MEASURE_HOST_NETLIST) mhfe_top $::env(MEASURE_TOP_NETLIST)] {
     if {$level eq "mhfe_top" && $measure_design ne "mhfe_top"} {
         continue
@@ -45,7 +45,7 @@ foreach {level netlist} [list mhfe_host $::env(MEASURE_HOST_NETLIST) mhfe_top $:
 }
 link_design $measure_design -hier
 
-# Partition copies of a flat run
+# Partition copies
 # Instance queries give leaf cells only, so the copies are found by name in
 # the top's netlist
 set partitions {}
@@ -60,9 +60,7 @@ if {$measure_design eq "mhfe_top"} {
     }
 }
 
-# Parasitics
-# Each copy of the partition takes the partition's own file below its
-# instance, and the nets that cross its edge are joined at its pins
+# Parasitics by instance
 proc read_parasitics {} {
     if {$::measure_design eq "mhfe_top"} {
         set files [list {} $::env(MEASURE_TOP_SPEF)]
@@ -85,11 +83,10 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Constraints
-# Behind a built tree the port delays count from the mean clock arrival at
-# the port registers, which the constraints find from the loaded parasitics.
-# A load that the constraints set after the parasitics is timed wrongly
-# until they are read again.
+# Mode constraints
+# The parasitics are read before the constraints and again after them. The
+# constraints find the mean arrival at the port registers from them, and a
+# load that the constraints set is timed wrongly until they are read again.
 if {$measure_clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
@@ -124,14 +121,11 @@ if {$measure_design eq "mhfe_top" && $measure_mode eq "func"} {
     }
 }
 
-# In the shift mode the tester's clock copies reach each partition's two
-# clock pins, and the partition's functional crossings become paths of the
-# top's clocks. Each copy's registers and functional inputs are found
-# through generated clocks on its two pins, which are then deleted, so that
-# the port delays keep their reference registers; the partition's own shift
-# exceptions are applied to those registers and pins, and to the top clock
-# that feeds each pin: its flops' functional inputs take the crossing bound
-# and no hold check from the other pin's registers and ports.
+# Shift crossings inside the partitions
+# The partition's shift exceptions are applied to each copy's registers and
+# functional inputs, found through a generated clock on each of its two
+# clock pins, with the top clock that feeds the pin. The generated clocks
+# are deleted again, so that the port delays keep their reference registers.
 if {$measure_design eq "mhfe_top" && $measure_mode eq "shift"} {
     set source [open constraints/mhfe_host.shift.sdc]
     set text [read $source]
@@ -184,7 +178,7 @@ if {$measure_design eq "mhfe_top" && $measure_mode eq "shift"} {
     }
 }
 
-# Results
+# Result file
 # The figures go to a new file that replaces the old one only when the
 # session ends well, so a session that stops leaves no result behind
 proc write_results {lines} {
@@ -196,6 +190,7 @@ proc write_results {lines} {
     file rename -force $path.new $path
 }
 
+# Figure line
 proc figure {name value} {
     format "FIGURE %-44s %.1f" $name $value
 }
