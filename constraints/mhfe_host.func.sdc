@@ -8,20 +8,18 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# Clock periods
 set core_period 888.9
 set host_period 1000.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name host_clk -period $host_period [get_ports host_clk]
 
+# Clock uncertainty
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
 set_clock_uncertainty -setup 30 [get_clocks host_clk]
 set_clock_uncertainty -hold  10 [get_clocks host_clk]
-
-# The SRAM clock pins are tapped about 40 ps ahead of the registers that
-# drive them, inside the skew budget, so that the macros' 50 ps hold is met
-# by the clock rather than by buffers. The tree sets this, not this file.
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -35,6 +33,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Variation
 # ----------------------------------------------------------------------------
 
+# Cell and net derates
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
@@ -50,6 +49,7 @@ set_timing_derate -late  1.10 -cell_delay $memory_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
+# Mean arrival helper
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
@@ -71,6 +71,7 @@ set host_outputs [get_ports {
   host_done_valid host_done_queue* host_done_index* host_done_status*
 }]
 
+# Budgets from the host_clk registers
 set host_outside [at_mean_arrival host_clk]
 set_input_delay  {*}$host_outside -max 400 $host_inputs
 set_input_delay  {*}$host_outside -min 0   $host_inputs
@@ -81,14 +82,11 @@ set_output_delay {*}$host_outside -min 0   $host_outputs
 # core_clk ports
 # ----------------------------------------------------------------------------
 
-# The core-side ports face the top's spine on the north edge. At the top each
-# is launched or captured by a bus stage or a unit register within 200 um of
-# the pin, one stage for each 200 um of bus. The 888.9 ps period is split as
+# At the top each core-side pin meets a bus stage or a unit register within
+# 200 um, and the 888.9 ps period is split as
 #   uncertainty                                        25.0 ps
 #   partition, port register to or from the pin       263.9 ps
 #   top, its register and the repeated wire           600.0 ps
-# so every core-side port has 600 ps outside, counted from the mean arrival
-# of core_clk at the partition's registers, which the top's tree matches.
 set core_inputs [get_ports {
   tx_pull_valid tx_pull_flush_ack
   rx_frame_valid rx_frame_data* rx_frame_first rx_frame_last rx_frame_bytes* rx_frame_flush_ack
@@ -100,6 +98,7 @@ set core_outputs [get_ports {
   reg_ack_valid reg_ack_rdata* reg_ack_error
 }]
 
+# Budgets from the core_clk registers
 set core_outside [at_mean_arrival core_clk]
 set_input_delay  {*}$core_outside -max 600 $core_inputs
 set_input_delay  {*}$core_outside -min 0   $core_inputs
@@ -121,30 +120,29 @@ set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Gray pointers, reset handshakes and the register handshake cross between
-# the two clocks through synchronizers; their datapath is bounded to 700 ps
-# so that bits of one word arrive together, and hold is not timed.
+# Gray pointers and handshakes cross between the two clocks through
+# synchronizers. Their datapath is bounded to 700 ps so that the bits of one
+# word arrive together, and hold is not timed.
 set_max_delay 700 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
 # The register handshake's fields are read two synchronizer stages after
-# their toggle, but each bus between the domains is also held to 150 ps of
-# skew between its bits, so the fields' paths are kept near the toggles'
+# their toggle, but every bus between the domains is held to 150 ps of
+# bit-to-bit skew, so the fields' paths are kept near the toggle's
 set_max_delay 250 -ignore_clock_latency \
     -from [get_cells {u_regs.request_write* u_regs.request_word* u_regs.request_wdata*}] -to [get_clocks host_clk]
 set_max_delay 250 -ignore_clock_latency \
     -from [get_cells {u_regs.answer_rdata* u_regs.answer_error*}] -to [get_clocks core_clk]
 
-# With scan_en held at 0 no register samples a scan input, so the inputs
-# are held at 0 here, which drops their paths into the chains of both
-# clocks. A chain's last register still drives its scan output, and that
-# copy carries nothing in this mode. The shift mode times these paths.
+# The scan inputs are held at 0, because no register samples them with
+# scan_en at 0, and nothing reads the scan outputs in this mode. The shift
+# mode times both.
 set_case_analysis 0 [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
-# The raw resets reach only the clear pins of their synchronizers, which are
-# asynchronous to every clock; the same bound holds there
+# The raw resets reach only their synchronizers' clear pins, which are
+# asynchronous to every clock, and take the same bound
 set_max_delay 700 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]

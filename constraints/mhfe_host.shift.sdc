@@ -10,12 +10,10 @@
 
 set test_period 10000.0
 
-# The tester drives both clock pins. host_clk comes straight up from its
-# south pin, but core_clk reaches the partition through the top's tree,
-# which hangs the pin ahead of the top's registers by the partition's own
-# tree. In the routed top of run 26 the partition's core_clk registers
-# were clocked at 408 ps at SS and its own tree takes about 160 ps, so the
-# edge reaches the pin about 250 ps late. The top's flat timing in this
+# The tester's edge reaches the core_clk pin through the top's tree, about
+# 250 ps late, while host_clk comes straight from its south pin. In the
+# routed top of run 26 the partition's core registers were clocked at 408 ps
+# at SS, less about 160 ps of its own tree, and the top's flat timing in this
 # mode checks the figure.
 set core_clk_arrival 250
 
@@ -23,12 +21,9 @@ create_clock -name test_clk      -period $test_period [get_ports host_clk]
 create_clock -name test_clk_core -period $test_period [get_ports core_clk]
 set_clock_latency -source $core_clk_arrival [get_clocks test_clk_core]
 
+# Clock uncertainty
 set_clock_uncertainty -setup 100 [get_clocks {test_clk test_clk_core}]
 set_clock_uncertainty -hold  10  [get_clocks {test_clk test_clk_core}]
-
-# The SRAM clock pins are tapped about 40 ps ahead of the registers that
-# drive them, inside the skew budget, so that the macros' 50 ps hold is met
-# by the clock rather than by buffers. The tree sets this, not this file.
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -42,6 +37,7 @@ set_case_analysis 1 [get_ports test_mode]
 # Variation
 # ----------------------------------------------------------------------------
 
+# Cell and net derates
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
@@ -57,6 +53,7 @@ set_timing_derate -late  1.10 -cell_delay $memory_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
+# Mean arrival helper
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
@@ -98,6 +95,7 @@ set core_outputs [get_ports {
   scan_out[0]
 }]
 
+# Budgets by clock pin
 set host_outside [at_mean_arrival test_clk]
 set_input_delay  {*}$host_outside -max $test_budget $host_inputs
 set_input_delay  {*}$host_outside -min 0            $host_inputs
@@ -114,17 +112,14 @@ set_output_delay {*}$core_outside -min 0            $core_outputs
 # Functional inputs
 # ----------------------------------------------------------------------------
 
-# In this mode every scan flop takes its scan input, and the flops left out
-# of the chains (synchronizer first stages and reset synchronizers) hold
-# nothing that the shift reads. Only the chains cross between the two
-# copies of the test clock, through their lockup latch, so the functional
-# inputs of the flops take the functional crossing bound and no hold check
-# from the other copy. Padding them for hold here would break the
-# functional mode's crossing bounds. The pins are named as endpoints,
-# since the same list as -through points kept the timer busy for over an
-# hour. The bound starts at registers only: a reset port with the test
-# budget of 2 ns reaches a synchronizer's first stage in the other copy,
-# and keeps its own setup check against its input delay.
+# Only the chains cross between the two copies of the test clock, through
+# their lockup latches, and the flops left out of the chains hold nothing
+# that the shift reads. The flops' functional inputs therefore take the
+# crossing bound and no hold check from the other copy, since padding them
+# would break the functional bounds. The bound starts at registers, so that
+# a reset port keeps its own setup check, and the pins are named as
+# endpoints because the same list as -through points took the timer over
+# an hour.
 proc functional_inputs {clock} {
     get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered -cells] -filter "name == D"
 }

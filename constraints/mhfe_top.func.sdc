@@ -8,6 +8,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# Clock periods
 set core_period 888.9
 set host_period 1000.0
 set mgmt_period 4000.0
@@ -21,14 +22,11 @@ create_clock -name mgmt_clk  -period $mgmt_period [get_ports mgmt_clk]
 
 set host_clocks [get_clocks {host_clk0 host_clk1 host_clk2 host_clk3}]
 
+# Clock uncertainty
 set_clock_uncertainty -setup 25  [get_clocks core_clk]
 set_clock_uncertainty -setup 30  $host_clocks
 set_clock_uncertainty -setup 100 [get_clocks mgmt_clk]
 set_clock_uncertainty -hold  10  [all_clocks]
-
-# The SRAM clock pins are tapped about 40 ps ahead of the registers that
-# drive them, inside the skew budget, so that the macros' 50 ps hold is met
-# by the clock rather than by buffers. The tree sets this, not this file.
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -42,6 +40,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Variation
 # ----------------------------------------------------------------------------
 
+# Cell and net derates
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
@@ -57,6 +56,7 @@ set_timing_derate -late  1.10 -cell_delay $memory_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
+# Mean arrival helper
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
@@ -80,6 +80,7 @@ foreach host {0 1 2 3} {
     host${host}_db_ready \
     host${host}_done_valid host${host}_done_queue* host${host}_done_index* host${host}_done_status*]]
 
+  # Host port budgets
   set outside [at_mean_arrival host_clk${host}]
   set_input_delay  {*}$outside -max 400 $inputs
   set_input_delay  {*}$outside -min 0   $inputs
@@ -94,6 +95,7 @@ foreach host {0 1 2 3} {
 set pcs_inputs  [get_ports {pcs_rx_valid pcs_rx_first pcs_rx_last pcs_rx_error pcs_rx_data* pcs_rx_bytes*}]
 set pcs_outputs [get_ports {pcs_tx_valid pcs_tx_first pcs_tx_last pcs_tx_data* pcs_tx_bytes*}]
 
+# PCS port budgets
 set core_outside [at_mean_arrival core_clk]
 set_input_delay  {*}$core_outside -max 355 $pcs_inputs
 set_input_delay  {*}$core_outside -min 0   $pcs_inputs
@@ -107,6 +109,7 @@ set_output_delay {*}$core_outside -min 0   $pcs_outputs
 set cfg_inputs  [get_ports {cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}]
 set cfg_outputs [get_ports {cfg_req_ready cfg_ack_valid cfg_ack_rdata* cfg_ack_error}]
 
+# Register port budgets
 set mgmt_outside [at_mean_arrival mgmt_clk]
 set_input_delay  {*}$mgmt_outside -max 2000 $cfg_inputs
 set_input_delay  {*}$mgmt_outside -min 0    $cfg_inputs
@@ -124,10 +127,9 @@ set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 
-# With scan_en low every scan flop takes its functional input, so no
-# register samples scan_in. The pins are held at 0 here, which drops their
-# paths into the partitions' host_clk chains instead of timing them as
-# crossings from core_clk; the shift mode times the chains.
+# The scan inputs are held at 0, because no register samples them with
+# scan_en low. Their paths into the partitions' host_clk chains would
+# otherwise be timed as crossings from core_clk.
 set_case_analysis 0 [get_ports scan_in*]
 
 # The last flop of a chain is a functional register, and nothing reads its
@@ -139,7 +141,7 @@ set_false_path -to [get_ports scan_out*]
 # ----------------------------------------------------------------------------
 
 # The register port's request and acknowledge cross between mgmt_clk and
-# core_clk by toggle handshake; the held words and toggles are bounded to
+# core_clk by toggle handshake. The held words and toggles are bounded to
 # 700 ps so that they arrive together, and hold is not timed.
 set_max_delay 700 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
@@ -155,9 +157,9 @@ set_max_delay 250 -ignore_clock_latency \
 set_max_delay 250 -ignore_clock_latency \
     -from [get_cells {u_cfg_regs.core_answer_rdata* u_cfg_regs.core_answer_error*}] -to [get_clocks mgmt_clk]
 
-# The raw resets reach only the clear pins of their synchronizers, here and
-# in the partitions, which are asynchronous to every clock; the same bound
-# holds there
+# The raw resets reach only their synchronizers' clear pins, here and in
+# the partitions, which are asynchronous to every clock, and take the same
+# bound
 set reset_ports [get_ports {rst_core_n rst_host0_n rst_host1_n rst_host2_n rst_host3_n rst_mgmt_n}]
 set_max_delay 700 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -10,14 +10,11 @@
 
 set test_period 10000.0
 
-# The tester drives all six clock pins from one clock. The management pin
-# takes its own copy, because its short tree clocks the register port far
-# ahead of the core's registers, and only the chains may cross between them.
-# Each host clock pin takes one too: its partition's host ports, reset and
-# host-clock scan ports count from that pin's registers, about 200 ps ahead
-# of the core's, as in the partition's own shift constraints. On the one
-# clock they counted from the core's registers and missed output hold by
-# 70 ps.
+# The management pin and each host clock pin take their own copy of the
+# test clock, because their registers run far ahead of the core's and only
+# the chains may cross between them. A host pin's ports count from its own
+# registers, about 200 ps ahead of the core's, since on the one clock they
+# missed output hold by 70 ps.
 create_clock -name test_clk      -period $test_period [get_ports core_clk]
 create_clock -name test_clk_mgmt -period $test_period [get_ports mgmt_clk]
 foreach host {0 1 2 3} {
@@ -25,12 +22,9 @@ foreach host {0 1 2 3} {
 }
 set test_clocks [get_clocks {test_clk test_clk_mgmt test_clk_host*}]
 
+# Clock uncertainty
 set_clock_uncertainty -setup 100 $test_clocks
 set_clock_uncertainty -hold  10  $test_clocks
-
-# The SRAM clock pins are tapped about 40 ps ahead of the registers that
-# drive them, inside the skew budget, so that the macros' 50 ps hold is met
-# by the clock rather than by buffers. The tree sets this, not this file.
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -44,6 +38,7 @@ set_case_analysis 1 [get_ports test_mode]
 # Variation
 # ----------------------------------------------------------------------------
 
+# Cell and net derates
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
@@ -59,6 +54,7 @@ set_timing_derate -late  1.10 -cell_delay $memory_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
+# Mean arrival helper
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
@@ -69,7 +65,7 @@ source /opt/signoff/sdc.tcl
 # since the reset bypass makes them plain inputs here
 set test_budget 2000
 
-# The top's own chains are the first eight; each partition's eight follow
+# The top's own chains come first, then eight for each partition
 set test_inputs  [get_ports {rst_core_n pcs_rx_* scan_in[0] scan_in[1] scan_in[2] scan_in[3]
   scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set test_outputs [get_ports {pcs_tx_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
@@ -77,6 +73,7 @@ set test_outputs [get_ports {pcs_tx_* scan_out[0] scan_out[1] scan_out[2] scan_o
 set mgmt_inputs  [get_ports {rst_mgmt_n cfg_req_valid cfg_req_write cfg_req_addr* cfg_req_wdata*}]
 set mgmt_outputs [get_ports {cfg_req_ready cfg_ack_*}]
 
+# Core clock ports
 set test_outside [at_mean_arrival test_clk]
 set_input_delay  {*}$test_outside -max $test_budget $test_inputs
 set_input_delay  {*}$test_outside -min 0            $test_inputs
@@ -95,6 +92,7 @@ foreach host {0 1 2 3} {
   set_output_delay {*}$test_outside -max $test_budget $core_outputs
   set_output_delay {*}$test_outside -min 0            $core_outputs
 
+  # Host ports and chains
   set input_chains  {}
   set output_chains {}
   for {set chain [expr {$first + 1}]} {$chain < $first + 8} {incr chain} {
@@ -121,6 +119,7 @@ foreach host {0 1 2 3} {
   set_output_delay {*}$outside -min 0            $outputs
 }
 
+# Management ports
 set mgmt_outside [at_mean_arrival test_clk_mgmt]
 set_input_delay  {*}$mgmt_outside -max $test_budget $mgmt_inputs
 set_input_delay  {*}$mgmt_outside -min 0            $mgmt_inputs
@@ -131,17 +130,14 @@ set_output_delay {*}$mgmt_outside -min 0            $mgmt_outputs
 # Functional inputs
 # ----------------------------------------------------------------------------
 
-# In this mode every scan flop takes its scan input, and the flops left out
-# of the chains (synchronizer first stages and reset synchronizers) hold
-# nothing that the shift reads. Only the chains cross between the two
-# copies of the test clock, through their lockup latch, so the functional
-# inputs of the flops take the functional crossing bound and no hold check
-# from the other copy. Padding them for hold here would break the
-# functional mode's crossing bounds. The pins are named as endpoints,
-# since the same list as -through points kept the timer busy for over an
-# hour. The bound starts at registers only: a reset port with the test
-# budget of 2 ns reaches a synchronizer's first stage in the other copy,
-# and keeps its own setup check against its input delay.
+# Only the chains cross between the core and management copies of the test
+# clock, through their lockup latches, and the flops left out of the chains
+# hold nothing that the shift reads. The flops' functional inputs therefore
+# take the crossing bound and no hold check from the other copy, since
+# padding them would break the functional bounds. The bound starts at
+# registers, so that a reset port keeps its own setup check, and the pins
+# are named as endpoints because the same list as -through points took the
+# timer over an hour.
 proc functional_inputs {clock} {
     get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered -cells] -filter "name == D"
 }
