@@ -6,7 +6,7 @@ MEASURE_DIR    := $(BUILD)/measure
 AREA_DIR       := $(BUILD)/area
 AREA_CHECK     := python3 scripts/measure_area.py
 
-# Layout under check; the routed one unless a stage is named
+# Layouts under check
 AREA_STAGE     ?= final
 AREA_DEF_HOST  ?= $(BUILD)/pnr/mhfe_host/$(AREA_STAGE).def
 AREA_DEF_TOP   ?= $(BUILD)/pnr/mhfe_top/$(AREA_STAGE).def
@@ -15,17 +15,18 @@ MEASURE_TARGETS += measure-area-host measure-area-top
 
 .PHONY: measure-area-host measure-area-top measure-area-cases
 
-# Each writes its figures whether it passes or not; a missing or unreadable
-# layout fails
+# Area checks
+# Each writes its figures whether it passes or not, and fails on a missing
+# or unreadable layout
 measure-area-host:
 	$(AREA_CHECK) --level host --def $(AREA_DEF_HOST) --out $(MEASURE_DIR)
 
 measure-area-top:
 	$(AREA_CHECK) --level top --def $(AREA_DEF_TOP) --out $(MEASURE_DIR)
 
-# Hold-buffer figures for the hand-off report
+# Hold-buffer figures for hand-off
 # A figure over its limit still leaves the file, which the report shows as
-# missed; a check that writes no file stops the hand-off.
+# missed, and a check that writes no file stops the hand-off.
 $(MEASURE_DIR)/hold_buffers_mhfe_host.txt: $(AREA_DEF_HOST) scripts/measure_area.py
 	@rm -f $@
 	$(AREA_CHECK) --level host --check hold_buffers --def $(AREA_DEF_HOST) --out $(MEASURE_DIR) || test -f $@
@@ -34,6 +35,7 @@ $(MEASURE_DIR)/hold_buffers_mhfe_top.txt: $(AREA_DEF_TOP) scripts/measure_area.p
 	@rm -f $@
 	$(AREA_CHECK) --level top --check hold_buffers --def $(AREA_DEF_TOP) --out $(MEASURE_DIR) || test -f $@
 
+# Failing cases
 # Every case must fail, and its figures file must hold the expected line
 AREA_CASES := tests/cases/area_cases.txt
 

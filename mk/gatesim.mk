@@ -29,14 +29,13 @@ GATESIM_NETLIST_mhfe_top  ?= $(BUILD)/pnr/mhfe_top/final.v
 GATESIM_NETLISTS          :=
 endif
 
-# The top holds the partitions as instances of their own netlist
+# Partition netlists of the top
 GATESIM_PARTITIONS_mhfe_host :=
 GATESIM_PARTITIONS_mhfe_top  := --partition mhfe_host=$(GATESIM_NETLIST_mhfe_host)
 
-# The placed database is copied, so that its netlist is written here and
-# never beside the layout's own results; the copy also tells when the
-# database has changed. The top's settings find the partition's abstract
-# beside the top's folder.
+# The placed database is copied here, so that its netlist is never written
+# beside the layout's own results and a changed database is seen. The link
+# gives the top's settings the partition's abstract beside the top's folder.
 gatesim-placed: $(GATESIM_DIR)/placed/mhfe_host/9_placed.v $(GATESIM_DIR)/placed/mhfe_top/9_placed.v
 
 $(GATESIM_DIR)/placed/%/9_placed.v: PNR_THREADS = 2
@@ -82,11 +81,10 @@ $(GATESIM_MODELS): $(GATESIM_KIT_CELLS) mk/gatesim.mk
 	printf '%s\n' $(REGFILE_MODELS) $(KIT_MODELS) >> $@.new
 	mv $@.new $@
 
-# The scan check takes copies of the memories without their warning on an
-# unknown address. That system task in the clocked process, even where it is
-# never reached, slows the simulator about forty times: the routed top's
-# shift took 666 s with it and 15 s without. The copies still corrupt the
-# array on an unknown address or write enable.
+# The scan check takes copies of the memory models without their warning on
+# an unknown address, which still corrupt the array on an unknown address or
+# write enable. The unreached system task slowed the routed top's shift from
+# 15 s to 666 s.
 GATESIM_SCAN_MODELS := $(GATESIM_DIR)/memories/models.f
 
 $(GATESIM_SCAN_MODELS): $(GATESIM_MODELS) $(KIT_MODELS) mk/gatesim.mk
@@ -102,7 +100,7 @@ $(GATESIM_SCAN_MODELS): $(GATESIM_MODELS) $(KIT_MODELS) mk/gatesim.mk
 	done
 	mv $@.new $@
 
-# RTL with the memories' models and the clock gate's cell
+# RTL and its models
 $(GATESIM_DIR)/%/rtl_sources.f: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(FILES_$*)" || { echo "no RTL files for $* in its design description"; exit 1; }
@@ -115,8 +113,7 @@ $(GATESIM_DIR)/%/rtl_sources.f: FORCE
 JSON_mhfe_host = $(HOST_JSON)
 JSON_mhfe_top  = $(TOP_JSON)
 
-# The test clock's 100 MHz is the shift mode's; the window after reset is
-# 400 core cycles
+# Shift period and reset window
 GATESIM_TEST_PERIOD := 10.0
 GATESIM_WINDOW      := 400
 

@@ -17,7 +17,7 @@ KLAYOUT_TECH   := $(PLATFORM)/KLayout/asap7.lyt
 CELL_GDS       := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_INPUTS     := flow/stream_gds.py flow/settings.tcl $(KLAYOUT_TECH) $(CELL_GDS)
 
-# The kit ships no layout of these macros; they stay empty cells of their name
+# Macros without kit layouts
 EMPTY_MACROS   := fakeram* fakeregfile*
 
 STREAM_GDS     = $(PYTHON_EXE) flow/stream_gds.py --tech $(KLAYOUT_TECH) $(EMPTY_MACROS:%=--empty '%')
@@ -35,7 +35,7 @@ gds-top:  $(HANDOFF_TOP)/final.gds
 $(HANDOFF_HOST)/final.gds: $(HANDOFF_HOST)/final.odb $(GDS_INPUTS) flow/host/settings.tcl
 	$(call stream_gds,host,$(HANDOFF_HOST),)
 
-# The partition's own GDS is merged in as its cell
+# Top GDS with the partition
 $(HANDOFF_TOP)/final.gds: $(HANDOFF_TOP)/final.odb $(HANDOFF_HOST)/final.gds $(GDS_INPUTS) flow/top/settings.tcl
 	$(call stream_gds,top,$(HANDOFF_TOP),--gds $(HANDOFF_HOST)/final.gds)
 
@@ -74,10 +74,10 @@ handoff_report = python3 $(HANDOFF_REPORT) --design $(1) --hold $(2) --crossing 
   --mode $(TIMING_CROSSING_MODE) --corner $(TIMING_CROSSING_CORNER) \
   --delay-limit $(TIMING_DELAY_LIMIT_PS) --skew-limit $(TIMING_SKEW_LIMIT_PS) --out $(4)
 
-# handoff_rules DESIGN, LEVEL, RESULTS, ABSTRACT: views of one level into
-# build/handoff/DESIGN, with the sessions' logs in its logs folder; the
-# Liberty views read the copied functional constraints, so the copy is
-# known to read on the routed layout
+# handoff_rules DESIGN, LEVEL, RESULTS, ABSTRACT
+# Views of one level go into build/handoff/DESIGN, with the sessions' logs
+# in its logs folder. The Liberty views read the copied functional
+# constraints, so that the copy is known to read on the routed layout.
 define handoff_rules
 $(1)_FILES := $$(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .pins $(HANDOFF_MODES:%=.%.sdc) \
               $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(if $(4),.lef) .hold_skew_report.rst)
@@ -119,12 +119,12 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(3)/final.odb
 
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_SS.lib
 
-# Hold buffers and crossing skew, from the figures of the level's own checks
+# Hold and skew report
 $(HANDOFF_DIR)/$(1)/$(1).hold_skew_report.rst: $(MEASURE_DIR)/hold_buffers_$(1).txt \
   $(MEASURE_DIR)/crossing_skew_$(1).txt $(HANDOFF_REPORT)
 	$$(call handoff_report,$(1),$$(word 1,$$^),$$(word 2,$$^),$$@)
 
-# Checksums of every file handed over
+# Checksums of the hand-off
 $(HANDOFF_DIR)/$(1)/$(1).sha256: $$($(1)_FILES)
 	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
 	cat $$@
@@ -172,13 +172,11 @@ check-views-cases: $(MEASURE_DIR)/hold_buffers_mhfe_host.txt $(MEASURE_DIR)/cros
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels are built to GDS, each is signed off alone, since a run takes
-# tens of minutes and up to 36 GB, and every measured check follows. The
-# partition's sign-off runs beside the top's layout, and the measured checks
-# beside the top's sign-off. Every step runs whatever an earlier check gave,
-# and a step whose build failed is skipped and counts as failed. Both runs
-# write their figures to runs/signoff.csv. A dry run (make -n) keeps its
-# logs apart, so that it leaves the last sign-off's table in place.
+# Each level is signed off alone, because a run takes tens of minutes and up
+# to 36 GB. The partition's sign-off runs beside the top's layout and the
+# measured checks beside the top's sign-off, and a step whose build failed
+# is skipped and counts as failed. A dry run (make -n) keeps its logs apart,
+# so that the last sign-off's table stays in place.
 SIGNOFF_LOGS       = $(HANDOFF_DIR)/signoff$(if $(findstring n,$(firstword -$(MAKEFLAGS))),_dry_run)
 SIGNOFF_TABLE      = $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_CORES     ?= 4

@@ -17,8 +17,7 @@ MEASURE_TARGETS += measure-crossing-skew-host measure-crossing-skew-top
 # Limits
 # ----------------------------------------------------------------------------
 
-# The specification's: insertion and skew in ps by clock, the crossing
-# datapath bound and bit-to-bit skew, and no negative slack
+# Specification limits in ps
 TIMING_TREE_LIMITS    ?= core_clk 600 100 host_clk* 350 80
 TIMING_DELAY_LIMIT_PS ?= 700
 TIMING_SKEW_LIMIT_PS  ?= 150
@@ -48,7 +47,7 @@ TIMING_SPEF_mhfe_top_SS  ?= $(call timing_spef,mhfe_top,SS)
 TIMING_SPEF_mhfe_top_TT  ?= $(call timing_spef,mhfe_top,TT)
 TIMING_SPEF_mhfe_top_FF  ?= $(call timing_spef,mhfe_top,FF)
 
-# Clocks are ideal until a level has its tree; a flat run needs both trees
+# Clocks are ideal until a level has its tree, and a flat run needs both
 timing_before_tree = $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_% 8_% 9_%,$(1))
 TIMING_CLOCKS_mhfe_host ?= $(if $(call timing_before_tree,$(TIMING_STAGE_mhfe_host)),ideal,propagated)
 TIMING_CLOCKS_mhfe_top  ?= $(if $(call timing_before_tree,$(TIMING_STAGE_mhfe_host) $(TIMING_STAGE_mhfe_top)),ideal,propagated)
@@ -79,9 +78,9 @@ $(eval $(call timing_views_rule,mhfe_top))
 # ----------------------------------------------------------------------------
 
 # timing_session DESIGN, SCRIPT, MODE, CORNER, RESULT, EXTRA_ENVIRONMENT
-# One timer session on one corner and mode. A session that stops leaves no
-# result, which the summary reports as a failure. The top's layout settings,
-# which name the memories, want the top's results folder.
+# A session that stops leaves no result, which the summary reports as a
+# failure. Every session takes the top's results folder, from which the
+# top's layout settings find the memories.
 define timing_session
 	@echo "$(2) $(1) $(3) $(4)"
 	@mkdir -p $(dir $(5))
@@ -109,13 +108,14 @@ endef
 # Flat timing across the hierarchy
 # ----------------------------------------------------------------------------
 
-# Setup at SS, hold at every corner, in both modes of the top
+# Flat sessions
 TIMING_FLAT_SESSIONS ?= func_SS func_TT func_FF shift_SS shift_TT shift_FF
 TIMING_FLAT_WORK     := $(TIMING_WORK)/flat_timing
 
 # timing_flat_session MODE CORNER
 timing_flat_session = $(call timing_session,mhfe_top,flow/measure/flat_timing.tcl,$(word 1,$(1)),$(word 2,$(1)),$(TIMING_FLAT_WORK)/$(word 1,$(1))_$(word 2,$(1)).txt,MEASURE_SLACK_FLOOR_PS=$(TIMING_SLACK_FLOOR_PS))
 
+# Recipe line break
 define timing_newline
 
 
@@ -132,10 +132,10 @@ measure-flat-timing-top:
 # Clock insertion and skew
 # ----------------------------------------------------------------------------
 
-# The top's figures come from the flat run, partitions included; the
-# partition's from its own netlist, where its host_clk tree is built
-# The limits hold in the functional mode at SS; the other corners and the
-# shift mode give figures alone, for the integration notes
+# The top's figures come from the flat run, partitions included, and the
+# partition's from its own netlist, where its host_clk tree is built. The
+# limits apply in the functional mode at SS, and the other sessions give
+# figures alone for the integration notes.
 TIMING_TREE_FIGURES_mhfe_host  := func:TT:core_clk func:FF:core_clk func:TT:host_clk func:FF:host_clk \
                                   shift:SS:test_clk shift:TT:test_clk shift:FF:test_clk
 TIMING_TREE_FIGURES_mhfe_top   := func:SS:mgmt_clk func:TT:* func:FF:* shift:SS:test_clk* shift:TT:test_clk* shift:FF:test_clk*
@@ -160,8 +160,8 @@ $(eval $(call timing_tree_check,mhfe_top,top))
 # Crossing skew
 # ----------------------------------------------------------------------------
 
-# The buses come from the crossings listed for sign-off; the top's run is
-# flat and holds each copy of the partition's buses beside its own
+# The buses come from the crossings listed for sign-off. The top's run is
+# flat and holds each copy of the partition's buses beside its own.
 TIMING_BUS_CONFIG_mhfe_host ?= --toml signoff/mhfe_host.toml
 TIMING_BUS_CONFIG_mhfe_top  ?= --toml signoff/mhfe_top.toml --partition signoff/mhfe_host.toml
 
@@ -170,7 +170,7 @@ TIMING_CROSSING_ENV_mhfe_host = MEASURE_BUSES=$(TIMING_WORK)/crossing_skew/mhfe_
 TIMING_CROSSING_ENV_mhfe_top  = MEASURE_BUSES=$(TIMING_WORK)/crossing_skew/mhfe_top_buses.tcl \
   MEASURE_DELAY_LIMIT_PS=$(TIMING_DELAY_LIMIT_PS) MEASURE_SKEW_LIMIT_PS=$(TIMING_SKEW_LIMIT_PS)
 
-# The bus list holds the functional crossings, timed at the slow corner
+# Crossing mode and corner
 TIMING_CROSSING_MODE   := func
 TIMING_CROSSING_CORNER := SS
 
@@ -188,11 +188,11 @@ endef
 $(eval $(call timing_crossing_check,mhfe_host,host))
 $(eval $(call timing_crossing_check,mhfe_top,top))
 
-# Crossing figures for the hand-off report
+# Crossing figures for hand-off
 # They are measured again into the area checks' folder when a level's
 # netlist or parasitics change. A figure over its limit still leaves the
-# file, which the report shows as missed; a check that writes no file stops
-# the hand-off.
+# file, which the report shows as missed, and a check that writes no file
+# stops the hand-off.
 TIMING_CROSSING_INPUTS = flow/measure/load.tcl flow/measure/crossing_skew.tcl scripts/crossing_buses.py \
   constraints/mhfe_host.$(TIMING_CROSSING_MODE).sdc signoff/mhfe_host.toml \
   $(TIMING_NETLIST_mhfe_host) $(TIMING_SPEF_mhfe_host_$(TIMING_CROSSING_CORNER))
