@@ -104,7 +104,7 @@ def inside(x, y, area):
 # ----------------------------------------------------------------------------
 
 def bumps(die, units):
-    """Bump centres of each rail: rows BUMP_PITCH_UM apart, the rails alternating along a row, centred on the die."""
+    """Bump centres of each rail, in rows BUMP_PITCH_UM apart with the rails alternating, centred on the die."""
     pitch, offset, pad = (round(value * units) for value in (BUMP_PITCH_UM, RAIL_OFFSET_UM, PAD_UM))
     width, height = die[2] - die[0], die[3] - die[1]
     columns = (width - pad) // offset + 1
@@ -131,7 +131,7 @@ def feed_points(rail, centre, pad, wires, units):
     area = (x - pad // 2, y - pad // 2, x + pad // 2, y + pad // 2)
     where = f"the {rail} bump at ({x / units:.3f}, {y / units:.3f})"
 
-    # Straps under the pad: upright M9 wires whose centre line crosses it
+    # Upright M9 straps whose centre line crosses the pad
     straps = sorted({((wire[0] + wire[2]) // 2, wire[2] - wire[0]) for layer, wire in wires
                      if layer == STRAP_LAYER
                      and wire[2] - wire[0] < wire[3] - wire[1]

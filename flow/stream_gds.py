@@ -148,7 +148,7 @@ def merge(def_file, technology_file, lef_files, gds_files, design):
     layout = db.Layout()
     layout.read(def_file, reader_options(technology_file, lef_files, f"{design}_VIA_"))
 
-    # Each layout fills the empty cells of its name; a cell filled before keeps its first layout
+    # Each layout fills the empty cells of its name, and a filled cell keeps its first layout
     filling = db.LoadLayoutOptions()
     filling.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in gds_files:

@@ -18,7 +18,7 @@ class Fault(Exception):
 
 
 def read_figures(path):
-    """Figures in file order and the check's fault lines; every line must read."""
+    """Figures in file order and the check's fault lines, failing on a line that does not read."""
     try:
         lines = pathlib.Path(path).read_text().splitlines()
     except OSError as error:

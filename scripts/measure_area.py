@@ -109,8 +109,8 @@ def read_lef(path, masters, sites):
 
 
 def kind_of(master):
-    # Fill, decap, taps and end caps are physical; every other core cell
-    # counts as a standard cell, ties included
+    # Fill, decap, taps and end caps are physical, and every other core
+    # cell counts as a standard cell, ties included
     if master["class"] == "BLOCK":
         return "macro"
     if master["class"] == "ENDCAP" or (master["class"] == "CORE" and master["subclass"] in ("SPACER", "WELLTAP")):
@@ -386,7 +386,7 @@ def check_channels(layout, masters, sites, partition_master):
     if len(partitions) != 4:
         faults.append(f"{len(partitions)} partitions of {partition_master}, not 4")
 
-    # One row on the south edge: the same height, with no row of cells
+    # One row on the south edge, of one height, with no row of cells
     # below them
     row_height = min(sites[row["site"]][1] for row in layout["rows"])
     for x0, y0, x1, y1, name, status in partitions:
