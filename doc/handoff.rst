@@ -3,11 +3,11 @@
 .. ============================================================================
 
 .. Layout runs and commits of the folders now built
-.. |host_run|     replace:: run 30
-.. |host_commit|  replace:: ``8168a03``
-.. |top_run|      replace:: run 32
-.. |top_commit|   replace:: ``6078370``
-.. |views_commit| replace:: ``20c9d28``
+.. |host_run|     replace:: run 37
+.. |host_commit|  replace:: ``f2483f4``
+.. |top_run|      replace:: run 37
+.. |top_commit|   replace:: ``f2483f4``
+.. |views_commit| replace:: ``f2483f4``
 
 ######################################
 Opaline-MHFE hand-off views
@@ -57,14 +57,13 @@ The top's Liberty views are optional for integration, which times the top
 flat or by the partition's views. The kit has one set of extraction rules,
 so the three SPEF files of a level hold the same parasitics.
 
-The folders now built were made from the partition's layout of |host_run|,
-laid out at commit |host_commit|, and the top's layout of |top_run|, laid out
-at commit |top_commit| on that partition, as ``runs/README.rst`` lists them.
+The folders now built were made by one ``make signoff`` from a clean
+checkout, from the partition's layout of |host_run|, laid out at commit
+|host_commit|, and the top's layout of |top_run|, laid out at commit
+|top_commit| on that partition, as ``runs/README.rst`` lists them.
 Their constraint copies, timing views and reports were written with the
-constraints and scripts of commit |views_commit|. The shift-mode constraints
-handed over are newer than those with which both layouts were repaired,
-since commit ``94ea2a0`` changed how each partition's core-clock scan ports
-are budgeted in that mode.
+constraints and scripts of commit |views_commit|. Both layouts were
+repaired with the constraints of both modes that are handed over.
 
 
 2 Layout
