@@ -34,13 +34,18 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # up to 50 ps off, and hold buffers that they asked for broke setup. A later
 # netlist or metal-only change goes ahead of this call.
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options
+if {!$eco_shift} {
+    repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options
+}
 
 # Scan inputs
-# The scan inputs get scan_hold_allowance more hold, with every other hold
-# check set aside for the round. The flow's timer takes an input's reference
-# register at its late arrival in hold checks and the sign-off timer at its
-# early one, about 19 ps sooner at FF.
+# The shift pass repairs the scan inputs alone, with every other hold check
+# set aside, and leaves hold between registers to the shift stage on global
+# routes. A pass over every check padded the top's host inputs, which the
+# top's view reads as missing hold, and cost 50 ps of functional setup. The
+# scan inputs get scan_hold_allowance more hold, because the flow's timer
+# takes an input's reference register at its late arrival in hold checks
+# and the sign-off timer at its early one, about 19 ps sooner at FF.
 if {$eco_shift} {
     set other_inputs {}
     foreach port [all_inputs] {
