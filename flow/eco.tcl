@@ -3,10 +3,8 @@
 # ============================================================================
 
 # Pass and corners
-# The shift pass runs at FF alone, so that each port budget counts from the
-# register nearest that corner's mean arrival, as in the sign-off timer.
-# With all three corners loaded, scan_in[7] passed here and missed hold by
-# 5.4 ps in sign-off.
+# The functional pass runs at every repair corner, and the shift pass at FF
+# alone, where hold binds in the shift mode
 set eco_stage $::env(FLOW_STAGE)
 set eco_shift [expr {$eco_stage eq "15_eco_shift"}]
 set ::env(FLOW_FROM) [expr {$eco_shift ? "14_eco" : "13_route"}]
@@ -43,9 +41,11 @@ if {!$eco_shift} {
 # set aside, and leaves hold between registers to the shift stage on global
 # routes. A pass over every check padded the top's host inputs, which the
 # top's view reads as missing hold, and cost 50 ps of functional setup. The
-# scan inputs get scan_hold_allowance more hold, because the flow's timer
-# takes an input's reference register at its late arrival in hold checks
-# and the sign-off timer at its early one, about 19 ps sooner at FF.
+# scan inputs get scan_hold_allowance more hold, because this session reads
+# the constraints before the wires are extracted, so each port budget
+# counts from the register nearest the mean on the estimated arrivals. On
+# the partition that register arrives 19 ps after the sign-off timer's at
+# FF once extracted.
 if {$eco_shift} {
     set other_inputs {}
     foreach port [all_inputs] {
