@@ -13,7 +13,7 @@ come from the first review, and rows DR-14 to DR-19 from a second review of
 the revised plan. Rows DR-20 to DR-26 are faults found while the
 specification was written, rows DR-27 and DR-28 faults found while the RTL
 was written, and rows DR-29 onward faults found in the layout and in the
-checks run on it. Each row gives the failing case, its severity, the fix or the
+checks run on it, and in the testbench (section 6). Each row gives the failing case, its severity, the fix or the
 reason for none, and the testbench run or check that covers it. Runs are named
 by their ``+test`` name.
 
@@ -329,6 +329,20 @@ following table.
        burst of cut-off frames is affected. The outcome is specified
        (interface specification, section 6.4).
      - ``registers`` (table writes against lookups)
+   * - DR-48
+     - The plan's sizing section kept the requirements' estimate of about
+       106,000 cells as the planned size, although the design with
+       ``TX_QUEUES`` at its lowest value synthesizes to 139,298 cells on the
+       frozen RTL.
+     - Low
+     - The plan's section 15 gives the corrected planned size by unit and
+       level, 148,665 cells synthesized and 218,214 routed, with each cause:
+       the merge buffer, the per-beat receive tags, the full-beat CRC
+       engines, the bus stages, the inverter behind each flip-flop's output,
+       and the taps and the layout's buffers. The README's targets table
+       gives the estimate, the corrected size and the measured counts, and a
+       project row in ``signoff/pending`` holds the figure.
+     - Synthesis cell count by unit, ``scripts/unit_cells.py``
 
 4 Faults found while writing the RTL
 ====================================
@@ -506,7 +520,7 @@ their layouts and netlists, are listed in the following table.
        keep their 5.4 um pitch (plan, section 12). On the routed partition
        of run 21 the check reads 0.51% on VDD and 0.42% on VSS.
      - Sign-off's IR check on the routed partition
-   * - DR-39
+   * - DR-40
      - The top's flat timing reported 1,504 drivers without parasitics and
        passed, so it would have passed a loaded net without parasitics as
        well. The timer also counts a driver annotated when the part of its
@@ -529,6 +543,94 @@ their layouts and netlists, are listed in the following table.
        slack is unchanged.
      - Flat timing of the top, its cases ``unannotated_net`` and
        ``unannotated_port``
+   * - DR-41
+     - In the shift mode, the top gave every scan port of a partition the
+       budget of that partition's host test clock. The partition's first
+       chain runs on its core clock, and its second starts there, so
+       ``scan_out[8]`` was launched by ``test_clk`` while its budget stood on
+       ``test_clk_host0``. The sign-off command took ``test_clk`` as that
+       clock's partner and judged every host port of the partition against
+       the core registers' mean arrival (329.7 ps at SS).
+     - Medium
+     - The first chain's ports and the head of the second count from the
+       core's registers at both levels. The partition's stitch log gives the
+       order.
+     - Sign-off's sdc item at both levels
+   * - DR-42
+     - From an empty build folder the top's clock tree stage stopped: the
+       top's layout waited for the partition's slow view alone, and read the
+       typical and fast views before anything had written them.
+     - Medium
+     - The top's layout depends on the partition's views at every corner.
+     - ``make signoff`` from a clean checkout
+   * - DR-43
+     - Setup and limit repair took the kit's hold delay cells as buffers.
+       The top of run 32 held 1,376 of them outside hold repair, on 11 of its
+       20 worst SS paths, and one HB1xp67 gave 140 ps on a bus stage that
+       met setup by 1.0 ps. The classifier's second memory was tapped three
+       levels above its leaf, estimated 32 ps ahead of the registers and
+       routed 85 ps ahead, which set the early end of the core_clk skew.
+     - Medium
+     - The delay cells are freed for hold repair alone. A memory's clock tap
+       climbs at most two levels above its leaf, since the routed leaf nets
+       add 35 to 55 ps to the registers and little to a tap hung higher. A
+       trim of each tap by its buffer's size was tried and dropped: the
+       larger buffers loaded the upper tree nets and spread the partition's
+       host_clk registers by 57 ps.
+     - Flat timing and the clock tree check of the top
+   * - DR-44
+     - Stitching left 8 buffers at each level with no output net. Synthesis
+       drove each constant ``scan_out`` bit through a buffer after a tie cell,
+       and the chains took the ports from them.
+     - Low
+     - The stitch removes such a buffer and any tie cell that it leaves
+       unloaded, and stops on any other driver.
+     - The flat timing's list of unannotated drivers
+   * - DR-45
+     - The locked limits of both levels hold the outline fixed at RTL freeze
+       as a goal on the die area, 15,860 to 15,865 um2 for the partition and
+       170,420 to 170,428 um2 for the top.
+     - Low
+     - Both limits files are the locked ones. The outlines of
+       126.360 x 125.550 um and 652.752 x 261.090 um give 15,864.5 and
+       170,427.0 um2.
+     - Sign-off's goals item at both levels (run 37)
+   * - DR-46
+     - The top's hold at its 1,152 host inputs and its port-buffer item at
+       its 2,668 host ports fail in the sign-off command alone. Its port
+       budgets count from the mean clock arrival over the registers that it
+       sees, and it leaves a hardened block's registers out, so at the top a
+       host clock reaches no register and each host port counts from the
+       clock's source edge, while the partition's view asks hold at each
+       host input for its own host_clk tree. Its port-buffer item counts a
+       hardened block's pin as logic.
+     - Medium
+     - Both stand in ``signoff/pending`` as the command's items. The top's
+       flat timing, which annotates every loaded net (DR-40) and counts the
+       partitions' registers, stands in for hold, and the partition's own
+       run, which finds a buffer behind every input, for the port buffers.
+     - Flat timing of the top, the partition's sign-off run (run 37)
+   * - DR-47
+     - The top had no figures in ``runs/signoff.csv``, so its ``record`` item
+       could not pass.
+     - Low
+     - ``make signoff`` runs both levels with ``--record``, and the top's
+       figures of run 37 stand in ``runs/signoff.csv``.
+     - Sign-off's record item at the top
+   * - DR-49
+     - The partition of commit ``f98553a`` missed hold in the shift mode at
+       FF by 5.4 ps at ``scan_in[7]`` in its sign-off run, where the flow read
+       +16.0 ps. No repair ran on the extracted wires under the shift
+       constraints. The flow's sessions also read the constraints before
+       extraction, so each port budget counts from the register nearest the
+       mean on the estimated clock arrivals, which at FF arrives 19 ps after
+       the register that the sign-off timer chooses on the extracted wires.
+     - High
+     - A second ECO stage, ``15_eco_shift``, pads the scan inputs on the
+       extracted wires at FF for 20 ps more than the routed margin, with
+       every other hold check set aside. Choosing the reference registers
+       again after extraction is left open.
+     - Sign-off's slack item at both levels (run 37)
 
 6 Gaps found in the testbench
 =============================
