@@ -736,6 +736,7 @@ Wire estimate before routing  M5
 Memory clock buffer           BUFx8, LVT, one per memory clock pin
 Partition clock buffer        BUFx16f, LVT, one per partition ``core_clk`` pin
 Memory advance                30 ps ahead of the clock's mean register arrival
+Memory tap height             at most two levels above the leaf buffer
 Partition advance             the partition's own latency, from its Liberty view
 Second buffer by the pin      when the pin is more than 80 um from its tap
 ============================  ====================================================
@@ -756,6 +757,14 @@ and the top's see core_clk together. When the pin lies more than 80 um
 from the tap, a second buffer goes beside the pin. Arrivals are read with
 placement's wire estimates.
 
+A memory's tap climbs at most two levels above its leaf
+(``memory_tap_levels`` in ``flow/settings.tcl``), because the routed leaf
+nets add 35 to 55 ps to the registers and little to a tap hung higher. The
+classifier's second memory, tapped three levels up, was estimated 35.4 ps
+ahead of the registers and stood 70 ps ahead once routed in run 32 and 85 ps
+in run 35. In run 37 every memory tap stands one or two levels above its
+leaf.
+
 The tree carries one buffer input in place of each macro pin and its wire.
 Memory pins hung straight on the tree's nets loaded those nets and raised
 the partition's host_clk skew to 130 ps and more (runs 15 and 16), and
@@ -768,6 +777,12 @@ edges of the tree. At the top this narrowed the register tree from 363 to
 528 ps of latency to 322 to 412 ps (run 23). Moving late gates up the tree
 (run 24) and the tree repair judged by skew (run 25) were tried and made
 the top's tree worse.
+
+The kit's hold delay cells HB1xp67 to HB4xp67 serve hold repair alone, and
+the other repairs are barred from them. Setup and limit repair had taken
+1,376 of them as slow buffers at the top in run 32, on 11 of its 20 worst
+flat setup paths at SS. In run 37 every delay cell at both levels is a hold
+buffer.
 
 The top's placement regions (section 9.3) are removed once the cells are
 placed, before the trees are built. The tree builder legalizes its own
@@ -1050,32 +1065,39 @@ with each partition at the 75.24 mW of its own run (run 32).
 The hold-buffer share of a level is the area of the cells that hold repair
 inserted over the area of all standard cells, taps left out. The limits are
 8% in each partition and 10% at the top. The hold-buffer script counts the
-cells on the layout by the names that hold repair gives them. The
-partition's share at each stage of run 21 is given in the following table.
+cells on the layout by the names that hold repair gives them. The share of
+each level at each stage of run 37 is given in the following table, with the
+areas in um2.
 
-=============  ==========  ==========  ===============  =========
-Stage          Hold cells  Area (um2)  Cell area (um2)  Share
-=============  ==========  ==========  ===============  =========
-``10_cts``     1,889       121.6       4,733.7          2.57%
-``11_groute``  2,588       162.4       4,774.9          3.40%
-``12_shift``   2,694       169.6       4,782.1          3.55%
-``final``      2,694       169.6       4,782.1          **3.55%**
-=============  ==========  ==========  ===============  =========
+=================  ==========  =======  =========  ==========  =======  =========
+Stage              Partition   Area     Share      Top         Area     Share
+                   hold cells                      hold cells
+=================  ==========  =======  =========  ==========  =======  =========
+``10_cts``         1,341       83.9     1.75%      3,422       212.3    2.16%
+``11_groute``      1,844       113.7    2.36%      6,704       404.8    3.90%
+``12_shift``       2,634       162.6    3.34%      7,220       435.1    4.18%
+``13_route``       2,634       162.6    3.34%      7,220       435.1    4.18%
+``14_eco``         2,634       162.6    3.34%      7,355       444.9    4.24%
+``15_eco_shift``   2,641       163.2    3.36%      7,355       444.9    4.24%
+``final``          2,641       163.2    **3.36%**  7,355       444.9    **4.24%**
+=================  ==========  =======  =========  ==========  =======  =========
 
-All 2,694 hold cells of the routed partition are the delay cells HB1xp67 to
-HB4xp67 (2,044, 480, 137 and 33 of them). Over the run, hold repair
-inserted 11 cells at placement, 1,878 after the clock tree, 802 after
-global route and 106 in the shift mode, and later repair removed 103 of
-them again. Every repair works to a hold margin of 12 ps. The shift-mode
-repair comes last before detailed route (section 10.5) and served 30
-endpoints that failed by up to 397 ps, where the shift mode clocks both
-domains from the tester with core_clk 400 ps late, the figure of that run
-(section 10.5 gives the present one). With the taps counted
-in the area the share is 3.49%. The routed partition held 3.37% in run 17,
-with a margin of 8 ps and the shift repair ahead of global route, and 5.24%
-in run 15, before the memory clock buffers of section 10.1.
-
-The top has not been routed, and its share is not yet measured.
+The routed partition has 4,862.3 um2 of standard cells and the top 10,485.6
+um2. Of the hold cells, 2,597 in the partition and 7,195 at the top are the
+delay cells HB1xp67 to HB4xp67, and 44 and 160 are BUFx2 and BUFx4. Hold
+repair inserted 1,341 cells in the partition after the clock tree, 503 after
+global route, 790 in the shift mode and 7 in the shift ECO stage. At the top
+it inserted 3,422 after the tree, 3,282 after global route, 516 in the shift
+mode and 135 in the ECO stage on the extracted wires. Repair before routing
+works to a hold margin of 12 ps, and repair on the extracted wires to 5 ps.
+The partition's shift-mode repair served 251 endpoints that failed by up to
+15.5 ps. In run 21 it served 30 endpoints that failed by up to 397 ps, when
+the shift mode clocked core_clk 400 ps late (section 10.5 gives the present
+figure). With the taps counted in the area the shares are 3.30% and 4.08%.
+The routed partition held 3.55% in run 21, 3.37% in run 17, with a margin of
+8 ps and the shift repair ahead of global route, and 5.24% in run 15, before
+the memory clock buffers of section 10.1. Runs 30 and 32 held 2.60% and
+3.60%.
 
 The plan estimated the shares before any layout, from the SRAMs' hold need
 of about 50 ps at every corner. A delay cell (HB1xp67, 0.058 um2) adds about
@@ -1085,12 +1107,11 @@ about 5 of them. The estimate took one cell for a quarter of the SRAM inputs
 one for a tenth of the scan links and one for 2% of the functional register
 paths. It came to 1.4% in the partition and 1.3% at the top with a 40 ps
 early tap, and 6.0% and 7.6% without the tap. The measured share is higher
-mainly in the functional repair, which inserts 1,878 cells after the tree
-and 802 after global route where the estimate had 346, with a 12 ps margin
-and the memory taps about 30 ps early instead of 40 ps. The shift-mode
-repair adds 106 cells against the estimate's 766, because the shift
-constraints no longer time the functional inputs between the copies of the
-test clock (section 10.5).
+mainly in the functional repair, which inserts 1,341 cells after the tree
+and 503 after global route in run 37 where the estimate had 346, with a
+12 ps margin and the memory taps about 30 ps early instead of 40 ps. The
+shift-mode repair adds 790 cells against the estimate's 766 (106 in run
+21).
 
 
 14 Register map and reset values
@@ -1113,8 +1134,8 @@ the top to 23,300 for the receive buffers and the bus stages, 111,300 in all.
 Neither figure has a share for the taps, the layout's buffers or the
 inverters that the kit's flip-flop needs. The corrected planned size adds
 the costs in the following table to the plan's unit figures, each at the
-figure measured on the netlists of the frozen RTL and on the layouts of runs
-30 and 32. The counts are standard cells, with macros and partition
+figure measured on the netlists of the frozen RTL and on the layouts of run
+37. The counts are standard cells, with macros and partition
 instances left out.
 
 ==========================================  =====  =======  =================================
@@ -1129,8 +1150,8 @@ Full-beat CRC engines of ``mac_tx`` and     top    4,130    synthesis, ``u_crc``
 Bus stages beyond the plan's 2,000 cells    top    2,522    synthesis, 4,522 cells
 An inverter behind a flip-flop's output     both   22,377   synthesis, 4 x 4,448 + 4,585
 Tap cells                                   both   24,635   layouts, 4 x 2,616 + 14,171
-Buffers and ties added by the layout        both   44,914   layouts, 4 x 4,816 + 25,650
-**Total**                                          106,914
+Buffers and ties added by the layout        both   44,834   layouts, 4 x 5,532 + 22,706
+**Total**                                          106,834
 ==========================================  =====  =======  =================================
 
 The merge buffer holds the beats of pulled frames until their merge cycle
@@ -1161,23 +1182,26 @@ the flow.
 
 Each partition has 2,616 tap cells and the top 14,171, as the kit's tap
 rule asks on their rows. The layout adds buffers and ties in the amounts
-below (runs 30 and 32).
+below (run 37).
 
 =========================  ==========  ==========
 Added by the layout        Partition   Top
 =========================  ==========  ==========
-Hold buffers               1,992       6,430
-Repair buffers             976         16,460
+Hold buffers               2,641       7,355
+Repair buffers             978         12,625
 Port buffers               611         326
 Scan enable trees          533         1,058
-Clock tree buffers         321         1,374
-Tie cells, lockup latches  564         13
-Removed by repair          -181        -11
-**Net**                    **4,816**   **25,650**
+Clock tree buffers         346         1,350
+Tie cells, lockup latches  563         12
+Removed by repair          -132        -12
+Removed by the stitch      -8          -8
+**Net**                    **5,532**   **22,706**
 =========================  ==========  ==========
 
-The partition's repair removed 181 inverters of the netlist, and the top's
-11 buffers.
+The partition's repair removed 132 inverters of the netlist, and the top's
+12 buffers. At each level the scan stitch removed the 8 buffers through
+which synthesis drove the constant ``scan_out`` bits. Runs 30 and 32 added
+4,816 cells in the partition and 25,650 at the top.
 
 15.2 Cells by unit and level
 ----------------------------
@@ -1188,10 +1212,10 @@ costs of section 15.1 that fall in the unit. The measured units come from
 synthesis at the slow corner with ``TX_QUEUES`` at 4 on the RTL frozen at
 commit ``bf59ed7``, counted by ``scripts/unit_cells.py`` in
 ``build/synth/<design>/units.txt`` less the macros. These are the netlists
-of runs 30 and 32, and the sign-off command counts the same 24,251 and
-42,294 cells. The partition is synthesized alone and the top with the
-partitions as black boxes. The taps and the layout's cells come from the
-routed layouts of run 30 (partition) and run 32 (top).
+of run 37, the same as those of runs 30 and 32, and the sign-off command
+counts the same 24,251 and 42,294 cells. The partition is synthesized alone
+and the top with the partitions as black boxes. The taps and the layout's
+cells come from the routed layouts of run 37.
 
 =========  ==========================  =======  =========  ========  =========
 Level      Unit                        Planned  Corrected  Measured  Registers
@@ -1204,8 +1228,8 @@ mhfe_host  ``host_regs``               2,500    3,292      3,893     874
 mhfe_host  port registers              4,000    4,790      4,785     1,647
 mhfe_host  **synthesized**             22,000   26,448     24,251    7,655
 mhfe_host  taps                        none     2,616      2,616
-mhfe_host  layout's cells              none     4,816      4,816
-mhfe_host  **routed**                  22,000   33,880     31,683
+mhfe_host  layout's cells              none     5,532      5,532
+mhfe_host  **routed**                  22,000   34,596     32,399
 mhfe_top   ``host_arbiter``            2,500    5,448      6,998     3,016
 mhfe_top   ``mac_tx``                  4,500    8,130      8,657     1,966
 mhfe_top   ``mac_rx``                  3,000    5,913      5,527     1,187
@@ -1217,10 +1241,10 @@ mhfe_top   bus stages                  2,000    4,522      4,522     2,305
 mhfe_top   reset synchronizers, other  none     90         116       4
 mhfe_top   **synthesized**             23,300   42,873     42,294    13,992
 mhfe_top   taps                        none     14,171     14,171
-mhfe_top   layout's cells              none     25,650     25,650
-mhfe_top   **routed**                  23,300   82,694     82,115
+mhfe_top   layout's cells              none     22,706     22,706
+mhfe_top   **routed**                  23,300   79,750     79,171
 Block      **synthesized**             111,300  148,665    139,298   44,612
-Block      **routed**                  111,300  218,214    208,847
+Block      **routed**                  111,300  218,134    208,767
 =========  ==========================  =======  =========  ========  =========
 
 The partition's port registers include the register bus's input registers
@@ -1231,26 +1255,26 @@ buffers by about the frame-length FIFO that the tags replaced. The
 arbiter's scheduling and pull logic, the host registers and the transmit
 FIFO's length store came out above it.
 
-The placed layouts of the same runs, before their clock trees, hold 26,810
-standard cells and 2,616 taps in the partition and 54,196 and 14,171 at the
-top, 186,071 cells in all. The figures of 139,198 synthesized and 185,188
-placed that this section gave before came from the netlists of commit
-``9461b71`` and the placed runs 3 and 8, and counted macros and partition
-instances as cells.
+The placed layouts of run 37, before their clock trees, hold 26,793 standard
+cells and 2,616 taps in the partition and 54,264 and 14,171 at the top,
+186,071 cells in all, as in runs 30 and 32. The figures of 139,198
+synthesized and 185,188 placed that this section gave before came from the
+netlists of commit ``9461b71`` and the placed runs 3 and 8, and counted
+macros and partition instances as cells.
 
 15.3 Against the target
 -----------------------
 
 The requirements ask for about 106,000 placed cells, and the target is
 missed. The design comes to 139,298 cells synthesized, 186,071 placed and
-208,847 routed with taps, 31%, 76% and 97% above it. The corrected planned
-size is 148,665 cells synthesized and 218,214 routed. ``TX_QUEUES`` is at
-4, the lowest value that the requirements allow. Trial syntheses put the
-cost of one queue at about 1,350 cells a partition, and the first synthesis,
-with 8 queues on earlier RTL, gave 28,609 cells for the partition and 43,561
-for the top, about 158,000 in all (run 00). No function was removed and no
-cell was added to reach a figure. The miss is listed in ``signoff/pending``
-under the project's key ``unit_cells``.
+208,767 routed with taps (run 37), 31%, 76% and 97% above it. The corrected
+planned size is 148,665 cells synthesized and 218,134 routed. ``TX_QUEUES``
+is at 4, the lowest value that the requirements allow. Trial syntheses put
+the cost of one queue at about 1,350 cells a partition, and the first
+synthesis, with 8 queues on earlier RTL, gave 28,609 cells for the partition
+and 43,561 for the top, about 158,000 in all (run 00). No function was
+removed and no cell was added to reach a figure. The miss is listed in
+``signoff/pending`` under the project's key ``unit_cells``.
 
 The locked cell figure of each level, 44,000 for the partition and 36,000 for
 the top, is its planned size for the sign-off command. Its size check allows
