@@ -23,8 +23,8 @@ set corner               [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_C
 # Cell libraries of a corner
 # Every issue of a group is read, so at FF the kit's second issue of the RVT
 # SIMPLE group gives the delays, where the sign-off timer reads the first.
-# Reading the first alone changed the top's repair, and its reset path to
-# the partitions then missed by 50 ps (run record 19).
+# Reading the first alone left both levels' layouts unchanged (run record
+# 19).
 proc corner_libs {corner} {
     set libs {}
     foreach flavour {RVT LVT SLVT} {
