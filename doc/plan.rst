@@ -804,10 +804,13 @@ core_clk enters the top at the middle of the north edge. The top's tree
 reaches the four partitions' core_clk pins and the top's own sinks. Each
 partition's pin is clocked earlier than the top's registers by the
 partition's own latency from its Liberty view (section 10.1). At SS this
-was 177.7 ps in the view of the top's trial runs, and is 125.0 ps in the
-view of run 21, whose extracted core_clk tree measures 162.2 ps of
-insertion. In the trial of run 23 the four pins came 152.5 to 176.2 ps
-ahead of the top's registers. The top must be built again with each new
+was 177.7 ps in the view of the top's trial runs and 125.0 ps in the view
+of run 21, whose extracted core_clk tree measured 162.2 ps of insertion. In
+the trial of run 23 the four pins came 152.5 to 176.2 ps ahead of the top's
+registers. In run 37 the view gives 106.8 ps, the partition's extracted
+core_clk tree measures 158.2 ps of insertion, and the tree stage placed the
+four pins 104.5 to 120.1 ps ahead of the top's registers by placement's
+wire estimates. The top must be built again with each new
 view of the partition. Flat timing across the hierarchy judges the 600 ps
 insertion and 100 ps skew targets over every sink, partitions included.
 
@@ -822,32 +825,35 @@ of the whole clock.
 10.4 Measured trees
 -------------------
 
-The trees as routed and extracted (partition run 30, top run 32), measured
-at SS by the clock tree check, are given in the following table. The top's
+The trees as routed and extracted in run 37, measured at SS in the
+functional mode by the clock tree check, are given in the following table. The top's
 figures are over every sink across the hierarchy, the partitions'
 registers and memories included.
 
 =========================================  ==================  ==================  =====================
 Figure                                     Partition core_clk  Partition host_clk  Top core_clk
 =========================================  ==================  ==================  =====================
-Sinks                                      1,271               6,402               every sink
-Insertion (ps)                             165.6               207.1               388.0
-Skew over every sink (ps)                  51.6                74.2                98.2
-Skew over the registers (ps)               10.0                20.9                58.4
-Memory pins ahead of registers, mean (ps)  22.4                26.4                24.1
+Sinks                                      1,271               6,402               18,947
+Insertion (ps)                             158.2               216.4               396.8
+Skew over every sink (ps)                  60.2                68.8                **104.7**
+Skew over the registers (ps)               12.6                46.7                73.6
+Memory pins ahead of registers, mean (ps)  31.4                34.6                26.7
 =========================================  ==================  ==================  =====================
 
 The targets are 600 ps and 100 ps for core_clk across the hierarchy and
 350 ps and 80 ps for host_clk. The skew over every sink includes the memory
-pins' advance, which is asked for. Both levels meet their targets, and
-host_clk across the hierarchy reads 207.5 ps and 74.2 ps, since the top adds
-only the wire to the partition's pin.
+pins' advance, which is asked for. The partition meets its targets, and
+host_clk across the hierarchy reads 216.9 ps and 68.8 ps, since the top adds
+only the wire to the partition's pin. The top's core_clk misses its skew
+target by 4.7 ps, between the clock pin of the classifier's first memory
+and a transmit FIFO register of partition 1. The figures at TT and FF and
+in the shift mode are given in the integration notes (section 3.2).
 
 Up to run 31 the top's core_clk skew was 168.1 ps over every sink and
 132.5 ps over its own registers, which leaf clusters of 25 um and a bound
 of 50 ps on the register pins' slew did not close. The leaves that the
 regions kept from their registers were the cause (section 10.1); run 32
-reads 98.2 ps and 58.4 ps.
+read 98.2 ps and 58.4 ps.
 
 10.5 Shift mode
 ---------------
@@ -1044,8 +1050,10 @@ against its 1.0%, worst at a memory clock buffer at (38.7, 105.0) um. Its M5
 straps then stood 5.4 um apart, so a cell could draw its current along up to
 2.7 um of the M1 and M2 rails. The M5 pairs now stand 2.7 um apart, which
 halves that length, and the M6 straps and supply pins keep their 5.4 um
-pitch. On run 21's layout the check reads 0.51% (3.59 mV) on VDD and 0.42%
-(2.92 mV) on VSS, and on run 30's 0.45%.
+pitch. On run 21's layout the check read 0.51% (3.59 mV) on VDD and 0.42%
+(2.92 mV) on VSS, and on run 30's 0.45%. On run 37's it reads 0.448%
+(3.13 mV) on VDD and 0.385% (2.69 mV) on VSS, worst at a receive FIFO
+memory.
 
 At the top the drop analysis feeds each of a partition's 23 supply pins of
 a net at the pin's middle, so all of a partition's current, 75.2 mW at the
