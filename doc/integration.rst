@@ -205,12 +205,12 @@ They count from the partition's pin, and the top's wire to it adds about
 =============  =====  ===============================  =====  =====  =====  ===
 Clock pin      Mode   Registers                        SS     TT     FF     Run
 =============  =====  ===============================  =====  =====  =====  ===
-``core_clk``   func   top's port registers             329.7  244.3  196.9  32
-``core_clk``   shift  top's port registers             329.7  244.3  196.9  32
+``core_clk``   func   top's port registers             334.0  246.7  198.1  37
+``core_clk``   shift  top's port registers             334.0  246.7  198.1  37
 ``host_clkN``  func   partition's host port registers  173.2  128.5  105.0  37
 ``host_clkN``  shift  partition's host port registers  173.2  128.5  105.0  37
-``mgmt_clk``   func   register port's registers        132.9  99.5   81.1   32
-``mgmt_clk``   shift  register port's registers        132.9  99.5   81.1   32
+``mgmt_clk``   func   register port's registers        124.2  93.9   77.9   37
+``mgmt_clk``   shift  register port's registers        124.2  93.9   77.9   37
 =============  =====  ===============================  =====  =====  =====  ===
 
 
@@ -392,12 +392,14 @@ They are given in the following table.
 Level                         Total       Memories    Run
 ============================  ==========  ==========  ======
 ``mhfe_host``, each           75.16 mW    62.15 mW    37
-``mhfe_top``, own logic       95.14 mW    66.80 mW    32
-**Block**                     **396 mW**              32
+``mhfe_top``, own logic       94.67 mW    66.80 mW    37
+**Block**                     **395 mW**              37
 ============================  ==========  ==========  ======
 
-The block's total is run 32's, the top's own power with each partition at
-run 30's 75.24 mW, as the sign-off command counted it for the top's IR drop.
+The block's total is the sign-off command's figure for the top, which counts
+each partition at the 75.16 mW of its own run, and it is the power that the
+top's IR drop was computed with. The top's own row is that total less the
+four partitions.
 The activity comes from a run without cell delays, so glitch power is left
 out.
 
@@ -442,9 +444,9 @@ are estimates, as their power is (section 9.1).
 Level                         Share   VDD                VSS                Run
 ============================  ======  =================  =================  ======
 ``mhfe_host``                 1.0%    0.448% (3.13 mV)   0.385% (2.69 mV)   37
-``mhfe_top``, to the          2.0%    1.677% (11.74 mV)  1.590% (11.13 mV)  32
+``mhfe_top``, to the          2.0%    1.675% (11.73 mV)  1.588% (11.12 mV)  37
 partition pins
-**Sum**                       3.0%    **2.125%**         **1.975%**
+**Sum**                       3.0%    **2.123%**         **1.973%**
 ============================  ======  =================  =================  ======
 
 The sum adds each level's worst point, although the two lie in different
