@@ -1062,9 +1062,10 @@ carry it to the nearest M8 strap of its net. With M8 and M9 straps every
 12.5 um in each net and a feed point at each M8 to M9 via under a pad, the
 top's check read 3.85% on VDD and 4.68% on VSS at the partitions' middles
 (run 31). Points along the straps under each pad alone left 3.78% and
-4.27% on that layout. With the mesh of section 12.2 the check reads 1.68%
-(11.7 mV) on VDD and 1.59% (11.1 mV) on VSS, both at a partition's middle,
-with each partition at the 75.24 mW of its own run (run 32).
+4.27% on that layout. With the mesh of section 12.2 the check read 1.68%
+on VDD and 1.59% on VSS in run 32, and reads 1.675% (11.7 mV) on VDD and
+1.588% (11.1 mV) on VSS in run 37, both at a partition's middle, with each
+partition at the 75.16 mW of its own run.
 
 
 13 Hold buffers
