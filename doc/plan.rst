@@ -791,7 +791,8 @@ group: with the regions in place, the leaves for the receive buffers'
 registers stood in the row above the memories, 20 to 35 um from their
 registers, whose pins then saw 71.7 ps of slew at TT, and the top's tree
 had 1,328 leaves and 67.1 ps of the builder's own skew (run 31). Without
-them it has 818 leaves and 32.7 ps (run 32).
+them it had 818 leaves and 32.7 ps (run 32), and the builder's own skew is
+30.0 ps in run 37.
 
 After the trees are built the constraints are read again, so that the port
 delays count from the mean clock arrival at the port registers (section 4).
