@@ -615,7 +615,9 @@ their layouts and netlists, are listed in the following table.
        could not pass.
      - Low
      - ``make signoff`` runs both levels with ``--record``, and the top's
-       figures of run 37 stand in ``runs/signoff.csv``.
+       figures of run 37 stand in ``runs/signoff.csv``. The record row is
+       gone, since a run that records fails on a pending row under which
+       nothing fails.
      - Sign-off's record item at the top
    * - DR-49
      - The partition of commit ``f98553a`` missed hold in the shift mode at

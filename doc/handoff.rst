@@ -4,10 +4,10 @@
 
 .. Layout runs and commits of the folders now built
 .. |host_run|     replace:: run 37
-.. |host_commit|  replace:: ``f2483f4``
+.. |host_commit|  replace:: ``0396d5c``
 .. |top_run|      replace:: run 37
-.. |top_commit|   replace:: ``f2483f4``
-.. |views_commit| replace:: ``f2483f4``
+.. |top_commit|   replace:: ``0396d5c``
+.. |views_commit| replace:: ``0396d5c``
 
 ######################################
 Opaline-MHFE hand-off views

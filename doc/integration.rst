@@ -15,7 +15,7 @@ The ports and their rules are in the interface specification, and the
 hand-off files in the hand-off notes.
 
 The figures below come from run 37 (``runs/README.rst``), in which one
-``make signoff`` from a clean checkout of commit ``f2483f4`` built both
+``make signoff`` from a clean checkout of commit ``0396d5c`` built both
 levels from synthesis to GDS, ran the sign-off command on each and ran the
 project's own checks on the routed layouts. Each figure names its run, so
 that it can be renewed after a rebuild. A figure marked as an estimate rests
