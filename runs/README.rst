@@ -75,6 +75,16 @@ Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Ce
 30   mhfe_host  final      +28.1     0.0       +9.3       not kept  0         4,809.5          `17_routed_repair_and_test_nets.rst`_
 31   mhfe_top   final      -12.7     -50.0     -125.8     2,360     0         12,293.8         `17_routed_repair_and_test_nets.rst`_
 32   mhfe_top   final      +1.0      0.0       -125.8     171       0         10,624.7         `18_regions_and_bump_mesh.rst`_
+33   mhfe_host  final      +28.2     0.0       +9.1       not kept  0         not kept         `19_hold_cells_and_memory_taps.rst`_
+33   mhfe_top   final      +6.1      0.0       -124.8     not kept  0         not kept         `19_hold_cells_and_memory_taps.rst`_
+34   mhfe_host  final      +22.6     0.0       +10.6      3         0         not kept         `19_hold_cells_and_memory_taps.rst`_
+34   mhfe_top   final      +28.9     0.0       -142.1     139       0         not kept         `19_hold_cells_and_memory_taps.rst`_
+35   mhfe_host  final      +36.9     0.0       +10.1      2         0         4,861.8          `19_hold_cells_and_memory_taps.rst`_
+35   mhfe_top   final      +24.0     0.0       -140.0     not kept  0         not kept         `19_hold_cells_and_memory_taps.rst`_
+36   mhfe_host  final      +36.9     0.0       +10.1      2         0         4,861.8          `19_hold_cells_and_memory_taps.rst`_
+36   mhfe_top   final      +32.0     0.0       -140.0     104       0         10,182.4         `19_hold_cells_and_memory_taps.rst`_
+37   mhfe_host  final      +36.9     0.0       +10.1      2         0         4,862.3          `19_hold_cells_and_memory_taps.rst`_
+37   mhfe_top   final      -50.5     not read  -140.0     115       0         10,485.6         `19_hold_cells_and_memory_taps.rst`_
 ===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
 
 Runs 15 to 17 also decided the memory clock buffers
@@ -89,19 +99,22 @@ led to run 21's grid, fill and port buffers
 (`15_partition_grid_and_fill.rst`_). Run 32 removed the top's placement
 regions once the cells are placed and widened its bump mesh, which closed
 its clock slew, core_clk skew, IR drop and flat setup
-(`18_regions_and_bump_mesh.rst`_).
+(`18_regions_and_bump_mesh.rst`_). Runs 33 to 37 freed the delay cells for
+hold repair alone, bounded the memory clock taps, added the shift ECO stage
+for the scan inputs, and end in run 37, one ``make signoff`` from a clean
+checkout (`19_hold_cells_and_memory_taps.rst`_). Runs 33 to 35 were built
+from synthesis in a separate build folder, and run 36 was also rebuilt by
+``make signoff`` byte for byte.
 
 Latest routed figures
 =====================
 
-The latest routed runs are run 30 of the partition, laid out at commit
-``8168a03``, and run 32 of the top, laid out at commit ``6078370`` on that
-partition, whose layout the later commit leaves unchanged. The partition's
-figures are given in `17_routed_repair_and_test_nets.rst`_ and the top's
-in `18_regions_and_bump_mesh.rst`_, by the flow, the project's own checks
-and the sign-off command; the partition's whole sign-off run on commit
-``8d4fb7b`` read SIGNOFF PASS. The top's flat timing gives every
-group's slack at each corner and mode in ``build/measure/flat_timing_mhfe_top.txt``.
+The latest routed run is run 37, built and signed off by one
+``make signoff`` from a clean checkout of commit ``0396d5c``. Its figures
+are given in `19_hold_cells_and_memory_taps.rst`_, by the flow, the
+project's own checks and the sign-off command. The partition's run read
+SIGNOFF PASS. The top's flat timing gives every group's slack at each
+corner and mode in ``build/measure/flat_timing_mhfe_top.txt``.
 
 Latest placed figures
 =====================
@@ -144,3 +157,4 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _16_first_routed_top.rst: 16_first_routed_top.rst
 .. _17_routed_repair_and_test_nets.rst: 17_routed_repair_and_test_nets.rst
 .. _18_regions_and_bump_mesh.rst: 18_regions_and_bump_mesh.rst
+.. _19_hold_cells_and_memory_taps.rst: 19_hold_cells_and_memory_taps.rst
