@@ -38,9 +38,13 @@ stage_tcl_14_eco         := eco
 stage_tcl_15_eco_shift   := eco
 stage_tcl_final          := final
 
-# Stages that call the router's own commands read them from its hooks
+# Stages that call the router's own commands read them from its hooks, and
+# stages that source shared scripts count them among their inputs
 stage_hooks_14_eco       := $(PNR_HOOKS)
 stage_hooks_15_eco_shift := $(PNR_HOOKS)
+
+# Scripts that a stage sources besides its own
+stage_hooks_9_placed     := flow/reset_trunks.tcl
 
 # level_rules DESIGN, LEVEL, NETLIST, SDC, EXTRA_INPUTS
 define level_rules

@@ -45,11 +45,20 @@ if {!$eco_shift} {
 # the constraints before the wires are extracted, so each port budget
 # counts from the register nearest the mean on the estimated arrivals. On
 # the partition that register arrives 19 ps after the sign-off timer's at
-# FF once extracted.
+# FF once extracted. A level may add other test inputs to the list: the
+# top's raw resets, whose trunks reach the synchronizers' clear pins fast
+# enough for removal to bind in the shift mode.
 if {$eco_shift} {
+    set padded_ports [expr {[info exists shift_padded_ports] ? $shift_padded_ports : {scan_in*}}]
     set other_inputs {}
     foreach port [all_inputs] {
-        if {![string match scan_in* [get_full_name $port]]} {
+        set padded 0
+        foreach pattern $padded_ports {
+            if {[string match $pattern [get_full_name $port]]} {
+                set padded 1
+            }
+        }
+        if {!$padded} {
             lappend other_inputs $port
         }
     }

@@ -61,6 +61,14 @@ puts "place: $added input ports buffered"
 # Timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 drop_regions
+
+# Raw reset trunks
+# A level that lists its raw resets gets a buffered trunk for each, built
+# before repair, which then leaves it alone
+if {[info exists reset_trunk_ports]} {
+    source flow/reset_trunks.tcl
+    build_reset_trunks $reset_trunk_ports $reset_trunk_root $reset_trunk_buffer $reset_trunk_spacing
+}
 estimate_parasitics -placement
 repair_limits
 detailed_placement

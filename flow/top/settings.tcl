@@ -61,6 +61,22 @@ set pin_keepout          3.000
 set pin_density          50
 set keepout_masters      [list $buffer_master $class_master]
 
+# Raw reset trunks
+# The core reset runs from the middle of the top edge to the four
+# partitions' pins and the top's own synchronizer; the register port's reset
+# from the west edge to its synchronizer. Buffers stand about 70 um apart,
+# where each stage of a strong buffer and its wire takes 20 to 30 ps at SS.
+set reset_trunk_ports    {rst_core_n rst_mgmt_n}
+set reset_trunk_root     BUFx16f_ASAP7_75t_L
+set reset_trunk_buffer   BUFx12f_ASAP7_75t_L
+set reset_trunk_spacing  70
+
+# Test inputs that the shift ECO pass pads, with the scan inputs. The trunks
+# reach the top's synchronizers within 75 ps of the port, and their removal
+# checks in the shift mode missed by 7 to 10 ps at sign-off after the shift
+# stage's repair on global routes.
+set shift_padded_ports   {scan_in* rst_core_n rst_mgmt_n}
+
 # Open endpoints
 # The partitions' raw reset pins are reached only from the reset ports,
 # whose hold is cut and whose setup takes the crossing bound
