@@ -40,11 +40,12 @@ stage_tcl_final          := final
 
 # Stages that call the router's own commands read them from its hooks, and
 # stages that source shared scripts count them among their inputs
-stage_hooks_14_eco       := $(PNR_HOOKS)
+stage_hooks_14_eco       := $(PNR_HOOKS) flow/clock_taps.tcl
 stage_hooks_15_eco_shift := $(PNR_HOOKS)
 
 # Scripts that a stage sources besides its own
 stage_hooks_9_placed     := flow/reset_trunks.tcl
+stage_hooks_10_cts       := flow/clock_taps.tcl
 
 # level_rules DESIGN, LEVEL, NETLIST, SDC, EXTRA_INPUTS
 define level_rules

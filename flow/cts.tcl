@@ -69,144 +69,8 @@ estimate_parasitics -placement
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Tree walking
-proc is_buffer {inst} {
-    regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]
-}
-
-proc driven_buffers {net} {
-    set buffers {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [is_buffer [$iterm getInst]]} {
-            lappend buffers [$iterm getInst]
-        }
-    }
-    return $buffers
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return [$iterm getNet]
-        }
-    }
-    return "NULL"
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return [$iterm getInst]
-        }
-    }
-    return "NULL"
-}
-
-proc drives_registers {net} {
-    foreach iterm [$net getITerms] {
-        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc pin_of {iterm} {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc mean_register_arrival {clock} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival]} {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "cts: no register arrivals of [get_name $clock]"
-    }
-    expr {$total / $count}
-}
-
-# Hardened block latency
-# Taken as the middle of the view's shortest and longest clock tree paths,
-# at the typical input slew
-proc block_latency {master pin} {
-    foreach lib $::macro_libs {
-        if {![string match *$master* [file tail $lib]]} {
-            continue
-        }
-        set handle [open $lib]
-        set text [read $handle]
-        close $handle
-        if {[string first clock_tree_path $text] < 0} {
-            return ""
-        }
-        set start [string first "pin(\"$pin\")" $text]
-        if {$start < 0} {
-            error "cts: $lib has no pin $pin"
-        }
-        set values {}
-        foreach kind {min_clock_tree_path max_clock_tree_path} {
-            set at [string first "timing_type : $kind" $text $start]
-            if {$at < 0 || ![regexp -start $at {values\("([^"]+)"\)} $text -> row]} {
-                error "cts: $lib gives no $kind for $pin"
-            }
-            lappend values [lindex [split $row ,] 2]
-        }
-        return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-    }
-    return ""
-}
-
-# Tap nets, nearest first
-proc tap_candidates {root x y} {
-    set best "NULL"
-    set best_distance 0
-    set front [list $root]
-    set seen {}
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            foreach buffer [driven_buffers $net] {
-                set out [output_net $buffer]
-                if {$out eq "NULL" || [dict exists $seen [$out getName]]} {
-                    continue
-                }
-                dict set seen [$out getName] 1
-                lappend next $out
-                if {[drives_registers $out]} {
-                    lassign [centre_of $buffer] bx by
-                    set length [expr {abs($bx - $x) + abs($by - $y)}]
-                    if {$best eq "NULL" || $length < $best_distance} {
-                        set best $buffer
-                        set best_distance $length
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    set candidates {}
-    set anchor $best
-    while {$anchor ne "NULL"} {
-        set net [[$anchor findITerm A] getNet]
-        lappend candidates [list $net $anchor]
-        set anchor [net_driver $net]
-        if {$anchor ne "NULL" && ![is_buffer $anchor]} {
-            break
-        }
-    }
-    return $candidates
-}
+# Tree walking, block latency and tap candidates
+source flow/clock_taps.tcl
 
 # Mean register arrival by clock
 set dbu       [$block getDbUnitsPerMicron]
@@ -239,7 +103,7 @@ foreach pair $macro_pins {
 
     # Target arrival
     set clock [get_name [lindex [get_property [get_pins "[[lindex $candidates 0 1] getName]/A"] clocks] 0]]
-    set latency [block_latency $master $name]
+    set latency [block_latency $master $name middle]
     if {$latency eq ""} {
         set advance $memory_advance
         set tap_master $memory_tap_buffer

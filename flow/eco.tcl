@@ -32,6 +32,23 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # up to 50 ps off, and hold buffers that they asked for broke setup. A later
 # netlist or metal-only change goes ahead of this call.
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
+
+# Macro clock taps
+# A level that sets a tap tolerance has its taps measured on extracted
+# wires and moved where they are off, ahead of the repair, which routes
+# the moved nets again. On the top, the tree stage's estimates left a
+# classifier memory 39 ps ahead of its target and a partition's pin 27 ps
+# behind it (run 37).
+if {!$eco_shift && [info exists tap_retune_tolerance]} {
+    source flow/clock_taps.tcl
+    extract_parasitics {*}$extract_options
+    write_spef $results/14_eco_taps.spef
+    foreach view_corner $repair_corners {
+        read_spef -corner $view_corner $results/14_eco_taps.spef
+    }
+    retune_macro_taps [ord::get_db_block] $tap_retune_tolerance $tap_sizes
+}
+
 if {!$eco_shift} {
     repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options
 }

@@ -77,6 +77,12 @@ set reset_trunk_spacing  70
 # stage's repair on global routes.
 set shift_padded_ports   {scan_in* rst_core_n rst_mgmt_n}
 
+# Macro clock taps on extracted wires
+# The functional ECO stage moves a tap that is more than the tolerance from
+# its target, by tree levels and then by the smaller buffers of its family
+set tap_retune_tolerance 6
+set tap_sizes            {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # Open endpoints
 # The partitions' raw reset pins are reached only from the reset ports,
 # whose hold is cut and whose setup takes the crossing bound
