@@ -63,6 +63,8 @@ proc trunk_buffer {block master name x y} {
 }
 
 # New net
+# Its name differs from every cell's, since a netlist holds nets and
+# instances in one name space
 proc trunk_net {block name} {
     set net [odb::dbNet_create $block $name]
     if {$net eq "NULL"} {
@@ -167,7 +169,7 @@ proc build_reset_trunks {ports root_master buffer_master spacing_um} {
                 lassign [trunk_point $root_x $root_y $x $y [expr {$stage * $spacing}]] px py
                 set inst [trunk_buffer $block $buffer_cell "reset_trunk_${port}_${tag}_$stage" $px $py]
                 [$inst findITerm A] connect $feed
-                set feed [trunk_net $block "reset_trunk_${port}_${tag}_$stage"]
+                set feed [trunk_net $block "reset_trunk_${port}_${tag}_net$stage"]
                 [$inst findITerm Y] connect $feed
                 lappend trunk $inst
                 lappend nets $feed
