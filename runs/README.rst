@@ -43,7 +43,7 @@ setup slack at SS and hold the worst hold slack over SS, TT and FF in the
 functional mode. Where global route failed or was stopped, they are those
 after the clock tree. Overflow is the tracks over capacity at the end of
 the last global route that the run finished, and DRC the router's
-violation count. Cell area is that of the standard cells with their taps,
+violation count. Cell area is that of the standard cells without the taps,
 read from the layout by the hold-buffer script. Figures of runs whose logs
 were overwritten are marked as not kept. The runs past placement are given
 in the following table.
@@ -85,6 +85,13 @@ Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Ce
 36   mhfe_top   final      +32.0     0.0       -140.0     104       0         10,182.4         `19_hold_cells_and_memory_taps.rst`_
 37   mhfe_host  final      +36.9     0.0       +10.1      2         0         4,862.3          `19_hold_cells_and_memory_taps.rst`_
 37   mhfe_top   final      -50.5     not read  -140.0     115       0         10,485.6         `19_hold_cells_and_memory_taps.rst`_
+38   mhfe_top   final      +10.1     not read  -140.0     not kept  0         not kept         `20_reset_trunks_and_tap_retune.rst`_
+39   mhfe_top   final      +22.9     not read  -140.0     250       0         10,560.1         `20_reset_trunks_and_tap_retune.rst`_
+40   mhfe_top   final      +22.9     not read  -140.0     250       0         10,560.8         `20_reset_trunks_and_tap_retune.rst`_
+41   mhfe_host  final      +36.9     0.0       +10.1      2         0         4,862.3          `20_reset_trunks_and_tap_retune.rst`_
+41   mhfe_top   final      +22.9     not read  -140.0     250       0         10,560.8         `20_reset_trunks_and_tap_retune.rst`_
+42   mhfe_host  final      +36.9     0.0       +10.1      2         0         4,862.3          `20_reset_trunks_and_tap_retune.rst`_
+42   mhfe_top   final      +22.9     not read  -140.0     250       0         10,560.8         `20_reset_trunks_and_tap_retune.rst`_
 ===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
 
 Runs 15 to 17 also decided the memory clock buffers
@@ -104,16 +111,23 @@ hold repair alone, bounded the memory clock taps, added the shift ECO stage
 for the scan inputs, and end in run 37, one ``make signoff`` from a clean
 checkout (`19_hold_cells_and_memory_taps.rst`_). Runs 33 to 35 were built
 from synthesis in a separate build folder, and run 36 was also rebuilt by
-``make signoff`` byte for byte.
+``make signoff`` byte for byte. Runs 38 to 42 gave the top's raw resets
+buffered trunks and moved its macro clock taps on the extracted wires,
+which closed its setup and its core_clk skew, and end in run 42, one
+``make signoff`` from a clean checkout
+(`20_reset_trunks_and_tap_retune.rst`_). Runs 38 to 40 rebuilt the top
+alone in a separate build folder on the partition of run 37, and run 41's
+sign-off found the trunk nets named like their buffers.
 
 Latest routed figures
 =====================
 
-The latest routed run is run 37, built and signed off by one
-``make signoff`` from a clean checkout of commit ``0396d5c``. Its figures
-are given in `19_hold_cells_and_memory_taps.rst`_, by the flow, the
+The latest routed run is run 42, built and signed off by one
+``make signoff`` from a clean checkout of commit ``1f6a91f``. Its figures
+are given in `20_reset_trunks_and_tap_retune.rst`_, by the flow, the
 project's own checks and the sign-off command. The partition's run read
-SIGNOFF PASS. The top's flat timing gives every group's slack at each
+SIGNOFF PASS, and the top's SIGNOFF OPEN on the sign-off command's own
+items alone. The top's flat timing gives every group's slack at each
 corner and mode in ``build/measure/flat_timing_mhfe_top.txt``.
 
 Latest placed figures
@@ -158,3 +172,4 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _17_routed_repair_and_test_nets.rst: 17_routed_repair_and_test_nets.rst
 .. _18_regions_and_bump_mesh.rst: 18_regions_and_bump_mesh.rst
 .. _19_hold_cells_and_memory_taps.rst: 19_hold_cells_and_memory_taps.rst
+.. _20_reset_trunks_and_tap_retune.rst: 20_reset_trunks_and_tap_retune.rst

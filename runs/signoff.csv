@@ -18,7 +18,7 @@ mhfe_host,wire_length_um,222681
 mhfe_top,bench_cycles,4952
 mhfe_top,bench_rx_line_gbps,199.96
 mhfe_top,bench_tx_line_gbps,199.96
-mhfe_top,cell_area_um2,10485.6
+mhfe_top,cell_area_um2,10560.8
 mhfe_top,core_area_um2,168458
 mhfe_top,die_area_um2,170427
 mhfe_top,excepted_endpoints,483
@@ -26,8 +26,8 @@ mhfe_top,exceptions,18
 mhfe_top,hold_slack_ns,-0.140029
 mhfe_top,max_delays_ns,0.95
 mhfe_top,period_ns,0.8889
-mhfe_top,power_mw,395.307
-mhfe_top,setup_slack_ns,-0.032165
+mhfe_top,power_mw,395.742
+mhfe_top,setup_slack_ns,0.035931
 mhfe_top,synth_cells,42294
 mhfe_top,timed_endpoints,73294
-mhfe_top,wire_length_um,1.4153e+06
+mhfe_top,wire_length_um,1.40992e+06
