@@ -633,6 +633,48 @@ their layouts and netlists, are listed in the following table.
        every other hold check set aside. Choosing the reference registers
        again after extraction is left open.
      - Sign-off's slack item at both levels (run 37)
+   * - DR-50
+     - The top missed its 700 ps bound on the raw core reset into the
+       partitions by 173.8 ps in flat timing at SS (run 37). Repair had
+       buffered the reset as one chain of 16 small cells in the order of its
+       Steiner tree, 742 ps from the port to the farthest partition's pin.
+       The flow's sessions and the sign-off command read the path about
+       140 ps better than flat timing, since the partition's view folds its
+       clock insertion into the reset pin's setup arc, where
+       ``-ignore_clock_latency`` does not reach it.
+     - High
+     - The placement stage builds a trunk for each raw reset of the top: a
+       BUFx16f root at the port and a string of BUFx12f cells 70 um apart
+       to each partition pin and to the top's synchronizer, kept from
+       repair but for the last net of each string, which hold repair may
+       pad in the shift mode. The shift ECO stage pads the raw resets with
+       the scan inputs, since the trunks reach the top's synchronizers fast
+       enough for removal to bind in the shift mode.
+     - Flat timing and sign-off's slack item at the top (runs 38 to 42,
+       ``runs/20_reset_trunks_and_tap_retune.rst``)
+   * - DR-51
+     - The top's core_clk skew was 104.7 ps against 100 (run 37). The tree
+       stage hangs the memory and partition clock pins on estimated wires,
+       and once routed a classifier memory stood 39 ps ahead of its target
+       and a partition's pin 27 ps behind it.
+     - High
+     - The functional ECO stage measures each macro clock tap on extracted
+       wires and moves those more than 6 ps from their target, by tree
+       levels and then by the smaller buffers of its family, ahead of the
+       repair, which routes the moved nets again. A partition's pin is
+       aimed there by the view's longest clock tree path, which ends nearest
+       the partition's registers as flat timing reads them.
+     - The clock tree check (runs 39 to 42)
+   * - DR-52
+     - The reset trunks named each net after the buffer that drives it. A
+       netlist holds nets and instances in one name space, and the sign-off
+       command's parasitics item read the 23 trunk nets as having no or
+       partial parasitics, although their wires were extracted (run 41).
+       The flow's own flat timing read them as annotated.
+     - Medium
+     - Each trunk net's name ends in ``netN``. No check of the flow's own
+       looks for a net and an instance of one name.
+     - Sign-off's parasitics item at the top (run 42)
 
 6 Gaps found in the testbench
 =============================

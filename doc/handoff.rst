@@ -3,11 +3,11 @@
 .. ============================================================================
 
 .. Layout runs and commits of the folders now built
-.. |host_run|     replace:: run 37
-.. |host_commit|  replace:: ``0396d5c``
-.. |top_run|      replace:: run 37
-.. |top_commit|   replace:: ``0396d5c``
-.. |views_commit| replace:: ``0396d5c``
+.. |host_run|     replace:: run 42
+.. |host_commit|  replace:: ``1f6a91f``
+.. |top_run|      replace:: run 42
+.. |top_commit|   replace:: ``1f6a91f``
+.. |views_commit| replace:: ``1f6a91f``
 
 ######################################
 Opaline-MHFE hand-off views

@@ -14,8 +14,8 @@ PCS. These notes give what the chip must provide and what it may rely on.
 The ports and their rules are in the interface specification, and the
 hand-off files in the hand-off notes.
 
-The figures below come from run 37 (``runs/README.rst``), in which one
-``make signoff`` from a clean checkout of commit ``0396d5c`` built both
+The figures below come from run 42 (``runs/README.rst``), in which one
+``make signoff`` from a clean checkout of commit ``1f6a91f`` built both
 levels from synthesis to GDS, ran the sign-off command on each and ran the
 project's own checks on the routed layouts. Each figure names its run, so
 that it can be renewed after a rebuild. A figure marked as an estimate rests
@@ -66,7 +66,7 @@ partition row, and the spine with the arbiter runs along the north.
 The pin order is the committed file ``pins/mhfe_top.pins``, which
 ``pins/make_pins.py`` writes and ``flow/pins.tcl`` places. The fields on the
 south edge follow the PCIe controllers and the PCS below the block, host 0
-at the west end. The fields as placed in run 37 are given in the following
+at the west end. The fields as placed in run 42 are given in the following
 table, with each span measured along its edge from the die's lower left
 corner and the pitch as the span over the gaps between its pins.
 
@@ -113,7 +113,7 @@ test        ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``rst_core_n``,
 Each clock pin stands in the middle of its field. ``host_clkN`` lies
 between ``hostN_cpl_data[188]`` and ``[189]``, ``mgmt_clk`` between
 ``cfg_req_wdata[23]`` and ``[24]``, and ``core_clk`` between
-``scan_in[38]`` and ``scan_in[39]``. In run 37 they stand at the positions in
+``scan_in[38]`` and ``scan_in[39]``. In run 42 they stand at the positions in
 the following table.
 
 =============  =====  =====  ==============
@@ -165,7 +165,7 @@ sinks and each partition's ``core_clk`` pin, and each ``host_clkN`` runs
 straight from its pin into partition N, whose tree it drives. The clock tree
 check measured the insertion delay and skew over every sink across the
 hierarchy, the partitions' registers and memory clock pins included, on the
-extracted layout of run 37 at every corner in both modes. The figures are
+extracted layout of run 42 at every corner in both modes. The figures are
 given in the following table. In the shift mode each pin carries its copy of
 the test clock through the same tree, and the check read the same figures
 as in the functional mode.
@@ -173,44 +173,43 @@ as in the functional mode.
 =============  ===========  ======  =========  ========  ===============
 Clock pin      Mode         Corner  Insertion  Skew      Specification
 =============  ===========  ======  =========  ========  ===============
-``core_clk``   func, shift  SS      396.8 ps   104.7 ps  600 ps, 100 ps
-``core_clk``   func, shift  TT      300.2 ps   84.1 ps
-``core_clk``   func, shift  FF      248.2 ps   73.8 ps
+``core_clk``   func, shift  SS      381.4 ps   74.4 ps   600 ps, 100 ps
+``core_clk``   func, shift  TT      292.7 ps   63.6 ps
+``core_clk``   func, shift  FF      244.5 ps   60.4 ps
 ``host_clkN``  func, shift  SS      216.9 ps   68.8 ps   350 ps, 80 ps
 ``host_clkN``  func, shift  TT      167.8 ps   53.8 ps
 ``host_clkN``  func, shift  FF      142.7 ps   46.7 ps
-``mgmt_clk``   func, shift  SS      134.3 ps   2.9 ps    none
-``mgmt_clk``   func, shift  TT      101.5 ps   3.8 ps
-``mgmt_clk``   func, shift  FF      84.1 ps    4.3 ps
+``mgmt_clk``   func, shift  SS      132.7 ps   2.3 ps    none
+``mgmt_clk``   func, shift  TT      99.7 ps    4.0 ps
+``mgmt_clk``   func, shift  FF      81.8 ps    5.0 ps
 =============  ===========  ======  =========  ========  ===============
 
 ``core_clk`` and the host clocks have their largest figures at SS.
-``core_clk`` misses its skew target there by 4.7 ps in run 37, between the
-clock pin of the classifier's first memory
-(``u_classifier.g_way[0].u_sram.u_macro``) and a transmit FIFO register of
-partition 1. The four host clocks read within 0.1 ps of each other, since
-the four partitions are one layout, and the table gives the largest.
-Inside the partition, its own ``core_clk`` tree gives 158.2 ps of insertion
-and 60.2 ps of skew at SS (run 37), and the top clocks each partition's
-``core_clk`` pin early by the partition's latency from its timing view,
-106.8 ps at SS.
+``core_clk``'s skew there runs from a memory clock pin of partition 3 to a
+transmit FIFO register of partition 1 (run 42). The four host clocks read
+within 0.1 ps of each other, since the four partitions are one layout, and
+the table gives the largest. Inside the partition, its own ``core_clk`` tree
+gives 158.2 ps of insertion and 60.2 ps of skew at SS (run 42), and the top
+clocks each partition's ``core_clk`` pin early by the partition's latency
+from its timing view. The pins arrive between 218.4 and 232.1 ps at SS (run
+42).
 
 The port budgets of section 4 count from the mean clock arrival at the
 level's port registers. The sign-off command read it at each corner and mode
 as given in the following table, in ps. The host clocks' figures are the
 partition's, whose registers are the only ones that ``host_clkN`` reaches.
 They count from the partition's pin, and the top's wire to it adds about
-0.5 ps (216.9 against 216.4 ps of insertion at SS, run 37).
+0.5 ps (216.9 against 216.4 ps of insertion at SS, run 42).
 
 =============  =====  ===============================  =====  =====  =====  ===
 Clock pin      Mode   Registers                        SS     TT     FF     Run
 =============  =====  ===============================  =====  =====  =====  ===
-``core_clk``   func   top's port registers             334.0  246.7  198.1  37
-``core_clk``   shift  top's port registers             334.0  246.7  198.1  37
-``host_clkN``  func   partition's host port registers  173.2  128.5  105.0  37
-``host_clkN``  shift  partition's host port registers  173.2  128.5  105.0  37
-``mgmt_clk``   func   register port's registers        124.2  93.9   77.9   37
-``mgmt_clk``   shift  register port's registers        124.2  93.9   77.9   37
+``core_clk``   func   top's port registers             321.8  242.4  198.3  42
+``core_clk``   shift  top's port registers             321.8  242.4  198.3  42
+``host_clkN``  func   partition's host port registers  173.2  128.5  105.0  41
+``host_clkN``  shift  partition's host port registers  173.2  128.5  105.0  41
+``mgmt_clk``   func   register port's registers        120.8  89.7   72.8   42
+``mgmt_clk``   shift  register port's registers        120.8  89.7   72.8   42
 =============  =====  ===============================  =====  =====  =====  ===
 
 
@@ -391,9 +390,9 @@ They are given in the following table.
 ============================  ==========  ==========  ======
 Level                         Total       Memories    Run
 ============================  ==========  ==========  ======
-``mhfe_host``, each           75.16 mW    62.15 mW    37
-``mhfe_top``, own logic       94.67 mW    66.80 mW    37
-**Block**                     **395 mW**              37
+``mhfe_host``, each           75.16 mW    62.15 mW    42
+``mhfe_top``, own logic       95.10 mW    66.79 mW    42
+**Block**                     **396 mW**              42
 ============================  ==========  ==========  ======
 
 The block's total is the sign-off command's figure for the top, which counts
@@ -443,8 +442,8 @@ are estimates, as their power is (section 9.1).
 ============================  ======  =================  =================  ======
 Level                         Share   VDD                VSS                Run
 ============================  ======  =================  =================  ======
-``mhfe_host``                 1.0%    0.448% (3.13 mV)   0.385% (2.69 mV)   37
-``mhfe_top``, to the          2.0%    1.675% (11.73 mV)  1.588% (11.12 mV)  37
+``mhfe_host``                 1.0%    0.448% (3.13 mV)   0.385% (2.69 mV)   42
+``mhfe_top``, to the          2.0%    1.675% (11.73 mV)  1.588% (11.12 mV)  42
 partition pins
 **Sum**                       3.0%    **2.123%**         **1.973%**
 ============================  ======  =================  =================  ======
@@ -491,7 +490,7 @@ east edge.
 
 The block has 40 scan chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, bits 7:0 are the top's own chains and bits 8N+15:8N+8
-partition N's. The chains as stitched in run 37 are given in the
+partition N's. The chains as stitched in run 42 are given in the
 following table by their bits of ``scan_in`` and ``scan_out``.
 
 =================  ===========  ==============  ====================================
@@ -512,11 +511,11 @@ In scan shift the tester drives all six clock pins at 100 MHz, with
 cycles, about 17.5 us. ``scan_en`` selects the scan input of every scan
 flip-flop and opens every clock gate through its test enable, and it is
 buffered inside the block (1,058 buffers at the top and 533 in each
-partition, run 37). ``test_mode`` makes each reset pin drive its
+partition, run 42). ``test_mode`` makes each reset pin drive its
 domain's reset directly, past the synchronizers. The reset synchronizers and
 the first stages of the other synchronizers stay out of the chains. In functional operation both are held at 0.
 The constraints time the functional and the shift mode only. The scan shift
-simulation of run 37, with the partitions, shifts through all 40 chains and
+simulation of run 42, with the partitions, shifts through all 40 chains and
 compares 96,127 bits with none wrong.
 
 

@@ -607,9 +607,10 @@ Margin on each side                      1.08 um
 **Die**                                  **126.36 x 125.55 um, 15,864 um2**
 =======================================  ==================================
 
-The placed cells with their taps take 4,627 um2 (run 21 at ``9_placed``),
+The placed cells with their taps took 4,627 um2 (run 21 at ``9_placed``),
 which gives 52.8% in this core. The clock trees, the macro clock buffers
-and the hold cells bring the routed layout to 54.3% (run 21). The plan's
+and the hold cells bring the routed layout to 54.8% (4,862 um2 of cells and
+76 um2 of taps, run 42). The plan's
 first estimate of 126 x 95 um took 0.13 um2 a cell and would have been too
 small (design review, row DR-22).
 
@@ -711,6 +712,27 @@ Partition north side  644     126 um       0.20 um
 ====================  ======  ===========  ==================================
 
 
+9.5 Raw resets
+--------------
+
+The raw resets must reach every synchronizer's clear pin within 700 ps of
+their pins, whatever the clocks (section 5.1). ``rst_core_n`` enters with
+the scan pins on the north edge and runs to the four partitions' pins on
+their north sides, up to 368 um away, and to the top's own synchronizer.
+``rst_mgmt_n`` runs 153 um from the west edge to the management
+synchronizer. Left to repair, the core reset became one chain of 16 small
+buffers in the order of its Steiner tree and reached partition 0's pin
+742 ps after its own pin (run 37).
+
+The placement stage therefore builds a trunk for each raw reset of the top
+before repair (``flow/reset_trunks.tcl``). A BUFx16f stands at the pin, and
+each partition pin and the top's own cells get a string of BUFx12f cells
+70 um apart along an L-shaped path, horizontal first. Repair leaves the
+trunk alone, except for the last net of each string, which hold repair
+pads in the shift mode, where the resets are plain test inputs. The core
+reset then reaches partition 0's synchronizer with 323.2 ps to spare at SS
+in flat timing (run 42).
+
 10 Clock trees
 ==============
 
@@ -739,6 +761,7 @@ Memory advance                30 ps ahead of the clock's mean register arrival
 Memory tap height             at most two levels above the leaf buffer
 Partition advance             the partition's own latency, from its Liberty view
 Second buffer by the pin      when the pin is more than 80 um from its tap
+Taps on extracted wires       moved in ``14_eco`` when more than 6 ps off, top only
 ============================  ====================================================
 
 The macro clock pins, those of the memories and at the top each
@@ -764,6 +787,21 @@ classifier's second memory, tapped three levels up, was estimated 35.4 ps
 ahead of the registers and stood 70 ps ahead once routed in run 32 and 85 ps
 in run 35. In run 37 every memory tap stands one or two levels above its
 leaf.
+
+At the top, the functional ECO stage measures every tap again on the
+extracted wires (``flow/clock_taps.tcl``). A tap more than 6 ps from its
+target walks up or down the tree while the arrivals at the nets' loads say
+that it comes closer, and its buffer then takes the smaller size of its
+family that comes closest, which fits where the larger stood. The repair
+that follows routes the moved nets again. There a partition's pin is aimed
+by the longest clock tree path of the view, which ends nearest the
+partition's registers as flat timing reads them: at SS they arrive 138.6
+to 151.1 ps after the pin, against 133.4 ps for the view's longest path and
+106.8 ps for the middle of its paths (run 37). The tree stage keeps the
+middle, because the routed wires bring its pins near the longest; aimed at
+the longest there, the pins came out 20 to 48 ps early (run 38). In run 42
+the stage found 10 of the 14 taps more than 6 ps off, by up to 29.0 ps, and
+changed 7 of them.
 
 The tree carries one buffer input in place of each macro pin and its wire.
 Memory pins hung straight on the tree's nets loaded those nets and raised
@@ -808,11 +846,13 @@ partition's own latency from its Liberty view (section 10.1). At SS this
 was 177.7 ps in the view of the top's trial runs and 125.0 ps in the view
 of run 21, whose extracted core_clk tree measured 162.2 ps of insertion. In
 the trial of run 23 the four pins came 152.5 to 176.2 ps ahead of the top's
-registers. In run 37 the view gives 106.8 ps, the partition's extracted
+registers. In run 42 the view gives 106.8 ps, the partition's extracted
 core_clk tree measures 158.2 ps of insertion, and the tree stage placed the
-four pins 104.5 to 120.1 ps ahead of the top's registers by placement's
-wire estimates. The top must be built again with each new
-view of the partition. Flat timing across the hierarchy judges the 600 ps
+four pins 94.9 to 109.6 ps ahead of the top's registers by placement's
+wire estimates. On the extracted wires they stood 14.7 to 29.0 ps behind
+the ECO stage's target, and once moved they arrive between 218.4 and
+232.1 ps at SS. The top must be built again with each new view of the
+partition. Flat timing across the hierarchy judges the 600 ps
 insertion and 100 ps skew targets over every sink, partitions included.
 
 10.3 Host clocks
@@ -826,7 +866,7 @@ of the whole clock.
 10.4 Measured trees
 -------------------
 
-The trees as routed and extracted in run 37, measured at SS in the
+The trees as routed and extracted in run 42, measured at SS in the
 functional mode by the clock tree check, are given in the following table. The top's
 figures are over every sink across the hierarchy, the partitions'
 registers and memories included.
@@ -835,20 +875,22 @@ registers and memories included.
 Figure                                     Partition core_clk  Partition host_clk  Top core_clk
 =========================================  ==================  ==================  =====================
 Sinks                                      1,271               6,402               18,947
-Insertion (ps)                             158.2               216.4               396.8
-Skew over every sink (ps)                  60.2                68.8                **104.7**
-Skew over the registers (ps)               12.6                46.7                73.6
-Memory pins ahead of registers, mean (ps)  31.4                34.6                26.7
+Insertion (ps)                             158.2               216.4               381.4
+Skew over every sink (ps)                  60.2                68.8                74.4
+Skew over the registers (ps)               12.6                46.7                60.3
+Memory pins ahead of registers, mean (ps)  31.4                34.6                22.1
 =========================================  ==================  ==================  =====================
 
 The targets are 600 ps and 100 ps for core_clk across the hierarchy and
 350 ps and 80 ps for host_clk. The skew over every sink includes the memory
 pins' advance, which is asked for. The partition meets its targets, and
 host_clk across the hierarchy reads 216.9 ps and 68.8 ps, since the top adds
-only the wire to the partition's pin. The top's core_clk misses its skew
-target by 4.7 ps, between the clock pin of the classifier's first memory
-and a transmit FIFO register of partition 1. The figures at TT and FF and
-in the shift mode are given in the integration notes (section 3.2).
+only the wire to the partition's pin. The top's core_clk skew runs from a
+memory clock pin of partition 3 (307.0 ps) to a transmit FIFO register of
+partition 1 (381.4 ps). In run 37, before the taps were measured on the
+extracted wires, it was 104.7 ps, from the classifier's first memory
+(292.1 ps) to the same register (396.8 ps). The figures at TT and FF and in
+the shift mode are given in the integration notes (section 3.2).
 
 Up to run 31 the top's core_clk skew was 168.1 ps over every sink and
 132.5 ps over its own registers, which leaf clusters of 25 um and a bound
@@ -891,11 +933,15 @@ flip-flops are not timed between the copies at either level. Padding those
 paths for shift-mode hold would break the functional crossing bounds.
 
 The layout stages after the tree run in the order ``10_cts``,
-``11_groute``, ``12_shift``, ``13_route`` and ``final``. Shift-mode hold is
-repaired in ``12_shift``, after the global route and its functional repair,
-because that repair sees the functional mode only and took the shift
-padding out again when it came later (run 17). The shift stage routes its
-padded nets globally before detailed route.
+``11_groute``, ``12_shift``, ``13_route``, ``14_eco``, ``15_eco_shift`` and
+``final``. Shift-mode hold is repaired in ``12_shift``, after the global
+route and its functional repair, because that repair sees the functional
+mode only and took the shift padding out again when it came later (run 17).
+The shift stage routes its padded nets globally before detailed route. On
+the extracted wires, ``15_eco_shift`` pads the scan inputs at FF, and at the
+top the raw resets too, with 20 ps more than the routed margin, because the
+flow counts each port budget from a reference register chosen on estimated
+arrivals (design review, row DR-49).
 
 
 11 Scan
@@ -1065,8 +1111,8 @@ top's check read 3.85% on VDD and 4.68% on VSS at the partitions' middles
 (run 31). Points along the straps under each pad alone left 3.78% and
 4.27% on that layout. With the mesh of section 12.2 the check read 1.68%
 on VDD and 1.59% on VSS in run 32, and reads 1.675% (11.7 mV) on VDD and
-1.588% (11.1 mV) on VSS in run 37, both at a partition's middle, with each
-partition at the 75.16 mW of its own run.
+1.588% (11.1 mV) on VSS in runs 37 and 42, both at a partition's middle,
+with each partition at the 75.16 mW of its own run.
 
 
 13 Hold buffers
@@ -1076,34 +1122,35 @@ The hold-buffer share of a level is the area of the cells that hold repair
 inserted over the area of all standard cells, taps left out. The limits are
 8% in each partition and 10% at the top. The hold-buffer script counts the
 cells on the layout by the names that hold repair gives them. The share of
-each level at each stage of run 37 is given in the following table, with the
+each level at each stage of run 42 is given in the following table, with the
 areas in um2.
 
 =================  ==========  =======  =========  ==========  =======  =========
 Stage              Partition   Area     Share      Top         Area     Share
                    hold cells                      hold cells
 =================  ==========  =======  =========  ==========  =======  =========
-``10_cts``         1,341       83.9     1.75%      3,422       212.3    2.16%
-``11_groute``      1,844       113.7    2.36%      6,704       404.8    3.90%
-``12_shift``       2,634       162.6    3.34%      7,220       435.1    4.18%
-``13_route``       2,634       162.6    3.34%      7,220       435.1    4.18%
-``14_eco``         2,634       162.6    3.34%      7,355       444.9    4.24%
-``15_eco_shift``   2,641       163.2    3.36%      7,355       444.9    4.24%
-``final``          2,641       163.2    **3.36%**  7,355       444.9    **4.24%**
+``10_cts``         1,341       83.9     1.75%      2,936       180.6    1.85%
+``11_groute``      1,844       113.7    2.36%      5,200       313.2    2.99%
+``12_shift``       2,634       162.6    3.34%      5,604       336.9    3.21%
+``13_route``       2,634       162.6    3.34%      5,604       336.9    3.21%
+``14_eco``         2,634       162.6    3.34%      5,974       363.9    3.45%
+``15_eco_shift``   2,641       163.2    3.36%      5,983       364.7    3.45%
+``final``          2,641       163.2    **3.36%**  5,983       364.7    **3.45%**
 =================  ==========  =======  =========  ==========  =======  =========
 
-The routed partition has 4,862.3 um2 of standard cells and the top 10,485.6
-um2. Of the hold cells, 2,597 in the partition and 7,195 at the top are the
-delay cells HB1xp67 to HB4xp67, and 44 and 160 are BUFx2 and BUFx4. Hold
+The routed partition has 4,862.3 um2 of standard cells and the top 10,560.8
+um2. Of the hold cells, 2,597 in the partition and 5,553 at the top are the
+delay cells HB1xp67 to HB4xp67, and 44 and 430 are BUFx2 and BUFx4. Hold
 repair inserted 1,341 cells in the partition after the clock tree, 503 after
 global route, 790 in the shift mode and 7 in the shift ECO stage. At the top
-it inserted 3,422 after the tree, 3,282 after global route, 516 in the shift
-mode and 135 in the ECO stage on the extracted wires. Repair before routing
+it inserted 2,936 after the tree, 2,264 after global route, 404 in the shift
+mode, 370 in the ECO stage on the extracted wires and 9 in the shift ECO
+stage. In run 37 the top held 7,355 hold cells, 4.24%. Repair before routing
 works to a hold margin of 12 ps, and repair on the extracted wires to 5 ps.
 The partition's shift-mode repair served 251 endpoints that failed by up to
 15.5 ps. In run 21 it served 30 endpoints that failed by up to 397 ps, when
 the shift mode clocked core_clk 400 ps late (section 10.5 gives the present
-figure). With the taps counted in the area the shares are 3.30% and 4.08%.
+figure). With the taps counted in the area the shares are 3.30% and 3.32%.
 The routed partition held 3.55% in run 21, 3.37% in run 17, with a margin of
 8 ps and the shift repair ahead of global route, and 5.24% in run 15, before
 the memory clock buffers of section 10.1. Runs 30 and 32 held 2.60% and
@@ -1276,9 +1323,12 @@ macros and partition instances as cells.
 -----------------------
 
 The requirements ask for about 106,000 placed cells, and the target is
-missed. The design comes to 139,298 cells synthesized, 186,071 placed and
-208,767 routed with taps (run 37), 31%, 76% and 97% above it. The corrected
-planned size is 148,665 cells synthesized and 218,134 routed. ``TX_QUEUES``
+missed. The design comes to 139,298 cells synthesized, 186,091 placed and
+210,402 routed with taps (run 42), 31%, 76% and 98% above it. The corrected
+planned size is 148,665 cells synthesized and 218,134 routed, counted on
+the layouts of run 37. Run 41 has the same partition, and its top has 20
+cells more at placement, where the raw reset trunks were built, and 1,635
+more once routed. ``TX_QUEUES``
 is at 4, the lowest value that the requirements allow. Trial syntheses put
 the cost of one queue at about 1,350 cells a partition, and the first
 synthesis, with 8 queues on earlier RTL, gave 28,609 cells for the partition
