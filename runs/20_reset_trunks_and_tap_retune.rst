@@ -120,7 +120,7 @@ Runs 41 and 42
 Run 41 is one ``make signoff`` from a clean checkout of commit ``4b1a81d``
 with an empty build folder. Its partition is run 37's byte for byte, and
 its top run 40's. The top's sign-off run failed its parasitics item on the
-trunk's nets:
+trunk's nets, and it was stopped before its DRC and mutant groups ended:
 
 .. code-block:: text
 
