@@ -21,13 +21,15 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 
 # Slow corner. RVT comes first, since the first library sets the units and
-# gives the clock gate that the wrapper instantiates.
+# gives the clock gate that the wrapper instantiates. The sequential cells
+# come from the run-time copies that every timing session reads.
+set seq_dir $::env(FLOW_LIBERTY)
 foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 
 # Memories, typical view only, read last
