@@ -60,6 +60,23 @@ $(BUILD)/infra/kit/%.v: $(PLATFORM)/verilog/%.v
 	grep -q '<= wd_in;' $@
 
 # ----------------------------------------------------------------------------
+# Cell libraries for timing
+# ----------------------------------------------------------------------------
+
+# Every session that times or repairs reads the first issue of each cell
+# library and run-time copies of the sequential ones, as the sign-off timer
+# does. The copies take the condition off the clock gates' CLK to GCLK arc,
+# which would otherwise leave the registers behind a gate untimed where case
+# analysis holds its enable or SE at 1.
+LIBERTY_DIR    := $(BUILD)/liberty
+LIBERTY_COPIES := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+export FLOW_LIBERTY := $(abspath $(LIBERTY_DIR))
+
+$(LIBERTY_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/liberty_copy.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_copy.py $< $@ --expect 10
+
+# ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 
@@ -84,9 +101,9 @@ synth-top:  $(SYNTH_DIR)/mhfe_top/synth.v  $(SYNTH_DIR)/mhfe_top/units.txt
 # Stamps and lists are kept, or make would take them as intermediate files
 .PRECIOUS: $(SYNTH_DIR)/%/inputs.sha256 $(SYNTH_DIR)/%/files.f
 
-$(SYNTH_DIR)/%/inputs.sha256: FORCE
+$(SYNTH_DIR)/%/inputs.sha256: $(LIBERTY_COPIES) FORCE
 	@test -n "$(FILES_$*)" || { echo "no RTL files for $* in its design description"; exit 1; }
-	$(call stamp,$(FILES_$*) $(SDC_$*) tools/synth.tcl,$* $(BOXES_$*) $(RESETS_$*) $(FILES_$*))
+	$(call stamp,$(FILES_$*) $(SDC_$*) tools/synth.tcl $(LIBERTY_COPIES),$* $(BOXES_$*) $(RESETS_$*) $(FILES_$*))
 
 $(SYNTH_DIR)/%/files.f: $(SYNTH_DIR)/%/inputs.sha256
 	printf '%s\n' $(FILES_$*) > $@

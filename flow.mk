@@ -53,9 +53,10 @@ $(1)_RESULTS := $(PNR_DIR)/$(1)
 $(1)_ENV     := FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(2) FLOW_RESULTS=$(PNR_DIR)/$(1) \
                 FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_SHIFT_SDC=$(subst .func.,.shift.,$(4)) \
                 FLOW_PNR_HOOKS=$(PNR_HOOKS)
-$(1)_INPUTS  := $(FLOW_COMMON) flow/$(2)/settings.tcl pins/$(1).pins $(3) $(4) $(subst .func.,.shift.,$(4)) $(5)
+$(1)_INPUTS  := $(FLOW_COMMON) flow/$(2)/settings.tcl pins/$(1).pins $(3) $(4) $(subst .func.,.shift.,$(4)) $(5) \
+                $(LIBERTY_COPIES)
 
-$(PNR_DIR)/$(1)/1_floorplan.sha256: $(3) $(4) $(5) FORCE
+$(PNR_DIR)/$(1)/1_floorplan.sha256: $(3) $(4) $(5) $(LIBERTY_COPIES) FORCE
 	$$(call stamp,$$($(1)_INPUTS) $$(call script_of,$(2),floorplan),$(1) floorplan)
 
 $(PNR_DIR)/$(1)/%.odb: $(PNR_DIR)/$(1)/%.sha256

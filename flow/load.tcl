@@ -10,6 +10,11 @@ set results   $::env(FLOW_RESULTS)
 set netlist   $::env(FLOW_NETLIST)
 set sdc_file  $::env(FLOW_SDC)
 
+# Libraries that no cell of the level uses
+if {![info exists unused_macro_libs]} {
+    set unused_macro_libs {}
+}
+
 # LEF views
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -22,12 +27,12 @@ if {[info exists ::env(FLOW_CORNERS)]} {
     foreach view_corner $repair_corners {
         # Block view of this corner
         set corner_macro_libs [string map [list _${corner}.lib _${view_corner}.lib] $macro_libs]
-        foreach lib [concat [corner_libs $view_corner] $corner_macro_libs] {
+        foreach lib [concat [corner_libs $view_corner] $corner_macro_libs $unused_macro_libs] {
             read_liberty -corner $view_corner $lib
         }
     }
 } else {
-    foreach lib [concat $cell_libs $macro_libs] {
+    foreach lib [concat $cell_libs $macro_libs $unused_macro_libs] {
         read_liberty $lib
     }
 }

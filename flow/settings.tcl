@@ -21,15 +21,26 @@ foreach flavour {R L SL} {
 set corner               [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 
 # Cell libraries of a corner
-# Every issue of a group is read, so at FF the kit's second issue of the RVT
-# SIMPLE group gives the delays, where the sign-off timer reads the first.
-# Reading the first alone left both levels' layouts unchanged (run record
-# 19).
+# Each group's first issue is read, and the sequential cells from the
+# run-time copies in FLOW_LIBERTY, the files that the sign-off timer loads.
+# The kit's second issue of the RVT SIMPLE group at FF is left out.
 proc corner_libs {corner} {
+    if {![info exists ::env(FLOW_LIBERTY)]} {
+        error "settings: FLOW_LIBERTY names no folder of sequential cell libraries"
+    }
     set libs {}
     foreach flavour {RVT LVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            lappend libs {*}[glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            set pattern asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*
+            if {$group eq "SEQ"} {
+                set issues [lsort [glob -nocomplain $::env(FLOW_LIBERTY)/$pattern]]
+            } else {
+                set issues [lsort [glob -nocomplain $::platform_dir/lib/NLDM/$pattern]]
+            }
+            if {![llength $issues]} {
+                error "settings: no $group $flavour library at $corner"
+            }
+            lappend libs [lindex $issues 0]
         }
     }
     return $libs

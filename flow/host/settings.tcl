@@ -58,3 +58,7 @@ foreach master [list $desc_master $tx_master $rx_master] {
     lappend macro_lefs $platform_dir/lef/$master.lef
     lappend macro_libs $platform_dir/lib/NLDM/$master.lib
 }
+
+# The sign-off timer also reads the top's memories, which the partition's
+# bench builds, so every session reads them too
+set unused_macro_libs    [list $platform_dir/lib/NLDM/fakeram7_256x256.lib $platform_dir/lib/NLDM/fakeram_256x64.lib]
