@@ -132,6 +132,28 @@ $(TOP_R)/placed_summary_SS.txt: $(TOP_R)/9_placed.odb flow/report.tcl
 	cat $@
 
 # ----------------------------------------------------------------------------
+# Routed timing by mode and corner
+# ----------------------------------------------------------------------------
+
+# Each session reads one corner and sources the constraints on the extracted
+# wires, as the sign-off timer does
+SLACK_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+.PHONY: slack-host slack-top
+
+# slack_rule DESIGN
+define slack_rule
+$(PNR_DIR)/$(1)/slack/%.txt: PNR_THREADS = 2
+$(PNR_DIR)/$(1)/slack/%.txt: $(PNR_DIR)/$(1)/final.odb flow/slack.tcl
+	@mkdir -p $$(@D)
+	$$($(1)_ENV) FLOW_MODE=$$(word 1,$$(subst _, ,$$*)) FLOW_CORNER=$$(word 2,$$(subst _, ,$$*)) FLOW_SLACK_OUT=$$@ \
+	  $$(PNR_RUN) flow/slack.tcl > $$(@:.txt=.log) 2>&1 || { rm -f $$@; tail -20 $$(@:.txt=.log); exit 1; }
+endef
+$(eval $(call slack_rule,mhfe_host))
+$(eval $(call slack_rule,mhfe_top))
+slack-host: $(SLACK_SESSIONS:%=$(HOST_R)/slack/%.txt)
+slack-top:  $(SLACK_SESSIONS:%=$(TOP_R)/slack/%.txt)
+
+# ----------------------------------------------------------------------------
 # Pictures and floorplan checks
 # ----------------------------------------------------------------------------
 

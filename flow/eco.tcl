@@ -49,6 +49,33 @@ if {!$eco_shift && [info exists tap_retune_tolerance]} {
     retune_macro_taps [ord::get_db_block] $tap_retune_tolerance $tap_sizes
 }
 
+# Constraints on extracted wires
+# The constraints are sourced again once the extracted parasitics are read,
+# as the sign-off timer reads them, so that each port budget counts from
+# the register nearest the mean clock arrival on the extracted wires. Read
+# before extraction, the budgets counted from a register chosen on
+# estimated arrivals, 19 ps off the sign-off timer's at FF on the partition.
+extract_parasitics {*}$extract_options
+write_spef $results/${eco_stage}_budgets.spef
+if {$eco_shift} {
+    read_spef $results/${eco_stage}_budgets.spef
+} else {
+    foreach view_corner $repair_corners {
+        read_spef -corner $view_corner $results/${eco_stage}_budgets.spef
+    }
+}
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+        set words [at_mean_arrival [get_name $clock]]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at >= 0} {
+            puts "eco: budgets of [get_name $clock] count from [get_full_name [lindex $words [expr {$at + 1}]]]"
+        }
+    }
+}
+
 if {!$eco_shift} {
     repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options
 }
@@ -57,14 +84,10 @@ if {!$eco_shift} {
 # The shift pass repairs the scan inputs alone, with every other hold check
 # set aside, and leaves hold between registers to the shift stage on global
 # routes. A pass over every check padded the top's host inputs, which the
-# top's view reads as missing hold, and cost 50 ps of functional setup. The
-# scan inputs get scan_hold_allowance more hold, because this session reads
-# the constraints before the wires are extracted, so each port budget
-# counts from the register nearest the mean on the estimated arrivals. On
-# the partition that register arrives 19 ps after the sign-off timer's at
-# FF once extracted. A level may add other test inputs to the list: the
-# top's raw resets, whose trunks reach the synchronizers' clear pins fast
-# enough for removal to bind in the shift mode.
+# top's view reads as missing hold, and cost 50 ps of functional setup. A
+# level may add other test inputs to the list: the top's raw resets, whose
+# trunks reach the synchronizers' clear pins fast enough for removal to
+# bind in the shift mode.
 if {$eco_shift} {
     set padded_ports [expr {[info exists shift_padded_ports] ? $shift_padded_ports : {scan_in*}}]
     set other_inputs {}
@@ -81,8 +104,7 @@ if {$eco_shift} {
     }
     set_false_path -hold -from [all_registers]
     set_false_path -hold -from $other_inputs
-    repair_extracted_timing $routed_setup_margin [expr {$routed_hold_margin + $scan_hold_allowance}] \
-        $extract_options $route_options
+    repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options
 }
 
 # Cells added

@@ -18,6 +18,10 @@ foreach view_corner $repair_corners {
     read_spef -corner $view_corner $results/final_$view_corner.spef
 }
 
+# Port budgets on the extracted wires
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # Routed views
 write_db      $results/final.odb
 write_def     $results/final.def

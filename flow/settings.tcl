@@ -93,7 +93,6 @@ set hold_margin          12
 # reads a few ps worse in the top's flat timing than in its own
 set routed_setup_margin  5
 set routed_hold_margin   5
-set scan_hold_allowance  20
 
 # Hold repair cells
 # The xp delay cells pad hold at a fraction of a buffer chain's area, and
