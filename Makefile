@@ -76,6 +76,15 @@ $(LIBERTY_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/liberty_copy.py
 	@mkdir -p $(@D)
 	python3 scripts/liberty_copy.py $< $@ --expect 10
 
+# The copy must blank the GCLK arc's condition alone, and fail on a count
+# other than the expected one; the timing table must fail on a cut report
+.PHONY: check-timing-script-cases
+check-timing-script-cases:
+	python3 scripts/liberty_copy.py tests/cases/liberty_gate_arcs.lib $(BUILD)/liberty_case.lib --expect 1
+	test $$(diff tests/cases/liberty_gate_arcs.lib $(BUILD)/liberty_case.lib | grep -c '^<') -eq 1
+	! python3 scripts/liberty_copy.py tests/cases/liberty_gate_arcs.lib $(BUILD)/liberty_case.lib --expect 2
+	! python3 scripts/slack_table.py --flow tests/cases/slack_flow_cut --signoff tests/cases --ports 'scan_in*'
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------

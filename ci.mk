@@ -33,7 +33,8 @@ ci_targets_synthesis-top  := synth-top
 ci_targets_model          := ci-model
 ci_targets_layout         := placed-host
 ci_targets_equivalence    := $(EQUIVALENCE_TARGETS)
-ci_targets_floorplan      := check-placed-host check-floorplan-cases check-verdict-cases
+ci_targets_floorplan      := check-placed-host check-floorplan-cases check-verdict-cases \
+                             check-timing-script-cases
 ci_targets_early-host     := early-host
 ci_targets_early-top      := early-top
 
