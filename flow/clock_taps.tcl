@@ -286,7 +286,8 @@ proc report_taps {block label} {
 # follows.
 proc retune_macro_taps {block tolerance sizes} {
     set register_mean [report_taps $block extracted]
-    set moved 0
+    set beyond  0
+    set changed 0
     foreach chain [tap_chains $block] {
         lassign $chain iterm head
         set pin    [pin_of $iterm]
@@ -344,7 +345,10 @@ proc retune_macro_taps {block tolerance sizes} {
 
         puts [format "taps: %s %+.1f ps, %d levels %s (%+.1f), sized to %s (%+.1f)" $name $error \
             $steps [expr {$level_step < 0 ? "up" : "down"}] $level_step [[$head getMaster] getName] $size_step]
-        incr moved
+        incr beyond
+        if {$steps > 0 || [[$head getMaster] getName] ne $master} {
+            incr changed
+        }
     }
-    puts "taps: $moved taps retuned"
+    puts "taps: $beyond taps beyond the tolerance read, $changed of them moved or resized"
 }
