@@ -43,7 +43,12 @@ A stream with a ready signal transfers a beat at each rising edge at which
 valid and ready are both 1. A valid beat is never withdrawn, and its fields
 stay stable until it is taken. A sender may raise valid without waiting for
 ready, and a receiver may raise ready without waiting for valid. While valid
-is 0 the other fields carry no meaning.
+is 0 the other fields carry no meaning to the receiver.
+
+On the outbound host streams (``req``, ``rx`` and ``done``) the block holds
+the other fields while valid is 0, and changes them only together with a new
+beat. This holds from the end of the host domain's synchronized reset
+(section 7.1). The reset itself may clear ``rx_first`` and ``rx_last``.
 
 A stream without a ready signal (the PCS ports and the core-side ports of the
 partition) transfers a beat at each rising edge at which valid is 1. The

@@ -45,4 +45,24 @@ module stream_check
     end
   end
 
+  // Between beats the fields keep the last beat's values. The reset may
+  // clear the delimiters, so the rule starts 4 edges after the pin rises,
+  // once the synchronized reset has ended.
+  logic [263:0] idle_payload;
+  bit           host_reset_seen = 1'b0;
+  int           edges_released  = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      host_reset_seen = 1'b1;
+      edges_released  = 0;
+    end
+    else if (edges_released < 4) begin
+      edges_released++;
+    end
+    if (host_reset_seen && edges_released >= 4 && valid !== 1'b1 && payload !== idle_payload)
+      fail($sformatf("%s fields changed while valid was 0", name()));
+    idle_payload = payload;
+  end
+
 endmodule
