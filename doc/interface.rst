@@ -430,6 +430,11 @@ transmit FIFO has room for ceil(L/32) beats, and it reserves that room when it
 issues the read. While the transmit FIFO flushes, the engine issues no frame
 read. Whether descriptor fetches continue meanwhile is free.
 
+Frame reads and descriptor reads share the request port. When both wait for
+it, the engine issues them in turns, so neither kind issues twice in a row
+while the other waits. Up to three requests can be held in the port and the
+engine while ``req_ready`` is 0, and they leave first.
+
 4.4 Completions and tags
 ------------------------
 
@@ -933,6 +938,8 @@ queue                                         producer index set before it was
                                               not be included. Later
                                               descriptors come in a later fetch.
 Doorbells and fetches of different queues     Order free
+Frame read and descriptor read waiting for    Issued in turns (section 4.3)
+the request port
 Write to Q_BASE or Q_CTRL of an enabled       Ignored, except the enable bit of
 queue                                         Q_CTRL
 Queue disabled with reads outstanding         Reads complete and are reported.

@@ -188,6 +188,7 @@ module host_controller
           fail($sformatf("host %0d read of %0d bytes", host, read.length));
         if (!take_descriptor_read(read))
           take_frame_read(read);
+        request_descriptor[host].push_back(read.descriptor);
         pending.push_back(read);
         requests++;
         host_requests[host]++;

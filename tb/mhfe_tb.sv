@@ -1797,6 +1797,70 @@ module mhfe_tb;
       expect_indices_cleared(host, disabled_queue(host), "with a fetch waiting");
   endtask
 
+  // Frame reads and a descriptor read wait together behind a held request
+  // port, which then opens: the two kinds take turns, so at most one frame
+  // read passes the descriptor read after the three requests held in the
+  // port and the engine
+  task automatic test_fetch_turns();
+    int requests_before [HOSTS];
+    int opened          [HOSTS];
+    int waited;
+    int held;
+    int frames_before;
+    for (int host = 0; host < HOSTS; host++) begin
+      requests_before[host] = host_requests[host];
+      for (int frame = 0; frame < 8; frame++)
+        post_frame(host, blocking_queue(host), next_frame_address(host, 100), 60 + frame);
+      ring_doorbell(host, blocking_queue(host));
+    end
+
+    // Hold the port once the first descriptor read is taken, so that the
+    // frame reads wait once its completion is in
+    waited = 0;
+    held = 0;
+    while (held < HOSTS && waited < 2000) begin
+      held = 0;
+      for (int host = 0; host < HOSTS; host++) begin
+        if (host_requests[host] > requests_before[host])
+          req_ready_percent[host] = 0;
+        if (req_ready_percent[host] == 0)
+          held++;
+      end
+      bench::cycles(1);
+      waited++;
+    end
+    bench::cycles(200);
+
+    for (int host = 0; host < HOSTS; host++) begin
+      for (int frame = 0; frame < 8; frame++)
+        post_frame(host, blocking_queue(host), next_frame_address(host, 100), 70 + frame);
+      ring_doorbell(host, blocking_queue(host));
+    end
+    bench::cycles(200);
+
+    for (int host = 0; host < HOSTS; host++) begin
+      if (host_requests[host] != requests_before[host] + 1)
+        fail($sformatf("host %0d took %0d read requests while its request port was held", host,
+                       host_requests[host] - requests_before[host]));
+      opened[host] = request_descriptor[host].size();
+      req_ready_percent[host] = 100;
+    end
+    bench::wait_idle(4000, "fetch turns");
+
+    for (int host = 0; host < HOSTS; host++) begin
+      frames_before = 0;
+      for (int index = opened[host]; index < request_descriptor[host].size(); index++) begin
+        if (request_descriptor[host][index])
+          break;
+        frames_before++;
+      end
+      $display("queues host %0d frame reads ahead of the waiting descriptor read %0d", host, frames_before);
+      if (frames_before > 4)
+        fail($sformatf("host %0d issued %0d frame reads in a row while a descriptor read waited", host,
+                       frames_before - 3));
+    end
+  endtask
+
   // Frames of 43 words, so that two fill the transmit store to one word
   // short of a third. Each host waits for the other three between its
   // frames, so a frame read one word early would overwrite the next frame
@@ -1831,6 +1895,7 @@ module mhfe_tb;
     bring_up(0, 6, 1'b0);
     test_queue_turns();
     test_disable_waiting_fetch();
+    test_fetch_turns();
     test_full_store();
     test_length_backlog();
     for (int host = 0; host < HOSTS; host++)

@@ -249,6 +249,7 @@ package mhfe_tb_pkg;
 
   // Host model activity
   int  host_requests       [HOSTS];
+  bit  request_descriptor  [HOSTS][$];
   int  host_discarded      [HOSTS];
   int  host_doorbells      [HOSTS];
 
