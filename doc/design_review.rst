@@ -680,7 +680,10 @@ their layouts and netlists, are listed in the following table.
 =============================
 
 The cases that the testbench did not reach, and the runs added for them, are
-listed in the following table.
+listed in the following table. Rows DR-53 to DR-59 answer the survivors of
+the sign-off command's mutant check at both levels. Where a row shows that no
+output changes within the specification, no test is added, and the mutant
+stays counted as a survivor.
 
 .. list-table::
    :header-rows: 1
@@ -736,3 +739,96 @@ listed in the following table.
        now prints the same log in the plain build, in the coverage build and
        in the four-state simulator, random starts aside.
      - Stimulus digest of every run, ``make bench-four-state``
+   * - DR-53
+     - The read request port's output slice could load the engine's request
+       register into its main entry while no beat moved, so that
+       ``host_req_addr``, ``_len`` and ``_tag`` changed with valid at 0
+       after a host reset that caught a request the port had not taken. The
+       specification gave the fields no meaning while valid is 0, and no
+       check looked at them.
+     - Low
+     - The specification now holds the fields of the outbound host streams
+       while valid is 0 from the end of the synchronized reset (interface
+       specification, section 1.2). The stream checker of every outbound
+       stream of every host fails a change of the fields with valid at 0.
+     - Stream checker in every run
+   * - DR-54
+     - Frame reads could keep the request port while a descriptor read
+       waited, until the frames of the turn ran out. Only the order of
+       requests changed, and no run or check saw it.
+     - Low
+     - The specification now gives the two kinds turns when both wait for
+       the request port (section 4.3). A step of ``queues`` holds each
+       host's request port with eight frame reads and a descriptor read
+       waiting, opens it, and fails when more than one frame read passes
+       the descriptor read after the three requests held in the port.
+     - ``queues``
+   * - DR-55
+     - After a host reset the host side of the receive FIFO could stop
+       flushing before the core side was seen flushing, and read stale
+       words to the host. The host side leaves its flush only once the
+       core side's flush has come back through the synchronizer. That
+       takes at most 2 core edges for the request, a few core cycles for a
+       pending acknowledge of the top, and 2 host edges for the answer, well
+       inside the 32 ``host_clk`` cycles of the shortest host reset. The
+       core side cannot leave its flush while the request is high. With a
+       reset of at least the minimum length the early exit is never reached.
+     - None
+     - No test within the specified reset lengths can show it, and none is
+       added. It remains a survivor of the sign-off command's mutant check.
+     - ``reset_each``, ``reset_all`` (minimum lengths)
+   * - DR-56
+     - When a host reset's request reached a running receive FIFO, the core
+       side could enter its flush one core cycle late. In that cycle the
+       FIFO is neither running nor flushing, so it takes no beat and returns
+       no credit. Only ``rx_credit_flush`` rises a cycle later, and the frame
+       that the receive buffer is sending when it sees the flush may be a
+       different one. Which frame that is depends on the phase of the reset
+       against ``core_clk`` across the synchronizer, whose latency already
+       varies by a cycle, so both outcomes meet the specification (sections
+       3.4 and 7.1).
+     - None
+     - No test can tell a one-cycle longer crossing, and none is added. It
+       remains a survivor.
+     - ``reset_each``, ``reset_all``
+   * - DR-57
+     - ``mac_rx`` could load a first beat with ``pcs_rx_error`` set into its
+       FCS-strip hold register. That beat opens a frame that is already bad,
+       whose beats are never delivered, and its last flag is 0. The held
+       beat is sent only when the hold register holds a last beat or a good
+       frame continues, and in both cases a good first beat has loaded it
+       again first. No output changes in any reachable state.
+     - None
+     - Equivalent in every reachable state, and no test can show it. It
+       remains a survivor.
+     - ``rx_errors``
+   * - DR-58
+     - The test-mode term of partition 1's core reset synchronizer could
+       pass the reset pin with ``test_mode`` at 0, so that the partition's
+       core side left reset two core edges before the top. The assertion of
+       the reset is unchanged. The partition's core side comes up with both
+       FIFOs flushing and leaves the flush only after the top's acknowledge,
+       and the top, still in reset, sends no acknowledge, request or beat in
+       those two cycles. The partition's core side therefore holds the
+       state it has in reset until the top runs. The loss of the
+       synchronizer on the release would show only as metastability, which
+       simulation does not model.
+     - None
+     - No port changes in simulation, and no test can show it. It remains a
+       survivor.
+     - ``reset_each``, ``reset_all``
+   * - DR-59
+     - Two write enables held at 1 write an entry that no later read uses.
+       In host 1's receive buffer, bank 1 would write ``store_data`` at each
+       address that it reads. The memory model returns the old word in a
+       write cycle, and the reader reads each address once, so the address
+       is written again by a committed frame before the reader comes back to
+       it. In host 0's DMA engine, the order store of done reports would be
+       written at its write pointer in every cycle. That entry is free
+       unless the store is full, and it never fills, because a descriptor
+       is read from the cache only while at most 27 entries are in use, and
+       at most 4 reads are ahead, so at most 31 of the 32 entries are used.
+     - None
+     - No output changes in any reachable state, and no test can show it.
+       Both remain survivors.
+     - ``workload``, ``queues``
