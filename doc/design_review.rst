@@ -807,10 +807,12 @@ stays counted as a survivor.
        pass the reset pin with ``test_mode`` at 0, so that the partition's
        core side left reset two core edges before the top. The assertion of
        the reset is unchanged. The partition's core side comes up with both
-       FIFOs flushing and leaves the flush only after the top's acknowledge,
-       and the top, still in reset, sends no acknowledge, request or beat in
-       those two cycles. The partition's core side therefore holds the
-       state it has in reset until the top runs. The loss of the
+       FIFOs flushing and leaves the flush only after the top's acknowledge.
+       While flushing it reports no frame and returns no credit, and a
+       register acknowledge follows only a request of the top. The top,
+       still in reset, sends no acknowledge, pull or request in those two
+       cycles, so the partition's core outputs stay as they are in reset
+       until the top runs. The loss of the
        synchronizer on the release would show only as metastability, which
        simulation does not model.
      - None
@@ -828,6 +830,8 @@ stays counted as a survivor.
        unless the store is full, and it never fills, because a descriptor
        is read from the cache only while at most 27 entries are in use, and
        at most 4 reads are ahead, so at most 31 of the 32 entries are used.
+       A copy of the RTL at commit ``b9b7f06`` that prints the count from
+       28 up showed at most 31 in all twelve runs.
      - None
      - No output changes in any reachable state, and no test can show it.
        Both remain survivors.
