@@ -43,7 +43,12 @@ A stream with a ready signal transfers a beat at each rising edge at which
 valid and ready are both 1. A valid beat is never withdrawn, and its fields
 stay stable until it is taken. A sender may raise valid without waiting for
 ready, and a receiver may raise ready without waiting for valid. While valid
-is 0 the other fields carry no meaning.
+is 0 the other fields carry no meaning to the receiver.
+
+On the outbound host streams (``req``, ``rx`` and ``done``) the block holds
+the other fields while valid is 0, and changes them only together with a new
+beat. This holds from the end of the host domain's synchronized reset
+(section 7.1). The reset itself may clear ``rx_first`` and ``rx_last``.
 
 A stream without a ready signal (the PCS ports and the core-side ports of the
 partition) transfers a beat at each rising edge at which valid is 1. The
@@ -424,6 +429,11 @@ descriptor the engine issues one read of L bytes at the frame address once the
 transmit FIFO has room for ceil(L/32) beats, and it reserves that room when it
 issues the read. While the transmit FIFO flushes, the engine issues no frame
 read. Whether descriptor fetches continue meanwhile is free.
+
+Frame reads and descriptor reads share the request port. When both wait for
+it, the engine issues them in turns, so neither kind issues twice in a row
+while the other waits. Up to three requests can be held in the port and the
+engine while ``req_ready`` is 0, and they leave first.
 
 4.4 Completions and tags
 ------------------------
@@ -928,6 +938,8 @@ queue                                         producer index set before it was
                                               not be included. Later
                                               descriptors come in a later fetch.
 Doorbells and fetches of different queues     Order free
+Frame read and descriptor read waiting for    Issued in turns (section 4.3)
+the request port
 Write to Q_BASE or Q_CTRL of an enabled       Ignored, except the enable bit of
 queue                                         Q_CTRL
 Queue disabled with reads outstanding         Reads complete and are reported.
