@@ -1,0 +1,65 @@
+# ============================================================================
+# eco.mk  Functional ECO: patched RTL copy and its proof
+# ============================================================================
+
+ECO_DIR   := $(BUILD)/eco
+ECO_PATCH := eco/stopped_host.patch
+PROOF_DIR := $(BUILD)/formal/stopped_host
+PROOF_SBY := tests/formal/stopped_host/stopped_host.sby
+
+.PHONY: eco-rtl proof-stopped-host proof-stopped-host-unpatched
+
+# ----------------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------------
+
+# The frozen RTL stays as it is; the ECO's RTL is a patched copy. The patch
+# must then reverse cleanly, which fails on any hunk left out.
+eco-rtl:
+	rm -rf $(ECO_DIR)/rtl
+	@mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch -d $(ECO_DIR) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH)
+	patch -d $(ECO_DIR) -p1 --reverse --dry-run --batch -i $(CURDIR)/$(ECO_PATCH) > /dev/null
+	python3 -c 'import json, sys; \
+	  d = json.load(open(sys.argv[1])); \
+	  move = lambda path: sys.argv[2] + "/" + path if path.startswith("rtl/") else path; \
+	  d["files"] = [move(path) for path in d["files"]]; \
+	  d["bench"]["files"] = [move(path) for path in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  designs/mhfe_host.json $(ECO_DIR) $(ECO_DIR)/mhfe_host.json
+
+# ----------------------------------------------------------------------------
+# Stopped-host proof
+# ----------------------------------------------------------------------------
+
+# k-induction on the patched copy, so a pass holds for every cycle
+proof-stopped-host: eco-rtl $(BUILD)/infra/kit/fakeram_256x128.v
+	@mkdir -p $(PROOF_DIR)
+	sby -f -d $(PROOF_DIR)/patched $(PROOF_SBY) patched
+
+# The frozen RTL must fail the same proof; its task expects the failure
+proof-stopped-host-unpatched: $(BUILD)/infra/kit/fakeram_256x128.v
+	@mkdir -p $(PROOF_DIR)
+	sby -f -d $(PROOF_DIR)/unpatched $(PROOF_SBY) unpatched
+
+# ----------------------------------------------------------------------------
+# Four-state reset run on the patched RTL
+# ----------------------------------------------------------------------------
+
+# The bench's reset_each run from all-unknown registers and memories, with
+# the partition RTL taken from the patched copy
+ECO_KIT_MODELS := $(addprefix $(BUILD)/infra/kit/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x256.v)
+
+.PHONY: eco-four-state
+
+eco-four-state: eco-rtl $(ECO_KIT_MODELS)
+	printf '%s\n' $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(FILES_mhfe_top)) $(REGFILE_MODELS) $(KIT_MODELS) \
+	  $(CELL_MODELS) $(BENCH_FILES) > $(ECO_DIR)/four_state.f
+	run=$$(python3 -c 'import json; print([run for run in json.load(open("$(TOP_JSON)"))["bench"]["plusargs"] if "test=reset_each" in run][0])'); \
+	  timeout 600 $(call simulate_four_state,$(BENCH_TOP),$(ECO_DIR)/four_state.f,1,$$run +period_ns=$(BENCH_CLOCK)) \
+	  > $(ECO_DIR)/four_state_reset_each.log 2>&1; status=$$?; \
+	  grep -v '^ *Time' $(ECO_DIR)/four_state_reset_each.log | tail -n 4; \
+	  [ $$status -eq 0 ] && $(call run_passed,$(ECO_DIR)/four_state_reset_each.log) \
+	  || { echo "FAIL  $$run in four states on the patched RTL"; exit 1; }; \
+	  echo "pass  $$run in four states on the patched RTL"
