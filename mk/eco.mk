@@ -44,13 +44,35 @@ proof-stopped-host-unpatched: $(BUILD)/infra/kit/fakeram_256x128.v
 	sby -f -d $(PROOF_DIR)/unpatched $(PROOF_SBY) unpatched
 
 # ----------------------------------------------------------------------------
+# Testbench on the patched RTL
+# ----------------------------------------------------------------------------
+
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+ECO_KIT_MODELS := $(addprefix $(BUILD)/infra/kit/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x256.v)
+
+.PHONY: eco-bench
+
+# Every run of the top's bench, as make bench runs them
+eco-bench: eco-rtl $(ECO_KIT_MODELS)
+	@mkdir -p $(ECO_BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j $(THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(ECO_BENCH_DIR)/obj \
+	  $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(FILES_mhfe_top)) $(REGFILE_MODELS) $(KIT_MODELS) $(CELL_MODELS) \
+	  $(BENCH_FILES) > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -30 $(ECO_BENCH_DIR)/build.log; exit 1; }
+	python3 -c 'import json; [print(run) for run in json.load(open("$(TOP_JSON)"))["bench"]["plusargs"]]' > $(ECO_BENCH_DIR)/runs.txt
+	@failed=0; while read -r run; do \
+	  log=$(ECO_BENCH_DIR)/$$(echo "$$run" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  timeout 120 $(ECO_BENCH_DIR)/obj/V$(BENCH_TOP) $$run +period_ns=$(BENCH_CLOCK) +verilator+quiet > $$log 2>&1; \
+	  if $(call run_passed,$$log); then echo "pass  $$run"; \
+	  else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	done < $(ECO_BENCH_DIR)/runs.txt; exit $$failed
+
+# ----------------------------------------------------------------------------
 # Four-state reset run on the patched RTL
 # ----------------------------------------------------------------------------
 
 # The bench's reset_each run from all-unknown registers and memories, with
 # the partition RTL taken from the patched copy
-ECO_KIT_MODELS := $(addprefix $(BUILD)/infra/kit/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x256.v)
-
 .PHONY: eco-four-state
 
 eco-four-state: eco-rtl $(ECO_KIT_MODELS)
