@@ -872,6 +872,45 @@ its sides are out of reset. The minimum lengths count cycles of a running
 clock. A host whose clock has stopped must hold ``rst_hostN_n`` low until the
 clock has run for 32 cycles.
 
+A host whose clock has not run since power-up, with ``rst_hostN_n`` low as
+required, leaves both FIFOs of partition N flushing for as long as its clock
+stays stopped. This holds from the end of ``rst_core_n`` on, and whatever the
+arbiter and the receive buffer do with the acknowledges. What the other ports
+see meanwhile is given in the following table.
+
+=========================  ===================================================
+Port or function           While host N's clock has not run
+=========================  ===================================================
+``tx_frame_``              ``tx_frame_flush`` is 1 and no frame is reported.
+                           Each pull is answered with ``tx_frame_data_error``
+                           at 1 and data 0.
+Host arbiter               Sees host N as flushing (section 3.4), starts no
+                           frame of host N and pulls none.
+``rx_frame_``,             ``rx_credit_flush`` is 1 and ``rx_credit_count`` is
+``rx_credit_``             0. Every ``rx_frame_`` beat is dropped.
+Receive buffer             Sends nothing to host N. Frames classified to host N
+                           are kept (section 3.4), and host N's pause state
+                           follows their occupancy (section 5.4).
+Register port              Accesses to partition N are acknowledged only with
+                           an error and read data 0.
+=========================  ===================================================
+
+Once the clock starts, ``rst_hostN_n`` stays low for at least 32 of its cycles.
+The host side then leaves reset, the handshake of section 3.4 runs, and both
+FIFOs restart empty once both of their sides are out of reset. Host N then
+works as after a host reset alone.
+
+This behaviour holds for partitions that carry the stopped-host ECO, which is
+the partition of release 1.1. The partition of release 1.0 lacks it. Its core
+side can end the start-up flush on the power-up values of the host side's
+handshake registers and Gray pointers, so ``tx_frame_flush`` and
+``rx_credit_flush`` can fall while host N is still in reset. The partition
+case is proved by ``make proof-stopped-host`` and shown to fail on the
+release 1.0 RTL by ``make proof-stopped-host-unpatched``. The start of a
+late host is run by the testbench's ``reset_each`` on the patched RTL
+(``make eco-bench``), in which hosts 1 and 3 come up with their clocks
+stopped and are then started (design review, row DR-60).
+
 7.2 Host resets and the PCIe controller
 ---------------------------------------
 
