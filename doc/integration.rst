@@ -286,6 +286,22 @@ stopped, the other hosts, the MAC and the register port go on working, and
 register accesses to that host are answered with an error. In scan shift
 ``test_mode`` is 1 and each reset pin drives its domain's reset directly.
 
+A host whose clock has not run since power-up, with its reset pin low, keeps
+both FIFOs of its partition flushing after ``rst_core_n``. The arbiter sees
+that host as flushing, no frame of it is reported or pulled, no credit is
+returned, and register accesses to it are answered with an error only.
+Frames classified to that host wait in its receive buffer, and its pause
+state follows their occupancy. Once its clock starts and ``rst_hostN_n``
+has been low for 32 cycles of it, the flush ends when both sides are out of
+reset and the host works as after a host reset (interface specification,
+section 7.1). This holds only for partitions with the stopped-host ECO, the
+partition of release 1.1. The release 1.0 partition can end its start-up
+flush on the power-up values of the host side's handshake registers, so
+``tx_frame_flush`` and ``rx_credit_flush`` fall while the host is still in
+reset. The partition case is proved by ``make proof-stopped-host`` on the
+patched RTL, which ``make eco-rtl`` builds in ``build/eco/rtl``, and the
+testbench runs on that RTL with ``make eco-bench``.
+
 While ``rst_hostN_n`` is low, the PCIe controller of host N must discard host
 N's outstanding reads and the completions it holds for them, and it must have
 done so when the reset rises. The 32 cycles of the minimum length give it the
