@@ -736,3 +736,49 @@ listed in the following table.
        now prints the same log in the plain build, in the coverage build and
        in the four-state simulator, random starts aside.
      - Stimulus digest of every run, ``make bench-four-state``
+
+7 Faults found after release 1.0
+================================
+
+The faults found in the released design, and the ECOs that answer them, are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-60
+     - A host whose clock has not run since power-up, with its reset pin
+       low, leaves its host side's handshake registers and Gray pointers at
+       their power-up values, because their reset is synchronous. The core
+       side's start-up flush reads them after ``rst_core_n``. With the
+       receive FIFO's ``request`` at 0, ``acknowledge`` at 1 and
+       ``freed_gray`` at 0, and the transmit FIFO's the same with
+       ``commit_gray`` at 0, the flush ends once the top acknowledges it,
+       and ``rx_credit_flush`` and ``tx_frame_flush`` fall while the host
+       is still in reset. The proof on the release 1.0 RTL fails at its
+       step 77 (a step is half a core cycle) with ``rx_credit_flush`` low,
+       one core cycle after the partition's synchronized core reset ends. The four-state run of
+       ``reset_each`` from all-unknown registers fails in the same way,
+       with the transmit FIFO's pull assertion firing in hosts 1 and 3
+       from 175 ns on.
+     - High
+     - Stopped-host ECO (``eco/stopped_host.patch``, release 1.1). The
+       core-side copy of the synchronized host reset in ``host_regs`` is
+       brought out as ``host_running``, and each FIFO's flush control takes
+       the top's acknowledge only while it is 1. The flush then cannot end
+       while the host is in reset, since that synchronizer asserts without
+       a host clock edge. No register is added and the flush handshake is
+       otherwise unchanged.
+     - ``make proof-stopped-host`` (k-induction, passes on the patched
+       RTL); ``make proof-stopped-host-unpatched`` (expects the release
+       1.0 failure); ``make eco-bench``, every run of the testbench on
+       the patched RTL; ``make eco-four-state``, in which the pull assertion
+       no longer fires but the run still fails on a register write to
+       0x1160 at 1,646 ns, as it does on the release 1.0 RTL, and stays
+       open
