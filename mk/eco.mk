@@ -38,10 +38,11 @@ proof-stopped-host: eco-rtl $(BUILD)/infra/kit/fakeram_256x128.v
 	@mkdir -p $(PROOF_DIR)
 	sby -f -d $(PROOF_DIR)/patched $(PROOF_SBY) patched
 
-# The frozen RTL must fail the same proof; its task expects the failure
+# The frozen RTL must fail the same proof, and on a flush that ends
 proof-stopped-host-unpatched: $(BUILD)/infra/kit/fakeram_256x128.v
 	@mkdir -p $(PROOF_DIR)
 	sby -f -d $(PROOF_DIR)/unpatched $(PROOF_SBY) unpatched
+	grep -E 'failed assertion stopped_host_check\.(rx|tx)_flushing' $(PROOF_DIR)/unpatched/logfile.txt
 
 # ----------------------------------------------------------------------------
 # Testbench on the patched RTL

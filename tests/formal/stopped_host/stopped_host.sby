@@ -12,6 +12,7 @@ patched:
 mode prove
 depth 24
 unpatched:
+# 50 core cycles: reset, synchronizers, handshake and margin
 mode bmc
 depth 100
 expect fail
