@@ -15,7 +15,9 @@ PROOF_SBY := tests/formal/stopped_host/stopped_host.sby
 
 # The frozen RTL stays as it is; the ECO's RTL is a patched copy. The patch
 # must then reverse cleanly, which fails on any hunk left out.
-eco-rtl:
+eco-rtl: $(ECO_DIR)/mhfe_host.json
+
+$(ECO_DIR)/mhfe_host.json: $(ECO_PATCH) designs/mhfe_host.json $(shell find rtl -type f)
 	rm -rf $(ECO_DIR)/rtl
 	@mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
