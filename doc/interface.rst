@@ -886,8 +886,8 @@ Port or function           While host N's clock has not run
                            at 1 and data 0.
 Host arbiter               Sees host N as flushing (section 3.4), starts no
                            frame of host N and pulls none.
-``rx_frame_``,             ``rx_credit_flush`` is 1 and ``rx_credit_count`` is
-``rx_credit_``             0. Every ``rx_frame_`` beat is dropped.
+``rx_credit_``             ``rx_credit_flush`` is 1 and ``rx_credit_count`` is
+                           0. Every ``rx_frame_`` beat is dropped.
 Receive buffer             Sends nothing to host N. Frames classified to host N
                            are kept (section 3.4), and host N's pause state
                            follows their occupancy (section 5.4).
