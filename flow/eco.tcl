@@ -33,22 +33,6 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # netlist or metal-only change goes ahead of this call.
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
-# Macro clock taps
-# A level that sets a tap tolerance has its taps measured on extracted
-# wires and moved where they are off, ahead of the repair, which routes
-# the moved nets again. On the top, the tree stage's estimates left a
-# classifier memory 39 ps ahead of its target and a partition's pin 27 ps
-# behind it (run 37).
-if {!$eco_shift && [info exists tap_retune_tolerance]} {
-    source flow/clock_taps.tcl
-    extract_parasitics {*}$extract_options
-    write_spef $results/14_eco_taps.spef
-    foreach view_corner $repair_corners {
-        read_spef -corner $view_corner $results/14_eco_taps.spef
-    }
-    retune_macro_taps [ord::get_db_block] $tap_retune_tolerance $tap_sizes
-}
-
 # Constraints on extracted wires
 # The constraints are sourced again once the extracted parasitics are read,
 # as the sign-off timer reads them, so that each port budget counts from
@@ -56,12 +40,12 @@ if {!$eco_shift && [info exists tap_retune_tolerance]} {
 # before extraction, the budgets counted from a register chosen on
 # estimated arrivals, 19 ps off the sign-off timer's at FF on the partition.
 extract_parasitics {*}$extract_options
-write_spef $results/${eco_stage}_budgets.spef
+write_spef $results/${eco_stage}_extracted.spef
 if {$eco_shift} {
-    read_spef $results/${eco_stage}_budgets.spef
+    read_spef $results/${eco_stage}_extracted.spef
 } else {
     foreach view_corner $repair_corners {
-        read_spef -corner $view_corner $results/${eco_stage}_budgets.spef
+        read_spef -corner $view_corner $results/${eco_stage}_extracted.spef
     }
 }
 read_checked_sdc $sdc_file
@@ -76,6 +60,18 @@ foreach clock [all_clocks] {
     }
 }
 
+# Macro clock taps
+# A level that sets a tap tolerance has its taps measured on the extracted
+# wires and moved where they are off, ahead of the repair, which routes
+# the moved nets again. On the top, the tree stage's estimates left a
+# classifier memory 39 ps ahead of its target and a partition's pin 27 ps
+# behind it (run 37). The budgets keep the registers chosen above, since
+# the moved nets have no wires until the repair routes them.
+if {!$eco_shift && [info exists tap_retune_tolerance]} {
+    source flow/clock_taps.tcl
+    retune_macro_taps [ord::get_db_block] $tap_retune_tolerance $tap_sizes
+}
+
 if {!$eco_shift} {
     repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options
 }
@@ -87,7 +83,10 @@ if {!$eco_shift} {
 # top's view reads as missing hold, and cost 50 ps of functional setup. A
 # level may add other test inputs to the list: the top's raw resets, whose
 # trunks reach the synchronizers' clear pins fast enough for removal to
-# bind in the shift mode.
+# bind in the shift mode. Limits are left to the functional pass, since
+# this one sees no functional setup: in run 43 it buffered 730 nets over
+# the partitions for sharper edges, which no limit asks for, and the top's
+# functional setup fell to -142 ps.
 if {$eco_shift} {
     set padded_ports [expr {[info exists shift_padded_ports] ? $shift_padded_ports : {scan_in*}}]
     set other_inputs {}
@@ -104,7 +103,7 @@ if {$eco_shift} {
     }
     set_false_path -hold -from [all_registers]
     set_false_path -hold -from $other_inputs
-    repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options
+    repair_extracted_timing $routed_setup_margin $routed_hold_margin $extract_options $route_options 0
 }
 
 # Cells added

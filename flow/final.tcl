@@ -2,7 +2,9 @@
 # final.tcl  Extraction, final views and timing of the routed level
 # ============================================================================
 
-set ::env(FLOW_FROM)    15_eco_shift
+if {![info exists ::env(FLOW_FROM)]} {
+    set ::env(FLOW_FROM) 15_eco_shift
+}
 set ::env(FLOW_CORNERS) 1
 source flow/load.tcl
 

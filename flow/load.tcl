@@ -42,7 +42,7 @@ if {[info exists ::env(FLOW_FROM)]} {
     read_db $results/$::env(FLOW_FROM).odb
     # Stages behind the tree set clock_tree_built, so that the constraints
     # count the port delays from the mean arrival at the port registers
-    if {[regexp {^(1[0-9]|final)} $::env(FLOW_FROM)]} {
+    if {[regexp {^(1[0-9]|final|eco_)} $::env(FLOW_FROM)]} {
         set ::clock_tree_built 1
     }
 
