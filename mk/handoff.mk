@@ -185,6 +185,7 @@ BUILD_HOST        := gds-host handoff-host
 BUILD_ALL         := gds-host handoff-host gds-top
 
 .PHONY: signoff-step-host signoff-step-gds-top signoff-step-top signoff-step-measures check-verdict-cases
+.PHONY: signoff-step-host-eco timing-table
 
 # signoff_step NAME, NEEDS, COMMAND, VERDICT: runs COMMAND once every step
 # in NEEDS has passed. It passes on exit 0 and, if given, a VERDICT that
@@ -219,9 +220,10 @@ signoff:
 	+@printf '%-30s %-7s %6s  %s\n' step result seconds log > $(SIGNOFF_TABLE)
 	$(call signoff_step,gds-host,,$(MAKE) --no-print-directory gds-host)
 	$(call signoff_step,handoff-host,gds-host,$(MAKE) --no-print-directory handoff-host)
-	+@$(MAKE) --no-print-directory -j 2 signoff-step-host signoff-step-gds-top
+	+@$(MAKE) --no-print-directory -j 3 signoff-step-host signoff-step-gds-top signoff-step-host-eco
 	+@$(MAKE) --no-print-directory -j 2 signoff-step-top signoff-step-measures
 	$(call signoff_step,handoff-top,$(BUILD_ALL),$(MAKE) --no-print-directory handoff-top)
+	$(call signoff_step,timing-table,$(BUILD_ALL),$(MAKE) --no-print-directory -j 6 timing-table)
 	@echo
 	@cat $(SIGNOFF_TABLE)
 	@failed=$$(tail -n +2 $(SIGNOFF_TABLE) | awk '$$2 != "pass" && $$2 != "open"' | wc -l); \
@@ -234,6 +236,10 @@ signoff:
 signoff-step-host:
 	$(call signoff_step,signoff-host,$(BUILD_HOST),signoff run signoff/mhfe_host.toml -j $(SIGNOFF_CORES) --record,$(call signoff_verdict,mhfe_host))
 
+signoff-step-host-eco:
+	$(call signoff_step,gds-host-eco,handoff-host,$(MAKE) --no-print-directory gds-host-eco)
+	$(call signoff_step,signoff-host-eco,gds-host-eco,signoff run signoff/mhfe_host_eco.toml -j $(SIGNOFF_CORES) --record,$(call signoff_verdict,mhfe_host_eco))
+
 signoff-step-gds-top:
 	$(call signoff_step,gds-top,handoff-host,$(MAKE) --no-print-directory gds-top)
 
@@ -242,6 +248,16 @@ signoff-step-top:
 
 signoff-step-measures:
 	$(foreach target,$(MEASURE_TARGETS),$(call signoff_step,$(target),$(call measure_needs,$(target)),$(MAKE) --no-print-directory $(target)))
+
+# Flow against sign-off timing of each level, from the sign-off runs' own
+# folders; fails on a report that is missing or unread, and on a session
+# that loads other libraries than the sign-off timer
+timing-table: slack-host slack-top
+	python3 scripts/slack_table.py --flow $(HOST_R)/slack --signoff $(BUILD)/signoff/mhfe_host \
+	  --ports 'scan_in*' > $(HOST_R)/slack/table.txt || { cat $(HOST_R)/slack/table.txt; exit 1; }
+	python3 scripts/slack_table.py --flow $(TOP_R)/slack --signoff $(BUILD)/signoff/mhfe_top \
+	  --ports 'scan_in*' rst_core_n rst_mgmt_n > $(TOP_R)/slack/table.txt || { cat $(TOP_R)/slack/table.txt; exit 1; }
+	cat $(HOST_R)/slack/table.txt $(TOP_R)/slack/table.txt
 
 # The verdict must read an open item on a row of the project's own, and a
 # cut report, as failures
