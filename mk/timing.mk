@@ -194,7 +194,7 @@ $(eval $(call timing_crossing_check,mhfe_top,top))
 # file, which the report shows as missed, and a check that writes no file
 # stops the hand-off.
 TIMING_CROSSING_INPUTS = flow/measure/load.tcl flow/measure/crossing_skew.tcl scripts/crossing_buses.py \
-  constraints/mhfe_host.$(TIMING_CROSSING_MODE).sdc signoff/mhfe_host.toml \
+  constraints/mhfe_host.$(TIMING_CROSSING_MODE).sdc signoff/mhfe_host.toml signoff/mhfe_host.common.toml \
   $(TIMING_NETLIST_mhfe_host) $(TIMING_SPEF_mhfe_host_$(TIMING_CROSSING_CORNER))
 
 $(MEASURE_DIR)/crossing_skew_mhfe_host.txt: $(TIMING_CROSSING_INPUTS)

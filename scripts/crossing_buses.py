@@ -18,14 +18,30 @@ HANDSHAKES = {
 }
 
 
-def buses_of(path):
-    """(name, [(pattern, kind)]) of each bus, and notes on crossings left out."""
+def crossings_of(path, seen=()):
+    """Crossings of a configuration, those of its included files first, as
+    the sign-off command reads them; an include path counts from the
+    repository's root, where make runs."""
+    if path in seen:
+        sys.exit(f"{path}: included again by itself")
     with open(path, "rb") as source:
         config = tomllib.load(source)
+    included = config.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    crossings = []
+    for name in included:
+        crossings.extend(crossings_of(name, seen + (path,)))
+    crossings.extend(config.get("crossing", []))
+    return crossings
+
+
+def buses_of(path):
+    """(name, [(pattern, kind)]) of each bus, and notes on crossings left out."""
     synchronized = []
     qualified = []
     notes = []
-    for crossing in config.get("crossing", []):
+    for crossing in crossings_of(path):
         if "func" not in crossing.get("modes", ["func"]):
             continue
         scheme = crossing.get("scheme")
