@@ -24,7 +24,7 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(ci
 # Each step is one make run of its targets, on the CI cores. The longest
 # steps come first, since make starts them in this order.
 CI_STEPS := signoff-top signoff-host synthesis-host synthesis-top model \
-            layout equivalence floorplan early-host early-top
+            layout equivalence floorplan early-host early-top stopped-host
 
 ci_targets_signoff-top    := ci-signoff-top
 ci_targets_signoff-host   := ci-signoff-host
@@ -37,6 +37,7 @@ ci_targets_floorplan      := check-placed-host check-floorplan-cases check-verdi
                              check-timing-script-cases
 ci_targets_early-host     := early-host
 ci_targets_early-top      := early-top
+ci_targets_stopped-host   := proof-stopped-host eco-bench
 
 # At most five steps can run at once, so five jobs start each step as soon
 # as the steps before it pass. For the first five minutes both sign-off
@@ -52,6 +53,9 @@ ci-step-equivalence: ci-step-layout
 ci-step-floorplan:   ci-step-equivalence
 ci-step-early-host:  ci-step-layout
 ci-step-early-top:   ci-step-synthesis-top
+# The stopped-host proof and the bench on the patched RTL follow the model's
+# tests, short as they are, so as not to crowd the first minutes
+ci-step-stopped-host: ci-step-model
 
 .PHONY: $(CI_STEPS:%=ci-step-%)
 
