@@ -84,6 +84,14 @@ check-timing-script-cases:
 	test $$(diff tests/cases/liberty_gate_arcs.lib $(BUILD)/liberty_case.lib | grep -c '^<') -eq 1
 	! python3 scripts/liberty_copy.py tests/cases/liberty_gate_arcs.lib $(BUILD)/liberty_case.lib --expect 2
 	! python3 scripts/slack_table.py --flow tests/cases/slack_flow_cut --signoff tests/cases --ports 'scan_in*'
+	rm -rf $(BUILD)/slack_case
+	python3 tests/cases/slack_unchecked_port.py $(BUILD)/slack_case
+	! python3 scripts/slack_table.py --flow $(BUILD)/slack_case/flow --signoff $(BUILD)/slack_case/signoff \
+	  --ports 'scan_in*' > $(BUILD)/slack_case/table.txt 2>&1
+	grep -q 'no check from scan_in\[9\], which sign-off times' $(BUILD)/slack_case/table.txt
+	sed -i '/scan_in\[9\]/d' $(BUILD)/slack_case/signoff/timing/*/*/sta.tsv
+	python3 scripts/slack_table.py --flow $(BUILD)/slack_case/flow --signoff $(BUILD)/slack_case/signoff \
+	  --ports 'scan_in*' > $(BUILD)/slack_case/table.txt
 
 # ----------------------------------------------------------------------------
 # Content stamps

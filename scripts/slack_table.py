@@ -31,13 +31,15 @@ def read_flow(folder, mode, corner):
     path = os.path.join(folder, f'{mode}_{corner}.txt')
     if not os.path.isfile(path):
         fail(f'no flow report {path}')
-    found = {'ports': {}, 'libs': []}
+    found = {'ports': {}, 'unchecked': [], 'libs': []}
     for line in open(path):
         words = line.split()
         if len(words) >= 5 and words[2] in ('setup', 'hold') and words[4] == 'ps':
             found[words[2]] = float(words[3])
         elif len(words) == 6 and words[2] == 'port_hold' and words[4] == 'ps':
             found['ports'][words[5]] = float(words[3])
+        elif len(words) == 4 and words[2] == 'port_none':
+            found['unchecked'].append(words[3])
         elif len(words) == 5 and words[2] == 'reference':
             found.setdefault('reference', {})[words[3]] = words[4]
         elif words:
@@ -112,6 +114,12 @@ def main():
                 for port in sorted(flow['ports']):
                     if port not in signoff['ports']:
                         fail(f'sign-off {mode} {corner}: no hold or removal slack from {port}')
+                for port in flow['unchecked']:
+                    if port in signoff['ports']:
+                        fail(f'flow {mode} {corner}: no check from {port}, which sign-off times')
+                if flow['unchecked']:
+                    print(f'{mode:5} {corner:6} unchecked  {len(flow["unchecked"])} inputs without a check '
+                          f'at this level in either timer')
                 worst = min(signoff['ports'], key=signoff['ports'].get)
                 for label, port in (('port_flow', worst_flow), ('port_sign', worst)):
                     print(f'{mode:5} {corner:6} {label:10} {flow["ports"][port]:9.1f} '
