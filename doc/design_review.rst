@@ -629,10 +629,14 @@ their layouts and netlists, are listed in the following table.
        the register that the sign-off timer chooses on the extracted wires.
      - High
      - A second ECO stage, ``15_eco_shift``, pads the scan inputs on the
-       extracted wires at FF for 20 ps more than the routed margin, with
-       every other hold check set aside. Choosing the reference registers
-       again after extraction is left open.
-     - Sign-off's slack item at both levels (run 37)
+       extracted wires at FF, with every other hold check set aside. Since
+       release 1.1 both ECO stages read the extracted wires before they
+       source the constraints again, so the budgets count from the
+       registers that the sign-off timer chooses, and the 20 ps allowance
+       of release 1.0 is gone.
+     - Sign-off's slack item at both levels (runs 37 and 44);
+       ``make timing-table``, the flow's and the sign-off timer's slack at
+       the padded inputs (run 44)
    * - DR-50
      - The top missed its 700 ps bound on the raw core reset into the
        partitions by 173.8 ps in flat timing at SS (run 37). Repair had
@@ -881,4 +885,46 @@ listed in the following table.
        the patched RTL; ``make eco-four-state``, in which the pull assertion
        no longer fires but the run still fails on a register write to
        0x1160 at 1,646 ns, as it does on the release 1.0 RTL, and stays
-       open
+       open (DR-62); ``make four-state-trace``, in which the first
+       core-side signals to go unknown are ``u_rx_fifo.u_core_flush``'s
+       ``flushing`` and ``running`` in ``u_host1`` and ``u_host3`` at
+       171.6 ns, 3.6 ns after the core reset ends, behind the host side's
+       ``request``, ``acknowledge`` and ``freed_gray``
+   * - DR-61
+     - A host that leaves reset before the core clock has run takes the
+       power-up value of the core side's ``request_toggle`` as a register
+       request once the core reset clears it. Its access uses the power-up
+       values of ``request_write``, ``request_word`` and ``request_wdata``,
+       which have no reset, and can write a queue's control word. The core
+       discards the answer, since it is not waiting for one. With
+       ``request_toggle`` at 1, ``request_write`` at 1 and word 0x05a the
+       four-state run enables queue 3 of hosts 0 and 2 at 137.6 ns, and the
+       bench then fails with 19 errors. The testbench's ``reset_each``
+       releases hosts 0 and 2 in this order, and passes in two states
+       because its seeded power-up values start no write.
+     - High
+     - Not fixed in release 1.1. The integration notes (section 5) ask that
+       ``core_clk`` runs and ``rst_core_n`` is low for its minimum length
+       before any ``rst_hostN_n`` rises, which keeps the fault from
+       arising.
+     - ``make four-state-trace-eco TRACE_UNTIL=0 TRACE_NAME=toggle1_enable
+       TRACE_ARGS="+start_request_toggle=1 +start_request_write=1
+       +start_request_word=05a +start_request_wdata=00000401"``; open
+   * - DR-62
+     - From all-unknown registers the four-state run of ``reset_each`` on
+       the patched RTL still fails. Hosts 0 and 2 leave reset at 43.6 ns,
+       before the core clock's first edge at 134.2 ns, and load
+       ``answer_toggle`` from the unknown ``request_toggle``, so the first
+       register write to host 0 (0x1160 at 1,526 ns) is neither sent nor
+       refused, and is not acknowledged. Each two-state start value of
+       ``request_toggle`` gives a sent and acknowledged write. Two further
+       errors at 47.6 ns (receive fields of hosts 0 and 2 changing while
+       valid is 0) come from ``flush_acknowledge``, whose next state is 1
+       for either value of the unknown ``partner_synced``.
+     - Low
+     - Pessimism of the four-state simulator, shown by forcing runs for
+       both values of ``request_toggle``. The run stays in as a listed
+       miss.
+     - ``make eco-four-state`` (fails); ``make four-state-trace-eco
+       TRACE_UNTIL=0 TRACE_ARGS=+start_request_toggle=0`` and
+       ``=1`` (the write is acknowledged)

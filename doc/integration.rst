@@ -302,6 +302,13 @@ reset. The partition case is proved by ``make proof-stopped-host`` on the
 patched RTL, which ``make eco-rtl`` builds in ``build/eco/rtl``, and the
 testbench runs on that RTL with ``make eco-bench``.
 
+At power-up ``core_clk`` must run, and ``rst_core_n`` be low for its minimum
+length, before any ``rst_hostN_n`` rises. A host side that leaves reset
+before the core has ever been reset can take the power-up value of the core
+side's request toggle as a register request and carry out a write with the
+power-up address and data, which no software asked for. Releases 1.0 and
+1.1 both have this fault (design review, row DR-61).
+
 While ``rst_hostN_n`` is low, the PCIe controller of host N must discard host
 N's outstanding reads and the completions it holds for them, and it must have
 done so when the reset rises. The 32 cycles of the minimum length give it the

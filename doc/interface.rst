@@ -921,6 +921,13 @@ late host is run by the testbench's ``reset_each`` on the patched RTL
 (``make eco-bench``), in which hosts 1 and 3 come up with their clocks
 stopped and are then started (design review, row DR-60).
 
+The reverse order is not supported. At power-up ``core_clk`` must run and
+``rst_core_n`` must be low for its minimum length before any ``rst_hostN_n``
+rises. A host side that leaves reset before the core side has ever been reset
+can carry out one register access that the register port never sent, with
+the power-up values of the request's fields, and its answer is discarded
+(design review, row DR-61).
+
 7.2 Host resets and the PCIe controller
 ---------------------------------------
 
