@@ -7,7 +7,7 @@ HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_HOST   := $(BUILD)/pnr/mhfe_host
 HANDOFF_TOP    := $(BUILD)/pnr/mhfe_top
 
-.PHONY: gds-host gds-top handoff-host handoff-top handoff signoff check-gds-cases check-views-cases
+.PHONY: gds-host gds-top handoff-host handoff-top handoff-host-eco handoff signoff check-gds-cases check-views-cases
 
 # ----------------------------------------------------------------------------
 # GDS merge
@@ -79,63 +79,69 @@ handoff_report = python3 $(HANDOFF_REPORT) --design $(1) --hold $(2) --crossing 
 # in its logs folder. The Liberty views read the copied functional
 # constraints, so that the copy is known to read on the routed layout.
 define handoff_rules
-$(1)_FILES := $$(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .pins $(HANDOFF_MODES:%=.%.sdc) \
-              $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(if $(4),.lef) .hold_skew_report.rst)
+$(5)_FILES := $$(addprefix $(HANDOFF_DIR)/$(5)/$(1),.gds .v .pins $(HANDOFF_MODES:%=.%.sdc) \
+              $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(if $(4),.lef) $(if $(6),.hold_skew_report.rst))
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(3)/final.gds
+$(HANDOFF_DIR)/$(5)/$(1).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(3)/final.odb
+$(HANDOFF_DIR)/$(5)/$(1).v: $(3)/final.odb
 	@mkdir -p $$(@D)
 	cp $(3)/final.v $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(3)/final.odb
+$(HANDOFF_DIR)/$(5)/$(1)_%.spef: $(3)/final.odb
 	@mkdir -p $$(@D)
 	cp $(3)/final_$$*.spef $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).pins: pins/$(1).pins
+$(HANDOFF_DIR)/$(5)/$(1).pins: pins/$(1).pins
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Reference registers are chosen at the slow corner
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(3)/final.odb flow/views.tcl
+$(HANDOFF_DIR)/$(5)/$(1).%.sdc: constraints/$(1).%.sdc $(3)/final.odb flow/views.tcl
 	@rm -f $$@
 	@mkdir -p $$(@D)/logs
-	$$($(1)_ENV) FLOW_VIEWS=$(HANDOFF_DIR)/$(1) FLOW_VIEW=constraints FLOW_CORNER=SS FLOW_SDC=$$< \
+	$$($(1)_ENV) FLOW_RESULTS=$(3) FLOW_VIEWS=$(HANDOFF_DIR)/$(5) FLOW_VIEW=constraints FLOW_CORNER=SS FLOW_SDC=$$< \
 	  FLOW_SPEF=$(3)/final_SS.spef $(PNR_RUN) flow/views.tcl > $$(@D)/logs/constraints_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/constraints_$$*.log; exit 1; }
 	@grep '^views:' $$(@D)/logs/constraints_$$*.log
 
 # A failed session leaves no view of an earlier run behind
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(3)/final.odb flow/views.tcl
+$(HANDOFF_DIR)/$(5)/$(1)_%.lib: $(HANDOFF_DIR)/$(5)/$(1).func.sdc $(3)/final.odb flow/views.tcl
 	@rm -f $$@ $(if $(4),$$(if $$(filter SS,$$*),$$(@D)/$(1).lef))
 	@mkdir -p $$(@D)/logs
-	$$($(1)_ENV) FLOW_VIEWS=$(HANDOFF_DIR)/$(1) FLOW_VIEW=liberty FLOW_CORNER=$$* FLOW_SDC=$$< \
+	$$($(1)_ENV) FLOW_RESULTS=$(3) FLOW_VIEWS=$(HANDOFF_DIR)/$(5) FLOW_VIEW=liberty FLOW_CORNER=$$* FLOW_SDC=$$< \
 	  FLOW_SPEF=$(3)/final_$$*.spef $(if $(4),$$(if $$(filter SS,$$*),FLOW_ABSTRACT=1)) \
 	  $(PNR_RUN) flow/views.tcl > $$(@D)/logs/liberty_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/liberty_$$*.log; exit 1; }
 	@grep '^views:' $$(@D)/logs/liberty_$$*.log
 
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_SS.lib
+$(HANDOFF_DIR)/$(5)/$(1).lef: $(HANDOFF_DIR)/$(5)/$(1)_SS.lib
 
 # Hold and skew report
-$(HANDOFF_DIR)/$(1)/$(1).hold_skew_report.rst: $(MEASURE_DIR)/hold_buffers_$(1).txt \
+$(HANDOFF_DIR)/$(5)/$(1).hold_skew_report.rst: $(MEASURE_DIR)/hold_buffers_$(1).txt \
   $(MEASURE_DIR)/crossing_skew_$(1).txt $(HANDOFF_REPORT)
 	$$(call handoff_report,$(1),$$(word 1,$$^),$$(word 2,$$^),$$@)
 
 # Checksums of the hand-off
-$(HANDOFF_DIR)/$(1)/$(1).sha256: $$($(1)_FILES)
+$(HANDOFF_DIR)/$(5)/$(1).sha256: $$($(5)_FILES)
 	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
 	cat $$@
 endef
 
-$(eval $(call handoff_rules,mhfe_host,host,$(HANDOFF_HOST),abstract))
-$(eval $(call handoff_rules,mhfe_top,top,$(HANDOFF_TOP),))
+$(eval $(call handoff_rules,mhfe_host,host,$(HANDOFF_HOST),abstract,mhfe_host,report))
+$(eval $(call handoff_rules,mhfe_top,top,$(HANDOFF_TOP),,mhfe_top,report))
+
+# The partition with the stopped-host ECO, in a folder of its own. Its
+# hold-buffer and crossing report is not written, since the project's
+# measurements run on the partition before the ECO.
+$(eval $(call handoff_rules,mhfe_host,host,$(BUILD)/eco/pnr/mhfe_host,abstract,mhfe_host_eco,))
 
 handoff-host: $(HANDOFF_DIR)/mhfe_host/mhfe_host.sha256
 handoff-top:  $(HANDOFF_DIR)/mhfe_top/mhfe_top.sha256
 handoff: handoff-host handoff-top
+handoff-host-eco: $(HANDOFF_DIR)/mhfe_host_eco/mhfe_host.sha256
 
 # The views must fail on a SPEF that lacks one connected net. The case
 # takes the routed partition as it stands, without remaking it. The report
@@ -239,6 +245,8 @@ signoff-step-host:
 signoff-step-host-eco:
 	$(call signoff_step,gds-host-eco,handoff-host,$(MAKE) --no-print-directory gds-host-eco)
 	$(call signoff_step,signoff-host-eco,gds-host-eco,signoff run signoff/mhfe_host_eco.toml -j $(SIGNOFF_CORES) --record,$(call signoff_verdict,mhfe_host_eco))
+	$(call signoff_step,handoff-host-eco,gds-host-eco,$(MAKE) --no-print-directory handoff-host-eco)
+	$(call signoff_step,compare-eco-views,handoff-host handoff-host-eco,$(MAKE) --no-print-directory compare-views-cases compare-eco-views)
 
 signoff-step-gds-top:
 	$(call signoff_step,gds-top,handoff-host,$(MAKE) --no-print-directory gds-top)
