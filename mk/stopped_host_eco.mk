@@ -60,3 +60,35 @@ $(ECO_R)/abstract/mhfe_host_%.lib: $(ECO_R)/final.odb flow/abstract.tcl
 	  || { tail -20 $(ECO_R)/abstract/abstract_$*.log; exit 1; }
 
 $(ECO_R)/abstract/mhfe_host.lef: $(ECO_R)/abstract/mhfe_host_SS.lib
+
+# ----------------------------------------------------------------------------
+# Views against the partition before the ECO
+# ----------------------------------------------------------------------------
+
+# The top is built on the partition's views before the ECO. A table extreme
+# may move by 2 ps at most, well inside the top's smallest margin in flat
+# timing, so that the top's timing stands for the changed partition.
+ECO_VIEW_LIMIT_PS := 2.0
+
+.PHONY: compare-eco-views compare-views-cases
+
+compare-eco-views: handoff-host handoff-host-eco
+	@for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/compare_views.py $(HANDOFF_DIR)/mhfe_host/mhfe_host_$$corner.lib \
+	    $(HANDOFF_DIR)/mhfe_host_eco/mhfe_host_$$corner.lib --limit-ps $(ECO_VIEW_LIMIT_PS) || exit 1; \
+	done
+
+# One arc moved by 5 ps, and one arc missing, must each fail
+compare-views-cases: handoff-host
+	@mkdir -p $(ECO_DIR)/cases
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  at = text.index("rise_constraint"); at = text.index("values", at); end = text.index(")", at); \
+	  numbers = re.sub(r"-?\d+\.?\d*", lambda m: str(float(m.group(0)) + 5.0), text[at:end]); \
+	  open(sys.argv[2], "w").write(text[:at] + numbers + text[end:])' \
+	  $(HANDOFF_DIR)/mhfe_host/mhfe_host_SS.lib $(ECO_DIR)/cases/moved.lib
+	! python3 scripts/compare_views.py $(HANDOFF_DIR)/mhfe_host/mhfe_host_SS.lib $(ECO_DIR)/cases/moved.lib \
+	  --limit-ps $(ECO_VIEW_LIMIT_PS)
+	sed '0,/^ *related_pin *:/{/^ *related_pin *:/s/related_pin.*/related_pin : "no_such_pin" ;/}' \
+	  $(HANDOFF_DIR)/mhfe_host/mhfe_host_SS.lib > $(ECO_DIR)/cases/renamed.lib
+	! python3 scripts/compare_views.py $(HANDOFF_DIR)/mhfe_host/mhfe_host_SS.lib $(ECO_DIR)/cases/renamed.lib \
+	  --limit-ps $(ECO_VIEW_LIMIT_PS)
