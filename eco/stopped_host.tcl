@@ -132,6 +132,8 @@ detailed_route -output_drc $results/eco_route_drc.rpt \
 
 # Paths through the gates on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/eco_stopped_host.spef
+read_spef $results/eco_stopped_host.spef
 foreach gate $gates {
     foreach delay {max min} {
         report_checks -through [get_pins [$gate getName]/Y] -path_delay $delay -format end -digits 1
