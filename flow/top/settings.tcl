@@ -116,3 +116,8 @@ set macro_lefs           [list $platform_dir/lef/$buffer_master.lef $platform_di
     $host_abstract/mhfe_host.lef]
 set macro_libs           [list $platform_dir/lib/NLDM/$buffer_master.lib $platform_dir/lib/NLDM/$class_master.lib \
     $host_abstract/mhfe_host_$corner.lib]
+
+# The sign-off timer also reads the partition's memories, which the top
+# holds only inside the partition's view, so every session reads them too
+set unused_macro_libs    [list $platform_dir/lib/NLDM/fakeram_256x128.lib \
+    $platform_dir/lib/NLDM/fakeregfile_128x64.lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
