@@ -634,9 +634,9 @@ their layouts and netlists, are listed in the following table.
        source the constraints again, so the budgets count from the
        registers that the sign-off timer chooses, and the 20 ps allowance
        of release 1.0 is gone.
-     - Sign-off's slack item at both levels (runs 37 and 44);
+     - Sign-off's slack item at both levels (runs 37 and 46);
        ``make timing-table``, the flow's and the sign-off timer's slack at
-       the padded inputs (run 44)
+       the padded inputs (run 46)
    * - DR-50
      - The top missed its 700 ps bound on the raw core reset into the
        partitions by 173.8 ps in flat timing at SS (run 37). Repair had

@@ -3,11 +3,11 @@
 .. ============================================================================
 
 .. Layout runs and commits of the folders now built
-.. |host_run|     replace:: run 42
-.. |host_commit|  replace:: ``1f6a91f``
-.. |top_run|      replace:: run 42
-.. |top_commit|   replace:: ``1f6a91f``
-.. |views_commit| replace:: ``1f6a91f``
+.. |host_run|     replace:: run 46
+.. |host_commit|  replace:: ``e4e0345``
+.. |top_run|      replace:: run 46
+.. |top_commit|   replace:: ``e4e0345``
+.. |views_commit| replace:: ``e4e0345``
 
 ######################################
 Opaline-MHFE hand-off views
@@ -56,6 +56,16 @@ checksum file, which ``sha256sum -c`` checks from inside the folder.
 The top's Liberty views are optional for integration, which times the top
 flat or by the partition's views. The kit has one set of extraction rules,
 so the three SPEF files of a level hold the same parasitics.
+
+The partition with the stopped-host ECO (interface specification, section
+7.1) is handed over in ``build/handoff/mhfe_host_eco/``, with the same files
+as ``build/handoff/mhfe_host/`` but the hold-buffer and crossing-skew report,
+which the project's measurements write for the partition before the ECO
+only. Its layout is ``build/eco/pnr/mhfe_host/final.*``, and its sign-off
+configuration ``signoff/mhfe_host_eco.toml``. The top was built and signed
+off on the views of the partition before the ECO. ``make compare-eco-views``
+matches the two partitions' timing views arc by arc and allows a table
+extreme to move by 2 ps at most.
 
 The folders now built were made by one ``make signoff`` from a clean
 checkout, from the partition's layout of |host_run|, laid out at commit
@@ -184,6 +194,8 @@ Target                 Result
 ``handoff-host``       ``build/handoff/mhfe_host/``
 ``handoff-top``        ``build/handoff/mhfe_top/``
 ``handoff``            Both folders
+``handoff-host-eco``   ``build/handoff/mhfe_host_eco/``, the ECO'd partition
+``compare-eco-views``  The ECO'd partition's timing views against the others
 ``check-gds-cases``    The merge's bad cases
 ``check-views-cases``  The bad cases of the timing views and the report
 ``signoff``            Both levels built and signed off, then every measured
@@ -194,15 +206,19 @@ Target                 Result
 6 Sign-off run
 ==============
 
-``make signoff`` runs the steps below. Two pairs of them run side by side,
-and otherwise they follow one another, since one sign-off run takes tens of
-minutes and up to 36 GB.
+``make signoff`` runs the steps below. Steps named side by side run at
+once, and otherwise they follow one another, since one sign-off run takes
+tens of minutes and up to 36 GB.
 
 #. ``gds-host``, then ``handoff-host``
-#. ``signoff run signoff/mhfe_host.toml --record`` beside ``gds-top``
+#. ``signoff run signoff/mhfe_host.toml --record`` beside ``gds-top`` and
+   beside ``gds-host-eco``, ``signoff run signoff/mhfe_host_eco.toml
+   --record``, ``handoff-host-eco`` and ``compare-eco-views``
 #. ``signoff run signoff/mhfe_top.toml --record`` beside every target in
    ``MEASURE_TARGETS``, which the make files under ``mk/`` extend
 #. ``handoff-top``
+#. ``timing-table``, the flow's and the sign-off timer's slack and Liberty
+   files at each level, mode and corner
 
 A step passes when its command exits with 0, and a sign-off run also needs
 the verdict PASS in its report. A sign-off run whose verdict is OPEN, and

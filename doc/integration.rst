@@ -14,10 +14,12 @@ PCS. These notes give what the chip must provide and what it may rely on.
 The ports and their rules are in the interface specification, and the
 hand-off files in the hand-off notes.
 
-The figures below come from run 42 (``runs/README.rst``), in which one
-``make signoff`` from a clean checkout of commit ``1f6a91f`` built both
+The figures below come from run 46 (``runs/README.rst``), in which one
+``make signoff`` from a clean checkout of commit ``e4e0345`` built both
 levels from synthesis to GDS, ran the sign-off command on each and ran the
-project's own checks on the routed layouts. Each figure names its run, so
+project's own checks on the routed layouts. Figures marked run 42 or
+earlier are of layouts that run 46 repeats: the partition's up to its
+shift ECO stage, and the top's pins, floorplan and scan chains. Each figure names its run, so
 that it can be renewed after a rebuild. A figure marked as an estimate rests
 on the SRAMs' views, which have a typical corner only, or on the partition's
 abstract views.
@@ -165,7 +167,7 @@ sinks and each partition's ``core_clk`` pin, and each ``host_clkN`` runs
 straight from its pin into partition N, whose tree it drives. The clock tree
 check measured the insertion delay and skew over every sink across the
 hierarchy, the partitions' registers and memory clock pins included, on the
-extracted layout of run 42 at every corner in both modes. The figures are
+extracted layout of run 46 at every corner in both modes. The figures are
 given in the following table. In the shift mode each pin carries its copy of
 the test clock through the same tree, and the check read the same figures
 as in the functional mode.
@@ -173,43 +175,44 @@ as in the functional mode.
 =============  ===========  ======  =========  ========  ===============
 Clock pin      Mode         Corner  Insertion  Skew      Specification
 =============  ===========  ======  =========  ========  ===============
-``core_clk``   func, shift  SS      381.4 ps   74.4 ps   600 ps, 100 ps
-``core_clk``   func, shift  TT      292.7 ps   63.6 ps
-``core_clk``   func, shift  FF      244.5 ps   60.4 ps
-``host_clkN``  func, shift  SS      216.9 ps   68.8 ps   350 ps, 80 ps
+``core_clk``   func, shift  SS      382.2 ps   87.1 ps   600 ps, 100 ps
+``core_clk``   func, shift  TT      284.6 ps   65.8 ps
+``core_clk``   func, shift  FF      232.5 ps   56.9 ps
+``host_clkN``  func, shift  SS      216.8 ps   68.8 ps   350 ps, 80 ps
 ``host_clkN``  func, shift  TT      167.8 ps   53.8 ps
 ``host_clkN``  func, shift  FF      142.7 ps   46.7 ps
-``mgmt_clk``   func, shift  SS      132.7 ps   2.3 ps    none
-``mgmt_clk``   func, shift  TT      99.7 ps    4.0 ps
-``mgmt_clk``   func, shift  FF      81.8 ps    5.0 ps
+``mgmt_clk``   func, shift  SS      129.9 ps   3.8 ps    none
+``mgmt_clk``   func, shift  TT      97.8 ps    4.6 ps
+``mgmt_clk``   func, shift  FF      80.8 ps    5.1 ps
 =============  ===========  ======  =========  ========  ===============
 
 ``core_clk`` and the host clocks have their largest figures at SS.
-``core_clk``'s skew there runs from a memory clock pin of partition 3 to a
-transmit FIFO register of partition 1 (run 42). The four host clocks read
+``core_clk``'s skew there runs from a memory clock pin of partition 0
+(295.1 ps) to a transmit FIFO register of partition 1 (382.2 ps, run 46). The four host clocks read
 within 0.1 ps of each other, since the four partitions are one layout, and
 the table gives the largest. Inside the partition, its own ``core_clk`` tree
-gives 158.2 ps of insertion and 60.2 ps of skew at SS (run 42), and the top
+gives 158.2 ps of insertion and 60.2 ps of skew at SS (run 46), and the top
 clocks each partition's ``core_clk`` pin early by the partition's latency
-from its timing view. The pins arrive between 218.4 and 232.1 ps at SS (run
-42).
+from its timing view. On the extracted wires the pins stood between 2.7 ps
+early and 28.9 ps late against their targets before the ECO stage's tap
+retune (run 46).
 
 The port budgets of section 4 count from the mean clock arrival at the
 level's port registers. The sign-off command read it at each corner and mode
 as given in the following table, in ps. The host clocks' figures are the
 partition's, whose registers are the only ones that ``host_clkN`` reaches.
 They count from the partition's pin, and the top's wire to it adds about
-0.5 ps (216.9 against 216.4 ps of insertion at SS, run 42).
+0.4 ps (216.8 against 216.4 ps of insertion at SS, run 46).
 
 =============  =====  ===============================  =====  =====  =====  ===
 Clock pin      Mode   Registers                        SS     TT     FF     Run
 =============  =====  ===============================  =====  =====  =====  ===
-``core_clk``   func   top's port registers             321.8  242.4  198.3  42
-``core_clk``   shift  top's port registers             321.8  242.4  198.3  42
+``core_clk``   func   top's port registers             322.9  239.1  192.8  45
+``core_clk``   shift  top's port registers             322.9  239.1  192.8  45
 ``host_clkN``  func   partition's host port registers  173.2  128.5  105.0  41
 ``host_clkN``  shift  partition's host port registers  173.2  128.5  105.0  41
-``mgmt_clk``   func   register port's registers        120.8  89.7   72.8   42
-``mgmt_clk``   shift  register port's registers        120.8  89.7   72.8   42
+``mgmt_clk``   func   register port's registers        117.0  87.9   72.7   45
+``mgmt_clk``   shift  register port's registers        117.0  87.9   72.7   45
 =============  =====  ===============================  =====  =====  =====  ===
 
 

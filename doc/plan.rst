@@ -275,6 +275,14 @@ The modes are ``func`` and ``shift``. In ``shift`` the tester drives every
 clock input, so the constraints of that mode define one clock, test_clk, on
 all six ports, and ``scan_en`` and ``test_mode`` are held at 1.
 
+Both modes are timed at the corners SS, TT and FF. At each corner every
+session of the flow that times or repairs loads the same Liberty files as
+the sign-off timer: the first issue of each of the kit's cell groups in the
+three threshold flavors, the sequential groups from run-time copies in which
+one line of the clock gate's arcs is blanked as the sign-off command does,
+and the views of all five memory types. The kit's second issue of the RVT
+SIMPLE group at FF is not read.
+
 4.3 Crossings
 -------------
 
@@ -730,8 +738,8 @@ each partition pin and the top's own cells get a string of BUFx12f cells
 70 um apart along an L-shaped path, horizontal first. Repair leaves the
 trunk alone, except for the last net of each string, which hold repair
 pads in the shift mode, where the resets are plain test inputs. The core
-reset then reaches partition 0's synchronizer with 323.2 ps to spare at SS
-in flat timing (run 42).
+reset then reaches partition 0's synchronizer with 326.5 ps to spare at SS
+in flat timing (run 46).
 
 10 Clock trees
 ==============
@@ -799,9 +807,9 @@ partition's registers as flat timing reads them: at SS they arrive 138.6
 to 151.1 ps after the pin, against 133.4 ps for the view's longest path and
 106.8 ps for the middle of its paths (run 37). The tree stage keeps the
 middle, because the routed wires bring its pins near the longest; aimed at
-the longest there, the pins came out 20 to 48 ps early (run 38). In run 42
-the stage found 10 of the 14 taps more than 6 ps off, by up to 29.0 ps, and
-changed 7 of them.
+the longest there, the pins came out 20 to 48 ps early (run 38). In run 46
+the stage found 9 of the 14 taps more than 6 ps off, by up to 28.9 ps, and
+moved or resized 8 of them.
 
 The tree carries one buffer input in place of each macro pin and its wire.
 Memory pins hung straight on the tree's nets loaded those nets and raised
@@ -866,7 +874,7 @@ of the whole clock.
 10.4 Measured trees
 -------------------
 
-The trees as routed and extracted in run 42, measured at SS in the
+The trees as routed and extracted in run 46, measured at SS in the
 functional mode by the clock tree check, are given in the following table. The top's
 figures are over every sink across the hierarchy, the partitions'
 registers and memories included.
@@ -875,19 +883,20 @@ registers and memories included.
 Figure                                     Partition core_clk  Partition host_clk  Top core_clk
 =========================================  ==================  ==================  =====================
 Sinks                                      1,271               6,402               18,947
-Insertion (ps)                             158.2               216.4               381.4
-Skew over every sink (ps)                  60.2                68.8                74.4
-Skew over the registers (ps)               12.6                46.7                60.3
-Memory pins ahead of registers, mean (ps)  31.4                34.6                22.1
+Insertion (ps)                             158.2               216.4               382.2
+Skew over every sink (ps)                  60.2                68.8                87.1
+Skew over the registers (ps)               12.6                46.7                58.5
+Memory pins ahead of registers, mean (ps)  31.4                34.6                26.9
 =========================================  ==================  ==================  =====================
 
 The targets are 600 ps and 100 ps for core_clk across the hierarchy and
 350 ps and 80 ps for host_clk. The skew over every sink includes the memory
 pins' advance, which is asked for. The partition meets its targets, and
-host_clk across the hierarchy reads 216.9 ps and 68.8 ps, since the top adds
+host_clk across the hierarchy reads 216.8 ps and 68.8 ps, since the top adds
 only the wire to the partition's pin. The top's core_clk skew runs from a
-memory clock pin of partition 3 (307.0 ps) to a transmit FIFO register of
-partition 1 (381.4 ps). In run 37, before the taps were measured on the
+memory clock pin of partition 0 (295.1 ps) to a transmit FIFO register of
+partition 1 (382.2 ps). In run 42 it was 74.4 ps, from 307.0 to 381.4 ps,
+and in run 37, before the taps were measured on the
 extracted wires, it was 104.7 ps, from the classifier's first memory
 (292.1 ps) to the same register (396.8 ps). The figures at TT and FF and in
 the shift mode are given in the integration notes (section 3.2).
@@ -939,9 +948,11 @@ route and its functional repair, because that repair sees the functional
 mode only and took the shift padding out again when it came later (run 17).
 The shift stage routes its padded nets globally before detailed route. On
 the extracted wires, ``15_eco_shift`` pads the scan inputs at FF, and at the
-top the raw resets too, with 20 ps more than the routed margin, because the
-flow counts each port budget from a reference register chosen on estimated
-arrivals (design review, row DR-49).
+top the raw resets too, to the routed margin. Both ECO stages read the
+extracted wires before they source the constraints, so each port budget
+counts from the reference register that the sign-off timer chooses
+(design review, row DR-49). The shift stage repairs hold only, and leaves
+the Liberty and SDC limits to the functional stage.
 
 
 11 Scan
@@ -1121,40 +1132,38 @@ with each partition at the 75.16 mW of its own run.
 The hold-buffer share of a level is the area of the cells that hold repair
 inserted over the area of all standard cells, taps left out. The limits are
 8% in each partition and 10% at the top. The hold-buffer script counts the
-cells on the layout by the names that hold repair gives them. The share of
-each level at each stage of run 42 is given in the following table, with the
-areas in um2.
+cells on the layout by the names that hold repair gives them, and the cells
+that each stage's log reports. The counts of run 46 are given in the
+following table, with the areas in um2.
 
-=================  ==========  =======  =========  ==========  =======  =========
-Stage              Partition   Area     Share      Top         Area     Share
-                   hold cells                      hold cells
-=================  ==========  =======  =========  ==========  =======  =========
-``10_cts``         1,341       83.9     1.75%      2,936       180.6    1.85%
-``11_groute``      1,844       113.7    2.36%      5,200       313.2    2.99%
-``12_shift``       2,634       162.6    3.34%      5,604       336.9    3.21%
-``13_route``       2,634       162.6    3.34%      5,604       336.9    3.21%
-``14_eco``         2,634       162.6    3.34%      5,974       363.9    3.45%
-``15_eco_shift``   2,641       163.2    3.36%      5,983       364.7    3.45%
-``final``          2,641       163.2    **3.36%**  5,983       364.7    **3.45%**
-=================  ==========  =======  =========  ==========  =======  =========
+=====================  ===========  ===========
+Stage                  Partition    Top
+=====================  ===========  ===========
+``10_cts``             1,341        3,269
+``11_groute``          503          2,765
+``12_shift``           790          475
+``14_eco``             0            387, undone
+``15_eco_shift``       5            0
+On the layout          2,639        6,509
+Area                   163.0        400.7
+Share                  **3.35%**    **3.87%**
+=====================  ===========  ===========
 
-The routed partition has 4,862.3 um2 of standard cells and the top 10,560.8
-um2. Of the hold cells, 2,597 in the partition and 5,553 at the top are the
-delay cells HB1xp67 to HB4xp67, and 44 and 430 are BUFx2 and BUFx4. Hold
-repair inserted 1,341 cells in the partition after the clock tree, 503 after
-global route, 790 in the shift mode and 7 in the shift ECO stage. At the top
-it inserted 2,936 after the tree, 2,264 after global route, 404 in the shift
-mode, 370 in the ECO stage on the extracted wires and 9 in the shift ECO
-stage. In run 37 the top held 7,355 hold cells, 4.24%. Repair before routing
-works to a hold margin of 12 ps, and repair on the extracted wires to 5 ps.
-The partition's shift-mode repair served 251 endpoints that failed by up to
-15.5 ps. In run 21 it served 30 endpoints that failed by up to 397 ps, when
-the shift mode clocked core_clk 400 ps late (section 10.5 gives the present
-figure). With the taps counted in the area the shares are 3.30% and 3.32%.
-The routed partition held 3.55% in run 21, 3.37% in run 17, with a margin of
-8 ps and the shift repair ahead of global route, and 5.24% in run 15, before
-the memory clock buffers of section 10.1. Runs 30 and 32 held 2.60% and
-3.60%.
+The routed partition has 4,862.2 um2 of standard cells and the top 10,360.4
+um2. The top's functional ECO stage repaired hold and setup on the extracted
+wires in one round, which lost setup (-85.9 ps) and was undone, so its 387
+cells are not on the layout. Of the hold cells, 2,597 in the partition and
+6,469 at the top are the delay cells HB1xp67 to HB4xp67, and 42 and 40 are
+BUFx2 and BUFx4. In run 42 the top held 5,983 hold cells, 3.45%, and in run
+37 7,355, 4.24%. Repair before routing works to a hold margin of 12 ps, and
+repair on the extracted wires to 5 ps. The partition's shift-mode repair
+served 251 endpoints that failed by up to 15.5 ps. In run 21 it served 30
+endpoints that failed by up to 397 ps, when the shift mode clocked core_clk
+400 ps late (section 10.5 gives the present figure). With the taps counted
+in the area the shares are 3.30% and 3.72%. The routed partition held 3.55%
+in run 21, 3.37% in run 17, with a margin of 8 ps and the shift repair ahead
+of global route, and 5.24% in run 15, before the memory clock buffers of
+section 10.1. Runs 30 and 32 held 2.60% and 3.60%.
 
 The plan estimated the shares before any layout, from the SRAMs' hold need
 of about 50 ps at every corner. A delay cell (HB1xp67, 0.058 um2) adds about
