@@ -48,9 +48,9 @@ read from the layout by the hold-buffer script. Figures of runs whose logs
 were overwritten are marked as not kept. The runs past placement are given
 in the following table.
 
-===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
+===  =========  =========  ========  ========  =========  ========  ========  ===============  =============================================
 Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Cell area (um2)  Record
-===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
+===  =========  =========  ========  ========  =========  ========  ========  ===============  =============================================
 9    mhfe_host  10_cts     -105.0    not kept  -69.9      none      none      not kept         `04_port_delays_on_the_tree.rst`_
 10   mhfe_host  10_cts     -105.0    not kept  -208.9     none      none      not kept         `05_memory_clock_taps.rst`_
 11   mhfe_host  11_shift   not kept  not kept  not kept   none      none      not kept         `06_shift_mode_hold.rst`_
@@ -92,7 +92,15 @@ Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Ce
 41   mhfe_top   final      +22.9     not read  -140.0     250       0         10,560.8         `20_reset_trunks_and_tap_retune.rst`_
 42   mhfe_host  final      +36.9     0.0       +10.1      2         0         4,862.3          `20_reset_trunks_and_tap_retune.rst`_
 42   mhfe_top   final      +22.9     not read  -140.0     250       0         10,560.8         `20_reset_trunks_and_tap_retune.rst`_
-===  =========  =========  ========  ========  =========  ========  ========  ===============  =================================
+43   mhfe_host  final      +36.9     0.0       +8.6       not kept  0         4,862.2          `21_extracted_budgets_and_stopped_host.rst`_
+43   mhfe_top   final      -142.2    not read  -140.0     not kept  0         not kept         `21_extracted_budgets_and_stopped_host.rst`_
+44   mhfe_host  final      +36.9     0.0       +8.6       1         0         4,862.2          `21_extracted_budgets_and_stopped_host.rst`_
+44   mhfe_top   final      +13.1     not read  -140.0     184       0         10,360.4         `21_extracted_budgets_and_stopped_host.rst`_
+45   mhfe_host  final      +36.9     0.0       +8.6       1         0         4,862.2          `21_extracted_budgets_and_stopped_host.rst`_
+45   mhfe_top   final      +13.1     not read  -140.0     184       0         10,360.4         `21_extracted_budgets_and_stopped_host.rst`_
+46   mhfe_host  final      +36.9     0.0       +8.6       1         0         4,862.2          `21_extracted_budgets_and_stopped_host.rst`_
+46   mhfe_top   final      +13.1     not read  -140.0     184       0         10,360.4         `21_extracted_budgets_and_stopped_host.rst`_
+===  =========  =========  ========  ========  =========  ========  ========  ===============  =============================================
 
 Runs 15 to 17 also decided the memory clock buffers
 (`08_memory_taps_and_skew.rst`_) and the bound on the register handshake's
@@ -118,16 +126,27 @@ which closed its setup and its core_clk skew, and end in run 42, one
 (`20_reset_trunks_and_tap_retune.rst`_). Runs 38 to 40 rebuilt the top
 alone in a separate build folder on the partition of run 37, and run 41's
 sign-off found the trunk nets named like their buffers.
+Runs 43 to 46 read the extracted wires before the constraints in the ECO
+stages, loaded the sign-off timer's libraries at every corner and added
+the stopped-host ECO (`21_extracted_budgets_and_stopped_host.rst`_). Run 43
+was built in a separate build folder, and its top missed setup after the
+shift ECO stage's limit repair, which now runs in the functional stage
+alone. Run 44, ``make signoff`` from a clean checkout, stopped at its
+first hand-off on a bus list that did not follow the sign-off files'
+include, and its second attempt was stopped during the top's sign-off run.
+Run 45's timing table found three memory views that the top's sessions did
+not load, and run 46 is the release run. Runs 44 to 46 have the same
+layouts.
 
 Latest routed figures
 =====================
 
-The latest routed run is run 42, built and signed off by one
-``make signoff`` from a clean checkout of commit ``1f6a91f``. Its figures
-are given in `20_reset_trunks_and_tap_retune.rst`_, by the flow, the
-project's own checks and the sign-off command. The partition's run read
-SIGNOFF PASS, and the top's SIGNOFF OPEN on the sign-off command's own
-items alone. The top's flat timing gives every group's slack at each
+The latest routed run is run 46, built and signed off by one
+``make signoff`` from a clean checkout of commit ``e4e0345``. Its figures
+are given in `21_extracted_budgets_and_stopped_host.rst`_, by the flow, the
+project's own checks and the sign-off command. The partition's and the
+ECO'd partition's runs read SIGNOFF PASS, and the top's SIGNOFF OPEN on the
+sign-off command's own items alone. The top's flat timing gives every group's slack at each
 corner and mode in ``build/measure/flat_timing_mhfe_top.txt``.
 
 Latest placed figures
@@ -173,3 +192,4 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _18_regions_and_bump_mesh.rst: 18_regions_and_bump_mesh.rst
 .. _19_hold_cells_and_memory_taps.rst: 19_hold_cells_and_memory_taps.rst
 .. _20_reset_trunks_and_tap_retune.rst: 20_reset_trunks_and_tap_retune.rst
+.. _21_extracted_budgets_and_stopped_host.rst: 21_extracted_budgets_and_stopped_host.rst
