@@ -7,29 +7,51 @@ ECO_PATCH := eco/stopped_host.patch
 PROOF_DIR := $(BUILD)/formal/stopped_host
 PROOF_SBY := tests/formal/stopped_host/stopped_host.sby
 
+# The second ECO, resets in any order, is applied after the first
+ECO_RESET_DIR   := $(BUILD)/eco_reset
+ECO_RESET_PATCH := eco/reset_order.patch
+
 .PHONY: eco-rtl proof-stopped-host proof-stopped-host-unpatched
 
 # ----------------------------------------------------------------------------
 # Patched RTL
 # ----------------------------------------------------------------------------
 
-# The frozen RTL stays as it is; the ECO's RTL is a patched copy. The patch
+# The frozen RTL stays as it is; each ECO's RTL is a patched copy. Each patch
 # must then reverse cleanly, which fails on any hunk left out.
-eco-rtl: $(ECO_DIR)/mhfe_host.json
+eco-rtl: $(ECO_DIR)/mhfe_host.json $(ECO_RESET_DIR)/mhfe_host.json
 
-$(ECO_DIR)/mhfe_host.json: $(ECO_PATCH) designs/mhfe_host.json $(shell find rtl -type f)
-	rm -rf $(ECO_DIR)/rtl
-	@mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_DIR)/rtl
-	patch -d $(ECO_DIR) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH)
-	patch -d $(ECO_DIR) -p1 --reverse --dry-run --batch -i $(CURDIR)/$(ECO_PATCH) > /dev/null
+# patched_rtl FOLDER, PATCHES: the RTL copied to FOLDER/rtl with PATCHES
+# applied in order, and the partition's design description pointing at it
+define patched_rtl
+	rm -rf $(1)/rtl
+	@mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
+	for patch in $(shell printf '%s\n' $(2) | tac); do \
+	  patch -d $(1) -p1 --reverse --dry-run --batch -i $(CURDIR)/$$patch > /dev/null || exit 1; \
+	  patch -d $(1) -p1 --reverse --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch > /dev/null || exit 1; \
+	done
+	diff -r rtl $(1)/rtl
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch > /dev/null || exit 1; \
+	done
 	python3 -c 'import json, sys; \
 	  d = json.load(open(sys.argv[1])); \
 	  move = lambda path: sys.argv[2] + "/" + path if path.startswith("rtl/") else path; \
 	  d["files"] = [move(path) for path in d["files"]]; \
 	  d["bench"]["files"] = [move(path) for path in d["bench"]["files"]]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  designs/mhfe_host.json $(ECO_DIR) $(ECO_DIR)/mhfe_host.json
+	  designs/mhfe_host.json $(1) $(1)/mhfe_host.json
+endef
+
+$(ECO_DIR)/mhfe_host.json: $(ECO_PATCH) designs/mhfe_host.json $(shell find rtl -type f)
+	$(call patched_rtl,$(ECO_DIR),$(ECO_PATCH))
+
+$(ECO_RESET_DIR)/mhfe_host.json: $(ECO_PATCH) $(ECO_RESET_PATCH) designs/mhfe_host.json $(shell find rtl -type f)
+	$(call patched_rtl,$(ECO_RESET_DIR),$(ECO_PATCH) $(ECO_RESET_PATCH))
 
 # ----------------------------------------------------------------------------
 # Stopped-host proof
