@@ -201,7 +201,7 @@ $(MEASURE_DIR)/crossing_skew_mhfe_host.txt: $(TIMING_CROSSING_INPUTS)
 	$(MAKE) --no-print-directory measure-crossing-skew-host TIMING_MEASURE_DIR=$(MEASURE_DIR) || test -f $@
 
 $(MEASURE_DIR)/crossing_skew_mhfe_top.txt: $(TIMING_CROSSING_INPUTS) constraints/mhfe_top.$(TIMING_CROSSING_MODE).sdc \
-  signoff/mhfe_top.toml $(TIMING_NETLIST_mhfe_top) $(TIMING_SPEF_mhfe_top_$(TIMING_CROSSING_CORNER))
+  signoff/mhfe_top.toml signoff/mhfe_top.common.toml $(TIMING_NETLIST_mhfe_top) $(TIMING_SPEF_mhfe_top_$(TIMING_CROSSING_CORNER))
 	$(MAKE) --no-print-directory measure-crossing-skew-top TIMING_MEASURE_DIR=$(MEASURE_DIR) || test -f $@
 
 # ----------------------------------------------------------------------------
