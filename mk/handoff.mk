@@ -7,7 +7,8 @@ HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_HOST   := $(BUILD)/pnr/mhfe_host
 HANDOFF_TOP    := $(BUILD)/pnr/mhfe_top
 
-.PHONY: gds-host gds-top handoff-host handoff-top handoff-host-eco handoff signoff check-gds-cases check-views-cases
+.PHONY: gds-host gds-top handoff-host handoff-top handoff-host-eco handoff-host-eco-reset handoff signoff
+.PHONY: check-gds-cases check-views-cases
 
 # ----------------------------------------------------------------------------
 # GDS merge
@@ -74,9 +75,10 @@ handoff_report = python3 $(HANDOFF_REPORT) --design $(1) --hold $(2) --crossing 
   --mode $(TIMING_CROSSING_MODE) --corner $(TIMING_CROSSING_CORNER) \
   --delay-limit $(TIMING_DELAY_LIMIT_PS) --skew-limit $(TIMING_SKEW_LIMIT_PS) --out $(4)
 
-# handoff_rules DESIGN, LEVEL, RESULTS, ABSTRACT
-# Views of one level go into build/handoff/DESIGN, with the sessions' logs
-# in its logs folder. The Liberty views read the copied functional
+# handoff_rules DESIGN, LEVEL, RESULTS, ABSTRACT, FOLDER, REPORT, CROSSINGS
+# Views of one level go into build/handoff/FOLDER, with the sessions' logs
+# in its logs folder. The report takes its crossing figures from the
+# folder CROSSINGS, the measurements' folder unless given. The Liberty views read the copied functional
 # constraints, so that the copy is known to read on the routed layout.
 define handoff_rules
 $(5)_FILES := $$(addprefix $(HANDOFF_DIR)/$(5)/$(1),.gds .v .pins $(HANDOFF_MODES:%=.%.sdc) \
@@ -121,7 +123,7 @@ $(HANDOFF_DIR)/$(5)/$(1).lef: $(HANDOFF_DIR)/$(5)/$(1)_SS.lib
 
 # Hold and skew report
 $(HANDOFF_DIR)/$(5)/$(1).hold_skew_report.rst: $(MEASURE_DIR)/hold_buffers_$(1).txt \
-  $(MEASURE_DIR)/crossing_skew_$(1).txt $(HANDOFF_REPORT)
+  $(or $(7),$(MEASURE_DIR))/crossing_skew_$(1).txt $(HANDOFF_REPORT)
 	$$(call handoff_report,$(1),$$(word 1,$$^),$$(word 2,$$^),$$@)
 
 # Checksums of the hand-off
@@ -131,17 +133,28 @@ $(HANDOFF_DIR)/$(5)/$(1).sha256: $$($(5)_FILES)
 endef
 
 $(eval $(call handoff_rules,mhfe_host,host,$(HANDOFF_HOST),abstract,mhfe_host,report))
-$(eval $(call handoff_rules,mhfe_top,top,$(HANDOFF_TOP),,mhfe_top,report))
+
+# The top that the chip receives carries release 1.2's partition: its own
+# routed layout with the partition's views, abstract and layout swapped
+# (top_eco.mk). Its crossing figures come from the flat run with that
+# partition; its hold buffers are the top's own, which the swap leaves as
+# they are.
+HANDOFF_TOP_ECO := $(BUILD)/top_eco/pnr/mhfe_top
+$(eval $(call handoff_rules,mhfe_top,top,$(HANDOFF_TOP_ECO),,mhfe_top,report,$(BUILD)/top_eco/measure))
 
 # The partition with the stopped-host ECO, in a folder of its own. Its
 # hold-buffer and crossing report is not written, since the project's
 # measurements run on the partition before the ECO.
 $(eval $(call handoff_rules,mhfe_host,host,$(BUILD)/eco/pnr/mhfe_host,abstract,mhfe_host_eco,))
 
+# Release 1.2's partition, with both ECOs, in a folder of its own
+$(eval $(call handoff_rules,mhfe_host,host,$(BUILD)/eco_reset/pnr/mhfe_host,abstract,mhfe_host_eco_reset,))
+
 handoff-host: $(HANDOFF_DIR)/mhfe_host/mhfe_host.sha256
 handoff-top:  $(HANDOFF_DIR)/mhfe_top/mhfe_top.sha256
-handoff: handoff-host handoff-top
+handoff: handoff-host handoff-host-eco-reset handoff-top
 handoff-host-eco: $(HANDOFF_DIR)/mhfe_host_eco/mhfe_host.sha256
+handoff-host-eco-reset: $(HANDOFF_DIR)/mhfe_host_eco_reset/mhfe_host.sha256
 
 # The views must fail on a SPEF that lacks one connected net. The case
 # takes the routed partition as it stands, without remaking it. The report
@@ -191,7 +204,7 @@ BUILD_HOST        := gds-host handoff-host
 BUILD_ALL         := gds-host handoff-host gds-top
 
 .PHONY: signoff-step-host signoff-step-gds-top signoff-step-top signoff-step-measures check-verdict-cases
-.PHONY: signoff-step-host-eco timing-table
+.PHONY: signoff-step-host-eco signoff-step-host-eco-reset signoff-step-top-eco signoff-step-measures-top-eco timing-table
 
 # signoff_step NAME, NEEDS, COMMAND, VERDICT: runs COMMAND once every step
 # in NEEDS has passed. It passes on exit 0 and, if given, a VERDICT that
@@ -226,9 +239,11 @@ signoff:
 	+@printf '%-30s %-7s %6s  %s\n' step result seconds log > $(SIGNOFF_TABLE)
 	$(call signoff_step,gds-host,,$(MAKE) --no-print-directory gds-host)
 	$(call signoff_step,handoff-host,gds-host,$(MAKE) --no-print-directory handoff-host)
-	+@$(MAKE) --no-print-directory -j 3 signoff-step-host signoff-step-gds-top signoff-step-host-eco
+	$(call signoff_step,eco-layouts,handoff-host,$(MAKE) --no-print-directory gds-host-eco gds-host-eco-reset eco-reset-views)
+	+@$(MAKE) --no-print-directory -j 4 signoff-step-host signoff-step-gds-top signoff-step-host-eco signoff-step-host-eco-reset
 	+@$(MAKE) --no-print-directory -j 2 signoff-step-top signoff-step-measures
-	$(call signoff_step,handoff-top,$(BUILD_ALL),$(MAKE) --no-print-directory handoff-top)
+	+@$(MAKE) --no-print-directory -j 2 signoff-step-top-eco signoff-step-measures-top-eco
+	$(call signoff_step,handoff-top,$(BUILD_ALL) gds-top-eco measure-top-eco,$(MAKE) --no-print-directory handoff-top)
 	$(call signoff_step,timing-table,$(BUILD_ALL),$(MAKE) --no-print-directory -j 6 timing-table)
 	@echo
 	@cat $(SIGNOFF_TABLE)
@@ -247,6 +262,20 @@ signoff-step-host-eco:
 	$(call signoff_step,signoff-host-eco,gds-host-eco,signoff run signoff/mhfe_host_eco.toml -j $(SIGNOFF_CORES) --record,$(call signoff_verdict,mhfe_host_eco))
 	$(call signoff_step,handoff-host-eco,gds-host-eco,$(MAKE) --no-print-directory handoff-host-eco)
 	$(call signoff_step,compare-eco-views,handoff-host handoff-host-eco,$(MAKE) --no-print-directory compare-views-cases compare-eco-views)
+
+# Release 1.2's partition, both ECOs on the routed partition
+signoff-step-host-eco-reset:
+	$(call signoff_step,gds-host-eco-reset,eco-layouts,$(MAKE) --no-print-directory gds-host-eco-reset eco-reset-views)
+	$(call signoff_step,signoff-host-eco-reset,gds-host-eco-reset,signoff run signoff/mhfe_host_eco_reset.toml -j $(SIGNOFF_CORES) --record,$(call signoff_verdict,mhfe_host_eco_reset))
+	$(call signoff_step,handoff-host-eco-reset,gds-host-eco-reset,$(MAKE) --no-print-directory handoff-host-eco-reset)
+
+# The top with release 1.2's partition, and the project's checks on it
+signoff-step-top-eco:
+	$(call signoff_step,gds-top-eco,$(BUILD_ALL) gds-host-eco-reset,$(MAKE) --no-print-directory top-eco gds-top-eco)
+	$(call signoff_step,signoff-top-eco,gds-top-eco,signoff run signoff/mhfe_top_eco.toml -j $(SIGNOFF_TOP_CORES) --record,$(call signoff_verdict,mhfe_top_eco))
+
+signoff-step-measures-top-eco:
+	$(call signoff_step,measure-top-eco,$(BUILD_ALL) gds-host-eco-reset,$(MAKE) --no-print-directory measure-top-eco)
 
 signoff-step-gds-top:
 	$(call signoff_step,gds-top,handoff-host,$(MAKE) --no-print-directory gds-top)
