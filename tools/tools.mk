@@ -54,6 +54,15 @@ define simulate_netlist
 poppy sim -f $(2) --top $(1) --seed $(3) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 endef
 
+# simulate_netlist_random_start TOP, FILE_LIST, SEED, MODULE, PLUSARGS: a
+# gate-level netlist in four states, with every instance of MODULE started
+# from random two-state values drawn from SEED and the cells' specify blocks
+# off
+define simulate_netlist_random_start
+poppy sim -f $(2) --top $(1) --seed $(3) --two-state=random:$(3) --two-state-module $(4) -nospecify \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(5)
+endef
+
 # simulate_rtl TOP, FILE_LIST, SEED: the RTL in four states from unknown
 define simulate_rtl
 poppy sim -f $(2) --top $(1) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
