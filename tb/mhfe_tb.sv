@@ -2069,6 +2069,14 @@ module mhfe_tb;
     bench::wait_idle(10000, "reset_all drain");
   endtask
 
+  // Runs of the partition's functional ECOs, built only into the benches
+  // that take the patched RTL (make eco-reset-bench, eco-reset-stopped-host)
+`ifdef MHFE_ECO_RUNS
+  `include "tb/test_stopped_host.svh"
+
+  `include "tb/test_reset_order.svh"
+`endif
+
   // ==========================================================================
   // Dispatch
   // ==========================================================================
@@ -2083,6 +2091,12 @@ module mhfe_tb;
       "pause":                 queue_offset = 5;
       "stale_cpl":             queue_offset = 6;
       "reset_each":            queue_offset = 7;
+`ifdef MHFE_ECO_RUNS
+      "reset_order":           queue_offset = 2;
+      "reset_core_alone":      queue_offset = 5;
+      "reset_core_access":     queue_offset = 6;
+      "stopped_host":          queue_offset = 1;
+`endif
       default:                 queue_offset = 3;
     endcase
     case (name)
@@ -2098,6 +2112,12 @@ module mhfe_tb;
       "reset_each":   test_reset_each();
       "reset_all":    test_reset_all();
       "queues":       test_queues();
+`ifdef MHFE_ECO_RUNS
+      "reset_order":       test_reset_order();
+      "reset_core_alone":  test_reset_core_alone();
+      "reset_core_access": test_reset_core_access();
+      "stopped_host": test_stopped_host();
+`endif
       default:        fail($sformatf("unknown run %s", name));
     endcase
   endtask
