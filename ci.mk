@@ -24,7 +24,7 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(ci
 # Each step is one make run of its targets, on the CI cores. The longest
 # steps come first, since make starts them in this order.
 CI_STEPS := signoff-top signoff-host synthesis-host synthesis-top model \
-            layout equivalence floorplan early-host early-top stopped-host
+            layout equivalence floorplan early-host early-top stopped-host reset-order
 
 ci_targets_signoff-top    := ci-signoff-top
 ci_targets_signoff-host   := ci-signoff-host
@@ -38,6 +38,7 @@ ci_targets_floorplan      := check-placed-host check-floorplan-cases check-verdi
 ci_targets_early-host     := early-host
 ci_targets_early-top      := early-top
 ci_targets_stopped-host   := proof-stopped-host eco-bench
+ci_targets_reset-order    := proof-reset-order eco-reset-bench eco-reset-stopped-host
 
 # At most five steps can run at once, so five jobs start each step as soon
 # as the steps before it pass. For the first five minutes both sign-off
@@ -56,6 +57,8 @@ ci-step-early-top:   ci-step-synthesis-top
 # The stopped-host proof and the bench on the patched RTL follow the model's
 # tests, short as they are, so as not to crowd the first minutes
 ci-step-stopped-host: ci-step-model
+# The reset-order proof and the benches on release 1.2's RTL follow them
+ci-step-reset-order: ci-step-stopped-host
 
 .PHONY: $(CI_STEPS:%=ci-step-%)
 
