@@ -903,13 +903,29 @@ listed in the following table.
        releases hosts 0 and 2 in this order, and passes in two states
        because its seeded power-up values start no write.
      - High
-     - Not fixed in release 1.1. The integration notes (section 5) ask that
-       ``core_clk`` runs and ``rst_core_n`` is low for its minimum length
-       before any ``rst_hostN_n`` rises, which keeps the fault from
-       arising.
-     - ``make four-state-trace-eco TRACE_UNTIL=0 TRACE_NAME=toggle1_enable
-       TRACE_ARGS="+start_request_toggle=1 +start_request_write=1
-       +start_request_word=05a +start_request_wdata=00000401"``; open
+     - Reset-order ECO (``eco/reset_order.patch``, release 1.2). The
+       request toggle keeps no reset and nothing is sent in the core
+       reset, so a core reset no longer changes it. The host side answer
+       toggle follows the request toggle in the host reset and for one
+       edge after it (``host_armed``), so that a reset pin released before
+       the host clock starts leaves no power-up value of the synchronizer
+       behind. On the routed partition, ``eco/reset_order.tcl`` adds 5
+       cells and reroutes 15 nets. Release 1.1 asked for the core reset
+       first at power-up; release 1.2 takes the resets in any order
+       (interface specification, section 7.1).
+     - ``make proof-reset-order`` (k-induction at depth 4 from any
+       power-up value, each reset released in any order and each clock
+       started late, never or stopped; covers reach a write, a write with
+       the host out of reset before ``core_clk`` ran, and an acknowledge
+       after a core reset alone); ``make proof-reset-order-unpatched``
+       (release 1.1 fails at step 15, a step being one global-clock step:
+       7 host and 4 core rising edges, the host side out of reset before
+       the core's first edge, the request toggle at 1 from power-up, and
+       the core's first edge in reset clearing it, so the host side writes
+       0 to word 0x000, which the port never sent); the bench's
+       ``reset_order``, ``reset_core_alone`` and ``reset_core_access``
+       runs (``make eco-reset-bench``, and ``make
+       eco-reset-bench-unpatched``, in which they fail on release 1.1)
    * - DR-62
      - From all-unknown registers the four-state run of ``reset_each`` on
        the patched RTL still fails. Hosts 0 and 2 leave reset at 43.6 ns,
@@ -928,3 +944,44 @@ listed in the following table.
      - ``make eco-four-state`` (fails); ``make four-state-trace-eco
        TRACE_UNTIL=0 TRACE_ARGS=+start_request_toggle=0`` and
        ``=1`` (the write is acknowledged)
+   * - DR-63
+     - The reset-order proof takes each synchronizer as sampling at the
+       clock edge. Allowed to take a changed input one edge late, as
+       metastability can, release 1.2 fails in a bounded run at step 15:
+       after a host reset at power-up whose request synchronizer stages
+       held different values, the core sees ``host_running_core`` rise one
+       edge before its copy of the answer toggle settles. It sends a first
+       request, takes the toggle's settling as the answer and acknowledges
+       it with an error, and the host side then carries out the first
+       request's toggle change with the second request's fields, and the
+       second request again.
+     - Medium
+     - Not fixed in release 1.2. It needs the first two accesses to a host
+       within a few core cycles of that host leaving reset at power-up.
+       The integration notes (section 5) ask management software to read
+       ``HOST_ID`` after a host reset until the read is acknowledged
+       without an error before it writes to that partition, so that the
+       accesses carried out with another's fields or twice are reads. A
+       fix would make the core see the host running only after the answer
+       toggle's synchronizer has settled, for any ratio of the clocks,
+       which takes a handshake of its own.
+     - Bounded run with a one-edge-late synchronizer model, kept beside the
+       proof's folder as a record (``build/formal/reset_order/scratch``,
+       not part of ``make proof-reset-order``); open
+   * - DR-64
+     - A host whose clock stays stopped with its reset low for most of a
+       run, while the port receives line-rate 64-byte frames for all four
+       hosts and the other three transmit at line rate. Nothing showed what
+       the top does meanwhile: release 1.1 proved the case on the
+       partition alone.
+     - Medium
+     - None needed in the design. The top keeps transmitting at line rate
+       from the other three hosts and delivers every frame received for
+       them, keeps the stopped host's frames up to its buffer, sends pause
+       for it while its occupancy is over the threshold (section 5.4),
+       answers its register accesses with an error and data 0, and carries
+       its kept and new frames once its clock starts and it leaves reset.
+     - The bench's ``stopped_host`` run, hosts 1 and 3, on release 1.2's
+       RTL (``make eco-reset-stopped-host``) and at gate level on the
+       routed top with release 1.2's partition netlist (``make
+       eco-reset-stopped-host-gates``)

@@ -305,12 +305,27 @@ reset. The partition case is proved by ``make proof-stopped-host`` on the
 patched RTL, which ``make eco-rtl`` builds in ``build/eco/rtl``, and the
 testbench runs on that RTL with ``make eco-bench``.
 
-At power-up ``core_clk`` must run, and ``rst_core_n`` be low for its minimum
-length, before any ``rst_hostN_n`` rises. A host side that leaves reset
-before the core has ever been reset can take the power-up value of the core
-side's request toggle as a register request and carry out a write with the
-power-up address and data, which no software asked for. Releases 1.0 and
-1.1 both have this fault (design review, row DR-61).
+The resets may be released in any order at power-up. A host's reset may rise
+before ``core_clk`` runs, as it does when the host's server and PCIe
+controller come up before the core PLL locks. A core reset alone while a
+host runs starts no register access either. This holds for partitions with
+the reset-order ECO, the partition of release 1.2, which ``make eco-rtl``
+builds in ``build/eco_reset/rtl`` after the stopped-host ECO
+(interface specification, section 7.1). In releases 1.0 and 1.1, a host side
+that leaves reset before the core has been reset can take the power-up value
+of the core side's request toggle as a register request. It can then carry
+out a write with the power-up address and data, which no software asked for
+(design review, row DR-61). A system that keeps a release 1.0 or 1.1
+partition must hold each ``rst_hostN_n`` low until ``core_clk`` runs and
+``rst_core_n`` has been low for its minimum length.
+
+After a host reset, management software reads ``HOST_ID`` of that
+partition until the read is acknowledged without an error, and only then
+writes to it. Right after a host leaves reset at power-up, the
+synchronizers of its reset and of its answer toggle can resolve one edge
+apart; the first access can then be acknowledged with an error and the next
+one carried out with its fields twice (design review, row DR-63). With
+reads first, only reads are repeated.
 
 While ``rst_hostN_n`` is low, the PCIe controller of host N must discard host
 N's outstanding reads and the completions it holds for them, and it must have

@@ -361,10 +361,15 @@ No answer by cycle t+60                     In cycle t+61, error, crossing
 
 The core side learns of the host domain's reset by synchronizing the host
 side's synchronized reset. While the crossing is busy, a late answer clears
-the busy state and is discarded. A host reset also clears it. The request's
-fields have no reset, so after ``rst_core_n`` the host side can carry out
-the last access once more, whole, and the crossing stays busy until it has
-answered. A repeated write writes the same value again.
+the busy state and is discarded. A host reset also clears it. In the
+partition of release 1.2 the request toggle and the request's fields have
+no reset, so a core reset changes neither: an access on its way at
+``rst_core_n`` is carried out once or not at all, whole, its answer is
+discarded, and the crossing stays busy until that answer has arrived
+(section 7.1). In releases 1.0 and
+1.1 the core reset clears the request toggle, so the host side can carry out
+the last access once more, whole, and a repeated write writes the same
+value again.
 
 
 4 Transmit
@@ -921,12 +926,39 @@ late host is run by the testbench's ``reset_each`` on the patched RTL
 (``make eco-bench``), in which hosts 1 and 3 come up with their clocks
 stopped and are then started (design review, row DR-60).
 
-The reverse order is not supported. At power-up ``core_clk`` must run and
-``rst_core_n`` must be low for its minimum length before any ``rst_hostN_n``
-rises. A host side that leaves reset before the core side has ever been reset
-can carry out one register access that the register port never sent, with
-the power-up values of the request's fields, and its answer is discarded
-(design review, row DR-61).
+Resets may be released in any order at power-up, and a host's may rise
+before ``core_clk`` has run. Each host's reset follows its own server and
+PCIe controller, not the core clock. Register accesses across the
+partition's crossing then behave as follows, whatever the power-up values of
+the registers that have no reset:
+
+* A host side that leaves reset, before or after the core side and whether
+  or not ``core_clk`` has run, carries out no register access that the
+  register port did not send. While ``rst_hostN_n`` is low, and for one
+  ``host_clkN`` edge after its synchronized reset ends, the host side takes
+  the core side's request toggle as it stands as its reference. A host
+  whose clock has stopped must still hold ``rst_hostN_n`` low for 32 cycles
+  of the running clock, as above; the host side starts no unsent access
+  even if the pin rises before ``host_clkN`` starts.
+* A core reset alone, while a host runs, starts no access, with an access in
+  flight or not and with the request and answer toggles at either value. The
+  request toggle has no reset and keeps its value through the core reset.
+  An access on its way at the core reset is carried out once or not at all,
+  and its answer is discarded. Until that answer arrives, the core side acknowledges
+  each access to the partition with an error and read data 0, as it does
+  for a host in reset.
+* The core side acknowledges without an error only an access that the host
+  side carried out and answered.
+
+This behaviour holds for partitions that carry the reset-order ECO, which is
+the partition of release 1.2. It is proved by ``make proof-reset-order``.
+The partitions of releases 1.0 and 1.1 lack it. Their core reset clears the
+request toggle, so a host side that left reset while the toggle held a
+power-up value of 1, before ``core_clk`` had run, takes the core reset's
+change as a request. It then carries out one access with the power-up values
+of the request's fields, which no software sent, and its answer is
+discarded. ``make proof-reset-order-unpatched`` shows this on the release 1.1
+RTL (design review, row DR-61).
 
 7.2 Host resets and the PCIe controller
 ---------------------------------------
@@ -1001,10 +1033,12 @@ Configuration write during traffic            Traffic between request and
 Register access to a partition in reset or    Error acknowledge. Accesses to
 not answering                                 other partitions and the top go
                                               on.
-Partition access and ``rst_core_n``           The host side may carry out the
-                                              last access once more, whole. A
-                                              repeated write writes the same
-                                              value.
+Partition access and ``rst_core_n``           Release 1.2: an access on its
+                                              way is carried out once or not
+                                              at all, and none is started.
+                                              Releases 1.0 and 1.1: the host
+                                              side may carry out the last
+                                              access once more, whole.
 Register request taken while the core side    The request waits, and the
 finishes an access that ``rst_mgmt_n``        aborted access ends without an
 aborted                                       acknowledge. The request is
