@@ -239,10 +239,11 @@ signoff:
 	+@printf '%-30s %-7s %6s  %s\n' step result seconds log > $(SIGNOFF_TABLE)
 	$(call signoff_step,gds-host,,$(MAKE) --no-print-directory gds-host)
 	$(call signoff_step,handoff-host,gds-host,$(MAKE) --no-print-directory handoff-host)
-	$(call signoff_step,eco-layouts,handoff-host,$(MAKE) --no-print-directory gds-host-eco gds-host-eco-reset eco-reset-views)
+	$(call signoff_step,eco-layouts,handoff-host,$(MAKE) --no-print-directory -j 3 gds-host-eco gds-host-eco-reset eco-reset-views $(TOP_ECO_JSON))
 	+@$(MAKE) --no-print-directory -j 4 signoff-step-host signoff-step-gds-top signoff-step-host-eco signoff-step-host-eco-reset
 	+@$(MAKE) --no-print-directory -j 2 signoff-step-top signoff-step-measures
 	+@$(MAKE) --no-print-directory -j 2 signoff-step-top-eco signoff-step-measures-top-eco
+	$(call signoff_step,handoff-host-eco-reset,eco-layouts,$(MAKE) --no-print-directory handoff-host-eco-reset)
 	$(call signoff_step,handoff-top,$(BUILD_ALL) gds-top-eco measure-top-eco,$(MAKE) --no-print-directory handoff-top)
 	$(call signoff_step,timing-table,$(BUILD_ALL),$(MAKE) --no-print-directory -j 6 timing-table)
 	@echo
@@ -263,19 +264,20 @@ signoff-step-host-eco:
 	$(call signoff_step,handoff-host-eco,gds-host-eco,$(MAKE) --no-print-directory handoff-host-eco)
 	$(call signoff_step,compare-eco-views,handoff-host handoff-host-eco,$(MAKE) --no-print-directory compare-views-cases compare-eco-views)
 
-# Release 1.2's partition, both ECOs on the routed partition
+# Release 1.2's partition, both ECOs on the routed partition. Its layout,
+# GDS and views are made by the step eco-layouts before the side-by-side
+# steps, and its hand-off after them, so that no two make runs check the
+# partition's stage stamps at once.
 signoff-step-host-eco-reset:
-	$(call signoff_step,gds-host-eco-reset,eco-layouts,$(MAKE) --no-print-directory gds-host-eco-reset eco-reset-views)
-	$(call signoff_step,signoff-host-eco-reset,gds-host-eco-reset,signoff run signoff/mhfe_host_eco_reset.toml -j $(SIGNOFF_CORES) --record,$(call signoff_verdict,mhfe_host_eco_reset))
-	$(call signoff_step,handoff-host-eco-reset,gds-host-eco-reset,$(MAKE) --no-print-directory handoff-host-eco-reset)
+	$(call signoff_step,signoff-host-eco-reset,eco-layouts,signoff run signoff/mhfe_host_eco_reset.toml -j $(SIGNOFF_CORES) --record,$(call signoff_verdict,mhfe_host_eco_reset))
 
 # The top with release 1.2's partition, and the project's checks on it
 signoff-step-top-eco:
-	$(call signoff_step,gds-top-eco,$(BUILD_ALL) gds-host-eco-reset,$(MAKE) --no-print-directory top-eco gds-top-eco)
+	$(call signoff_step,gds-top-eco,$(BUILD_ALL) eco-layouts,$(MAKE) --no-print-directory top-eco gds-top-eco)
 	$(call signoff_step,signoff-top-eco,gds-top-eco,signoff run signoff/mhfe_top_eco.toml -j $(SIGNOFF_TOP_CORES) --record,$(call signoff_verdict,mhfe_top_eco))
 
 signoff-step-measures-top-eco:
-	$(call signoff_step,measure-top-eco,$(BUILD_ALL) gds-host-eco-reset,$(MAKE) --no-print-directory measure-top-eco)
+	$(call signoff_step,measure-top-eco,$(BUILD_ALL) eco-layouts,$(MAKE) --no-print-directory measure-top-eco)
 
 signoff-step-gds-top:
 	$(call signoff_step,gds-top,handoff-host,$(MAKE) --no-print-directory gds-top)
