@@ -936,14 +936,33 @@ listed in the following table.
        ``request_toggle`` gives a sent and acknowledged write. Two further
        errors at 47.6 ns (receive fields of hosts 0 and 2 changing while
        valid is 0) come from ``flush_acknowledge``, whose next state is 1
-       for either value of the unknown ``partner_synced``.
+       for either value of the unknown ``partner_synced``. On release
+       1.2's RTL the request toggle has no reset by design, so it stays
+       unknown in four states whatever the reset order: ``reset_each``
+       fails at 414.1 ns (an access to 0x2000 not acknowledged) besides
+       the two errors at 47.6 ns, the four-state ``workload`` fails at
+       698.1 ns (0x1100 not acknowledged), and in the gate-level reset run
+       of the top with release 1.2's partition netlist the four
+       ``hostN_req_valid`` outputs stay unknown. The first unknowns are
+       ``access_start`` of hosts 0 and 2 at 44.6 ns and the core side's
+       ``request_toggle`` and ``answer_toggle_core`` at the end of the core
+       reset, 168.9 ns.
      - Low
-     - Pessimism of the four-state simulator, shown by forcing runs for
-       both values of ``request_toggle``. The run stays in as a listed
-       miss.
-     - ``make eco-four-state`` (fails); ``make four-state-trace-eco
-       TRACE_UNTIL=0 TRACE_ARGS=+start_request_toggle=0`` and
-       ``=1`` (the write is acknowledged)
+     - Pessimism of the four-state simulator: the host side compares the
+       unknown toggle with the answer toggle that copied it, which two
+       states always find equal. Forcing ``request_toggle`` to 0 or to 1
+       at time 0 removes every register-port failure: ``workload`` then
+       passes with the two-state run's stimulus digest, and ``reset_each``
+       keeps only the two errors at 47.6 ns, as on release 1.1. The runs
+       stay in as listed misses. A request toggle with a reset that no
+       reset order can turn into a request needs a reset handshake between
+       the two sides, which release 1.2 does not have.
+     - ``make eco-four-state`` and ``make eco-reset-four-state`` (fail);
+       ``make eco-reset-workload-four-state`` (fails); ``make
+       measure-four-state-top-eco`` (fails on the four
+       ``hostN_req_valid``); ``make four-state-trace-eco`` and ``make
+       four-state-trace-eco-reset`` with ``TRACE_UNTIL=0
+       TRACE_ARGS=+start_request_toggle=0`` and ``=1``
    * - DR-63
      - The reset-order proof takes each synchronizer as sampling at the
        clock edge. Allowed to take a changed input one edge late, as
