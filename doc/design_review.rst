@@ -965,28 +965,30 @@ listed in the following table.
        TRACE_ARGS=+start_request_toggle=0`` and ``=1``
    * - DR-63
      - The reset-order proof takes each synchronizer as sampling at the
-       clock edge. Allowed to take a changed input one edge late, as
-       metastability can, release 1.2 fails in a bounded run at step 15:
-       after a host reset at power-up whose request synchronizer stages
-       held different values, the core sees ``host_running_core`` rise one
-       edge before its copy of the answer toggle settles. It sends a first
-       request, takes the toggle's settling as the answer and acknowledges
-       it with an error, and the host side then carries out the first
-       request's toggle change with the second request's fields, and the
-       second request again.
+       clock edge. With a synchronizer whose first stage may take a changed
+       input one edge late, as metastability can, release 1.2 fails in a
+       bounded run at step 15. At power-up the request synchronizer's two
+       stages differ and the host reset is short. The core sees
+       ``host_running_core`` rise while its copy of the answer toggle still
+       shows a value that the host side then leaves, since its answer
+       toggle follows the request toggle until it is armed. The core sends
+       a first request (a write), takes the answer toggle's next change as
+       the answer and acknowledges the write with an error, and the host
+       side then carries the write out anyway, beside the core's second
+       request.
      - Medium
-     - Not fixed in release 1.2. It needs the first two accesses to a host
-       within a few core cycles of that host leaving reset at power-up.
-       The integration notes (section 5) ask management software to read
-       ``HOST_ID`` after a host reset until the read is acknowledged
-       without an error before it writes to that partition, so that the
-       accesses carried out with another's fields or twice are reads. A
-       fix would make the core see the host running only after the answer
-       toggle's synchronizer has settled, for any ratio of the clocks,
-       which takes a handshake of its own.
-     - Bounded run with a one-edge-late synchronizer model, kept beside the
-       proof's folder as a record (``build/formal/reset_order/scratch``,
-       not part of ``make proof-reset-order``); open
+     - Not fixed in release 1.2. It needs a register access to a host
+       within a few core cycles of that host leaving a short reset at
+       power-up. The integration notes (section 5) ask management software
+       to read ``HOST_ID`` after a host reset until the read is
+       acknowledged without an error before it writes to that partition,
+       so that an access carried out after its error acknowledge is a read.
+       A fix would make the core see the host running only once its copy
+       of the answer toggle has settled, for any ratio of the clocks, which
+       takes a handshake of its own.
+     - ``make proof-reset-order-metastable`` (expected to fail: a bounded
+       run with the late-settling model ``sync_bit_late.v``; the same run
+       without late settling passes to depth 20); open
    * - DR-64
      - A host whose clock stays stopped with its reset low for most of a
        run, while the port receives line-rate 64-byte frames for all four

@@ -323,9 +323,9 @@ After a host reset, management software reads ``HOST_ID`` of that
 partition until the read is acknowledged without an error, and only then
 writes to it. Right after a host leaves reset at power-up, the
 synchronizers of its reset and of its answer toggle can resolve one edge
-apart; the first access can then be acknowledged with an error and the next
-one carried out with its fields twice (design review, row DR-63). With
-reads first, only reads are repeated.
+apart; a first access can then be acknowledged with an error and still be
+carried out (design review, row DR-63). With reads first, only a read is
+carried out that way.
 
 While ``rst_hostN_n`` is low, the PCIe controller of host N must discard host
 N's outstanding reads and the completions it holds for them, and it must have

@@ -3,9 +3,10 @@
 # ============================================================================
 
 [tasks]
-patched   release_1_2
-cover     release_1_2
+patched    release_1_2
+cover      release_1_2
 unpatched
+metastable release_1_2
 
 [options]
 multiclock on
@@ -24,12 +25,21 @@ mode bmc
 depth 24
 expect fail
 --
+metastable:
+# The shortest failure is at step 15
+mode bmc
+depth 20
+expect fail
+--
 
 [engines]
 smtbmc z3
 
 [script]
-read_slang --ignore-assertions fakeregfile_128x64.sv fakeregfile_64x64.sv fakeram_256x128.v icg_model.v rtl/mhfe_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/clock_gate.sv rtl/lib/gray_pointer_sync.sv rtl/lib/flush_control.sv rtl/lib/flush_acknowledge.sv rtl/lib/stream_reg_in.sv rtl/lib/stream_slice_out.sv rtl/lib/sram_256x128.sv rtl/lib/sram_2clk_128x64.sv rtl/lib/sram_2clk_64x64.sv rtl/host/desc_cache.sv rtl/host/dma_engine.sv rtl/host/host_regs.sv rtl/host/tx_frame_fifo.sv rtl/host/rx_fifo.sv rtl/host/mhfe_host.sv --top mhfe_host
+~metastable: read_slang --ignore-assertions fakeregfile_128x64.sv fakeregfile_64x64.sv fakeram_256x128.v icg_model.v rtl/mhfe_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/clock_gate.sv rtl/lib/gray_pointer_sync.sv rtl/lib/flush_control.sv rtl/lib/flush_acknowledge.sv rtl/lib/stream_reg_in.sv rtl/lib/stream_slice_out.sv rtl/lib/sram_256x128.sv rtl/lib/sram_2clk_128x64.sv rtl/lib/sram_2clk_64x64.sv rtl/host/desc_cache.sv rtl/host/dma_engine.sv rtl/host/host_regs.sv rtl/host/tx_frame_fifo.sv rtl/host/rx_fifo.sv rtl/host/mhfe_host.sv --top mhfe_host
+# Synchronizers whose first stage may settle one edge late
+metastable: read_verilog -formal sync_bit_late.v
+metastable: read_slang --extern-modules --ignore-assertions fakeregfile_128x64.sv fakeregfile_64x64.sv fakeram_256x128.v icg_model.v rtl/mhfe_pkg.sv rtl/lib/reset_sync.sv rtl/lib/clock_gate.sv rtl/lib/gray_pointer_sync.sv rtl/lib/flush_control.sv rtl/lib/flush_acknowledge.sv rtl/lib/stream_reg_in.sv rtl/lib/stream_slice_out.sv rtl/lib/sram_256x128.sv rtl/lib/sram_2clk_128x64.sv rtl/lib/sram_2clk_64x64.sv rtl/host/desc_cache.sv rtl/host/dma_engine.sv rtl/host/host_regs.sv rtl/host/tx_frame_fifo.sv rtl/host/rx_fifo.sv rtl/host/mhfe_host.sv --top mhfe_host
 patched: read_verilog -formal -DCROSSING_INVARIANTS reset_order_check.v
 ~patched: read_verilog -formal reset_order_check.v
 
@@ -106,3 +116,6 @@ models/fakeregfile_64x64.sv
 build/infra/kit/fakeram_256x128.v
 tests/formal/stopped_host/icg_model.v
 tests/formal/reset_order/reset_order_check.v
+metastable:
+tests/formal/reset_order/sync_bit_late.v
+--
