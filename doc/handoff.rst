@@ -3,11 +3,11 @@
 .. ============================================================================
 
 .. Layout runs and commits of the folders now built
-.. |host_run|     replace:: run 46
-.. |host_commit|  replace:: ``e4e0345``
-.. |top_run|      replace:: run 46
-.. |top_commit|   replace:: ``e4e0345``
-.. |views_commit| replace:: ``e4e0345``
+.. |host_run|     replace:: run 47
+.. |host_commit|  replace:: ``357cc8b``
+.. |top_run|      replace:: run 47
+.. |top_commit|   replace:: ``357cc8b``
+.. |views_commit| replace:: ``357cc8b``
 
 ######################################
 Opaline-MHFE hand-off views
@@ -17,8 +17,8 @@ Each level of Opaline-MHFE is handed to chip integration as one folder of
 views, built from the routed layout by ``make handoff``. The partition
 ``mhfe_host`` is handed over with the views that a block needs inside the top,
 and the top ``mhfe_top`` with the views that the chip needs. The layout files
-come from ``build/pnr/<design>/``, and the views are written into
-``build/handoff/<design>/``.
+come from ``build/pnr/<design>/``, the top's from ``build/top_eco/pnr/mhfe_top/``
+(section 1.1), and the views are written into ``build/handoff/<design>/``.
 
 
 1 Files
@@ -57,15 +57,31 @@ The top's Liberty views are optional for integration, which times the top
 flat or by the partition's views. The kit has one set of extraction rules,
 so the three SPEF files of a level hold the same parasitics.
 
-The partition with the stopped-host ECO (interface specification, section
-7.1) is handed over in ``build/handoff/mhfe_host_eco/``, with the same files
-as ``build/handoff/mhfe_host/`` but the hold-buffer and crossing-skew report,
-which the project's measurements write for the partition before the ECO
-only. Its layout is ``build/eco/pnr/mhfe_host/final.*``, and its sign-off
-configuration ``signoff/mhfe_host_eco.toml``. The top was built and signed
-off on the views of the partition before the ECO. ``make compare-eco-views``
-matches the two partitions' timing views arc by arc and allows a table
-extreme to move by 2 ps at most.
+1.1 The ECO'd partitions and the top
+------------------------------------
+
+Release 1.2's partition carries the stopped-host ECO and the reset-order
+ECO (interface specification, section 7.1). It is handed over in
+``build/handoff/mhfe_host_eco_reset/``, and the stopped-host partition of
+release 1.1 in ``build/handoff/mhfe_host_eco/`` (``make handoff-host-eco``),
+each with the same files as ``build/handoff/mhfe_host/`` but the hold-buffer
+and crossing-skew report, which the project's measurements write for the
+partition before the ECOs. Their layouts are ``build/eco_reset/pnr/mhfe_host/``
+and ``build/eco/pnr/mhfe_host/``, and their sign-off configurations
+``signoff/mhfe_host_eco_reset.toml`` and ``signoff/mhfe_host_eco.toml``.
+Their LEF is the partition's. ``make compare-eco-views`` matches the
+stopped-host partition's timing views with the partition's arc by arc.
+
+The top in ``build/handoff/mhfe_top/`` is the top with release 1.2's
+partition (``make top-eco``): the top's routed layout, netlist and
+parasitics of the same run, unchanged, with release 1.2's partition's
+views, abstract and GDS in the partition's stead. Its GDS holds that
+partition, and its Liberty views are written with that partition's
+views. Its report takes the hold buffers of the top's own layout and the
+crossing figures of the flat run with release 1.2's partition netlist
+(``build/top_eco/measure/``). Its sign-off configuration is
+``signoff/mhfe_top_eco.toml``. The top's layout was built on the views of
+the partition before the ECOs.
 
 The folders now built were made by one ``make signoff`` from a clean
 checkout, from the partition's layout of |host_run|, laid out at commit

@@ -397,6 +397,14 @@ side's reset state add 3 cycles. Traffic can flow about 20 core cycles
 after the last reset is released. The behaviour at the ports is given in
 section 7 of the interface specification.
 
+The register crossing of each partition takes its resets in any order from
+release 1.2 on (reset-order ECO). Its request toggle has no reset, so that
+a core reset never changes it, and the host side's answer toggle follows it
+during the host reset and for one edge after, so that a host that leaves
+reset before ``core_clk`` runs starts no access (design review, DR-61). A
+toggle without reset stays unknown in four-state simulation from an unknown
+start (DR-62).
+
 
 6 Transmit scheduling and line pacing
 =====================================
@@ -739,7 +747,7 @@ each partition pin and the top's own cells get a string of BUFx12f cells
 trunk alone, except for the last net of each string, which hold repair
 pads in the shift mode, where the resets are plain test inputs. The core
 reset then reaches partition 0's synchronizer with 326.5 ps to spare at SS
-in flat timing (run 46).
+in flat timing (runs 46 and 47).
 
 10 Clock trees
 ==============
@@ -807,7 +815,7 @@ partition's registers as flat timing reads them: at SS they arrive 138.6
 to 151.1 ps after the pin, against 133.4 ps for the view's longest path and
 106.8 ps for the middle of its paths (run 37). The tree stage keeps the
 middle, because the routed wires bring its pins near the longest; aimed at
-the longest there, the pins came out 20 to 48 ps early (run 38). In run 46
+the longest there, the pins came out 20 to 48 ps early (run 38). In run 46 (and run 47, the same layout)
 the stage found 9 of the 14 taps more than 6 ps off, by up to 28.9 ps, and
 moved or resized 8 of them.
 
@@ -874,7 +882,7 @@ of the whole clock.
 10.4 Measured trees
 -------------------
 
-The trees as routed and extracted in run 46, measured at SS in the
+The trees as routed and extracted in run 46 (run 47 rebuilt the same layout), measured at SS in the
 functional mode by the clock tree check, are given in the following table. The top's
 figures are over every sink across the hierarchy, the partitions'
 registers and memories included.
@@ -1133,7 +1141,7 @@ The hold-buffer share of a level is the area of the cells that hold repair
 inserted over the area of all standard cells, taps left out. The limits are
 8% in each partition and 10% at the top. The hold-buffer script counts the
 cells on the layout by the names that hold repair gives them, and the cells
-that each stage's log reports. The counts of run 46 are given in the
+that each stage's log reports. The counts of run 46 (and 47) are given in the
 following table, with the areas in um2.
 
 =====================  ===========  ===========
