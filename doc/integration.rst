@@ -298,7 +298,7 @@ state follows their occupancy. Once its clock starts and ``rst_hostN_n``
 has been low for 32 cycles of it, the flush ends when both sides are out of
 reset and the host works as after a host reset (interface specification,
 section 7.1). This holds only for partitions with the stopped-host ECO, the
-partition of release 1.1. The release 1.0 partition can end its start-up
+partitions of releases 1.1 and 1.2. The release 1.0 partition can end its start-up
 flush on the power-up values of the host side's handshake registers, so
 ``tx_frame_flush`` and ``rx_credit_flush`` fall while the host is still in
 reset. The partition case is proved by ``make proof-stopped-host`` on the

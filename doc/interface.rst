@@ -915,8 +915,8 @@ The host side then leaves reset, the handshake of section 3.4 runs, and both
 FIFOs restart empty once both of their sides are out of reset. Host N then
 works as after a host reset alone.
 
-This behaviour holds for partitions that carry the stopped-host ECO, which is
-the partition of release 1.1. The partition of release 1.0 lacks it. Its core
+This behaviour holds for partitions that carry the stopped-host ECO, the
+partitions of releases 1.1 and 1.2. The partition of release 1.0 lacks it. Its core
 side can end the start-up flush on the power-up values of the host side's
 handshake registers and Gray pointers, so ``tx_frame_flush`` and
 ``rx_credit_flush`` can fall while host N is still in reset. The partition
@@ -924,7 +924,11 @@ case is proved by ``make proof-stopped-host`` and shown to fail on the
 release 1.0 RTL by ``make proof-stopped-host-unpatched``. The start of a
 late host is run by the testbench's ``reset_each`` on the patched RTL
 (``make eco-bench``), in which hosts 1 and 3 come up with their clocks
-stopped and are then started (design review, row DR-60).
+stopped and are then started (design review, row DR-60). At the top, the
+testbench's ``stopped_host`` run keeps host 1 or 3 stopped under line-rate
+traffic and checks the table above and the restart, on release 1.2's RTL
+(``make eco-reset-stopped-host``) and at gate level (``make
+eco-reset-stopped-host-gates``, design review, row DR-64).
 
 Resets may be released in any order at power-up, and a host's may rise
 before ``core_clk`` has run. Each host's reset follows its own server and
