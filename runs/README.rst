@@ -100,6 +100,9 @@ Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Ce
 45   mhfe_top   final      +13.1     not read  -140.0     184       0         10,360.4         `21_extracted_budgets_and_stopped_host.rst`_
 46   mhfe_host  final      +36.9     0.0       +8.6       1         0         4,862.2          `21_extracted_budgets_and_stopped_host.rst`_
 46   mhfe_top   final      +13.1     not read  -140.0     184       0         10,360.4         `21_extracted_budgets_and_stopped_host.rst`_
+47   mhfe_host  final      +36.9     0.0       +8.6       1         0         4,862.2          `22_reset_order_and_top_eco.rst`_
+47   mhfe_host  eco_reset  +36.9     0.0       +8.6       none      0         4,863.0          `22_reset_order_and_top_eco.rst`_
+47   mhfe_top   final      +13.1     not read  -140.0     184       0         10,360.4         `22_reset_order_and_top_eco.rst`_
 ===  =========  =========  ========  ========  =========  ========  ========  ===============  =============================================
 
 Runs 15 to 17 also decided the memory clock buffers
@@ -137,6 +140,11 @@ include, and its second attempt was stopped during the top's sign-off run.
 Run 45's timing table found three memory views that the top's sessions did
 not load, and run 46 is the release run. Runs 44 to 46 have the same
 layouts.
+Run 47 is release 1.2's run, one ``make signoff`` from a clean checkout,
+with the reset-order ECO on the stopped-host partition (the row
+``eco_reset``) and the top with that partition
+(`22_reset_order_and_top_eco.rst`_). Its partition and top are run 46's
+layouts byte for byte.
 
 Latest routed figures
 =====================
@@ -193,3 +201,4 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _19_hold_cells_and_memory_taps.rst: 19_hold_cells_and_memory_taps.rst
 .. _20_reset_trunks_and_tap_retune.rst: 20_reset_trunks_and_tap_retune.rst
 .. _21_extracted_budgets_and_stopped_host.rst: 21_extracted_budgets_and_stopped_host.rst
+.. _22_reset_order_and_top_eco.rst: 22_reset_order_and_top_eco.rst

@@ -31,6 +31,22 @@ mhfe_host_eco,setup_slack_ns,0.040587
 mhfe_host_eco,synth_cells,24402
 mhfe_host_eco,timed_endpoints,33734
 mhfe_host_eco,wire_length_um,222771
+mhfe_host_eco_reset,bench_cycles,4952
+mhfe_host_eco_reset,bench_rx_line_gbps,199.96
+mhfe_host_eco_reset,bench_tx_line_gbps,199.96
+mhfe_host_eco_reset,cell_area_um2,4863.04
+mhfe_host_eco_reset,core_area_um2,15325
+mhfe_host_eco_reset,die_area_um2,15864.5
+mhfe_host_eco_reset,excepted_endpoints,639
+mhfe_host_eco_reset,exceptions,18
+mhfe_host_eco_reset,hold_slack_ns,0.007994
+mhfe_host_eco_reset,max_delays_ns,0.95
+mhfe_host_eco_reset,period_ns,0.8889
+mhfe_host_eco_reset,power_mw,75.1608
+mhfe_host_eco_reset,setup_slack_ns,0.040587
+mhfe_host_eco_reset,synth_cells,24231
+mhfe_host_eco_reset,timed_endpoints,33736
+mhfe_host_eco_reset,wire_length_um,222804
 mhfe_top,bench_cycles,4952
 mhfe_top,bench_rx_line_gbps,199.96
 mhfe_top,bench_tx_line_gbps,199.96
@@ -47,3 +63,19 @@ mhfe_top,setup_slack_ns,0.028812
 mhfe_top,synth_cells,42294
 mhfe_top,timed_endpoints,73294
 mhfe_top,wire_length_um,1.42433e+06
+mhfe_top_eco,bench_cycles,4952
+mhfe_top_eco,bench_rx_line_gbps,199.96
+mhfe_top_eco,bench_tx_line_gbps,199.96
+mhfe_top_eco,cell_area_um2,10360.4
+mhfe_top_eco,core_area_um2,168458
+mhfe_top_eco,die_area_um2,170427
+mhfe_top_eco,excepted_endpoints,483
+mhfe_top_eco,exceptions,18
+mhfe_top_eco,hold_slack_ns,-0.140033
+mhfe_top_eco,max_delays_ns,0.95
+mhfe_top_eco,period_ns,0.8889
+mhfe_top_eco,power_mw,395.06
+mhfe_top_eco,setup_slack_ns,0.028812
+mhfe_top_eco,synth_cells,42294
+mhfe_top_eco,timed_endpoints,73294
+mhfe_top_eco,wire_length_um,1.42433e+06
