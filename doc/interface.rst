@@ -161,10 +161,12 @@ exactly the requested number of bytes, 32 in every beat but the last.
 Completions return in request order. The block relies on these rules and on
 the integration rule for host resets in section 7.2.
 
-The ready outputs of the inbound streams (``cpl``, ``db``) are registered,
-and a host may stream beats into them at full rate. The outbound streams (``req``,
-``rx``, ``done``) accept backpressure in any cycle without losing or repeating
-a beat, and can send one beat in every cycle while ready stays 1.
+The ready outputs of the inbound streams (``cpl``, ``db``) are registered.
+``hostN_db_ready`` stays 1 out of reset. ``hostN_cpl_ready`` stays 1 out of
+reset except after a completion beat of a descriptor read that carries two
+descriptors, which the block takes in two cycles. The outbound streams
+(``req``, ``rx``, ``done``) accept backpressure in any cycle without losing or
+repeating a beat, and can send one beat in every cycle while ready stays 1.
 
 2.3 PCS ports
 -------------
@@ -214,7 +216,8 @@ Port                   Dir  Width  Meaning
 A request is taken in a cycle in which ``cfg_req_valid`` and ``cfg_req_ready``
 are both 1. While no access is in flight, ``cfg_req_ready`` is 1 in every
 other cycle. One access is in flight at a time, and ``cfg_req_ready`` is 0
-from the cycle after a request is taken until the cycle after its acknowledge.
+from the cycle after a request is taken through the cycle of its acknowledge,
+and 1 in the cycle after it.
 Every request taken gets exactly one acknowledge, at most 32 ``mgmt_clk``
 cycles after it was taken, unless ``rst_mgmt_n`` aborts it. ``cfg_ack_error``
 is 1 for an unmapped address, for a partition that is in reset or does not
@@ -411,9 +414,10 @@ Bytes     Field
 The engine reads descriptors between the consumer and the producer index in
 reads of 1 to 8 descriptors (16 to 128 bytes) that do not cross the end of the
 ring. Each queue has 256/TX_QUEUES descriptors of cache space (64), so a
-queue never has more than that many descriptors fetched and not yet reported
-done. A fetch reads only descriptors below a producer index that was set
-before the fetch was issued.
+queue never has more than that many descriptors fetched and not yet counted
+in Q_CONS. Q_CONS counts a done report up to three reports before the host
+takes it from the done port. A fetch reads only descriptors below a producer
+index that was set before the fetch was issued.
 The size of each fetch and the order of fetches between queues are free.
 
 4.3 Selection and frame reads
@@ -432,8 +436,9 @@ A descriptor with L below 14 or above 2048 is skipped without a read and is
 reported with status 1. It takes nothing from the deficit. For any other
 descriptor the engine issues one read of L bytes at the frame address once the
 transmit FIFO has room for ceil(L/32) beats, and it reserves that room when it
-issues the read. While the transmit FIFO flushes, the engine issues no frame
-read. Whether descriptor fetches continue meanwhile is free.
+issues the read. While the transmit FIFO flushes, the engine issues no new
+frame read, and requests already held in the port and the engine still leave.
+Whether descriptor fetches continue meanwhile is free.
 
 Frame reads and descriptor reads share the request port. When both wait for
 it, the engine issues them in turns, so neither kind issues twice in a row
@@ -465,9 +470,12 @@ Status  Meaning
         was being read or written
 ======  =======================================================================
 
-Status 0 does not promise that the frame leaves the block. A frame committed
-to the transmit FIFO is dropped without a further report when the FIFO
-flushes before the frame has been sent.
+A frame read that is outstanding when the transmit FIFO starts to flush gets
+status 2, unless its first completion beat arrives after the flush has ended.
+That frame is then written and reported as any other. Status 0 does not
+promise that the frame leaves the block. A frame committed to the transmit
+FIFO is dropped without a further report when the FIFO flushes before the
+frame has been sent.
 
 4.6 Host scheduling and line pacing
 -----------------------------------
@@ -564,9 +572,11 @@ the first beat of the pause frame comes at most 21 cycles after that
 While some host stays in XOFF and the state does not change, a refresh is
 requested every REFRESH_CYCLES cycles, counted from the previous request of
 either kind. A refresh frame follows its request with the same latency as a
-frame for a crossing, so on an idle line refresh frames come exactly
-REFRESH_CYCLES cycles apart, and each may come up to 94 cycles later when a
-frame is in flight. With the reset values the refresh period
+frame for a crossing. A state change counts as a request one cycle after the
+crossing, so on an idle line the first refresh frame comes REFRESH_CYCLES + 1
+cycles after the frame of the change, and later refresh frames exactly
+REFRESH_CYCLES cycles apart. Each may come up to 94 cycles later when a frame
+is in flight. With the reset values the refresh period
 of 65536 cycles (58.3 us) is about a third of the pause time of 0xFFFF quanta
 (167.8 us).
 
@@ -648,7 +658,10 @@ Each host has a receive buffer of 512 beats in the top and a receive FIFO of
 beats, so the buffer never holds more than 256 committed frames and has no
 frame limit of its own. The beats of a frame are written into the buffer of
 every host in its mask as they arrive. At the frame's end the frame is
-committed if it was good, and otherwise its beats are removed.
+committed if it was good, and otherwise its beats are removed. Every beat of a
+frame is written before the frame's result is known, its last beat included,
+so a bad frame needs room as a good one does, and B counts its beats until it
+is removed.
 
 A frame is dropped for one host when one of its beats would overwrite data
 of that host's buffer not yet sent. Its beats already written are removed,
@@ -667,7 +680,10 @@ beat. When a flush of the receive FIFO cuts short a frame that the host has
 started to receive, that frame ends without a last beat, and the next beat on
 ``hostN_rx_`` is the first beat of a new frame. The host must drop a frame
 that a first beat interrupts. This happens only after ``rst_core_n``, because
-a host reset also resets the host's own receiver.
+a host reset also resets the host's own receiver. After ``rst_core_n`` takes
+effect, the host side passes on words of the receive FIFO for at most 3
+``host_clkN`` cycles, and a beat already offered on ``hostN_rx_`` stays until
+it is taken.
 
 5.4 Occupancy and pause state
 -----------------------------
@@ -704,11 +720,12 @@ Addresses              Region
 0x5000 to 0xFFFF       Unmapped
 =====================  ===============================================
 
-An access to an unmapped address is acknowledged with an error. A write to a
-read-only register is ignored without an error. Bits that a register does not
-hold read as 0 and ignore writes. Counters are 32 bits wide, wrap, reset to 0
-and are read-only. A counter read while it counts returns its value in some
-cycle between the request and the acknowledge.
+Every address that the tables of sections 6.2 and 6.3 do not list is
+unmapped, and an access to an unmapped address is acknowledged with an error.
+A write to a read-only register is ignored without an error. Bits that a
+register does not hold read as 0 and ignore writes. Counters are 32 bits wide,
+wrap, reset to 0 and are read-only. A counter read while it counts returns its
+value in some cycle between the request and the acknowledge.
 
 A register write takes effect before its acknowledge. Traffic in the cycles
 between request and acknowledge may see the old or the new value. A write
@@ -785,20 +802,22 @@ Address        Name              Access  Reset        Content
 0x11C+0x20q    Q_ERRORS          RO      0            Descriptors with status 1 or 2
 =============  ================  ======  ===========  ==================================
 
-Queue registers exist for q below TX_QUEUES, 0x100 to 0x17C in this design,
-and the others are unmapped. Bits 3:0 of Q_BASE_LO are ignored by the engine
-and read back as written. RING_LOG2 holds 0 to 15 and reads back as written,
-and a value below 4 acts as 4. The consumer index advances with each done
-report.
+Queue registers exist for q below TX_QUEUES, 0x100 to 0x17C in this design.
+Bits 3:0 of Q_BASE_LO are ignored by the engine and read back as written.
+RING_LOG2 holds 0 to 15 and reads back as written, and a value below 4 acts
+as 4. The consumer index advances with each done report.
 
 While a queue is enabled, writes to its Q_BASE_LO and Q_BASE_HI are ignored,
 and a write to its Q_CTRL changes only the enable bit. A write of 0 to the
 enable bit disables the queue. It then fetches and selects no further
-descriptor, the reads it has issued complete and get their done reports, and
-descriptors fetched but not started are dropped without a report. Once no
-read of the queue is outstanding, its producer and consumer indices are reset
-to 0. Q_WEIGHT may be written at any time and is used from the queue's next
-turn.
+descriptor. Descriptors that it selected before are still read and reported,
+as are the reads it has issued. Besides the three requests that can be held
+in the port and the engine (section 4.3), up to four selected descriptors can
+be waiting for transmit FIFO room or the request port. Descriptors fetched
+but not selected are dropped without a report. Once no read of the queue is
+outstanding and every descriptor selected before has its done report, its
+producer and consumer indices are reset to 0. Q_WEIGHT may be written at any
+time and is used from the queue's next turn.
 
 6.4 Classifier table access
 ---------------------------
@@ -1024,9 +1043,12 @@ Frame read and descriptor read waiting for    Issued in turns (section 4.3)
 the request port
 Write to Q_BASE or Q_CTRL of an enabled       Ignored, except the enable bit of
 queue                                         Q_CTRL
-Queue disabled with reads outstanding         Reads complete and are reported.
-                                              Indices reset once none is
-                                              outstanding.
+Queue disabled with reads outstanding         Issued reads and descriptors
+                                              selected before the disable are
+                                              read and reported. Descriptors
+                                              fetched and not selected are
+                                              dropped. Indices reset after the
+                                              last report (section 6.3).
 Q_WEIGHT write during traffic                 Used from the queue's next turn
 Counter read while counting                   The count in some cycle between
                                               request and acknowledge

@@ -80,11 +80,11 @@ Throughput does not depend on it.
 A host rings a doorbell, and the DMA engine fetches descriptors into the
 descriptor cache, selects a queue by deficit weighted round robin, checks the
 descriptor's length and requests the frame. It issues the read only once the
-transmit FIFO has room for the whole frame, and the completion beats are
-always taken. The FIFO records a frame in its length FIFO after the frame's last
-beat. The core side thus sees whole frames only and knows each length before it
-reads the frame. The largest frame of 2,048 bytes is half the FIFO, which
-therefore holds one frame while the next is written.
+transmit FIFO has room for the whole frame, and the completion beats of a
+frame read are always taken. The FIFO records a frame in its length FIFO after
+the frame's last beat. The core side thus sees whole frames only and knows each
+length before it reads the frame. The largest frame of 2,048 bytes is half the
+FIFO, which therefore holds one frame while the next is written.
 
 The partition reports each frame and its length to ``host_arbiter``. The
 arbiter schedules whole frames round robin over the hosts, pulls their beats
