@@ -34,7 +34,7 @@ ci_targets_model          := ci-model
 ci_targets_layout         := placed-host
 ci_targets_equivalence    := $(EQUIVALENCE_TARGETS)
 ci_targets_floorplan      := check-placed-host check-floorplan-cases check-verdict-cases \
-                             check-timing-script-cases
+                             check-timing-script-cases check-scan-view-cases
 ci_targets_early-host     := early-host
 ci_targets_early-top      := early-top
 ci_targets_stopped-host   := proof-stopped-host eco-bench

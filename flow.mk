@@ -95,17 +95,38 @@ $(HOST_R)/placed_summary_SS.txt: $(HOST_R)/9_placed.odb flow/report.tcl
 	  || { tail -20 $(HOST_R)/report_SS.log; exit 1; }
 	cat $@
 
-# Abstract: one session a corner, from the routed database
+# Abstract: one session a mode and corner, from the routed database. The
+# functional views are mhfe_host_CORNER.lib, the shift mode's
+# mhfe_host_shift_CORNER.lib, which the top reads in its shift sessions.
 HOST_ABSTRACT := $(HOST_R)/abstract
 ABSTRACT_CORNERS := SS TT FF
-abstract-host: $(ABSTRACT_CORNERS:%=$(HOST_ABSTRACT)/mhfe_host_%.lib)
+ABSTRACT_VIEWS   := $(ABSTRACT_CORNERS:%=mhfe_host_%.lib) $(ABSTRACT_CORNERS:%=mhfe_host_shift_%.lib)
+abstract-host: $(ABSTRACT_VIEWS:%=$(HOST_ABSTRACT)/%)
 
-$(HOST_ABSTRACT)/mhfe_host_%.lib: $(HOST_R)/final.odb flow/abstract.tcl
-	@mkdir -p $(@D)
-	$(mhfe_host_ENV) FLOW_CORNER=$* $(PNR_RUN) flow/abstract.tcl > $(HOST_ABSTRACT)/abstract_$*.log 2>&1 \
-	  || { tail -20 $(HOST_ABSTRACT)/abstract_$*.log; exit 1; }
+# abstract_rules FOLDER, ENV: the partition's views in FOLDER/abstract. A
+# shift view must keep a setup and a hold check at each of the 8 scan inputs.
+define abstract_rules
+$(1)/abstract/mhfe_host_%.lib: $(1)/final.odb flow/abstract.tcl
+	@mkdir -p $$(@D)
+	$$($(2)) FLOW_CORNER=$$* $$(PNR_RUN) flow/abstract.tcl > $(1)/abstract/abstract_$$*.log 2>&1 \
+	  || { tail -20 $(1)/abstract/abstract_$$*.log; exit 1; }
 
-$(HOST_ABSTRACT)/mhfe_host.lef: $(HOST_ABSTRACT)/mhfe_host_SS.lib
+$(1)/abstract/mhfe_host_shift_%.lib: $(1)/final.odb flow/abstract.tcl $(SCAN_VIEW_CHECK)
+	@mkdir -p $$(@D)
+	$$($(2)) FLOW_MODE=shift FLOW_CORNER=$$* $$(PNR_RUN) flow/abstract.tcl > $(1)/abstract/abstract_shift_$$*.log 2>&1 \
+	  || { tail -20 $(1)/abstract/abstract_shift_$$*.log; exit 1; }
+	$$(call check_scan_view,$$@,mhfe_host) || { rm -f $$@; exit 1; }
+
+$(1)/abstract/mhfe_host.lef: $(1)/abstract/mhfe_host_SS.lib
+endef
+
+# check_scan_view LIB, DESIGN: setup and hold at every scan input of a shift view
+SCAN_VIEW_CHECK := scripts/check_scan_views.py
+SCAN_INPUTS_mhfe_host := 8
+SCAN_INPUTS_mhfe_top  := 40
+check_scan_view = python3 $(SCAN_VIEW_CHECK) $(1) --cell $(2) --pins 'scan_in*' --count $(SCAN_INPUTS_$(2))
+
+$(eval $(call abstract_rules,$(HOST_R),mhfe_host_ENV))
 
 # ----------------------------------------------------------------------------
 # Top
@@ -115,7 +136,7 @@ TOP_NETLIST ?= $(BUILD)/synth/mhfe_top/synth.v
 TOP_SDC     ?= constraints/mhfe_top.func.sdc
 TOP_R       := $(PNR_DIR)/mhfe_top
 
-$(eval $(call level_rules,mhfe_top,top,$(TOP_NETLIST),$(TOP_SDC),$(HOST_ABSTRACT)/mhfe_host.lef $(ABSTRACT_CORNERS:%=$(HOST_ABSTRACT)/mhfe_host_%.lib)))
+$(eval $(call level_rules,mhfe_top,top,$(TOP_NETLIST),$(TOP_SDC),$(HOST_ABSTRACT)/mhfe_host.lef $(ABSTRACT_VIEWS:%=$(HOST_ABSTRACT)/%)))
 $(foreach pair,2_macros:1_floorplan 3_pins:2_macros 4_taps:3_pins 5_pdn:4_taps 6_scan:5_pdn \
   7_global:6_scan 8_stitch:7_global 9_placed:8_stitch 10_cts:9_placed 11_groute:10_cts \
   12_shift:11_groute 13_route:12_shift 14_eco:13_route 15_eco_shift:14_eco final:15_eco_shift, \
@@ -218,6 +239,28 @@ pnr: placed-host abstract-host placed-top image-host image-top
 
 # Sign-off's early run takes the placed partition
 EARLY_mhfe_host := $(HOST_R)/8_stitch.def
+
+# The scan-view check must pass a view whose scan inputs are checked, and
+# fail one with a setup check alone or a check without a table, a count that
+# differs, a missing cell and a missing file
+.PHONY: check-scan-view-cases
+SCAN_VIEW_CASES := $(BUILD)/cases/scan_views
+check-scan-view-cases: $(SCAN_VIEW_CHECK)
+	@mkdir -p $(SCAN_VIEW_CASES)
+	python3 $(SCAN_VIEW_CHECK) tests/cases/scan_view_checked.lib --cell scan_block --pins 'scan_in*' --count 2
+	! python3 $(SCAN_VIEW_CHECK) tests/cases/scan_view_unchecked.lib --cell scan_block --pins 'scan_in*' --count 2 \
+	  2> $(SCAN_VIEW_CASES)/unchecked.log
+	grep -q 'FAIL 2 of 2 pins without setup and hold checks: scan_in\[0\] (no hold check), scan_in\[1\] (no hold check)' \
+	  $(SCAN_VIEW_CASES)/unchecked.log
+	! python3 $(SCAN_VIEW_CHECK) tests/cases/scan_view_checked.lib --cell scan_block --pins 'scan_in*' --count 3 \
+	  2> $(SCAN_VIEW_CASES)/count.log
+	grep -q '2 pins match scan_in\*, 3 expected' $(SCAN_VIEW_CASES)/count.log
+	! python3 $(SCAN_VIEW_CHECK) tests/cases/scan_view_checked.lib --cell other_block --pins 'scan_in*' --count 2 \
+	  2> $(SCAN_VIEW_CASES)/cell.log
+	grep -q 'holds no cell other_block' $(SCAN_VIEW_CASES)/cell.log
+	! python3 $(SCAN_VIEW_CHECK) $(SCAN_VIEW_CASES)/absent.lib --cell scan_block --pins 'scan_in*' --count 2 \
+	  2> $(SCAN_VIEW_CASES)/absent.log
+	grep -q 'FAIL missing input .*absent.lib' $(SCAN_VIEW_CASES)/absent.log
 
 # The check must fail on each bad case
 check-floorplan-cases: $(HOST_R)/8_stitch.odb

@@ -58,12 +58,7 @@ $(ECO_RESET_R)/final.gds: $(ECO_RESET_R)/final.odb $(GDS_INPUTS) flow/host/setti
 # ----------------------------------------------------------------------------
 
 # The top with the ECO'd partition reads it through these views, one session
-# a corner
-eco-reset-views: $(ABSTRACT_CORNERS:%=$(ECO_RESET_R)/abstract/mhfe_host_%.lib)
+# a mode and corner
+eco-reset-views: $(ABSTRACT_VIEWS:%=$(ECO_RESET_R)/abstract/%)
 
-$(ECO_RESET_R)/abstract/mhfe_host_%.lib: $(ECO_RESET_R)/final.odb flow/abstract.tcl
-	@mkdir -p $(@D)
-	$(ECO_RESET_ENV) FLOW_CORNER=$* $(PNR_RUN) flow/abstract.tcl > $(ECO_RESET_R)/abstract/abstract_$*.log 2>&1 \
-	  || { tail -20 $(ECO_RESET_R)/abstract/abstract_$*.log; exit 1; }
-
-$(ECO_RESET_R)/abstract/mhfe_host.lef: $(ECO_RESET_R)/abstract/mhfe_host_SS.lib
+$(eval $(call abstract_rules,$(ECO_RESET_R),ECO_RESET_ENV))

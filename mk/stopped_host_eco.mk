@@ -50,16 +50,12 @@ $(ECO_R)/final.gds: $(ECO_R)/final.odb $(GDS_INPUTS) flow/host/settings.tcl
 # Views
 # ----------------------------------------------------------------------------
 
-# The top reads the partition through these views, one session a corner
+# The top reads the partition through these views, one session a mode and
+# corner
 .PHONY: eco-views
-eco-views: $(ABSTRACT_CORNERS:%=$(ECO_R)/abstract/mhfe_host_%.lib)
+eco-views: $(ABSTRACT_VIEWS:%=$(ECO_R)/abstract/%)
 
-$(ECO_R)/abstract/mhfe_host_%.lib: $(ECO_R)/final.odb flow/abstract.tcl
-	@mkdir -p $(@D)
-	$(ECO_ENV) FLOW_CORNER=$* $(PNR_RUN) flow/abstract.tcl > $(ECO_R)/abstract/abstract_$*.log 2>&1 \
-	  || { tail -20 $(ECO_R)/abstract/abstract_$*.log; exit 1; }
-
-$(ECO_R)/abstract/mhfe_host.lef: $(ECO_R)/abstract/mhfe_host_SS.lib
+$(eval $(call abstract_rules,$(ECO_R),ECO_ENV))
 
 # ----------------------------------------------------------------------------
 # Views against the partition before the ECO
@@ -73,9 +69,9 @@ ECO_VIEW_LIMIT_PS := 2.0
 .PHONY: compare-eco-views compare-views-cases
 
 compare-eco-views: handoff-host handoff-host-eco
-	@for corner in $(HANDOFF_CORNERS); do \
-	  python3 scripts/compare_views.py $(HANDOFF_DIR)/mhfe_host/mhfe_host_$$corner.lib \
-	    $(HANDOFF_DIR)/mhfe_host_eco/mhfe_host_$$corner.lib --limit-ps $(ECO_VIEW_LIMIT_PS) || exit 1; \
+	@for view in $(HANDOFF_CORNERS:%=mhfe_host_%) $(HANDOFF_CORNERS:%=mhfe_host_shift_%); do \
+	  python3 scripts/compare_views.py $(HANDOFF_DIR)/mhfe_host/$$view.lib \
+	    $(HANDOFF_DIR)/mhfe_host_eco/$$view.lib --limit-ps $(ECO_VIEW_LIMIT_PS) || exit 1; \
 	done
 
 # One arc moved by 5 ps, and one arc missing, must each fail
