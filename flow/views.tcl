@@ -2,8 +2,16 @@
 # views.tcl  Hand-off timing views and constraints of one level
 # ============================================================================
 
-# View and folder
+# View, mode and folder
+# FLOW_MODE shift names the Liberty view DESIGN_shift_CORNER.lib, which
+# must be timed with the shift constraints
 set view    $::env(FLOW_VIEW)
+set view_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+if {$view eq "liberty" && ($view_mode ni {func shift}
+    || ($view_mode eq "shift") != [regexp {\.shift\.} [file tail $::env(FLOW_SDC)]])} {
+    error "views: a $view_mode view with the constraints $::env(FLOW_SDC)"
+}
+set view_tag [expr {$view_mode eq "func" ? "" : "${view_mode}_"}]
 set views   $::env(FLOW_VIEWS)
 set spef    $::env(FLOW_SPEF)
 file mkdir $views
@@ -94,8 +102,8 @@ puts "views: every connected driver annotated from $spef, [llength $open] drive 
 # ----------------------------------------------------------------------------
 
 if {$view eq "liberty"} {
-    set library $views/${design}_$corner.lib
-    write_timing_model -library_name ${design}_$corner $library.partial
+    set library $views/${design}_${view_tag}$corner.lib
+    write_timing_model -library_name ${design}_${view_tag}$corner $library.partial
     set input [open $library.partial]
     set text [read $input]
     close $input

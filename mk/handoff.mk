@@ -78,11 +78,14 @@ handoff_report = python3 $(HANDOFF_REPORT) --design $(1) --hold $(2) --crossing 
 # handoff_rules DESIGN, LEVEL, RESULTS, ABSTRACT, FOLDER, REPORT, CROSSINGS
 # Views of one level go into build/handoff/FOLDER, with the sessions' logs
 # in its logs folder. The report takes its crossing figures from the
-# folder CROSSINGS, the measurements' folder unless given. The Liberty views read the copied functional
-# constraints, so that the copy is known to read on the routed layout.
+# folder CROSSINGS, the measurements' folder unless given. Each mode's
+# Liberty views, DESIGN_CORNER.lib and DESIGN_shift_CORNER.lib, read that
+# mode's copied constraints, so that each copy is known to read on the
+# routed layout.
 define handoff_rules
 $(5)_FILES := $$(addprefix $(HANDOFF_DIR)/$(5)/$(1),.gds .v .pins $(HANDOFF_MODES:%=.%.sdc) \
-              $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(if $(4),.lef) $(if $(6),.hold_skew_report.rst))
+              $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_shift_%.lib) \
+              $(if $(4),.lef) $(if $(6),.hold_skew_report.rst))
 
 $(HANDOFF_DIR)/$(5)/$(1).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
@@ -118,6 +121,17 @@ $(HANDOFF_DIR)/$(5)/$(1)_%.lib: $(HANDOFF_DIR)/$(5)/$(1).func.sdc $(3)/final.odb
 	  $(PNR_RUN) flow/views.tcl > $$(@D)/logs/liberty_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/liberty_$$*.log; exit 1; }
 	@grep '^views:' $$(@D)/logs/liberty_$$*.log
+
+# Shift-mode views, from the copied shift constraints, each of which must keep
+# a setup and a hold check at every scan input
+$(HANDOFF_DIR)/$(5)/$(1)_shift_%.lib: $(HANDOFF_DIR)/$(5)/$(1).shift.sdc $(3)/final.odb flow/views.tcl $(SCAN_VIEW_CHECK)
+	@rm -f $$@
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) FLOW_RESULTS=$(3) FLOW_VIEWS=$(HANDOFF_DIR)/$(5) FLOW_VIEW=liberty FLOW_MODE=shift FLOW_CORNER=$$* \
+	  FLOW_SDC=$$< FLOW_SPEF=$(3)/final_$$*.spef $(PNR_RUN) flow/views.tcl > $$(@D)/logs/liberty_shift_$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/liberty_shift_$$*.log; exit 1; }
+	@grep '^views:' $$(@D)/logs/liberty_shift_$$*.log
+	$$(call check_scan_view,$$@,$(1)) || { rm -f $$@; exit 1; }
 
 $(HANDOFF_DIR)/$(5)/$(1).lef: $(HANDOFF_DIR)/$(5)/$(1)_SS.lib
 
@@ -295,7 +309,7 @@ timing-table: slack-host slack-top
 	python3 scripts/slack_table.py --flow $(HOST_R)/slack --signoff $(BUILD)/signoff/mhfe_host \
 	  --ports 'scan_in*' > $(HOST_R)/slack/table.txt || { cat $(HOST_R)/slack/table.txt; exit 1; }
 	python3 scripts/slack_table.py --flow $(TOP_R)/slack --signoff $(BUILD)/signoff/mhfe_top \
-	  --ports 'scan_in*' rst_core_n rst_mgmt_n > $(TOP_R)/slack/table.txt || { cat $(TOP_R)/slack/table.txt; exit 1; }
+	  --ports 'scan_in*' rst_core_n rst_mgmt_n --signoff-corners shift:WC,TC,BC > $(TOP_R)/slack/table.txt || { cat $(TOP_R)/slack/table.txt; exit 1; }
 	cat $(HOST_R)/slack/table.txt $(TOP_R)/slack/table.txt
 
 # The verdict must read an open item on a row of the project's own, and a

@@ -96,14 +96,22 @@ def main():
     parser.add_argument('--flow', required=True, help='folder of the flow slack reports')
     parser.add_argument('--signoff', required=True, help='sign-off build folder of the level')
     parser.add_argument('--ports', nargs='+', required=True, help='padded test inputs (patterns)')
+    parser.add_argument('--signoff-corners', nargs='+', default=[], metavar='MODE:SS,TT,FF',
+                        help="the sign-off run's names of a mode's corners, in the order SS TT FF")
     args = parser.parse_args()
+    names = {}
+    for entry in args.signoff_corners:
+        match = re.fullmatch(r'(\w+):(\w+),(\w+),(\w+)', entry)
+        if not match or match.group(1) not in MODES:
+            fail(f'corner names not read: {entry}')
+        names[match.group(1)] = dict(zip(CORNERS, match.groups()[1:]))
 
     mismatched = 0
     print(f'{"mode":5} {"corner":6} {"check":10} {"flow ps":>9} {"sign-off ps":>12} {"difference":>10}')
     for mode in MODES:
         for corner in CORNERS:
             flow = read_flow(args.flow, mode, corner)
-            signoff = read_signoff(args.signoff, mode, corner, args.ports)
+            signoff = read_signoff(args.signoff, mode, names.get(mode, {}).get(corner, corner), args.ports)
             for key in ('setup', 'hold'):
                 print(f'{mode:5} {corner:6} {key:10} {flow[key]:9.1f} {signoff[key]:12.1f} '
                       f'{flow[key] - signoff[key]:10.1f}')

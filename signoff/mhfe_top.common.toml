@@ -33,13 +33,47 @@ model = ["models/fakeregfile_64x64.sv"]
 # Modes
 # ----------------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/mhfe_top.func.sdc"]
+# Each mode reads the partition's timing views of its own mode. The shift
+# views keep the setup and hold checks at the partition's scan inputs and
+# take its resets as plain inputs; the functional views are written with the
+# scan inputs held at 0 and have no check there. The command takes a
+# macro's Liberty by corner, not by mode, so the shift mode is timed at the
+# kit's other names of the same three corners, WC, TC and BC, with the same
+# cell libraries and RC, and the partition's [[macro]] gives its shift
+# views under those names.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[corner]]
+name = "WC"
+role = "slow"
+
+[[corner]]
+name = "TC"
+role = "typical"
+
+[[corner]]
+name = "BC"
+role = "fast"
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/mhfe_top.shift.sdc"]
+name    = "func"
+sdc     = ["constraints/mhfe_top.func.sdc"]
+corners = ["SS", "TT", "FF"]
+
+[[mode]]
+name    = "shift"
+sdc     = ["constraints/mhfe_top.shift.sdc"]
+corners = ["WC", "TC", "BC"]
 
 # The shift mode's management and host pins carry their own copies of the
 # test clock, with the test clock's limits

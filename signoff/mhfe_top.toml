@@ -18,4 +18,13 @@ gds   = "build/pnr/mhfe_top/final.gds"
 name = "mhfe_host"
 lef  = "build/pnr/mhfe_host/abstract/mhfe_host.lef"
 gds  = "build/pnr/mhfe_host/final.gds"
-lib  = { slow = "build/pnr/mhfe_host/abstract/mhfe_host_SS.lib", typical = "build/pnr/mhfe_host/abstract/mhfe_host_TT.lib", fast = "build/pnr/mhfe_host/abstract/mhfe_host_FF.lib" }
+
+# Functional views at SS, TT and FF, shift views at WC, TC and BC: the same
+# corners under the kit's other names (signoff/mhfe_top.common.toml)
+[macro.lib]
+SS = "build/pnr/mhfe_host/abstract/mhfe_host_SS.lib"
+TT = "build/pnr/mhfe_host/abstract/mhfe_host_TT.lib"
+FF = "build/pnr/mhfe_host/abstract/mhfe_host_FF.lib"
+WC = "build/pnr/mhfe_host/abstract/mhfe_host_shift_SS.lib"
+TC = "build/pnr/mhfe_host/abstract/mhfe_host_shift_TT.lib"
+BC = "build/pnr/mhfe_host/abstract/mhfe_host_shift_FF.lib"

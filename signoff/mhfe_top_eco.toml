@@ -22,7 +22,16 @@ gds   = "build/top_eco/pnr/mhfe_top/final.gds"
 name = "mhfe_host"
 lef  = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host.lef"
 gds  = "build/eco_reset/pnr/mhfe_host/final.gds"
-lib  = { slow = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host_SS.lib", typical = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host_TT.lib", fast = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host_FF.lib" }
+
+# Functional views at SS, TT and FF, shift views at WC, TC and BC: the same
+# corners under the kit's other names (signoff/mhfe_top.common.toml)
+[macro.lib]
+SS = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host_SS.lib"
+TT = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host_TT.lib"
+FF = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host_FF.lib"
+WC = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host_shift_SS.lib"
+TC = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host_shift_TT.lib"
+BC = "build/eco_reset/pnr/mhfe_host/abstract/mhfe_host_shift_FF.lib"
 
 # ----------------------------------------------------------------------------
 # The top's routed layout

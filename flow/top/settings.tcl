@@ -111,11 +111,16 @@ set scan_enable_other_tree 0
 set scan_enable_span     40
 
 # Macro views
+# A session that times the shift constraints reads the partition's shift
+# views, in which the scan inputs keep their setup and hold checks and the
+# resets are plain inputs; every other session reads the functional views.
 set host_abstract        $::env(FLOW_RESULTS)/../mhfe_host/abstract
+set host_view_mode       [expr {[info exists ::env(FLOW_SDC)]
+                                && [regexp {\.shift\.} [file tail $::env(FLOW_SDC)]] ? "shift_" : ""}]
 set macro_lefs           [list $platform_dir/lef/$buffer_master.lef $platform_dir/lef/$class_master.lef \
     $host_abstract/mhfe_host.lef]
 set macro_libs           [list $platform_dir/lib/NLDM/$buffer_master.lib $platform_dir/lib/NLDM/$class_master.lib \
-    $host_abstract/mhfe_host_$corner.lib]
+    $host_abstract/mhfe_host_${host_view_mode}$corner.lib]
 
 # The sign-off timer also reads the partition's memories, which the top
 # holds only inside the partition's view, so every session reads them too
