@@ -35,9 +35,18 @@ checksum file, which ``sha256sum -c`` checks from inside the folder.
 ``mhfe_host.gds``                   ``mhfe_top.gds``                   Layout, with every cell, wire and via
 ``mhfe_host.lef``                   none                               Abstract of the partition: outline, pins
                                                                        and blocked layers
-``mhfe_host_SS.lib``                ``mhfe_top_SS.lib``                Timing model at the slow corner
-``mhfe_host_TT.lib``                ``mhfe_top_TT.lib``                Timing model at the typical corner
-``mhfe_host_FF.lib``                ``mhfe_top_FF.lib``                Timing model at the fast corner
+``mhfe_host_SS.lib``                ``mhfe_top_SS.lib``                Timing model of the functional mode at
+                                                                       the slow corner
+``mhfe_host_TT.lib``                ``mhfe_top_TT.lib``                Timing model of the functional mode at
+                                                                       the typical corner
+``mhfe_host_FF.lib``                ``mhfe_top_FF.lib``                Timing model of the functional mode at
+                                                                       the fast corner
+``mhfe_host_shift_SS.lib``          ``mhfe_top_shift_SS.lib``          Timing model of the scan shift mode at
+                                                                       the slow corner
+``mhfe_host_shift_TT.lib``          ``mhfe_top_shift_TT.lib``          Timing model of the scan shift mode at
+                                                                       the typical corner
+``mhfe_host_shift_FF.lib``          ``mhfe_top_shift_FF.lib``          Timing model of the scan shift mode at
+                                                                       the fast corner
 ``mhfe_host.v``                     ``mhfe_top.v``                     Routed netlist, without supply pins
 ``mhfe_host_SS.spef``               ``mhfe_top_SS.spef``               Extracted parasitics at the slow corner
 ``mhfe_host_TT.spef``               ``mhfe_top_TT.spef``               Extracted parasitics at the typical corner
@@ -133,16 +142,29 @@ message.
 3 Timing views and constraints
 ==============================
 
-Each Liberty view is written in a session of its own with one corner loaded,
-from the routed database and the extracted SPEF of that corner, because a
-session with several corners gives every view the slow clock-to-output. The
-session reads the copied functional constraints without their
-``set_driving_cell`` lines, since the model would otherwise count the port
-driver into every arc. It fails when a driver whose net reaches another pin
-is left without parasitics, and ``make check-views-cases`` shows this on a
-SPEF with one such net taken out. A driver that reaches nothing has no wire
-and is only counted. The abstract LEF is written in the slow corner's
-session.
+Each Liberty view is written in a session of its own with one mode and one
+corner loaded, from the routed database and the extracted SPEF of that
+corner, because a session with several corners gives every view the slow
+clock-to-output. The session reads the copied constraints of its mode
+without their ``set_driving_cell`` lines, since the model would otherwise
+count the port driver into every arc. It fails when a driver whose net
+reaches another pin is left without parasitics, and ``make
+check-views-cases`` shows this on a SPEF with one such net taken out. A
+driver that reaches nothing has no wire and is only counted. The abstract
+LEF is written in the functional slow corner's session.
+
+The functional views are timed with ``scan_en`` and ``test_mode`` at 0 and
+the scan inputs held at 0, so they have no setup or hold check at a scan
+input, and they model each reset pin into its synchronizer. The shift views
+(``<design>_shift_<corner>.lib``) are timed with ``scan_en`` and
+``test_mode`` at 1: every scan input has a setup and a hold check against
+its chain's clock pin, and the reset pins are the plain inputs that the
+synchronizer bypass makes them. A chip times its scan shift with the shift
+views. ``scripts/check_scan_views.py`` fails a shift view in which a scan
+input lacks either check, and runs on each shift view as it is written, the
+partition's for the top's layout and sign-off included; ``make
+check-scan-view-cases`` shows it failing on a view with the checks missing,
+on a pin count that differs, on a missing cell and on a missing file.
 
 The constraints of both modes are copies of ``constraints/<design>.func.sdc``
 and ``constraints/<design>.shift.sdc``. The originals take each port budget
@@ -151,8 +173,8 @@ helper that they source. In the copies that ``source`` line is replaced by a
 procedure ``at_mean_arrival`` that returns the same words from a table of
 reference registers, one a clock, chosen on the routed layout at the slow
 corner. The copies therefore source nothing and read in any timer. The
-Liberty sessions read the functional copy, so a copy that does not read on
-the routed layout fails the hand-off.
+Liberty sessions of each mode read that mode's copy, so a copy that does not
+read on the routed layout fails the hand-off.
 
 The netlist, the SPEF files and the pin order are copies of
 ``build/pnr/<design>/final.v``, ``final_<corner>.spef`` and

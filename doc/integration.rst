@@ -565,5 +565,9 @@ compares 96,127 bits with none wrong.
 
 Each level is handed over as GDS, LEF, Liberty, netlist, SPEF and the
 constraints of both modes, ``func`` and ``shift``, together with the pin order
-and the reports of hold-buffer area and crossing skew. ``make handoff``
-builds them, as the hand-off notes describe.
+and the reports of hold-buffer area and crossing skew. The Liberty views come
+for both modes at SS, TT and FF: the chip times its scan shift with the
+shift views (``<design>_shift_<corner>.lib``), which hold the setup and hold
+checks at every scan input and take the reset pins as plain inputs, and its
+functional mode with the others, which have no check at a scan input.
+``make handoff`` builds them, as the hand-off notes describe.
