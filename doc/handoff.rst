@@ -3,11 +3,11 @@
 .. ============================================================================
 
 .. Layout runs and commits of the folders now built
-.. |host_run|     replace:: run 47
-.. |host_commit|  replace:: ``357cc8b``
-.. |top_run|      replace:: run 47
-.. |top_commit|   replace:: ``357cc8b``
-.. |views_commit| replace:: ``357cc8b``
+.. |host_run|     replace:: run 48
+.. |host_commit|  replace:: ``48f1ff5``
+.. |top_run|      replace:: run 48
+.. |top_commit|   replace:: ``48f1ff5``
+.. |views_commit| replace:: ``48f1ff5``
 
 ######################################
 Opaline-MHFE hand-off views

@@ -103,6 +103,9 @@ Run  Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Ce
 47   mhfe_host  final      +36.9     0.0       +8.6       1         0         4,862.2          `22_reset_order_and_top_eco.rst`_
 47   mhfe_host  eco_reset  +36.9     0.0       +8.6       none      0         4,863.0          `22_reset_order_and_top_eco.rst`_
 47   mhfe_top   final      +13.1     not read  -140.0     184       0         10,360.4         `22_reset_order_and_top_eco.rst`_
+48   mhfe_host  final      +36.9     0.0       +8.6       1         0         4,862.2          `23_shift_views.rst`_
+48   mhfe_host  eco_reset  +36.9     0.0       +8.6       none      0         4,863.0          `23_shift_views.rst`_
+48   mhfe_top   final      +9.4      not read  -140.0     184       0         10,433.2         `23_shift_views.rst`_
 ===  =========  =========  ========  ========  =========  ========  ========  ===============  =============================================
 
 Runs 15 to 17 also decided the memory clock buffers
@@ -145,16 +148,23 @@ with the reset-order ECO on the stopped-host partition (the row
 ``eco_reset``) and the top with that partition
 (`22_reset_order_and_top_eco.rst`_). Its partition and top are run 46's
 layouts byte for byte.
+Run 48 is release 1.3's run, one ``make signoff`` from a clean checkout,
+in which every level's timing views come in both modes and the top's shift
+stages read the partition's shift views (`23_shift_views.rst`_). Its
+partition and ECO'd partitions are release 1.2's layouts byte for byte,
+and its top is laid out anew from the shift stage on.
 
 Latest routed figures
 =====================
 
-The latest routed run is run 46, built and signed off by one
-``make signoff`` from a clean checkout of commit ``e4e0345``. Its figures
-are given in `21_extracted_budgets_and_stopped_host.rst`_, by the flow, the
-project's own checks and the sign-off command. The partition's and the
-ECO'd partition's runs read SIGNOFF PASS, and the top's SIGNOFF OPEN on the
-sign-off command's own items alone. The top's flat timing gives every group's slack at each
+The latest routed run is run 48, built and signed off by one
+``make signoff`` from a clean checkout of commit ``48f1ff5``. Its figures
+are given in `23_shift_views.rst`_, by the flow, the project's own checks
+and the sign-off command. The partition's and both ECO'd partitions' runs
+read SIGNOFF PASS. Both tops' runs read SIGNOFF FAIL on the ``sdc`` group's
+shift-mode port budgets besides their two open items; those two items are
+now pending rows of the sign-off command's own, under which ``--only sdc``
+reads them as open. The top's flat timing gives every group's slack at each
 corner and mode in ``build/measure/flat_timing_mhfe_top.txt``.
 
 Latest placed figures
@@ -202,3 +212,4 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _20_reset_trunks_and_tap_retune.rst: 20_reset_trunks_and_tap_retune.rst
 .. _21_extracted_budgets_and_stopped_host.rst: 21_extracted_budgets_and_stopped_host.rst
 .. _22_reset_order_and_top_eco.rst: 22_reset_order_and_top_eco.rst
+.. _23_shift_views.rst: 23_shift_views.rst

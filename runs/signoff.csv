@@ -50,7 +50,7 @@ mhfe_host_eco_reset,wire_length_um,222804
 mhfe_top,bench_cycles,4952
 mhfe_top,bench_rx_line_gbps,199.96
 mhfe_top,bench_tx_line_gbps,199.96
-mhfe_top,cell_area_um2,10360.4
+mhfe_top,cell_area_um2,10433.2
 mhfe_top,core_area_um2,168458
 mhfe_top,die_area_um2,170427
 mhfe_top,excepted_endpoints,483
@@ -58,15 +58,15 @@ mhfe_top,exceptions,18
 mhfe_top,hold_slack_ns,-0.140028
 mhfe_top,max_delays_ns,0.95
 mhfe_top,period_ns,0.8889
-mhfe_top,power_mw,395.054
-mhfe_top,setup_slack_ns,0.028812
+mhfe_top,power_mw,395.163
+mhfe_top,setup_slack_ns,0.032178
 mhfe_top,synth_cells,42294
-mhfe_top,timed_endpoints,73294
-mhfe_top,wire_length_um,1.42433e+06
+mhfe_top,timed_endpoints,73326
+mhfe_top,wire_length_um,1.41874e+06
 mhfe_top_eco,bench_cycles,4952
 mhfe_top_eco,bench_rx_line_gbps,199.96
 mhfe_top_eco,bench_tx_line_gbps,199.96
-mhfe_top_eco,cell_area_um2,10360.4
+mhfe_top_eco,cell_area_um2,10433.2
 mhfe_top_eco,core_area_um2,168458
 mhfe_top_eco,die_area_um2,170427
 mhfe_top_eco,excepted_endpoints,483
@@ -74,8 +74,8 @@ mhfe_top_eco,exceptions,18
 mhfe_top_eco,hold_slack_ns,-0.140033
 mhfe_top_eco,max_delays_ns,0.95
 mhfe_top_eco,period_ns,0.8889
-mhfe_top_eco,power_mw,395.06
-mhfe_top_eco,setup_slack_ns,0.028812
+mhfe_top_eco,power_mw,395.169
+mhfe_top_eco,setup_slack_ns,0.032178
 mhfe_top_eco,synth_cells,42294
-mhfe_top_eco,timed_endpoints,73294
-mhfe_top_eco,wire_length_um,1.42433e+06
+mhfe_top_eco,timed_endpoints,73326
+mhfe_top_eco,wire_length_um,1.41874e+06
