@@ -222,7 +222,8 @@ After run 48
 On run 48's build, after the run and outside ``make signoff``:
 
 * ``signoff run --only sdc`` of each top with the two new pending rows:
-  started after the run; its result is given below when it ends.
+  ``sdc`` reads OPEN for both, 25 of 27 items passed and the two shift
+  budget items open on their rows (4,706 s each, side by side).
 * ``make eco-reset-stopped-host-gates``: the stopped-host runs at gate
   level on run 48's top netlist with release 1.2's partition netlist pass
   for hosts 1 and 3 (1,298 s and 1,357 s).
