@@ -264,6 +264,29 @@ module pcs_tx_monitor
     end
   end
 
+  // ==========================================================================
+  // Port at rest during a core reset
+  // ==========================================================================
+
+  // From the edge where a core reset takes effect until the synchronized
+  // reset ends, valid, first, last and bytes are 0 (interface specification,
+  // sections 7.1 and 7.3). The synchronizer asserts at once, so the edge that
+  // sees the pin low clears the port, and it releases on the second edge
+  // after the pin rises, so the two edges after the last low one clear it
+  // too. Each edge judges what the previous edge left on the port.
+  int quiet_edges;
+
+  always @(posedge core_clk) begin
+    if (quiet_edges > 0
+        && (pcs_tx_valid || pcs_tx_first || pcs_tx_last || pcs_tx_bytes != 6'd0))
+      fail($sformatf("port not at rest in the core reset at cycle %0d: valid %0d first %0d last %0d bytes %0d",
+                     core_cycle, pcs_tx_valid, pcs_tx_first, pcs_tx_last, pcs_tx_bytes));
+    if (!rst_core_n)
+      quiet_edges = 3;
+    else if (quiet_edges > 0)
+      quiet_edges--;
+  end
+
   function automatic int worst_ahead();
     return worst_backlog;
   endfunction
