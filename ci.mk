@@ -24,7 +24,8 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(ci
 # Each step is one make run of its targets, on the CI cores. The longest
 # steps come first, since make starts them in this order.
 CI_STEPS := signoff-top signoff-host synthesis-host synthesis-top model \
-            layout equivalence floorplan early-host early-top stopped-host reset-order
+            layout equivalence floorplan early-host early-top stopped-host reset-order \
+            bench-faults
 
 ci_targets_signoff-top    := ci-signoff-top
 ci_targets_signoff-host   := ci-signoff-host
@@ -39,6 +40,7 @@ ci_targets_early-host     := early-host
 ci_targets_early-top      := early-top
 ci_targets_stopped-host   := proof-stopped-host eco-bench
 ci_targets_reset-order    := proof-reset-order eco-reset-bench eco-reset-stopped-host
+ci_targets_bench-faults   := bench-fault-cases
 
 # At most five steps can run at once, so five jobs start each step as soon
 # as the steps before it pass. For the first five minutes both sign-off
