@@ -685,9 +685,10 @@ their layouts and netlists, are listed in the following table.
 
 The cases that the testbench did not reach, and the runs added for them, are
 listed in the following table. Rows DR-53 to DR-59 answer the survivors of
-the sign-off command's mutant check at both levels. Where a row shows that no
-output changes within the specification, no test is added, and the mutant
-stays counted as a survivor.
+the sign-off command's mutant check at both levels, and row DR-65 a
+one-line fault of the RTL that passed every check of CI. Where a row shows
+that no output changes within the specification, no test is added, and the
+mutant stays counted as a survivor.
 
 .. list-table::
    :header-rows: 1
@@ -840,6 +841,27 @@ stays counted as a survivor.
      - No output changes in any reachable state, and no test can show it.
        Both remain survivors.
      - ``workload``, ``queues``
+   * - DR-65
+     - The bench judged ``pcs_tx_first``, ``pcs_tx_last`` and
+       ``pcs_tx_bytes`` only in beats with ``pcs_tx_valid`` at 1, so no
+       check looked at the transmit port while the core domain is in
+       reset, where the interface specification (sections 7.1 and 7.3)
+       holds all four at 0. A fault that resets ``mac_tx``'s last flag to 1
+       (``rtl/top/mac_tx.sv``, line 362) shows ``pcs_tx_last`` at 1 through
+       every core reset and passed every check of CI at commit
+       ``8c17c03``.
+     - Low
+     - None needed in the design, whose RTL is unchanged. The transmit port
+       monitor fails a 1 on valid, first or last, or bytes other than 0,
+       after every edge from the one at which a core reset takes effect to
+       the one at which the synchronized reset ends, the second edge after
+       the pin rises. ``make bench-fault-cases`` applies each fault listed
+       in ``tests/cases/bench_faults.txt`` to a copy of the RTL and fails
+       unless the listed run fails on it with the listed check: ``sizes``
+       fails on this fault at core cycle 1, after the start-up reset's first
+       edge. With the monitor of commit ``8c17c03`` the same target reports
+       the fault as surviving ``sizes``.
+     - Every run; ``make bench-fault-cases``
 
 7 Faults found after release 1.0
 ================================
