@@ -234,8 +234,9 @@ On run 48's build, after the run and outside ``make signoff``:
 What was not run, and what stays open
 =====================================
 
-* No whole sign-off run of either top has been made since the two ``sdc``
-  rows were added; run 48's whole runs read SIGNOFF FAIL on them.
+* Run 48's whole runs of the tops read SIGNOFF FAIL on the two ``sdc``
+  items, before their rows were added. The whole runs with the rows are
+  run 49's (`24_whole_runs_with_tool_rows.rst`_).
 * Which 8 more endpoints the shift stage found missing hold on global
   routes was not read.
 * The four-state runs with register traffic on release 1.2's RTL were not
@@ -244,3 +245,4 @@ What was not run, and what stays open
 * The partition's area checks were not run on release 1.2's partition.
 
 .. _22_reset_order_and_top_eco.rst: 22_reset_order_and_top_eco.rst
+.. _24_whole_runs_with_tool_rows.rst: 24_whole_runs_with_tool_rows.rst

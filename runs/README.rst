@@ -153,18 +153,24 @@ in which every level's timing views come in both modes and the top's shift
 stages read the partition's shift views (`23_shift_views.rst`_). Its
 partition and ECO'd partitions are release 1.2's layouts byte for byte,
 and its top is laid out anew from the shift stage on.
+Run 49 is one ``make signoff`` from a clean checkout of commit
+``1a590df``, with the same RTL, constraints and flow as run 48 and the
+``sdc`` pending rows added after it (`24_whole_runs_with_tool_rows.rst`_).
+Its flow figures equal run 48's rows (final summaries at SS, TT and FF and
+cell areas of 10,433.2 and 4,862.2 um2 read), and ``make signoff`` wrote
+``runs/signoff.csv`` with run 48's content. Both tops read SIGNOFF OPEN.
 
 Latest routed figures
 =====================
 
-The latest routed run is run 48, built and signed off by one
-``make signoff`` from a clean checkout of commit ``48f1ff5``. Its figures
-are given in `23_shift_views.rst`_, by the flow, the project's own checks
-and the sign-off command. The partition's and both ECO'd partitions' runs
-read SIGNOFF PASS. Both tops' runs read SIGNOFF FAIL on the ``sdc`` group's
-shift-mode port budgets besides their two open items; those two items are
-now pending rows of the sign-off command's own, under which ``--only sdc``
-reads them as open. The top's flat timing gives every group's slack at each
+The latest routed run is run 49, built and signed off by one
+``make signoff`` from a clean checkout of commit ``1a590df``. Its figures
+equal run 48's, which `23_shift_views.rst`_ gives by the flow, the
+project's own checks and the sign-off command. The partition's and both
+ECO'd partitions' runs read SIGNOFF PASS. Both tops' runs read SIGNOFF
+OPEN, with ``slack``, ``electrical`` and ``sdc`` open only on pending rows
+of the sign-off command's own (`24_whole_runs_with_tool_rows.rst`_); run
+48's read SIGNOFF FAIL on the ``sdc`` items before those rows were added. The top's flat timing gives every group's slack at each
 corner and mode in ``build/measure/flat_timing_mhfe_top.txt``.
 
 Latest placed figures
@@ -213,3 +219,4 @@ mhfe_host  asynchronous    +587.9    0.0       ``rst_host_n`` to its synchronize
 .. _21_extracted_budgets_and_stopped_host.rst: 21_extracted_budgets_and_stopped_host.rst
 .. _22_reset_order_and_top_eco.rst: 22_reset_order_and_top_eco.rst
 .. _23_shift_views.rst: 23_shift_views.rst
+.. _24_whole_runs_with_tool_rows.rst: 24_whole_runs_with_tool_rows.rst
